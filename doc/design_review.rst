@@ -1,0 +1,162 @@
+Design review
+=============
+
+This table was made by reading the plan against the requirements before design
+work began, and later cases were added in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 34 18
+
+   * - ID
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - DR1
+     - serious
+     - A trunk fed from the centre with taps 89 and 266 um away gives 88 ps of
+       skew between lanes before subtree skew and OCV, and ungated flops
+       arrive 170 to 400 ps early. The 100 ps window and the port-register
+       window both fail.
+     - H from the centre node to four taps about 267 um away, branches
+       matched in wire and trunk buffers, ungated flops on branches matched
+       to a tap.
+     - flat timing at SS and FF, per-region table
+   * - DR2
+     - serious
+     - ``fe_rst_n`` alone while the FIFO pointer wraps from 21 (Gray 11111 to
+       00000) lets the core synchronizer catch a mixed value. The core side
+       reads 11 to 27 stale entries, and a stale symbol start can advance the
+       ring. A 3-cycle ``core_rst_n`` does the same.
+     - The FIFO resets as one unit, each side leaves reset after seeing the
+       other's release, the core side discards until the next symbol start,
+       and the shortest reset pulse is stated.
+     - ``fe_reset``, ``core_reset``
+   * - DR3
+     - serious
+     - A skip decision one edge after the last read command stops the gates
+       before PRB 272 is read, so ``demod_last`` never comes. After an
+       unscheduled slot the lane is gated, no symbol start reaches the
+       calendar and capture never resumes.
+     - Each region's enable is the decision OR its busy term. An ungated mark
+       reader forwards symbol starts and drops the REs of skipped symbols.
+     - ``skips``
+   * - DR4
+     - serious
+     - A PDCCH in symbols 10 and 11 of slot n grants symbols 12 and 13 with
+       offset 0. Decoding ends in slot n+1, and the calendar would play that
+       slot's symbols.
+     - Slot numbers on the marks and the grant, slot and symbol in each word
+       and on ``demod_*``. The target slot is ``grant_slot`` plus the offset,
+       modulo 4.
+     - ``cross_slot``
+   * - DR5
+     - serious
+     - Grant A with three complete symbols streams for about 834 cycles. Grant
+       B, taken one cycle later, gives its first PRB near cycle 840.
+     - ``grant_ready`` is high only when a grant could start at once, later
+       grants are parked, and latency counts from the handshake.
+     - ``grant_queue``
+   * - DR6
+     - moderate
+     - With ``EXPAND_RES_PER_CYCLE`` = 6 the first PRB left at edge 7, and
+       two held-back reads made it edge 9.
+     - The grant is decoded in the cycle it reaches the calendar. Nominal
+       edge 5, worst case 8.
+     - ``collisions``, latency figure in each run
+   * - DR7
+     - moderate
+     - Group 0's write wins bank b while group 3 reads PRB p. Unless the hold
+       reaches group 3, about 536 um away, in the same cycle, antenna 3 runs a
+       PRB ahead of antenna 0. A model with one group cannot show this.
+     - Lanes announce writes a cycle ahead to the stream controller, which
+       holds the read for all groups. The model has two groups of two banks
+       with independent writes.
+     - ``make model``, ``collisions``
+   * - DR8
+     - moderate
+     - A grant from PRB 272 with count 5 reads another symbol's rows or the
+       unwritten row 207. Count 0 wraps to 511 beats. A symbol with 276 PRB
+       marks overwrites the next ring slot.
+     - Grants are checked when taken, and bad ones are dropped and counted.
+       Lanes discard PRBs numbered ``P`` or more and restart at each symbol
+       start.
+     - ``grant_edges``
+   * - DR9
+     - serious
+     - A 14 um logic channel less its halos leaves 10 um row segments, which
+       get no taps, so cells there lie beyond the kit's tap distance.
+     - The floorplan script places a tap at both ends of each channel and
+       spine row segment. Plain channels are blocked.
+     - early sign-off on the placed top, floorplan check
+   * - DR10
+     - moderate
+     - A lane sized at 58% from synthesis reaches about 61% after the scan
+       swap and 66 to 75% after tree and repair, where legalization starts to
+       cost timing.
+     - Utilization is measured on the routed layout, and the outline is sized
+       with the growth of the first full pass.
+     - floorplan check on the placed lane, routed utilization
+   * - DR11
+     - moderate
+     - ``core_rst_n`` asserted between edges leaves ``grant_ready`` high until
+       the next edge, where a handshake completes into a resetting calendar
+       and the grant is lost.
+     - Each ready and valid output is forced low by the asynchronously
+       asserted synchronizer output.
+     - ``core_reset``
+   * - DR12
+     - rejected in part
+     - 510 ps of insertion plus clock-to-output leaves ``demod_data`` 45 to
+       87 ps short of 533 ps.
+     - Port budgets count from the registers' mean clock arrival, so
+       insertion is not subtracted. The skew part is DR1.
+     - flat timing, sign-off timing of ``demod_*`` and ``grant_ready``
+   * - R1
+     - serious
+     - A target slot taken modulo 4 can match a grant for a future slot with
+       old data still in the ring.
+     - A grant's age must be 0 or 1, and its distance (-1 to 3) is kept per
+       grant. Ring slots two or more slots back are emptied.
+     - ``cross_slot``
+   * - R2
+     - serious
+     - Skipping can stop the symbol marks that the calendar needs.
+     - The front end delivers the first RE with its mark in each symbol.
+       ``skip_request`` refers to the next symbol and follows the calendar
+       within 12 ``fe_clk`` cycles.
+     - ``skips``
+   * - R3
+     - serious
+     - A granted symbol that can never complete blocks the grant port.
+     - Grants with length 0 or an end past symbol 13 are dropped and counted.
+       A symbol that fails, or is not complete by the symbol after next, is
+       retired and counted in ``symbols_lost``, and the port frees.
+     - ``grant_edges``, ``fe_reset``
+   * - R4
+     - moderate
+     - A queued symbol can start in the cycle a new grant is taken.
+     - The calendar lowers ``grant_ready`` and waits two cycles before
+       starting a queued stream. A grant taken meanwhile is served first.
+     - ``grant_queue``
+   * - R5
+     - serious
+     - Lanes can leave reset on different cycles, so one lane may lack a
+       symbol that the others hold.
+     - A ring slot is readable only when all four lanes report the symbol
+       complete.
+     - ``lanes_apart``
+   * - R6
+     - moderate
+     - A configuration write to a gated lane is lost.
+     - The lane registers sit with the mark reader, outside the lane's clock
+       gate.
+     - ``skips``
+
+The fixes of R1 to R6 are stated in the interface specification, sections
+"Receiving REs", "Slot calendar", "Grants" and "Lane registers (hop counts 1 to
+4)". Two budget corrections were taken into the specification as well. The ICG
+enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
+skip-decision path, and the flow leaves ``test_mode`` free because the timer
+passes no edge through an ICG whose test enable is held at 1.

@@ -1,0 +1,720 @@
+Vallenar-RXBUF interface
+========================
+
+Vallenar-RXBUF takes the resource elements (REs) of four antennas from the FFT,
+keeps the last three captured symbols of every antenna in a ring of SRAM rows,
+and plays granted PRBs back to the demodulator at one PRB per ``core_clk``
+cycle on all four antennas at once. This page gives everything that is seen at
+the ports and registers of the top ``rxbuf`` and of the lane partition
+``rxbuf_lane``. You can verify the block from it. Where two requests can meet
+on one address or resource, the outcome is stated, or the page says that the
+order is free.
+
+Numbers and conventions
+-----------------------
+
+* ``P`` is the number of PRBs in a symbol, taken from the ``prb_count``
+  register (273 after reset, legal 1 to 273; any other value acts as 273).
+* A slot has 14 symbols, numbered 0 to 13. Slot numbers count modulo 4.
+* Edges are rising edges of the clock named. "Sampled at edge n" means the
+  value held just before edge n.
+* Every output is driven from a register unless this page says otherwise.
+* The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and a
+  load of 4 fF on every output.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - -
+     - core clock, 1.0625 GHz
+   * - ``fe_clk``
+     - in
+     - 1
+     - -
+     - front-end clock, 245.76 MHz, asynchronous to ``core_clk``
+   * - ``ring_clk``
+     - in
+     - 1
+     - -
+     - register ring clock, 100 MHz, asynchronous
+   * - ``scan_clk``
+     - in
+     - 1
+     - -
+     - scan shift clock, 100 MHz, used only with ``test_mode`` high
+   * - ``core_rst_n``, ``fe_rst_n``, ``ring_rst_n``
+     - in
+     - 1 each
+     - async
+     - active-low reset of each domain
+   * - ``fft_valid``
+     - in
+     - 4
+     - fe_clk
+     - one RE for antenna a in bit a
+   * - ``fft_i``, ``fft_q``
+     - in
+     - 64 each
+     - fe_clk
+     - I and Q of antenna a in bits 16a+15..16a, two's complement
+   * - ``fft_sym_start``
+     - in
+     - 4
+     - fe_clk
+     - the RE is the first of a symbol (and of its PRB 0)
+   * - ``fft_sym_num``
+     - in
+     - 16
+     - fe_clk
+     - symbol number 0..13 of antenna a in bits 4a+3..4a
+   * - ``fft_slot_num``
+     - in
+     - 8
+     - fe_clk
+     - slot number modulo 4 of antenna a in bits 2a+1..2a
+   * - ``fft_prb_start``
+     - in
+     - 4
+     - fe_clk
+     - the RE is the first of a PRB
+   * - ``skip_request``
+     - out
+     - 4
+     - fe_clk
+     - antenna a: the next symbol will not be captured
+   * - ``grant_valid``
+     - in
+     - 1
+     - core_clk
+     - a decoded grant is offered
+   * - ``grant_ready``
+     - out
+     - 1
+     - core_clk
+     - the block takes a grant in this cycle
+   * - ``grant_slot``
+     - in
+     - 2
+     - core_clk
+     - slot of the PDCCH that carried the grant, modulo 4
+   * - ``grant_slot_offset``
+     - in
+     - 2
+     - core_clk
+     - slot offset of the PDSCH, 0 to 3
+   * - ``grant_start_symbol``
+     - in
+     - 4
+     - core_clk
+     - first granted symbol
+   * - ``grant_length``
+     - in
+     - 4
+     - core_clk
+     - number of granted symbols
+   * - ``grant_prb_start``
+     - in
+     - 9
+     - core_clk
+     - first granted PRB
+   * - ``grant_prb_count``
+     - in
+     - 9
+     - core_clk
+     - number of granted PRBs
+   * - ``demod_valid``
+     - out
+     - 1
+     - core_clk
+     - one PRB of all four antennas is on ``demod_data``
+   * - ``demod_data``
+     - out
+     - 1536
+     - core_clk
+     - antenna a in bits 384a+383..384a; RE r in bits 32r+31..32r of that
+       slice, I in the upper 16 bits and Q in the lower 16
+   * - ``demod_slot``
+     - out
+     - 2
+     - core_clk
+     - slot number (modulo 4) of the PRB
+   * - ``demod_symbol``
+     - out
+     - 4
+     - core_clk
+     - symbol number of the PRB
+   * - ``demod_prb``
+     - out
+     - 9
+     - core_clk
+     - PRB number
+   * - ``demod_last``
+     - out
+     - 1
+     - core_clk
+     - last PRB of the granted range in this symbol
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - register ring output
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` at every clock root and opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10 each
+     - scan_clk
+     - scan chains; chains 2a and 2a+1 run through lane a, chains 8 and 9
+       through the top
+
+Receiving REs
+-------------
+
+Each antenna delivers at most one RE per ``fe_clk`` cycle and cannot be
+stalled. A symbol is a run of REs that begins with an RE carrying
+``fft_sym_start``. Its ``fft_sym_num`` and ``fft_slot_num`` are read from that
+first RE only. A PRB is 12 REs beginning with an RE carrying
+``fft_prb_start``. The RE with ``fft_sym_start`` also begins PRB 0, whatever
+``fft_prb_start`` says. The PRB number counts from 0 at each symbol start.
+
+The lane treats these inputs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a PRB of exactly 12 REs, number below ``P``
+     - compressed and written to the ring if the symbol is captured
+   * - an RE past the twelfth of a PRB
+     - discarded; ``prb_errors`` counts the PRB once; its first 12 REs are
+       kept and the symbol is not affected
+   * - a PRB start, or a symbol start, before the twelfth RE
+     - the partial PRB is discarded and counted; the symbol fails (below)
+   * - a PRB numbered ``P`` or higher
+     - discarded and counted once in ``prb_errors``; the symbol is not
+       affected
+   * - an RE before the first symbol start after a reset
+     - discarded, not counted
+
+A captured symbol is complete for an antenna when PRB ``P``-1 has been
+written. It fails for that antenna when a PRB is short, when the next symbol
+starts first, or when the lane's FIFO is reset during the symbol. A failed
+symbol is never played, and the REs after the failure are discarded until the
+next symbol start.
+
+The front end must deliver the first RE of every symbol, with its
+``fft_sym_start`` mark, also in symbols that are skipped. The calendar takes
+its time base only from these marks. The other REs of a skipped symbol may be
+omitted.
+
+The lane keeps a 16-entry FIFO between ``fe_clk`` and ``core_clk``. At the
+rates above it never fills. If it does, the RE is discarded and the symbol
+fails.
+
+Compressed word
+---------------
+
+Each captured PRB of an antenna becomes one 256-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 255..235
+     - zero
+   * - 234..233
+     - slot number modulo 4
+   * - 232..229
+     - symbol number
+   * - 228..220
+     - PRB number
+   * - 219..216
+     - exponent e, 0 to 7
+   * - 18r+17..18r+9
+     - I mantissa of RE r (r = 0..11), 9-bit two's complement
+   * - 18r+8..18r
+     - Q mantissa of RE r
+
+The exponent e is the smallest value from 0 to 7 at which all 24 rounded
+values fit in 9 signed bits (-256 to 255). A value v is rounded as
+``round(v / 2^e)`` to the nearest integer, with ties to the even integer. This
+is the convergent rounding of the output conversion in the fixed-point FIR
+filter listing (its architecture body, signal ``output_typeconvert``): for
+e of 1 or more the result is ``(v + 2^(e-1) - 1 + bit_e(v)) >> e`` with an
+arithmetic shift. If no exponent up to 7 fits, e is 7 and each value is
+saturated to -256 or 255.
+
+On read-back every mantissa m is expanded to ``m * 2^e`` as a 16-bit value.
+Worked values, all with e = 1 unless stated: 3 gives 2 and reads back 4;
+5 gives 2 and reads back 4; -3 gives -2; -1 gives 0; 7 gives 4; with e = 7,
+32767 saturates to 255 and reads back 32640.
+
+Ring and memory map
+-------------------
+
+Each antenna a owns bank group a: four SRAMs of 256 words. The ring has three
+ring slots (0, 1, 2). PRB p of a symbol held in ring slot s is stored in bank
+``p mod 4`` at row ``69 s + p div 4``. Rows 207 to 255 are never used.
+
+Slot calendar
+-------------
+
+The calendar keeps the current slot and symbol. It learns them from the
+symbol-start marks: the first lane to report a symbol start whose slot or
+symbol number differs from the current one moves the calendar on. A report of
+the symbol just before the current one (from a lane that lags) does not move
+it. Until the
+first mark after a reset, the calendar has no time base and ``grant_ready``
+stays low.
+
+At each new symbol the calendar decides whether to capture it. A symbol is
+captured when its bit in the capture mask of its slot number is set, or when a
+parked grant covers it. A captured symbol takes the ring slot that holds the
+oldest capture (an empty one first, lowest number first). The symbol that was
+there is gone from then on, except for a stream that is already reading it,
+which completes with the old data because the reads run ahead of the first
+capture write. Every lane is told the decision. A lane that has not seen the
+symbol's start yet applies it when it does.
+
+A ring slot becomes readable only when all four lanes report the symbol
+complete. If any lane fails the symbol, or has not completed it when the
+symbol after next begins, the ring slot is marked incomplete and is never
+played.
+
+When the slot number changes, every ring slot holding a symbol of a slot two
+or more slots back is emptied. Each granted symbol is classified by its
+distance from the current symbol before the ring is searched: a symbol ahead
+of the current one is parked and never looked up. With both rules a ring slot
+never answers for a slot number that has come round again.
+
+``skip_request`` of each antenna tells the front end the decision for the next
+symbol as it stands: high means that the next symbol will not be captured. It
+follows the calendar within 12 ``fe_clk`` cycles. A grant that arrives later
+can still turn the next symbol into a captured one, and the front end must
+then deliver it in full. If it does not, the symbol fails.
+
+Grants
+------
+
+A grant is taken at an edge at which ``grant_valid`` and ``grant_ready`` are
+both sampled high. ``grant_ready`` is high only while all of these hold:
+
+* the calendar has a time base,
+* no stream is running, none is about to start, and no grant is on its way to
+  the calendar,
+* the grant table (4 entries) has a free entry.
+
+After a grant is taken, ``grant_ready`` is low for at least two cycles.
+A parked grant (one waiting for symbols not yet captured) does not hold
+``grant_ready`` low.
+
+The grant is checked when it is taken. The slot age is
+``(current slot - grant_slot) mod 4`` and the distance of the target slot is
+``grant_slot_offset - age``. A grant is dropped, and ``grants_dropped``
+counts one, when any of these holds:
+
+* the age is 2 or 3 (the PDCCH is more than one slot old),
+* ``grant_length`` is 0, or ``grant_start_symbol + grant_length`` exceeds 14,
+* ``grant_prb_count`` is 0, or ``grant_prb_start + grant_prb_count`` exceeds
+  ``P``.
+
+A dropped grant produces nothing at the read port.
+
+Each granted symbol is played once, in ascending order, and each is played in
+full: PRBs ``grant_prb_start`` to ``grant_prb_start + grant_prb_count - 1``,
+one per cycle unless held back, with ``demod_last`` on the last one. A
+symbol's state decides when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - granted symbol
+     - outcome
+   * - complete in the ring
+     - played as soon as the read port is free
+   * - being captured now, or in the future
+     - parked; played when its capture completes
+   * - in the past and not complete in the ring (skipped, overwritten, failed
+       or emptied)
+     - not played; ``symbols_lost`` counts one
+   * - capture fails or is marked incomplete while the grant waits
+     - not played; ``symbols_lost`` counts one
+
+Nothing appears at the read port for a symbol that is not played. The
+demodulator sees which symbols arrive from ``demod_slot`` and
+``demod_symbol``.
+
+Latency. If a grant is taken at edge 0 and its first symbol is complete, the
+first PRB leaves the output register at edge 5 (``demod_valid`` is sampled
+high at edge 6). Capture writes can hold a read back for a cycle. The four
+antennas come from one FFT and deliver each RE in the same ``fe_clk`` cycle,
+so the four writes of one PRB fall within two ``core_clk`` cycles and at most
+two reads are held back in a row. The first PRB then leaves at edge 8 at the
+latest. If the antennas were not aligned, each lane could hold a read once and
+the bound would be edge 10. The figure reported
+as the grant latency is this edge number.
+
+Several grants. The calendar serves one stream at a time. When a parked grant
+becomes playable while the read port is free, the calendar lowers
+``grant_ready`` and waits two cycles before it starts the stream, so that a
+grant taken in the meantime reaches it. Such a grant is played first if its
+symbol is complete. Among parked grants the oldest is played first. The ring
+is searched for a parked grant's symbol when its stream starts, so a symbol
+evicted during the wait is counted lost. A grant with several complete
+symbols plays them back to back. At each symbol boundary of a stream the next
+granted symbol is classified again; if it is not complete, the stream ends,
+the grant stays parked, and it waits the two cycles again when it becomes
+playable. Emptying or reallocating a ring slot does not stop a stream that
+is already reading it; the stream ends with the old words.
+
+Capture writes and reads
+------------------------
+
+A capture write and a read of the same bank are never issued together. The
+lane announces each write one cycle ahead, and the calendar holds back a read
+of any bank that a lane is about to write, for all four antennas at once. So
+all four antennas carry the same PRB in every cycle in which ``demod_valid``
+is high. Reads and writes of different banks proceed together. If a write and
+a read of one bank met at an arbiter anyway, the write would win.
+
+Throughput. A 273-PRB symbol on all four antennas drains in 273 cycles plus
+one for each held-back read; while the next symbol is captured this is about
+280 cycles.
+
+Register ring
+-------------
+
+The ring carries bytes on ``ring_clk`` through the top node, lanes 0 to 3 in
+order, and back to ``ring_out``. Each node delays the bytes by one cycle; the
+whole ring by six. A frame is three bytes on consecutive cycles with
+``ring_in_valid`` high; a cycle with ``ring_in_valid`` low ends any frame in
+progress. Frames may follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - content
+   * - 0
+     - 7
+     - done: set by the node that carried out the access
+   * - 0
+     - 6
+     - 1 for a write, 0 for a read
+   * - 0
+     - 5..3
+     - zero
+   * - 0
+     - 2..0
+     - hop count: 0 addresses the top node, 1 to 4 lanes 0 to 3
+   * - 1
+     - 7..0
+     - register address
+   * - 2
+     - 7..0
+     - write data, or read data on return
+
+Every node forwards the header with the hop count less one (modulo 8), so a
+frame sent with hop count n comes back with ``(n + 3) mod 8``. The node that
+receives hop count 0 carries out the access and sets the done bit, unless its
+core side is in reset, in which case the frame passes unchanged with done
+clear.
+
+A write takes effect in the core domain within 10 ``core_clk`` cycles after
+its last byte. A read is carried out once its address byte has arrived, and a
+write once its data byte has arrived; a frame cut short after its header
+still comes back with done set, so a short frame must not be sent. A node whose
+core side left reset less than three ring cycles ago passes frames with done
+clear. A read returns, in byte 2, the value captured by the previous
+read addressed to the same node, and captures the addressed register for the
+next one. Reads to one node must be at least 8 ring cycles apart.
+
+Top registers (hop count 0)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset
+     - access
+     - meaning
+   * - 0x00 to 0x03
+     - ``capture_mask_low[n]``
+     - 0xFF
+     - RW
+     - symbols 0 to 7 of slots numbered n modulo 4 are captured
+   * - 0x04 to 0x07
+     - ``capture_mask_high[n]``
+     - 0x3F
+     - RW
+     - bits 5..0: symbols 8 to 13 of slots numbered n
+   * - 0x08
+     - ``prb_count_low``
+     - 0x11
+     - RW
+     - bits 7..0 of ``P``
+   * - 0x09
+     - ``prb_count_high``
+     - 0x01
+     - RW
+     - bit 0: bit 8 of ``P``
+   * - 0x10
+     - ``grants_dropped``
+     - 0
+     - RC
+     - grants dropped at acceptance, saturating at 255
+   * - 0x11
+     - ``symbols_lost``
+     - 0
+     - RC
+     - granted symbols not played, saturating at 255
+   * - 0x12
+     - ``time_base``
+     - 0
+     - RO
+     - bit 7: time base known; bits 5..4: current slot; bits 3..0: symbol
+
+RC counters clear on any write. A read of an unlisted address returns 0, and a
+write to one is ignored. A change of ``prb_count`` or a capture mask takes
+effect at the next symbol start; change ``prb_count`` only while no grant is
+held.
+
+Lane registers (hop counts 1 to 4)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset
+     - access
+     - meaning
+   * - 0x00
+     - ``prb_errors``
+     - 0
+     - RC
+     - PRBs discarded for a wrong RE count or a number of ``P`` or more,
+       saturating at 255
+   * - 0x01
+     - ``symbols_complete``
+     - 0
+     - RC
+     - symbols this antenna captured completely, wrapping at 256
+
+The lane registers sit with the lane's mark reader, outside the lane's clock
+gate, so an access works while the lane is gated.
+
+Resets
+------
+
+Each domain has its own reset. Assertion acts at once; release passes a
+two-flop synchronizer in every partition. Every valid or ready output
+(``grant_ready``, ``demod_valid``, ``ring_out_valid``, the lane's ``wr_`` and
+``evt_`` valids and the top's internal read valids) falls as soon as its reset is asserted, not at
+the next edge. A reset pulse of 1 ns or longer is enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - outcome
+   * - ``core_rst_n``
+     - Calendar, grant table, ring table, arbiters and lane core sides clear;
+       the ring is empty, so nothing captured before is played.
+       ``grant_ready`` and ``demod_valid`` are low. Each lane FIFO resets as
+       one unit. Configuration and counters return to their reset values.
+       ``grant_ready`` rises only after the next symbol start.
+   * - ``fe_rst_n``
+     - Lane input registers clear and ``skip_request`` goes low. Each lane
+       FIFO resets as one unit; a symbol in capture fails for every antenna,
+       and the calendar keeps running on the marks that follow.
+   * - ``ring_rst_n``
+     - Only the ring transport clears: bytes in flight are lost and
+       ``ring_out_valid`` is low. Registers keep their values.
+
+The lane FIFO is one reset unit. A reset of either domain clears both Gray
+pointers and both pointer synchronizers, and each side leaves reset only after
+the other side's release has passed a synchronizer. After release the core
+side discards REs until the next symbol start. An RE presented in the first
+four ``fe_clk`` cycles after ``fe_rst_n`` or ``core_rst_n`` rises may be
+discarded. A ring frame whose first byte comes in the first two ``ring_clk``
+cycles after ``ring_rst_n`` rises is lost.
+
+Lane partition ports
+--------------------
+
+The lane is one antenna's capture and read-back path. It is hardened once and
+placed four times, so it has no parameter or tie-off that tells copies apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``, ``fe_clk``, ``ring_clk``
+     - in
+     - 1 each
+     - -
+     - clocks from the top's trunks (``scan_clk`` in shift)
+   * - ``core_rst_n``, ``fe_rst_n``, ``ring_rst_n``
+     - in
+     - 1 each
+     - async
+     - raw resets, synchronized inside the lane
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static, scan_clk
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - scan_clk
+     - chain 0: core and ring flops; chain 1: fe flops
+   * - ``fft_valid``, ``fft_i``, ``fft_q``, ``fft_sym_start``,
+       ``fft_sym_num``, ``fft_slot_num``, ``fft_prb_start``
+     - in
+     - 1, 16, 16, 1, 4, 2, 1
+     - fe_clk
+     - this antenna's slice of the top's FFT input
+   * - ``skip_request``
+     - out
+     - 1
+     - fe_clk
+     - this antenna's skip request
+   * - ``demod_valid``, ``demod_data``, ``demod_slot``, ``demod_symbol``,
+       ``demod_prb``, ``demod_last``
+     - out
+     - 1, 384, 2, 4, 9, 1
+     - core_clk
+     - this antenna's slice of the read port; the top takes valid, slot,
+       symbol, PRB and last from lane 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - in, out
+     - 1, 8 each
+     - ring_clk
+     - ring node
+   * - ``cal_enable``
+     - in
+     - 1
+     - core_clk
+     - the calendar's clock decision for the lane
+   * - ``cal_symbol_valid``
+     - in
+     - 1
+     - core_clk
+     - a symbol decision is published
+   * - ``cal_symbol_slot``, ``cal_symbol_number``
+     - in
+     - 2, 4
+     - core_clk
+     - the symbol that the decision is for
+   * - ``cal_capture``, ``cal_ring_slot``
+     - in
+     - 1, 2
+     - core_clk
+     - capture it, into this ring slot
+   * - ``cal_next_capture``
+     - in
+     - 1
+     - core_clk
+     - the next symbol will be captured, as the calendar now stands
+   * - ``cal_prb_count``
+     - in
+     - 9
+     - core_clk
+     - ``P``, changed only at a symbol decision
+   * - ``evt_start_valid``, ``evt_start_slot``, ``evt_start_symbol``
+     - out
+     - 1, 2, 4
+     - core_clk
+     - a symbol start left the FIFO, one cycle pulse
+   * - ``evt_end_valid``, ``evt_end_ok``, ``evt_end_ring_slot``
+     - out
+     - 1, 1, 2
+     - core_clk
+     - a captured symbol ended, complete or failed, one cycle pulse
+   * - ``wr_announce_valid``, ``wr_announce_bank``, ``wr_announce_row``
+     - out
+     - 1, 2, 8
+     - core_clk
+     - a write follows in the next cycle
+   * - ``wr_valid``, ``wr_bank``, ``wr_row``, ``wr_data``
+     - out
+     - 1, 2, 8, 256
+     - core_clk
+     - capture write of one compressed word
+   * - ``rd_valid``
+     - in
+     - 1
+     - core_clk
+     - a read word is on the pair buses
+   * - ``rd_pair``
+     - in
+     - 1
+     - core_clk
+     - 0 takes ``rd_pair0_data`` (banks 0 and 1), 1 takes ``rd_pair1_data``
+   * - ``rd_pair0_data``, ``rd_pair1_data``
+     - in
+     - 256 each
+     - core_clk
+     - SRAM words after the top's pair muxes
+   * - ``rd_slot``, ``rd_symbol``, ``rd_prb``, ``rd_last``
+     - in
+     - 2, 4, 9, 1
+     - core_clk
+     - what the read word is
+
+Lane timing rules:
+
+* The mark reader stops at each symbol start until ``cal_symbol_valid`` is
+  high with a matching ``cal_symbol_slot`` and ``cal_symbol_number``, then
+  captures or discards the symbol as ``cal_capture`` says. If no matching
+  decision comes within 16 ``core_clk`` cycles, it discards the symbol.
+* ``wr_announce_*`` at edge t is followed by ``wr_*`` with the same bank and
+  row at edge t+1. Writes of one lane are at least 8 cycles apart.
+* ``rd_*`` registered in the lane at edge t gives ``demod_*`` at edge t+1.
+  With ``EXPAND_RES_PER_CYCLE`` = 6 it gives ``demod_*`` at edge t+2, and the
+  top then sends a read word at most every second cycle.
+* ``cal_ring_slot`` takes the values 0 to 2.
+* ``evt_end`` carries only a ring slot, so a lane raises ``evt_end`` for
+  symbol k before it raises ``evt_start`` for symbol k+2, and no earlier than
+  the cycle in which the last PRB's write reaches the arbiter. The calendar
+  takes an ``evt_end`` only for a ring slot in capture. When ``evt_end`` and
+  ``evt_start`` arrive in one cycle, the end is taken first.
+* ``demod_valid`` falls only after ``demod_last``; the lane keeps its clock
+  running while it holds a PRB, a read or a pending register access.

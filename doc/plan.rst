@@ -1,0 +1,518 @@
+Vallenar-RXBUF specification
+============================
+
+Vallenar-RXBUF is the PDSCH capture buffer of one 100 MHz carrier, built in
+ASAP7 for a core clock of 1.0625 GHz. Four antenna lanes take resource
+elements (REs) from the FFT on ``fe_clk``, cross them to ``core_clk``,
+compress each PRB into one 256-bit word and write it into a ring that holds
+the last three captured symbols in sixteen 256 x 256 SRAMs. A slot calendar at
+the top takes grants from the PDCCH decoder and decides for each symbol whether
+it is captured, read back or skipped. A skipped symbol stops the core clock of
+the lanes and bank groups behind their regional clock gates. Read-back plays
+one PRB of all four antennas per core cycle on a 1,536-bit port, so the
+demodulator can go back for symbols that arrived before their grant was
+decoded.
+
+You will find the ports, registers and their outcomes in the interface
+specification (*Vallenar-RXBUF interface*), which this page does not repeat. Figures on this page that are not limits of the requirements are planned
+figures. None of them has been measured yet.
+
+Levels and instances
+--------------------
+
+The block has two levels. The lane is hardened once and placed four times,
+antenna 0 westmost, and has no parameter override or tie-off that tells the
+copies apart.
+
+=====  ==============  =================  ==============================  =======
+level  module          instances          contains                        planned
+                                                                          cells
+=====  ==============  =================  ==============================  =======
+top    ``rxbuf``       1                  grant input, calendar and       17,000
+                                          stream controller, top
+                                          register node, four bank
+                                          groups, clock roots
+lane   ``rxbuf_lane``  ``u_lane0`` to     input registers, FIFO, mark     26,000
+                       ``u_lane3``        reader, compressor, expander,   each
+                                          skip request, lane registers,
+                                          ring node
+=====  ==============  =================  ==============================  =======
+
+A bank group (``rxbuf_bank_group``) belongs to the top and sits under its
+lane. It holds the four SRAMs of one antenna, an arbiter for each bank
+(``rxbuf_bank_arbiter``) and the group's address registers. The SRAM is the
+kit's ``fakeram7_256x256`` (33.25 x 84 um, one read/write port, all pins on M4
+along one edge, typical timing view only). The SRAM is reached only through
+``rxbuf_sram``, the kit's ICG through ``rxbuf_clock_gate`` (test enable on
+``test_mode``), the test mux at each clock root through ``rxbuf_clock_mux``
+and the two-flop synchronizers through ``rxbuf_sync``.
+
+The shipped simulation model of the SRAM ORs a write into the old word. The
+project keeps its own behavioural model of the macro, and simulations use that
+model.
+
+Data flow and pipeline
+----------------------
+
+Capture
+^^^^^^^
+
+Each lane registers its slice of the FFT inputs on ``fe_clk`` and writes each
+RE with its marks into a 16-entry FIFO with Gray-coded pointers. On the
+``core_clk`` side the mark reader takes the REs out. It reports each symbol
+start to the calendar (``evt_start_*``), waits for the calendar's decision for
+that symbol, and then passes the symbol to the compressor or drops it. The
+FIFO read side and the mark reader are not gated, so symbol starts reach the
+calendar while the rest of the lane is stopped. The compressor turns each PRB
+into one word. The lane announces the write (``wr_announce_*``) one cycle
+before it presents the word (``wr_*``) to its bank group, and the arbiter
+writes it into the bank and row that the memory map gives.
+
+Read-back
+^^^^^^^^^
+
+The stream controller in the calendar issues one read command (PRB, bank, row)
+per cycle and sends the same command to all four bank groups. The pair mux of
+each group, in the logic channel beside its SRAMs, picks the bank within a
+pair. The lane makes the final choice between the two pairs, expands the PRB
+and registers it at its north edge. Edges are counted from the edge at which
+the grant is taken.
+
+====  ===========================================  ========================
+edge  registered                                   place
+====  ===========================================  ========================
+0     grant in the input register                  west end
+1     grant decoded, first read command            calendar, spine centre
+2     command in the arbiter register              head of each bank group
+3     address sampled by the SRAM                  macro
+4     word after the pair mux and final select,    logic channel and lane
+      in the lane input register
+5     expanded PRB in the lane output register,    north edge of the lane
+      on ``demod_*``
+====  ===========================================  ========================
+
+Two stages carry long wires. At edge 1 the grant crosses about 340 um from the
+west end to the centre. With repeaters that costs about 340 ps of the 913 ps
+left after uncertainty, and the rest is enough to decode the grant and form
+the first command. At edge 2 the command reaches the farthest group head,
+about 270 um from the centre. The other stages stay within one group and its
+lane.
+
+If the first granted symbol is already complete, its first PRB leaves the lane
+output register at edge 5. A capture write to the bank of a read holds that
+read back by one cycle. The four antennas come from one FFT, so the lanes'
+writes of one PRB fall within two core cycles and at most two reads are held
+back in a row. With ``EXPAND_RES_PER_CYCLE`` = 6 the expander takes two
+cycles, which adds one more. The worst case is therefore 5 + 2 + 1 = 8 edges,
+which is the latency limit. The testbench reports the largest grant latency of
+each run that plays a complete symbol, and the drain time of the workload run.
+
+Compressor and expander
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The word format and the rounding rule are given in the interface
+specification, section "Compressed word". The compressor collects the 12 REs
+of a PRB as they leave the FIFO. A PRB arrives at most every 12 ``fe_clk``
+cycles, which is about 52 core cycles, so the compressor can work on a few REs
+per cycle and is sized for area rather than speed. It tests each candidate
+exponent on the rounded values instead of deriving the exponent from the
+largest magnitude, because rounding can carry a value past the 9-bit range
+(511 with e = 1 rounds to 256). Writes of one lane are at least 8 cycles
+apart.
+
+The expander shifts each mantissa left by the exponent into a 16-bit value. It
+produces ``EXPAND_RES_PER_CYCLE`` REs per cycle, 12 as planned, so a whole PRB
+is expanded between the lane input and output registers.
+
+Memory map and ring
+-------------------
+
+Each antenna owns one bank group. PRB p of a symbol held in ring slot s goes
+to bank ``p mod 4`` at row ``69 s + p div 4``, as the interface
+specification states in section "Ring and memory map". The three ring slots
+take rows 0 to 206, and rows 207 to 255 are not used. Within a group, banks 0
+and 1 form the west pair and banks 2 and 3 the east pair. The pair mux selects
+on bit 0 of the bank and the lane's final select (``rd_pair``) on bit 1.
+
+The calendar's ring table holds, for each ring slot, the slot and symbol
+number it answers for, its state (empty, in capture, complete or incomplete)
+and a complete flag from each lane.
+
+Slot calendar
+-------------
+
+The calendar's rules are given in the interface specification, sections "Slot
+calendar" and "Grants". From the outside you can read them as follows.
+
+* The calendar follows the symbol-start marks. The first lane to report a new
+  slot or symbol moves it on, and a lane that lags does not move it back.
+* At each symbol start it decides whether to capture the symbol, from the
+  capture mask of its slot or from a parked grant, and gives it the empty or
+  oldest ring slot.
+* A ring slot is readable only when all four lanes report the symbol complete.
+  A symbol that fails, or is not complete when the symbol after next begins,
+  is retired and counted in ``symbols_lost``.
+* At each slot change, ring slots that hold a symbol two or more slots back
+  are emptied, so a slot number that comes round again finds nothing old.
+* A grant's age, ``(current slot - grant_slot) mod 4``, must be 0 or 1. The
+  calendar keeps the grant's distance, ``grant_slot_offset`` less the age (-1
+  to 3), in its grant table of four entries and lowers it at each slot change.
+* One stream runs at a time. Before a parked grant starts, ``grant_ready``
+  stays low for two cycles, and a grant taken in that time is served first.
+* ``skip_request`` gives each antenna the decision for the next symbol as it
+  stands, and follows the calendar within 12 ``fe_clk`` cycles.
+
+Throughput
+----------
+
+A 273-PRB symbol on all four antennas drains in 273 cycles plus one for each
+held-back read. Each lane writes one PRB every 12 ``fe_clk`` cycles, about 52
+core cycles, and the four lanes' writes of one PRB fall within two core
+cycles. A drain therefore meets about six write windows while the next symbol
+is captured. A window holds back at most two reads. Between windows the
+stream issues about 50 reads while the write bank moves on by one, so a
+window that holds back reads is normally followed by one that holds back none.
+The planned drain is about 279 cycles, against the limit of 280. The margin is
+one or two cycles, and the workload run measures it.
+
+Clocks and modes
+----------------
+
+============  ===========  =============  ==================  =====
+clock         period (ns)  source         uncertainty (ps),   mode
+                                          setup / hold
+============  ===========  =============  ==================  =====
+``core_clk``  0.9412       modem PLL      28.2 / 8            func
+``fe_clk``    4.0691       front-end PLL  122.1 / 8           func
+``ring_clk``  10           asynchronous   300 / 8             func
+``scan_clk``  10           tester         300 / 8             shift
+============  ===========  =============  ==================  =====
+
+The modes are ``func`` and ``shift``. In ``shift`` (``test_mode`` and
+``scan_en`` high) the mux at the root of ``core_clk``, ``fe_clk`` and
+``ring_clk`` selects ``scan_clk``, and each regional gate passes the clock
+through its test enable. Timing must hold at SS (0.63 V, 100 C) and at FF, with
+a derate of 5% early and late on cells and nets. The SRAM has only a typical
+view, so its cell delays get a 10% derate and its figures are estimates.
+
+The functional clocks are asynchronous to each other. Signals cross between
+them only through the lane FIFO's Gray pointers, the synchronizers and the
+synchronized handshakes of the ring nodes. Each crossing is bounded to one
+``core_clk`` period, ignoring clock latency, and has no hold check.
+
+====================  ============  ===============  =========================
+interface             clock         external delay   left inside the block
+====================  ============  ===============  =========================
+``fft_*``             ``fe_clk``    input 1.8 ns     2.15 ns to the lane input
+                                                     register
+``skip_request``      ``fe_clk``    output 1.6 ns    2.35 ns from the lane
+                                                     register
+``grant_*``           ``core_clk``  input and        493 ps to or from the
+                                    output 420 ps    west-end registers
+``demod_*``           ``core_clk``  output 380 ps    533 ps from the lane
+                                                     output register
+``ring_in_*``,        ``ring_clk``  4.5 ns each way  5.2 ns
+``ring_out_*``
+====================  ============  ===============  =========================
+
+Port budgets count from the mean clock arrival of the port's registers, so
+insertion delay does not reduce them. Sign-off holds the registers of a port
+within 5% of the period of their mean arrival.
+
+Clocking plan
+-------------
+
+``core_clk`` enters at the west end and passes its root mux and a root buffer.
+A trunk on M6 and M7, routed at double width and double spacing, carries it
+about 355 um to a centre node between ``u_lane1`` and ``u_lane2``. From there
+an H reaches four taps. The centre node feeds two sub-nodes about 178 um away
+(between groups 0 and 1, and between groups 2 and 3), and each sub-node feeds
+two taps about 89 um further on, at the heads of its groups. All four taps are
+thus about 267 um and the same number of stages from the centre. The branches
+are matched in wire and in buffers of the trunk's type, not with delay cells,
+so that FF tracks SS. The floorplan script places the trunk and the H, and the
+tree builder builds the subtrees below the gates with a bounded skew.
+
+At each tap sit the bank group's gate, at the top level, and the lane's
+``core_clk`` pin, whose gate is the first cell inside the lane. Flops without
+a gate take their clock from branches matched to a tap. The west-end registers
+hang on a branch matched to the group 0 tap, and the calendar on a matched
+branch off the centre node. Inside the lane, the ungated flops sit on a branch
+that is balanced against the gated subtree. ``fe_clk`` has a trunk of the same
+shape without gates, and ``ring_clk`` a plain tree.
+
+===============================================  ===
+insertion at SS with 5% OCV                      ps
+===============================================  ===
+clock pin, test mux, root buffer                 45
+trunk to the centre node (about 355 um)          175
+centre node to each tap (about 267 um)           135
+regional gate                                    35
+subtree below a gate, in a lane or a bank group  120
+total, against the limit of 595                  510
+===============================================  ===
+
+All flop and SRAM clock pins of ``core_clk`` and of ``fe_clk``, in the top and
+in the four lanes, must lie within one 100 ps window at SS and at FF. The lane
+is hardened once, so its internal latency is the same in each copy and the
+window rests on matching the taps. The planned split of the window is about
+30 ps between taps and ungated branches, 50 ps within a subtree and 20 ps of
+reserve.
+
+Regions
+^^^^^^^
+
+================  ========================================  ===============
+region            contains                                  gate
+================  ========================================  ===============
+``L0`` to ``L3``  core side of lane a (compressor, write    first cell
+                  path, read input, expander)               inside the lane
+``B0`` to ``B3``  the four SRAM clock pins, arbiters and    top level, at
+                  address registers of group a              the tap
+ungated           calendar, grant input, synchronizers,     none
+                  and in each lane the FIFO read side,
+                  mark reader and lane registers
+================  ========================================  ===============
+
+At least 85% of ``core_clk`` flops and all SRAMs must sit behind a regional
+gate, so the ungated remainder must stay under 15%. A region's enable is the
+calendar's decision for it OR the region's busy term, so a gate cannot close
+while its region holds data. The busy term of a lane covers the compressor,
+the read stream and the expander, and ``demod_valid`` falls only after
+``demod_last``. That of a bank group covers an announced write and an issued
+read.
+
+The flow leaves ``test_mode`` free. The timer passes no edge through an ICG
+whose test enable is held at 1, and the flops behind it would go unrepaired.
+Sign-off's shift mode sets ``test_mode`` by case analysis.
+
+Skip-decision path
+^^^^^^^^^^^^^^^^^^
+
+The skip decision leaves one calendar register and must reach all regional
+gates in the same cycle, because the first capture write can follow in the
+next cycle. The path cannot be pipelined. The register sits at the centre
+node, with at most one duplicate for the second half fed from the same logic,
+and is clocked at leaf latency like the rest of the calendar. Its wires run
+beside the H to the taps.
+
+=====================================================  =========
+enable path at SS                                      ps
+=====================================================  =========
+period less setup uncertainty                          913
+ICG enable setup                                       -65
+gate clock ahead of the leaves (gate 35, subtree 120)  -155
+OCV on the path                                        -20
+available                                              about 670
+=====================================================  =========
+
+The register's clock-to-output and the OR with the busy term take about
+120 ps. Wiring with repeaters costs about 100 ps per 100 um at SS, so the
+300 um from the centre to the farthest gate leave about 250 ps of slack. The
+same register at the west end would be 650 um from the farthest gate and
+leave none. A bank group's gate opens for the cycle after the decision, which
+can carry the first capture write.
+
+Resets
+------
+
+What a reset of one domain alone does is given in the interface
+specification, section "Resets". It is built as follows.
+
+* Each partition that uses a domain has a ``rxbuf_sync`` for that domain's
+  reset. Assertion acts at once, and release passes two flops on the domain's
+  clock. These synchronizers are the only flops with an asynchronous clear.
+* All other flops reset synchronously from the synchronized reset, because the
+  kit's scan flops have no asynchronous reset.
+* A regional gate is forced open while its domain is in reset, so that the
+  synchronous reset reaches the flops behind it.
+* Each valid and ready output is ANDed with the synchronizer output. It falls
+  as soon as the reset is asserted, and no handshake completes at the edge at
+  which a reset is taken.
+* The lane FIFO is one reset unit. A reset of either domain clears both
+  pointers and both pointer synchronizers, and each side leaves reset only
+  after it has seen the other side's release through a synchronizer.
+
+Scan
+----
+
+The top has ten chains.
+
+=================  ===========================  ==========================
+chain              runs through                 clock trees
+=================  ===========================  ==========================
+2a (0, 2, 4, 6)    lane a, core and ring flops  ``core_clk``, ``ring_clk``
+                                                and a lockup latch
+2a+1 (1, 3, 5, 7)  lane a, fe flops             ``fe_clk``
+8, 9               the top                      ``core_clk``, ``ring_clk``
+                                                and a lockup latch
+=================  ===========================  ==========================
+
+In shift the root muxes select ``scan_clk`` and each gate opens through its
+test enable, so the 100 MHz shift clock reaches all flops. Flops are swapped
+for scan flops after the floorplan and stitched by location after a first
+global placement. No chain ends on a synchronizer's first stage, and the
+synchronizers are not scanned. ``scan_en`` is buffered as a tree.
+
+Floorplan
+---------
+
+The outline is a strip of about 740 x 156 um (5:1) between the FFT block to
+the south and the demodulator to the north. From south to north it has these
+bands.
+
+=============  ===========  ==============================================
+band           height (um)  contains
+=============  ===========  ==============================================
+south band     about 15     FFT input buffers under each lane, skip output
+                            buffers
+macro row      84           four antenna groups, west to east, each two
+                            facing pairs of SRAMs
+spine channel  about 10     ``core_clk`` and ``fe_clk`` trunks,
+                            skip-decision wires, regional gates, arbiter
+                            registers, calendar at the centre
+lane band      about 36     ``u_lane0`` to ``u_lane3``, each above its
+                            group
+north band     about 10     the top's buffers for the read port
+=============  ===========  ==============================================
+
+The west end, about 30 um wide, holds the clock roots, the grant input
+register, the ring end and the test ports. In each pair the west SRAM is
+mirrored (MY) and the east one is not, so both pin edges face a shared logic
+channel of 14 um. That channel holds the pair's arbiter drivers, its read mux
+and the hold buffers at the SRAM inputs. The control pins of the SRAM (clock,
+address, enables) lie at the north end of its pin edge, next to the spine.
+Between pairs and between groups are plain channels of at most 12 um, covered
+by placement blockages.
+
+With its halos a 14 um channel leaves row segments of about 10 um, which the
+stock tap step skips. The floorplan script finds each row segment in the logic
+channels and the spine by query and places a tap at both ends.
+
+========================================  =========
+width, west to east                       um
+========================================  =========
+west end                                  about 30
+16 SRAMs of 33.25                         532
+8 logic channels of 14                    112
+7 plain channels of about 9 (12 at most)  about 63
+total                                     about 737
+========================================  =========
+
+With the core margin the strip is about 740 um long, and the bands add up to
+about 155 um of height. A lane is about 170 um wide, the
+width of its group, so its outline is about 170 x 36 um.
+
+=====  ===============================================================
+edge   top pins
+=====  ===============================================================
+south  ``fft_*`` under each lane, ``skip_request``
+north  ``demod_*``, the slice of antenna a above lane a
+west   grant port, register ring, clocks, resets, test and scan ports
+=====  ===============================================================
+
+A lane has its read port on its north edge and all other pins on its south
+edge, facing the spine. Lanes route on M1 to M5 and the top on M1 to M7, and
+M8 and M9 carry the top's power mesh. The SRAMs block M1 to M4, so the top
+crosses the macro row on M5 to M7 or in the plain channels.
+
+Utilization
+^^^^^^^^^^^
+
+Utilization is measured on the routed layout, counting cells with taps, tree
+and repair buffers and without fill. At the top it is the top's standard cells
+and SRAMs over the core less the lane outlines, with a target of 52%. In a
+lane it is the lane's cells over its outline, with a target of 58%. The
+outline is sized from the first synthesis plus the growth that scan, tree and
+repair add, as measured in the first full pass.
+
+===========================  ================
+planned area                 um²
+===========================  ================
+core, about 740 x 156        about 115,400
+lane outlines, 4 x 170 x 36  about 24,500
+counted at the top           about 90,900
+SRAMs, 16 x 33.25 x 84       44,688
+top standard cells at 52%    about 2,600
+lane cells at 58%            about 3,550 each
+===========================  ================
+
+The SRAMs alone fill about 49% of the area counted at the top. The top's
+standard cells, including the hold buffers at the SRAM inputs and the port
+buffers, therefore have about 2,600 um², and any growth in them lengthens the
+strip.
+
+Power
+-----
+
+The static drop limit is 3% per rail at SS (19 mV at 0.63 V). The drops of
+the two levels add, so the limit is shared as 1% inside a lane and 2% at the
+top. Each SRAM is
+taken at 3 mW at SS, 48 mW for all sixteen, and the rest of the power comes
+from the activity of the workload run. The mesh on M8 and M9 covers the whole
+strip. Lanes take their supply from M5 straps, and the SRAM rails on M4 are
+reached by M5 straps.
+
+Sizing parameter
+----------------
+
+``EXPAND_RES_PER_CYCLE`` sets how many REs the expander produces per cycle and
+moves the lane's size more than any other choice. It is set in the lane, the
+same in the four copies. The planned value is 12, and 6 is the only other
+legal value. If you build with 6, one PRB takes two cycles, so the drain time
+doubles and the grant latency gains one cycle. The drain limit of 280 cycles
+can only be met at 12.
+
+Implementation flow
+-------------------
+
+The flow is one Tcl script per stage, driven by make, and each stage saves a
+checkpoint that the next one reads. The stages are synthesis, scan swap,
+floorplan and pins, power grid, placement (with chain stitching after a first
+global placement), clock tree, routing, ECO, and views and GDS.
+
+The lane is built first. Its LEF and its Liberty at SS, TT and FF, each
+Liberty written in a session of its own with one corner loaded, feed the top,
+which places the lane four times as a hard macro. The floorplan, pin, power
+grid and trunk scripts find their objects by query.
+
+Sign-off
+--------
+
+Both levels are signed off by the installed sign-off command, in modes
+``func`` and ``shift`` at SS and FF. It also holds the testbench's drain
+figure to 280 cycles and its largest grant latency to 8. The project's own
+scripts cover what the command does not measure.
+
+===========================  ============================================
+script                       checks
+===========================  ============================================
+scan shift simulation        a pattern through each of the ten chains
+four-state reset simulation  no control output is unknown after each
+                             reset
+flat timing                  the top with each lane's netlist and
+                             parasitics, at SS and FF
+per-region table             insertion, skew and enable slack of each
+                             region at SS and FF
+gating share                 at least 85% of ``core_clk`` flops and all
+                             SRAMs behind a regional gate
+utilization                  52% at the top and 58% in a lane, as defined
+                             above
+SLVT share                   at most 28% of cells
+===========================  ============================================
+
+CI runs the early sign-off on each level and holds the placed design and the
+flow's settings to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers).
+
+Ordering model
+--------------
+
+The ring's ordering rules are model-checked (``make model``), and the models
+and their findings will be described in this section.
+
+Status
+------
+
+The RTL is not frozen. The figures on this page are planned, and measured
+results are recorded in the run table as they come.
