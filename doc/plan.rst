@@ -508,8 +508,50 @@ sides, macro orientation, chains and routing layers).
 Ordering model
 --------------
 
-The ring's ordering rules are model-checked (``make model``), and the models
-and their findings will be described in this section.
+The ring's ordering rules were model-checked in Murphi before the calendar,
+stream controller and arbiter RTL was written. ``make model`` runs both models
+(about four minutes; it needs the ``rumur`` package) and fails unless each
+reports no error. The models, their sizes and what they leave out are
+described in the models' own notes beside them.
+
+=====================  ==================================================  ==========
+model                  represents                                          states
+=====================  ==================================================  ==========
+``ring_messages``      symbol starts, decisions, captures, completions,    2,779,213
+                       grants and reads between two lanes, the calendar
+                       and the arbiters; an unexpected message is an error
+``read_pipeline``      write announcement, stream controller, per-bank     480,887
+                       arbiters and read pipeline, cycle by cycle, two
+                       bank groups of two banks, independent writes
+=====================  ==================================================  ==========
+
+Both check ownership (no write and read meet at a bank), data (a played PRB is
+the one captured for its antenna, slot, symbol and PRB), order, progress
+(every granted symbol is played or counted lost) and, in the pipeline model,
+that both groups carry the same PRB on every ``demod_valid`` cycle.
+
+The models settled these rules, which the interface specification now states:
+
+* A lane raises its end event for symbol k before its start event for symbol
+  k+2, and the calendar takes an end event only for a ring slot in capture.
+  The first message model found that a late end event, which names only a
+  ring slot, could otherwise credit a newer symbol that reused the slot.
+* Each granted symbol is classified by its distance from the current symbol
+  before the ring is searched, and a future symbol is never looked up. A grant
+  three slots ahead otherwise matched the previous slot's words (a planted
+  fault, caught in 18 steps).
+* The read that would reach an arbiter together with an announced write is
+  held back in every group at once. Without the hold-back a write on one
+  antenna only met a read at the first PRB of a read-back (a planted fault,
+  caught at edge 13).
+* A parked grant searches the ring when its stream starts, so a symbol evicted
+  during the two-cycle wait is lost and its ring slot is never read. A stream
+  already reading an emptied or reallocated ring slot ends with the old words.
+* In one cycle an end event is taken before a start event.
+
+The 8-cycle latency bound rests on the four antennas delivering each RE in the
+same ``fe_clk`` cycle. With independent arrivals each lane could hold a read
+once, and the bound would be 10 cycles.
 
 Status
 ------
