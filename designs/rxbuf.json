@@ -1,0 +1,65 @@
+{
+  "top": "rxbuf",
+  "files": [
+    "rtl/rxbuf_sync.v",
+    "rtl/rxbuf_clock_gate.v",
+    "rtl/rxbuf_clock_mux.v",
+    "rtl/rxbuf_sram.v",
+    "rtl/rxbuf_ring_node.v",
+    "rtl/rxbuf_lane_input.v",
+    "rtl/rxbuf_async_fifo.v",
+    "rtl/rxbuf_mark_reader.v",
+    "rtl/rxbuf_compressor.v",
+    "rtl/rxbuf_expander.v",
+    "rtl/rxbuf_skip_request.v",
+    "rtl/rxbuf_lane_registers.v",
+    "rtl/rxbuf_lane.v",
+    "rtl/rxbuf_grant_input.v",
+    "rtl/rxbuf_stream.v",
+    "rtl/rxbuf_calendar.v",
+    "rtl/rxbuf_top_registers.v",
+    "rtl/rxbuf_bank_arbiter.v",
+    "rtl/rxbuf_bank_group.v",
+    "rtl/rxbuf.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9412, "target_ns": 0.9412},
+    {"port": "fe_clk", "period_ns": 4.0691, "target_ns": 4.0691},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fe_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rxbuf_tb",
+    "files": ["sim/fakeram7_256x256.v", "model/rxbuf_model.sv", "tb/rxbuf_tb.sv"],
+    "inc": ["tb", "model"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=grant_edges",
+      "+test=cross_slot",
+      "+test=back_to_back +seed=2",
+      "+test=write_collision +seed=3",
+      "+test=skips +seed=4",
+      "+test=core_reset",
+      "+test=fe_reset +seed=5",
+      "+test=ring_reset",
+      "+test=lanes_out_of_step +seed=6",
+      "+test=compression +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rxbuf_model.sv",
+  "macros": ["fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rxbuf.mk", "sdc": ["constraints/rxbuf_func.sdc"]},
+  "goal": {"figure": "bench_drain_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Vallenar-RXBUF requirements"]}
+}
