@@ -293,9 +293,10 @@ it. Until the
 first mark after a reset, the calendar has no time base and ``grant_ready``
 stays low.
 
-At each new symbol the calendar decides whether to capture it. A symbol is
-captured when its bit in the capture mask of its slot number is set, or when a
-parked grant covers it. A captured symbol takes the ring slot that holds the
+At each new symbol the calendar decides whether to capture it, two cycles
+after the first lane's start event. A symbol is captured when its bit in the
+capture mask of its slot number is set, or when a parked grant covers it. A
+grant covers the decision only if it was taken at least two cycles before it. A captured symbol takes the ring slot that holds the
 oldest capture (an empty one first, lowest number first). The symbol that was
 there is gone from then on, except for a stream that is already reading it,
 which completes with the old data because the reads run ahead of the first
@@ -314,7 +315,8 @@ of the current one is parked and never looked up. With both rules a ring slot
 never answers for a slot number that has come round again.
 
 ``skip_request`` of each antenna tells the front end the decision for the next
-symbol as it stands: high means that the next symbol will not be captured. It
+symbol as it stands: high means that the next symbol will not be captured.
+Before the calendar has a time base it is low. It
 follows the calendar within 12 ``fe_clk`` cycles. A grant that arrives later
 can still turn the next symbol into a captured one, and the front end must
 then deliver it in full. If it does not, the symbol fails.
@@ -334,8 +336,9 @@ After a grant is taken, ``grant_ready`` is low for at least two cycles.
 A parked grant (one waiting for symbols not yet captured) does not hold
 ``grant_ready`` low.
 
-The grant is checked when it is taken. The slot age is
-``(current slot - grant_slot) mod 4`` and the distance of the target slot is
+The grant is checked at the edge at which it is taken, against the current
+slot at that edge and the ``P`` in force since the last symbol start. The slot
+age is ``(current slot - grant_slot) mod 4`` and the distance of the target slot is
 ``grant_slot_offset - age``. A grant is dropped, and ``grants_dropped``
 counts one, when any of these holds:
 
@@ -360,8 +363,8 @@ symbol's state decides when:
      - played as soon as the read port is free
    * - being captured now, or in the future
      - parked; played when its capture completes
-   * - in the past and not complete in the ring (skipped, overwritten, failed
-       or emptied)
+   * - in the past, or the current symbol, and not complete or in capture in
+       the ring (skipped, overwritten, failed or emptied)
      - not played; ``symbols_lost`` counts one
    * - capture fails or is marked incomplete while the grant waits
      - not played; ``symbols_lost`` counts one
@@ -401,7 +404,8 @@ lane announces each write one cycle ahead, and the calendar holds back a read
 of any bank that a lane is about to write, for all four antennas at once. So
 all four antennas carry the same PRB in every cycle in which ``demod_valid``
 is high. Reads and writes of different banks proceed together. If a write and
-a read of one bank met at an arbiter anyway, the write would win.
+a read of one bank met at an arbiter anyway, the write would win and that
+antenna's read would be lost.
 
 Throughput. A 273-PRB symbol on all four antennas drains in 273 cycles plus
 one for each held-back read; while the next symbol is captured this is about
@@ -501,9 +505,11 @@ Top registers (hop count 0)
      - ``time_base``
      - 0
      - RO
-     - bit 7: time base known; bits 5..4: current slot; bits 3..0: symbol
+     - bit 7: time base known; bit 6: zero; bits 5..4: current slot;
+       bits 3..0: current symbol
 
-RC counters clear on any write. A read of an unlisted address returns 0, and a
+An RC counter clears on a write to its own address, whatever the data; an
+event in the same cycle counts after the clear. A read of an unlisted address returns 0, and a
 write to one is ignored. A change of ``prb_count`` or a capture mask takes
 effect at the next symbol start; change ``prb_count`` only while no grant is
 held.
@@ -637,7 +643,8 @@ placed four times, so it has no parameter or tie-off that tells copies apart.
      - in
      - 1
      - core_clk
-     - a symbol decision is published
+     - a symbol decision is published; a level, held with the other
+       ``cal_symbol_*`` and ``cal_capture`` until the next decision
    * - ``cal_symbol_slot``, ``cal_symbol_number``
      - in
      - 2, 4
