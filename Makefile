@@ -1,0 +1,105 @@
+# Vallenar-RXBUF build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+LEVELS := rxbuf_lane rxbuf
+LEVEL ?= $(LEVELS)
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Level settings
+rxbuf_blackboxes := rxbuf_lane
+rxbuf_lane_blackboxes :=
+rxbuf_parameters ?=
+rxbuf_lane_parameters ?=
+
+# Design descriptions
+empty :=
+space := $(empty) $(empty)
+comma := ,
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
+
+# Content stamps
+# The checkout is laid anew each session, so its dates say nothing. A stage
+# depends on a stamp that is rewritten only when the content of its inputs, or
+# the words given, change.
+define content_stamp
+@mkdir -p $(@D)
+@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } | md5sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ renewed"; fi
+endef
+
+include tools/tools.mk
+
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+else
+place-% layout-% check-floorplan-%:
+	@echo "layout: no layout rules (tools/layout.mk), so $@ can't run"
+	@exit 1
+endif
+
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+model:
+	@echo "model: no model rules (formal/model.mk), so the protocol models can't run"
+	@exit 1
+endif
+
+# Inputs of the early sign-off run: the placed layout where the layout rules
+# give one, else the synthesized netlist
+early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
+early_input_rxbuf ?= $(BUILD)/rxbuf/synth.v
+
+# Stages
+.PHONY: help synth equiv early place layout signoff sim test FORCE
+FORCE:
+
+help:
+	@echo "make synth | equiv | early | place | layout | signoff [LEVEL=$(LEVELS)]"
+	@echo "make test     the checks that CI runs"
+	@echo "make model    the protocol models"
+	@echo "make sim      the bench on the RTL [TEST=workload SEED=1]"
+
+synth: $(foreach level,$(LEVEL),synth-$(level))
+synth-%: $(BUILD)/%/synth.v ;
+
+equiv: $(foreach level,$(LEVEL),equiv-$(level))
+equiv-%: $(BUILD)/eq/%/equiv.pass ;
+
+early: $(foreach level,$(LEVEL),early-$(level))
+early-%: $$(early_input_$$*)
+	@echo "early: $* on $<"
+	signoff run signoff/$*.toml --early $<
+
+place: $(foreach level,$(LEVEL),place-$(level))
+layout: $(foreach level,$(LEVEL),layout-$(level))
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+signoff-%: layout-%
+	@echo "signoff: $*"
+	signoff run signoff/$*.toml
+
+# Checks that CI runs
+test: test-bench test-place test-equiv test-early test-floorplan
+	@echo "test: every step passed"
+
+test-bench:
+	@echo "test: lock, design description and bench"
+	signoff run signoff/rxbuf.toml --only lock,design,bench
+
+test-place: place-rxbuf_lane
+
+test-equiv: equiv-rxbuf_lane
+
+test-early: early-rxbuf_lane early-rxbuf
+
+test-floorplan: check-floorplan-rxbuf_lane

@@ -1,0 +1,57 @@
+{
+  "top": "rxbuf_lane",
+  "files": [
+    "rtl/rxbuf_sync.v",
+    "rtl/rxbuf_clock_gate.v",
+    "rtl/rxbuf_ring_node.v",
+    "rtl/rxbuf_lane_input.v",
+    "rtl/rxbuf_async_fifo.v",
+    "rtl/rxbuf_mark_reader.v",
+    "rtl/rxbuf_compressor.v",
+    "rtl/rxbuf_expander.v",
+    "rtl/rxbuf_skip_request.v",
+    "rtl/rxbuf_lane_registers.v",
+    "rtl/rxbuf_lane.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9412, "target_ns": 0.9412},
+    {"port": "fe_clk", "period_ns": 4.0691, "target_ns": 4.0691},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fe_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rxbuf_tb",
+    "files": [
+      "rtl/rxbuf_clock_mux.v",
+      "rtl/rxbuf_sram.v",
+      "rtl/rxbuf_grant_input.v",
+      "rtl/rxbuf_stream.v",
+      "rtl/rxbuf_calendar.v",
+      "rtl/rxbuf_top_registers.v",
+      "rtl/rxbuf_bank_arbiter.v",
+      "rtl/rxbuf_bank_group.v",
+      "rtl/rxbuf.v",
+      "sim/fakeram7_256x256.v",
+      "model/rxbuf_model.sv",
+      "tb/rxbuf_tb.sv"
+    ],
+    "inc": ["tb", "model"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rxbuf_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/rxbuf_lane.mk", "sdc": ["constraints/rxbuf_lane_func.sdc"]},
+  "goal": {"figure": "bench_drain_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Vallenar-RXBUF requirements"]}
+}
