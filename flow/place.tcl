@@ -1,0 +1,158 @@
+# Placement
+
+source [file dirname [info script]]/load.tcl
+
+load_checkpoint scan_swap
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place globally
+global_placement -timing_driven -density $place_density
+report_setup "global placement"
+
+# Stitch the scan chains by location
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc flop_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops in stripes, west to east and back, starting at the stripe nearest the scan input.
+proc snake_order {insts start_y} {
+  global scan_stripe_height dbu
+  set stripe [expr {round($scan_stripe_height * $dbu)}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [flop_location $inst] x y
+    set band [expr {abs($y - $start_y) / $stripe}]
+    set along [expr {$band % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $band $along $inst]
+  }
+  return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Hand the scan output port from its tie cell to a buffer on the chain's last output.
+proc drive_scan_out {index from_net near} {
+  global block db scan_buffer
+  set net [port_net "scan_out\[$index\]"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIELO* [[$driver getMaster] getName]]} {
+        set in_use 0
+        foreach other [$driver getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            set in_use 1
+          }
+        }
+        if {!$in_use} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[flop_location $near]
+  $buffer setPlacementStatus PLACED
+}
+
+proc clock_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+set chain_flops 0
+set lockups 0
+set stitched [dict create]
+foreach chain $scan_chains {
+  lassign $chain index clocks
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  lassign [[$scan_in getBBox] yMin] start_y
+
+  set previous_net [port_net "scan_in\[$index\]"]
+  set previous_clock ""
+  set length 0
+  foreach clock $clocks {
+    set insts {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[$inst findITerm SI] ne "NULL" && ![dict exists $stitched $inst]} {
+        dict set stitched $inst $index
+        lappend insts $inst
+      }
+    }
+    foreach inst [snake_order $insts $start_y] {
+      set clock_now [clock_net $inst]
+      # Hold the data for half a cycle where the chain crosses to another clock tree.
+      if {$previous_clock ne "" && $previous_clock ne $clock && $length > 0} {
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_${index}_$lockups"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${index}_${lockups}_q"]
+        [$latch findITerm CLK] connect $previous_clock_net
+        [$latch findITerm D] connect $previous_net
+        [$latch findITerm Q] connect $latch_net
+        $latch setLocation {*}[flop_location $inst]
+        $latch setPlacementStatus PLACED
+        set previous_net $latch_net
+        incr lockups
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      set previous_clock $clock
+      set previous_clock_net $clock_now
+      set last_flop $inst
+      incr length
+    }
+  }
+  if {$length == 0} {
+    error "scan chain $index has no flops"
+  }
+  drive_scan_out $index $previous_net $last_flop
+  puts "Scan chain $index: $length flops"
+  incr chain_flops $length
+}
+
+# Leave no scan flop on its own output
+set unstitched 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL" && [$si getNet] eq [[$inst findITerm QN] getNet]} {
+    incr unstitched
+  }
+}
+if {$unstitched > 0} {
+  error "$unstitched scan flops are in no chain"
+}
+puts "Stitched $chain_flops flops into [llength $scan_chains] chains with $lockups lockup latches"
+
+connect_supplies
+save_checkpoint place_global
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+report_setup "placement"
+report_design_area
+
+connect_supplies
+save_checkpoint placed
+write_def $results/placed.def

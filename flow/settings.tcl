@@ -1,0 +1,32 @@
+# Kit settings
+
+# libraries
+set vt_flavors {RVT LVT SLVT}
+set kit_lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set block_lefs {}
+set block_libs {}
+set derate_late 1.05
+set derate_early 0.95
+
+# rows and tracks
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30
+set macro_halo 2.0
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# scan
+set scan_masters {DFFHQN SDFH DFFLQN SDFL}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# macros
+set sram_master fakeram7_256x256
+set lane_master rxbuf_lane
