@@ -15,14 +15,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9412, "target_ns": 0.9412},
-    {"port": "fe_clk", "period_ns": 4.0691, "target_ns": 4.0691},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 4.0691,
+      "target_ns": 4.0691
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fe_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxbuf_tb",
@@ -40,18 +64,36 @@
       "model/rxbuf_model.sv",
       "tb/rxbuf_tb.sv"
     ],
-    "inc": ["tb", "model"],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxbuf_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rxbuf_lane.mk", "sdc": ["constraints/rxbuf_lane_func.sdc"]},
-  "goal": {"figure": "bench_drain_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Vallenar-RXBUF requirements"]}
+  "flow": {
+    "config": "flow/rxbuf_lane.tcl",
+    "sdc": [
+      "constraints/rxbuf_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Vallenar-RXBUF requirements"
+    ]
+  }
 }

@@ -99,12 +99,9 @@ module rxbuf_async_fifo #(
     );
 
     // Read side
-    reg            head_valid;
-    reg  [WIDTH:0] head_data;
-    wire [4:0]     write_gray_synced;
+    wire [4:0] write_gray_synced;
 
     wire memory_empty = read_gray == write_gray_synced;
-    wire load_head = !memory_empty && (!head_valid || read_pop);
     wire [4:0] read_binary_next = read_binary + 5'd1;
 
     rxbuf_sync #(
@@ -120,27 +117,22 @@ module rxbuf_async_fifo #(
         if (!read_side_n) begin
             read_binary <= 5'd0;
             read_gray <= 5'd0;
-            head_valid <= 1'b0;
-        end else if (load_head) begin
+        end else if (read_pop) begin
             read_binary <= read_binary_next;
             read_gray <= binary_to_gray(read_binary_next);
-            head_valid <= 1'b1;
-        end else if (read_pop) begin
-            head_valid <= 1'b0;
         end
     end
 
-    // Move the oldest entry into the head register
-    always @(posedge read_clock) begin
-        if (load_head) begin
-            head_data <= memory[read_binary[3:0]];
-        end
-    end
+    // Read the oldest entry in place
+    // The entry stays put until it is popped, because the write side counts it
+    // as taken until the read pointer passes the synchronizer. Its word was
+    // written before the write pointer that shows it, so it has settled too.
+    wire [WIDTH:0] head_entry = memory[read_binary[3:0]];
 
     assign read_ready = read_side_n;
-    assign read_valid = head_valid;
-    assign read_data = head_data[WIDTH-1:0];
-    assign read_overflow = head_data[WIDTH];
+    assign read_valid = read_side_n && !memory_empty;
+    assign read_data = head_entry[WIDTH-1:0];
+    assign read_overflow = head_entry[WIDTH];
 
     // Occupancy checks
     wire [4:0] write_occupancy = write_binary - gray_to_binary(read_gray_synced);
@@ -155,6 +147,7 @@ module rxbuf_async_fifo #(
     always @(posedge read_clock) begin
         if (read_side_n) begin
             assert (read_occupancy <= 5'd16);
+            assert (!(read_pop && memory_empty));
         end
     end
 

@@ -184,6 +184,7 @@ module rxbuf_lane #(
 
     rxbuf_mark_reader u_mark_reader (
         .clock                    (core_clk),
+        .gated_clock              (gated_clock),
         .reset_n                  (core_reset_n),
         .fifo_ready               (fifo_ready),
         .fifo_valid               (fifo_valid),

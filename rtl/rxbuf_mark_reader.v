@@ -2,6 +2,7 @@
 
 module rxbuf_mark_reader (
     input             clock,
+    input             gated_clock,
     input             reset_n,
 
     input             fifo_ready,
@@ -270,7 +271,9 @@ module rxbuf_mark_reader (
     end
 
     // Hand REs to the compressor
-    always @(posedge clock) begin
+    // These registers run on the lane's gated clock, whose enable the busy term
+    // raises from registered state a cycle before every load.
+    always @(posedge gated_clock) begin
         if (!reset_n) begin
             re_valid <= 1'b0;
             re_index <= 4'd0;
@@ -288,7 +291,7 @@ module rxbuf_mark_reader (
         end
     end
 
-    always @(posedge clock) begin
+    always @(posedge gated_clock) begin
         if (hand_now) begin
             re_i <= fifo_i;
             re_q <= fifo_q;
@@ -341,14 +344,72 @@ module rxbuf_mark_reader (
     assign evt_start_symbol = symbol_number;
     assign evt_end_valid = end_pulse & reset_n;
 
-    assign busy = symbol_open || re_valid;
+    // Keep the lane clock running for the hand-over
+    // A capture decision held for the symbol at the head can start the hand-over
+    // in any cycle, and the gate passes only the edge after its enable rises.
+    wire capture_pending = state == STATE_WAIT && decision_valid && decision_capture;
+
+    assign busy = capture_pending || symbol_open || re_valid;
 
     // Invariants
     always @(posedge clock) begin
         if (reset_n) begin
             assert (wait_count <= DECISION_WAIT_LIMIT);
             assert (!(hand_now && !fifo_pop));
+            assert (!(hand_now && !busy));
             assert (!(symbol_written && written_pending));
+        end
+    end
+
+    // Track captures awaiting their end
+    // These registers feed only the assertions below, so synthesis drops them.
+    // A failure ends the newest capture and a completion the oldest.
+    reg       older_valid;
+    reg [1:0] older_ring_slot;
+    reg       older_next_started;
+    reg       newer_valid;
+    reg [1:0] newer_ring_slot;
+    reg       newer_next_started;
+
+    wire capture_begin = decision_used && decision_capture;
+    wire end_newer = evt_end_valid && !evt_end_ok && newer_valid;
+    wire end_older = evt_end_valid && !end_newer;
+    wire [1:0] ended_ring_slot = end_newer ? newer_ring_slot : older_ring_slot;
+
+    // Close the gap left by an end
+    wire       kept_older_valid = end_older ? newer_valid : older_valid;
+    wire [1:0] kept_older_ring_slot = end_older ? newer_ring_slot : older_ring_slot;
+    wire       kept_older_next_started = end_older ? newer_next_started : older_next_started;
+    wire       kept_newer_valid = newer_valid && !evt_end_valid;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            older_valid <= 1'b0;
+            older_ring_slot <= 2'd0;
+            older_next_started <= 1'b0;
+            newer_valid <= 1'b0;
+            newer_ring_slot <= 2'd0;
+            newer_next_started <= 1'b0;
+        end else begin
+            older_valid <= kept_older_valid || capture_begin;
+            older_ring_slot <= kept_older_valid ? kept_older_ring_slot : decision_ring_slot;
+            older_next_started <= kept_older_valid && (kept_older_next_started || evt_start_valid);
+            newer_valid <= kept_newer_valid || (kept_older_valid && capture_begin);
+            newer_ring_slot <= kept_newer_valid ? newer_ring_slot : decision_ring_slot;
+            newer_next_started <= kept_newer_valid && (newer_next_started || evt_start_valid);
+        end
+    end
+
+    // Check the end of every capture
+    // An end in the cycle of the second start after a capture is in time,
+    // because the calendar takes the end first.
+    always @(posedge clock) begin
+        if (reset_n) begin
+            assert (!(evt_end_valid && !older_valid));
+            assert (!(evt_end_valid && evt_end_ring_slot != ended_ring_slot));
+            assert (!(evt_start_valid && kept_older_valid && kept_older_next_started));
+            assert (!(evt_start_valid && kept_newer_valid && newer_next_started));
+            assert (!(capture_begin && kept_newer_valid));
         end
     end
 
