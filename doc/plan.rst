@@ -62,8 +62,10 @@ RE with its marks into a 16-entry FIFO with Gray-coded pointers. On the
 ``core_clk`` side the mark reader takes the REs out. It reports each symbol
 start to the calendar (``evt_start_*``), waits for the calendar's decision for
 that symbol, and then passes the symbol to the compressor or drops it. The
-FIFO read side and the mark reader are not gated, so symbol starts reach the
-calendar while the rest of the lane is stopped. The compressor turns each PRB
+FIFO read pointer and the mark reader's symbol tracking are not gated, so
+symbol starts reach the calendar while the rest of the lane is stopped. The
+mark reader's hand-over registers to the compressor are gated, and the mark
+reader opens the lane gate as soon as a decision to capture arrives. The compressor turns each PRB
 into one word. The lane announces the write (``wr_announce_*``) one cycle
 before it presents the word (``wr_*``) to its bank group, and the arbiter
 writes it into the bank and row that the memory map gives.
@@ -265,20 +267,23 @@ Regions
 ================  ========================================  ===============
 region            contains                                  gate
 ================  ========================================  ===============
-``L0`` to ``L3``  core side of lane a (compressor, write    first cell
-                  path, read input, expander)               inside the lane
+``L0`` to ``L3``  core side of lane a (RE hand-over,        first cell
+                  compressor, write path, read input,       inside the lane
+                  expander)
 ``B0`` to ``B3``  the four SRAM clock pins, arbiters and    top level, at
                   address registers of group a              the tap
 ungated           calendar, grant input, synchronizers,     none
-                  and in each lane the FIFO read side,
-                  mark reader and lane registers
+                  and in each lane the FIFO read pointer,
+                  the mark reader's symbol tracking and
+                  the lane registers
 ================  ========================================  ===============
 
 At least 85% of ``core_clk`` flops and all SRAMs must sit behind a regional
 gate, so the ungated remainder must stay under 15%. A region's enable is the
 calendar's decision for it OR the region's busy term, so a gate cannot close
-while its region holds data. The busy term of a lane covers the compressor,
-the read stream and the expander, and ``demod_valid`` falls only after
+while its region holds data. The busy term of a lane covers a pending capture
+decision, the RE hand-over, the compressor, the read stream and the
+expander, and ``demod_valid`` falls only after
 ``demod_last``. That of a bank group covers an announced write and an issued
 read.
 
