@@ -519,16 +519,16 @@ stream controller and arbiter RTL was written. ``make model`` runs both models
 reports no error. The models, their sizes and what they leave out are
 described in the models' own notes beside them.
 
-=====================  ==================================================  ==========
-model                  represents                                          states
-=====================  ==================================================  ==========
-``ring_messages``      symbol starts, decisions, captures, completions,    2,779,213
+=====================  ======================================================  ==========
+model                  represents                                              states
+=====================  ======================================================  ==========
+``ring_messages``      symbol starts, decisions, captures, completions,        2,779,213
                        grants and reads between two lanes, the calendar
                        and the arbiters; an unexpected message is an error
-``read_pipeline``      write announcement, stream controller, per-bank     480,887
+``read_pipeline``      write announcement, stream controller, per-bank         480,887
                        arbiters and read pipeline, cycle by cycle, two
                        bank groups of two banks, independent writes
-=====================  ==================================================  ==========
+=====================  ======================================================  ==========
 
 Both check ownership (no write and read meet at a bank), data (a played PRB is
 the one captured for its antenna, slot, symbol and PRB), order, progress
