@@ -58,7 +58,7 @@ $(BUILD)/%/power_grid.odb: $(BUILD)/%/taps.odb $(BUILD)/%/power_grid.stamp
 $(BUILD)/%/scan_swap.odb: $(BUILD)/%/power_grid.odb $(BUILD)/%/scan_swap.stamp
 	$(call layout_run,$*,flow/scan_swap.tcl)
 
-$(BUILD)/%/placed.odb $(BUILD)/%/placed.def &: $(BUILD)/%/scan_swap.odb $(BUILD)/%/place.stamp
+$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v &: $(BUILD)/%/scan_swap.odb $(BUILD)/%/place.stamp
 	$(call layout_run,$*,flow/place.tcl)
 
 $(BUILD)/rxbuf/clock_trunk.odb: $(BUILD)/rxbuf/placed.odb flow/clock_trunk.tcl
@@ -90,3 +90,11 @@ lane-views: $(LANE_VIEWS)
 
 check-floorplan-%: $(BUILD)/%/placed.def scripts/check_floorplan.tcl
 	$(call layout_run,$*,scripts/check_floorplan.tcl)
+
+# Hold the placed layout to its constraints, supplies and macros, one session a mode
+$(BUILD)/%/placed.checked: $(BUILD)/%/placed.odb flow/check_placed.tcl constraints/%_func.sdc constraints/%_shift.sdc
+	$(call layout_run,$*,flow/check_placed.tcl,CHECK_MODE=func,_func)
+	$(call layout_run,$*,flow/check_placed.tcl,CHECK_MODE=shift,_shift)
+	@touch $@
+
+check-placed-%: $(BUILD)/%/placed.checked ;
