@@ -74,6 +74,7 @@ synth-%: $(BUILD)/%/synth.v ;
 
 equiv: $(foreach level,$(LEVEL),equiv-$(level))
 equiv-%: $(BUILD)/eq/%/equiv.pass ;
+equiv-placed-%: $(BUILD)/eq/%/placed_equiv.pass ;
 
 early: $(foreach level,$(LEVEL),early-$(level))
 early-%: $$(early_input_$$*)
@@ -93,13 +94,18 @@ test: test-bench test-place test-equiv test-early test-floorplan
 	@echo "test: every step passed"
 
 test-bench:
-	@echo "test: lock, design description and bench"
-	signoff run signoff/rxbuf.toml --only lock,design,bench
+	@echo "test: lock, design description, bench and mutants"
+	signoff run signoff/rxbuf.toml --only lock,design,bench,mutants --out $(BUILD)/test/bench
 
-test-place: place-rxbuf_lane
+test-place: check-placed-rxbuf_lane
 
-test-equiv: equiv-rxbuf_lane
+test-equiv: equiv-placed-rxbuf_lane
 
-test-early: early-rxbuf_lane early-rxbuf
+# The lane is placed here; the top is held to its constraints on its netlist.
+test-early: $(BUILD)/rxbuf_lane/placed.def $(BUILD)/rxbuf/synth.v
+	@echo "test: early sign-off of the lane on its placed layout"
+	signoff run signoff/rxbuf_lane.toml --early $(BUILD)/rxbuf_lane/placed.def --out $(BUILD)/test/early_rxbuf_lane
+	@echo "test: early sign-off of the top on its netlist"
+	signoff run signoff/rxbuf.toml --early $(BUILD)/rxbuf/synth.v --out $(BUILD)/test/early_rxbuf
 
 test-floorplan: check-floorplan-rxbuf_lane

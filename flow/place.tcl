@@ -156,3 +156,7 @@ report_design_area
 connect_supplies
 save_checkpoint placed
 write_def $results/placed.def
+
+# Write the placed netlist for the equivalence check
+# Taps have no function and no timing view, so they stay out of it.
+write_verilog -remove_cells {TAPCELL*} $results/placed.v
