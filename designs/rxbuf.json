@@ -24,20 +24,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9412, "target_ns": 0.9412},
-    {"port": "fe_clk", "period_ns": 4.0691, "target_ns": 4.0691},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 4.0691,
+      "target_ns": 4.0691
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fe_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxbuf_tb",
-    "files": ["sim/fakeram7_256x256.v", "model/rxbuf_model.sv", "tb/rxbuf_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "sim/fakeram7_256x256.v",
+      "model/rxbuf_model.sv",
+      "tb/rxbuf_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -52,14 +87,31 @@
       "+test=fe_reset +seed=5",
       "+test=ring_reset",
       "+test=lanes_out_of_step +seed=6",
-      "+test=compression +seed=7"
+      "+test=compression +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxbuf_model.sv",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "rxbuf_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxbuf.mk", "sdc": ["constraints/rxbuf_func.sdc"]},
-  "goal": {"figure": "bench_drain_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Vallenar-RXBUF requirements"]}
+  "flow": {
+    "config": "flow/rxbuf.tcl",
+    "sdc": [
+      "constraints/rxbuf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Vallenar-RXBUF requirements"
+    ]
+  }
 }

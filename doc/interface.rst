@@ -227,6 +227,10 @@ starts first, or when the lane's FIFO is reset during the symbol. A failed
 symbol is never played, and the REs after the failure are discarded until the
 next symbol start.
 
+Symbol starts must be at least 12 ``fe_clk`` cycles apart. ``prb_errors``
+counts only in symbols that are captured, and a PRB cut short by a FIFO reset
+is not counted.
+
 The front end must deliver the first RE of every symbol, with its
 ``fft_sym_start`` mark, also in symbols that are skipped. The calendar takes
 its time base only from these marks. The other REs of a skipped symbol may be
@@ -316,7 +320,9 @@ never answers for a slot number that has come round again.
 
 ``skip_request`` of each antenna tells the front end the decision for the next
 symbol as it stands: high means that the next symbol will not be captured.
-Before the calendar has a time base it is low. It
+Before the calendar has a time base it is low. A write to a capture mask
+shows in ``skip_request`` at once, while the capture decision for a symbol
+uses the mask as it is at that symbol's start. It
 follows the calendar within 12 ``fe_clk`` cycles. A grant that arrives later
 can still turn the next symbol into a captured one, and the front end must
 then deliver it in full. If it does not, the symbol fails.
@@ -332,7 +338,10 @@ both sampled high. ``grant_ready`` is high only while all of these hold:
   the calendar,
 * the grant table (4 entries) has a free entry.
 
-After a grant is taken, ``grant_ready`` is low for at least two cycles.
+After a grant is taken, ``grant_ready`` is low for at least two cycles. A
+stream counts as running until its last read command is issued, so
+``grant_ready`` can rise while its last PRBs are still on their way to the
+read port.
 A parked grant (one waiting for symbols not yet captured) does not hold
 ``grant_ready`` low.
 
@@ -369,11 +378,15 @@ symbol's state decides when:
    * - capture fails or is marked incomplete while the grant waits
      - not played; ``symbols_lost`` counts one
 
-Nothing appears at the read port for a symbol that is not played. The
+``symbols_lost`` counts every granted symbol that is not played, including
+a parked symbol whose time passed without a capture and a complete symbol
+overwritten while its grant waited for the read port. Nothing appears at the
+read port for a symbol that is not played. The
 demodulator sees which symbols arrive from ``demod_slot`` and
 ``demod_symbol``.
 
-Latency. If a grant is taken at edge 0 and its first symbol is complete, the
+Latency. The bound applies to a grant whose first symbol is complete when it
+is taken. If a grant is taken at edge 0 and its first symbol is complete, the
 first PRB leaves the output register at edge 5 (``demod_valid`` is sampled
 high at edge 6). Capture writes can hold a read back for a cycle. The four
 antennas come from one FFT and deliver each RE in the same ``fe_clk`` cycle,
@@ -390,7 +403,7 @@ grant taken in the meantime reaches it. Such a grant is played first if its
 symbol is complete. Among parked grants the oldest is played first. The ring
 is searched for a parked grant's symbol when its stream starts, so a symbol
 evicted during the wait is counted lost. A grant with several complete
-symbols plays them back to back. At each symbol boundary of a stream the next
+symbols plays them back to back, ahead of other parked grants. At each symbol boundary of a stream the next
 granted symbol is classified again; if it is not complete, the stream ends,
 the grant stays parked, and it waits the two cycles again when it becomes
 playable. Emptying or reallocating a ring slot does not stop a stream that
@@ -456,7 +469,8 @@ its last byte. A read is carried out once its address byte has arrived, and a
 write once its data byte has arrived; a frame cut short after its header
 still comes back with done set, so a short frame must not be sent. A node whose
 core side left reset less than three ring cycles ago passes frames with done
-clear. A read returns, in byte 2, the value captured by the previous
+clear. A write frame comes back with its data byte unchanged. A ring reset
+clears every node's captured read value to 0; a core reset leaves it. A read returns, in byte 2, the value captured by the previous
 read addressed to the same node, and captures the addressed register for the
 next one. Reads to one node must be at least 8 ring cycles apart.
 
@@ -573,7 +587,8 @@ pointers and both pointer synchronizers, and each side leaves reset only after
 the other side's release has passed a synchronizer. After release the core
 side discards REs until the next symbol start. An RE presented in the first
 four ``fe_clk`` cycles after ``fe_rst_n`` or ``core_rst_n`` rises may be
-discarded. A ring frame whose first byte comes in the first two ``ring_clk``
+discarded. A symbol whose start falls in that window may therefore be kept by
+some lanes and not by others; it is then incomplete and never played. A ring frame whose first byte comes in the first two ``ring_clk``
 cycles after ``ring_rst_n`` rises is lost.
 
 Lane partition ports
