@@ -57,14 +57,14 @@ work began, and later cases were added in the same way.
        B, taken one cycle later, gives its first PRB near cycle 840.
      - ``grant_ready`` is high only when a grant could start at once, later
        grants are parked, and latency counts from the handshake.
-     - ``grant_queue``
+     - ``back_to_back``
    * - DR6
      - moderate
      - With ``EXPAND_RES_PER_CYCLE`` = 6 the first PRB left at edge 7, and
        two held-back reads made it edge 9.
      - The grant is decoded in the cycle it reaches the calendar. Nominal
        edge 5, worst case 8.
-     - ``collisions``, latency figure in each run
+     - ``write_collision``, latency figure in each run
    * - DR7
      - moderate
      - Group 0's write wins bank b while group 3 reads PRB p. Unless the hold
@@ -73,7 +73,7 @@ work began, and later cases were added in the same way.
      - Lanes announce writes a cycle ahead to the stream controller, which
        holds the read for all groups. The model has two groups of two banks
        with independent writes.
-     - ``make model``, ``collisions``
+     - ``make model``, ``write_collision``
    * - DR8
      - moderate
      - A grant from PRB 272 with count 5 reads another symbol's rows or the
@@ -139,14 +139,14 @@ work began, and later cases were added in the same way.
      - A queued symbol can start in the cycle a new grant is taken.
      - The calendar lowers ``grant_ready`` and waits two cycles before
        starting a queued stream. A grant taken meanwhile is served first.
-     - ``grant_queue``
+     - ``back_to_back``
    * - R5
      - serious
      - Lanes can leave reset on different cycles, so one lane may lack a
        symbol that the others hold.
      - A ring slot is readable only when all four lanes report the symbol
        complete.
-     - ``lanes_apart``
+     - ``lanes_out_of_step``
    * - R6
      - moderate
      - A configuration write to a gated lane is lost.
