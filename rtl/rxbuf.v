@@ -133,7 +133,8 @@ module rxbuf #(
     wire [3:0]    cal_symbol_number;
     wire          cal_capture;
     wire [1:0]    cal_ring_slot;
-    wire          cal_next_capture;
+    wire          cal_next_capture_west;
+    wire          cal_next_capture_east;
     wire [8:0]    cal_prb_count;
 
     // Read command to every bank group
@@ -152,31 +153,22 @@ module rxbuf #(
     wire          time_base_known;
     wire [1:0]    time_base_slot;
     wire [3:0]    time_base_symbol;
-    wire [1:0]    next_slot;
-    wire [3:0]    next_symbol;
 
     // Grant input
     wire          accept_allowed;
     wire          held_valid;
-    wire          held_bad;
-    wire [1:0]    held_target;
-    wire [2:0]    held_distance;
-    wire          held_lookup;
+    wire [1:0]    held_slot;
+    wire [1:0]    held_slot_offset;
     wire [3:0]    held_start_symbol;
-    wire [3:0]    held_end_symbol;
-    wire [3:0]    held_follow_symbol;
-    wire          held_follow_lookup;
+    wire [3:0]    held_length;
     wire [8:0]    held_prb_start;
     wire [8:0]    held_prb_count;
 
     rxbuf_grant_input u_grant_input (
         .clock              (core_clock),
         .reset_n            (core_reset_n),
+        .core_rst_n         (core_rst_n),
         .accept_allowed     (accept_allowed),
-        .current_slot       (time_base_slot),
-        .next_slot          (next_slot),
-        .next_symbol        (next_symbol),
-        .prb_count          (cal_prb_count),
         .grant_valid        (grant_valid),
         .grant_ready        (grant_ready),
         .grant_slot         (grant_slot),
@@ -186,14 +178,10 @@ module rxbuf #(
         .grant_prb_start    (grant_prb_start),
         .grant_prb_count    (grant_prb_count),
         .held_valid         (held_valid),
-        .held_bad           (held_bad),
-        .held_target        (held_target),
-        .held_distance      (held_distance),
-        .held_lookup        (held_lookup),
+        .held_slot          (held_slot),
+        .held_slot_offset   (held_slot_offset),
         .held_start_symbol  (held_start_symbol),
-        .held_end_symbol    (held_end_symbol),
-        .held_follow_symbol (held_follow_symbol),
-        .held_follow_lookup (held_follow_lookup),
+        .held_length        (held_length),
         .held_prb_start     (held_prb_start),
         .held_prb_count     (held_prb_count)
     );
@@ -202,52 +190,47 @@ module rxbuf #(
     rxbuf_calendar #(
         .EXPAND_RES_PER_CYCLE (EXPAND_RES_PER_CYCLE)
     ) u_calendar (
-        .clock               (core_clock),
-        .reset_n             (core_reset_n),
-        .evt_start_valid     (evt_start_valid),
-        .evt_start_slot      (evt_start_slot),
-        .evt_start_symbol    (evt_start_symbol),
-        .evt_end_valid       (evt_end_valid),
-        .evt_end_ok          (evt_end_ok),
-        .evt_end_ring_slot   (evt_end_ring_slot),
-        .wr_announce_valid   (wr_announce_valid),
-        .wr_announce_bank    (wr_announce_bank),
-        .grant_valid         (held_valid),
-        .grant_bad           (held_bad),
-        .grant_target        (held_target),
-        .grant_distance      (held_distance),
-        .grant_lookup        (held_lookup),
-        .grant_start_symbol  (held_start_symbol),
-        .grant_end_symbol    (held_end_symbol),
-        .grant_follow_symbol (held_follow_symbol),
-        .grant_follow_lookup (held_follow_lookup),
-        .grant_prb_start     (held_prb_start),
-        .grant_prb_count     (held_prb_count),
-        .accept_allowed      (accept_allowed),
-        .capture_mask        (capture_mask),
-        .prb_count_setting   (prb_count_setting),
-        .grant_dropped       (grant_dropped),
-        .symbols_lost        (symbols_lost),
-        .time_base_known     (time_base_known),
-        .time_base_slot      (time_base_slot),
-        .time_base_symbol    (time_base_symbol),
-        .next_slot           (next_slot),
-        .next_symbol         (next_symbol),
-        .cal_enable_west     (cal_enable_west),
-        .cal_enable_east     (cal_enable_east),
-        .cal_symbol_valid    (cal_symbol_valid),
-        .cal_symbol_slot     (cal_symbol_slot),
-        .cal_symbol_number   (cal_symbol_number),
-        .cal_capture         (cal_capture),
-        .cal_ring_slot       (cal_ring_slot),
-        .cal_next_capture    (cal_next_capture),
-        .cal_prb_count       (cal_prb_count),
-        .command_valid       (command_valid),
-        .command_row         (command_row),
-        .command_prb         (command_prb),
-        .command_slot        (command_slot),
-        .command_symbol      (command_symbol),
-        .command_last        (command_last)
+        .clock                 (core_clock),
+        .reset_n               (core_reset_n),
+        .evt_start_valid       (evt_start_valid),
+        .evt_start_slot        (evt_start_slot),
+        .evt_start_symbol      (evt_start_symbol),
+        .evt_end_valid         (evt_end_valid),
+        .evt_end_ok            (evt_end_ok),
+        .evt_end_ring_slot     (evt_end_ring_slot),
+        .wr_announce_valid     (wr_announce_valid),
+        .wr_announce_bank      (wr_announce_bank),
+        .grant_valid           (held_valid),
+        .grant_slot            (held_slot),
+        .grant_slot_offset     (held_slot_offset),
+        .grant_start_symbol    (held_start_symbol),
+        .grant_length          (held_length),
+        .grant_prb_start       (held_prb_start),
+        .grant_prb_count       (held_prb_count),
+        .accept_allowed        (accept_allowed),
+        .capture_mask          (capture_mask),
+        .prb_count_setting     (prb_count_setting),
+        .grant_dropped         (grant_dropped),
+        .symbols_lost          (symbols_lost),
+        .time_base_known       (time_base_known),
+        .time_base_slot        (time_base_slot),
+        .time_base_symbol      (time_base_symbol),
+        .cal_enable_west       (cal_enable_west),
+        .cal_enable_east       (cal_enable_east),
+        .cal_symbol_valid      (cal_symbol_valid),
+        .cal_symbol_slot       (cal_symbol_slot),
+        .cal_symbol_number     (cal_symbol_number),
+        .cal_capture           (cal_capture),
+        .cal_ring_slot         (cal_ring_slot),
+        .cal_next_capture_west (cal_next_capture_west),
+        .cal_next_capture_east (cal_next_capture_east),
+        .cal_prb_count         (cal_prb_count),
+        .command_valid         (command_valid),
+        .command_row           (command_row),
+        .command_prb           (command_prb),
+        .command_slot          (command_slot),
+        .command_symbol        (command_symbol),
+        .command_last          (command_last)
     );
 
     // Top ring node and registers
@@ -325,7 +308,7 @@ module rxbuf #(
         .cal_symbol_number (cal_symbol_number),
         .cal_capture       (cal_capture),
         .cal_ring_slot     (cal_ring_slot),
-        .cal_next_capture  (cal_next_capture),
+        .cal_next_capture  (cal_next_capture_west),
         .cal_prb_count     (cal_prb_count),
         .evt_start_valid   (evt_start_valid[0]),
         .evt_start_slot    (evt_start_slot[1:0]),
@@ -385,7 +368,7 @@ module rxbuf #(
         .cal_symbol_number (cal_symbol_number),
         .cal_capture       (cal_capture),
         .cal_ring_slot     (cal_ring_slot),
-        .cal_next_capture  (cal_next_capture),
+        .cal_next_capture  (cal_next_capture_west),
         .cal_prb_count     (cal_prb_count),
         .evt_start_valid   (evt_start_valid[1]),
         .evt_start_slot    (evt_start_slot[3:2]),
@@ -445,7 +428,7 @@ module rxbuf #(
         .cal_symbol_number (cal_symbol_number),
         .cal_capture       (cal_capture),
         .cal_ring_slot     (cal_ring_slot),
-        .cal_next_capture  (cal_next_capture),
+        .cal_next_capture  (cal_next_capture_east),
         .cal_prb_count     (cal_prb_count),
         .evt_start_valid   (evt_start_valid[2]),
         .evt_start_slot    (evt_start_slot[5:4]),
@@ -505,7 +488,7 @@ module rxbuf #(
         .cal_symbol_number (cal_symbol_number),
         .cal_capture       (cal_capture),
         .cal_ring_slot     (cal_ring_slot),
-        .cal_next_capture  (cal_next_capture),
+        .cal_next_capture  (cal_next_capture_east),
         .cal_prb_count     (cal_prb_count),
         .evt_start_valid   (evt_start_valid[3]),
         .evt_start_slot    (evt_start_slot[7:6]),
@@ -535,6 +518,7 @@ module rxbuf #(
         .core_clock        (core_clock),
         .test_mode         (test_mode),
         .reset_n           (core_reset_n),
+        .core_rst_n        (core_rst_n),
         .cal_enable        (cal_enable_west),
         .wr_announce_valid (wr_announce_valid[0]),
         .wr_announce_bank  (wr_announce_bank[1:0]),
@@ -563,6 +547,7 @@ module rxbuf #(
         .core_clock        (core_clock),
         .test_mode         (test_mode),
         .reset_n           (core_reset_n),
+        .core_rst_n        (core_rst_n),
         .cal_enable        (cal_enable_west),
         .wr_announce_valid (wr_announce_valid[1]),
         .wr_announce_bank  (wr_announce_bank[3:2]),
@@ -591,6 +576,7 @@ module rxbuf #(
         .core_clock        (core_clock),
         .test_mode         (test_mode),
         .reset_n           (core_reset_n),
+        .core_rst_n        (core_rst_n),
         .cal_enable        (cal_enable_east),
         .wr_announce_valid (wr_announce_valid[2]),
         .wr_announce_bank  (wr_announce_bank[5:4]),
@@ -619,6 +605,7 @@ module rxbuf #(
         .core_clock        (core_clock),
         .test_mode         (test_mode),
         .reset_n           (core_reset_n),
+        .core_rst_n        (core_rst_n),
         .cal_enable        (cal_enable_east),
         .wr_announce_valid (wr_announce_valid[3]),
         .wr_announce_bank  (wr_announce_bank[7:6]),

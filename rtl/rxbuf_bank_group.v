@@ -4,6 +4,7 @@ module rxbuf_bank_group (
     input          core_clock,
     input          test_mode,
     input          reset_n,
+    input          core_rst_n,
     input          cal_enable,
     input          wr_announce_valid,
     input  [1:0]   wr_announce_bank,
@@ -45,6 +46,10 @@ module rxbuf_bank_group (
     reg  [1:0]   meta_slot_q;
     reg  [3:0]   meta_symbol_q;
     reg          meta_last_q;
+    reg  [3:0]   announced_bank_q;
+    reg  [7:0]   announced_row_q;
+    reg  [7:0]   west_select_q;
+    reg  [7:0]   east_select_q;
 
     // Keep the clock while a write or read is anywhere in the group
     wire busy = wr_announce_valid | wr_valid | read_valid | (|sram_enable) | meta_valid_q;
@@ -57,14 +62,28 @@ module rxbuf_bank_group (
         .gated_clock (group_clock)
     );
 
+    // Take each write's bank and row from its announcement a cycle ahead.
+    // The lane drives wr_bank and wr_row late in the cycle, and the
+    // interface makes them equal to the announcement.
+    always @(posedge group_clock) begin
+        if (!reset_n) begin
+            announced_bank_q <= 4'd0;
+            announced_row_q <= 8'd0;
+        end else begin
+            announced_bank_q[0] <= wr_announce_valid & (wr_announce_bank == 2'd0);
+            announced_bank_q[1] <= wr_announce_valid & (wr_announce_bank == 2'd1);
+            announced_bank_q[2] <= wr_announce_valid & (wr_announce_bank == 2'd2);
+            announced_bank_q[3] <= wr_announce_valid & (wr_announce_bank == 2'd3);
+            if (wr_announce_valid) begin
+                announced_row_q <= wr_announce_row;
+            end
+        end
+    end
+
     // Decode requests per bank
-    wire [3:0] write_request;
+    wire [3:0] write_request = announced_bank_q;
     wire [3:0] read_request;
 
-    assign write_request[0] = wr_valid & (wr_bank == 2'd0);
-    assign write_request[1] = wr_valid & (wr_bank == 2'd1);
-    assign write_request[2] = wr_valid & (wr_bank == 2'd2);
-    assign write_request[3] = wr_valid & (wr_bank == 2'd3);
     assign read_request[0] = read_valid & (read_prb[1:0] == 2'd0);
     assign read_request[1] = read_valid & (read_prb[1:0] == 2'd1);
     assign read_request[2] = read_valid & (read_prb[1:0] == 2'd2);
@@ -75,7 +94,7 @@ module rxbuf_bank_group (
         .clock         (group_clock),
         .reset_n       (reset_n),
         .write_request (write_request[0]),
-        .write_row     (wr_row),
+        .write_row     (announced_row_q),
         .read_request  (read_request[0]),
         .read_row      (read_row),
         .sram_enable   (sram_enable[0]),
@@ -88,7 +107,7 @@ module rxbuf_bank_group (
         .clock         (group_clock),
         .reset_n       (reset_n),
         .write_request (write_request[1]),
-        .write_row     (wr_row),
+        .write_row     (announced_row_q),
         .read_request  (read_request[1]),
         .read_row      (read_row),
         .sram_enable   (sram_enable[1]),
@@ -101,7 +120,7 @@ module rxbuf_bank_group (
         .clock         (group_clock),
         .reset_n       (reset_n),
         .write_request (write_request[2]),
-        .write_row     (wr_row),
+        .write_row     (announced_row_q),
         .read_request  (read_request[2]),
         .read_row      (read_row),
         .sram_enable   (sram_enable[2]),
@@ -114,7 +133,7 @@ module rxbuf_bank_group (
         .clock         (group_clock),
         .reset_n       (reset_n),
         .write_request (write_request[3]),
-        .write_row     (wr_row),
+        .write_row     (announced_row_q),
         .read_request  (read_request[3]),
         .read_row      (read_row),
         .sram_enable   (sram_enable[3]),
@@ -199,12 +218,44 @@ module rxbuf_bank_group (
         end
     end
 
+    // Give each 32-bit slice of each pair mux its own copy of bank bit 0.
+    // One register would drive 512 selects along both logic channels.
+    always @(posedge group_clock) begin
+        if (!reset_n) begin
+            west_select_q <= 8'd0;
+            east_select_q <= 8'd0;
+        end else begin
+            west_select_q <= {8{stage_prb_q[0]}};
+            east_select_q <= {8{stage_prb_q[0]}};
+        end
+    end
+
     // Pair muxes on bank bit 0
-    assign rd_pair0_data = meta_prb_q[0] ? sram_read_data[1] : sram_read_data[0];
-    assign rd_pair1_data = meta_prb_q[0] ? sram_read_data[3] : sram_read_data[2];
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : pair_mux
+            assign rd_pair0_data[32*slice +: 32] = west_select_q[slice] ? sram_read_data[1][32*slice +: 32] : sram_read_data[0][32*slice +: 32];
+            assign rd_pair1_data[32*slice +: 32] = east_select_q[slice] ? sram_read_data[3][32*slice +: 32] : sram_read_data[2][32*slice +: 32];
+        end
+    endgenerate
+
     assign rd_pair = meta_prb_q[1];
 
-    assign rd_valid = meta_valid_q & reset_n;
+    // Clear the read valid from a synchronizer of its own, next to the lane.
+    // The shared reset net reaches the east groups too late.
+    wire read_reset_n;
+
+    rxbuf_sync #(
+        .WIDTH (1)
+    ) u_read_reset_sync (
+        .clock    (core_clock),
+        .clear_n  (core_rst_n),
+        .data_in  (1'b1),
+        .data_out (read_reset_n)
+    );
+
+    assign rd_valid = meta_valid_q & read_reset_n;
     assign rd_slot = meta_slot_q;
     assign rd_symbol = meta_symbol_q;
     assign rd_prb = meta_prb_q;

@@ -16,14 +16,10 @@ module rxbuf_calendar #(
     input  [7:0]  wr_announce_bank,
 
     input         grant_valid,
-    input         grant_bad,
-    input  [1:0]  grant_target,
-    input  [2:0]  grant_distance,
-    input         grant_lookup,
+    input  [1:0]  grant_slot,
+    input  [1:0]  grant_slot_offset,
     input  [3:0]  grant_start_symbol,
-    input  [3:0]  grant_end_symbol,
-    input  [3:0]  grant_follow_symbol,
-    input         grant_follow_lookup,
+    input  [3:0]  grant_length,
     input  [8:0]  grant_prb_start,
     input  [8:0]  grant_prb_count,
     output        accept_allowed,
@@ -35,8 +31,6 @@ module rxbuf_calendar #(
     output        time_base_known,
     output [1:0]  time_base_slot,
     output [3:0]  time_base_symbol,
-    output [1:0]  next_slot,
-    output [3:0]  next_symbol,
 
     output        cal_enable_west,
     output        cal_enable_east,
@@ -45,7 +39,8 @@ module rxbuf_calendar #(
     output [3:0]  cal_symbol_number,
     output        cal_capture,
     output [1:0]  cal_ring_slot,
-    output        cal_next_capture,
+    output        cal_next_capture_west,
+    output        cal_next_capture_east,
     output [8:0]  cal_prb_count,
 
     output        command_valid,
@@ -97,9 +92,14 @@ module rxbuf_calendar #(
     reg        known_q;
     reg [1:0]  slot_q;
     reg [3:0]  symbol_q;
+    reg [1:0]  previous_slot_q;
+    reg        successor_wraps_q;
+    reg [1:0]  successor_slot_q;
+    reg [3:0]  successor_symbol_q;
     reg        captured_q;
     reg [1:0]  decision_ring_q;
     reg [8:0]  prb_count_q;
+    reg [8:0]  previous_prb_count_q;
     reg        mark_valid_q;
     reg [1:0]  mark_slot_q;
     reg [3:0]  mark_symbol_q;
@@ -113,14 +113,26 @@ module rxbuf_calendar #(
     reg [1:0]  ring_age_q [0:2];
 
     // Grant table
-    reg [3:0]  entry_valid_q;
+    reg [3:0]  entry_valid_kept_q;
+    reg [3:0]  entry_valid_taken_q;
     reg [2:0]  entry_distance_q [0:3];
     reg [1:0]  entry_slot_q [0:3];
-    reg [3:0]  entry_next_q [0:3];
+    reg [3:0]  entry_next_kept_q [0:3];
+    reg [3:0]  entry_next_taken_q [0:3];
     reg [3:0]  entry_end_q [0:3];
     reg [8:0]  entry_prb_q [0:3];
-    reg [8:0]  entry_count_q [0:3];
+    reg [8:0]  entry_last_q [0:3];
     reg [3:0]  entry_older_q [0:3];
+    reg        follow_taken_q;
+
+    // Grant table as it stands after the last edge
+    wire [3:0] entry_valid = follow_taken_q ? entry_valid_taken_q : entry_valid_kept_q;
+    wire [3:0] entry_next [0:3];
+
+    assign entry_next[0] = follow_taken_q ? entry_next_taken_q[0] : entry_next_kept_q[0];
+    assign entry_next[1] = follow_taken_q ? entry_next_taken_q[1] : entry_next_kept_q[1];
+    assign entry_next[2] = follow_taken_q ? entry_next_taken_q[2] : entry_next_kept_q[2];
+    assign entry_next[3] = follow_taken_q ? entry_next_taken_q[3] : entry_next_kept_q[3];
 
     // Stream bookkeeping and published decisions
     reg [1:0]  stream_entry_q;
@@ -132,7 +144,8 @@ module rxbuf_calendar #(
     reg [2:0]  ring_changed_q;
     reg [1:0]  wait_q;
     reg [2:0]  lost_count_q;
-    reg        next_capture_q;
+    reg        next_capture_west_q;
+    reg        next_capture_east_q;
     reg        enable_west_q;
     reg        enable_east_q;
 
@@ -182,8 +195,8 @@ module rxbuf_calendar #(
         capture_by_grant = 1'b0;
         for (i = 0; i < 4; i = i + 1) begin
             distance_after[i] = decide ? distance_minus(entry_distance_q[i], slot_step) : entry_distance_q[i];
-            if (entry_valid_q[i] && distance_after[i] == DISTANCE_ZERO
-                && entry_next_q[i] <= mark_symbol_q && mark_symbol_q < entry_end_q[i]) begin
+            if (entry_valid[i] && distance_after[i] == DISTANCE_ZERO
+                && entry_next[i] <= mark_symbol_q && mark_symbol_q < entry_end_q[i]) begin
                 capture_by_grant = 1'b1;
             end
         end
@@ -268,7 +281,7 @@ module rxbuf_calendar #(
 
         for (i = 0; i < 4; i = i + 1) begin
             entry_future[i] = (!entry_distance_q[i][2] && entry_distance_q[i] != DISTANCE_ZERO)
-                              || (entry_distance_q[i] == DISTANCE_ZERO && entry_next_q[i] > symbol_q);
+                              || (entry_distance_q[i] == DISTANCE_ZERO && entry_next[i] > symbol_q);
             entry_complete[i] = 1'b0;
             entry_capturing[i] = 1'b0;
             entry_ring[i] = 2'd0;
@@ -277,14 +290,14 @@ module rxbuf_calendar #(
                     && (entry_distance_q[i] == DISTANCE_ZERO || entry_distance_q[i] == DISTANCE_BACK)
                     && ring_state_q[r] != RING_EMPTY
                     && ring_slot_q[r] == entry_slot_q[i]
-                    && ring_symbol_q[r] == entry_next_q[i]) begin
+                    && ring_symbol_q[r] == entry_next[i]) begin
                     entry_complete[i] = ring_state_q[r] == RING_COMPLETE;
                     entry_capturing[i] = ring_state_q[r] == RING_CAPTURING;
                     entry_ring[i] = r[1:0];
                 end
             end
-            entry_playable[i] = entry_valid_q[i] && entry_complete[i];
-            entry_lost[i] = entry_valid_q[i] && !entry_complete[i] && !entry_capturing[i] && !entry_future[i];
+            entry_playable[i] = entry_valid[i] && entry_complete[i];
+            entry_lost[i] = entry_valid[i] && !entry_complete[i] && !entry_capturing[i] && !entry_future[i];
         end
     end
 
@@ -311,6 +324,69 @@ module rxbuf_calendar #(
             end
         end
     end
+
+    // Check the held grant's fields against P as it stood at the handshake
+    // edge. The range test is start + count + (511 - P) >= 512.
+    wire [1:0]  grant_target = grant_slot + grant_slot_offset;
+    wire [3:0]  grant_follow_symbol = grant_start_symbol + 4'd1;
+    wire [4:0]  grant_symbol_end = {1'b0, grant_start_symbol} + {1'b0, grant_length};
+    wire [10:0] grant_prb_excess = {2'b00, grant_prb_start} + {2'b00, grant_prb_count} + {2'b00, ~previous_prb_count_q};
+    wire        grant_fields_bad = grant_length == 4'd0
+                                   || grant_symbol_end > 5'd14
+                                   || grant_prb_count == 9'd0
+                                   || grant_prb_excess >= 11'd512;
+    wire [3:0]  grant_end_symbol = grant_symbol_end[3:0];
+    wire        grant_one_symbol = grant_length == 4'd1;
+    wire        grant_two_symbols = grant_length == 4'd2;
+    wire [8:0]  grant_last_prb = grant_prb_start + grant_prb_count - 9'd1;
+    wire        grant_one_prb = grant_prb_count == 9'd1;
+
+    // Decode the held grant. Tables formed from the calendar's own registers
+    // give every outcome ahead, so that the grant's fields only select. Its
+    // age counts from the slot before the handshake edge, and its distance
+    // from the slot after it.
+    reg [3:0]  age_dropped;
+    reg [2:0]  distance_table [0:15];
+    reg [15:0] distance_zero;
+    reg [15:0] distance_back;
+    reg [15:0] symbol_reached;
+
+    always @(*) begin : grant_tables
+        integer slot;
+        integer offset;
+        integer symbol;
+        reg [1:0] age;
+        reg [1:0] step;
+        reg [3:0] full;
+        reg [2:0] distance;
+
+        step = slot_q - previous_slot_q;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            age = previous_slot_q - slot[1:0];
+            age_dropped[slot] = age[1];
+            for (offset = 0; offset < 4; offset = offset + 1) begin
+                full = {2'b00, offset[1:0]} - {3'b000, age[0]} - {2'b00, step};
+                distance = (full[3] && !(full[2] && full[1])) ? DISTANCE_GONE : full[2:0];
+                distance_table[4*slot+offset] = distance;
+                distance_zero[4*slot+offset] = distance == DISTANCE_ZERO;
+                distance_back[4*slot+offset] = distance == DISTANCE_BACK;
+            end
+        end
+        for (symbol = 0; symbol < 16; symbol = symbol + 1) begin
+            symbol_reached[symbol] = symbol[3:0] <= symbol_q;
+        end
+    end
+
+    wire [3:0] grant_index = {grant_slot, grant_slot_offset};
+    wire       grant_bad = grant_fields_bad | age_dropped[grant_slot];
+    wire [2:0] grant_distance = distance_table[grant_index];
+
+    // Look up the first symbol, and the one after it, unless they lie ahead
+    wire       grant_lookup = (distance_zero[grant_index] && symbol_reached[grant_start_symbol])
+                              || distance_back[grant_index];
+    wire       grant_follow_lookup = !grant_one_symbol
+                                     && ((distance_zero[grant_index] && symbol_reached[grant_follow_symbol])
+                                         || distance_back[grant_index]);
 
     wire       grant_taken = grant_valid & ~grant_bad;
 
@@ -357,30 +433,38 @@ module rxbuf_calendar #(
         end
     end
 
-    reg        oldest_follow;
-    reg [1:0]  oldest_follow_ring;
+    // Look up the symbol after each parked grant's next one, so that the
+    // oldest grant only selects its result
+    reg [3:0]  entry_follow;
+    reg [1:0]  entry_follow_ring [0:3];
 
-    always @(*) begin : oldest_follow_lookup
+    always @(*) begin : entry_follow_lookup
+        integer i;
         integer r;
         reg [3:0] symbol;
         reg       lookup;
 
-        symbol = entry_next_q[oldest_entry] + 4'd1;
-        lookup = symbol != entry_end_q[oldest_entry]
-                 && ((entry_distance_q[oldest_entry] == DISTANCE_ZERO && symbol <= symbol_q)
-                     || entry_distance_q[oldest_entry] == DISTANCE_BACK);
-        oldest_follow = 1'b0;
-        oldest_follow_ring = 2'd0;
-        for (r = 2; r >= 0; r = r - 1) begin
-            if (lookup
-                && ring_state_q[r] == RING_COMPLETE
-                && ring_slot_q[r] == entry_slot_q[oldest_entry]
-                && ring_symbol_q[r] == symbol) begin
-                oldest_follow = 1'b1;
-                oldest_follow_ring = r[1:0];
+        for (i = 0; i < 4; i = i + 1) begin
+            symbol = entry_next[i] + 4'd1;
+            lookup = symbol != entry_end_q[i]
+                     && ((entry_distance_q[i] == DISTANCE_ZERO && symbol <= symbol_q)
+                         || entry_distance_q[i] == DISTANCE_BACK);
+            entry_follow[i] = 1'b0;
+            entry_follow_ring[i] = 2'd0;
+            for (r = 2; r >= 0; r = r - 1) begin
+                if (lookup
+                    && ring_state_q[r] == RING_COMPLETE
+                    && ring_slot_q[r] == entry_slot_q[i]
+                    && ring_symbol_q[r] == symbol) begin
+                    entry_follow[i] = 1'b1;
+                    entry_follow_ring[i] = r[1:0];
+                end
             end
         end
     end
+
+    wire       oldest_follow = entry_follow[oldest_entry];
+    wire [1:0] oldest_follow_ring = entry_follow_ring[oldest_entry];
 
     // Free grant table entry
     reg [1:0]  free_entry;
@@ -390,7 +474,7 @@ module rxbuf_calendar #(
 
         free_entry = 2'd0;
         for (i = 3; i >= 0; i = i - 1) begin
-            if (!entry_valid_q[i]) begin
+            if (!entry_valid[i]) begin
                 free_entry = i[1:0];
             end
         end
@@ -405,35 +489,47 @@ module rxbuf_calendar #(
     wire start_follow_changed = (start_follow_ring_q == 2'd0) ? ring_changed_q[0] : (start_follow_ring_q == 2'd1) ? ring_changed_q[1] : ring_changed_q[2];
     wire queued_start = (wait_q == 2'd2) & ~stream_busy & ~direct_start & start_playable_q & ~start_ring_changed;
 
-    // First row in each ring slot
-    function [7:0] first_row(input [1:0] ring_slot, input [6:0] prb_row);
+    // First row of a grant in a ring slot
+    function [7:0] ring_row(input [1:0] ring_slot, input [6:0] prb_row);
         begin
             case (ring_slot)
-                2'd0: first_row = {1'b0, prb_row};
-                2'd1: first_row = 8'd69 + {1'b0, prb_row};
-                default: first_row = 8'd138 + {1'b0, prb_row};
+                2'd0: ring_row = {1'b0, prb_row};
+                2'd1: ring_row = 8'd69 + {1'b0, prb_row};
+                default: ring_row = 8'd138 + {1'b0, prb_row};
             endcase
         end
     endfunction
 
+    // Form the held grant's row in all three ring slots while its lookup
+    // runs, which keeps the adders off that path
+    wire [7:0] direct_rows [0:2];
+
+    assign direct_rows[0] = {1'b0, grant_prb_start[8:2]};
+    assign direct_rows[1] = 8'd69 + {1'b0, grant_prb_start[8:2]};
+    assign direct_rows[2] = 8'd138 + {1'b0, grant_prb_start[8:2]};
+
+    wire [7:0] direct_row = (grant_ring == 2'd0) ? direct_rows[0] : (grant_ring == 2'd1) ? direct_rows[1] : direct_rows[2];
     wire [8:0] queued_prb = entry_prb_q[start_entry_q];
-    wire [1:0] queued_ring = start_ring_q;
-    wire [7:0] direct_row = first_row(grant_ring, grant_prb_start[8:2]);
-    wire [7:0] queued_row = first_row(queued_ring, queued_prb[8:2]);
+    wire [8:0] queued_last_prb = entry_last_q[start_entry_q];
+    wire [3:0] queued_symbol = entry_next[start_entry_q];
+    wire [7:0] queued_row = ring_row(start_ring_q, queued_prb[8:2]);
 
     wire       stream_start = direct_start | queued_start;
+    wire [1:0] start_ring = direct_start ? grant_ring : start_ring_q;
     wire [7:0] start_row = direct_start ? direct_row : queued_row;
     wire [1:0] start_slot = direct_start ? grant_target : entry_slot_q[start_entry_q];
-    wire [3:0] start_symbol = direct_start ? grant_start_symbol : entry_next_q[start_entry_q];
+    wire [3:0] start_symbol = direct_start ? grant_start_symbol : queued_symbol;
     wire [8:0] start_prb = direct_start ? grant_prb_start : queued_prb;
-    wire [8:0] start_count = direct_start ? grant_prb_count : entry_count_q[start_entry_q];
+    wire [8:0] start_last_prb = direct_start ? grant_last_prb : queued_last_prb;
+    wire       start_one_prb = direct_start ? grant_one_prb : queued_last_prb == queued_prb;
 
     // Follower for the stream, of the symbol starting now or of the running one
     wire       start_follow = direct_start ? direct_follow : (start_follow_playable_q & ~start_follow_changed);
     wire [1:0] start_follow_ring = direct_start ? direct_follow_ring : start_follow_ring_q;
+    wire [3:0] start_follow_symbol = direct_start ? grant_follow_symbol : queued_symbol + 4'd1;
     wire       follow_valid = stream_start ? start_follow : entry_playable[stream_entry_q];
     wire [1:0] follow_ring = stream_start ? start_follow_ring : entry_ring[stream_entry_q];
-    wire [3:0] follow_symbol = stream_start ? start_symbol + 4'd1 : entry_next_q[stream_entry_q];
+    wire [3:0] follow_symbol = stream_start ? start_follow_symbol : entry_next[stream_entry_q];
 
     rxbuf_stream #(
         .EXPAND_RES_PER_CYCLE (EXPAND_RES_PER_CYCLE)
@@ -441,11 +537,13 @@ module rxbuf_calendar #(
         .clock            (clock),
         .reset_n          (reset_n),
         .start            (stream_start),
+        .start_ring_slot  (start_ring),
         .start_row        (start_row),
         .start_slot       (start_slot),
         .start_symbol     (start_symbol),
         .start_prb        (start_prb),
-        .start_count      (start_count),
+        .start_last_prb   (start_last_prb),
+        .start_one_prb    (start_one_prb),
         .follow_valid     (follow_valid),
         .follow_ring_slot (follow_ring),
         .follow_symbol    (follow_symbol),
@@ -467,13 +565,20 @@ module rxbuf_calendar #(
             known_q <= 1'b0;
             slot_q <= 2'd0;
             symbol_q <= 4'd0;
+            previous_slot_q <= 2'd0;
+            successor_wraps_q <= 1'b0;
+            successor_slot_q <= 2'd0;
+            successor_symbol_q <= 4'd1;
             captured_q <= 1'b0;
             decision_ring_q <= 2'd0;
             prb_count_q <= 9'd273;
+            previous_prb_count_q <= 9'd273;
             mark_valid_q <= 1'b0;
             mark_slot_q <= 2'd0;
             mark_symbol_q <= 4'd0;
         end else begin
+            previous_slot_q <= slot_q;
+            previous_prb_count_q <= prb_count_q;
             mark_valid_q <= report_moves;
             if (report_moves) begin
                 mark_slot_q <= report_slot;
@@ -484,6 +589,9 @@ module rxbuf_calendar #(
                 known_q <= 1'b1;
                 slot_q <= mark_slot_q;
                 symbol_q <= mark_symbol_q;
+                successor_wraps_q <= mark_symbol_q >= 4'd13;
+                successor_slot_q <= (mark_symbol_q >= 4'd13) ? mark_slot_q + 2'd1 : mark_slot_q;
+                successor_symbol_q <= (mark_symbol_q >= 4'd13) ? 4'd0 : mark_symbol_q + 4'd1;
                 captured_q <= capture;
                 if (capture) begin
                     decision_ring_q <= allocate_slot;
@@ -545,68 +653,122 @@ module rxbuf_calendar #(
         end
     end
 
-    // Symbols of a grant that the stream takes in this cycle
-    wire       follow_running = follow_taken & ~stream_start;
-    wire       follow_started = follow_taken & stream_start;
-    wire [3:0] allocated_next = grant_start_symbol + {3'd0, direct_start} + {3'd0, follow_started};
-
-    reg  [1:0] entry_step [0:3];
-    reg  [3:0] entry_next_after [0:3];
+    // Step each entry for both outcomes of the stream's follow
+    reg  [3:0] next_kept [0:3];
+    reg  [3:0] next_taken [0:3];
+    reg  [3:0] valid_kept;
+    reg  [3:0] valid_taken;
 
     always @(*) begin : table_steps
         integer i;
+        reg       queued_here;
+        reg       running_here;
+        reg [3:0] next_base;
+        reg [3:0] next_one;
+        reg [3:0] next_two;
+        reg [3:0] left;
 
         for (i = 0; i < 4; i = i + 1) begin
-            entry_step[i] = 2'd0;
-            if (follow_running && stream_entry_q == i[1:0]) begin
-                entry_step[i] = 2'd1;
+            queued_here = queued_start && start_entry_q == i[1:0];
+            running_here = stream_busy && stream_entry_q == i[1:0];
+
+            // Sums past a lost symbol
+            next_base = entry_next[i] + {3'd0, entry_lost[i]};
+            next_one = next_base + 4'd1;
+            next_two = next_base + 4'd2;
+            left = entry_end_q[i] - next_base;
+
+            // Move past lost and started symbols, and free the entry after
+            // its last one
+            if (queued_here) begin
+                next_kept[i] = next_one;
+                valid_kept[i] = entry_valid[i] && left != 4'd1;
+                next_taken[i] = next_two;
+                valid_taken[i] = entry_valid[i] && left != 4'd2;
+            end else begin
+                next_kept[i] = next_base;
+                valid_kept[i] = entry_valid[i] && !(entry_lost[i] && left == 4'd0);
+                if (running_here) begin
+                    next_taken[i] = next_one;
+                    valid_taken[i] = entry_valid[i] && left != 4'd1;
+                end else begin
+                    next_taken[i] = next_base;
+                    valid_taken[i] = valid_kept[i];
+                end
             end
-            if (queued_start && start_entry_q == i[1:0]) begin
-                entry_step[i] = {follow_started, ~follow_started};
+        end
+    end
+
+    // The new grant's next symbol and whether any is left, for both
+    // outcomes of the follow
+    wire [3:0] second_symbol = grant_follow_symbol + 4'd1;
+    reg  [3:0] allocated_next_kept;
+    reg        allocated_valid_kept;
+    reg  [3:0] allocated_next_taken;
+    reg        allocated_valid_taken;
+
+    always @(*) begin
+        if (direct_start) begin
+            allocated_next_kept = grant_follow_symbol;
+            allocated_valid_kept = !grant_one_symbol;
+            allocated_next_taken = second_symbol;
+            allocated_valid_taken = !grant_two_symbols;
+        end else begin
+            allocated_next_kept = grant_start_symbol;
+            allocated_valid_kept = 1'b1;
+            if (queued_start) begin
+                allocated_next_taken = grant_follow_symbol;
+                allocated_valid_taken = !grant_one_symbol;
+            end else begin
+                allocated_next_taken = grant_start_symbol;
+                allocated_valid_taken = 1'b1;
             end
-            entry_next_after[i] = entry_next_q[i] + {2'd0, entry_step[i]} + {3'd0, entry_lost[i]};
         end
     end
 
     // Grant table update
+    // The next symbol and the valid flag are kept for both outcomes of the
+    // stream's follow and chosen after the edge. The follow waits on the
+    // lanes' write announcements, which arrive last in the cycle.
     always @(posedge clock) begin : table_update
         integer i;
 
         if (!reset_n) begin
-            entry_valid_q <= 4'd0;
+            follow_taken_q <= 1'b0;
+            entry_valid_kept_q <= 4'd0;
+            entry_valid_taken_q <= 4'd0;
             for (i = 0; i < 4; i = i + 1) begin
                 entry_distance_q[i] <= DISTANCE_ZERO;
                 entry_slot_q[i] <= 2'd0;
-                entry_next_q[i] <= 4'd0;
+                entry_next_kept_q[i] <= 4'd0;
+                entry_next_taken_q[i] <= 4'd0;
                 entry_end_q[i] <= 4'd0;
                 entry_prb_q[i] <= 9'd0;
-                entry_count_q[i] <= 9'd0;
+                entry_last_q[i] <= 9'd0;
                 entry_older_q[i] <= 4'd0;
             end
         end else begin
+            follow_taken_q <= follow_taken;
             for (i = 0; i < 4; i = i + 1) begin
                 if (grant_taken && free_entry == i[1:0]) begin
-                    entry_valid_q[i] <= allocated_next != grant_end_symbol;
+                    entry_valid_kept_q[i] <= allocated_valid_kept;
+                    entry_valid_taken_q[i] <= allocated_valid_taken;
                     entry_distance_q[i] <= decide ? distance_minus(grant_distance, slot_step) : grant_distance;
                     entry_slot_q[i] <= grant_target;
-                    entry_next_q[i] <= allocated_next;
+                    entry_next_kept_q[i] <= allocated_next_kept;
+                    entry_next_taken_q[i] <= allocated_next_taken;
                     entry_end_q[i] <= grant_end_symbol;
                     entry_prb_q[i] <= grant_prb_start;
-                    entry_count_q[i] <= grant_prb_count;
+                    entry_last_q[i] <= grant_last_prb;
                     entry_older_q[i] <= 4'd0;
                 end else begin
+                    entry_valid_kept_q[i] <= valid_kept[i];
+                    entry_valid_taken_q[i] <= valid_taken[i];
                     entry_distance_q[i] <= distance_after[i];
+                    entry_next_kept_q[i] <= next_kept[i];
+                    entry_next_taken_q[i] <= next_taken[i];
                     if (grant_taken) begin
-                        entry_older_q[i][free_entry] <= entry_valid_q[i];
-                    end
-
-                    // Move past lost and started symbols, and free the entry
-                    // after its last one
-                    if (entry_lost[i] || entry_step[i] != 2'd0) begin
-                        entry_next_q[i] <= entry_next_after[i];
-                        if (entry_next_after[i] == entry_end_q[i]) begin
-                            entry_valid_q[i] <= 1'b0;
-                        end
+                        entry_older_q[i][free_entry] <= entry_valid[i];
                     end
                 end
             end
@@ -666,11 +828,9 @@ module rxbuf_calendar #(
         end
     end
 
-    // Next symbol as the calendar now stands, for the skip requests
-    wire       successor_wraps = symbol_q >= 4'd13;
-    wire [1:0] successor_slot = successor_wraps ? slot_q + 2'd1 : slot_q;
-    wire [3:0] successor_symbol = successor_wraps ? 4'd0 : symbol_q + 4'd1;
-    wire [2:0] successor_distance = successor_wraps ? DISTANCE_ONE : DISTANCE_ZERO;
+    // Next symbol as the calendar now stands, for the skip requests. It is
+    // kept in registers beside the time base, which shortens this path.
+    wire [2:0] successor_distance = successor_wraps_q ? DISTANCE_ONE : DISTANCE_ZERO;
 
     reg        successor_granted;
 
@@ -679,39 +839,40 @@ module rxbuf_calendar #(
 
         successor_granted = 1'b0;
         for (i = 0; i < 4; i = i + 1) begin
-            if (entry_valid_q[i] && entry_distance_q[i] == successor_distance
-                && entry_next_q[i] <= successor_symbol && successor_symbol < entry_end_q[i]) begin
+            if (entry_valid[i] && entry_distance_q[i] == successor_distance
+                && entry_next[i] <= successor_symbol_q && successor_symbol_q < entry_end_q[i]) begin
                 successor_granted = 1'b1;
             end
         end
     end
 
-    // Skip decision. The same logic feeds a register for each half of the
-    // strip, so that neither has to drive the whole length.
+    // Skip decision and next capture. The same logic feeds a register for
+    // each half of the strip, so that neither has to drive the whole length.
     wire captured_after = decide ? capture : captured_q;
     wire enable_next = captured_after | stream_busy | (wait_q != 2'd0) | grant_valid;
+    wire next_capture = ~known_q | mask_bit(capture_mask, successor_slot_q, successor_symbol_q) | successor_granted;
 
     always @(posedge clock) begin
         if (!reset_n) begin
-            next_capture_q <= 1'b1;
+            next_capture_west_q <= 1'b1;
+            next_capture_east_q <= 1'b1;
             enable_west_q <= 1'b0;
             enable_east_q <= 1'b0;
         end else begin
-            next_capture_q <= ~known_q | mask_bit(capture_mask, successor_slot, successor_symbol) | successor_granted;
+            next_capture_west_q <= next_capture;
+            next_capture_east_q <= next_capture;
             enable_west_q <= enable_next;
             enable_east_q <= enable_next;
         end
     end
 
     // Outputs
-    assign accept_allowed = known_q & ~stream_busy & (wait_q == 2'd0) & ~(&entry_valid_q);
+    assign accept_allowed = known_q & ~stream_busy & (wait_q == 2'd0) & ~(&entry_valid);
     assign grant_dropped = grant_valid & grant_bad;
     assign symbols_lost = lost_count_q;
     assign time_base_known = known_q;
     assign time_base_slot = slot_q;
     assign time_base_symbol = symbol_q;
-    assign next_slot = decide ? mark_slot_q : slot_q;
-    assign next_symbol = decide ? mark_symbol_q : symbol_q;
 
     assign cal_enable_west = enable_west_q;
     assign cal_enable_east = enable_east_q;
@@ -720,7 +881,8 @@ module rxbuf_calendar #(
     assign cal_symbol_number = symbol_q;
     assign cal_capture = captured_q;
     assign cal_ring_slot = decision_ring_q;
-    assign cal_next_capture = next_capture_q;
+    assign cal_next_capture_west = next_capture_west_q;
+    assign cal_next_capture_east = next_capture_east_q;
     assign cal_prb_count = prb_count_q;
 
     // Invariants
@@ -749,7 +911,7 @@ module rxbuf_calendar #(
 
     property table_has_room;
         @(posedge clock) disable iff (!reset_n)
-        grant_taken |-> !(&entry_valid_q);
+        grant_taken |-> !(&entry_valid);
     endproperty
 
     property reads_inside_enable;

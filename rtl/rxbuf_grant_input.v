@@ -3,11 +3,8 @@
 module rxbuf_grant_input (
     input        clock,
     input        reset_n,
+    input        core_rst_n,
     input        accept_allowed,
-    input  [1:0] current_slot,
-    input  [1:0] next_slot,
-    input  [3:0] next_symbol,
-    input  [8:0] prb_count,
     input        grant_valid,
     output       grant_ready,
     input  [1:0] grant_slot,
@@ -17,28 +14,20 @@ module rxbuf_grant_input (
     input  [8:0] grant_prb_start,
     input  [8:0] grant_prb_count,
     output       held_valid,
-    output       held_bad,
-    output [1:0] held_target,
-    output [2:0] held_distance,
-    output       held_lookup,
+    output [1:0] held_slot,
+    output [1:0] held_slot_offset,
     output [3:0] held_start_symbol,
-    output [3:0] held_end_symbol,
-    output [3:0] held_follow_symbol,
-    output       held_follow_lookup,
+    output [3:0] held_length,
     output [8:0] held_prb_start,
     output [8:0] held_prb_count
 );
 
     reg       ready_q;
     reg       valid_q;
-    reg       bad_q;
-    reg [1:0] target_q;
-    reg [2:0] distance_q;
-    reg       lookup_q;
+    reg [1:0] slot_q;
+    reg [1:0] slot_offset_q;
     reg [3:0] start_symbol_q;
-    reg [3:0] end_symbol_q;
-    reg [3:0] follow_symbol_q;
-    reg       follow_lookup_q;
+    reg [3:0] length_q;
     reg [8:0] prb_start_q;
     reg [8:0] prb_count_q;
 
@@ -56,67 +45,48 @@ module rxbuf_grant_input (
         end
     end
 
-    // Check the grant against the slot of its handshake edge
-    wire [1:0] age = current_slot - grant_slot;
-    wire [4:0] symbol_end = {1'b0, grant_start_symbol} + {1'b0, grant_length};
-    wire [9:0] prb_end = {1'b0, grant_prb_start} + {1'b0, grant_prb_count};
-    wire       bad = age[1]
-                     || grant_length == 4'd0
-                     || symbol_end > 5'd14
-                     || grant_prb_count == 9'd0
-                     || prb_end > {1'b0, prb_count};
-
-    // Give the target as a slot distance from the time base that the decode
-    // cycle will see, held at -2 once the ring can no longer hold it
-    wire [1:0] slot_step = next_slot - current_slot;
-    wire [3:0] distance_full = {2'b00, grant_slot_offset} - {3'b000, age[0]} - {2'b00, slot_step};
-    wire       distance_gone = distance_full[3] && !(distance_full[2] && distance_full[1]);
-    wire [2:0] distance = distance_gone ? 3'b110 : distance_full[2:0];
-
-    // The first symbol, and the one after it, may be looked up in the ring
-    // unless they lie ahead
-    wire [3:0] follow_symbol = grant_start_symbol + 4'd1;
-    wire       lookup = (distance == 3'b000 && grant_start_symbol <= next_symbol) || distance == 3'b111;
-    wire       follow_lookup = grant_length != 4'd1 && ((distance == 3'b000 && follow_symbol <= next_symbol) || distance == 3'b111);
-
+    // Hold the raw fields. They load in every cycle, because the calendar
+    // reads them only with the held valid. All checks run in the calendar
+    // beside its ring lookup, which leaves the whole cycle to the wire from
+    // the port.
     always @(posedge clock) begin
         if (!reset_n) begin
-            bad_q <= 1'b0;
-            target_q <= 2'd0;
-            distance_q <= 3'd0;
-            lookup_q <= 1'b0;
+            slot_q <= 2'd0;
+            slot_offset_q <= 2'd0;
             start_symbol_q <= 4'd0;
-            end_symbol_q <= 4'd0;
-            follow_symbol_q <= 4'd0;
-            follow_lookup_q <= 1'b0;
+            length_q <= 4'd0;
             prb_start_q <= 9'd0;
             prb_count_q <= 9'd0;
-        end else if (handshake) begin
-            bad_q <= bad;
-            target_q <= grant_slot + grant_slot_offset;
-            distance_q <= distance;
-            lookup_q <= lookup;
+        end else begin
+            slot_q <= grant_slot;
+            slot_offset_q <= grant_slot_offset;
             start_symbol_q <= grant_start_symbol;
-            end_symbol_q <= symbol_end[3:0];
-            follow_symbol_q <= follow_symbol;
-            follow_lookup_q <= follow_lookup;
+            length_q <= grant_length;
             prb_start_q <= grant_prb_start;
             prb_count_q <= grant_prb_count;
         end
     end
 
-    // The synchronized reset clears ready and valid before the next edge
-    assign grant_ready = ready_q & reset_n;
+    // Clear ready from a synchronizer of its own. The shared reset net has
+    // the fanout of the whole top and would arrive too late for the port.
+    wire port_reset_n;
+
+    rxbuf_sync #(
+        .WIDTH (1)
+    ) u_port_reset_sync (
+        .clock    (clock),
+        .clear_n  (core_rst_n),
+        .data_in  (1'b1),
+        .data_out (port_reset_n)
+    );
+
+    assign grant_ready = ready_q & port_reset_n;
     assign held_valid = valid_q & reset_n;
 
-    assign held_bad = bad_q;
-    assign held_target = target_q;
-    assign held_distance = distance_q;
-    assign held_lookup = lookup_q;
+    assign held_slot = slot_q;
+    assign held_slot_offset = slot_offset_q;
     assign held_start_symbol = start_symbol_q;
-    assign held_end_symbol = end_symbol_q;
-    assign held_follow_symbol = follow_symbol_q;
-    assign held_follow_lookup = follow_lookup_q;
+    assign held_length = length_q;
     assign held_prb_start = prb_start_q;
     assign held_prb_count = prb_count_q;
 

@@ -6,11 +6,13 @@ module rxbuf_stream #(
     input        clock,
     input        reset_n,
     input        start,
+    input  [1:0] start_ring_slot,
     input  [7:0] start_row,
     input  [1:0] start_slot,
     input  [3:0] start_symbol,
     input  [8:0] start_prb,
-    input  [8:0] start_count,
+    input  [8:0] start_last_prb,
+    input        start_one_prb,
     input        follow_valid,
     input  [1:0] follow_ring_slot,
     input  [3:0] follow_symbol,
@@ -27,13 +29,15 @@ module rxbuf_stream #(
 );
 
     reg       active_q;
-    reg [8:0] prb_q;
-    reg [7:0] row_q;
-    reg [8:0] remaining_q;
+    reg [8:0] issued_prb_q;
+    reg [1:0] issued_ring_slot_q;
+    reg [3:0] issued_symbol_q;
+    reg [8:0] held_prb_q;
+    reg [1:0] held_ring_slot_q;
+    reg [3:0] held_symbol_q;
     reg [1:0] slot_q;
-    reg [3:0] symbol_q;
     reg [8:0] first_prb_q;
-    reg [8:0] count_q;
+    reg [8:0] last_prb_q;
     reg       command_valid_q;
     reg [7:0] command_row_q;
     reg [8:0] command_prb_q;
@@ -51,12 +55,39 @@ module rxbuf_stream #(
         end
     endfunction
 
+    // Row of a PRB in one ring slot
+    function [7:0] ring_row(input [1:0] ring_slot, input [6:0] prb_row);
+        begin
+            case (ring_slot)
+                2'd0: ring_row = {1'b0, prb_row};
+                2'd1: ring_row = 8'd69 + {1'b0, prb_row};
+                default: ring_row = 8'd138 + {1'b0, prb_row};
+            endcase
+        end
+    endfunction
+
+    // Take the running read from the outcome of the last issue. The issue
+    // waits on the write announcements, which arrive last in the cycle, so
+    // the stream registers both outcomes and picks one after the edge.
+    wire [8:0] running_prb = command_valid_q ? issued_prb_q : held_prb_q;
+    wire [1:0] running_ring_slot = command_valid_q ? issued_ring_slot_q : held_ring_slot_q;
+    wire [3:0] running_symbol = command_valid_q ? issued_symbol_q : held_symbol_q;
+
+    // Hold each bank once, then pick the read's bank
+    wire [3:0] bank_held;
+
+    assign bank_held[0] = announced(announce_valid, announce_bank, 2'd0);
+    assign bank_held[1] = announced(announce_valid, announce_bank, 2'd1);
+    assign bank_held[2] = announced(announce_valid, announce_bank, 2'd2);
+    assign bank_held[3] = announced(announce_valid, announce_bank, 2'd3);
+
     // Both sources of the next read are prepared, because start settles late
     wire       load = start & ~active_q;
-    wire       start_held = announced(announce_valid, announce_bank, start_prb[1:0]);
-    wire       running_held = announced(announce_valid, announce_bank, prb_q[1:0]);
-    wire       start_last = start_count == 9'd1;
-    wire       running_last = remaining_q == 9'd1;
+    wire       start_held = bank_held[start_prb[1:0]];
+    wire       running_held = bank_held[running_prb[1:0]];
+    wire       start_last = start_one_prb;
+    wire       running_last = running_prb == last_prb_q;
+    wire [7:0] running_row = ring_row(running_ring_slot, running_prb[8:2]);
 
     // At six REs a cycle the lane expands a PRB in two cycles
     wire pace_ready = (EXPAND_RES_PER_CYCLE == 12) | ~command_valid_q;
@@ -65,71 +96,92 @@ module rxbuf_stream #(
     wire issue = pace_ready & (load ? ~start_held : (active_q & ~running_held));
 
     // Go straight on to the grant's next symbol if it is complete
-    assign follow_taken = issue & candidate_last & follow_valid;
+    wire last_follows = candidate_last & follow_valid;
+
+    assign follow_taken = issue & last_follows;
 
     wire [8:0] follow_prb = load ? start_prb : first_prb_q;
-    wire [8:0] follow_count = load ? start_count : count_q;
 
-    reg [7:0] follow_row;
+    // Form the next state for an issued and for a held read
+    reg       issued_active;
+    reg [8:0] issued_prb;
+    reg [1:0] issued_ring_slot;
+    reg [3:0] issued_symbol;
+    reg       held_active;
+    reg [8:0] held_prb;
+    reg [1:0] held_ring_slot;
+    reg [3:0] held_symbol;
 
     always @(*) begin
-        case (follow_ring_slot)
-            2'd0: follow_row = {1'b0, follow_prb[8:2]};
-            2'd1: follow_row = 8'd69 + {1'b0, follow_prb[8:2]};
-            default: follow_row = 8'd138 + {1'b0, follow_prb[8:2]};
-        endcase
+        issued_active = active_q;
+        issued_prb = running_prb;
+        issued_ring_slot = running_ring_slot;
+        issued_symbol = running_symbol;
+        if (last_follows) begin
+            issued_active = 1'b1;
+            issued_prb = follow_prb;
+            issued_ring_slot = follow_ring_slot;
+            issued_symbol = follow_symbol;
+        end else if (load) begin
+            issued_symbol = start_symbol;
+            if (!start_last) begin
+                issued_active = 1'b1;
+                issued_prb = start_prb + 9'd1;
+                issued_ring_slot = start_ring_slot;
+            end
+        end else if (running_last) begin
+            issued_active = 1'b0;
+        end else begin
+            issued_prb = running_prb + 9'd1;
+        end
+    end
+
+    always @(*) begin
+        if (load) begin
+            held_active = 1'b1;
+            held_prb = start_prb;
+            held_ring_slot = start_ring_slot;
+            held_symbol = start_symbol;
+        end else begin
+            held_active = active_q;
+            held_prb = running_prb;
+            held_ring_slot = running_ring_slot;
+            held_symbol = running_symbol;
+        end
     end
 
     // Stream state
     always @(posedge clock) begin
         if (!reset_n) begin
             active_q <= 1'b0;
-            prb_q <= 9'd0;
-            row_q <= 8'd0;
-            remaining_q <= 9'd0;
+            issued_prb_q <= 9'd0;
+            issued_ring_slot_q <= 2'd0;
+            issued_symbol_q <= 4'd0;
+            held_prb_q <= 9'd0;
+            held_ring_slot_q <= 2'd0;
+            held_symbol_q <= 4'd0;
             slot_q <= 2'd0;
-            symbol_q <= 4'd0;
             first_prb_q <= 9'd0;
-            count_q <= 9'd0;
-        end else if (follow_taken) begin
+            last_prb_q <= 9'd0;
+        end else begin
             if (load) begin
                 slot_q <= start_slot;
                 first_prb_q <= start_prb;
-                count_q <= start_count;
+                last_prb_q <= start_last_prb;
             end
-            active_q <= 1'b1;
-            prb_q <= follow_prb;
-            row_q <= follow_row;
-            remaining_q <= follow_count;
-            symbol_q <= follow_symbol;
-        end else if (load) begin
-            slot_q <= start_slot;
-            first_prb_q <= start_prb;
-            count_q <= start_count;
-            symbol_q <= start_symbol;
-            if (!issue) begin
-                active_q <= 1'b1;
-                prb_q <= start_prb;
-                row_q <= start_row;
-                remaining_q <= start_count;
-            end else if (!start_last) begin
-                active_q <= 1'b1;
-                prb_q <= start_prb + 9'd1;
-                row_q <= start_row + {7'd0, start_prb[1:0] == 2'd3};
-                remaining_q <= start_count - 9'd1;
-            end
-        end else if (issue) begin
-            if (running_last) begin
-                active_q <= 1'b0;
-            end else begin
-                prb_q <= prb_q + 9'd1;
-                row_q <= row_q + {7'd0, prb_q[1:0] == 2'd3};
-                remaining_q <= remaining_q - 9'd1;
-            end
+            active_q <= issue ? issued_active : held_active;
+            issued_prb_q <= issued_prb;
+            issued_ring_slot_q <= issued_ring_slot;
+            issued_symbol_q <= issued_symbol;
+            held_prb_q <= held_prb;
+            held_ring_slot_q <= held_ring_slot;
+            held_symbol_q <= held_symbol;
         end
     end
 
     // Command register
+    // The fields load in every cycle, because the bank groups read them
+    // only with command_valid. This keeps the late issue off 25 enables.
     always @(posedge clock) begin
         if (!reset_n) begin
             command_valid_q <= 1'b0;
@@ -140,13 +192,11 @@ module rxbuf_stream #(
             command_last_q <= 1'b0;
         end else begin
             command_valid_q <= issue;
-            if (issue) begin
-                command_row_q <= load ? start_row : row_q;
-                command_prb_q <= load ? start_prb : prb_q;
-                command_slot_q <= load ? start_slot : slot_q;
-                command_symbol_q <= load ? start_symbol : symbol_q;
-                command_last_q <= candidate_last;
-            end
+            command_row_q <= load ? start_row : running_row;
+            command_prb_q <= load ? start_prb : running_prb;
+            command_slot_q <= load ? start_slot : slot_q;
+            command_symbol_q <= load ? start_symbol : running_symbol;
+            command_last_q <= candidate_last;
         end
     end
 
@@ -171,7 +221,7 @@ module rxbuf_stream #(
 
     property whole_range;
         @(posedge clock) disable iff (!reset_n)
-        active_q |-> (remaining_q != 9'd0);
+        active_q |-> (running_prb <= last_prb_q);
     endproperty
 
     assert property (start_when_idle);
