@@ -21,14 +21,28 @@ proc flop_location {inst} {
 }
 
 # Order flops in stripes, west to east and back, starting at the stripe nearest the scan input.
-proc snake_order {insts start_y} {
+# The last stripe runs towards the scan output, so that a chain does not end at the far end
+# of the strip with its whole length to cover in one functional cycle.
+proc snake_order {insts start_y end_x} {
   global scan_stripe_height dbu
   set stripe [expr {round($scan_stripe_height * $dbu)}]
+  set last_band 0
+  set low_x ""
+  set high_x ""
+  foreach inst $insts {
+    lassign [flop_location $inst] x y
+    set band [expr {abs($y - $start_y) / $stripe}]
+    set last_band [expr {max($last_band, $band)}]
+    set low_x [expr {$low_x eq "" ? $x : min($low_x, $x)}]
+    set high_x [expr {$high_x eq "" ? $x : max($high_x, $x)}]
+  }
+  set last_westward [expr {$low_x ne "" && $end_x < ($low_x + $high_x) / 2}]
   set keyed {}
   foreach inst $insts {
     lassign [flop_location $inst] x y
     set band [expr {abs($y - $start_y) / $stripe}]
-    set along [expr {$band % 2 == 0 ? $x : -$x}]
+    set westward [expr {(($last_band - $band) % 2 == 0) == $last_westward}]
+    set along [expr {$westward ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
   return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}]
@@ -84,6 +98,8 @@ foreach chain $scan_chains {
   lassign $chain index clocks
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   lassign [[$scan_in getBBox] yMin] start_y
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set end_x [[$scan_out getBBox] xMin]
 
   set previous_net [port_net "scan_in\[$index\]"]
   set previous_clock ""
@@ -97,7 +113,7 @@ foreach chain $scan_chains {
         lappend insts $inst
       }
     }
-    foreach inst [snake_order $insts $start_y] {
+    foreach inst [snake_order $insts $start_y $end_x] {
       set clock_now [clock_net $inst]
       # Hold the data for half a cycle where the chain crosses to another clock tree.
       if {$previous_clock ne "" && $previous_clock ne $clock && $length > 0} {
