@@ -76,6 +76,12 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 # 300 ps. Two nanoseconds cover both and keep a release within about two core
 # cycles across the block.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n ring_rst_n}]
+# The lanes' timing views check their raw reset pins against the lane clocks,
+# and a check is only timed from a clocked start, so each reset is launched
+# from its own clock. The maximum delay above still bounds it.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$fe_edge 0 [get_ports fe_rst_n]
+set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 # A raw reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n fe_rst_n ring_rst_n}]
 
