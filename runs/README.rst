@@ -1,0 +1,159 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the SS
+corner with 5% OCV and the specified uncertainty. Until the clock tree is
+built, clocks are ideal, so hold is not judged, and nothing is routed yet, so
+there is no overflow or DRC count. Records of the runs that changed the
+design are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane-place-1
+     - db7dc16
+     - rxbuf_lane
+     - placement
+     - +76.3 (real paths; -651.5 with scan_out)
+     - 0 (real paths)
+     - not run
+     - not routed
+     - not routed
+     - 1,537.5 cells, 2,974.8 core
+     - `First placement`_
+   * - top-place-1
+     - 9f54255
+     - rxbuf
+     - placement
+     - -351.8 (real paths)
+     - -3,157
+     - not run
+     - not routed
+     - not routed
+     - 58,712 design
+     - top_placement_closure.rst
+   * - top-place-base
+     - 9f54255, new lane views
+     - rxbuf
+     - placement
+     - -58.0
+     - -285.4
+     - not run
+     - not routed
+     - not routed
+     - 58,712 design
+     - top_placement_closure.rst
+   * - top-place-11
+     - 79090da
+     - rxbuf
+     - placement
+     - +47.5 (real paths; -112.9 at scan_out[8])
+     - 0 (real paths)
+     - not run
+     - not routed
+     - not routed
+     - 58,833 design
+     - top_placement_closure.rst
+   * - lane-place-2
+     - 8c73800
+     - rxbuf_lane
+     - placement
+     - +54.5
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 1,535 design, 51.6% of the core
+     - `Scan chain ends and reset endpoints`_
+   * - top-place-12
+     - 8c73800
+     - rxbuf
+     - placement and trunk
+     - +84.3
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 58,835 design, 51.5% counted as the top's utilization
+     - `Scan chain ends and reset endpoints`_
+
+First placement
+---------------
+
+Both levels were first placed on the RTL of commit db7dc16 (lane) and
+9f54255 (top). The lane met timing on every real path (+76.3 ps at
+``u_mark_reader.re_ring_slot[0]``), but its whole report showed -651.5 ps at
+``scan_out[1]``: the functional constraints timed every scan output against
+all three clocks, which made cross-clock paths with no common period. Each
+scan output is now timed against the clock of its chain's last flop. The top
+missed by 351.8 ps; its record is ``top_placement_closure.rst``.
+
+The lane is far smaller than planned: 8,300 cells at the first synthesis
+against an estimate of 26,000. ``EXPAND_RES_PER_CYCLE`` = 6 gave 7,942 cells,
+so the parameter moves size by 4% and not, as planned, most of it. It stays at
+12, which is nearer the estimate and the only value that meets the 280-cycle
+drain goal. The lane outline was sized from this count (169.5 x 17.55 um).
+
+Gating share
+------------
+
+Synthesis of commit db7dc16 with the top of commit 9f54255 gave 1,410 of
+8,326 ``core_clk`` flops outside a regional gate (16.9%, limit 15%). The
+mark reader's RE hand-over registers were moved behind the lane gate and the
+FIFO's core-side head register was dropped (commit 10c0ab2): 145 ungated
+flops per lane instead of 236, 1,046 of 8,154 in all (12.8%), with no flop
+added. The bench passed every run before and after. This figure is from
+synthesis counts; the routed measurement is not made yet.
+
+Scan chain ends and reset endpoints
+-----------------------------------
+
+In ``top-place-11`` the only failing endpoint was ``scan_out[8]`` (-112.9 ps):
+the stitching snaked through the strip and ended the core chain at the east
+end, 740 um from its pin. The stripes now alternate so that the last one runs
+towards the scan output (commit 84fbe8a): the top's worst slack over all
+endpoints became +84.3 ps.
+
+The placed-design check then reported twelve unconstrained endpoints at the
+top, the lanes' raw reset pins, whose views check them against the lane
+clocks. Each top reset is now launched from its own clock, and still bounded
+by its maximum delay (commit 8c73800); the check passes in both modes.
+
+Trunk estimate (``top-place-12``, placement wires at M7 RC), rise early:late:
+
+=====  ====================  ========================
+tap    lane ``core_clk``     bank-group gate ``CLK``
+=====  ====================  ========================
+0      357.6 : 417.4 ps      348.4 : 403.3 ps
+1      357.3 : 417.1 ps      348.0 : 402.9 ps
+2      357.1 : 416.9 ps      347.8 : 402.7 ps
+3      357.0 : 416.7 ps      347.8 : 402.7 ps
+=====  ====================  ========================
+
+The taps match within 0.6 ps. The late figure is about 60 ps over the 355 ps
+that the plan budgets to the taps; with the gate (35 ps) and a subtree
+(120 ps) it comes to about 572 ps against the 595 ps limit, which leaves
+little for the tree builder.
+
+Checks seen to fail
+-------------------
+
+The placed-design check failed, as it must, on a copy of the lane's
+functional constraints without the read-port budgets (401 unconstrained
+endpoints) and on one with a misspelt port (``skip_requets``, two unmatched
+names). The floorplan check failed on a lane DEF with ``demod_data[0]`` moved
+to the south edge and on a top DEF with one SRAM turned to R0 (wrong pair
+orientation, a 41.8 um unblocked channel, 567 cells in a keep-out). The
+ordering models failed on their planted faults (see the plan's "Ordering
+model").
