@@ -730,6 +730,9 @@ module rxbuf_calendar #(
     // The next symbol and the valid flag are kept for both outcomes of the
     // stream's follow and chosen after the edge. The follow waits on the
     // lanes' write announcements, which arrive last in the cycle.
+    // Slot distance of a new grant after this edge's slot step
+    wire [2:0] grant_distance_after = decide ? distance_minus(grant_distance, slot_step) : grant_distance;
+
     always @(posedge clock) begin : table_update
         integer i;
 
@@ -753,7 +756,7 @@ module rxbuf_calendar #(
                 if (grant_taken && free_entry == i[1:0]) begin
                     entry_valid_kept_q[i] <= allocated_valid_kept;
                     entry_valid_taken_q[i] <= allocated_valid_taken;
-                    entry_distance_q[i] <= decide ? distance_minus(grant_distance, slot_step) : grant_distance;
+                    entry_distance_q[i] <= grant_distance_after;
                     entry_slot_q[i] <= grant_target;
                     entry_next_kept_q[i] <= allocated_next_kept;
                     entry_next_taken_q[i] <= allocated_next_taken;

@@ -209,11 +209,14 @@ module rxbuf_compressor (
         endcase
     end
 
+    wire [6:0] round_constant_i = rounding_constant(indexed_re[31:16], round_exponent);
+    wire [6:0] round_constant_q = rounding_constant(indexed_re[15:0], round_exponent);
+
     always @(posedge clock) begin
         if (round_active) begin
             select_re <= indexed_re;
-            select_round_i <= rounding_constant(indexed_re[31:16], round_exponent);
-            select_round_q <= rounding_constant(indexed_re[15:0], round_exponent);
+            select_round_i <= round_constant_i;
+            select_round_q <= round_constant_q;
         end
     end
 
@@ -246,9 +249,12 @@ module rxbuf_compressor (
     // Shift, saturate and collect the mantissas
     reg [215:0] mantissas;
 
+    wire [8:0] mantissa_i = shift_and_saturate(sum_i, sum_exponent);
+    wire [8:0] mantissa_q = shift_and_saturate(sum_q, sum_exponent);
+
     always @(posedge clock) begin
         if (sum_valid) begin
-            mantissas <= {shift_and_saturate(sum_i, sum_exponent), shift_and_saturate(sum_q, sum_exponent), mantissas[215:18]};
+            mantissas <= {mantissa_i, mantissa_q, mantissas[215:18]};
         end
     end
 
