@@ -39,7 +39,7 @@ runs are described in `runs/README.rst`. Placement figures use ideal clocks.
 
 Closed: the specification and interface (`doc/`), the review table, the
 ordering models (`make model`), the RTL of both levels, the testbench (twelve
-runs, 97.6% line and 96.0% branch coverage), constraints for both modes at
+runs, 97.6% line and 96.0% branch coverage on the RTL of commit 09ff526), constraints for both modes at
 both levels, synthesis with the placed lane netlist proven equal to the RTL,
 floorplan, power grid, scan swap and stitching, placement of both levels with
 setup met, the core_clk trunk placed by script, and the CI checks.
@@ -49,7 +49,8 @@ Open:
   both levels; hold, insertion and skew, IR drop and DRC are not measured;
 - the per-region table, flat timing, the scan shift and four-state
   simulations, and the routed utilization and gating measurements;
-- the mutant check (see `signoff/pending`);
+- the mutant check: 22 of 30 mutants caught over all modules (limit 26) and
+  16 of 20 in control logic, on commit after 8c73800 (see `signoff/pending`);
 - a suspected calendar corner case: a parked stream that starts in the cycle a
   new, not yet complete grant is taken, and follows straight on from a
   single-PRB symbol, may skip the new grant's first symbol; no test shows it
