@@ -84,6 +84,25 @@ early-%: $$(early_input_$$*)
 place: $(foreach level,$(LEVEL),place-$(level))
 layout: $(foreach level,$(LEVEL),layout-$(level))
 
+# GDS merge
+# The SRAM view has no layout of its own, so its cells stay empty.
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+rxbuf_lane_gds_lefs :=
+rxbuf_lane_gds_files :=
+rxbuf_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef
+rxbuf_gds_files := $(BUILD)/rxbuf_lane/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_gds_files)
+	DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $($*_gds_lefs))' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $($*_gds_files))' \
+	  $(PYTHON_EXE) flow/gds.py $< $@
+
+layout-%: $(BUILD)/%/final.gds ;
+
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 signoff-%: layout-%
 	@echo "signoff: $*"

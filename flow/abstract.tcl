@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 
+set ::clock_tree_built 1
 read_libraries
 read_db $results/$abstract_source.odb
 
@@ -28,7 +29,8 @@ read_sdc $sdc
 # Leave the OCV derate to the top, which applies it to the model's arcs.
 unset_timing_derate
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/$abstract_source.spef
 
 set views $results/views
 file mkdir $views

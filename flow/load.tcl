@@ -5,6 +5,7 @@ set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 
 set flow_sdc [file normalize $flow_dir/../constraints/${design}_flow.sdc]
 
@@ -12,7 +13,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/$design.tcl
 
 proc read_libraries {} {
-  global platform corner vt_flavors kit_lib_dates block_lefs block_libs
+  global platform corner corners vt_flavors kit_lib_dates block_lefs block_libs
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor $vt_flavors {
@@ -23,13 +24,20 @@ proc read_libraries {} {
     read_lef $lef
   }
 
-  foreach flavor $vt_flavors {
-    foreach {group date} $kit_lib_dates {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$date.lib*]
-    }
+  # Read one corner, or several side by side for hold repair
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $block_libs {
-    read_liberty [string map [list %corner% [string tolower $corner]] $lib]
+  foreach lib_corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+    foreach flavor $vt_flavors {
+      foreach {group date} $kit_lib_dates {
+        read_liberty {*}$option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${lib_corner}_nldm_$date.lib*]
+      }
+    }
+    foreach lib $block_libs {
+      read_liberty {*}$option [string map [list %corner% [string tolower $lib_corner]] $lib]
+    }
   }
 }
 
@@ -67,4 +75,13 @@ proc report_setup {title} {
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -format end -digits 1
   report_checks -path_delay max -digits 1 -fields {fanout cap slew}
+}
+
+proc report_hold {title} {
+  puts "== $title: hold, worst over [join $::corners {, }]"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -format end -digits 1
+  report_checks -path_delay min -digits 1
 }

@@ -6,24 +6,46 @@ set die_sites 3139
 set die_rows 65
 
 # pins
+# The read words of both pairs, the write word and the read-back port are
+# placed one RE slice at a time, so each RE's mantissas climb straight from the
+# south edge to its 32 bits of demod_data on the north edge. The top spreads
+# the pairs' words across the slices on its own horizontal layers, which the
+# lane lacks.
 set pin_layer_ns M5
 set pin_layer_ew M4
-set pin_plan {
-  {S 0.5 12.0 {core_rst_n fe_rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
-    wr_announce_* wr_valid wr_bank* wr_row*}}
-  {S 12.0 60.0 {rd_pair0_data*}}
-  {S 60.0 80.5 {wr_data[0:127]}}
-  {S 80.5 84.3 {fft_valid fft_sym_start fft_prb_start fft_sym_num* fft_slot_num* fft_i*}}
-  {S 84.3 85.2 {core_clk fe_clk}}
-  {S 85.2 89.0 {fft_q* skip_request}}
-  {S 89.0 109.5 {wr_data[128:255]}}
-  {S 109.5 157.5 {rd_pair1_data*}}
-  {S 157.5 169.0 {rd_valid rd_pair rd_slot* rd_symbol* rd_prb* rd_last cal_* evt_*}}
-  {N 0.5 4.5 {demod_valid demod_slot* demod_symbol* demod_prb* demod_last}}
-  {N 4.5 169.0 {demod_data*}}
-  {W 5.0 12.0 {ring_in_*}}
-  {E 5.0 12.0 {ring_out_*}}
+
+proc word_bits {buses low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    foreach bus $buses {
+      lappend names "$bus\[$bit:$bit\]"
+    }
+  }
+  return $names
 }
+
+set word_buses {rd_pair0_data rd_pair1_data wr_data}
+set slice_width [expr {65.0 / 6}]
+set pin_plan {}
+foreach {first_re west} {0 14.0 6 91.0} {
+  for {set re $first_re} {$re < $first_re + 6} {incr re} {
+    set from [expr {$west + ($re - $first_re) * $slice_width}]
+    set to [expr {$from + $slice_width}]
+    lappend pin_plan [list S $from $to [word_bits $word_buses [expr {18 * $re}] [expr {18 * $re + 17}]]]
+    lappend pin_plan [list N $from $to [list "demod_data\[[expr {32 * $re}]:[expr {32 * $re + 31}]\]"]]
+  }
+}
+lappend pin_plan \
+  {S 0.5 14.0 {core_rst_n fe_rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
+    wr_announce_* wr_valid wr_bank* wr_row* rd_pair0_data[235:255] wr_data[235:255]}} \
+  {S 79.0 91.0 {fft_valid fft_sym_start fft_prb_start fft_sym_num* fft_slot_num* fft_i*
+    core_clk fe_clk rd_pair0_data[216:218] rd_pair1_data[216:218] wr_data[216:218]
+    fft_q* skip_request}} \
+  {S 156.0 169.0 {rd_valid rd_pair rd_slot* rd_symbol* rd_prb* rd_last cal_* evt_*
+    rd_pair0_data[219:234] rd_pair1_data[219:255] wr_data[219:234]}} \
+  {N 0.5 14.0 {demod_valid demod_slot* demod_symbol* demod_prb* demod_last}} \
+  {W 5.0 12.0 {ring_in_*}} \
+  {E 5.0 12.0 {ring_out_*}}
 
 # power grid
 set grid_pin_layer M5
@@ -45,4 +67,5 @@ set clock_layers M4-M5
 set place_density 0.65
 
 # views
-set abstract_source placed
+set abstract_source final
+set cts_source placed

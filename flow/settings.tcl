@@ -30,3 +30,15 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # macros
 set sram_master fakeram7_256x256
 set lane_master rxbuf_lane
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_rc_layer M5
+set clock_max_skew 25
+set hold_margin 10
+set setup_margin 10
+
+# routing
+set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set route_layer_adjustment 0.25

@@ -1,0 +1,42 @@
+# Routing
+
+source [file dirname [info script]]/load.tcl
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+load_checkpoint cts
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_rc_layer
+
+# Route globally
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_setup "global route, before repair"
+report_hold "global route, before repair"
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_setup "global route"
+report_hold "global route"
+save_checkpoint global_route
+
+# Route in detail
+set_extraction_rules_file $platform/rcx_patterns.rules
+detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair on the extracted wires
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+connect_supplies
+save_checkpoint routed
