@@ -64,8 +64,32 @@ $(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v &: $(BUILD)/%/sc
 $(BUILD)/rxbuf/clock_trunk.odb: $(BUILD)/rxbuf/placed.odb flow/clock_trunk.tcl
 	$(call layout_run,rxbuf,flow/clock_trunk.tcl)
 
+# Clock tree, routing and finishing
+# Hold is repaired with the slow and the fast corner loaded side by side.
+REPAIR_CORNERS := SS FF
+cts_input_rxbuf_lane := placed
+cts_input_rxbuf := clock_trunk
+
+$(BUILD)/%/cts.stamp: flow/cts.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
+
+$(BUILD)/%/route.stamp: flow/route.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
+
+$(BUILD)/%/finish.stamp: flow/finish.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/%/cts.odb: $$(BUILD)/%/$$(cts_input_$$*).odb $(BUILD)/%/cts.stamp
+	$(call layout_run,$*,flow/cts.tcl,CORNERS='$(REPAIR_CORNERS)')
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.stamp
+	$(call layout_run,$*,flow/route.tcl,CORNERS='$(REPAIR_CORNERS)')
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/routed.odb $(BUILD)/%/finish.stamp
+	$(call layout_run,$*,flow/finish.tcl)
+
 # Write each corner's timing view in a session of its own.
-$(BUILD)/rxbuf_lane/views/rxbuf_lane_%.lib: $(BUILD)/rxbuf_lane/placed.odb flow/abstract.tcl constraints/rxbuf_lane_views.sdc constraints/rxbuf_lane_func.sdc
+$(BUILD)/rxbuf_lane/views/rxbuf_lane_%.lib: $(BUILD)/rxbuf_lane/final.odb flow/abstract.tcl constraints/rxbuf_lane_views.sdc constraints/rxbuf_lane_func.sdc
 	$(call layout_run,rxbuf_lane,flow/abstract.tcl,CORNER=$(call uppercase,$*),_$*)
 
 $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef: $(BUILD)/rxbuf_lane/views/rxbuf_lane_ss.lib
@@ -78,9 +102,6 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 .PHONY: clock-trunk lane-views
 place-%: $(BUILD)/%/placed.def ;
 
-layout-%:
-	@echo "layout: the stages after placement are not written yet, so $@ can't run"
-	@exit 1
 
 picture-%: $(BUILD)/%/placed.png ;
 
