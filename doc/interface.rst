@@ -561,7 +561,9 @@ Each domain has its own reset. Assertion acts at once; release passes a
 two-flop synchronizer in every partition. Every valid or ready output
 (``grant_ready``, ``demod_valid``, ``ring_out_valid``, the lane's ``wr_`` and
 ``evt_`` valids and the top's internal read valids) falls as soon as its reset is asserted, not at
-the next edge. A reset pulse of 1 ns or longer is enough.
+the next edge. A reset pulse of 1 ns or longer is enough. After a core reset
+``demod_last``, ``demod_slot``, ``demod_symbol`` and ``demod_prb`` are 0,
+while ``demod_data`` has no defined value until the first PRB is played.
 
 .. list-table::
    :header-rows: 1

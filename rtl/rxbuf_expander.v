@@ -94,6 +94,17 @@ module rxbuf_expander #(
                 if (read_valid) begin
                     demod_data[191:0] <= expand_six(read_word[HALF_WIDTH-1:0], read_exponent);
                     demod_data[383:192] <= expand_six(read_word[2*HALF_WIDTH-1:HALF_WIDTH], read_exponent);
+                end
+            end
+
+            // Clear the header and framing on reset, so no control output is unknown
+            always @(posedge clock) begin
+                if (!reset_n) begin
+                    demod_slot <= 2'd0;
+                    demod_symbol <= 4'd0;
+                    demod_prb <= 9'd0;
+                    demod_last <= 1'b0;
+                end else if (read_valid) begin
                     demod_slot <= read_slot;
                     demod_symbol <= read_symbol;
                     demod_prb <= read_prb;
@@ -125,6 +136,17 @@ module rxbuf_expander #(
                 end
                 if (second_half) begin
                     demod_data[383:192] <= half_expanded;
+                end
+            end
+
+            // Clear the header and framing on reset, so no control output is unknown
+            always @(posedge clock) begin
+                if (!reset_n) begin
+                    demod_slot <= 2'd0;
+                    demod_symbol <= 4'd0;
+                    demod_prb <= 9'd0;
+                    demod_last <= 1'b0;
+                end else if (second_half) begin
                     demod_slot <= read_slot;
                     demod_symbol <= read_symbol;
                     demod_prb <= read_prb;
