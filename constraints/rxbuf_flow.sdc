@@ -15,6 +15,10 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # The root muxes pass either scan_clk or the functional clocks, never both.
 set_clock_groups -physically_exclusive -group scan_clk -group {core_clk fe_clk ring_clk}
+# test_mode only changes with the clocks stopped, so its root mux selects carry
+# no clock gating check. Left in, the check asks hold repair for a 5 ns delay on
+# test_mode.
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_mux u_fe_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 
 # Test ports
 # test_mode is static, but the flow times it like scan_en so that the gates'
