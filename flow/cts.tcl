@@ -21,9 +21,12 @@ foreach inst [$block getInsts] {
 }
 
 # Build the trees
-set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew]
-if {[info exists clock_tree_nets]} {
-  lappend tree_options -clk_nets [clock_tree_nets]
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+if {[llength [info procs clock_tree_nets]]} {
+  set tree_nets [clock_tree_nets]
+  puts "Building trees below [llength $tree_nets] nets: $tree_nets"
+  lappend tree_options -clk_nets $tree_nets
 }
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -75,8 +78,34 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "no register leaf below [$gated_net getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/clk on [$best getName]"
+
+  # Drive the SRAM from a buffer beside the leaf's own, so the leaf keeps its load
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set sram [$iterm getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "[$sram getName]_clock_buffer"]
+  set net [odb::dbNet_create $block "[$sram getName]_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin [$iterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName]/clk on its own buffer beside [$leaf_buffer getName]"
+}
+detailed_placement
+
+# Match the branches below the taps
+if {[llength [info procs balance_clock_branches]]} {
+  if {[catch {balance_clock_branches} message]} {
+    puts $::errorInfo
+    error $message
+  }
 }
 
 # Time the ports against the built tree
@@ -90,7 +119,8 @@ report_clock_skew -digits 1
 report_setup "clock tree, before repair"
 
 # Repair setup, then hold at the fast corner
-repair_timing -setup -setup_margin $setup_margin
+# Keep the tree as built: the repair would otherwise skew it for slack.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -162,6 +162,8 @@ connect_supplies
 save_checkpoint place_global
 
 # Repair and legalize
+# Every port that switches gets a buffer of its own.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -58,6 +58,139 @@ set place_density 0.65
 # clock trunk
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_layer M7
+set trunk_layers M6-M7
 set trunk_segment 190.0
 set root_x 8.0
 set trunk_y 112.05
+set fe_trunk_y 108.27
+
+# clock tree
+# The trunk and the H are built by script. The tree builder works only below
+# them: the bank groups' gated nets, the ungated leaf buffers at the taps and
+# the ring_clk root.
+set cts_source clock_trunk
+set clock_rc_layer M5
+proc clock_tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match core_clk_leaf_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  foreach iterm [[[[ord::get_db_block] findBTerm ring_clk] getNet] getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [[$output getNet] getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# branch matching
+# Every top branch below a tap is brought to the arrival of the lanes'
+# registers with buffers of the trunk's type. The lane's slow view gives its
+# own tree's latency behind the pin (max_clock_tree_path at the sharpest edge),
+# which is taken with the late derate.
+proc lane_insertion {} {
+  set view [string map {%corner% ss} [lindex $::block_libs end]]
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set pin_at [string first {pin("core_clk")} $text]
+  set path_at [string first {max_clock_tree_path} $text $pin_at]
+  if {$pin_at < 0 || $path_at < 0 ||
+      ![regexp -start $path_at {cell_rise[^\{]*\{\s*values\("([0-9.]+)} $text -> latency]} {
+    error "no core_clk clock tree latency in $view"
+  }
+  return [expr {$latency * $::derate_late}]
+}
+set branch_stage 22.0
+
+proc late_arrival {pin} {
+  set scene [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
+  with_output_to_variable text {report_arrival {*}$scene -digits 1 $pin}
+  if {![regexp {\(core_clk \^\) r [^:]+:(\S+)} $text -> late]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[register_clock_pins [$output getNet]]
+        }
+      }
+    } else {
+      set name [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend pins [get_pins $name]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance_clock_branches {} {
+  global branch_stage trunk_buffer
+  estimate_parasitics -placement
+  set lanes [get_pins u_lane*/core_clk]
+  set inside [lane_insertion]
+  set target [expr {[mean_arrival $lanes] + $inside}]
+  puts [format "Branch target: %.1f ps, lane pins plus %.1f ps inside the lanes" $target $inside]
+  set block [ord::get_db_block]
+  foreach name [clock_tree_nets] {
+    set net [$block findNet $name]
+    set pins [register_clock_pins $net]
+    if {[llength $pins] == 0 || [catch {late_arrival [lindex $pins 0]}]} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    set stages [expr {int(round(($target - $mean) / $branch_stage))}]
+    puts [format "  %-24s %4d pins, mean %.1f ps, %d stages added" $name [llength $pins] $mean [expr {max($stages, 0)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set box [$driver getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+      set driver_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]]
+      unset_dont_touch $driver_cell
+      set buffer [insert_buffer -net $name -buffer_cell $trunk_buffer -location $location \
+        -buffer_name ${name}_match -net_name ${name}_match]
+      set_dont_touch $driver_cell
+      set_dont_touch $buffer
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name [clock_tree_nets] {
+    set pins [register_clock_pins [$block findNet $name]]
+    if {[llength $pins] && ![catch {late_arrival [lindex $pins 0]}]} {
+      puts [format "  %-24s mean %.1f ps after matching" $name [mean_arrival $pins]]
+    }
+  }
+}

@@ -36,6 +36,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_rc_layer M5
 set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 40
 set hold_margin 10
 set setup_margin 10
 
