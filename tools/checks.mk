@@ -1,0 +1,144 @@
+# Gate-level scan and reset checks
+
+CHECK_BUILD ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT_S ?= 1800
+GATE_NETLIST ?= final.v
+TOP_NETLIST ?= $(BUILD)/rxbuf/$(GATE_NETLIST)
+LANE_NETLIST ?= $(BUILD)/rxbuf_lane/$(GATE_NETLIST)
+TOP_PLACE_LOG ?= $(BUILD)/rxbuf/place.log
+LANE_PLACE_LOG ?= $(BUILD)/rxbuf_lane/place.log
+PROBE_BUILD = $(CHECK_BUILD)/probe
+
+# Every check starts by clearing its own folder below CHECK_BUILD.
+ifeq ($(strip $(CHECK_BUILD)),)
+$(error CHECK_BUILD is empty)
+endif
+
+# Cell models of every threshold voltage
+# The kit ships models of the regular threshold voltage only, so the other
+# flavors are renamed copies. Every flop gets a 10 ps clock-to-output delay
+# and all else stays at zero, so that a deeper clock branch cannot race the
+# data launched at the same edge.
+GATE_MODELS := $(addprefix $(CHECK_BUILD)/models/cells_,$(addsuffix .v,R L SL))
+MEMORY_MODEL := sim/fakeram7_256x256.v
+
+$(GATE_MODELS) &: scripts/cell_models.py FORCE
+	@python3 scripts/cell_models.py --out $(CHECK_BUILD)/models $(KIT_MODELS) \
+	    $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+gate_sim = timeout --kill-after=30 $(CHECK_TIMEOUT_S) \
+    poppy sim --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+    $(addprefix -v ,$(GATE_MODELS) $(MEMORY_MODEL))
+
+# Scan shift through every chain
+# $(call scan_check,FOLDER,TOP NETLIST,LANE NETLIST[,COMMAND BEFORE THE SIMULATION])
+define scan_check
+set -o pipefail; rm -rf $(1); mkdir -p $(1)/in; start=$$SECONDS; \
+echo "scan check: $(2) with lanes $(3)"; \
+for source in $(2) $(3) $(TOP_PLACE_LOG) $(LANE_PLACE_LOG); do \
+    test -f $$source || { echo "scan check: $$source not found" | tee $(1)/trace.log; exit 1; }; done; \
+cp $(2) $(1)/in/top.v && cp $(3) $(1)/in/lane.v && \
+cp $(TOP_PLACE_LOG) $(1)/in/top_place.log && cp $(LANE_PLACE_LOG) $(1)/in/lane_place.log || exit 1; \
+python3 scripts/scan_chains.py trace --top $(1)/in/top.v --lane $(1)/in/lane.v \
+    --top-log $(1)/in/top_place.log --lane-log $(1)/in/lane_place.log \
+    --cells $(GATE_MODELS) $(MEMORY_MODEL) \
+    --out $(1)/chains.json --plusargs $(1)/chains.args 2>&1 | tee $(1)/trace.log || exit 1; \
+echo "scan check: traced in $$((SECONDS - start)) s"; \
+$(4) \
+$(gate_sim) $(1)/in/lane.v $(1)/in/top.v tb/scan_shift_tb.sv --top scan_shift_tb -f $(1)/chains.args 2>&1 | tee $(1)/sim.log; \
+sim_status=$$?; \
+echo "scan check: simulation exit $$sim_status after $$((SECONDS - start)) s"; \
+python3 scripts/scan_chains.py report --trace $(1)/chains.json --log $(1)/sim.log | tee $(1)/report.log; \
+report_status=$$?; \
+test $$sim_status -eq 0 -a $$report_status -eq 0
+endef
+
+# Outputs after reset from an unknown state
+# $(call reset_check,FOLDER,SOURCES)
+define reset_check
+set -o pipefail; rm -rf $(1); mkdir -p $(1); start=$$SECONDS; \
+for source in $(2); do test -f $$source || { echo "reset check: $$source not found"; exit 1; }; done; \
+echo "reset check: $(words $(2)) source files into $(1)"; \
+$(gate_sim) $(2) tb/reset_x_tb.sv --top reset_x_tb 2>&1 | tee $(1)/sim.log; \
+sim_status=$$?; \
+echo "reset check: simulation exit $$sim_status after $$((SECONDS - start)) s"; \
+test $$sim_status -eq 0 && grep -Eq '^reset_x: [1-9][0-9]* passed, 0 failed$$' $(1)/sim.log
+endef
+
+.PHONY: check-gate-level check-scan check-reset check-reset-netlist check-reset-rtl
+check-gate-level: check-scan check-reset
+
+check-scan: $(GATE_MODELS)
+	@$(call scan_check,$(CHECK_BUILD)/scan,$(TOP_NETLIST),$(LANE_NETLIST))
+
+check-reset: check-reset-netlist check-reset-rtl
+
+check-reset-netlist: $(GATE_MODELS)
+	@$(call reset_check,$(CHECK_BUILD)/reset_netlist,$(LANE_NETLIST) $(TOP_NETLIST))
+
+check-reset-rtl: $(GATE_MODELS)
+	@$(call reset_check,$(CHECK_BUILD)/reset_rtl,$(call design_list,rxbuf,files))
+
+# Probes
+# Each probe hands a check a faulty input and passes only if the check fails
+# for the reason planted.
+# $(call expect_failure,NAME,CHECK,LOG,PATTERN)
+define expect_failure
+if ( $(2) ) > $(PROBE_BUILD)/$(1).log 2>&1; then \
+    echo "probe $(1): the check passed, a failure was expected"; exit 1; fi; \
+grep -E '$(4)' $(3) | head -n 6; \
+grep -Eq '$(4)' $(3) || { echo "probe $(1): the check failed for another reason"; \
+    tail -n 20 $(PROBE_BUILD)/$(1).log; exit 1; }; \
+echo "probe $(1): the check failed as planted"
+endef
+
+probe_cells = --cells $(GATE_MODELS) $(MEMORY_MODEL)
+
+.PHONY: probes probe-scan-cut probe-scan-bypass probe-scan-lockup probe-scan-length probe-scan-missing \
+    probe-scan-unreadable probe-scan-timeout probe-reset-unreset
+probes: probe-scan-cut probe-scan-bypass probe-scan-lockup probe-scan-length probe-scan-missing \
+    probe-scan-unreadable probe-scan-timeout probe-reset-unreset
+
+probe-scan-cut: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)/scan_cut
+	@python3 scripts/netlist_probe.py cut --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
+	    --out $(PROBE_BUILD)/scan_cut/rxbuf_lane.v
+	@$(call expect_failure,scan_cut,$(call scan_check,$(PROBE_BUILD)/scan_cut/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_cut/rxbuf_lane.v),$(PROBE_BUILD)/scan_cut/run/report.log,fail .*chain stops)
+
+probe-scan-bypass: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)/scan_bypass
+	@python3 scripts/netlist_probe.py bypass --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
+	    --out $(PROBE_BUILD)/scan_bypass/rxbuf_lane.v
+	@$(call expect_failure,scan_bypass,$(call scan_check,$(PROBE_BUILD)/scan_bypass/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_bypass/rxbuf_lane.v),$(PROBE_BUILD)/scan_bypass/run/report.log,placement log reports|in no chain)
+
+probe-scan-lockup: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)/scan_lockup
+	@python3 scripts/netlist_probe.py lockup --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
+	    --out $(PROBE_BUILD)/scan_lockup/rxbuf_lane.v
+	@$(call expect_failure,scan_lockup,$(call scan_check,$(PROBE_BUILD)/scan_lockup/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_lockup/rxbuf_lane.v),$(PROBE_BUILD)/scan_lockup/run/report.log,no lockup latch between)
+
+probe-scan-length: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)
+	@$(call expect_failure,scan_length,$(call scan_check,$(PROBE_BUILD)/scan_length,$(TOP_NETLIST),$(LANE_NETLIST),python3 scripts/netlist_probe.py plusarg --file $(PROBE_BUILD)/scan_length/chains.args --name length8 --add 1 --out $(PROBE_BUILD)/scan_length/chains.args;),$(PROBE_BUILD)/scan_length/sim.log,chain 8 traced [0-9]+ .* shift fail)
+
+probe-scan-missing: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)
+	@$(call expect_failure,scan_missing,$(call scan_check,$(PROBE_BUILD)/scan_missing,$(PROBE_BUILD)/no_such_netlist.v,$(LANE_NETLIST)),$(PROBE_BUILD)/scan_missing/trace.log,not found)
+
+probe-scan-unreadable: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)/scan_unreadable
+	@python3 scripts/netlist_probe.py unreadable --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
+	    --out $(PROBE_BUILD)/scan_unreadable/rxbuf_lane.v
+	@$(call expect_failure,scan_unreadable,$(call scan_check,$(PROBE_BUILD)/scan_unreadable/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_unreadable/rxbuf_lane.v),$(PROBE_BUILD)/scan_unreadable/run/trace.log,lane.v:[0-9]+: (cannot read|expected))
+
+probe-scan-timeout: CHECK_TIMEOUT_S = 1
+probe-scan-timeout: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)
+	@$(call expect_failure,scan_timeout,$(call scan_check,$(PROBE_BUILD)/scan_timeout,$(TOP_NETLIST),$(LANE_NETLIST)),$(PROBE_BUILD)/scan_timeout.log,simulation exit 124)
+
+probe-reset-unreset: $(GATE_MODELS)
+	@mkdir -p $(PROBE_BUILD)/reset_unreset
+	@python3 scripts/netlist_probe.py unreset --netlist $(TOP_NETLIST) --module rxbuf --submodules $(LANE_NETLIST) \
+	    $(probe_cells) --port grant_ready --out $(PROBE_BUILD)/reset_unreset/rxbuf.v
+	@$(call expect_failure,reset_unreset,$(call reset_check,$(PROBE_BUILD)/reset_unreset/run,$(LANE_NETLIST) $(PROBE_BUILD)/reset_unreset/rxbuf.v),$(PROBE_BUILD)/reset_unreset/run/sim.log,grant_ready unknown)

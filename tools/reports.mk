@@ -1,0 +1,178 @@
+# Flat timing, clock regions and layout shares
+
+LAYPNR ?= laypnr
+REPORT_BUILD ?= $(BUILD)/reports
+REPORT_STAGE ?= final
+REPORT_PARASITICS ?= extracted
+REPORT_CLOCKS ?= propagated
+REPORT_THREADS ?= 4
+REPORT_FLAT_SDC ?= constraints/rxbuf_flat.sdc
+REPORT_CORNERS := ss ff
+REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
+
+# Limits
+REPORT_MAX_INSERTION_PS ?= 595
+REPORT_MAX_SKEW_PS ?= 100
+REPORT_MIN_GATED_PCT ?= 85
+REPORT_TOP_UTILIZATION_PCT ?= 52
+REPORT_LANE_UTILIZATION_PCT ?= 58
+REPORT_MAX_SLVT_PCT ?= 28
+
+# Inputs
+# Extracted parasitics come with the routed layouts. Before routing, the
+# parasitics are estimated from the placement, and the netlists are written
+# from the same layouts so that both describe the same cells.
+REPORT_TOP_LAYOUT ?= $(BUILD)/rxbuf/$(REPORT_STAGE).odb
+REPORT_LANE_LAYOUT ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).odb
+ifeq ($(REPORT_PARASITICS),extracted)
+REPORT_TOP_NETLIST ?= $(BUILD)/rxbuf/$(REPORT_STAGE).v
+REPORT_LANE_NETLIST ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).v
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+REPORT_TOP_SPEF_ss ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ff ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ss ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ff ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
+report_estimates :=
+else ifeq ($(REPORT_PARASITICS),placement)
+REPORT_TOP_NETLIST ?= $(REPORT_BUILD)/estimate/rxbuf.v
+REPORT_LANE_NETLIST ?= $(REPORT_BUILD)/estimate/rxbuf_lane.v
+REPORT_TOP_SPEF_ss ?= $(REPORT_BUILD)/estimate/rxbuf.spef
+REPORT_TOP_SPEF_ff ?= $(REPORT_BUILD)/estimate/rxbuf.spef
+REPORT_LANE_SPEF_ss ?= $(REPORT_BUILD)/estimate/rxbuf_lane.spef
+REPORT_LANE_SPEF_ff ?= $(REPORT_BUILD)/estimate/rxbuf_lane.spef
+report_estimates := $(foreach level,rxbuf rxbuf_lane,$(REPORT_BUILD)/estimate/$(level).spef)
+else
+$(error REPORT_PARASITICS is extracted or placement, not $(REPORT_PARASITICS))
+endif
+report_layout_rxbuf = $(REPORT_TOP_LAYOUT)
+report_layout_rxbuf_lane = $(REPORT_LANE_LAYOUT)
+report_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
+report_flat_inputs = $(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) $(REPORT_TOP_SPEF_$(1)) \
+    $(REPORT_LANE_SPEF_$(1)) $(REPORT_FLAT_SDC)
+report_flat_files = $(foreach corner,$(REPORT_CORNERS),\
+    $(addprefix $(REPORT_BUILD)/flat/$(corner)/,summary.txt timing.rpt sinks.tsv gates.tsv))
+
+# Input stamps
+# Layouts and netlists belong to the layout flow and have no rules here. A
+# stamp of their content, checked on every run, stands in for them.
+# $(call report_stamp,FILES,WORDS)
+define report_stamp
+@mkdir -p $(@D)
+@for file in $(1); do test -f $$file || { echo "reports: missing input $$file"; exit 1; }; done
+@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "reports: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(REPORT_BUILD)/stamps/layout_%.stamp: FORCE
+	$(call report_stamp,$(report_layout_$*),$(REPORT_VERSION))
+
+$(REPORT_BUILD)/stamps/flat_%.stamp: FORCE $(report_estimates)
+	$(call report_stamp,$(call report_flat_inputs,$*),$(REPORT_VERSION) clocks=$(REPORT_CLOCKS))
+
+# Parasitics estimated from placement
+$(REPORT_BUILD)/estimate/%.spef $(REPORT_BUILD)/estimate/%.v &: $(REPORT_BUILD)/stamps/layout_%.stamp \
+    scripts/estimate_parasitics.tcl flow/settings.tcl
+	@echo "reports: estimating the parasitics of $* from $(report_layout_$*)"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT=$(abspath $(report_layout_$*)) \
+	  SPEF_OUT=$(abspath $(@D))/$*.spef NETLIST_OUT=$(abspath $(@D))/$*.v \
+	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log estimate_$*.log \
+	  $(abspath scripts/estimate_parasitics.tcl)
+
+# Flat timing, one session a corner
+$(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BUILD)/flat/%/sinks.tsv \
+    $(REPORT_BUILD)/flat/%/gates.tsv &: $(REPORT_BUILD)/stamps/flat_%.stamp \
+    scripts/flat_timing.tcl scripts/clock_sinks.tcl flow/settings.tcl
+	@echo "reports: flat timing at $(call report_corner,$*) with $(REPORT_CLOCKS) clocks"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call report_corner,$*) CLOCK_MODE=$(REPORT_CLOCKS) \
+	  TOP_NETLIST=$(abspath $(REPORT_TOP_NETLIST)) LANE_NETLIST=$(abspath $(REPORT_LANE_NETLIST)) \
+	  TOP_SPEF=$(abspath $(REPORT_TOP_SPEF_$*)) LANE_SPEF=$(abspath $(REPORT_LANE_SPEF_$*)) \
+	  FLAT_SDC='$(abspath $(REPORT_FLAT_SDC))' \
+	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log flat.log $(abspath scripts/flat_timing.tcl)
+
+# Shares of each layout
+$(REPORT_BUILD)/shares/%.txt: $(REPORT_BUILD)/stamps/layout_%.stamp scripts/layout_shares.tcl \
+    scripts/clock_sinks.tcl flow/settings.tcl
+	@echo "reports: shares of $* from $(report_layout_$*)"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* LAYOUT=$(abspath $(report_layout_$*)) \
+	  SHARES_OUT=$(abspath $@) \
+	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log shares_$*.log \
+	  $(abspath scripts/layout_shares.tcl)
+
+# Reports and their checks
+# The checks run every time, since only the limits may have changed.
+report_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+.PHONY: reports flat-timing region-table layout-shares report-probes
+
+reports:
+	@status=0; for target in flat-timing region-table layout-shares; do \
+	  $(report_make) $$target || status=1; done; exit $$status
+
+flat-timing: $(report_flat_files)
+	python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --out $(REPORT_BUILD)/flat_timing.rpt
+
+region-table: $(report_flat_files)
+	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --out $(REPORT_BUILD)/region_table \
+	  --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS)
+
+layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
+	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
+	  --lane $(REPORT_BUILD)/shares/rxbuf_lane.txt --out $(REPORT_BUILD)/layout_shares \
+	  --min-gated $(REPORT_MIN_GATED_PCT) --top-utilization $(REPORT_TOP_UTILIZATION_PCT) \
+	  --lane-utilization $(REPORT_LANE_UTILIZATION_PCT) --max-slvt $(REPORT_MAX_SLVT_PCT)
+
+# Faults that each check must catch
+# Each probe runs a check on a spoiled input in a folder of its own and passes
+# only if the check fails with the expected message.
+# $(call report_probe,NAME,EXPECTED MESSAGE,COMMAND)
+define report_probe
+@echo "probe $(1): expecting \"$(2)\""
+@mkdir -p $(REPORT_BUILD)/probes/$(1)
+@if $(3) > $(REPORT_BUILD)/probes/$(1)/output.txt 2>&1; then \
+  echo "probe $(1): the check passed, so it is blind to this fault"; exit 1; fi
+@grep -h -m 3 "$(2)" $(REPORT_BUILD)/probes/$(1)/output.txt \
+  || { tail -n 5 $(REPORT_BUILD)/probes/$(1)/output.txt; echo "probe $(1): failed for another reason"; exit 1; }
+@echo "probe $(1): failed as expected"
+endef
+
+report_probe_make = $(report_make) $(1) REPORT_BUILD=$(REPORT_BUILD)/probes/$(2)
+
+report-probes: $(report_flat_files)
+	$(call report_probe,slvt_limit,FAIL SLVT share,\
+	  $(call report_probe_make,layout-shares,slvt_limit) REPORT_MAX_SLVT_PCT=0.5)
+	$(call report_probe,missing_spef,missing input,\
+	  $(call report_probe_make,flat-timing,missing_spef) REPORT_TOP_SPEF_ss=$(REPORT_BUILD)/probes/missing_spef/rxbuf_ss.spef)
+	$(call report_probe,wrong_spef,parasitics do not match the netlist,\
+	  $(call report_probe_make,flat-timing,wrong_spef) REPORT_TOP_SPEF_ss=$(abspath $(REPORT_LANE_SPEF_ss)))
+	@mkdir -p $(REPORT_BUILD)/probes/cut_spef
+	@awk '{ print } /^\*END/ && ++nets == 100 { exit }' $(REPORT_LANE_SPEF_ss) \
+	  > $(REPORT_BUILD)/probes/cut_spef/rxbuf_lane_ss.spef
+	$(call report_probe,cut_spef,loaded nets have no parasitics,\
+	  $(call report_probe_make,flat-timing,cut_spef) \
+	  REPORT_LANE_SPEF_ss=$(abspath $(REPORT_BUILD))/probes/cut_spef/rxbuf_lane_ss.spef)
+	@mkdir -p $(REPORT_BUILD)/probes/bypassed_gate
+	cd $(REPORT_BUILD)/probes/bypassed_gate && LAYOUT=$(abspath $(REPORT_LANE_LAYOUT)) GATE=u_clock_gate.u_icg \
+	  LAYOUT_OUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb \
+	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log bypass.log $(abspath scripts/bypass_clock_gate.tcl)
+	$(call report_probe,bypassed_gate_shares,FAIL core_clk flops behind a regional gate,\
+	  $(call report_probe_make,layout-shares,bypassed_gate_shares) \
+	  REPORT_LANE_LAYOUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb)
+	$(call report_probe,bypassed_gate_table,L0 has no flop,\
+	  $(call report_probe_make,region-table,bypassed_gate_table) REPORT_PARASITICS=placement \
+	  REPORT_LANE_LAYOUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb)
+	$(call report_probe,skew_limit,FAIL skew,\
+	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --out $(REPORT_BUILD)/probes/skew_limit/table --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew -1)
+	@mkdir -p $(REPORT_BUILD)/probes/unparsed_line/ss $(REPORT_BUILD)/probes/unparsed_line/ff
+	@for corner in ss ff; do cp $(REPORT_BUILD)/flat/$$corner/*.tsv $(REPORT_BUILD)/flat/$$corner/summary.txt \
+	  $(REPORT_BUILD)/probes/unparsed_line/$$corner/; done
+	@echo "u_lane0/u_fifo.read_gray[0]/CLK core_clk L0 flop 12.0" >> $(REPORT_BUILD)/probes/unparsed_line/ff/sinks.tsv
+	$(call report_probe,unparsed_line,unparsed line,\
+	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/probes/unparsed_line/ss \
+	  --ff $(REPORT_BUILD)/probes/unparsed_line/ff --out $(REPORT_BUILD)/probes/unparsed_line/table \
+	  --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS))
+	@echo "probes: every check failed on its spoiled input"
