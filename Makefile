@@ -46,6 +46,9 @@ place-% layout-% check-floorplan-%:
 	@exit 1
 endif
 
+include tools/checks.mk
+include tools/reports.mk
+
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
 else

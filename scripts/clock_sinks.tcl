@@ -1,0 +1,117 @@
+# Clock sinks and regions
+
+# Name each regional gate's region by its instance
+set regional_gates {
+  {^(?:u_lane(\d+)/)?u_clock_gate\.u_icg$} L
+  {^u_bank_group(\d+)\.u_gate\.u_icg$} B
+}
+
+proc gate_region {name} {
+  foreach {pattern prefix} $::regional_gates {
+    if {[regexp $pattern $name -> index]} {
+      return $prefix$index
+    }
+  }
+  error "clock gate $name is no known regional gate"
+}
+
+# Follow each clock port through buffers, muxes and clock gates to the pins it
+# clocks. Returns {pin port region kind} for each, where kind is flop, latch,
+# sram or block, and region is the gate's region or "ungated". The gates found
+# are left in clock_gates, by region.
+proc trace_clock_sinks {ports} {
+  global sram_master lane_master
+  set ::clock_gates [dict create]
+
+  set latches [dict create]
+  foreach pin [all_registers -level_sensitive -clock_pins] {
+    dict set latches [get_full_name $pin] 1
+  }
+
+  set sinks {}
+  foreach port_name $ports {
+    set port [get_ports -quiet $port_name]
+    if {[llength $port] != 1} {
+      error "clock port $port_name not found"
+    }
+    set queue [list [list [get_nets -of_objects $port] ungated]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue item]
+      lassign $item net region
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {[dict exists $seen $net_name]} {
+        continue
+      }
+      dict set seen $net_name 1
+
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $pin]
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {[get_property $pin is_hierarchical]} {
+          # Enter the module by its port's net, which carries the port's name.
+          set inner [get_nets -quiet [get_full_name $inst]/[get_property $pin name]]
+          if {[llength $inner] != 1} {
+            error "no net inside [get_full_name $inst] for its port [get_property $pin name]"
+          }
+          lappend queue [list $inner $region]
+        } elseif {$master eq $lane_master} {
+          lappend sinks [list $name $port_name $region block]
+        } elseif {$master eq $sram_master} {
+          lappend sinks [list $name $port_name $region sram]
+        } elseif {[get_property $pin is_register_clock]} {
+          set kind [expr {[dict exists $latches $name] ? "latch" : "flop"}]
+          lappend sinks [list $name $port_name $region $kind]
+        } elseif {[get_property $inst is_clock_gate]} {
+          if {[get_property $pin name] ne "CLK"} {
+            error "$port_name reaches $name, which is not the clock input of its gate"
+          }
+          if {$region ne "ungated"} {
+            error "clock gate [get_full_name $inst] sits behind the gate of region $region"
+          }
+          set gated [gate_region [get_full_name $inst]]
+          if {[dict exists $::clock_gates $gated] && [dict get $::clock_gates $gated] ne [get_full_name $inst]} {
+            error "region $gated has two gates, [dict get $::clock_gates $gated] and [get_full_name $inst]"
+          }
+          dict set ::clock_gates $gated [get_full_name $inst]
+          foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            lappend queue [list [get_nets -of_objects $output] $gated]
+          }
+        } elseif {[get_property $inst is_sequential]} {
+          error "$port_name reaches $name, a data pin of a register"
+        } else {
+          foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            lappend queue [list [get_nets -of_objects $output] $region]
+          }
+        }
+      }
+    }
+  }
+
+  # Check that each register is reached once
+  set traced [dict create]
+  foreach sink $sinks {
+    set pin [lindex $sink 0]
+    if {[dict exists $traced $pin]} {
+      error "$pin is reached by [dict get $traced $pin] and by [lindex $sink 1]"
+    }
+    dict set traced $pin [lindex $sink 1]
+  }
+  set missing 0
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $traced [get_full_name $pin]]} {
+      if {$missing < 10} {
+        puts "clock sinks: [get_full_name $pin] is reached by none of $ports"
+      }
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "$missing register clock pins are reached by none of the clock ports $ports"
+  }
+  return $sinks
+}
