@@ -83,9 +83,9 @@
       "+test=back_to_back +seed=2",
       "+test=write_collision +seed=3",
       "+test=skips +seed=4",
-      "+test=core_reset",
+      "+test=core_reset,ring_reset",
       "+test=fe_reset +seed=5",
-      "+test=ring_reset",
+      "+test=parked_follow",
       "+test=lanes_out_of_step +seed=6",
       "+test=compression +seed=7",
       "+test=random +seed=8"

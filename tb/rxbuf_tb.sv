@@ -233,6 +233,16 @@ package rxbuf_tb_support;
         queue[a].delete();
     endfunction
 
+    // Start the timeline again at slot 0, symbol 0, with the run's seed
+    function void restart(int value);
+      flush();
+      timeline_slot = 0;
+      timeline_symbol = 0;
+      prbs = MAX_PRBS;
+      random_state = 32'h2545F491;
+      seed(value);
+    endfunction
+
     // A queue that runs dry is taken as ending in a symbol start
     function int fe_cycles_to_next_start();
       for (int n = 0; n < queue[0].size(); n++)
@@ -371,6 +381,8 @@ module rxbuf_tb;
   int seed = 1;
   int bench_errors = 0;
   bit finished = 0;
+  bit last_part = 1;
+  realtime part_start = 0;
   bit checks_on = 0;
   longint core_cycle = 0;
 
@@ -613,6 +625,7 @@ module rxbuf_tb;
   rxbuf_grant latency_watch[$];
   int corner_slot = -1;
   int corner_symbol = -1;
+  longint last_stream_end = -100;
 
   function automatic void take_grant_now();
     grant_request_t request;
@@ -664,10 +677,38 @@ module rxbuf_tb;
         end
   endfunction
 
+  // Among parked grants the oldest plays first, also when both became
+  // playable at the same completion. Only a grant whose symbol was complete
+  // when it was taken, or one going straight on into its next symbol, may
+  // pass an older one.
+  function automatic void check_order(rxbuf_grant previous);
+    rxbuf_grant chosen;
+    rxbuf_grant older;
+    int index;
+    longint chosen_complete;
+    chosen = stream.grant;
+    if (chosen.complete_at_take[stream.index])
+      return;
+    if (chosen == previous && core_cycle - last_stream_end <= 3)
+      return;
+    chosen_complete = model.ring[chosen.ring_slot[stream.index]].complete_cycle;
+    foreach (model.grants[g]) begin
+      older = model.grants[g];
+      if (older == chosen)
+        break;
+      index = older.next_index();
+      if (index >= 0 && older.state[index] == PLAY_READY &&
+          model.ring[older.ring_slot[index]].complete_cycle <= chosen_complete)
+        error($sformatf("order: %s symbol %0d played before the older %s symbol %0d, complete no later",
+                        chosen.describe(), stream.symbol, older.describe(), older.symbol[index]));
+    end
+  endfunction
+
   function automatic void check_beat();
     beat_t expected;
     int latency;
     int drain;
+    rxbuf_grant previous_grant;
 
     beats_seen++;
     if ($isunknown({demod_slot, demod_symbol, demod_prb, demod_last}))
@@ -679,12 +720,14 @@ module rxbuf_tb;
     end
 
     if (stream == null) begin
+      previous_grant = model.last_streamed;
       stream = model.start_stream(int'(demod_slot), int'(demod_symbol), int'(demod_prb));
       if (stream == null) begin
         bench_errors++;
         rogue_stream = !demod_last;
         return;
       end
+      check_order(previous_grant);
       stream_with_capture = !fe_idle();
       if (stream.grant.first_beat_cycle == core_cycle && stream.grant.latency_rule) begin
         latency = int'(core_cycle - 1 - stream.grant.take_cycle);
@@ -728,6 +771,7 @@ module rxbuf_tb;
                           stream.slot, stream.symbol, drain, DRAIN_LIMIT));
       end
       symbols_played++;
+      last_stream_end = core_cycle;
       model.finish_stream(stream);
       stream = null;
     end
@@ -999,6 +1043,17 @@ module rxbuf_tb;
     wait_registers();
   endtask
 
+  task automatic check_configuration(string where);
+    progress($sformatf("checking configuration %s", where));
+    for (int slot = 0; slot < 4; slot++) begin
+      request_register(0, 0, REG_MASK_LOW + slot, 0, 1, 0, 1, $sformatf("capture_mask_low[%0d]", slot));
+      request_register(0, 0, REG_MASK_HIGH + slot, 0, 1, 0, 1, $sformatf("capture_mask_high[%0d]", slot));
+    end
+    request_register(0, 0, REG_PRB_COUNT_LOW, 0, 1, 0, 1, "prb_count_low");
+    request_register(0, 0, REG_PRB_COUNT_HIGH, 0, 1, 0, 1, "prb_count_high");
+    wait_registers();
+  endtask
+
   task automatic check_counters(string where);
     progress($sformatf("checking counters %s", where));
     request_register(0, 0, REG_GRANTS_DROPPED, 0, 1, 0, 1, "grants_dropped");
@@ -1051,6 +1106,12 @@ module rxbuf_tb;
       capture_known[hop] = 0;
   endfunction
 
+  // A ring reset clears the value every node captured for its next read
+  function automatic void clear_captures();
+    for (int hop = 0; hop <= ANTENNAS; hop++)
+      capture_known[hop] = 1;
+  endfunction
+
   task automatic assert_core_reset();
     core_rst_n = 0;
     model.core_reset();
@@ -1082,9 +1143,36 @@ module rxbuf_tb;
     last_reset_release = core_cycle;
   endtask
 
+  // Clear what an earlier part of the run left in the bench and the model
+  function automatic void restart_bench();
+    rxbuf_reference previous;
+    checks_on = 0;
+    skip_checks_on = 0;
+    previous = model;
+    model = new();
+    model.errors = previous.errors;
+    model.notes = previous.notes;
+    model.verbose = verbose;
+    model.now = core_cycle;
+    source.restart(seed);
+    grant_queue.delete();
+    stream = null;
+    rogue_stream = 0;
+    latency_watch.delete();
+    last_take_cycle = -100;
+    last_config_cycle = 0;
+    corner_slot = -1;
+    corner_symbol = -1;
+    mark_since_core_reset = 0;
+    forget_captures();
+    for (int a = 0; a < ANTENNAS; a++)
+      fifo_writes[a] = 0;
+  endfunction
+
   // Give every reset a falling edge ahead of the first clock edge, so that a
   // block that starts from a random state takes its reset at once.
   task automatic start_block();
+    part_start = $realtime;
     progress("reset");
     #0.05;
     core_rst_n = 0;
@@ -1144,6 +1232,11 @@ module rxbuf_tb;
       error("granted symbols still waiting at the end of the run");
       model.describe_table();
     end
+    if (!last_part) begin
+      progress($sformatf("part done, %0d grants taken and %0d symbols played so far", grants_taken,
+                         symbols_played));
+      return;
+    end
     finished = 1;
     progress($sformatf("%0d grants taken, %0d symbols played, %0d beats, %0d skip request checks",
                        grants_taken, symbols_played, beats_seen, skip_checks));
@@ -1170,10 +1263,11 @@ module rxbuf_tb;
 
   `include "rxbuf_tb_tests.svh"
 
-  // Watchdog
+  // Watchdog over each part of the run
   initial begin
     #1;
-    #(watchdog_us * 1000.0);
+    while ($realtime - part_start < watchdog_us * 1000.0)
+      #100;
     if (!finished) begin
       error($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
       model.describe_table();

@@ -104,6 +104,18 @@
       error($sformatf("bench: expected 7 dropped grants and 3 lost symbols, the model has %0d and %0d",
                       model.grants_dropped, model.symbols_lost));
 
+    progress("writes to other addresses keep every counter, and a counter clears only on its own");
+    ring_write(0, 'h20, 'h5A);
+    ring_write(0, REG_MASK_LOW + 1, 0);
+    for (int a = 0; a < ANTENNAS; a++)
+      ring_write(a + 1, 'h05, 'h33);
+    check_counters("after writes to other addresses");
+    ring_write(0, REG_SYMBOLS_LOST, 'hFF);
+    ring_write(1, REG_PRB_ERRORS, 'h00);
+    check_counters("after clearing symbols_lost and lane 0 prb_errors");
+    if (model.grants_dropped != 7 || model.symbols_lost != 0)
+      error("bench: the clear of symbols_lost reached other counters in the model");
+
     progress("grants_dropped and symbols_lost saturate at 255");
     for (int n = 0; n < 260; n++)
       grant = offer_grant(0, 0, 1, 0, 0, 4);
@@ -304,8 +316,110 @@
     end
     progress($sformatf("the new grant went first in %0d of 11 attempts", first_taken));
 
+    wait_fe_drained();
+    set_all_masks(0);
+    while (source.timeline_symbol != 0)
+      void'(queue_skipped());
+    wait_fe_drained();
+    table_entries();
+    for (int entry = 1; entry < GRANT_ENTRIES; entry++)
+      older_in_higher_entry(entry);
+
     check_counters("after the back-to-back grants");
     finish_run();
+  endtask
+
+  // A three-symbol one-PRB grant of complete symbols starts at once and goes
+  // straight on into its next symbols. It is taken with 0 to 3 parked grants
+  // ahead of it, so that it lands in each entry of the table.
+  task automatic table_entries();
+    int tags[$];
+    int slot;
+    int grant;
+    int parked[$];
+    symbol_plan_t plan;
+
+    set_all_masks('h0007);
+    for (int ahead = 0; ahead < GRANT_ENTRIES; ahead++) begin
+      slot = source.timeline_slot;
+      progress($sformatf("slot %0d: one-PRB grant of three complete symbols behind %0d parked grants",
+                         slot, ahead));
+      tags.delete();
+      for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++) begin
+        if (symbol < 3) begin
+          tags.push_back(queue_full());
+        end else if (symbol == 3) begin
+          tags.push_back(queue_skipped(400));
+        end else if (symbol < 4 + ahead) begin
+          plan = plan_symbol(1);
+          plan.expect_capture = 1;
+          tags.push_back(queue_symbol(plan));
+        end else
+          tags.push_back(queue_skipped());
+      end
+      wait_started(tags[3], 60);
+      parked.delete();
+      for (int n = 0; n < ahead; n++)
+        parked.push_back(offer_grant(slot, 0, 4 + n, 1, 0, 12));
+      foreach (parked[n])
+        wait_taken(parked[n]);
+      grant = offer_grant(slot, 0, 0, 3, 5, 1);
+      wait_taken(grant);
+      wait_fe_drained();
+      wait_all_played();
+    end
+    set_all_masks(0);
+  endtask
+
+  // Two grants parked on one symbol, the older in table entry `entry` and
+  // the younger in entry 0, which grants played in between have left free
+  task automatic older_in_higher_entry(int entry);
+    int tags[$];
+    int slot;
+    int fillers[$];
+    int older;
+    int younger;
+    int cycles;
+    symbol_plan_t plan;
+
+    slot = source.timeline_slot;
+    progress($sformatf("slot %0d: two grants parked on symbol 3, the older in entry %0d, the younger in entry 0",
+                       slot, entry));
+    tags.push_back(queue_skipped(400));
+    plan = plan_symbol(1);
+    plan.expect_capture = 1;
+    tags.push_back(queue_symbol(plan));
+    tags.push_back(queue_skipped(400));
+    tags.push_back(queue_symbol(plan_symbol(1)));
+    for (int symbol = 4; symbol < SYMBOLS_PER_SLOT; symbol++)
+      tags.push_back(queue_skipped());
+
+    // Grants of symbol 1 fill the entries below the older grant of symbol 3
+    wait_started(tags[0], 60);
+    fillers.delete();
+    for (int n = 0; n < entry; n++)
+      fillers.push_back(offer_grant(slot, 0, 1, 1, n, 12 - n));
+    older = offer_grant(slot, 0, 3, 1, 0, 6);
+    wait_taken(older);
+
+    // Once they are played, the younger grant takes entry 0
+    wait_started(tags[2], 60);
+    cycles = 0;
+    foreach (fillers[n])
+      while (taken_grant.exists(fillers[n]) && taken_grant[fillers[n]].next_index() >= 0 && cycles < 4000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+    if (cycles >= 4000)
+      error("the grants of symbol 1 were not played");
+    younger = offer_grant(slot, 0, 3, 1, 2, 8);
+    wait_taken(younger);
+    wait_fe_drained();
+    wait_all_played();
+    if (taken_grant.exists(older) && taken_grant.exists(younger) &&
+        taken_grant[younger].first_beat_cycle < taken_grant[older].first_beat_cycle)
+      error($sformatf("the younger of two grants parked on one symbol was played first, the older in entry %0d",
+                      entry));
   endtask
 
   // Reads held back by capture writes
@@ -340,7 +454,9 @@
         plan.gap = 40;
         tag = queue_symbol(plan);
         wait_started(tag, 60);
-        for (prb = 0; prb < source.prbs - 1; prb += 2) begin
+        // Even PRBs in every other symbol, odd ones in the rest, so that a
+        // stream starts against a write to each of the four banks
+        for (prb = repeat_symbol % 2; prb < source.prbs - 1; prb += 2) begin
           while (!prb_end_history.exists(prb_key(tag, prb, reference)))
             @(posedge core_clk);
           offset = (attempt * 19) % 52;
@@ -697,7 +813,7 @@
     ring_rst_n = 0;
     ring_send.delete();
     ring_frame.delete();
-    forget_captures();
+    clear_captures();
     #(25.0);
     @(posedge ring_clk);
     #(0.5);
@@ -739,7 +855,7 @@
     ring_rst_n = 0;
     ring_send.delete();
     ring_frame.delete();
-    forget_captures();
+    clear_captures();
     #(12.0);
     ring_rst_n = 1;
     repeat (4)
@@ -757,13 +873,31 @@
     #(1.5);
     ring_rst_n = 0;
     ring_frame.delete();
-    forget_captures();
+    clear_captures();
     #(20.0);
     ring_rst_n = 1;
     repeat (4)
       @(negedge ring_clk);
     ring_received.delete();
     check_register(0, REG_PRB_COUNT_LOW, 8, "prb_count_low");
+
+    // A node whose handshake toggles are odd at the reset must not replay
+    // its last access or carry its last read value across the reset
+    progress("ring reset after an odd number of writes and reads at every node");
+    for (int hop = 0; hop <= ANTENNAS; hop++) begin
+      ring_write(hop, hop == 0 ? 'h20 : 'h05, 'hC3);
+      ring_access(hop, 0, hop == 0 ? REG_MASK_LOW + 3 : REG_SYMBOLS_COMPLETE, 0, done, returned);
+      capture_known[hop] = 0;
+    end
+    wait_core(40);
+    ring_rst_n = 0;
+    clear_captures();
+    #(25.0);
+    ring_rst_n = 1;
+    repeat (4)
+      @(negedge ring_clk);
+    check_configuration("after the ring reset");
+    check_counters("after the ring reset");
 
     progress("register accesses while every lane is gated");
     set_all_masks(0);
@@ -776,8 +910,10 @@
     check_counters("after clearing, during a skipped symbol");
     ring_write(0, 'h20, 'hAA);
     check_register(0, 'h20, 0, "unlisted top address 0x20");
-    ring_write(2, 'h05, 'hAA);
-    check_register(2, 'h05, 0, "unlisted lane 1 address 0x05");
+    for (int a = 0; a < ANTENNAS; a++) begin
+      ring_write(a + 1, 'h05, 'hAA);
+      check_register(a + 1, 'h05, 0, $sformatf("unlisted lane %0d address 0x05", a));
+    end
     request_register(0, 0, REG_TIME_BASE, 0, 1, 0, 1, "time_base");
     wait_registers();
     wait_fe_drained();
@@ -846,7 +982,59 @@
     wait_fe_drained();
     wait_all_played();
     check_counters("after saturating prb_errors");
+
+    progress("antennas 0 and 3 report a symbol that the calendar has already left");
+    set_all_masks(0);
+    lagging_start(0);
+    lagging_start(3);
+    wait_fe_drained();
+    wait_all_played();
+    check_counters("after the lagging symbol starts");
     finish_run();
+  endtask
+
+  // Hold back one antenna's start of a skipped symbol until the others have
+  // started the next one. Its lane then reports a symbol that the calendar
+  // never decides again, waits for the decision in vain and discards it. The
+  // granted symbol after that must still be captured on every antenna.
+  task automatic lagging_start(int antenna);
+    int previous;
+    int current;
+    int tag;
+    int grant;
+    int first = -1;
+    int second = -1;
+    fe_entry_t previous_start;
+    fe_entry_t current_start;
+
+    previous = queue_skipped(16);
+    current = queue_skipped(80);
+    foreach (source.queue[antenna][n])
+      if (source.queue[antenna][n].sym_start) begin
+        if (source.queue[antenna][n].tag == previous)
+          first = n;
+        if (source.queue[antenna][n].tag == current)
+          second = n;
+      end
+    if (first < 0 || second < 0) begin
+      error("bench: the symbol starts to move were not found");
+      return;
+    end
+
+    // Start the previous symbol 8 fe cycles after the others start the next
+    previous_start = source.queue[antenna][first];
+    current_start = source.queue[antenna][second];
+    source.queue[antenna][first] = source.idle_entry(previous_start);
+    source.queue[antenna][second] = source.idle_entry(current_start);
+    source.queue[antenna][second + 8] = previous_start;
+    source.queue[antenna][second + 24] = current_start;
+
+    tag = queue_full();
+    wait_started(current, 60);
+    grant = offer_grant(source.symbol_slot[tag], 0, source.symbol_number[tag], 1, 0, 8);
+    wait_taken(grant);
+    wait_complete(tag);
+    wait_played(4000);
   endtask
 
   // Compression corner values through the whole path
@@ -1042,8 +1230,102 @@
     finish_run();
   endtask
 
+  // A parked grant becomes playable with two complete one-PRB symbols, so its
+  // stream goes straight on from the first into the second. A grant of
+  // symbols not captured yet is taken during the two-cycle wait before that
+  // stream. It must stay parked, its symbols must be captured, and each must
+  // be played in full.
+  task automatic test_parked_follow();
+    int tags[$];
+    int parked;
+    int late;
+    int length;
+    int delay;
+    int slot;
+    int symbol;
+    symbol_plan_t plan;
+
+    watchdog_us = 300;
+    start_block();
+    set_prb_count(1);
+    set_all_masks('h0306);
+    progress("one-PRB symbols, the masks capture symbols 1, 2, 8 and 9 of every slot");
+
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      slot = source.timeline_slot;
+      symbol = source.timeline_symbol;
+      length = 1 + attempt % 2;
+      delay = attempt / 2;
+
+      // Symbol x is skipped, x+1 and x+2 are complete, x+4 on are granted ahead
+      tags.delete();
+      tags.push_back(queue_skipped());
+      tags.push_back(queue_full());
+      tags.push_back(queue_full());
+      tags.push_back(queue_skipped(400));
+      for (int k = 0; k < 2; k++) begin
+        if (k < length) begin
+          plan = plan_symbol(1);
+          plan.expect_capture = 1;
+          tags.push_back(queue_symbol(plan));
+        end else
+          tags.push_back(queue_skipped());
+      end
+      tags.push_back(queue_skipped());
+
+      // The parked grant loses symbol x, then plays x+1 and follows into x+2
+      wait_started(tags[3], 60);
+      parked = offer_grant(slot, 0, symbol, 3, 0, 1);
+      wait_taken(parked);
+      while (core_cycle < take_cycle[parked] + delay)
+        @(posedge core_clk);
+      late = offer_grant(slot, 0, symbol + 4, length, 0, 1);
+      wait_taken(late);
+      progress($sformatf("slot %0d: grant of symbols %0d to %0d, then %0d cycles later a grant of symbols %0d to %0d",
+                         slot, symbol, symbol + 2, take_cycle[late] - take_cycle[parked], symbol + 4,
+                         symbol + 3 + length));
+      wait_fe_drained();
+      wait_played(2000);
+      if (taken_grant.exists(late) && taken_grant[late].next_index() >= 0) begin
+        error($sformatf("%s was not played in full", taken_grant[late].describe()));
+        progress($sformatf("FAILED: %s, parked on symbol %0d when taken, was not played in full",
+                           taken_grant[late].describe(), symbol + 4));
+      end
+    end
+
+    progress("a grant of a complete symbol for the latency figure");
+    tags.delete();
+    tags.push_back(queue_skipped());
+    tags.push_back(queue_full());
+    play_when_complete(tags[1], 0, 1);
+    wait_fe_drained();
+    wait_all_played();
+    check_counters("after the parked follows");
+    finish_run();
+  endtask
+
+  // A run may hold several tests separated by commas, each from a fresh reset
   task automatic run_test();
+    string parts[$];
+    int first = 0;
     progress($sformatf("seed %0d", seed));
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        parts.push_back(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    foreach (parts[n]) begin
+      test_name = parts[n];
+      last_part = n == parts.size() - 1;
+      if (n > 0) begin
+        restart_bench();
+        first_ready_cycle = -1;
+      end
+      run_one_test();
+    end
+  endtask
+
+  task automatic run_one_test();
     case (test_name)
       "workload": test_workload();
       "grant_edges": test_grant_edges();
@@ -1057,6 +1339,7 @@
       "lanes_out_of_step": test_lanes_out_of_step();
       "compression": test_compression();
       "random": test_random();
+      "parked_follow": test_parked_follow();
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
