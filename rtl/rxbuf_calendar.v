@@ -714,15 +714,13 @@ module rxbuf_calendar #(
             allocated_next_taken = second_symbol;
             allocated_valid_taken = !grant_two_symbols;
         end else begin
+            // A follow at this edge belongs to the stream that runs, never
+            // to a grant that only enters the table, even when a queued
+            // grant starts at the same edge.
             allocated_next_kept = grant_start_symbol;
             allocated_valid_kept = 1'b1;
-            if (queued_start) begin
-                allocated_next_taken = grant_follow_symbol;
-                allocated_valid_taken = !grant_one_symbol;
-            end else begin
-                allocated_next_taken = grant_start_symbol;
-                allocated_valid_taken = 1'b1;
-            end
+            allocated_next_taken = grant_start_symbol;
+            allocated_valid_taken = 1'b1;
         end
     end
 
