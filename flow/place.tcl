@@ -164,6 +164,39 @@ save_checkpoint place_global
 # Repair and legalize
 # Every port that switches gets a buffer of its own.
 buffer_ports -inputs -outputs
+
+# Buffer the ports that the step above leaves out, the raw resets among them
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      set others {}
+      break
+    }
+    if {![string match BUF* [$master getName]] || [$net getITermCount] > 1} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  set name [string map {[ \\[ ] \\]} [$net getName]]
+  insert_buffer -net $name -buffer_cell $scan_buffer -buffer_name port_buffer -net_name port_buffer_net
+  incr port_buffers
+}
+puts "Buffered $port_buffers more ports"
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -25,25 +25,30 @@ proc word_bits {buses low high} {
 }
 
 set word_buses {rd_pair0_data rd_pair1_data wr_data}
-set slice_width [expr {65.0 / 6}]
+set slice_width 11.0
 set pin_plan {}
-foreach {first_re west} {0 14.0 6 91.0} {
+foreach {first_re west} {0 12.0 6 92.0} {
   for {set re $first_re} {$re < $first_re + 6} {incr re} {
     set from [expr {$west + ($re - $first_re) * $slice_width}]
     set to [expr {$from + $slice_width}]
-    lappend pin_plan [list S $from $to [word_bits $word_buses [expr {18 * $re}] [expr {18 * $re + 17}]]]
+    set names [word_bits $word_buses [expr {18 * $re}] [expr {18 * $re + 17}]]
+    # Spread the word headers over the slices, so no stretch of the edge
+    # is denser than the slices themselves.
+    for {set bit [expr {219 + $re}]} {$bit <= 255} {incr bit 12} {
+      lappend names {*}[word_bits $word_buses $bit $bit]
+    }
+    lappend pin_plan [list S $from $to $names]
     lappend pin_plan [list N $from $to [list "demod_data\[[expr {32 * $re}]:[expr {32 * $re + 31}]\]"]]
   }
 }
 lappend pin_plan \
-  {S 0.5 14.0 {core_rst_n fe_rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
-    wr_announce_* wr_valid wr_bank* wr_row* rd_pair0_data[235:255] wr_data[235:255]}} \
-  {S 79.0 91.0 {fft_valid fft_sym_start fft_prb_start fft_sym_num* fft_slot_num* fft_i*
+  {S 0.5 12.0 {core_rst_n fe_rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
+    wr_announce_* wr_valid wr_bank* wr_row*}} \
+  {S 78.0 92.0 {fft_valid fft_sym_start fft_prb_start fft_sym_num* fft_slot_num* fft_i*
     core_clk fe_clk rd_pair0_data[216:218] rd_pair1_data[216:218] wr_data[216:218]
     fft_q* skip_request}} \
-  {S 156.0 169.0 {rd_valid rd_pair rd_slot* rd_symbol* rd_prb* rd_last cal_* evt_*
-    rd_pair0_data[219:234] rd_pair1_data[219:255] wr_data[219:234]}} \
-  {N 0.5 14.0 {demod_valid demod_slot* demod_symbol* demod_prb* demod_last}} \
+  {S 158.0 169.0 {rd_valid rd_pair rd_slot* rd_symbol* rd_prb* rd_last cal_* evt_*}} \
+  {N 0.5 12.0 {demod_valid demod_slot* demod_symbol* demod_prb* demod_last}} \
   {W 5.0 12.0 {ring_in_*}} \
   {E 5.0 12.0 {ring_out_*}}
 
