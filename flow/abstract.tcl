@@ -36,5 +36,136 @@ set views $results/views
 file mkdir $views
 set view_name ${design}_[string tolower $corner]
 write_timing_model -library_name $view_name $views/$view_name.lib
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
-puts "Wrote $views/$view_name.lib and $views/$design.lef"
+# Write the abstract once, with the slow view
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+# Open the obstructions at the signal pins
+# The abstract covers each routing layer whole, pins included, so every wire
+# of the top that reaches a pin would short the obstruction. Each signal pin
+# gets a window as wide as its track allows and a little deeper than the pin.
+proc bins_of {rect} {
+  lassign $rect x0 y0 x1 y1
+  set bins {}
+  for {set i [expr {int(floor($x0 / 5.0))}]} {$i <= int(floor($x1 / 5.0))} {incr i} {
+    for {set j [expr {int(floor($y0 / 5.0))}]} {$j <= int(floor($y1 / 5.0))} {incr j} {
+      lappend bins $i,$j
+    }
+  }
+  return $bins
+}
+
+proc add_rect {rect} {
+  global rects bins next_rect
+  set id [incr next_rect]
+  set rects($id) $rect
+  foreach bin [bins_of $rect] {
+    dict lappend bins $bin $id
+  }
+}
+
+proc subtract_window {window} {
+  global rects bins
+  lassign $window wx0 wy0 wx1 wy1
+  set candidates {}
+  foreach bin [bins_of $window] {
+    if {[dict exists $bins $bin]} {
+      lappend candidates {*}[dict get $bins $bin]
+    }
+  }
+  foreach id [lsort -unique -integer $candidates] {
+    if {![info exists rects($id)]} {
+      continue
+    }
+    lassign $rects($id) x0 y0 x1 y1
+    if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+      continue
+    }
+    unset rects($id)
+    if {$wy0 > $y0} {
+      add_rect [list $x0 $y0 $x1 $wy0]
+    }
+    if {$wy1 < $y1} {
+      add_rect [list $x0 $wy1 $x1 $y1]
+    }
+    set low [expr {max($y0, $wy0)}]
+    set high [expr {min($y1, $wy1)}]
+    if {$wx0 > $x0} {
+      add_rect [list $x0 $low $wx0 $high]
+    }
+    if {$wx1 < $x1} {
+      add_rect [list $wx1 $low $x1 $high]
+    }
+  }
+}
+
+proc open_pin_windows {path side_margin depth_margin} {
+  global rects bins next_rect
+  set file [open $path]
+  set text [read $file]
+  close $file
+
+  # Collect the shapes of every pin that is not a supply, by layer
+  set windows [dict create]
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set supply 0
+    } elseif {[regexp {^  END } $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {USE (POWER|GROUND)} $line]} {
+      set supply 1
+    } elseif {$pin ne "" && [regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$pin ne "" && !$supply && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      dict lappend windows $layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+
+  # Cut each layer's obstruction around its pins
+  set obstruction_at [string first "\n  OBS\n" $text]
+  if {$obstruction_at < 0} {
+    error "no obstruction in $path"
+  }
+  set obstruction [string range $text $obstruction_at end]
+  dict for {layer shapes} $windows {
+    if {![regexp "LAYER $layer ;\\s+RECT\\s+(\\S+) (\\S+) (\\S+) (\\S+) ;\\n" $obstruction whole ox0 oy0 ox1 oy1]} {
+      error "no obstruction on $layer in $path"
+    }
+    array unset rects
+    set bins [dict create]
+    set next_rect 0
+    add_rect [list $ox0 $oy0 $ox1 $oy1]
+    foreach shape $shapes {
+      lassign $shape x0 y0 x1 y1
+      # Reach from the pin to the edge it lies on, and a little past its inner end
+      if {$y0 <= 0.05} {
+        set window [list [expr {$x0 - $side_margin}] $oy0 [expr {$x1 + $side_margin}] [expr {$y1 + $depth_margin}]]
+      } elseif {$y1 >= $oy1 - 0.05} {
+        set window [list [expr {$x0 - $side_margin}] [expr {$y0 - $depth_margin}] [expr {$x1 + $side_margin}] $oy1]
+      } elseif {$x0 <= 0.05} {
+        set window [list $ox0 [expr {$y0 - $side_margin}] [expr {$x1 + $depth_margin}] [expr {$y1 + $side_margin}]]
+      } elseif {$x1 >= $ox1 - 0.05} {
+        set window [list [expr {$x0 - $depth_margin}] [expr {$y0 - $side_margin}] $ox1 [expr {$y1 + $side_margin}]]
+      } else {
+        error "pin shape $shape on $layer lies on no edge"
+      }
+      subtract_window $window
+    }
+    set lines "    LAYER $layer ;\n"
+    foreach id [lsort -integer [array names rects]] {
+      append lines [format "     RECT  %.4f %.4f %.4f %.4f ;\n" {*}$rects($id)]
+    }
+    set obstruction [string map [list $whole $lines] $obstruction]
+    puts "Opened [llength $shapes] pin windows on $layer, [array size rects] obstruction shapes"
+  }
+
+  set file [open $path w]
+  puts -nonewline $file "[string range $text 0 [expr {$obstruction_at - 1}]]$obstruction"
+  close $file
+}
+
+if {$corner eq "SS"} {
+  open_pin_windows $views/$design.lef 0.03 0.1
+}
+puts "Wrote $views/$view_name.lib"

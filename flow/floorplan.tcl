@@ -51,7 +51,10 @@ puts "Placed [llength $srams] SRAMs"
 set lanes [instances_of $lane_master]
 foreach name $lanes {
   regexp {(\d+)$} $name -> index
+  # Put the lane's pins on the top's M5 tracks: the lane's tracks start at its
+  # own origin, so the origin must lie on the track pitch.
   set x [expr {$groups_x + $group_pitch * $index}]
+  set x [expr {round($x / $lane_track_pitch) * $lane_track_pitch}]
   place_macro -macro_name $name -location [list $x $lane_y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
 }

@@ -18,6 +18,7 @@ set pair_gap 8.426
 set plain_channel_max 12.0
 set macro_y 19.2
 set lane_y 118.8
+set lane_track_pitch 0.048
 set sram_index_pattern {u_bank_group(\d+)\.u_sram(\d+)}
 
 # pins
