@@ -73,7 +73,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=grant_edges",
+      "+test=cross_slot",
+      "+test=back_to_back +seed=2",
+      "+test=write_collision +seed=3",
+      "+test=skips +seed=4",
+      "+test=core_reset,ring_reset",
+      "+test=fe_reset +seed=5",
+      "+test=parked_follow",
+      "+test=lanes_out_of_step +seed=6",
+      "+test=compression +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -166,7 +166,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.access_address", "u_ring_node.access_data"]
+from = ["u_ring_node.access_address"]
 reason = "held ring registers, taken on the core side only after the synchronized request toggle"
 
 [[crossing]]
