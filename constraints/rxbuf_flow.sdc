@@ -28,3 +28,13 @@ set_input_delay {*}$scan_edge -max 4000 [get_ports {test_mode scan_en scan_in[*]
 set_input_delay {*}$scan_edge -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$scan_edge -add_delay -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -add_delay -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports in shift
+# Sign-off's shift mode times them on scan_clk like the chains, so hold repair
+# sees them here on scan_clk as well as on their functional clocks.
+set functional_inputs [get_ports {fft_* grant_valid grant_slot[*] grant_slot_offset[*] grant_start_symbol[*] grant_length[*] grant_prb_start[*] grant_prb_count[*] ring_in_*}]
+set functional_outputs [get_ports {skip_request[*] grant_ready demod_* ring_out_*}]
+set_input_delay {*}$scan_edge -add_delay -max 4000 $functional_inputs
+set_input_delay {*}$scan_edge -add_delay -min 0 $functional_inputs
+set_output_delay {*}$scan_edge -add_delay -max 4000 $functional_outputs
+set_output_delay {*}$scan_edge -add_delay -min 0 $functional_outputs
