@@ -136,21 +136,41 @@ proc open_pin_windows {path side_margin depth_margin} {
     set bins [dict create]
     set next_rect 0
     add_rect [list $ox0 $oy0 $ox1 $oy1]
+    # Open one band along each edge that holds pins, from the first pin to
+    # the last and a little deeper than the pins. Windows cut for single pins
+    # left slivers of obstruction between them that no wire could pass.
+    set edges [dict create]
     foreach shape $shapes {
       lassign $shape x0 y0 x1 y1
-      # Reach from the pin to the edge it lies on, and a little past its inner end
       if {$y0 <= 0.05} {
-        set window [list [expr {$x0 - $side_margin}] $oy0 [expr {$x1 + $side_margin}] [expr {$y1 + $depth_margin}]]
+        set edge S
       } elseif {$y1 >= $oy1 - 0.05} {
-        set window [list [expr {$x0 - $side_margin}] [expr {$y0 - $depth_margin}] [expr {$x1 + $side_margin}] $oy1]
+        set edge N
       } elseif {$x0 <= 0.05} {
-        set window [list $ox0 [expr {$y0 - $side_margin}] [expr {$x1 + $depth_margin}] [expr {$y1 + $side_margin}]]
+        set edge W
       } elseif {$x1 >= $ox1 - 0.05} {
-        set window [list [expr {$x0 - $depth_margin}] [expr {$y0 - $side_margin}] $ox1 [expr {$y1 + $side_margin}]]
+        set edge E
       } else {
         error "pin shape $shape on $layer lies on no edge"
       }
-      subtract_window $window
+      dict lappend edges $edge $shape
+    }
+    dict for {edge pins} $edges {
+      set xs0 [lmap pin $pins {lindex $pin 0}]
+      set ys0 [lmap pin $pins {lindex $pin 1}]
+      set xs1 [lmap pin $pins {lindex $pin 2}]
+      set ys1 [lmap pin $pins {lindex $pin 3}]
+      set west [expr {[tcl::mathfunc::min {*}$xs0] - $side_margin}]
+      set east [expr {[tcl::mathfunc::max {*}$xs1] + $side_margin}]
+      set south [expr {[tcl::mathfunc::min {*}$ys0] - $side_margin}]
+      set north [expr {[tcl::mathfunc::max {*}$ys1] + $side_margin}]
+      switch $edge {
+        S { set band [list $west $oy0 $east [expr {[tcl::mathfunc::max {*}$ys1] + $depth_margin}]] }
+        N { set band [list $west [expr {[tcl::mathfunc::min {*}$ys0] - $depth_margin}] $east $oy1] }
+        W { set band [list $ox0 $south [expr {[tcl::mathfunc::max {*}$xs1] + $depth_margin}] $north] }
+        E { set band [list [expr {[tcl::mathfunc::min {*}$xs0] - $depth_margin}] $south $ox1 $north] }
+      }
+      subtract_window $band
     }
     set lines "    LAYER $layer ;\n"
     foreach id [lsort -integer [array names rects]] {
@@ -166,6 +186,6 @@ proc open_pin_windows {path side_margin depth_margin} {
 }
 
 if {$corner eq "SS"} {
-  open_pin_windows $views/$design.lef 0.03 0.1
+  open_pin_windows $views/$design.lef 0.3 0.1
 }
 puts "Wrote $views/$view_name.lib"

@@ -175,7 +175,10 @@ foreach clock [all_clocks] {
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports && [$bterm getName] ni $buffered_clock_ports} {
     continue
   }
   set others {}

@@ -36,9 +36,12 @@ set pin_plan {
 
 # power grid
 set grid_pin_layer M9
+# The M8 straps stay under 0.64 um wide, because the M6 and M7 pads of each
+# stack down to the M5 straps are as tall as the strap, and the kit's rules
+# cap M6 at 0.64 um across its direction. Twice as many keep the drop.
 set grid_straps {
   {M5 0.12 0.072 10.8 2.0 ""}
-  {M8 1.6 1.2 12.96 2.0 0.078}
+  {M8 0.544 0.544 6.48 2.0 0.078}
   {M9 1.6 1.2 43.2 4.0 0.114}
 }
 set lane_cut_pitch 0.078
@@ -64,6 +67,11 @@ set trunk_segment 190.0
 set root_x 8.0
 set trunk_y 112.05
 set fe_trunk_y 108.27
+
+# port buffers
+# scan_clk is a clock in shift alone and reaches three root muxes, so it
+# gets a buffer of its own.
+set buffered_clock_ports {scan_clk}
 
 # clock tree
 # The trunk and the H are built by script. The tree builder works only below
@@ -98,26 +106,26 @@ proc clock_tree_nets {} {
 # registers with buffers of the trunk's type. The lane's slow view gives its
 # own tree's latency behind the pin (max_clock_tree_path at the sharpest edge),
 # which is taken with the late derate.
-proc lane_insertion {} {
+proc lane_insertion {{clock core_clk}} {
   set view [string map {%corner% ss} [lindex $::block_libs end]]
   set file [open $view]
   set text [read $file]
   close $file
-  set pin_at [string first {pin("core_clk")} $text]
+  set pin_at [string first "pin(\"$clock\")" $text]
   set path_at [string first {max_clock_tree_path} $text $pin_at]
   if {$pin_at < 0 || $path_at < 0 ||
       ![regexp -start $path_at {cell_rise[^\{]*\{\s*values\("([0-9.]+)} $text -> latency]} {
-    error "no core_clk clock tree latency in $view"
+    error "no $clock clock tree latency in $view"
   }
   return [expr {$latency * $::derate_late}]
 }
 set branch_stage 22.0
 
-proc late_arrival {pin} {
+proc late_arrival {pin {clock core_clk}} {
   set scene [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
   with_output_to_variable text {report_arrival {*}$scene -digits 1 $pin}
-  if {![regexp {\(core_clk \^\) r [^:]+:(\S+)} $text -> late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r \[^:\]+:(\\S+)" $text -> late]} {
+    error "no $clock arrival at [get_full_name $pin]"
   }
   return $late
 }
@@ -144,10 +152,10 @@ proc register_clock_pins {net} {
   return $pins
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock core_clk}} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [late_arrival $pin]}]
+    set total [expr {$total + [late_arrival $pin $clock]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -186,8 +194,34 @@ proc balance_clock_branches {} {
       set_dont_touch $buffer
     }
   }
+  # Bring the lanes' fe_clk registers into the same window with stages at the
+  # fe_clk root, so that every core_clk and fe_clk register of the block lies
+  # in one window.
+  set fe_inside [lane_insertion fe_clk]
+  set fe_mean [expr {[mean_arrival [get_pins u_lane*/fe_clk] fe_clk] + $fe_inside}]
+  set stages [expr {int(round(($target - $fe_mean) / $branch_stage))}]
+  puts [format "  %-24s lanes' registers at %.1f ps, %d stages added" fe_clk $fe_mean [expr {max($stages, 0)}]]
+  set root_net [$block findNet fe_clk_root_clk]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / 1000.0 + 1.0}] [expr {[$box yMin] / 1000.0}]]
+    set driver_cell [get_cells [$driver getName]]
+    unset_dont_touch $driver_cell
+    set buffer [insert_buffer -net fe_clk_root_clk -buffer_cell $trunk_buffer -location $location \
+      -buffer_name fe_clk_match -net_name fe_clk_match]
+    set_dont_touch $driver_cell
+    set_dont_touch $buffer
+  }
+
   detailed_placement
   estimate_parasitics -placement
+  puts [format "  %-24s lanes' registers at %.1f ps after matching" fe_clk \
+    [expr {[mean_arrival [get_pins u_lane*/fe_clk] fe_clk] + $fe_inside}]]
   foreach name [clock_tree_nets] {
     set pins [register_clock_pins [$block findNet $name]]
     if {[llength $pins] && ![catch {late_arrival [lindex $pins 0]}]} {

@@ -31,6 +31,10 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set sram_master fakeram7_256x256
 set lane_master rxbuf_lane
 
+# port buffers
+# Clock ports keep their first cell, a root mux or the tree, unless listed.
+set buffered_clock_ports {}
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
