@@ -116,8 +116,8 @@ test: test-bench test-place test-equiv test-early test-floorplan
 	@echo "test: every step passed"
 
 test-bench:
-	@echo "test: lock, design description, bench and mutants"
-	signoff run signoff/rxbuf.toml --only lock,design,bench,mutants --out $(BUILD)/test/bench
+	@echo "test: lock, design description, bench, coverage and mutants"
+	signoff run signoff/rxbuf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench
 
 test-place: check-placed-rxbuf_lane
 
