@@ -709,9 +709,11 @@ package rxbuf_model;
         store_re(antenna, value_i, value_q);
         return;
       end
+      // A PRB with several REs past the twelfth counts once
       if (lane[antenna].re_count >= RES_PER_PRB) begin
-        if (lane[antenna].prb < lane[antenna].prb_limit)
+        if (lane[antenna].re_count == RES_PER_PRB && lane[antenna].prb < lane[antenna].prb_limit)
           count_prb_error(antenna, "RE past the twelfth");
+        lane[antenna].re_count++;
         return;
       end
       store_re(antenna, value_i, value_q);

@@ -28,6 +28,7 @@ package rxbuf_tb_support;
     int short_prb[ANTENNAS];
     bit omit_start[ANTENNAS];
     int extra_re[ANTENNAS];
+    int extra_res[ANTENNAS];
     int lag[ANTENNAS];
     int sparse;
     int gap;
@@ -90,6 +91,7 @@ package rxbuf_tb_support;
         plan.short_prb[a] = -1;
         plan.omit_start[a] = 0;
         plan.extra_re[a] = -1;
+        plan.extra_res[a] = 1;
         plan.lag[a] = 0;
       end
       plan.sparse = 0;
@@ -164,10 +166,12 @@ package rxbuf_tb_support;
           if (plan.extra_re[a] == prb && re == RES_PER_PRB - 1) begin
             entry.prb_start = 0;
             entry.sym_start = 0;
-            entry.re = RES_PER_PRB;
-            entry.value_i = random_value(scale);
-            entry.value_q = random_value(scale);
-            staged[a].push_back(entry);
+            for (int extra = 0; extra < plan.extra_res[a]; extra++) begin
+              entry.re = RES_PER_PRB + extra;
+              entry.value_i = random_value(scale);
+              entry.value_q = random_value(scale);
+              staged[a].push_back(entry);
+            end
             last_index = staged[a].size() - 1;
           end
         end
@@ -479,10 +483,19 @@ module rxbuf_tb;
   end
 
   // Follow every RE that the lanes sample
+  // The lane input registers stay in reset for the two fe_clk edges that the
+  // release of fe_rst_n takes through the reset synchronizer, so REs sampled
+  // there are not passed to the model.
+  int fe_edges_since_release = 0;
+
   always @(posedge fe_clk) begin
     model.now = core_cycle;
+    if (!fe_rst_n)
+      fe_edges_since_release = 0;
+    else if (fe_edges_since_release < 3)
+      fe_edges_since_release++;
     for (int a = 0; a < ANTENNAS; a++)
-      if (source.presented[a].valid && fe_rst_n && core_rst_n)
+      if (source.presented[a].valid && fe_rst_n && core_rst_n && fe_edges_since_release > 2)
         accept_re(a, source.presented[a]);
   end
 
@@ -821,6 +834,34 @@ module rxbuf_tb;
       for (int g = latency_watch.size() - 1; g >= 0; g--)
         if (latency_watch[g].started)
           latency_watch.delete(g);
+    end
+  end
+
+  // Read port between beats
+  // Outside a beat the demod outputs keep the PRB played last. From a core
+  // reset to the first beat the header and demod_last read 0 and the data is
+  // not defined.
+  logic [15:0] held_header = '0;
+  logic [1535:0] held_data;
+  bit held_data_known = 0;
+
+  always @(posedge core_clk) begin
+    logic [15:0] header;
+    header = {demod_slot, demod_symbol, demod_prb, demod_last};
+    if (!core_rst_n) begin
+      held_header = '0;
+      held_data_known = 0;
+    end else if (demod_valid === 1'b1) begin
+      held_header = header;
+      held_data = demod_data;
+      held_data_known = 1;
+    end else if (checks_on && !finished) begin
+      if (header !== held_header)
+        error($sformatf("between beats demod slot %0d symbol %0d PRB %0d last %b, the last beat was slot %0d symbol %0d PRB %0d last %b",
+                        demod_slot, demod_symbol, demod_prb, demod_last, held_header[15:14], held_header[13:10],
+                        held_header[9:1], held_header[0]));
+      if (held_data_known && demod_data !== held_data)
+        error("demod_data changed between beats");
     end
   end
 

@@ -587,6 +587,39 @@
     check_counters("after core reset");
   endtask
 
+  // Leave a nonzero value captured for the next read at every node
+  int node_capture[ANTENNAS + 1];
+
+  task automatic capture_at_every_node();
+    bit done;
+    int returned;
+    int address;
+    for (int hop = 0; hop <= ANTENNAS; hop++) begin
+      address = hop == 0 ? REG_PRB_COUNT_LOW : REG_SYMBOLS_COMPLETE;
+      ring_access(hop, 0, address, 0, done, returned);
+      node_capture[hop] = model.register_value(hop, address);
+      if (!done)
+        error($sformatf("ring read of hop %0d address 0x%02x returned without done", hop, address));
+      if (node_capture[hop] == 0)
+        error($sformatf("bench: hop %0d address 0x%02x reads 0, so its capture tells nothing", hop, address));
+    end
+  endtask
+
+  // A core reset leaves the value each node captured
+  task automatic check_capture_kept();
+    bit done;
+    int returned;
+    for (int hop = 0; hop <= ANTENNAS; hop++) begin
+      ring_access(hop, 0, 'hFF, 0, done, returned);
+      if (!done)
+        error($sformatf("ring read of hop %0d returned without done after the core reset", hop));
+      else if (returned != node_capture[hop])
+        error($sformatf("hop %0d: the first read after a core reset returned 0x%02x, not the 0x%02x captured before it",
+                        hop, returned, node_capture[hop]));
+      capture_known[hop] = 1;
+    end
+  endtask
+
   task automatic test_core_reset();
     int tags[$];
     int tag;
@@ -660,7 +693,8 @@
     wait_all_played();
     check_counters("after the second core reset");
 
-    progress("core reset while a grant is offered and grant_ready is high");
+    progress("core reset while a grant is offered and grant_ready is high, each node holding a captured read value");
+    capture_at_every_node();
     wait_core(20);
     if (grant_ready !== 1'b1)
       error("grant_ready low while the block is idle");
@@ -672,6 +706,7 @@
     #(2.0);
     release_core_reset();
     wait_core(30);
+    check_capture_kept();
     check_reset_values();
     set_prb_count(8);
     tags.delete();
@@ -730,14 +765,22 @@
       tags.push_back(queue_full());
       reset_fe_at_pointer(tags[1], pointers[phase]);
       if (phase == 1) begin
-        // The first RE after release starts a symbol that the mask skips
+        // Start a symbol that the mask skips at the second fe_clk edge after
+        // release, where the reset synchronizer still holds the lane inputs.
+        // No lane may report it, so the calendar stays on the failed symbol.
         flush_fe_source();
         @(posedge fe_clk);
         #(0.3);
         release_fe_reset();
         if (model.mask_bit(source.timeline_slot, source.timeline_symbol))
           error("bench: the symbol after the reset is not one that the mask skips");
-        void'(queue_skipped(40));
+        queue_idle(1);
+        void'(queue_skipped(300));
+        wait_fe(3);
+        wait_core(int'(START_MARGIN));
+        progress("symbol start at the second fe_clk edge after release");
+        request_register(0, 0, REG_TIME_BASE, 0, 1, 0, 1, "time_base after a symbol start inside the fe reset release");
+        wait_registers();
       end else begin
         if (source.queue[0].size() == 0 || source.queue[0][0].sym_start)
           error("bench: no RE of the failed symbol follows the reset");
@@ -954,9 +997,11 @@
     wait_taken(grant);
     tags.push_back(queue_full());
 
-    progress("antenna 0 sends a thirteenth RE in PRB 2 of a granted symbol");
+    progress("antenna 0 sends a thirteenth RE in PRB 2 of a granted symbol, antenna 3 three more REs in PRB 5");
     plan = plan_symbol(1);
     plan.extra_re[0] = 2;
+    plan.extra_re[3] = 5;
+    plan.extra_res[3] = 3;
     tags.push_back(queue_symbol(plan));
     play_when_complete(tags[6], 0, 8);
 
