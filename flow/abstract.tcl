@@ -100,6 +100,54 @@ proc subtract_window {window} {
   }
 }
 
+# Return the lane's own wiring on a layer inside a box, as obstructions
+# Wires of a net are left out where they touch that net's own pin.
+proc lane_metal {layer box} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  lassign $box bx0 by0 bx1 by1
+  set found {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] {$bterm getBBox}]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $layer ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set x0 [expr {[$shape xMin] / $scale}]
+      set y0 [expr {[$shape yMin] / $scale}]
+      set x1 [expr {[$shape xMax] / $scale}]
+      set y1 [expr {[$shape yMax] / $scale}]
+      if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y0 >= $by1} {
+        continue
+      }
+      set own 0
+      foreach pin $pins {
+        if {!($x1 < [$pin xMin] / $scale || $x0 > [$pin xMax] / $scale ||
+              $y1 < [$pin yMin] / $scale || $y0 > [$pin yMax] / $scale)} {
+          set own 1
+        }
+      }
+      if {!$own} {
+        lappend found [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] \
+          [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+      }
+    }
+  }
+  return $found
+}
+
 proc open_pin_windows {path side_margin depth_margin} {
   global rects bins next_rect
   set file [open $path]
@@ -171,6 +219,8 @@ proc open_pin_windows {path side_margin depth_margin} {
         E { set band [list [expr {[tcl::mathfunc::min {*}$xs0] - $depth_margin}] $south $ox1 $north] }
       }
       subtract_window $band
+      set inside [llength [lane_metal $layer $band]]
+      puts "The $edge band on $layer holds $inside shapes of the lane's own wiring, left open"
     }
     set lines "    LAYER $layer ;\n"
     foreach id [lsort -integer [array names rects]] {

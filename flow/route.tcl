@@ -10,6 +10,45 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_rc_layer
 
+# Keep the edge bands clear of the level's own wiring
+# The top reaches a pin along the pin's track through a band that its view of
+# this level leaves open, so nothing but the pins may be drawn there.
+if {[info exists pin_band_depth]} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer $pin_layer_ns]
+  foreach edge {S N} {
+    set gaps {}
+    foreach bterm [$block getBTerms] {
+      set box [$bterm getBBox]
+      set on_edge [expr {$edge eq "S" ? [$box yMin] <= [$die yMin] : [$box yMax] >= [$die yMax]}]
+      if {$on_edge && [$box dx] < [$box dy]} {
+        lappend gaps [list [expr {[$box xMin] - round($pin_band_margin * $scale)}] \
+          [expr {[$box xMax] + round($pin_band_margin * $scale)}]]
+      }
+    }
+    set depth [expr {round($pin_band_depth * $scale)}]
+    set y0 [expr {$edge eq "S" ? [$die yMin] : [$die yMax] - $depth}]
+    set y1 [expr {$edge eq "S" ? [$die yMin] + $depth : [$die yMax]}]
+    set x [$die xMin]
+    set count 0
+    foreach gap [lsort -integer -index 0 $gaps] {
+      lassign $gap low high
+      if {$low > $x} {
+        odb::dbObstruction_create $block $layer $x $y0 $low $y1
+        incr count
+      }
+      set x [expr {max($x, $high)}]
+    }
+    if {$x < [$die xMax]} {
+      odb::dbObstruction_create $block $layer $x $y0 [$die xMax] $y1
+      incr count
+    }
+    puts "Kept the $edge band of $pin_layer_ns clear with $count obstructions"
+  }
+}
+
 # Route globally
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose

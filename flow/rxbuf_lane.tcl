@@ -13,6 +13,11 @@ set die_rows 65
 # lane lacks.
 set pin_layer_ns M5
 set pin_layer_ew M4
+# The top reaches the south and north pins through bands that the lane keeps
+# free of its own wiring: 0.1 um beyond the pins' inner ends, with 0.072 um
+# beside each pin, the M5 spacing to metal wider than 0.025 um.
+set pin_band_depth 0.184
+set pin_band_margin 0.072
 
 proc word_bits {buses low high} {
   set names {}
