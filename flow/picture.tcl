@@ -17,8 +17,12 @@ read_def $results/$stage.def
 
 # Draw the cells and macros, 2000 pixels wide
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Show the routing of a finished layout on its upper layers
+set signal_nets [expr {$stage eq "final" ? "true" : "false"}]
 save_image -resolution [expr {$die_width / 2000.0}] \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $signal_nets] \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} \
