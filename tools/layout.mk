@@ -94,10 +94,15 @@ $(BUILD)/rxbuf_lane/views/rxbuf_lane_%.lib: $(BUILD)/rxbuf_lane/final.odb flow/a
 
 $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef: $(BUILD)/rxbuf_lane/views/rxbuf_lane_ss.lib
 
-$(BUILD)/%/placed.png $(BUILD)/%/final.png: $(BUILD)/%/$$(basename $$(@F)).def flow/picture.tcl
-	cd $(BUILD)/$* && DESIGN_NAME=$* RESULTS_DIR=$(abspath $(BUILD)/$*) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(basename $(@F)) \
-	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit $(abspath flow/picture.tcl)
+picture_run = cd $(BUILD)/$* && DESIGN_NAME=$* RESULTS_DIR=$(abspath $(BUILD)/$*) \
+  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(basename $(@F)) \
+  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit $(abspath flow/picture.tcl)
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
+	$(picture_run)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	$(picture_run)
 
 .PHONY: clock-trunk lane-views
 place-%: $(BUILD)/%/placed.def ;
