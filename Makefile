@@ -106,10 +106,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_g
 
 layout-%: $(BUILD)/%/final.gds ;
 
+# The full sign-off of every level, then the project's own checks
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) -k reports check-scan check-reset
 signoff-%: layout-%
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml
+
+# The top's levels check reads the lane's own run.
+signoff-rxbuf: signoff-rxbuf_lane
 
 # Checks that CI runs
 test: test-bench test-place test-equiv test-early test-floorplan

@@ -561,5 +561,6 @@ once, and the bound would be 10 cycles.
 Status
 ------
 
-The RTL is not frozen. The figures on this page are planned, and measured
-results are recorded in the run table as they come.
+The RTL is frozen at commit 84edf50, after the first full pass took both
+levels to GDS and through the full sign-off. The figures on this page are
+planned; the measured results are in the run table and the README.

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Figures are at the SS
-corner with 5% OCV and the specified uncertainty. Until the clock tree is
-built, clocks are ideal, so hold is not judged, and nothing is routed yet, so
-there is no overflow or DRC count. Records of the runs that changed the
-design are beside this table.
+Each row is one run of the flow that decided something. Setup figures are at
+the SS corner with 5% OCV and the specified uncertainty, hold at FF. Before
+the clock tree is built, clocks are ideal and hold is not judged. "Router" is
+the detailed router's marker count; DRC and LVS are the sign-off command's.
+Records of the runs that changed the design are beside this table; the
+first full pass is in ``first_full_pass.rst``, and short excerpts of its
+reports are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +89,118 @@ design are beside this table.
      - not routed
      - 58,835 design, 51.5% counted as the top's utilization
      - `Scan chain ends and reset endpoints`_
+   * - lane-route-1
+     - 4b5e8c1
+     - rxbuf_lane
+     - detailed routing, stopped
+     - +54.5 (placement)
+     - 0
+     - not judged
+     - 4,203 tracks on 3,297 edges
+     - 959 router markers when stopped
+     - 1,577 cells
+     - `First full pass`_
+   * - lane-route-2
+     - ab6ca87
+     - rxbuf_lane
+     - routing
+     - +67.8 (placement)
+     - 0
+     - not judged
+     - 17 tracks on 17 edges
+     - 14 router markers (pins against straps)
+     - 1,579 cells
+     - `First full pass`_
+   * - lane-signoff-1
+     - ab6ca87
+     - rxbuf_lane
+     - full sign-off
+     - +124.7
+     - 0
+     - +7.2
+     - 17 tracks on 17 edges
+     - 0 router, DRC passed
+     - 1,577 cells, 53.0%
+     - `First full pass`_
+   * - top-cts-1
+     - 2c465b4 (before)
+     - rxbuf
+     - clock tree
+     - +73.8 after repair (-155.2 before)
+     - 0
+     - +10.3
+     - not routed
+     - not routed
+     - 59,282 design
+     - `First full pass`_
+   * - top-cts-6
+     - 2c465b4
+     - rxbuf
+     - clock tree
+     - +48.9
+     - 0
+     - +10.2
+     - not routed
+     - not routed
+     - 59,197 design
+     - `First full pass`_
+   * - top-route-1
+     - 2c465b4
+     - rxbuf
+     - GDS, stopped at extraction
+     - +45.7 (global route)
+     - 0
+     - +10.2 (global route)
+     - 217 tracks on 193 edges, M6
+     - 6,847 router markers, 5,089 M5 shorts at the lane edges
+     - not extracted
+     - `First full pass`_
+   * - top-route-5
+     - a101f55
+     - rxbuf
+     - full sign-off (top-signoff-1)
+     - +49.6
+     - 0
+     - -3.5 (shift mode)
+     - 137 tracks
+     - 0 router; DRC 361 markers (M6.W.2, V7.M7.EN.1)
+     - 59,404 design
+     - `First full pass`_
+   * - top-route-6
+     - ca908dd
+     - rxbuf
+     - full sign-off (top-signoff-2)
+     - +61.7
+     - 0
+     - +10.1
+     - 171 tracks
+     - 0 router, DRC passed, LVS 2 shorts into lanes
+     - 52.2% counted as the top's utilization
+     - `First full pass`_
+   * - lane-final-5
+     - 84edf50
+     - rxbuf_lane
+     - full sign-off (lane-signoff-5), OPEN
+     - +143.7
+     - 0
+     - +8.1
+     - 7 tracks on 7 edges
+     - 0 router, DRC and LVS passed
+     - 1,645 cells, 55.6%
+     - `First full pass`_
+   * - top-route-8
+     - 84edf50
+     - rxbuf
+     - full sign-off (top-signoff-3)
+     - +49.1
+     - 0
+     - +7.1
+     - 169 tracks on 162 edges
+     - 0 router, DRC and LVS passed
+     - 52.2% counted as the top's utilization
+     - `First full pass`_
+
+.. _First full pass: first_full_pass.rst
 
 First placement
 ---------------

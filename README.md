@@ -9,54 +9,76 @@ decides per symbol whether to capture, read back or skip, stops the core clock
 of idle lanes and bank groups behind regional gates, and plays granted PRBs
 back on a 1,536-bit port at one PRB per core cycle on all four antennas.
 
-![Placed top: four lanes above four bank groups of facing SRAM pairs](doc/rxbuf_placed.png)
+![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the full sign-off come next.
+The design is **not signed off**. Both levels reach GDS with clean routing,
+DRC and LVS, and meet setup and hold at every corner in both modes. The lane's
+sign-off is OPEN on its mutant score alone, and the top's is OPEN on the lane's
+run (see below). The RTL is frozen at commit 84edf50.
 
 ## Targets and measured results
 
-All figures below come from commit 8c73800 unless the run says otherwise; the
-runs are described in `runs/README.rst`. Placement figures use ideal clocks.
+Layout figures come from the routed layouts of commit 84edf50 (runs
+lane-final-5 and top-route-8, sign-off runs lane-signoff-5 and top-signoff-3);
+the runs are described in `runs/README.rst`, and the per-region clock table is
+`doc/region_table.rst`. Sign-off times each level alone with the lanes as
+their timing views; "flat" figures come from the project's flat timing of the
+top with all four routed lanes and their parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 941.2 ps period | top +84.3 ps, lane +54.5 ps at placement | top-place-12, lane-place-2 |
-| hold at FF | 8 ps uncertainty | not measured (no clock tree yet) | - |
-| clock insertion, skew (core_clk, fe_clk) | 595 ps, 100 ps | core_clk taps estimated at 417 ps late, matched within 0.6 ps; trees not built | top-place-12 |
-| grant to first PRB | 8 cycles | 6 at most, 5 nominal | bench on commit 79090da |
-| 273-PRB drain on four antennas | 280 cycles | 275 | bench workload on commit 79090da |
-| core_clk flops behind a regional gate | 85% | 87.2% (synthesis counts) | gating share, commit 10c0ab2 |
-| outline | about 5:1 | 740.0 x 139.3 um (5.3:1) | top-place-12 |
-| utilization, top / lane | 52% / 58% routed | 51.5% / 51.6% at placement | top-place-12, lane-place-2 |
-| plain channels | 12 um | 8.4 and 8.5 um, blocked | top-place-12 |
-| layers | lanes M1-M5, top M1-M7, M8-M9 power | as set, held by the floorplan check | top-place-12, lane-place-2 |
-| static IR drop | 3% per rail (1% lane, 2% top) | not measured | - |
-| SLVT share | 28% of cells | top 5.5%, lane 0.2% at placement | top-place-12, lane-place-2 |
-| cells | 26,000 per lane, 17,000 top (estimates) | lane 8,235, top 9,818 at synthesis | commit 8c73800 |
+| core_clk setup at SS, 5% OCV | 941.2 ps period | lane +143.7 ps, top +49.1 ps; flat +20.9 ps | lane-signoff-5, top-signoff-3, flat on top-route-8 |
+| hold at FF, both modes | 8 ps uncertainty | lane +8.1 ps, top +7.1 ps; flat +9.6 ps | lane-signoff-5, top-signoff-3, flat on top-route-8 |
+| clock insertion, core_clk and fe_clk | 595 ps | 546.8 ps at SS, 347.5 ps at FF, every flop and SRAM clock pin, lanes included | flat on top-route-8 |
+| clock skew, core_clk and fe_clk together | 100 ps | 84.9 ps at SS, 46.6 ps at FF (late arrivals); sign-off's own skew figure over the top's registers, early against late, is 204 ps | flat on top-route-8, top-signoff-3 |
+| grant to first PRB | 8 cycles | 6 at most, 5 nominal | bench, top-signoff-3 |
+| 273-PRB drain on four antennas | 280 cycles | 275 | bench workload, top-signoff-3 |
+| core_clk flops behind a regional gate, SRAMs gated | 85%, all | 86.9% (7,240 of 8,328), 16 of 16 | layout shares on top-route-8 |
+| outline | about 5:1 | 740.0 x 139.3 um (5.3:1); lane 169.5 x 17.55 um | top-route-8 |
+| utilization, top / lane, routed | 52% / 58% | 52.2% (missed by 0.2 points) / 55.6% | layout shares on top-route-8 |
+| plain channels | 12 um | 8.4 and 8.5 um, blocked | top-route-8 |
+| layers | lanes M1-M5, top M1-M7, M8-M9 power | as set; sign-off routing check passed | both sign-off runs |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.30%, top 1.24% | lane-signoff-5, top-signoff-3 |
+| SLVT share | 28% of cells | top 3.8%, lane 0.04%, block 1.4% | layout shares on top-route-8 |
+| DRC, LVS | none beyond a stock block | lane and top clean | lane-signoff-5, top-signoff-3 |
+| scan chains | every chain shifts | 10 of 10 chains, lengths traced, logged and measured agree | `make check-scan` on top-route-8 |
+| control outputs after reset | none unknown | 10 of 10 known, RTL and routed netlists | `make check-reset` on top-route-8 |
+| mutants caught | 85% (30), 70% control (20) | top 90% / 90%, lane 83.3% / 90% | top-signoff-3, lane-signoff-5 |
+| coverage | 90% lines and branches | 99.3% / 98.5% | top-signoff-3 |
+| cells | 26,000 per lane, 17,000 top (estimates) | lane 8,301, top 9,742 at synthesis; 10,344 and 23,540 placed with scan, tree, repair and taps | lane-signoff-5, top-signoff-3 |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the review table, the
-ordering models (`make model`), the RTL of both levels, the testbench (twelve
-runs, 97.6% line and 96.0% branch coverage on the RTL of commit 09ff526), constraints for both modes at
-both levels, synthesis with the placed lane netlist proven equal to the RTL,
-floorplan, power grid, scan swap and stitching, placement of both levels with
-setup met, the core_clk trunk placed by script, and the CI checks.
+ordering models (`make model`), the RTL of both levels, frozen at commit
+84edf50; the testbench (twelve runs); constraints for both modes at both
+levels; synthesis, scan insertion, floorplan, power grid, placement, the
+core_clk and fe_clk H-trees built by script with the tree builder below the
+taps, routing, fill and GDS of both levels; the lane's views (LEF, Liberty at
+SS, TT and FF, netlist, SPEF); the project's own checks (flat timing, the
+per-region table, gating, utilization and SLVT shares, scan shift and reset
+simulations); CI with coverage.
 
-Open:
-- clock trees, routing, GDS, the lane's final views and the full sign-off at
-  both levels; hold, insertion and skew, IR drop and DRC are not measured;
-- the per-region table, flat timing, the scan shift and four-state
-  simulations, and the routed utilization and gating measurements;
-- the mutant check: 22 of 30 mutants caught over all modules (limit 26) and
-  16 of 20 in control logic, on commit after 8c73800 (see `signoff/pending`);
-- a suspected calendar corner case: a parked stream that starts in the cycle a
-  new, not yet complete grant is taken, and follows straight on from a
-  single-PRB symbol, may skip the new grant's first symbol; no test shows it
-  yet;
+Open (each stands in `signoff/pending` with its figure):
+- the lane's mutant check: 25 of 30 caught (83.3%, limit 85%). The lane is
+  tested through the top's bench, which may not look inside the design; two
+  survivors show only at the lane's own write port and three change no
+  specified behaviour. A bench of the lane alone is needed. Because the
+  lane's own run is OPEN, the top's `levels` check is open too.
+- the top's routed utilization is 52.2% against the 52% target; the outline
+  for the locked goal is given below.
 - the locked planned sizes (`cells`) are twice the requirement's estimates
-  (`signoff/pending`, row `cells_limit`).
+  (row `cells_limit`).
+- found by reading and not tested: the lane registers drop a counter event
+  that falls in the same cycle as the counter's clear, which the interface
+  counts after the clear.
+- not done yet: ECO stage (no violation needed one in this pass), the top's
+  own abstract and timing views, and a bench of the lane alone.
+
+The outline that the utilization targets give, from the routed areas of this
+pass (lane-final-5, top-route-8), is a lane of 169.5 x 16.74 um (62 rows,
+2,838 um2, 58.3%) and a top of 743.1 x 138.5 um (102,924 um2, 5.4:1), with the
+lane band lowered to the new lane height.
 
 ## Using the repository
 
@@ -68,9 +90,14 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants; the lane through placement with its checks; the placed lane proven equal to the RTL; early sign-off of both levels; the floorplan check |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants; the lane through placement with its checks; the placed lane proven equal to the RTL; early sign-off of both levels; the floorplan check |
 | `make synth LEVEL=rxbuf_lane` | synthesis of one level |
 | `make place-rxbuf_lane`, `make place-rxbuf` | floorplan to detailed placement |
+| `make layout-rxbuf_lane`, `make layout-rxbuf` | everything to the routed GDS, with the lane's views for the top |
+| `make lane-views` | the lane's LEF and its Liberty at SS, TT and FF |
+| `make signoff` | the full sign-off of the lane, then the top |
+| `make reports` | flat timing, the per-region clock table and the layout shares |
+| `make check-scan`, `make check-reset` | the scan shift and reset simulations on the routed netlists |
 | `make model` | the ordering models (needs the `rumur` package) |
 | `make sim TEST=workload` | one bench run in the simulator |
 
