@@ -421,6 +421,16 @@ edge, facing the spine. Lanes route on M1 to M5 and the top on M1 to M7, and
 M8 and M9 carry the top's power mesh. The SRAMs block M1 to M4, so the top
 crosses the macro row on M5 to M7 or in the plain channels.
 
+Along the lane's edges the read words of both pairs, the write word and
+``demod_data`` are placed one RE slice at a time (twelve slices of 11 um), so
+each RE's bits run straight from the south edge to the north edge. The lane
+has only M2 and M4 for horizontal wiring, and with each pair's word at one
+end of the edge its global routing overflowed by 4,203 tracks. The top
+spreads the pairs' words over the slices on M6, which is free above the lanes.
+The lane keeps a band of 0.184 um along its south and north edges free of its
+own M5 wiring, except 0.072 um beside each pin, and its abstract leaves that
+band open, so the top's wires reach each pin on its track.
+
 Utilization
 ^^^^^^^^^^^
 
