@@ -63,7 +63,7 @@ early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
 early_input_rxbuf ?= $(BUILD)/rxbuf/synth.v
 
 # Stages
-.PHONY: help synth equiv early place layout signoff sim test FORCE
+.PHONY: help synth equiv early place layout signoff sim test handoff FORCE
 FORCE:
 
 help:
@@ -105,6 +105,22 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_g
 	  $(PYTHON_EXE) flow/gds.py $< $@
 
 layout-%: $(BUILD)/%/final.gds ;
+
+# Hand-off views
+# GDS, netlist, parasitics and constraints of both levels, and the lane's
+# abstract and timing views, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+handoff: layout-rxbuf layout-rxbuf_lane lane-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp $(LANE_VIEWS) $(HANDOFF)/rxbuf_lane/
+	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)/*
 
 # The full sign-off of every level, then the project's own checks
 signoff: $(foreach level,$(LEVELS),signoff-$(level))

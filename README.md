@@ -95,6 +95,7 @@ as signed off.
 | `make place-rxbuf_lane`, `make place-rxbuf` | floorplan to detailed placement |
 | `make layout-rxbuf_lane`, `make layout-rxbuf` | everything to the routed GDS, with the lane's views for the top |
 | `make lane-views` | the lane's LEF and its Liberty at SS, TT and FF |
+| `make handoff` | GDS, netlist, SPEF and constraints of both levels and the lane's views, in `build/handoff/` |
 | `make signoff` | the full sign-off of the lane, then the top |
 | `make reports` | flat timing, the per-region clock table and the layout shares |
 | `make check-scan`, `make check-reset` | the scan shift and reset simulations on the routed netlists |
