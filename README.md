@@ -75,6 +75,25 @@ Open (each stands in `signoff/pending` with its figure):
 - not done yet: ECO stage (no violation needed one in this pass), the top's
   own abstract and timing views, and a bench of the lane alone.
 
+Known weaknesses of the checks and the specification:
+- the per-region table judges late arrivals only; the spread of early
+  against late arrivals is not checked, and utilization is checked as a
+  maximum only;
+- flat timing relies on the place-and-route tool stitching each lane's
+  parasitics at its ports, and reads the router's extraction, which put the
+  worst calendar path 28 ps below sign-off's own figure;
+- the scan check shifts only (no capture, no test patterns), checks that a
+  lockup latch is present and clocked by the launching clock but not its
+  polarity, and gives every flop model a 10 ps clock-to-output delay;
+- the interface leaves open which wins when a ring reset meets a lane
+  register write that is still crossing to the core side, so the top's
+  surviving crossing-reset mutant has no test; the bench checks that a core
+  reset leaves each node's captured read value in one directed case only;
+- the mark reader's clear of a used decision never acts as the lanes are
+  driven (its level input falls only with the reset), and two more top
+  mutants survive (``decision_capture`` load, ``read_valid`` in the wait
+  counter).
+
 The outline that the utilization targets give, from the routed areas of this
 pass (lane-final-5, top-route-8), is a lane of 169.5 x 16.74 um (62 rows,
 2,838 um2, 58.3%) and a top of 743.1 x 138.5 um (102,924 um2, 5.4:1), with the
