@@ -571,6 +571,7 @@ once, and the bound would be 10 cycles.
 Status
 ------
 
-The RTL is frozen at commit 84edf50, after the first full pass took both
-levels to GDS and through the full sign-off. The figures on this page are
+The RTL is frozen as it stands at commit ca3c3ae, after the first full pass
+took both levels to GDS and through the full sign-off (layouts of commit
+84edf50). The figures on this page are
 planned; the measured results are in the run table and the README.

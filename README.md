@@ -14,7 +14,8 @@ back on a 1,536-bit port at one PRB per core cycle on all four antennas.
 The design is **not signed off**. Both levels reach GDS with clean routing,
 DRC and LVS, and meet setup and hold at every corner in both modes. The lane's
 sign-off is OPEN on its mutant score alone, and the top's is OPEN on the lane's
-run (see below). The RTL is frozen at commit 84edf50.
+run (see below). The RTL is frozen as it stands at commit ca3c3ae, from which
+the layouts of commit 84edf50 were built.
 
 ## Targets and measured results
 
@@ -51,7 +52,7 @@ top with all four routed lanes and their parasitics.
 
 Closed: the specification and interface (`doc/`), the review table, the
 ordering models (`make model`), the RTL of both levels, frozen at commit
-84edf50; the testbench (twelve runs); constraints for both modes at both
+ca3c3ae; the testbench (twelve runs); constraints for both modes at both
 levels; synthesis, scan insertion, floorplan, power grid, placement, the
 core_clk and fe_clk H-trees built by script with the tree builder below the
 taps, routing, fill and GDS of both levels; the lane's views (LEF, Liberty at
