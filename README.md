@@ -46,7 +46,7 @@ top with all four routed lanes and their parasitics.
 | control outputs after reset | none unknown | 10 of 10 known, RTL and routed netlists | `make check-reset` on top-route-8 |
 | mutants caught | 85% (30), 70% control (20) | top 90% / 90%, lane 83.3% / 90% | top-signoff-3, lane-signoff-5 |
 | coverage | 90% lines and branches | 99.3% / 98.5% | top-signoff-3 |
-| cells | 26,000 per lane, 17,000 top (estimates) | lane 8,301, top 9,742 at synthesis; 10,344 and 23,540 placed with scan, tree, repair and taps | lane-signoff-5, top-signoff-3 |
+| cells | 26,000 per lane, 17,000 top (estimates) | lane 8,301, top 9,742 at synthesis; 10,344 and 23,524 placed with scan, tree and repair buffers | lane-signoff-5, top-signoff-3 |
 
 ## Closed and open
 
