@@ -14,8 +14,9 @@ demodulator can go back for symbols that arrived before their grant was
 decoded.
 
 You will find the ports, registers and their outcomes in the interface
-specification (*Vallenar-RXBUF interface*), which this page does not repeat. Figures on this page that are not limits of the requirements are planned
-figures. None of them has been measured yet.
+specification (*Vallenar-RXBUF interface*), which this page does not repeat.
+Figures on this page that are not limits of the requirements are planned
+figures. The measured ones are in the run table and the README.
 
 Levels and instances
 --------------------
@@ -28,15 +29,22 @@ copies apart.
 level  module          instances          contains                        planned
                                                                           cells
 =====  ==============  =================  ==============================  =======
-top    ``rxbuf``       1                  grant input, calendar and       17,000
+top    ``rxbuf``       1                  grant input, calendar and       10,000
                                           stream controller, top
                                           register node, four bank
                                           groups, clock roots
-lane   ``rxbuf_lane``  ``u_lane0`` to     input registers, FIFO, mark     26,000
+lane   ``rxbuf_lane``  ``u_lane0`` to     input registers, FIFO, mark      8,500
                        ``u_lane3``        reader, compressor, expander,   each
                                           skip request, lane registers,
                                           ring node
 =====  ==============  =================  ==============================  =======
+
+The planned sizes are the cell counts of the first synthesis with
+``EXPAND_RES_PER_CYCLE`` at 12 (lane 8,235, top 9,818), rounded up. The
+requirements first estimated 26,000 cells for a lane and 17,000 for the top,
+before any RTL existed, and those estimates were corrected to the measured
+design at RTL freeze. The size limit of each level is twice its planned size
+(17,000 and 20,000 cells).
 
 A bank group (``rxbuf_bank_group``) belongs to the top and sits under its
 lane. It holds the four SRAMs of one antenna, an arbiter for each bank

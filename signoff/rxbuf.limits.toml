@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 20000
 
 [limits]
 ir_drop_pct = 2.0
@@ -87,3 +87,7 @@ max = 280
 [[goal]]
 figure = "bench_max_grant_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 102950

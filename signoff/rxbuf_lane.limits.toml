@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 17000
 
 [limits]
 ir_drop_pct = 1.0
@@ -35,3 +35,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2840
