@@ -464,10 +464,25 @@ receives hop count 0 carries out the access and sets the done bit, unless its
 core side is in reset, in which case the frame passes unchanged with done
 clear.
 
-A write takes effect in the core domain within 10 ``core_clk`` cycles after
-its last byte. A read is carried out once its address byte has arrived, and a
-write once its data byte has arrived; a frame cut short after its header
-still comes back with done set, so a short frame must not be sent. A node whose
+A read is carried out once its address byte has arrived, and a write once its
+data byte has arrived. A frame cut short after its header still comes back
+with done set, so a short frame must not be sent.
+
+Each node passes an access to its core side through a two-flop synchronizer
+on ``core_clk``. Let k be the first ``core_clk`` edge after the ``ring_clk``
+edge that samples a write's data byte. The register holds the written value
+from edge k+3 on, and this edge is the instant at which the write takes
+effect. For a read, let k be the first ``core_clk`` edge after the
+``ring_clk`` edge that samples its address byte. The register is sampled at
+edge k+3, and the read captures the value it holds just before that edge. A
+read and a write with the same k would therefore meet in one cycle, and the
+read would capture the value from before the write. On one node they cannot
+meet, because a read's address byte and a write's data byte never share a
+``ring_clk`` edge. A read frame sent right after a write frame to the same
+node samples the register two ``ring_clk`` cycles (21 or 22 ``core_clk``
+cycles) after the write took effect, so it captures the written value, and a
+read sent before a write never sees it. A silicon synchronizer that resolves
+late moves both instants one cycle later. A node whose
 core side left reset less than three ring cycles ago passes frames with done
 clear. A write frame comes back with its data byte unchanged. A ring reset
 clears every node's captured read value to 0; a core reset leaves it. A read returns, in byte 2, the value captured by the previous
@@ -552,7 +567,10 @@ Lane registers (hop counts 1 to 4)
      - symbols this antenna captured completely, wrapping at 256
 
 The lane registers sit with the lane's mark reader, outside the lane's clock
-gate, so an access works while the lane is gated.
+gate, so an access works while the lane is gated. A write clears an RC
+counter of a lane as it does at the top node. A counter event in the cycle in
+which the clear takes effect is counted after the clear, so the counter then
+reads 1.
 
 Resets
 ------
@@ -593,11 +611,34 @@ discarded. A symbol whose start falls in that window may therefore be kept by
 some lanes and not by others; it is then incomplete and never played. A ring frame whose first byte comes in the first two ``ring_clk``
 cycles after ``ring_rst_n`` rises is lost.
 
-Lane partition ports
---------------------
+A ring reset can meet a register write that is still crossing to the core
+side. This holds for the top node and for every lane node. A write takes
+effect at the instant given in "Register ring", at most 5 ``core_clk`` cycles
+after the ``ring_clk`` edge that samples its data byte. The first
+``core_clk`` edge comes less than one cycle after that ring edge, the write
+takes effect three edges later, and a synchronizer that resolves late adds one
+cycle. The ring reset wins over a write that is still crossing: if
+``ring_rst_n`` is asserted before edge k+2, at which the write leaves the
+synchronizer, the write is cancelled and the register keeps its old value. A
+write that has left the synchronizer takes effect at edge k+3 even if the ring
+reset is asserted in between, and it is kept. A read still crossing is lost in
+the same way.
+
+Lane partition
+--------------
 
 The lane is one antenna's capture and read-back path. It is hardened once and
 placed four times, so it has no parameter or tie-off that tells copies apart.
+It takes the antenna's REs on ``fe_clk``, holds each symbol start until the
+calendar's decision for it, compresses each PRB of a captured symbol and
+writes it to the antenna's bank group, reports symbol starts and ends to the
+calendar, expands read words for the read port, carries its own register ring
+node and drives the antenna's skip request. You can verify the lane alone from
+this section and the sections it names. Edges are ``core_clk`` edges unless
+the clock is named, and "at edge n" means sampled at edge n.
+
+Lane ports
+^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -611,57 +652,62 @@ placed four times, so it has no parameter or tie-off that tells copies apart.
      - in
      - 1 each
      - -
-     - clocks from the top's trunks (``scan_clk`` in shift)
+     - clocks from the top's trunks, each carrying ``scan_clk`` in shift
    * - ``core_rst_n``, ``fe_rst_n``, ``ring_rst_n``
      - in
      - 1 each
      - async
-     - raw resets, synchronized inside the lane
-   * - ``test_mode``, ``scan_en``
+     - raw active-low resets, synchronized inside the lane
+   * - ``test_mode``
      - in
-     - 1 each
-     - static, scan_clk
-     - as at the top
+     - 1
+     - static
+     - opens the lane's clock gate; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable of the lane's chains; 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2 each
      - scan_clk
-     - chain 0: core and ring flops; chain 1: fe flops
-   * - ``fft_valid``, ``fft_i``, ``fft_q``, ``fft_sym_start``,
-       ``fft_sym_num``, ``fft_slot_num``, ``fft_prb_start``
+     - chain 0 (core and ring flops) in bit 0, chain 1 (fe flops) in bit 1
+   * - ``fft_valid``
      - in
-     - 1, 16, 16, 1, 4, 2, 1
+     - 1
      - fe_clk
-     - this antenna's slice of the top's FFT input
+     - one RE of this antenna
+   * - ``fft_i``, ``fft_q``
+     - in
+     - 16 each
+     - fe_clk
+     - I and Q of the RE, two's complement
+   * - ``fft_sym_start``, ``fft_prb_start``
+     - in
+     - 1 each
+     - fe_clk
+     - the RE is the first of a symbol, or of a PRB
+   * - ``fft_sym_num``, ``fft_slot_num``
+     - in
+     - 4, 2
+     - fe_clk
+     - symbol number and slot number modulo 4 of a symbol start
    * - ``skip_request``
      - out
      - 1
      - fe_clk
-     - this antenna's skip request
-   * - ``demod_valid``, ``demod_data``, ``demod_slot``, ``demod_symbol``,
-       ``demod_prb``, ``demod_last``
-     - out
-     - 1, 384, 2, 4, 9, 1
-     - core_clk
-     - this antenna's slice of the read port; the top takes valid, slot,
-       symbol, PRB and last from lane 0
-   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-       ``ring_out_data``
-     - in, out
-     - 1, 8 each
-     - ring_clk
-     - ring node
+     - the next symbol will not be captured
    * - ``cal_enable``
      - in
      - 1
      - core_clk
-     - the calendar's clock decision for the lane
+     - opens the lane's clock gate
    * - ``cal_symbol_valid``
      - in
      - 1
      - core_clk
-     - a symbol decision is published; a level, held with the other
-       ``cal_symbol_*`` and ``cal_capture`` until the next decision
+     - a decision is published on the other ``cal_*`` inputs; a level
    * - ``cal_symbol_slot``, ``cal_symbol_number``
      - in
      - 2, 4
@@ -671,32 +717,32 @@ placed four times, so it has no parameter or tie-off that tells copies apart.
      - in
      - 1, 2
      - core_clk
-     - capture it, into this ring slot
+     - capture the symbol, into this ring slot (0 to 2)
+   * - ``cal_prb_count``
+     - in
+     - 9
+     - core_clk
+     - ``P`` for the symbol
    * - ``cal_next_capture``
      - in
      - 1
      - core_clk
      - the next symbol will be captured, as the calendar now stands
-   * - ``cal_prb_count``
-     - in
-     - 9
-     - core_clk
-     - ``P``, changed only at a symbol decision
    * - ``evt_start_valid``, ``evt_start_slot``, ``evt_start_symbol``
      - out
      - 1, 2, 4
      - core_clk
-     - a symbol start left the FIFO, one cycle pulse
+     - a symbol start reached the FIFO head, with its numbers
    * - ``evt_end_valid``, ``evt_end_ok``, ``evt_end_ring_slot``
      - out
      - 1, 1, 2
      - core_clk
-     - a captured symbol ended, complete or failed, one cycle pulse
+     - a captured symbol ended, complete (ok high) or failed
    * - ``wr_announce_valid``, ``wr_announce_bank``, ``wr_announce_row``
      - out
      - 1, 2, 8
      - core_clk
-     - a write follows in the next cycle
+     - a capture write follows in the next cycle
    * - ``wr_valid``, ``wr_bank``, ``wr_row``, ``wr_data``
      - out
      - 1, 2, 8, 256
@@ -712,6 +758,7 @@ placed four times, so it has no parameter or tie-off that tells copies apart.
      - 1
      - core_clk
      - 0 takes ``rd_pair0_data`` (banks 0 and 1), 1 takes ``rd_pair1_data``
+       (banks 2 and 3)
    * - ``rd_pair0_data``, ``rd_pair1_data``
      - in
      - 256 each
@@ -721,24 +768,337 @@ placed four times, so it has no parameter or tie-off that tells copies apart.
      - in
      - 2, 4, 9, 1
      - core_clk
-     - what the read word is
+     - tags of the read word
+   * - ``demod_valid``
+     - out
+     - 1
+     - core_clk
+     - one PRB of this antenna is on ``demod_data``
+   * - ``demod_data``
+     - out
+     - 384
+     - core_clk
+     - RE r in bits 32r+31..32r, I in the upper 16 bits and Q in the lower 16
+   * - ``demod_slot``, ``demod_symbol``, ``demod_prb``, ``demod_last``
+     - out
+     - 2, 4, 9, 1
+     - core_clk
+     - tags of the PRB; the top takes valid and tags from lane 0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ring_clk
+     - register ring input of the lane's node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ring_clk
+     - register ring output of the lane's node
 
-Lane timing rules:
+Every output is registered. The outputs keep these values after a reset and
+between their pulses.
 
-* The mark reader stops at each symbol start until ``cal_symbol_valid`` is
-  high with a matching ``cal_symbol_slot`` and ``cal_symbol_number``, then
-  captures or discards the symbol as ``cal_capture`` says. If no matching
-  decision comes within 16 ``core_clk`` cycles, it discards the symbol.
-* ``wr_announce_*`` at edge t is followed by ``wr_*`` with the same bank and
-  row at edge t+1. Writes of one lane are at least 8 cycles apart.
-* ``rd_*`` registered in the lane at edge t gives ``demod_*`` at edge t+1.
-  With ``EXPAND_RES_PER_CYCLE`` = 6 it gives ``demod_*`` at edge t+2, and the
-  top then sends a read word at most every second cycle.
-* ``cal_ring_slot`` takes the values 0 to 2.
-* ``evt_end`` carries only a ring slot, so a lane raises ``evt_end`` for
-  symbol k before it raises ``evt_start`` for symbol k+2, and no earlier than
-  the cycle in which the last PRB's write reaches the arbiter. The calendar
-  takes an ``evt_end`` only for a ring slot in capture. When ``evt_end`` and
-  ``evt_start`` arrive in one cycle, the end is taken first.
-* ``demod_valid`` falls only after ``demod_last``; the lane keeps its clock
-  running while it holds a PRB, a read or a pending register access.
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - after reset
+     - between pulses
+   * - ``skip_request``
+     - 0
+     - a level (see "Skip request")
+   * - ``evt_start_valid``, ``evt_end_valid``, ``wr_announce_valid``,
+       ``wr_valid``, ``demod_valid``
+     - 0, falling as soon as ``core_rst_n`` is asserted
+     - 0
+   * - ``evt_start_slot``, ``evt_start_symbol``
+     - 0
+     - the numbers of the last symbol start
+   * - ``evt_end_ok``, ``evt_end_ring_slot``
+     - 0
+     - the values of the last end
+   * - ``wr_announce_bank``, ``wr_announce_row``, ``wr_bank``, ``wr_row``
+     - 0
+     - the bank and row of the last write, until they change to those of
+       the next PRB one cycle before its announcement
+   * - ``wr_data``
+     - bits 255..216 are 0, bits 215..0 undefined
+     - defined only while ``wr_valid`` is high
+   * - ``demod_data``
+     - undefined until the first read
+     - the last PRB
+   * - ``demod_slot``, ``demod_symbol``, ``demod_prb``, ``demod_last``
+     - 0
+     - the tags of the last PRB
+   * - ``ring_out_valid``
+     - 0, falling as soon as ``ring_rst_n`` is asserted
+     - low while ``ring_in_valid`` was low in the cycle before
+   * - ``ring_out_data``
+     - 0
+     - ``ring_in_data`` of the cycle before
+
+Receiving REs in the lane
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lane applies "Receiving REs" to its own antenna, with ``P`` taken from
+``cal_prb_count`` (see "Symbol decisions"). An RE sampled at the ``fft_*``
+ports at ``fe_clk`` edge n enters the lane's input register and is written
+into the lane's FIFO at ``fe_clk`` edge n+1. Let k be the first ``core_clk``
+edge after ``fe_clk`` edge n+1. The RE reaches the FIFO head at edge k+2 if
+nothing older is queued, and this is the first edge at which the lane acts on
+it. In a captured symbol each RE leaves the head at the edge at which it
+reaches it. Entries queued behind a symbol start that waits for its decision
+leave one per cycle once the start is taken. Before the first symbol start
+after a reset, and in a skipped or failed symbol, REs leave the head at the
+same rate and are discarded. In silicon a synchronizer that resolves late can
+move k one edge later. A zero-delay simulation gives the edges exactly.
+
+Symbol decisions
+^^^^^^^^^^^^^^^^
+
+A symbol start that reaches the FIFO head at edge h raises
+``evt_start_valid`` for one cycle at edge t = h+1, with ``evt_start_slot`` and
+``evt_start_symbol`` taken from its ``fft_slot_num`` and ``fft_sym_num``. This
+happens for every symbol start, whether the symbol is captured or not. The
+start then stays at the head until it is matched against a decision.
+
+The lane holds the decision that it sampled at the previous edge. A decision
+matches when ``cal_symbol_valid`` was high and ``cal_symbol_slot`` and
+``cal_symbol_number`` equal the start's numbers. At each edge from t to t+17
+the lane compares the start with the decision sampled at the edge before, so
+with the decisions sampled at edges t-1 to t+16. At the first edge at which
+one matches, the lane takes the start off the head. It captures the symbol if
+``cal_capture`` was high, into ring slot ``cal_ring_slot`` with ``P`` from
+``cal_prb_count``, all three from that same sample, and it discards the
+symbol otherwise. A decision published before the start arrived is still on
+the inputs and matches at edge t. If none of the decisions sampled at edges
+t-1 to t+16 matches, the lane takes the start off the head at edge t+17 and
+discards the symbol. The decision must therefore be on the inputs no later
+than 16 cycles after the edge at which ``evt_start_valid`` is sampled.
+
+Nothing clears a used decision. ``cal_symbol_valid`` is a level that rises
+once the calendar has a time base and falls only with the core reset. The
+other ``cal_symbol_*`` inputs, ``cal_capture``, ``cal_ring_slot`` and
+``cal_prb_count`` change only when the calendar publishes a new decision,
+which replaces the one held. The calendar publishes one decision per symbol,
+so a decision has long been replaced when its slot and symbol numbers recur
+56 symbols later. While ``cal_symbol_valid`` is low the lane holds no
+decision, and every symbol start is discarded at edge t+17.
+
+A capture decision must carry ``cal_ring_slot`` 0, 1 or 2. ``cal_prb_count``
+from 1 to 273 gives ``P``, and any other value acts as 273. Changes of the
+``cal_*`` inputs after a capture has begun do not affect that symbol.
+
+Capture writes
+^^^^^^^^^^^^^^
+
+PRB p of a captured symbol becomes one word in the format of "Compressed
+word", carrying the slot and symbol numbers of the symbol start and the PRB
+number p. It is written to bank ``p mod 4`` at row ``69 s + p div 4``, where s
+is the ``cal_ring_slot`` of the capture decision, as in "Ring and memory map".
+Rows run from 0 to 206.
+
+If the twelfth RE of PRB p reaches the FIFO head at edge h, the lane raises
+``wr_announce_valid`` at edge h+15 and ``wr_valid`` at edge h+16, each for
+one cycle and both with the same bank and row. Counted from the ports, with k
+found for the twelfth RE as in "Receiving REs in the lane", these are edges
+k+17 and k+18. Writes of one lane are at least 12 cycles apart. Only PRBs 0 to
+``P``-1 with exactly 12 REs are written. A PRB that was complete before its
+symbol failed is still written, also after the ``evt_end_valid`` of the
+failure.
+
+Symbol ends
+^^^^^^^^^^^
+
+The lane raises ``evt_end_valid`` once for every captured symbol, that is for
+every start taken off the head with a capture decision. ``evt_end_ring_slot``
+is the symbol's ring slot.
+
+* Complete. When PRB ``P``-1 has been written, ``evt_end_valid`` rises with
+  ``evt_end_ok`` high at edge w+2, where w is the edge of that PRB's
+  ``wr_valid``.
+* Failed. ``evt_end_valid`` rises with ``evt_end_ok`` low at edge f+1, where
+  f is the edge at which the cause reaches the FIFO head (table below). For a
+  FIFO reset through ``fe_rst_n``, f is the first ``core_clk`` edge after
+  ``fe_rst_n`` is asserted.
+
+If the failure of a newer symbol and the completion of an older one fall in
+one cycle, the failure is raised first and the completion in the next cycle,
+so ``evt_end_valid`` can be high in two cycles in a row. A symbol start that
+fails the open symbol raises ``evt_start_valid`` and ``evt_end_valid`` in the
+same cycle, and the calendar takes the end first. With the input rules of
+"Receiving REs", the lane raises ``evt_end`` for a symbol before it raises
+``evt_start`` for the symbol after next. A skipped symbol raises no
+``evt_end``, and neither does a symbol whose start is lost to a FIFO reset
+while it waits for its decision. A core reset drops the events of everything
+in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input case in a captured symbol
+     - what the lane does
+   * - a PRB of exactly 12 REs, number below ``P``
+     - written as in "Capture writes"
+   * - REs past the twelfth of a PRB below ``P``
+     - discarded; ``prb_errors`` counts the PRB once; the symbol goes on
+   * - a PRB start before the twelfth RE of a PRB below ``P``
+     - the partial PRB is discarded and counted in ``prb_errors``; the symbol
+       fails at the PRB start
+   * - a symbol start before PRB ``P``-1 is complete
+     - the symbol fails at that start; ``prb_errors`` counts the PRB in
+       progress if it had fewer than 12 REs
+   * - a PRB numbered ``P`` or higher
+     - discarded and counted once in ``prb_errors`` at its PRB start; the
+       symbol is not affected
+   * - an RE lost on a full FIFO (16 entries)
+     - the next RE written to the FIFO carries a mark, and the symbol fails
+       when that RE reaches the head, unless PRB ``P``-1 was complete before;
+       not counted in ``prb_errors``
+   * - ``fe_rst_n`` asserted while the symbol is open
+     - the symbol fails; the FIFO resets as in "Resets"
+   * - ``core_rst_n`` asserted
+     - everything in progress is dropped without an event
+
+REs before the first symbol start after a reset, and REs of a skipped or
+failed symbol, are discarded and not counted. A symbol start that reaches the
+head while the lane is in any of these states is handled as in "Symbol
+decisions". ``prb_errors`` counts an error at edge f+1, and
+``symbols_complete`` counts a complete symbol at the edge at which its
+``evt_end_valid`` is sampled. A clear that takes effect at the same edge
+leaves the counter at 1, as "Lane registers" says.
+
+Skip request
+^^^^^^^^^^^^
+
+``skip_request`` is the inverse of ``cal_next_capture``, passed through a
+two-flop synchronizer and one register on ``fe_clk``. A level that
+``fe_clk`` edge n samples first is on ``skip_request`` from edge n+2 on, so it
+is sampled at ``fe_clk`` edge n+3. A level held for less than one ``fe_clk``
+cycle can be missed. ``cal_next_capture`` can change in any cycle. The lane
+does nothing else with it, and whether the front end then delivers a skipped
+symbol in full or only its first RE changes only which REs are discarded.
+
+Read-back
+^^^^^^^^^
+
+When ``rd_valid`` is sampled high at edge t, the lane takes the word on
+``rd_pair0_data`` (``rd_pair`` low) or ``rd_pair1_data`` (``rd_pair`` high)
+together with ``rd_slot``, ``rd_symbol``, ``rd_prb`` and ``rd_last``.
+``demod_valid`` is high at edge t+2 for one cycle. ``demod_slot``,
+``demod_symbol``, ``demod_prb`` and ``demod_last`` are the read's tags, and
+``demod_data`` holds RE r of the word with I in bits 32r+31..32r+16 and Q in
+bits 32r+15..32r, each mantissa expanded as in "Compressed word" with the
+exponent in word bits 218..216. Word bits 255..219 are ignored, so the tags
+come only from the ``rd_*`` inputs.
+
+The lane takes a read in every cycle in which ``rd_valid`` is high, back to
+back included, and each read gives one PRB two cycles later. It plays the word
+as it comes, also when it has captured nothing and while its clock gate is
+closed, because ``rd_valid`` opens the gate in the same cycle. ``rd_pair``,
+the pair buses and the tags are ignored while ``rd_valid`` is low, and reads
+are ignored while the lane's core side is in reset. Reads and capture writes
+are independent inside the lane.
+
+The lane is hardened with ``EXPAND_RES_PER_CYCLE`` at 12. At 6,
+``demod_valid`` is high at edge t+3, REs 0 to 5 of ``demod_data`` are written
+one cycle before REs 6 to 11, and ``rd_valid`` must not be high in two cycles
+in a row.
+
+Lane ring node
+^^^^^^^^^^^^^^
+
+The lane's node follows "Register ring". A byte sampled on ``ring_in`` at
+``ring_clk`` edge r is on ``ring_out`` at edge r+1, and ``ring_out_valid``
+copies ``ring_in_valid`` with the same delay. The lane carries out a frame
+whose header reaches its ``ring_in`` with hop count 0, on the registers of
+"Lane registers". At the top, frames for lane a are sent with hop count a+1.
+Every header leaves with the hop count less one (modulo 8) and with the done
+bit set if the lane carried out the access, and its bits 6 to 3 pass
+unchanged. The data byte of a read frame that the lane carries out leaves with
+the value captured by the lane's previous read. All other bytes pass
+unchanged. While the lane's core side is in reset, or left it less than three
+``ring_clk`` cycles ago, a frame with hop count 0 passes with its done bit as
+it came and its hop count at 7.
+
+A write takes effect, and a read samples its register, at the ``core_clk``
+edges given in "Register ring". A ring reset against a write that is still
+crossing is handled as in "Resets".
+
+Lane clock gate
+^^^^^^^^^^^^^^^
+
+The lane's gated region runs on ``core_clk`` through one clock gate. It holds
+the hand-over from the FIFO to the compressor, the compressor with the write
+port, and the expander with the read port. The input registers, the FIFO, the
+symbol state, the decision register, the events, the skip request, the lane
+registers and the ring node run on the ungated clocks, so ``evt_*`` and
+register accesses work while the gate is closed. ``wr_*`` and ``demod_*``
+hold their values while it is closed.
+
+The gate passes edge e when any of these holds just before edge e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - span of passed edges
+   * - the lane's core side in reset
+     - from the assertion of ``core_rst_n`` through the second ``core_clk``
+       edge after its release
+   * - ``test_mode`` high
+     - every edge
+   * - ``cal_enable`` high
+     - every edge at which it is sampled high
+   * - a read
+     - edges t, t+1 and t+2 of a read sampled at edge t (t+3 as well with
+       ``EXPAND_RES_PER_CYCLE`` at 6)
+   * - a capture pending
+     - every edge e from h+1 of a symbol start at the head through the edge
+       that takes it off, at which the decision sampled at edge e-1 has
+       ``cal_capture`` high, whichever symbol it names
+   * - a captured symbol open or in the compressor
+     - from the edge that takes its start off the head through the edge of
+       its last ``wr_valid``, or through the edge f of its failure if that is
+       later
+
+So in a skipped symbol the gate closes once ``cal_enable`` is low, no read is
+in flight, the last capture write is done and the lane holds the symbol's
+skip decision. The last edge it passes is the latest of these edges: the last
+edge at which ``cal_enable`` is sampled high, edge t+2 of the last read, the
+edge of the last ``wr_valid`` of the previous capture, and, if a capture
+decision was held when the start reached the head, the edge at which the
+skip decision is sampled (edge t+17 if none matches). The gate passes no edge
+after it. It stays closed until ``cal_enable`` or ``rd_valid`` is high, a
+symbol start reaches the head while a capture decision is held,
+``core_rst_n`` is asserted or ``test_mode`` rises. Captures and reads keep
+the gate open themselves, so the lane works whatever ``cal_enable`` does.
+
+Lane resets
+^^^^^^^^^^^
+
+The lane synchronizes each raw reset itself and behaves as "Resets" gives.
+The gate is open in core reset, so the gated region resets at the first
+``core_clk`` edge after ``core_rst_n`` is asserted, and ``core_clk`` must run
+during the reset. A core reset also clears the held decision, the symbol
+state and the lane registers. A fe reset fails the open symbol (see "Symbol
+ends"), clears the input register at the first ``fe_clk`` edge and holds
+``skip_request`` low from that edge on. After ``fe_rst_n`` is released,
+``skip_request`` first takes the synchronized value of ``cal_next_capture``
+at the fifth ``fe_clk`` edge. A ring reset clears the node's transport and its
+captured read value and leaves the registers as they are.
+
+Scan
+^^^^
+
+The lane's two chains are stitched after placement, so their order and
+length are those of the hand-off netlist. Chain 0 runs through the lane's
+``core_clk`` flops and then its ``ring_clk`` flops, with a lockup latch
+between them, and leaves on ``scan_out[0]``. Chain 1 runs through the
+``fe_clk`` flops and leaves on ``scan_out[1]``. The synchronizers are not in a
+chain. In shift, hold ``test_mode`` and ``scan_en`` high and drive all three
+clock inputs with ``scan_clk``. ``test_mode`` then opens the lane's clock
+gate. In functional use hold both low. The chains then have no effect on the
+lane, and ``scan_out`` carries the value of each chain's last flop, which has
+no meaning. In the RTL the chains do not exist yet, ``scan_in`` and
+``scan_en`` are unused and ``scan_out`` is held at 0.
