@@ -113,6 +113,16 @@ work began, and later cases were added in the same way.
      - Port budgets count from the registers' mean clock arrival, so
        insertion is not subtracted. The skew part is DR1.
      - flat timing, sign-off timing of ``demod_*`` and ``grant_ready``
+   * - C1
+     - minor
+     - The mark reader cleared a used decision only in a cycle with
+       ``cal_symbol_valid`` low. That input is a level that falls only with
+       the core reset, which also resets the decision, so no input sequence
+       reaches the clear. A mutant that kept a used decision survived.
+     - The clear was removed after RTL freeze, because it serves no function.
+       The calendar's next decision replaces a used one, as the interface
+       specification now states ("Symbol decisions").
+     - lane bench, decision window runs
    * - R1
      - serious
      - A target slot taken modulo 4 can match a grant for a future slot with

@@ -248,8 +248,9 @@ module rxbuf_mark_reader (
         end
     end
 
-    // Register every decision, also for a start that arrives after it. Drop a
-    // used one, so it cannot match the same numbers four slots later.
+    // Register every decision, also for a start that arrives after it. The
+    // calendar's next decision replaces a used one, because cal_symbol_valid
+    // falls only with the core reset.
     always @(posedge clock) begin
         if (!reset_n) begin
             decision_valid <= 1'b0;
@@ -265,8 +266,6 @@ module rxbuf_mark_reader (
             decision_capture <= cal_capture;
             decision_ring_slot <= cal_ring_slot;
             decision_prb_count <= cal_prb_count;
-        end else if (decision_used) begin
-            decision_valid <= 1'b0;
         end
     end
 
