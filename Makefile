@@ -46,6 +46,7 @@ place-% layout-% check-floorplan-%:
 	@exit 1
 endif
 
+include tools/views.mk
 include tools/checks.mk
 include tools/reports.mk
 
@@ -107,20 +108,34 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_g
 layout-%: $(BUILD)/%/final.gds ;
 
 # Hand-off views
-# GDS, netlist, parasitics and constraints of both levels, and the lane's
-# abstract and timing views, gathered in one folder.
+# GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
+# of both modes, for each level, with a manifest of the files and the commit.
+# A work tree with changes is named in the manifest, since the views may then
+# come from scripts that no commit holds.
 HANDOFF := $(BUILD)/handoff
-handoff: layout-rxbuf layout-rxbuf_lane lane-views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+handoff: layout-rxbuf layout-rxbuf_lane lane-views top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rxbuf $(HANDOFF)/rxbuf_lane
 	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
+	  echo "handoff: $$level"; \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	@cp $(LANE_VIEWS) $(HANDOFF)/rxbuf_lane/
-	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)/*
+	@cp $(TOP_VIEWS) $(HANDOFF)/rxbuf/
+	@commit=$$(git rev-parse HEAD) && \
+	  if [ -n "$$(git status --porcelain)" ]; then state="work tree dirty"; else state="work tree clean"; fi && \
+	  cd $(HANDOFF) && { \
+	    echo "# Vallenar-RXBUF hand-off, written by make handoff"; \
+	    echo "commit $$commit ($$state)"; \
+	    echo "# md5 bytes file"; \
+	    find rxbuf rxbuf_lane -type f | sort | while read -r file; do \
+	      echo "$$(md5sum < $$file | cut -d ' ' -f 1) $$(stat -c %s $$file) $$file"; done; \
+	  } > manifest.txt
+	@if grep -q "work tree dirty" $(HANDOFF)/manifest.txt; then \
+	  echo "handoff: WARNING the work tree has changes that no commit holds"; fi
+	@echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
 
 # The full sign-off of every level, then the project's own checks
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
