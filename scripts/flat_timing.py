@@ -6,8 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-SUMMARY_KEYS = ["corner", "clocks", "lanes", "sinks", "unannotated_drivers",
+SUMMARY_KEYS = ["corner", "clocks", "top_netlist", "top_parasitics", "lanes", "sinks", "unannotated_drivers",
                 "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
+NUMERIC_KEYS = SUMMARY_KEYS[4:]
 SECTIONS = ["inputs", "setup", "setup paths", "hold", "hold paths", "enables", "clock latency"]
 
 
@@ -29,7 +30,7 @@ def read_summary(path, corner):
         raise InputError(f"{path} lacks {', '.join(missing)}")
     if summary["corner"] != corner:
         raise InputError(f"{path} is of corner {summary['corner']}, not {corner}")
-    for key in SUMMARY_KEYS[2:]:
+    for key in NUMERIC_KEYS:
         try:
             summary[key] = float(summary[key])
         except ValueError:

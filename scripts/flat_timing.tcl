@@ -209,13 +209,71 @@ proc rise_latency {pin clock} {
 
 set sink_file [open sinks.tsv w]
 puts $sink_file "pin\tclock\tregion\tkind\tearly_ps\tlate_ps"
+set arrivals [dict create]
+set clock_pin_of [dict create]
 foreach sink $sinks {
   lassign $sink pin clock region kind
   lassign [rise_latency [get_pins $pin] $clock] early late
   puts $sink_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $pin $clock $region $kind $early $late]
+  dict set arrivals $pin [list $early $late]
+  dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
 }
 close $sink_file
 puts "flat timing: [llength $sinks] clock pins written to sinks.tsv"
+
+# Write the clock skew of the worst path into each register
+# Skew counts against the check, so a positive figure costs slack. Setup skew
+# is the launch's late arrival less the capture's early one, hold skew the
+# capture's late arrival less the launch's early one, and both are reduced by
+# the common-path pessimism that the timer removes from that path.
+proc pair_skew {side} {
+  set check [dict get {max setup min hold} $side]
+  set rows {}
+  set skipped 0
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_check] || [$end is_gated_clock] || [$end check_role] ne $check} {
+      incr skipped
+      continue
+    }
+    set start [get_full_name [$end startpoint]]
+    set launch_cell [string range $start 0 [expr {[string last / $start] - 1}]]
+    set capture [get_full_name [[$end target_clk_path] pin]]
+    if {![dict exists $::clock_pin_of $launch_cell] || ![dict exists $::arrivals $capture]} {
+      incr skipped
+      continue
+    }
+    set launch [dict get $::clock_pin_of $launch_cell]
+    lassign [dict get $::arrivals $launch] launch_early launch_late
+    lassign [dict get $::arrivals $capture] capture_early capture_late
+    set crpr [expr {abs([$end check_crpr]) * 1e12}]
+
+    # Check that the path's capture edge is the one that sinks.tsv holds
+    set capture_delay [expr {[$end target_clk_delay] * 1e12}]
+    set expected [expr {$side eq "max" ? $capture_early : $capture_late}]
+    if {abs($capture_delay - $expected) > 0.5} {
+      error "$capture is captured at [format %.1f $capture_delay] ps on the $check path from $launch,\
+        not at its $check arrival of [format %.1f $expected] ps"
+    }
+
+    if {$side eq "max"} {
+      set skew [expr {$launch_late - $capture_early - $crpr}]
+    } else {
+      set skew [expr {$capture_late - $launch_early - $crpr}]
+    }
+    lappend rows [format "%s\t%s\t%s\t%.3f\t%.3f" $check $launch $capture $crpr $skew]
+  }
+  puts "flat timing: [llength $rows] $check checks between clocked registers, $skipped other ends"
+  return $rows
+}
+
+set pair_file [open pairs.tsv w]
+puts $pair_file "check\tlaunch\tcapture\tcrpr_ps\tskew_ps"
+foreach side {max min} {
+  foreach row [pair_skew $side] {
+    puts $pair_file $row
+  }
+}
+close $pair_file
 
 # Write the enable slack of each regional gate
 set gate_file [open gates.tsv w]
@@ -284,6 +342,8 @@ puts $summary "corner $corner"
 puts $summary "clocks $clock_mode"
 puts $summary "lanes [llength $lanes]"
 puts $summary "sinks [llength $sinks]"
+puts $summary "top_netlist $top_netlist"
+puts $summary "top_parasitics $top_spef"
 puts $summary "unannotated_drivers $unannotated"
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]

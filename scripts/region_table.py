@@ -8,10 +8,15 @@ import sys
 from pathlib import Path
 
 REGIONS = ["L0", "L1", "L2", "L3", "B0", "B1", "B2", "B3", "ungated"]
+ROWS = REGIONS + ["fe_clk"]
+GATED = REGIONS[:-1]
 KINDS = {"flop", "latch", "sram", "block"}
+CHECKS = ("setup", "hold")
 SINK_HEADER = ["pin", "clock", "region", "kind", "early_ps", "late_ps"]
 GATE_HEADER = ["region", "gate", "setup_ps", "hold_ps"]
+PAIR_HEADER = ["check", "launch", "capture", "crpr_ps", "skew_ps"]
 LIMITED_CLOCKS = {"core_clk", "fe_clk"}
+SRAM_COUNT = 16
 
 
 class InputError(Exception):
@@ -40,7 +45,8 @@ def number(path, row, key):
     try:
         return float(row[key])
     except ValueError:
-        raise InputError(f"{path}: {key} of {row.get('pin', row.get('region'))} is not a number: {row[key]}")
+        name = row.get("pin", row.get("region", row.get("capture")))
+        raise InputError(f"{path}: {key} of {name} is not a number: {row[key]}")
 
 
 def read_summary(path):
@@ -52,16 +58,17 @@ def read_summary(path):
         if not match:
             raise InputError(f"{path}: unparsed line: {line}")
         summary[match.group(1)] = match.group(2)
-    if "clocks" not in summary:
-        raise InputError(f"{path} does not say how the clocks were timed")
+    for key in ("clocks", "top_netlist", "top_parasitics"):
+        if key not in summary:
+            raise InputError(f"{path} lacks {key}")
     return summary
 
 
 # Sort the clock pins of one corner into rows
-def read_corner(folder):
-    path = folder / "sinks.tsv"
-    rows = {name: [] for name in REGIONS + ["fe_clk"]}
-    counts = {name: {"flop": 0, "sram": 0} for name in rows}
+def read_sinks(path):
+    rows = {name: [] for name in ROWS}
+    counts = {name: {"flop": 0, "sram": 0} for name in ROWS}
+    row_of = {}
     for row in read_table(path, SINK_HEADER):
         region, kind, clock = row["region"], row["kind"], row["clock"]
         if region not in REGIONS:
@@ -83,17 +90,90 @@ def read_corner(folder):
             name = region
         rows[name].append(late)
         counts[name][kind] += 1
+        row_of[row["pin"]] = (name, clock)
+    return rows, counts, row_of
+
+
+# Take the worst skew of each check into each row's registers
+def read_pairs(path, row_of):
+    worst = {name: {check: None for check in CHECKS} for name in ROWS}
+    for row in read_table(path, PAIR_HEADER):
+        check = row["check"]
+        if check not in CHECKS:
+            raise InputError(f"{path}: unknown check {check} at {row['capture']}")
+        skew = number(path, row, "skew_ps")
+        number(path, row, "crpr_ps")
+        launch, capture = row_of.get(row["launch"]), row_of.get(row["capture"])
+        if launch is None or capture is None or launch[1] != capture[1]:
+            continue
+        entry = worst[capture[0]][check]
+        if entry is None or skew > entry[0]:
+            worst[capture[0]][check] = (skew, row["launch"], row["capture"])
+    return worst
+
+
+def read_corner(folder):
+    rows, counts, row_of = read_sinks(folder / "sinks.tsv")
     gates = {}
     gate_path = folder / "gates.tsv"
     for row in read_table(gate_path, GATE_HEADER):
-        if row["region"] not in REGIONS[:-1]:
+        if row["region"] not in GATED:
             raise InputError(f"{gate_path}: unknown region {row['region']}")
         gates[row["region"]] = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"))
-    return rows, counts, gates, read_summary(folder / "summary.txt")
+    pairs = read_pairs(folder / "pairs.tsv", row_of)
+    return rows, counts, gates, pairs, read_summary(folder / "summary.txt")
 
 
 def spread(values):
     return min(values), max(values), max(values) - min(values)
+
+
+def worst_of(entries):
+    found = [entry for entry in entries if entry is not None]
+    return max(found) if found else None
+
+
+def build_path(name):
+    # Name build files from the build folder down, wherever it lies
+    parts = Path(name).parts
+    for index in range(len(parts) - 1, -1, -1):
+        if parts[index] in ("rxbuf", "rxbuf_lane", "reports"):
+            return str(Path("build", *parts[index:]))
+    return name
+
+
+def write_document(path, header, table, summary, notes):
+    text = [
+        "Clock regions",
+        "=============",
+        "",
+        ".. Written by scripts/region_table.py under make reports. Do not edit.",
+        "",
+        "The table gives the clock insertion, skew and enable slack of each clock "
+        "region of the whole block, from flat timing of the routed top with every "
+        f"lane's routed netlist and parasitics (netlist ``{build_path(summary['top_netlist'])}``, "
+        f"parasitics ``{build_path(summary['top_parasitics'])}``).",
+        "",
+        "Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% "
+        "OCV and at FF, and the late skew of a row is the spread of those arrivals. "
+        "Pair skew is taken over the worst path into each register of the row from a "
+        "register of the same clock. Setup pair skew is the launch's late arrival less "
+        "the capture's early arrival, and hold pair skew is the capture's late arrival "
+        "less the launch's early arrival. Both have the common-path pessimism of the "
+        "path removed and are positive where they cost slack. Every insertion must "
+        "stay within its limit and every skew within its own, row by row.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+    ]
+    for row in [header] + table:
+        for index, cell in enumerate(row):
+            lead = "   * -" if index == 0 else "     -"
+            text.append(f"{lead} {cell}".rstrip())
+    text += [""] + notes + ["", "This page is written by ``scripts/region_table.py`` when you run "
+                            "``make reports``, so change the script rather than the page.", ""]
+    path.write_text("\n".join(text))
 
 
 def main():
@@ -101,8 +181,11 @@ def main():
     parser.add_argument("--ss", type=Path, required=True, help="folder of the flat run at SS")
     parser.add_argument("--ff", type=Path, required=True, help="folder of the flat run at FF")
     parser.add_argument("--out", type=Path, required=True, help="output path without suffix")
+    parser.add_argument("--doc", type=Path, help="page to write the table into")
     parser.add_argument("--max-insertion", type=float, required=True, help="ps")
-    parser.add_argument("--max-skew", type=float, required=True, help="ps")
+    parser.add_argument("--max-skew", type=float, required=True, help="late skew of a row, ps")
+    parser.add_argument("--max-pair-skew", type=float, required=True, help="setup and hold pair skew, ps")
+    parser.add_argument("--min-gated", type=float, required=True, help="share of core_clk flops behind a gate, %%")
     options = parser.parse_args()
 
     # Read both corners
@@ -110,56 +193,89 @@ def main():
     try:
         for corner, folder in (("SS", options.ss), ("FF", options.ff)):
             print(f"region table: reading {folder}")
-            corners[corner] = read_corner(folder)
+            corners[corner] = dict(zip(("rows", "counts", "gates", "pairs", "summary"), read_corner(folder)))
     except InputError as error:
         print(f"region table: {error}")
         return 2
-    modes = {corner: corners[corner][3]["clocks"] for corner in corners}
+    modes = {corner: corners[corner]["summary"]["clocks"] for corner in corners}
     if len(set(modes.values())) != 1:
         print(f"region table: the corners were timed with different clocks ({modes})")
         return 2
     problems = []
-    for corner, (rows, counts, gates, summary) in corners.items():
-        for name in REGIONS + ["fe_clk"]:
-            if not rows[name]:
+    for corner, data in corners.items():
+        for name in ROWS:
+            if not data["rows"][name]:
                 problems.append(f"{name} has no flop or SRAM clock pin at {corner}")
-        for name in REGIONS[:-1]:
-            if name not in gates:
+            for check in CHECKS:
+                if data["pairs"][name][check] is None:
+                    problems.append(f"{name} has no register pair with a {check} check at {corner}")
+        for name in GATED:
+            if name not in data["gates"]:
                 problems.append(f"{name} has no gate at {corner}")
     if problems:
         for problem in problems:
             print(f"region table: {problem}")
         return 2
-    if corners["SS"][1] != corners["FF"][1]:
+    if corners["SS"]["counts"] != corners["FF"]["counts"]:
         print("region table: SS and FF count different pins in a region")
         return 2
 
     # Build the rows
-    header = ["region", "gate", "flops", "SRAMs",
-              "SS insertion min (ps)", "SS insertion max (ps)", "SS skew (ps)",
-              "FF insertion min (ps)", "FF insertion max (ps)", "FF skew (ps)",
-              "enable setup slack at SS (ps)", "enable hold slack at FF (ps)"]
+    header = ["region", "gate", "flops", "SRAMs"]
+    for corner in ("SS", "FF"):
+        header += [f"{corner} insertion min (ps)", f"{corner} insertion max (ps)", f"{corner} late skew (ps)",
+                   f"{corner} pair setup skew (ps)", f"{corner} pair hold skew (ps)"]
+    header += ["enable setup slack at SS (ps)", "enable hold slack at FF (ps)"]
     table = []
+    figures = []
     every = {"SS": [], "FF": []}
-    for name in REGIONS + ["fe_clk"]:
-        counts = corners["SS"][1][name]
-        gate = corners["SS"][2].get(name)
-        line = [name if name != "ungated" else "ungated core_clk",
-                gate[0] if gate else "none", str(counts["flop"]), str(counts["sram"])]
+    for name in ROWS:
+        counts = corners["SS"]["counts"][name]
+        gate = corners["SS"]["gates"].get(name)
+        label = "ungated core_clk" if name == "ungated" else name
+        line = [label, gate[0] if gate else "none", str(counts["flop"]), str(counts["sram"])]
         for corner in ("SS", "FF"):
-            values = corners[corner][0][name]
+            values = corners[corner]["rows"][name]
             every[corner].extend(values)
-            line += [f"{value:.1f}" for value in spread(values)]
+            low, high, skew = spread(values)
+            pairs = corners[corner]["pairs"][name]
+            line += [f"{low:.1f}", f"{high:.1f}", f"{skew:.1f}",
+                     f"{pairs['setup'][0]:.1f}", f"{pairs['hold'][0]:.1f}"]
+            figures += [(label, corner, "insertion", high, options.max_insertion, ""),
+                        (label, corner, "late skew", skew, options.max_skew, "")]
+            for check in CHECKS:
+                skew, launch, capture = pairs[check]
+                figures.append((label, corner, f"pair {check} skew", skew, options.max_pair_skew,
+                                f" ({launch} to {capture})"))
         if gate:
-            line += [f"{gate[1]:.1f}", f"{corners['FF'][2][name][2]:.1f}"]
+            setup_slack, hold_slack = gate[1], corners["FF"]["gates"][name][2]
+            line += [f"{setup_slack:.1f}", f"{hold_slack:.1f}"]
+            figures += [(label, "SS", "enable setup slack", setup_slack, 0.0, ""),
+                        (label, "FF", "enable hold slack", hold_slack, 0.0, "")]
         else:
             line += ["", ""]
         table.append(line)
     total = ["all core_clk and fe_clk", "", str(sum(int(row[2]) for row in table)),
              str(sum(int(row[3]) for row in table))]
     for corner in ("SS", "FF"):
-        total += [f"{value:.1f}" for value in spread(every[corner])]
+        low, high, skew = spread(every[corner])
+        worst = {check: worst_of(corners[corner]["pairs"][name][check] for name in ROWS) for check in CHECKS}
+        total += [f"{low:.1f}", f"{high:.1f}", f"{skew:.1f}", f"{worst['setup'][0]:.1f}", f"{worst['hold'][0]:.1f}"]
+        figures += [("all", corner, "insertion", high, options.max_insertion, ""),
+                    ("all", corner, "late skew", skew, options.max_skew, "")]
+        for check in CHECKS:
+            figures.append(("all", corner, f"pair {check} skew", worst[check][0], options.max_pair_skew,
+                            f" ({worst[check][1]} to {worst[check][2]})"))
     table.append(total + ["", ""])
+
+    # Count the gated core_clk flops and SRAMs
+    counts = corners["SS"]["counts"]
+    gated_flops = sum(counts[name]["flop"] for name in GATED)
+    core_flops = gated_flops + counts["ungated"]["flop"]
+    gated_srams = sum(counts[name]["sram"] for name in GATED)
+    gated_share = 100.0 * gated_flops / core_flops
+    notes = [f"Of the {core_flops} core_clk flops, {gated_flops} ({gated_share:.1f}%) sit behind a regional gate, "
+             f"and {gated_srams} of the {SRAM_COUNT} SRAMs do."]
 
     # Write the table as CSV and as reStructuredText
     csv_path = options.out.with_suffix(".csv")
@@ -168,32 +284,46 @@ def main():
         writer.writerow(header)
         writer.writerows(table)
     rst_path = options.out.with_suffix(".rst")
-    with rst_path.open("w") as handle:
-        handle.write(".. list-table::\n   :header-rows: 1\n\n")
-        for row in [header] + table:
-            for index, cell in enumerate(row):
-                lead = "   * -" if index == 0 else "     -"
-                handle.write(f"{lead} {cell}".rstrip() + "\n")
+    summary = corners["SS"]["summary"]
+    write_document(rst_path, header, table, summary, notes)
+    written = [str(csv_path), str(rst_path)]
+    if options.doc:
+        write_document(options.doc, header, table, summary, notes)
+        written.append(str(options.doc))
     widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
     for row in [header] + table:
         print("  ".join(cell.rjust(width) if column > 1 else cell.ljust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))))
-    print(f"region table: wrote {csv_path} and {rst_path} ({modes['SS']} clocks)")
+    print(notes[0])
+    print(f"region table: wrote {', '.join(written)} ({modes['SS']} clocks)")
 
-    # Hold every limited pin to the insertion and skew limits
+    # Hold each row to the limits
     failed = False
-    for corner in ("SS", "FF"):
-        _, high, skew = spread(every[corner])
-        for label, value, limit in (("insertion", high, options.max_insertion), ("skew", skew, options.max_skew)):
-            verdict = "ok" if value <= limit else "FAIL"
-            failed |= verdict == "FAIL"
-            print(f"region table: {verdict:4} {label} {value:.1f} ps at {corner}, limit {limit:g} ps")
+    for label, corner, what, value, limit, where in figures:
+        if what.startswith("enable"):
+            good = value > limit
+            bound = f"must be over {limit:g} ps"
+        else:
+            good = value <= limit
+            bound = f"limit {limit:g} ps"
+        if not good or label == "all":
+            print(f"region table: {'ok' if good else 'FAIL':4} {what} {label} {value:.1f} ps at {corner}, "
+                  f"{bound}{where}")
+        failed |= not good
+    for what, good, text in (
+            ("core_clk flops behind a regional gate", gated_share >= options.min_gated,
+             f"{gated_share:.1f}% ({gated_flops} of {core_flops}), at least {options.min_gated:g}%"),
+            ("SRAMs behind a regional gate", gated_srams == SRAM_COUNT,
+             f"{gated_srams} of {SRAM_COUNT}, all needed")):
+        print(f"region table: {'ok' if good else 'FAIL':4} {what} {text}")
+        failed |= not good
     if modes["SS"] != "propagated":
         print(f"region table: FAIL the clocks were {modes['SS']}, so insertion and skew were not measured")
         return 1
     if failed:
-        print("region table: the clock tree breaks the insertion or skew limit")
+        print("region table: the clock tree breaks a limit")
         return 1
+    print("region table: every row within its limits")
     return 0
 
 
