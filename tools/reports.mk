@@ -1,6 +1,7 @@
 # Flat timing, clock regions and layout shares
 
 LAYPNR ?= laypnr
+OPENROAD ?= openroad
 REPORT_BUILD ?= $(BUILD)/reports
 REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
@@ -9,30 +10,53 @@ REPORT_THREADS ?= 4
 REPORT_FLAT_SDC ?= constraints/rxbuf_flat.sdc
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
+REPORT_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
 
 # Limits
 REPORT_MAX_INSERTION_PS ?= 595
 REPORT_MAX_SKEW_PS ?= 100
+REPORT_MAX_PAIR_SKEW_PS ?= 100
 REPORT_MIN_GATED_PCT ?= 85
 REPORT_TOP_UTILIZATION_PCT ?= 52
 REPORT_LANE_UTILIZATION_PCT ?= 58
 REPORT_MAX_SLVT_PCT ?= 28
 
 # Inputs
-# Extracted parasitics come with the routed layouts. Before routing, the
-# parasitics are estimated from the placement, and the netlists are written
-# from the same layouts so that both describe the same cells.
+# Routed layouts are extracted again by OpenROAD's extractor with the kit's
+# rules, as sign-off extracts them, and "router" reads the router's own SPEF
+# instead. Before routing, the parasitics are estimated from the placement,
+# and the netlists are written from the same layouts so that both describe the
+# same cells.
 REPORT_TOP_LAYOUT ?= $(BUILD)/rxbuf/$(REPORT_STAGE).odb
 REPORT_LANE_LAYOUT ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).odb
-ifeq ($(REPORT_PARASITICS),extracted)
+REPORT_TOP_DEF ?= $(BUILD)/rxbuf/$(REPORT_STAGE).def
+REPORT_LANE_DEF ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).def
+REPORT_EXTRACT_DIR ?= $(REPORT_BUILD)/extract
+REPORT_EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+report_kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+report_lefs_rxbuf_lane = $(report_kit_lefs)
+report_lefs_rxbuf = $(report_kit_lefs) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+    $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef
+report_def_rxbuf = $(REPORT_TOP_DEF)
+report_def_rxbuf_lane = $(REPORT_LANE_DEF)
+ifneq ($(filter extracted router,$(REPORT_PARASITICS)),)
 REPORT_TOP_NETLIST ?= $(BUILD)/rxbuf/$(REPORT_STAGE).v
 REPORT_LANE_NETLIST ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).v
+endif
 # The kit has one set of extraction rules, so both corners read the same SPEF.
+ifeq ($(REPORT_PARASITICS),extracted)
+REPORT_TOP_SPEF_ss ?= $(REPORT_EXTRACT_DIR)/rxbuf.spef
+REPORT_TOP_SPEF_ff ?= $(REPORT_EXTRACT_DIR)/rxbuf.spef
+REPORT_LANE_SPEF_ss ?= $(REPORT_EXTRACT_DIR)/rxbuf_lane.spef
+REPORT_LANE_SPEF_ff ?= $(REPORT_EXTRACT_DIR)/rxbuf_lane.spef
+report_made_spefs := $(foreach level,rxbuf rxbuf_lane,$(REPORT_EXTRACT_DIR)/$(level).spef)
+else ifeq ($(REPORT_PARASITICS),router)
 REPORT_TOP_SPEF_ss ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ff ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
-report_estimates :=
+report_made_spefs :=
 else ifeq ($(REPORT_PARASITICS),placement)
 REPORT_TOP_NETLIST ?= $(REPORT_BUILD)/estimate/rxbuf.v
 REPORT_LANE_NETLIST ?= $(REPORT_BUILD)/estimate/rxbuf_lane.v
@@ -40,9 +64,9 @@ REPORT_TOP_SPEF_ss ?= $(REPORT_BUILD)/estimate/rxbuf.spef
 REPORT_TOP_SPEF_ff ?= $(REPORT_BUILD)/estimate/rxbuf.spef
 REPORT_LANE_SPEF_ss ?= $(REPORT_BUILD)/estimate/rxbuf_lane.spef
 REPORT_LANE_SPEF_ff ?= $(REPORT_BUILD)/estimate/rxbuf_lane.spef
-report_estimates := $(foreach level,rxbuf rxbuf_lane,$(REPORT_BUILD)/estimate/$(level).spef)
+report_made_spefs := $(foreach level,rxbuf rxbuf_lane,$(REPORT_BUILD)/estimate/$(level).spef)
 else
-$(error REPORT_PARASITICS is extracted or placement, not $(REPORT_PARASITICS))
+$(error REPORT_PARASITICS is extracted, router or placement, not $(REPORT_PARASITICS))
 endif
 report_layout_rxbuf = $(REPORT_TOP_LAYOUT)
 report_layout_rxbuf_lane = $(REPORT_LANE_LAYOUT)
@@ -50,7 +74,9 @@ report_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
 report_flat_inputs = $(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) $(REPORT_TOP_SPEF_$(1)) \
     $(REPORT_LANE_SPEF_$(1)) $(REPORT_FLAT_SDC)
 report_flat_files = $(foreach corner,$(REPORT_CORNERS),\
-    $(addprefix $(REPORT_BUILD)/flat/$(corner)/,summary.txt timing.rpt sinks.tsv gates.tsv))
+    $(addprefix $(REPORT_BUILD)/flat/$(corner)/,summary.txt timing.rpt sinks.tsv gates.tsv pairs.tsv))
+report_region_limits = --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS) \
+    --max-pair-skew $(REPORT_MAX_PAIR_SKEW_PS) --min-gated $(REPORT_MIN_GATED_PCT)
 
 # Input stamps
 # Layouts and netlists belong to the layout flow and have no rules here. A
@@ -66,8 +92,22 @@ endef
 $(REPORT_BUILD)/stamps/layout_%.stamp: FORCE
 	$(call report_stamp,$(report_layout_$*),$(REPORT_VERSION))
 
-$(REPORT_BUILD)/stamps/flat_%.stamp: FORCE $(report_estimates)
+$(REPORT_BUILD)/stamps/flat_%.stamp: FORCE $(report_made_spefs)
 	$(call report_stamp,$(call report_flat_inputs,$*),$(REPORT_VERSION) clocks=$(REPORT_CLOCKS))
+
+# The probes share the extracted parasitics, so their stamps lie beside them.
+$(REPORT_EXTRACT_DIR)/%.stamp: FORCE
+	$(call report_stamp,$(report_def_$*) $(report_lefs_$*) $(REPORT_EXTRACTION_RULES),$(REPORT_EXTRACTOR_VERSION))
+
+# Parasitics extracted from the routed layout
+$(REPORT_EXTRACT_DIR)/%.spef: $(REPORT_EXTRACT_DIR)/%.stamp scripts/extract_parasitics.tcl
+	@echo "reports: extracting the parasitics of $* from $(report_def_$*)"
+	@mkdir -p $(@D)
+	cd $(@D) && LAYOUT_DEF=$(abspath $(report_def_$*)) LAYOUT_LEFS='$(abspath $(report_lefs_$*))' \
+	  EXTRACTION_RULES=$(abspath $(REPORT_EXTRACTION_RULES)) SPEF_OUT=$(abspath $@) \
+	  $(OPENROAD) -threads $(REPORT_THREADS) -no_splash -no_init -exit $(abspath scripts/extract_parasitics.tcl) \
+	  > extract_$*.log 2>&1 || { tail -n 20 extract_$*.log; exit 1; }
+	@grep '^extract:' $(@D)/extract_$*.log
 
 # Parasitics estimated from placement
 $(REPORT_BUILD)/estimate/%.spef $(REPORT_BUILD)/estimate/%.v &: $(REPORT_BUILD)/stamps/layout_%.stamp \
@@ -81,7 +121,7 @@ $(REPORT_BUILD)/estimate/%.spef $(REPORT_BUILD)/estimate/%.v &: $(REPORT_BUILD)/
 
 # Flat timing, one session a corner
 $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BUILD)/flat/%/sinks.tsv \
-    $(REPORT_BUILD)/flat/%/gates.tsv &: $(REPORT_BUILD)/stamps/flat_%.stamp \
+    $(REPORT_BUILD)/flat/%/gates.tsv $(REPORT_BUILD)/flat/%/pairs.tsv &: $(REPORT_BUILD)/stamps/flat_%.stamp \
     scripts/flat_timing.tcl scripts/clock_sinks.tcl flow/settings.tcl
 	@echo "reports: flat timing at $(call report_corner,$*) with $(REPORT_CLOCKS) clocks"
 	@mkdir -p $(@D)
@@ -114,10 +154,11 @@ flat-timing: $(report_flat_files)
 	python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/flat_timing.rpt
 
+# The page in doc/ follows the table, except in the probes.
+REPORT_REGION_DOC ?= doc/region_table.rst
 region-table: $(report_flat_files)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/region_table \
-	  --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS)
+	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits)
 
 layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
@@ -139,7 +180,19 @@ define report_probe
 @echo "probe $(1): failed as expected"
 endef
 
-report_probe_make = $(report_make) $(1) REPORT_BUILD=$(REPORT_BUILD)/probes/$(2)
+report_probe_make = $(report_make) $(1) REPORT_BUILD=$(REPORT_BUILD)/probes/$(2) \
+    REPORT_EXTRACT_DIR=$(REPORT_EXTRACT_DIR) REPORT_REGION_DOC=
+
+# Copy both flat runs into a probe's folder, for a fault planted by hand
+# $(call report_flat_copy,NAME)
+define report_flat_copy
+@mkdir -p $(REPORT_BUILD)/probes/$(1)/ss $(REPORT_BUILD)/probes/$(1)/ff
+@for corner in ss ff; do cp $(REPORT_BUILD)/flat/$$corner/*.tsv $(REPORT_BUILD)/flat/$$corner/summary.txt \
+  $(REPORT_BUILD)/probes/$(1)/$$corner/; done
+endef
+report_region_probe = python3 scripts/region_table.py --ss $(REPORT_BUILD)/probes/$(1)/ss \
+    --ff $(REPORT_BUILD)/probes/$(1)/ff --out $(REPORT_BUILD)/probes/$(1)/table $(report_region_limits)
+report_edit = awk -F'\t' -v OFS='\t' $(2) $(1) > $(1).new && mv -f $(1).new $(1)
 
 report-probes: $(report_flat_files)
 	$(call report_probe,slvt_limit,FAIL SLVT share,\
@@ -164,15 +217,51 @@ report-probes: $(report_flat_files)
 	$(call report_probe,bypassed_gate_table,L0 has no flop,\
 	  $(call report_probe_make,region-table,bypassed_gate_table) REPORT_PARASITICS=placement \
 	  REPORT_LANE_LAYOUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb)
-	$(call report_probe,skew_limit,FAIL skew,\
+	$(call report_probe,skew_limit,FAIL late skew all,\
 	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/probes/skew_limit/table --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew -1)
-	@mkdir -p $(REPORT_BUILD)/probes/unparsed_line/ss $(REPORT_BUILD)/probes/unparsed_line/ff
-	@for corner in ss ff; do cp $(REPORT_BUILD)/flat/$$corner/*.tsv $(REPORT_BUILD)/flat/$$corner/summary.txt \
-	  $(REPORT_BUILD)/probes/unparsed_line/$$corner/; done
+	  --out $(REPORT_BUILD)/probes/skew_limit/table $(report_region_limits) --max-skew -1)
+	$(call report_flat_copy,unparsed_line)
 	@echo "u_lane0/u_fifo.read_gray[0]/CLK core_clk L0 flop 12.0" >> $(REPORT_BUILD)/probes/unparsed_line/ff/sinks.tsv
-	$(call report_probe,unparsed_line,unparsed line,\
-	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/probes/unparsed_line/ss \
-	  --ff $(REPORT_BUILD)/probes/unparsed_line/ff --out $(REPORT_BUILD)/probes/unparsed_line/table \
-	  --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS))
+	$(call report_probe,unparsed_line,unparsed line,$(call report_region_probe,unparsed_line))
+	$(call report_probe,missing_def,missing input,\
+	  $(call report_probe_make,flat-timing,missing_def) REPORT_EXTRACT_DIR=$(REPORT_BUILD)/probes/missing_def/extract \
+	  REPORT_TOP_DEF=$(REPORT_BUILD)/probes/missing_def/rxbuf.def)
+	@# Plant one register far behind the others of its row
+	$(call report_flat_copy,row_insertion)
+	@$(call report_edit,$(REPORT_BUILD)/probes/row_insertion/ss/sinks.tsv,\
+	  '$$3 == "B1" && $$4 == "flop" && !done { $$6 = 700; done = 1 } { print }')
+	$(call report_probe,row_insertion,FAIL insertion B1,$(call report_region_probe,row_insertion))
+	$(call report_flat_copy,row_skew)
+	@$(call report_edit,$(REPORT_BUILD)/probes/row_skew/ff/sinks.tsv,\
+	  '$$3 == "L2" && $$4 == "flop" && !done { $$6 += 120; done = 1 } { print }')
+	$(call report_probe,row_skew,FAIL late skew L2,$(call report_region_probe,row_skew))
+	@# Plant one register pair far apart
+	$(call report_flat_copy,pair_setup_skew)
+	@$(call report_edit,$(REPORT_BUILD)/probes/pair_setup_skew/ss/pairs.tsv,\
+	  '$$1 == "setup" && $$3 ~ /^u_lane1\/u_expander\./ && !done { $$5 = 150; done = 1 } { print }')
+	$(call report_probe,pair_setup_skew,FAIL pair setup skew L1,$(call report_region_probe,pair_setup_skew))
+	$(call report_flat_copy,pair_hold_skew)
+	@$(call report_edit,$(REPORT_BUILD)/probes/pair_hold_skew/ff/pairs.tsv,\
+	  '$$1 == "hold" && $$3 ~ /^u_bank_group0\.u_arbiter/ && !done { $$5 = 150; done = 1 } { print }')
+	$(call report_probe,pair_hold_skew,FAIL pair hold skew B0,$(call report_region_probe,pair_hold_skew))
+	$(call report_flat_copy,no_pairs)
+	@head -n 1 $(REPORT_BUILD)/flat/ff/pairs.tsv > $(REPORT_BUILD)/probes/no_pairs/ff/pairs.tsv
+	$(call report_probe,no_pairs,pairs.tsv has no rows,$(call report_region_probe,no_pairs))
+	@# Plant an enable that misses its gate
+	$(call report_flat_copy,enable_setup)
+	@$(call report_edit,$(REPORT_BUILD)/probes/enable_setup/ss/gates.tsv,'$$1 == "B3" { $$3 = -4.0 } { print }')
+	$(call report_probe,enable_setup,FAIL enable setup slack B3,$(call report_region_probe,enable_setup))
+	$(call report_flat_copy,enable_hold)
+	@$(call report_edit,$(REPORT_BUILD)/probes/enable_hold/ff/gates.tsv,'$$1 == "L0" { $$4 = -4.0 } { print }')
+	$(call report_probe,enable_hold,FAIL enable hold slack L0,$(call report_region_probe,enable_hold))
+	@# Plant flops and an SRAM outside their gates, alike at both corners
+	$(call report_flat_copy,ungated_flops)
+	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_flops/$$corner/sinks.tsv,\
+	  '$$3 == "L0" && $$4 == "flop" && moved < 700 { $$3 = "ungated"; moved++ } { print }'); done
+	$(call report_probe,ungated_flops,FAIL core_clk flops behind a regional gate,\
+	  $(call report_region_probe,ungated_flops))
+	$(call report_flat_copy,ungated_sram)
+	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_sram/$$corner/sinks.tsv,\
+	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; done = 1 } { print }'); done
+	$(call report_probe,ungated_sram,FAIL SRAMs behind a regional gate,$(call report_region_probe,ungated_sram))
 	@echo "probes: every check failed on its spoiled input"
