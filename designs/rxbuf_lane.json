@@ -49,42 +49,29 @@
     }
   ],
   "bench": {
-    "top": "rxbuf_tb",
+    "top": "rxbuf_lane_tb",
     "files": [
-      "rtl/rxbuf_clock_mux.v",
-      "rtl/rxbuf_sram.v",
-      "rtl/rxbuf_grant_input.v",
-      "rtl/rxbuf_stream.v",
-      "rtl/rxbuf_calendar.v",
-      "rtl/rxbuf_top_registers.v",
-      "rtl/rxbuf_bank_arbiter.v",
-      "rtl/rxbuf_bank_group.v",
-      "rtl/rxbuf.v",
-      "sim/fakeram7_256x256.v",
-      "model/rxbuf_model.sv",
-      "tb/rxbuf_tb.sv"
+      "tb/rxbuf_lane_tb.sv"
     ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=grant_edges",
-      "+test=cross_slot",
-      "+test=back_to_back +seed=2",
-      "+test=write_collision +seed=3",
-      "+test=skips +seed=4",
-      "+test=core_reset,ring_reset",
-      "+test=fe_reset +seed=5",
-      "+test=parked_follow",
-      "+test=lanes_out_of_step +seed=6",
-      "+test=compression +seed=7",
-      "+test=random +seed=8"
+      "+test=capture",
+      "+test=decisions",
+      "+test=prb_errors",
+      "+test=counter_clear",
+      "+test=ring +seed=2",
+      "+test=readback +seed=3",
+      "+test=core_reset",
+      "+test=fe_reset",
+      "+test=ring_reset +seed=4",
+      "+test=overflow",
+      "+test=end_order,gate",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
@@ -98,7 +85,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_drain_cycles",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {
