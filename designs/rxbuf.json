@@ -77,7 +77,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=parked_follow,workload",
       "+test=grant_edges",
       "+test=cross_slot",
       "+test=back_to_back +seed=2",
@@ -85,7 +85,7 @@
       "+test=skips +seed=4",
       "+test=core_reset,ring_reset",
       "+test=fe_reset +seed=5",
-      "+test=parked_follow",
+      "+test=counter_clear",
       "+test=lanes_out_of_step +seed=6",
       "+test=compression +seed=7",
       "+test=random +seed=8"

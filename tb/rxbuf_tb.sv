@@ -415,10 +415,19 @@ module rxbuf_tb;
     forever #(FE_PERIOD / 2.0) fe_clk = ~fe_clk;
   end
 
+  // A test may stretch the low phase of ring_clk to place the ring frames
+  // against the other clocks. The next rising edge comes half a period after
+  // ring_hold falls.
+  bit ring_hold = 0;
+
   initial begin
     #0.1;
     #(1.2 + 0.61 * (seed % 11));
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_hold)
+        wait (!ring_hold);
+    end
   end
 
   // FFT driver

@@ -826,6 +826,55 @@
   endtask
 
   // Ring reset alone, and register accesses while the lanes are gated
+  // Ring reset against a write still crossing to the core side
+  // Let k be the first core edge after the ring edge that samples the data
+  // byte. A ring reset asserted before edge k+2 cancels the write, and one
+  // asserted later keeps it. `edges` counts core edges from k to the reset.
+  task automatic ring_reset_against_write(int hop, int address, int data, int edges, string name);
+    realtime sampled;
+    bit kept;
+    int expected;
+
+    wait_registers();
+    kept = edges >= 2;
+    last_config_cycle = core_cycle;
+
+    // Send the frame and find the edge that samples its data byte at the node
+    @(posedge ring_clk);
+    ring_send.push_back('{1'b1, 8'(8'h40 | hop)});
+    ring_send.push_back('{1'b1, 8'(address)});
+    ring_send.push_back('{1'b1, 8'(data)});
+    repeat (3 + hop)
+      @(posedge ring_clk);
+    sampled = $realtime;
+    @(posedge core_clk);
+    if ($realtime == sampled)
+      @(posedge core_clk);
+    repeat (edges)
+      @(posedge core_clk);
+    #0.3;
+    progress($sformatf("ring_rst_n asserted %0.2f ns after the data byte of a write to %s, between edges k+%0d and k+%0d",
+                       $realtime - sampled, name, edges, edges + 1));
+    ring_rst_n = 0;
+    ring_send.delete();
+    ring_frame.delete();
+    clear_captures();
+    #20.0;
+    @(posedge ring_clk);
+    #0.5;
+    ring_rst_n = 1;
+    repeat (4)
+      @(negedge ring_clk);
+    ring_received.delete();
+    last_config_cycle = core_cycle;
+
+    if (kept)
+      model.register_write(hop, address, data);
+    expected = model.register_value(hop, address);
+    check_register(hop, address, expected, $sformatf("%s after a write %0s by the ring reset", name,
+                                                     kept ? "kept" : "cancelled"));
+  endtask
+
   task automatic test_ring_reset();
     int tags[$];
     int tag;
@@ -941,6 +990,19 @@
       @(negedge ring_clk);
     check_configuration("after the ring reset");
     check_counters("after the ring reset");
+
+    progress("ring reset against a write crossing to the core side, at every node");
+    ring_reset_against_write(0, REG_MASK_HIGH + 3, 'h2D, 1, "capture_mask_high[3]");
+    ring_reset_against_write(0, REG_MASK_HIGH + 3, 'h21, 2, "capture_mask_high[3]");
+    ring_reset_against_write(0, REG_MASK_HIGH + 3, 'h0C, 30, "capture_mask_high[3]");
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (model.register_value(a + 1, REG_SYMBOLS_COMPLETE) == 0)
+        error($sformatf("bench: lane %0d symbols_complete is 0, so its clear tells nothing", a));
+      ring_reset_against_write(a + 1, REG_SYMBOLS_COMPLETE, 'h00, 1, $sformatf("lane %0d symbols_complete", a));
+      ring_reset_against_write(a + 1, REG_SYMBOLS_COMPLETE, 'h00, 2, $sformatf("lane %0d symbols_complete", a));
+    end
+    check_configuration("after the ring resets against writes");
+    check_counters("after the ring resets against writes");
 
     progress("register accesses while every lane is gated");
     set_all_masks(0);
@@ -1349,6 +1411,139 @@
     finish_run();
   endtask
 
+  // Counter event against its clear
+  // A write frame to lane `writer` and a read frame to lane `writer` - 2 are
+  // sent back to back, so the write's data byte and the read's address byte
+  // reach their nodes at one ring_clk edge. The read then samples its counter
+  // at the core edge where the clear acts. Every lane takes the same REs in the
+  // same cycles, so both counters see the event in one cycle. The read value
+  // counts an event before the clear and the cleared counter one at or after
+  // it, and together they must count it exactly once.
+  int clear_before = 0;
+  int clear_after = 0;
+
+  task automatic clear_against_event(int writer, int address, real offset);
+    int reader;
+    int tag;
+    int before_value;
+    int read_value;
+    int after_value;
+    int counted_before;
+    int cycles;
+    bit done;
+    string name;
+    symbol_plan_t plan;
+
+    reader = writer - 2;
+    name = address == REG_PRB_ERRORS ? "prb_errors" : "symbols_complete";
+    before_value = model.register_value(reader + 1, address);
+
+    // Hold the ring clock low and stage both frames
+    ring_hold = 1;
+    @(negedge ring_clk);
+    #1;
+    ring_send.push_back('{1'b1, 8'(8'h40 | (writer + 1))});
+    ring_send.push_back('{1'b1, 8'(address)});
+    ring_send.push_back('{1'b1, 8'h00});
+    ring_send.push_back('{1'b1, 8'(reader + 1)});
+    ring_send.push_back('{1'b1, 8'(address)});
+    ring_send.push_back('{1'b1, 8'h00});
+    ring_received.delete();
+
+    // Queue a symbol whose PRB 1 completes it and whose PRB 2 is an error
+    queue_idle(4);
+    plan = plan_symbol(1);
+    plan.prbs = source.prbs + 1;
+    plan.gap = 40;
+    tag = queue_symbol(plan);
+
+    // Release the ring clock at the offset from the sampled symbol start
+    do
+      @(posedge fe_clk);
+    while (!(source.presented[0].tag == tag && source.presented[0].sym_start));
+    #(offset);
+    ring_hold = 0;
+
+    cycles = 0;
+    while (ring_received.size() < 6 && cycles < 40) begin
+      @(negedge ring_clk);
+      cycles++;
+    end
+    if (ring_received.size() < 6 || !ring_received[0][7] || !ring_received[3][7]) begin
+      error($sformatf("clear of lane %0d %s or read of lane %0d did not return done", writer, name, reader));
+      ring_received.delete();
+      return;
+    end
+    ring_received.delete();
+    wait_fe_drained();
+    wait_core(100);
+
+    // Fetch the value the read captured, then the cleared counter
+    ring_access(reader + 1, 0, 'hFF, 0, done, read_value);
+    ring_access(writer + 1, 0, address, 0, done, after_value);
+    ring_access(writer + 1, 0, 'hFF, 0, done, after_value);
+    capture_known[reader + 1] = 1;
+    capture_known[writer + 1] = 1;
+
+    counted_before = read_value - before_value;
+    if (counted_before == 1)
+      clear_before++;
+    else if (counted_before == 0)
+      clear_after++;
+    if (verbose)
+      $display("  offset %0.2f ns: lane %0d %s read %0d (was %0d), lane %0d after clear %0d", offset, reader,
+               name, read_value, before_value, writer, after_value);
+    if (counted_before != 0 && counted_before != 1)
+      error($sformatf("lane %0d %s read 0x%02x, one event after 0x%02x", reader, name, read_value, before_value));
+    else if (after_value != 1 - counted_before)
+      error($sformatf("clear of lane %0d %s, ring released %0.1f ns after the symbol start: lane %0d read %0d at the clear (was %0d), so the event came %0s it, and lane %0d reads %0d after the clear",
+                      writer, name, offset, reader, read_value, before_value, counted_before ? "before" : "at or after",
+                      writer, after_value));
+
+    // The cleared counter holds the event only if it came at or after the clear
+    if (address == REG_PRB_ERRORS)
+      model.prb_errors[writer] = 1 - counted_before;
+    else
+      model.symbols_complete[writer] = 1 - counted_before;
+  endtask
+
+  task automatic test_counter_clear();
+    int tag;
+    real first;
+
+    watchdog_us = 600;
+    start_block();
+    set_prb_count(2);
+    progress("two-PRB symbols with a third PRB mark, every symbol captured");
+    void'(queue_full());
+    wait_fe_drained();
+    wait_core(100);
+
+    // Sweep the clear over the event in steps of a fifth of a core cycle. The
+    // centres are where the event passes the clear at the top of the sweep's
+    // range, measured from the released ring clock to the sampled symbol start.
+    for (int counter = 0; counter < 2; counter++) begin
+      clear_before = 0;
+      clear_after = 0;
+      first = counter == 0 ? 44.0 : 32.0;
+      for (int step = 0; step < 42; step++)
+        clear_against_event(2 + step % 2, counter == 0 ? REG_SYMBOLS_COMPLETE : REG_PRB_ERRORS,
+                            first + 0.2 * step - 10.0 * (step % 2));
+      progress($sformatf("%s: event before the clear in %0d trials, after it in %0d",
+                         counter == 0 ? "symbols_complete" : "prb_errors", clear_before, clear_after));
+      if (clear_before == 0 || clear_after == 0)
+        error("bench: the sweep did not carry the clear across the event");
+    end
+
+    check_counters("after the clears against events");
+    progress("a grant of a complete symbol for the latency figure");
+    tag = queue_full();
+    play_when_complete(tag, 0, 2);
+    wait_fe_drained();
+    wait_all_played();
+    finish_run();
+  endtask
+
   // A run may hold several tests separated by commas, each from a fresh reset
   task automatic run_test();
     string parts[$];
@@ -1385,6 +1580,7 @@
       "compression": test_compression();
       "random": test_random();
       "parked_follow": test_parked_follow();
+      "counter_clear": test_counter_clear();
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
