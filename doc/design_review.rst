@@ -123,6 +123,24 @@ work began, and later cases were added in the same way.
        The calendar's next decision replaces a used one, as the interface
        specification now states ("Symbol decisions").
      - lane bench, decision window runs
+   * - C2
+     - moderate
+     - A lane counter cleared by a ring write lost an event that came in the
+       cycle of the clear, though the interface specification counts it
+       after the clear (lane bench run ``counter_clear``: "prb_errors reads
+       13, expected 14"; top bench run ``counter_clear``: "lane 2 reads 0
+       after the clear").
+     - The lane registers load the event's count of 0 or 1 on a clear. This
+       RTL change after freeze is made for those failing runs.
+     - ``counter_clear`` in both benches
+   * - C3
+     - moderate
+     - A ring reset could meet a register write still crossing to the core
+       side, and the specification did not say which wins.
+     - The ring reset cancels a write that has not left the core-side
+       synchronizer and keeps one that has (interface specification,
+       "Resets"). No RTL change was needed.
+     - ``ring_reset`` in both benches
    * - R1
      - serious
      - A target slot taken modulo 4 can match a grant for a future slot with

@@ -20,19 +20,20 @@ module rxbuf_lane_registers (
     wire clear_symbols_complete = register_write && register_address == ADDRESS_SYMBOLS_COMPLETE;
 
     // Count, and clear on any write
+    // An event in the cycle of the clear is counted after it.
     always @(posedge clock) begin
         if (!reset_n) begin
             prb_errors <= 8'd0;
             symbols_complete <= 8'd0;
         end else begin
             if (clear_prb_errors) begin
-                prb_errors <= 8'd0;
+                prb_errors <= {7'd0, prb_error};
             end else if (prb_error && prb_errors != 8'hff) begin
                 prb_errors <= prb_errors + 8'd1;
             end
 
             if (clear_symbols_complete) begin
-                symbols_complete <= 8'd0;
+                symbols_complete <= {7'd0, symbol_complete};
             end else if (symbol_complete) begin
                 symbols_complete <= symbols_complete + 8'd1;
             end
