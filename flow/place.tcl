@@ -10,10 +10,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 report_setup "global placement"
 
-# Stitch the scan chains by location
+# Pull register groups back over their groups
+# Regions would serve neither placer here: the global placer places a region
+# apart from the rest, and legalization moves the other cells out of it. The
+# registers outside are moved once to the nearest point inside instead, and
+# legalization then only finds them a site.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+if {[info exists register_regions]} {
+  foreach entry $register_regions {
+    lassign $entry pattern x0 y0 x1 y1
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] low_x low_y high_x high_y
+    set members 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match $pattern [$inst getName]] || [$master getType] ne "CORE"
+          || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      incr members
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, $low_x), $high_x - [$master getWidth])}]
+      set inside_y [expr {min(max($y, $low_y), $high_y - [$master getHeight])}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+      }
+    }
+    puts "place: $moved of $members registers of $pattern moved into [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1]"
+  }
+}
+
+# Stitch the scan chains by location
+set db [ord::get_db]
 
 proc flop_location {inst} {
   set box [$inst getBBox]

@@ -8,7 +8,7 @@ set block_libs [list $platform/lib/NLDM/fakeram7_256x256.lib \
 
 # floorplan
 set die_sites 13704
-set die_rows 516
+set die_rows 515
 set groups_x 30.024
 set group_pitch 178.038
 set sram_width 33.25
@@ -58,6 +58,18 @@ set scan_stripe_height 10.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.65
+
+# The stream controller's commands and the write announcements pull a bank
+# group's registers towards the centre, up to 280 um from their group, and the
+# group's gated tree then reaches that far and arrives late everywhere. Each
+# group's registers are moved back over their own group and half of each
+# channel beside it after global placement.
+set register_regions {}
+for {set group 0} {$group < 4} {incr group} {
+  set west [expr {$groups_x + $group * $group_pitch - 4.0}]
+  set east [expr {$groups_x + $group * $group_pitch + 2 * $pair_width + $pair_gap + 4.0}]
+  lappend register_regions [list "u_bank_group$group.*" $west 0.0 $east $lane_y]
+}
 
 # clock trunk
 set trunk_buffer BUFx16f_ASAP7_75t_L

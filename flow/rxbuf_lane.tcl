@@ -3,7 +3,7 @@
 # floorplan
 # The width matches a bank group, and the height holds the cells at the routed target.
 set die_sites 3139
-set die_rows 65
+set die_rows 62
 
 # pins
 # The read words of both pairs, the write word and the read-back port are
