@@ -269,6 +269,24 @@ window rests on matching the taps. The planned split of the window is about
 30 ps between taps and ungated branches, 50 ps within a subtree and 20 ps of
 reserve.
 
+Skew is measured in the per-region table, from flat timing of the whole block
+with every lane's routed netlist and parasitics, at SS with 5% OCV and at FF.
+Each row gives the spread of late arrivals over its flop and SRAM clock pins,
+and the worst setup and hold skew over the path into each of its registers,
+with common-path pessimism removed. Each of these is held to 100 ps. The
+sign-off command's own skew figure counts something else: the spread of one
+clock's arrivals over the top's own registers, without SRAM pins, lane
+registers or common-path removal, over every mode and corner. It reached
+204 ps in the first full pass in shift mode at SS, where ``scan_clk`` clocks
+both the ring node's registers and the ``core_clk`` tree, which meet only
+through synchronizers, so it is not held to the window.
+
+A bank group's registers must sit over their own group. Global placement
+draws the registers that take the stream controller's commands and the write
+announcements towards the centre, and a group's gated tree then reaches as
+far and arrives late at every pin. The placement script moves them back over
+their group before legalization.
+
 Regions
 ^^^^^^^
 
@@ -579,7 +597,10 @@ once, and the bound would be 10 cycles.
 Status
 ------
 
-The RTL is frozen as it stands at commit ca3c3ae, after the first full pass
-took both levels to GDS and through the full sign-off (layouts of commit
-84edf50). The figures on this page are
-planned; the measured results are in the run table and the README.
+The RTL was frozen at commit ca3c3ae, after the first full pass took both
+levels to GDS and through the full sign-off (layouts of commit 84edf50). Two
+changes were made after the freeze, each with its reason in the design review
+(rows C1 and C2): the mark reader's unreachable clear of a used decision was
+removed, and the lane registers count an event that falls in the cycle of its
+clear. The figures on this page are planned; the measured results are in the
+run table and the README.
