@@ -142,3 +142,46 @@ probe-reset-unreset: $(GATE_MODELS)
 	@python3 scripts/netlist_probe.py unreset --netlist $(TOP_NETLIST) --module rxbuf --submodules $(LANE_NETLIST) \
 	    $(probe_cells) --port grant_ready --out $(PROBE_BUILD)/reset_unreset/rxbuf.v
 	@$(call expect_failure,reset_unreset,$(call reset_check,$(PROBE_BUILD)/reset_unreset/run,$(LANE_NETLIST) $(PROBE_BUILD)/reset_unreset/rxbuf.v),$(PROBE_BUILD)/reset_unreset/run/sim.log,grant_ready unknown)
+
+# Lane clock gate against the edges the specification lets pass
+# The lane bench's model gives the expected gate state at every core edge, and
+# the check compares it with the lane's gated clock, which the sign-off bench
+# may not look at.
+LANE_GATE_TESTS ?= gate capture decisions readback core_reset random
+lane_rtl = $(call design_list,rxbuf_lane,files)
+
+# $(call gate_check,FOLDER,LANE SOURCES)
+define gate_check
+set -o pipefail; rm -rf $(1); mkdir -p $(1); failed=0; \
+for source in $(2); do test -f $$source || { echo "gate check: $$source not found"; exit 1; }; done; \
+for test in $(LANE_GATE_TESTS); do \
+    echo "gate check: run $$test"; \
+    timeout --kill-after=30 $(CHECK_TIMEOUT_S) poppy sim --timescale 1ns/1ps -nospecify \
+        $(addprefix -v ,$(KIT_MODELS)) -I tb $(2) tb/rxbuf_lane_tb.sv tb/lane_gate_tb.sv \
+        --top lane_gate_tb --seed 1 +test=$$test > $(1)/$$test.log 2>&1; \
+    sim_status=$$?; grep -E '^lane gate:|GATE (PASS|FAIL)|GATE MISMATCH' $(1)/$$test.log | head -n 3; \
+    if [ $$sim_status -ne 0 ] || ! grep -q '^GATE PASS' $(1)/$$test.log; then \
+        echo "gate check: run $$test failed (exit $$sim_status)"; failed=1; fi; \
+done; \
+test $$failed -eq 0 && echo "gate check: every run passed"
+endef
+
+.PHONY: check-gate probe-gate-busy probe-gate-test-enable
+check-gate:
+	@$(call gate_check,$(CHECK_BUILD)/gate,$(lane_rtl))
+
+# Probes: the gate held open by the expander's busy term, and by an inverted
+# test enable
+probe-gate-busy:
+	@mkdir -p $(PROBE_BUILD)/gate_busy
+	@sed 's/compressor_busy | expander_busy |/compressor_busy | 1'"'"'b1 |/' rtl/rxbuf_lane.v > $(PROBE_BUILD)/gate_busy/rxbuf_lane.v
+	@! cmp -s rtl/rxbuf_lane.v $(PROBE_BUILD)/gate_busy/rxbuf_lane.v || { echo "probe gate_busy: nothing planted"; exit 1; }
+	@$(call expect_failure,gate_busy,$(call gate_check,$(PROBE_BUILD)/gate_busy/run,$(filter-out rtl/rxbuf_lane.v,$(lane_rtl)) $(PROBE_BUILD)/gate_busy/rxbuf_lane.v),$(PROBE_BUILD)/gate_busy.log,GATE MISMATCH)
+
+probe-gate-test-enable:
+	@mkdir -p $(PROBE_BUILD)/gate_test_enable
+	@sed 's/\.SE   (test_enable)/.SE   (~test_enable)/' rtl/rxbuf_clock_gate.v > $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v
+	@! cmp -s rtl/rxbuf_clock_gate.v $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v || { echo "probe gate_test_enable: nothing planted"; exit 1; }
+	@$(call expect_failure,gate_test_enable,$(call gate_check,$(PROBE_BUILD)/gate_test_enable/run,$(filter-out rtl/rxbuf_clock_gate.v,$(lane_rtl)) $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v),$(PROBE_BUILD)/gate_test_enable.log,GATE MISMATCH)
+
+probes: probe-gate-busy probe-gate-test-enable
