@@ -139,7 +139,7 @@ handoff: layout-rxbuf layout-rxbuf_lane lane-views top-views
 
 # The full sign-off of every level, then the project's own checks
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) -k reports check-scan check-reset
+	$(MAKE) -k reports check-scan check-reset check-gate check-views
 signoff-%: layout-%
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml
@@ -148,12 +148,15 @@ signoff-%: layout-%
 signoff-rxbuf: signoff-rxbuf_lane
 
 # Checks that CI runs
-test: test-bench test-place test-equiv test-early test-floorplan
+test: test-bench test-place test-equiv test-early test-floorplan test-gate
 	@echo "test: every step passed"
 
 test-bench:
-	@echo "test: lock, design description, bench, coverage and mutants"
+	@echo "test: lock, design description, bench, coverage and mutants of both levels"
+	signoff run signoff/rxbuf_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_lane
 	signoff run signoff/rxbuf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench
+
+test-gate: check-gate
 
 test-place: check-placed-rxbuf_lane
 
