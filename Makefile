@@ -140,9 +140,11 @@ handoff: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # The full sign-off of every level, then the project's own checks
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) -k reports check-scan check-reset check-gate check-views
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff-%: layout-%
 	@echo "signoff: $*"
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
 # The top's levels check reads the lane's own run.
 signoff-rxbuf: signoff-rxbuf_lane
