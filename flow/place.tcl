@@ -230,6 +230,25 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "Buffered $port_buffers more ports"
+
+# Keep the port buffers through repair
+# Setup repair removes buffers it finds needless, and once took a lane input's
+# buffer, which left 107 um of bare wire from the pin to its gate. The nets
+# between the ports and their buffers are therefore not touched again. The
+# clock ports stay free for the clock tree.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "Held the nets of $held_ports ports"
 estimate_parasitics -placement
 repair_design
 detailed_placement
