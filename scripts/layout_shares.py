@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-NUMBERS = ["core_area_um2", "outline_area_um2", "counted_area_um2", "cell_area_um2", "sram_area_um2",
+NUMBERS = ["core_area_um2", "widened_um", "outline_area_um2", "counted_area_um2", "cell_area_um2", "sram_area_um2",
            "utilization_pct", "cells", "slvt_cells", "taps", "fill_cells", "srams", "blocks",
            "core_flops", "gated_core_flops", "gated_srams"]
 
@@ -50,8 +50,9 @@ def main():
     parser.add_argument("--lane", type=Path, required=True, help="figures of the lane's layout")
     parser.add_argument("--out", type=Path, required=True, help="output path without suffix")
     parser.add_argument("--min-gated", type=float, required=True, help="percent of core_clk flops")
-    parser.add_argument("--top-utilization", type=float, required=True, help="percent, at most")
-    parser.add_argument("--lane-utilization", type=float, required=True, help="percent, at most")
+    parser.add_argument("--top-utilization", type=float, required=True, help="percent, target")
+    parser.add_argument("--lane-utilization", type=float, required=True, help="percent, target")
+    parser.add_argument("--utilization-band", type=float, required=True, help="points either side of a target")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of cells")
     options = parser.parse_args()
 
@@ -62,6 +63,9 @@ def main():
     except InputError as error:
         print(f"layout shares: {error}")
         return 2
+    for figures in (top, lane):
+        if figures["widened_um"] > 0:
+            print(f"layout shares: {figures['level']} is measured with its core widened by {figures['widened_um']:g} um")
     copies = top["blocks"]
     if copies == 0 or lane["blocks"] != 0 or lane["srams"] != 0:
         print("layout shares: the top should hold the lanes and the SRAMs, and the lane neither")
@@ -115,19 +119,22 @@ def main():
          ">=", options.min_gated),
         ("SRAMs behind a regional gate", block["gated_srams"], "==", block["srams"]),
         ("SRAMs in the block", block["srams"], ">", 0),
-        ("top utilization", top["utilization_pct"], "<=", options.top_utilization),
-        ("lane utilization", lane["utilization_pct"], "<=", options.lane_utilization),
+        ("top utilization", top["utilization_pct"], "within",
+         (options.top_utilization - options.utilization_band, options.top_utilization + options.utilization_band)),
+        ("lane utilization", lane["utilization_pct"], "within",
+         (options.lane_utilization - options.utilization_band, options.lane_utilization + options.utilization_band)),
         ("SLVT share at the top", percent(top["slvt_cells"], top["cells"]), "<=", options.max_slvt),
         ("SLVT share in a lane", percent(lane["slvt_cells"], lane["cells"]), "<=", options.max_slvt),
         ("SLVT share of the block", percent(block["slvt_cells"], block["cells"]), "<=", options.max_slvt),
     ]
     tests = {">=": lambda a, b: a >= b, "<=": lambda a, b: a <= b, "==": lambda a, b: a == b,
-             ">": lambda a, b: a > b}
+             ">": lambda a, b: a > b, "within": lambda a, b: b[0] <= a <= b[1]}
     failed = False
     for label, value, relation, limit in checks:
         verdict = "ok" if tests[relation](value, limit) else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"layout shares: {verdict:4} {label} {value:.2f}, limit {relation} {limit:g}")
+        shown = f"{limit[0]:g} to {limit[1]:g}" if relation == "within" else f"{limit:g}"
+        print(f"layout shares: {verdict:4} {label} {value:.2f}, limit {relation} {shown}")
     if failed:
         print("layout shares: a share breaks its limit")
         return 1

@@ -71,6 +71,16 @@ foreach inst [$block getInsts] {
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# Widen the core on request
+# A probe measures the layout as if its core were wider by this many um, with
+# the same cells, to see the utilization band fail.
+set widen 0.0
+if {[info exists ::env(SHARES_WIDEN_UM)] && $::env(SHARES_WIDEN_UM) ne ""} {
+  set widen $::env(SHARES_WIDEN_UM)
+  set core_area [expr {$core_area + $widen * [$core dy] / $dbu}]
+  puts [format "layout shares: core widened by %.2f um to %.1f um2" $widen $core_area]
+}
 set counted_area [expr {$core_area - [dict get $area blocks]}]
 set used [expr {[dict get $area cells] + [dict get $area srams]}]
 puts [format "layout shares: %d cells, %d taps, %d SRAMs, %d lanes, %d fill cells" \
@@ -98,6 +108,7 @@ set out [open $::env(SHARES_OUT) w]
 puts $out "level $level"
 puts $out "layout $layout"
 puts $out [format "core_area_um2 %.3f" $core_area]
+puts $out [format "widened_um %.3f" $widen]
 puts $out [format "outline_area_um2 %.3f" [dict get $area blocks]]
 puts $out [format "counted_area_um2 %.3f" $counted_area]
 puts $out [format "cell_area_um2 %.3f" [dict get $area cells]]
