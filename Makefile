@@ -49,6 +49,7 @@ endif
 include tools/views.mk
 include tools/checks.mk
 include tools/reports.mk
+include tools/power.mk
 
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk

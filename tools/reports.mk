@@ -19,6 +19,7 @@ REPORT_MAX_PAIR_SKEW_PS ?= 100
 REPORT_MIN_GATED_PCT ?= 85
 REPORT_TOP_UTILIZATION_PCT ?= 52
 REPORT_LANE_UTILIZATION_PCT ?= 58
+REPORT_UTILIZATION_BAND_PCT ?= 1
 REPORT_MAX_SLVT_PCT ?= 28
 
 # Inputs
@@ -137,7 +138,7 @@ $(REPORT_BUILD)/shares/%.txt: $(REPORT_BUILD)/stamps/layout_%.stamp scripts/layo
 	@echo "reports: shares of $* from $(report_layout_$*)"
 	@mkdir -p $(@D)
 	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* LAYOUT=$(abspath $(report_layout_$*)) \
-	  SHARES_OUT=$(abspath $@) \
+	  SHARES_OUT=$(abspath $@) SHARES_WIDEN_UM=$(REPORT_WIDEN_UM_$*) \
 	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log shares_$*.log \
 	  $(abspath scripts/layout_shares.tcl)
 
@@ -164,7 +165,8 @@ layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lan
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
 	  --lane $(REPORT_BUILD)/shares/rxbuf_lane.txt --out $(REPORT_BUILD)/layout_shares \
 	  --min-gated $(REPORT_MIN_GATED_PCT) --top-utilization $(REPORT_TOP_UTILIZATION_PCT) \
-	  --lane-utilization $(REPORT_LANE_UTILIZATION_PCT) --max-slvt $(REPORT_MAX_SLVT_PCT)
+	  --lane-utilization $(REPORT_LANE_UTILIZATION_PCT) --utilization-band $(REPORT_UTILIZATION_BAND_PCT) \
+	  --max-slvt $(REPORT_MAX_SLVT_PCT)
 
 # Faults that each check must catch
 # Each probe runs a check on a spoiled input in a folder of its own and passes
@@ -197,6 +199,8 @@ report_edit = awk -F'\t' -v OFS='\t' $(2) $(1) > $(1).new && mv -f $(1).new $(1)
 report-probes: $(report_flat_files)
 	$(call report_probe,slvt_limit,FAIL SLVT share,\
 	  $(call report_probe_make,layout-shares,slvt_limit) REPORT_MAX_SLVT_PCT=0.5)
+	$(call report_probe,wide_core,FAIL top utilization,\
+	  $(call report_probe_make,layout-shares,wide_core) REPORT_WIDEN_UM_rxbuf=40)
 	$(call report_probe,missing_spef,missing input,\
 	  $(call report_probe_make,flat-timing,missing_spef) REPORT_TOP_SPEF_ss=$(REPORT_BUILD)/probes/missing_spef/rxbuf_ss.spef)
 	$(call report_probe,wrong_spef,parasitics do not match the netlist,\

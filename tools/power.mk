@@ -1,0 +1,62 @@
+# Power table
+
+LAYPNR ?= laypnr
+POWER_BUILD ?= $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_THREADS ?= 1
+POWER_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
+POWER_SYMBOL_US ?= 35.7
+POWER_TABLE ?= doc/power_table.rst
+
+# Inputs
+# The activity is the workload run that sign-off's power check simulates.
+POWER_TOP_LAYOUT ?= $(BUILD)/rxbuf/final.odb
+POWER_TOP_SPEF ?= $(BUILD)/rxbuf/final.spef
+POWER_LANE_LAYOUT ?= $(BUILD)/rxbuf_lane/final.odb
+POWER_LANE_SPEF ?= $(BUILD)/rxbuf_lane/final.spef
+POWER_LANE_LIB ?= $(BUILD)/rxbuf_lane/views/rxbuf_lane_ss.lib
+POWER_TOP_ACTIVITY ?= $(POWER_SIGNOFF)/rxbuf/activity/activity.tcl
+POWER_LANE_ACTIVITY ?= $(POWER_SIGNOFF)/rxbuf_lane/activity/activity.tcl
+power_inputs_rxbuf = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_LANE_LIB) $(POWER_TOP_ACTIVITY)
+power_inputs_rxbuf_lane = $(POWER_LANE_LAYOUT) $(POWER_LANE_SPEF) $(POWER_LANE_ACTIVITY) $(POWER_TOP_ACTIVITY)
+power_signoff = $(POWER_SIGNOFF)/rxbuf/report.json $(POWER_SIGNOFF)/rxbuf_lane/report.json \
+    $(POWER_SIGNOFF)/rxbuf/power/instances.tsv signoff/rxbuf.limits.toml
+
+# Input stamps
+# The layouts and the activity have rules of their own elsewhere, so a stamp of
+# their content stands in for them.
+$(POWER_BUILD)/stamps/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(power_inputs_$*); do test -f $$file || { echo "power: missing input $$file"; exit 1; }; done
+	@{ md5sum $(power_inputs_$*); echo '$(REPORT_VERSION)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "power: inputs of $* changed"; fi
+
+# Power of each level, one session each
+$(POWER_BUILD)/rxbuf.tsv: $(POWER_BUILD)/stamps/rxbuf.stamp scripts/power_breakdown.tcl \
+    scripts/clock_sinks.tcl flow/settings.tcl
+	@echo "power: the top from $(POWER_TOP_LAYOUT)"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxbuf LAYOUT=$(abspath $(POWER_TOP_LAYOUT)) \
+	  SPEF=$(abspath $(POWER_TOP_SPEF)) LANE_LIB=$(abspath $(POWER_LANE_LIB)) \
+	  ACTIVITY=$(abspath $(POWER_TOP_ACTIVITY)) PORT_ACTIVITY=$(abspath $(POWER_TOP_ACTIVITY)) \
+	  POWER_OUT=$(abspath $@) \
+	  $(LAYPNR) -threads $(POWER_THREADS) -no_splash -exit -log power_rxbuf.log $(abspath scripts/power_breakdown.tcl)
+
+$(POWER_BUILD)/rxbuf_lane.tsv: $(POWER_BUILD)/stamps/rxbuf_lane.stamp scripts/power_breakdown.tcl \
+    scripts/clock_sinks.tcl flow/settings.tcl
+	@echo "power: the lanes from $(POWER_LANE_LAYOUT)"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=rxbuf_lane LAYOUT=$(abspath $(POWER_LANE_LAYOUT)) \
+	  SPEF=$(abspath $(POWER_LANE_SPEF)) LANES='$(POWER_LANES)' \
+	  ACTIVITY=$(abspath $(POWER_LANE_ACTIVITY)) PORT_ACTIVITY=$(abspath $(POWER_TOP_ACTIVITY)) \
+	  POWER_OUT=$(abspath $@) \
+	  $(LAYPNR) -threads $(POWER_THREADS) -no_splash -exit -log power_rxbuf_lane.log $(abspath scripts/power_breakdown.tcl)
+
+# Table
+.PHONY: power-table
+power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/power_breakdown.py
+	@for file in $(power_signoff); do test -f $$file || { echo "power: missing input $$file"; exit 1; }; done
+	python3 scripts/power_breakdown.py --top $(POWER_BUILD)/rxbuf.tsv --lane $(POWER_BUILD)/rxbuf_lane.tsv \
+	  --signoff-top $(POWER_SIGNOFF)/rxbuf/report.json --signoff-lane $(POWER_SIGNOFF)/rxbuf_lane/report.json \
+	  --signoff-instances $(POWER_SIGNOFF)/rxbuf/power/instances.tsv --limits signoff/rxbuf.limits.toml \
+	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv
