@@ -152,7 +152,8 @@ def write_document(path, header, table, summary, notes):
         "The table gives the clock insertion, skew and enable slack of each clock "
         "region of the whole block, from flat timing of the routed top with every "
         f"lane's routed netlist and parasitics (netlist ``{build_path(summary['top_netlist'])}``, "
-        f"parasitics ``{build_path(summary['top_parasitics'])}``).",
+        f"parasitics ``{build_path(summary['top_parasitics'])}``)"
+        + (f", run {summary['source']}." if summary.get("source") else "."),
         "",
         "Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% "
         "OCV and at FF, and the late skew of a row is the spread of those arrivals. "
@@ -182,6 +183,7 @@ def main():
     parser.add_argument("--ff", type=Path, required=True, help="folder of the flat run at FF")
     parser.add_argument("--out", type=Path, required=True, help="output path without suffix")
     parser.add_argument("--doc", type=Path, help="page to write the table into")
+    parser.add_argument("--source", default="", help="run and commit that the layouts come from")
     parser.add_argument("--max-insertion", type=float, required=True, help="ps")
     parser.add_argument("--max-skew", type=float, required=True, help="late skew of a row, ps")
     parser.add_argument("--max-pair-skew", type=float, required=True, help="setup and hold pair skew, ps")
@@ -285,6 +287,7 @@ def main():
         writer.writerows(table)
     rst_path = options.out.with_suffix(".rst")
     summary = corners["SS"]["summary"]
+    summary["source"] = options.source
     write_document(rst_path, header, table, summary, notes)
     written = [str(csv_path), str(rst_path)]
     if options.doc:
