@@ -156,10 +156,13 @@ flat-timing: $(report_flat_files)
 	  --out $(REPORT_BUILD)/flat_timing.rpt
 
 # The page in doc/ follows the table, except in the probes.
+# REPORT_SOURCE names the run and commit of the layouts on the page.
 REPORT_REGION_DOC ?= doc/region_table.rst
+REPORT_SOURCE ?=
 region-table: $(report_flat_files)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits)
+	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits) \
+	  $(if $(REPORT_SOURCE),--source '$(REPORT_SOURCE)')
 
 layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
