@@ -141,6 +141,58 @@ work began, and later cases were added in the same way.
        synchronizer and keeps one that has (interface specification,
        "Resets"). No RTL change was needed.
      - ``ring_reset`` in both benches
+   * - C4
+     - moderate
+     - Global placement drew 22 of bank group 3's registers and 21 of group
+       0's up to 280 um towards the centre. The group's gated tree reached as
+       far, and B3 arrived at 579 ps at SS with a setup pair skew of 99 ps.
+     - The placement script moves a group's registers back over their group
+       after global placement. B3 now arrives by 507.5 ps and the late skew
+       over every pin is 40.6 ps.
+     - region table, runs top-route-10 and top-route-11
+   * - C5
+     - minor
+     - Flat timing read the router's extraction and put the calendar path
+       29.5 ps below sign-off's figure.
+     - Both levels are extracted with sign-off's rules and via resistances,
+       each lane's SPEF read under its instance. 16.7 ps remain, from the
+       layout tool's timer, so flat figures read pessimistic.
+     - ``make reports``, runs/closure_at_outlines.rst
+   * - C6
+     - minor
+     - The top's sign-off power (111.8 mW) adds 3 mW per SRAM from the limits
+       on top of the SRAM's Liberty power, so each SRAM counts twice.
+     - No design change. The power table gives the block counted once
+       (63.9 mW) and the breakdown by level, domain and clock tree. The
+       limit stands in the pending list.
+     - ``make power-table``
+   * - C7
+     - moderate
+     - Setup repair after routing removed the buffer of the lane's
+       ``cal_enable`` port, and sign-off's port buffer check failed.
+     - The nets between ports and their buffers are held from repair.
+     - lane-signoff-6
+   * - C8
+     - minor
+     - Two lane mutants (the lane gate held open by the expander's busy term
+       or by an inverted test enable) and one top mutant of the same kind
+       change no port, only when the clock runs.
+     - The interface specification states the edges that the lane gate
+       passes and when it closes in a skipped symbol. A gate check compares
+       the gated clock with them at every edge and fails on both mutants.
+     - ``make check-gate`` and its probes
+   * - C9
+     - minor
+     - Three top mutants (a lane's decision-wait counter counting with an
+       empty FIFO head, ``decision_capture`` loading with no decision, an
+       arbiter's extra read request) change no port under any input that the
+       specification allows.
+     - None needed. The start is held at the FIFO head while a decision is
+       awaited, ``cal_capture`` is 0 while ``cal_symbol_valid`` is low, and a
+       bank's read data is used only after a fresh read of that bank.
+     - top mutant runs: the wait-counter and arbiter mutants survive, the
+       ``decision_capture`` one was proved equivalent in one run and left
+       undecided in another
    * - R1
      - serious
      - A target slot taken modulo 4 can match a grant for a future slot with

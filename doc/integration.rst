@@ -1,143 +1,396 @@
 Integration notes
 =================
 
-Vallenar-RXBUF is a hard block that captures the PDSCH symbols of four
-antennas from the FFT and plays granted PRBs back to the demodulator. The
-modem carries one per 100 MHz carrier. You place it as a strip between the
-FFT block, to its south, and the demodulator, to its north, and connect its
-grant port, register ring, clocks and test ports at its west end. The ports
-and their behaviour are specified in the interface specification
+Vallenar-RXBUF is the PDSCH capture buffer of one 100 MHz carrier, delivered
+as the hard block ``rxbuf``. It contains four hardened lanes (``rxbuf_lane``,
+one per antenna) and sixteen ``fakeram7_256x256`` SRAMs, and runs at
+1.0625 GHz in ASAP7. The modem carries two instances, one per carrier. The
+ports and their behaviour are given in the interface specification
 (*Vallenar-RXBUF interface*), and the design in the *Vallenar-RXBUF
 specification*.
 
-Outline and pins
-----------------
+Placement
+---------
 
-The planned outline is about 740 x 156 um. The LEF of the hand-off gives the
-exact size, and it is the figure to place against. Place the block unrotated,
-with its long side running east to west.
+The block is placed as a strip between the FFT block to its south and the
+demodulator to its north. Its outline is 740.016 x 139.05 um. Place it
+unrotated (orientation N), with its long side running east to west. The pins
+are on three edges.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-   * - south
-     - ``fft_*`` of antenna a under lane a, ``skip_request``
-   * - north
-     - ``demod_*``, bits 384a+383..384a above lane a
+     - position (um)
    * - west
-     - ``grant_*``, ``ring_*``, clocks, resets, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
+     - M4
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - y 20.9 to 59.1
+   * - west
+     - M4
+     - ``grant_*``
+     - y 64.6 to 99.4
+   * - west
+     - M4
+     - ``core_clk``, ``fe_clk``, ``ring_clk``, ``scan_clk``, ``core_rst_n``,
+       ``fe_rst_n``, ``ring_rst_n``
+     - y 107.7 to 116.3
+   * - west
+     - M4
+     - ``ring_in_*``, ``ring_out_*``
+     - y 120.4 to 135.6
+   * - south
+     - M5
+     - ``fft_*`` and ``skip_request`` of antenna 0, 1, 2, 3
+     - x 108.2 to 121.9, 286.3 to 300.0, 464.3 to 478.0, 642.3 to 656.0
+   * - north
+     - M5
+     - ``demod_valid``, ``demod_slot``, ``demod_symbol``, ``demod_prb``,
+       ``demod_last``
+     - x 30.9 to 41.7
+   * - north
+     - M5
+     - ``demod_data`` of antenna 0, 1, 2, 3 (bits 384a+383..384a)
+     - x 42.2 to 187.9, 220.2 to 365.9, 398.3 to 543.9, 576.3 to 722.0
 
-Antenna 0 is westmost on both long edges. The FFT and read buses therefore
-run straight across the edges, and you should keep the four antennas' slices
-in that order. Each port has a buffer inside the block. The constraints assume
-a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output, as the
-interface specification states.
+Antenna 0 is westmost on both long edges, and each antenna's FFT inputs lie
+under its slice of the read port. Keep this order in the FFT and the
+demodulator, so that the buses run straight across the edges. The port timing
+assumes a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 4 fF on
+every output.
 
-Layers and power
-----------------
+The FFT must deliver its symbols as the interface specification requires in
+sections "Receiving REs" and "Slot calendar". In particular it delivers the
+first RE of every symbol with its marks, skipped symbols included, and the
+four antennas in step. The block cannot stall the FFT, and the demodulator
+cannot stall the read port.
 
-The block routes signals on M1 to M7 over its whole outline, so treat the
-outline as blocked to chip routing on those layers. M8 and M9 carry the
-block's power mesh. Connect ``VDD`` and ``VSS`` to the M9 stripes of that
-mesh. The static drop inside the block is held to 3% per rail at SS, measured
-from those stripes, so your grid's drop to them comes on top.
+Layers
+^^^^^^
 
-Clocks
-------
+The block routes signals on M1 to M7, and its abstract blocks these layers
+over the whole outline. Only a band of 0.184 um along the pin edges is left
+open on the pin layers (M4 on the west edge, M5 on the north and south
+edges), so that your wires reach each pin on its track. Route across the block
+on M8 and M9 only, clear of its power straps.
 
-All clocks enter at the west end.
+Power
+-----
+
+The block's supply mesh is on M8 and M9, and its straps are the ``VDD`` and
+``VSS`` pins of the abstract. Inside, the M8 straps feed the M5 straps of the
+standard cells and SRAMs, and connect straight to the lanes' M5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS spacing (um)
+     - pitch (um)
+     - straps
+   * - M8
+     - horizontal
+     - 0.544
+     - 0.544
+     - 6.48
+     - 22 VSS and 21 VDD across the full width, centred at y 2.0 (VSS) and
+       3.088 (VDD) plus multiples of the pitch
+   * - M9
+     - vertical
+     - 1.6
+     - 1.2
+     - 43.2
+     - 18 VSS and 17 VDD over the full height, centred at x 4.0 (VSS) and
+       6.8 (VDD) plus multiples of the pitch
+
+Your grid must reach every M9 strap of both rails. The block's sign-off feeds
+the supply into the M9 straps over their whole length, so its drop is
+measured from those straps. The drop from your supply to the straps, and
+along them, comes on top of the block's.
+
+The static drop limit is 3% per rail at SS (19 mV at 0.63 V), counted from
+the M9 straps to the cells. The drops of the two levels add, so the limit is
+split into 1% inside a lane and 2% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured, VDD
+     - measured, VSS
+   * - lane
+     - 1%
+     - 0.36% (2.26 mV)
+     - 0.42% (2.64 mV)
+   * - top
+     - 2%
+     - 1.16% (7.33 mV)
+     - 0.86% (5.39 mV)
+
+Added, the two levels come to 1.52% on VDD and 1.28% on VSS.
+
+Clocks and port timing
+----------------------
+
+All four clock pins are on the west edge. The functional clocks are
+asynchronous to each other, and the block assumes no phase relation between
+them. ``scan_clk`` is used in shift only.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - source
-     - relation
+     - period (ps)
+     - setup / hold uncertainty (ps)
+     - mode
+     - insertion at SS, min to max (ps)
+     - insertion at FF, min to max (ps)
    * - ``core_clk``
-     - 1.0625 GHz
-     - modem PLL
-     - asynchronous to the others
+     - 941.2
+     - 28.24 / 8
+     - func
+     - 413.9 to 466.3
+     - 268.9 to 310.0
    * - ``fe_clk``
-     - 245.76 MHz
-     - front-end PLL
-     - asynchronous to the others
+     - 4,069.1
+     - 122.1 / 8
+     - func
+     - 423.1 to 461.2
+     - 278.8 to 303.4
    * - ``ring_clk``
-     - 100 MHz
-     - the chip's register ring
-     - asynchronous to the others
+     - 10,000
+     - 300 / 8
+     - func
+     - 291.7 to 314.6
+     - 184.9 to 199.5
    * - ``scan_clk``
-     - 100 MHz
-     - tester
-     - used only in shift
+     - 10,000
+     - 300 / 8
+     - shift
+     - not in the views
+     - not in the views
 
-No phase relation between the functional clocks is assumed. The insertion
-delay inside the block is at most 595 ps (about 510 ps planned), and the
-Liberty views include it in their arcs. The external budgets of each interface
-are listed in the *Vallenar-RXBUF specification*, section "Clocks and modes".
-Port budgets count from the mean clock arrival of the port's registers.
+The insertion figures are the block's own clock tree from each pin to its
+registers, as the timing views give them at a 0 ps input transition. The
+views table them against the input transition, and they grow by about 5 ps
+at SS for a 20 ps transition. Flat timing of the whole block, with every lane
+and 5% OCV at SS, puts all core_clk and fe_clk flop and SRAM clock pins
+between 484.6 and 525.2 ps at SS and between 316.6 and 352.1 ps at FF. The
+insertion limit is 595 ps.
+
+Balance the chip's clock tree so that the block's clock pins lead the
+registers that face its ports by the block's insertion delay. The port
+budgets below count from the mean clock arrival of the block's own port
+registers, so with a balanced tree the insertion delay does not reduce them.
+The Liberty views include the insertion delay. Every arc is given from the
+clock pin, and each clock pin carries ``min_clock_tree_path`` and
+``max_clock_tree_path``, which a chip tree tool reads as the pin's insertion
+delay. The views define the functional clocks only, and ``scan_clk`` is a
+plain input in them.
+
+The external delays in each mode are those of the constraints for ``func``
+and ``shift``, which sign-off also holds as the port budgets of the block.
+Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func, clock
+     - func, external delay
+     - shift, on ``scan_clk``
+   * - ``fft_*``
+     - ``fe_clk``
+     - input 1.8 ns
+     - input 4.0 ns
+   * - ``skip_request``
+     - ``fe_clk``
+     - output 1.6 ns
+     - output 4.0 ns
+   * - ``grant_*`` inputs
+     - ``core_clk``
+     - input 420 ps
+     - input 4.0 ns
+   * - ``grant_ready``
+     - ``core_clk``
+     - output 420 ps
+     - output 4.0 ns
+   * - ``demod_*``
+     - ``core_clk``
+     - output 380 ps
+     - output 4.0 ns
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - input 4.5 ns
+     - input 4.0 ns
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - output 4.5 ns
+     - output 4.0 ns
+   * - ``scan_in``
+     - none
+     - held at 0
+     - input 4.0 ns
+   * - ``scan_out``
+     - clock of the chain's last flop
+     - output 100 ps
+     - output 4.0 ns
+   * - ``core_rst_n``, ``fe_rst_n``, ``ring_rst_n``
+     - own domain's clock
+     - 2 ns inside the block at most, no hold check
+     - held at 1
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+In ``func`` the last flop of chains 0, 2, 4, 6 and 9 is on ``ring_clk``, of
+chains 1, 3, 5 and 7 on ``fe_clk``, and of chain 8 on ``core_clk``. Nothing
+samples ``scan_out`` in functional use.
 
 Resets
 ------
 
 Each domain has its own active-low reset (``core_rst_n``, ``fe_rst_n``,
-``ring_rst_n``). You can assert them at any time, in any order and without a
-clock, and the block synchronizes their release. What each one does alone,
-the shortest pulse and the first cycles after release in which a transfer may
-be lost are in the interface specification, section "Resets". Note that after
-``core_rst_n`` the block takes no grant until the FFT has delivered the next
-symbol start.
+``ring_rst_n``). You can assert and release them in any order, and the block
+synchronizes their release. A pulse of 1 ns or longer is enough. Keep each
+domain's clock running while its reset is asserted, because every flop apart
+from the reset synchronizers resets synchronously. Valid and ready outputs
+fall as soon as their reset is asserted.
 
-Front end
----------
+A reset of one domain alone does the following. The interface specification
+gives the details in section "Resets", with the first cycles after a release
+in which an RE or a ring frame may be lost.
 
-The FFT block must honour these rules, which come from the interface
-specification, sections "Receiving REs" and "Slot calendar".
+.. list-table::
+   :header-rows: 1
 
-* Deliver the first RE of each symbol with ``fft_sym_start``, its symbol and
-  its slot number, also in symbols that are skipped. The calendar takes its
-  time base only from these marks.
-* Deliver at most one RE per ``fe_clk`` cycle and antenna. The block cannot
-  stall you.
-* Deliver the four antennas in step, as one FFT does. The latency of 8 cycles
-  and the drain of about 280 cycles rest on the four lanes writing each PRB
-  within two core cycles.
-* ``skip_request`` of antenna a high means that the next symbol will not be
-  captured, as the calendar now stands. It follows the calendar within 12
-  ``fe_clk`` cycles. Sample it when the next symbol begins. A late
-  grant can lower ``skip_request`` again, and the symbol must then be
-  delivered in full, or it fails and is counted as lost.
+   * - reset
+     - outcome
+   * - ``core_rst_n``
+     - The calendar, its tables, the arbiters and the core side of every lane
+       clear. Nothing captured before is played. The capture masks,
+       ``prb_count`` and the counters return to their reset values, so you
+       must write the configuration again. ``grant_ready`` stays low until the
+       FFT has delivered the next symbol start.
+   * - ``fe_rst_n``
+     - The lane input registers and FIFOs clear and ``skip_request`` goes
+       low. A symbol in capture fails on every antenna, and the calendar goes
+       on with the marks that follow.
+   * - ``ring_rst_n``
+     - Only the ring transport clears. Bytes in flight are lost and the
+       registers keep their values.
+
+A ring reset can meet a register write that is still crossing from
+``ring_clk`` to ``core_clk``, at the top node or at any lane node. The ring
+reset wins. A write that has not yet left its synchronizer when
+``ring_rst_n`` is asserted is cancelled, and the register keeps its old
+value. A write that has already left it takes effect and is kept. A read
+still crossing is lost in the same way. After a ring reset, write again any
+register whose write may have been in flight.
 
 Register ring
 -------------
 
-The block is one segment of a daisy-chained register ring on ``ring_clk``,
-with a byte-wide input and output at the west end. Its frames, hop counts and
-registers are in the interface specification, section "Register ring". Hop
-count 0 addresses the top node and 1 to 4 the lanes 0 to 3, and the block
-delays the bytes by six ``ring_clk`` cycles. After ``core_rst_n`` the capture
-masks and ``prb_count`` are back at their reset values, so write them again.
-Change ``prb_count`` only while no grant is held.
+The block is one segment of the chip's register ring on ``ring_clk``. From
+``ring_in`` to ``ring_out`` it holds five nodes: the top node and lanes 0 to
+3, addressed by hop counts 0 to 4. The block delays the bytes by six
+``ring_clk`` cycles. Every node lowers the hop count by one (modulo 8), so a
+frame that enters with hop count n leaves with (n + 3) mod 8. Frames and
+registers are given in the interface specification, section "Register ring".
 
-Scan and test modes
--------------------
+A node carries out any frame that reaches it with hop count 0, whether or not
+an earlier node has set the done bit. A frame can therefore address only the
+first eight nodes after the point where its hop count is set, and it is
+carried out again at the ninth. If the two instances followed each other on
+one segment, the second one's lanes 2 and 3 would need hop counts 8 and 9,
+and they would carry out the frames meant for the first one's top node and
+lane 0. Give each instance a ring segment of its own, entered with hop counts
+0 to 4 for its nodes.
 
-Two modes are timed: ``func`` and ``shift``. In shift, hold ``test_mode`` at 1
-and ``scan_en`` at 1, and clock ``scan_clk`` at up to 100 MHz. The block then
-takes ``scan_clk`` at the root of each of its clocks and opens all its clock
-gates. ``test_mode`` is static and must be 0 in functional use. There are ten
-chains on ``scan_in[9:0]`` and ``scan_out[9:0]``. Chains 2a and 2a+1 run
-through lane a and chains 8 and 9 through the top. The order and length of
-each chain are those of the hand-off netlist.
+Scan and test
+-------------
+
+``test_mode`` is static. At 1 it selects ``scan_clk`` at the root of
+``core_clk``, ``fe_clk`` and ``ring_clk`` and opens every clock gate through
+its test enable. To shift, hold ``test_mode`` and ``scan_en`` at 1 and the
+three resets released, and clock ``scan_clk`` at up to 100 MHz. The
+functional clocks are not used in shift. In functional use, hold
+``test_mode``, ``scan_en`` and ``scan_in`` at 0.
+
+There are ten chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``. They are
+stitched by location after placement, so their order is that of the hand-off
+netlist. The reset and crossing synchronizers are not in any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - runs through
+     - functional clock of its flops
+     - scan flops
+     - lockup latches
+     - inverts
+   * - 0, 2, 4, 6 (2a)
+     - lane a, its chain 0
+     - 1,574 on ``core_clk``, then 32 on ``ring_clk``
+     - 1,606
+     - 1, between the two clocks
+     - no
+   * - 1, 3, 5, 7 (2a+1)
+     - lane a, its chain 1
+     - ``fe_clk``
+     - 709
+     - none
+     - yes
+   * - 8
+     - the top
+     - ``core_clk``
+     - 1,934
+     - none
+     - no
+   * - 9
+     - the top
+     - ``ring_clk``
+     - 49
+     - none
+     - yes
+
+A chain that inverts delivers on ``scan_out`` the complement of the bit
+shifted in.
+
+Two instances
+-------------
+
+The two instances are the same hard block with the same views, netlist and
+scan chains. The block is hardened with ``EXPAND_RES_PER_CYCLE`` at 12, and an
+instance takes no parameter, strap or tie-off. Nothing in the block's own
+configuration tells the instances apart, and nothing needs to.
+
+They differ only in how the chip connects them:
+
+* their position on the register ring, each on a segment of its own as
+  described above
+* the FFT and demodulator of their carrier, and that carrier's ``fe_clk``
+* their resets, which you can drive per carrier so that one carrier is reset
+  without the other
+* their clock sources
+
+The instances may share clocks or not, because the block assumes no phase
+relation between any of its clocks. Balance each instance's clock pins
+against the registers that face its ports. The capture masks and
+``prb_count`` are written over the ring for each carrier.
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds these views for the top ``rxbuf`` and
-for the lane ``rxbuf_lane``, in each level's folder under build/.
+``make handoff`` builds both layouts and their views where needed and gathers
+them in ``build/handoff/rxbuf`` and ``build/handoff/rxbuf_lane``.
 
 .. list-table::
    :header-rows: 1
@@ -145,25 +398,45 @@ for the lane ``rxbuf_lane``, in each level's folder under build/.
    * - view
      - content
    * - GDS
-     - the layout, merged with the SRAMs and, at the top, the lanes
+     - the layout. The top's GDS holds the four lanes.
    * - LEF
-     - the abstract with outline, pins and blockages
+     - the abstract with outline, pins, supply straps and obstructions
    * - Liberty
-     - timing at SS, TT and FF, each written with one corner loaded
+     - timing at SS, TT and FF, each written in a session with one corner
+       loaded
    * - netlist
-     - the routed netlist with scan chains
+     - the routed netlist with the scan chains
    * - SPEF
      - parasitics of the routed layout
    * - SDC
-     - constraints for ``func`` and for ``shift``
+     - the constraints for ``func`` and for ``shift``
+
+The top's views are enough to place the block and time the chip. Where the
+whole netlist is read, for gate-level simulation or flat timing, you also need
+the lane's netlist and parasitics. ``manifest.txt`` in ``build/handoff`` names
+the commit, states whether the work tree was clean, and gives the md5 and size
+of each file. The target warns when the work tree holds changes that no
+commit has, and such a hand-off should not be released.
 
 Known limitations
 -----------------
 
-* The SRAM has only a typical timing view. Its timing at SS and FF is an
-  estimate with a 10% derate, and so is every figure that rests on it.
+* The SRAM has a typical timing view only. Its timing at SS and FF is that
+  view with a 10% derate, so the block's timing views at SS and FF and every
+  figure that rests on the SRAM are estimates.
 * The shipped simulation model of the SRAM ORs a write into the old word. Use
-  the project's behavioural model of the macro in chip-level simulation.
-* ``EXPAND_RES_PER_CYCLE`` is built in at 12. At 6 the drain time would double.
-* Capture cycles under ``test_mode`` are not timed as a mode of their own.
-* The block is not signed off yet, and the figures above are planned.
+  the project's behavioural model of the macro (``sim/fakeram7_256x256.v``)
+  in chip-level simulation.
+* The kit has no layout of the SRAM, so the SRAM cells in the GDS are empty.
+* Only shift is timed in test. Capture cycles with ``test_mode`` at 1 are not
+  timed as a mode of their own.
+
+Figures
+-------
+
+The outline, pins, layers and straps are read from the LEF of the layout of
+run top-route-11 (commit f43fb92), and the insertion delays from its Liberty views at SS and
+FF. The flat insertion range is the last row of the per-region table (*Clock
+regions*) from flat timing of the same layout. The chain lengths are traced
+from the routed netlists of top-route-11. The lane's drops come from sign-off
+run lane-signoff-6 and the top's from top-signoff-4, both on this layout.
