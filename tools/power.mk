@@ -7,6 +7,8 @@ POWER_THREADS ?= 1
 POWER_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
 POWER_SYMBOL_US ?= 35.7
 POWER_TABLE ?= doc/power_table.rst
+# POWER_SOURCE names the runs and commit of the inputs on the page.
+POWER_SOURCE ?=
 
 # Inputs
 # The activity is the workload run that sign-off's power check simulates.
@@ -59,4 +61,5 @@ power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/powe
 	python3 scripts/power_breakdown.py --top $(POWER_BUILD)/rxbuf.tsv --lane $(POWER_BUILD)/rxbuf_lane.tsv \
 	  --signoff-top $(POWER_SIGNOFF)/rxbuf/report.json --signoff-lane $(POWER_SIGNOFF)/rxbuf_lane/report.json \
 	  --signoff-instances $(POWER_SIGNOFF)/rxbuf/power/instances.tsv --limits signoff/rxbuf.limits.toml \
-	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv
+	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv \
+	  $(if $(POWER_SOURCE),--source '$(POWER_SOURCE)')
