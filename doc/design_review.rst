@@ -160,10 +160,10 @@ work began, and later cases were added in the same way.
      - ``make reports``, runs/closure_at_outlines.rst
    * - C6
      - minor
-     - The top's sign-off power (111.8 mW) adds 3 mW per SRAM from the limits
+     - The top's sign-off power (105.3 mW in top-signoff-4) adds 3 mW per SRAM from the limits
        on top of the SRAM's Liberty power, so each SRAM counts twice.
      - No design change. The power table gives the block counted once
-       (63.9 mW) and the breakdown by level, domain and clock tree. The
+       (57.4 mW) and the breakdown by level, domain and clock tree. The
        limit stands in the pending list.
      - ``make power-table``
    * - C7

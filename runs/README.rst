@@ -6,8 +6,9 @@ the SS corner with 5% OCV and the specified uncertainty, hold at FF. Before
 the clock tree is built, clocks are ideal and hold is not judged. "Router" is
 the detailed router's marker count; DRC and LVS are the sign-off command's.
 Records of the runs that changed the design are beside this table; the
-first full pass is in ``first_full_pass.rst``, and short excerpts of its
-reports are in ``excerpts/``.
+first full pass is in ``first_full_pass.rst`` and the closure at the locked
+outlines in ``closure_at_outlines.rst``. Short excerpts of the reports of the
+last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,108 @@ reports are in ``excerpts/``.
      - 0 router, DRC and LVS passed
      - 52.2% counted as the top's utilization
      - `First full pass`_
+   * - lane-route-6
+     - 32032b9 with 62 rows
+     - rxbuf_lane
+     - GDS
+     - +154.3 (router)
+     - 0
+     - +8.7 (router)
+     - 4 tracks on 4 edges
+     - 0 router
+     - 58.6% placed
+     - `Closure at the locked outlines`_
+   * - lane-route-7
+     - b0955c4 with 62 rows
+     - rxbuf_lane
+     - GDS and partial sign-off (9 checks passed)
+     - +136.8
+     - 0
+     - +6.4
+     - 4 tracks
+     - 0 router
+     - 58.35%
+     - `Closure at the locked outlines`_
+   * - top-route-9
+     - b0955c4 with 515 rows
+     - rxbuf
+     - GDS and partial sign-off (8 checks passed)
+     - +35.7
+     - 0
+     - +9.0
+     - 173 tracks
+     - 0 router
+     - 102,899 die
+     - `Closure at the locked outlines`_
+   * - top-place-13
+     - placement regions in global placement
+     - rxbuf
+     - global route, stopped
+     - -329 after the tree
+     - not judged
+     - not judged
+     - 87,035 tracks
+     - not routed
+     - HPWL 1.33 m (0.58 m before)
+     - `Closure at the locked outlines`_
+   * - top-place-14
+     - regions made after global placement
+     - rxbuf
+     - placement, stopped
+     - -1,023
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - HPWL +256% in legalization
+     - `Closure at the locked outlines`_
+   * - top-route-10
+     - cd26cac
+     - rxbuf
+     - GDS and own reports
+     - +39.8 (router); flat +50.8
+     - 0
+     - +7.1 (router); flat +7.6
+     - 177 tracks
+     - 0 router
+     - B3 max insertion 526.1 ps
+     - `Closure at the locked outlines`_
+   * - lane-route-8
+     - 0dc9b43 (clean checkout)
+     - rxbuf_lane
+     - full sign-off, stopped at FAIL
+     - +154 (router)
+     - 0
+     - not judged
+     - 3 tracks
+     - 0 router; electrical failed: cal_enable without a port buffer
+     - 58.5%
+     - `Closure at the locked outlines`_
+   * - lane-route-9
+     - f43fb92; sign-off on a clean checkout of 327644e
+     - rxbuf_lane
+     - full sign-off (lane-signoff-6), PASS
+     - +154.9
+     - 0
+     - +4.8 (shift FF), +8.8 (func FF)
+     - 5 tracks
+     - 0 router, DRC and LVS passed
+     - 8,455 cells synthesized, 10,563 placed, 58.54%
+     - `Closure at the locked outlines`_
+   * - top-route-11
+     - f43fb92; sign-off on a clean checkout of 327644e
+     - rxbuf
+     - full sign-off (top-signoff-4), PASS
+     - +46.2; flat +45.5
+     - 0
+     - +2.8 (func FF); flat +7.1
+     - 219 tracks
+     - 0 router, DRC and LVS passed
+     - 22,542 cells placed, 51.94% counted as the top's utilization
+     - `Closure at the locked outlines`_
 
 .. _First full pass: first_full_pass.rst
+.. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement
 ---------------
