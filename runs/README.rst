@@ -299,6 +299,28 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 0 router, DRC and LVS passed
      - 22,542 cells placed, 51.94% counted as the top's utilization
      - `Closure at the locked outlines`_
+   * - lane-release-1
+     - 0303d40 (v1.0), clean checkout
+     - rxbuf_lane
+     - release sign-off, PASS
+     - +154.9
+     - 0
+     - +4.8
+     - 5 tracks
+     - 0 router, DRC and LVS passed
+     - 58.54%
+     - `Closure at the locked outlines`_
+   * - top-release-1
+     - 0303d40 (v1.0), clean checkout
+     - rxbuf
+     - release sign-off, PASS
+     - +46.2
+     - 0
+     - +2.8
+     - 219 tracks
+     - 0 router, DRC and LVS passed
+     - 51.94% counted as the top's utilization
+     - `Closure at the locked outlines`_
 
 .. _First full pass: first_full_pass.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst

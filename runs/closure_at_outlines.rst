@@ -142,6 +142,16 @@ the saving of the regional gates over a skipped symbol (57.3 mW while closed,
 typical-only model and are estimates, and lanes 1 to 3 take lane 0's
 internal activity, because the workload records only lane 0's cells.
 
+Release
+-------
+
+On the same checkout, brought to commit 0303d40 (documents and records only,
+no stage rebuilt), ``signoff run signoff/NAME.toml --release`` gave
+``SIGNOFF PASS`` for the lane (lane-release-1, 28 checks passed) and the top
+(top-release-1, 30 passed). The verdict lines are in
+``excerpts/release.txt``. CI (``.ci/run`` with an empty home) passed on a
+fresh clone of the same commit in 19 minutes.
+
 Not run or not checked
 ----------------------
 

@@ -102,6 +102,21 @@ Known weaknesses of the checks and the specification:
   and when exactly a ring node accepts frames after a core reset; the lane
   bench checks outcomes there, not edges.
 
+## Release 1.0
+
+Release 1.0 is commit 0303d40, tagged `v1.0`. A clean checkout of commit
+327644e ran `make signoff SIGNOFF_ARGS=--record`, which rebuilt both levels
+from the RTL to GDS and gave `SIGNOFF PASS` for `rxbuf_lane` (lane-signoff-6)
+and `rxbuf` (top-signoff-4), with every one of the project's own checks
+passing. The checkout was then brought to commit 0303d40, whose changes touch
+only documents, run records and the report pages' scripts, so no stage was
+rebuilt, and `signoff run signoff/NAME.toml --release` gave `SIGNOFF PASS` at
+each level (lane-release-1: 28 passed; top-release-1: 30 passed, the levels
+and record checks among them). `make handoff` on that checkout gathered the
+views with a manifest naming commit 0303d40 and a clean work tree. The
+verdict lines are in `runs/excerpts/release.txt`. No release bar is open; the
+one pending row (`sram_power`) is an own item that sign-off does not judge.
+
 ## Using the repository
 
 The tools are listed in `tools/README.rst`, which also says which tool runs
