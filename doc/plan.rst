@@ -375,8 +375,8 @@ chain              runs through                 clock trees
 2a (0, 2, 4, 6)    lane a, core and ring flops  ``core_clk``, ``ring_clk``
                                                 and a lockup latch
 2a+1 (1, 3, 5, 7)  lane a, fe flops             ``fe_clk``
-8, 9               the top                      ``core_clk``, ``ring_clk``
-                                                and a lockup latch
+8                  the top, core flops          ``core_clk``
+9                  the top, ring flops          ``ring_clk``
 =================  ===========================  ==========================
 
 In shift the root muxes select ``scan_clk`` and each gate opens through its
@@ -388,7 +388,7 @@ synchronizers are not scanned. ``scan_en`` is buffered as a tree.
 Floorplan
 ---------
 
-The outline is a strip of about 740 x 156 um (5:1) between the FFT block to
+The outline is a strip of 740.0 x 139.05 um (5.3:1) between the FFT block to
 the south and the demodulator to the north. From south to north it has these
 bands.
 
@@ -465,18 +465,23 @@ and repair buffers and without fill. At the top it is the top's standard cells
 and SRAMs over the core less the lane outlines, with a target of 52%. In a
 lane it is the lane's cells over its outline, with a target of 58%. The
 outline is sized from the first synthesis plus the growth that scan, tree and
-repair add, as measured in the first full pass.
+repair add, as measured in the first full pass. Both are checked as a band,
+within one point of the target on either side.
 
-===========================  ================
-planned area                 um²
-===========================  ================
-core, about 740 x 156        about 115,400
-lane outlines, 4 x 170 x 36  about 24,500
-counted at the top           about 90,900
-SRAMs, 16 x 33.25 x 84       44,688
-top standard cells at 52%    about 2,600
-lane cells at 58%            about 3,550 each
-===========================  ================
+The outlines were locked at RTL freeze from the routed areas of the first
+full pass, and replace the planned ones above. The lane band is lowered to
+the new lane height.
+
+================================  ================
+locked area                       um²
+================================  ================
+core, 740.0 x 139.05 (515 rows)   102,899
+lane outlines, 4 x 169.5 x 16.74  11,350
+counted at the top                91,549
+SRAMs, 16 x 33.25 x 84            44,688
+top standard cells at 52%         about 2,900
+lane cells at 58%                 about 1,650 each
+================================  ================
 
 The SRAMs alone fill about 49% of the area counted at the top. The top's
 standard cells, including the hold buffers at the SRAM inputs and the port
