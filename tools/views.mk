@@ -78,7 +78,7 @@ VIEW_PROBES := $(VIEW_CHECK)/probes
 define view_probe
 @echo "probe $(1): expecting \"$(2)\""
 @mkdir -p $(VIEW_PROBES)/$(1)
-@if $(3) > $(VIEW_PROBES)/$(1)/output.txt 2>&1; then \
+@if ( $(3) ) > $(VIEW_PROBES)/$(1)/output.txt 2>&1; then \
   echo "probe $(1): the check passed, so it is blind to this fault"; exit 1; fi
 @grep -h -m 3 "$(2)" $(VIEW_PROBES)/$(1)/output.txt \
   || { tail -n 5 $(VIEW_PROBES)/$(1)/output.txt; echo "probe $(1): failed for another reason"; exit 1; }
