@@ -152,6 +152,18 @@ no stage rebuilt), ``signoff run signoff/NAME.toml --release`` gave
 ``excerpts/release.txt``. CI (``.ci/run`` with an empty home) passed on a
 fresh clone of the same commit in 19 minutes.
 
+Checks seen to fail
+-------------------
+
+On the final layouts every own check was run on its planted faults and
+failed as planted: the 19 report probes (``make report-probes``, the new
+utilization band among them with the top measured 40 um wider, 48.96%), the
+scan, reset and lane gate probes (``make probes``, ten), and the two view
+probes (``make check-views-probe``). The view probe for a missing view first
+failed for another reason: with a relative build folder its output went below
+the folder that the check changes into. That was mended after release 1.0
+(commit after 356b068); the probe is not part of ``make signoff``.
+
 Not run or not checked
 ----------------------
 
