@@ -59,6 +59,29 @@ model:
 	@exit 1
 endif
 
+# Release 1.1 source
+# The released RTL, bench, memory model and reference model are copied and the
+# patches in eco/ applied in name order. The copy is made again whenever the
+# content of a source or a patch changes.
+ECO_SOURCE := $(BUILD)/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(sort $(wildcard rtl/* tb/* sim/* model/*))
+
+$(BUILD)/eco/source.stamp: $(ECO_PATCHES) $(ECO_INPUTS) FORCE
+	$(call content_stamp,eco source)
+
+$(ECO_SOURCE)/applied.txt: $(BUILD)/eco/source.stamp
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb sim model $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco source: applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	@ls $(ECO_PATCHES) > $@.part && mv $@.part $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied.txt
+
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
 early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
