@@ -82,6 +82,8 @@ $(ECO_SOURCE)/applied.txt: $(BUILD)/eco/source.stamp
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied.txt
 
+include tools/eco.mk
+
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
 early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
@@ -130,6 +132,21 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_g
 	  $(PYTHON_EXE) flow/gds.py $< $@
 
 layout-%: $(BUILD)/%/final.gds ;
+
+# The ECO'd levels keep their cell names, and the top merges the ECO'd lane.
+rxbuf_lane_eco_gds_lefs :=
+rxbuf_lane_eco_gds_files :=
+rxbuf_eco_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_eco/views/rxbuf_lane.lef
+rxbuf_eco_gds_files := $(BUILD)/rxbuf_lane_eco/final.gds
+
+define eco_gds_rule
+$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.def flow/gds.py $$($(1)_eco_gds_lefs) $$($(1)_eco_gds_files)
+	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$($(1)_eco_gds_lefs))' \
+	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_eco_gds_files))' \
+	  $(PYTHON_EXE) flow/gds.py $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_gds_rule,$(level))))
 
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
