@@ -446,10 +446,7 @@ progress. Frames may follow each other without a gap.
      - 6
      - 1 for a write, 0 for a read
    * - 0
-     - 5..3
-     - zero
-   * - 0
-     - 2..0
+     - 5..0
      - hop count: 0 addresses the top node, 1 to 4 lanes 0 to 3
    * - 1
      - 7..0
@@ -458,11 +455,30 @@ progress. Frames may follow each other without a gap.
      - 7..0
      - write data, or read data on return
 
-Every node forwards the header with the hop count less one (modulo 8), so a
-frame sent with hop count n comes back with ``(n + 3) mod 8``. The node that
-receives hop count 0 carries out the access and sets the done bit, unless its
-core side is in reset, in which case the frame passes unchanged with done
-clear.
+Every node forwards the header with the hop count less one (modulo 64) and
+the other bits unchanged, except done. A node carries out a frame only if the
+frame arrives with hop count 0 and done clear, and its core side is out of
+reset. It then sets done. A frame sent with hop count n comes back from one
+instance with ``(n - 5) mod 64``. A frame that arrives with done set passes
+every node unchanged but for its hop count, and a frame that reaches its node
+while that node's core side is in reset passes it with done clear.
+
+Several instances can share one segment of the ring, each instance's
+``ring_in`` driven by the previous one's ``ring_out``. The nodes are then
+numbered along the segment, so the second instance's top node takes hop
+count 5 and its lanes 6 to 9. A segment holds at most 64 nodes (twelve
+instances). Every instance on a segment must share one ``ring_clk`` and one
+``ring_rst_n``, because a ring reset forces ``ring_out_valid`` low at once and
+the next instance would otherwise sample its ``ring_in_valid`` at an arbitrary
+instant.
+
+Release 1.0 differs in the header only. Its hop count has three bits (bits
+2..0, less one modulo 8 at every node), bits 5..3 are sent as zero and passed
+unchanged, and a node carries out every frame that arrives with hop count 0,
+done or not. A frame sent with done clear, hop count 0 to 4 and bits 5..3 zero
+therefore reaches the same node in both releases and comes back with
+``(n + 3) mod 8`` from release 1.0. A frame sent again with done set is carried
+out by release 1.0 and by no node of release 1.1.
 
 A read is carried out once its address byte has arrived, and a write once its
 data byte has arrived. A frame cut short after its header still comes back
@@ -1013,13 +1029,16 @@ The lane's node follows "Register ring". A byte sampled on ``ring_in`` at
 copies ``ring_in_valid`` with the same delay. The lane carries out a frame
 whose header reaches its ``ring_in`` with hop count 0, on the registers of
 "Lane registers". At the top, frames for lane a are sent with hop count a+1.
-Every header leaves with the hop count less one (modulo 8) and with the done
-bit set if the lane carried out the access, and its bits 6 to 3 pass
+A header that arrives with done set is not carried out, whatever its hop
+count. Every header leaves with the hop count less one (modulo 64) and with
+the done bit set if the lane carried out the access, and its bit 6 passes
 unchanged. The data byte of a read frame that the lane carries out leaves with
 the value captured by the lane's previous read. All other bytes pass
 unchanged. While the lane's core side is in reset, or left it less than three
 ``ring_clk`` cycles ago, a frame with hop count 0 passes with its done bit as
-it came and its hop count at 7.
+it came and its hop count at 63. Release 1.0's lane lowers only bits 2..0
+(modulo 8), passes bits 5..3, and carries out a frame with hop count 0 whether
+or not done is set.
 
 A write takes effect, and a read samples its register, at the ``core_clk``
 edges given in "Register ring". A ring reset against a write that is still

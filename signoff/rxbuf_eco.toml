@@ -9,9 +9,10 @@ gds = "build/rxbuf_eco/final.gds"
 
 # Release 1.1 ECO on the routed 1.0 database
 [frozen]
-start = "build/rxbuf/final.odb"
+start = "build/rxbuf/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes only the ring node's hop logic, by a functional ECO on the routed 1.0 database"
+except = ["_18993_", "_20948_", "_20950_", "_20952_", "_20958_", "_22773_", "rebuffer511", "_20956_", "_20955_"]
+reason = "release 1.1 changes only the ring node's hop logic, by a functional ECO on the routed 1.0 database; the cells under except are gates of the 1.0 hop logic, and one repair buffer in front of them, that the ECO left without loads and removed"
 
 [[mode]]
 name = "func"

@@ -8,9 +8,10 @@ gds = "build/rxbuf_lane_eco/final.gds"
 
 # Release 1.1 ECO on the routed 1.0 database
 [frozen]
-start = "build/rxbuf_lane/final.odb"
+start = "build/rxbuf_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes only the ring node's hop logic, by a functional ECO on the routed 1.0 database"
+except = ["_08481_", "_08483_", "_08485_", "_08491_", "_13750_", "_08489_"]
+reason = "release 1.1 changes only the ring node's hop logic, by a functional ECO on the routed 1.0 database; the cells under except are gates of the 1.0 hop logic that the ECO left without loads and removed"
 
 [[mode]]
 name = "func"
