@@ -1,18 +1,71 @@
 # Gate-level scan and reset checks
 
-CHECK_BUILD ?= $(BUILD)/checks
+# Release
+# RELEASE=1.1 runs the own checks, reports and power table on the ECO layouts
+# and the patched source, with results in folders of their own. The level
+# folders may be set elsewhere, to run release 1.1 on stand-in layouts.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+release_level :=
+release_output :=
+else ifeq ($(RELEASE),1.1)
+release_level := _eco
+release_output := _1.1
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+RELEASE_TOP_DIR ?= $(BUILD)/rxbuf$(release_level)
+RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_level)
+
+# Name each release 1.0 file that a release 1.1 run reads, links followed
+# $(call release_warn,WHAT,FILES)
+release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
+    rtl tb sim model doc
+release_warn = $(if $(filter 1.1,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+    $(sort $(realpath $(2)))),$(warning $(1): release 1.1 reads $(file), a release 1.0 file)))
+
+CHECK_BUILD ?= $(BUILD)/checks$(release_output)
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT_S ?= 1800
 GATE_NETLIST ?= final.v
-TOP_NETLIST ?= $(BUILD)/rxbuf/$(GATE_NETLIST)
-LANE_NETLIST ?= $(BUILD)/rxbuf_lane/$(GATE_NETLIST)
+TOP_NETLIST ?= $(RELEASE_TOP_DIR)/$(GATE_NETLIST)
+LANE_NETLIST ?= $(RELEASE_LANE_DIR)/$(GATE_NETLIST)
+# The ECO keeps the placement and scan stitching of release 1.0, so the chain
+# lengths of both releases are taken from the 1.0 placement logs.
 TOP_PLACE_LOG ?= $(BUILD)/rxbuf/place.log
 LANE_PLACE_LOG ?= $(BUILD)/rxbuf_lane/place.log
 PROBE_BUILD = $(CHECK_BUILD)/probe
+$(call release_warn,checks,$(TOP_NETLIST) $(LANE_NETLIST))
 
 # Every check starts by clearing its own folder below CHECK_BUILD.
 ifeq ($(strip $(CHECK_BUILD)),)
 $(error CHECK_BUILD is empty)
+endif
+
+# Sources of the release
+# Release 1.1 simulates a copy of the patched source taken at the start of the
+# run, because make eco-source lays the patched tree anew while a long run may
+# still read it. Its design lists name files of that tree.
+ifeq ($(RELEASE),1.1)
+RELEASE_SOURCE ?= $(BUILD)/eco/source
+check_source := $(CHECK_BUILD)/source
+check_source_copy := $(check_source)/applied.txt
+check_file = $(addprefix $(check_source)/,$(1))
+check_design = $(call check_file,$(patsubst build/eco/source/%,%,$(call release_list,$(1))))
+release_list = $(foreach file,$(call design_list,$(1)_eco,files),$(if $(filter build/eco/source/%,$(file)),$(file),\
+    $(error designs/$(1)_eco.json names $(file), which is not in the patched source)))
+
+$(check_source_copy): $(RELEASE_SOURCE)/applied.txt
+	@echo "checks: copying the patched source from $(RELEASE_SOURCE) ($$(tr '\n' ' ' < $<))"
+	@rm -rf $(check_source) && mkdir -p $(check_source)
+	@cp -r $(addprefix $(RELEASE_SOURCE)/,rtl tb sim model) $(check_source)/
+	@for part in rtl tb sim model; do diff -rq $(RELEASE_SOURCE)/$$part $(check_source)/$$part \
+	    || { echo "checks: $(RELEASE_SOURCE) changed while it was copied"; exit 1; }; done
+	@cp $< $@
+else
+check_source_copy :=
+check_file = $(1)
+check_design = $(call design_list,$(1),files)
 endif
 
 # Cell models of every threshold voltage
@@ -21,7 +74,7 @@ endif
 # and all else stays at zero, so that a deeper clock branch cannot race the
 # data launched at the same edge.
 GATE_MODELS := $(addprefix $(CHECK_BUILD)/models/cells_,$(addsuffix .v,R L SL))
-MEMORY_MODEL := sim/fakeram7_256x256.v
+MEMORY_MODEL = $(call check_file,sim/fakeram7_256x256.v)
 
 $(GATE_MODELS) &: scripts/cell_models.py FORCE
 	@python3 scripts/cell_models.py --out $(CHECK_BUILD)/models $(KIT_MODELS) \
@@ -36,6 +89,7 @@ gate_sim = timeout --kill-after=30 $(CHECK_TIMEOUT_S) \
 define scan_check
 set -o pipefail; rm -rf $(1); mkdir -p $(1)/in; start=$$SECONDS; \
 echo "scan check: $(2) with lanes $(3)"; \
+echo "scan check: chain lengths from $(TOP_PLACE_LOG) and $(LANE_PLACE_LOG)"; \
 for source in $(2) $(3) $(TOP_PLACE_LOG) $(LANE_PLACE_LOG); do \
     test -f $$source || { echo "scan check: $$source not found" | tee $(1)/trace.log; exit 1; }; done; \
 cp $(2) $(1)/in/top.v && cp $(3) $(1)/in/lane.v && \
@@ -46,7 +100,7 @@ python3 scripts/scan_chains.py trace --top $(1)/in/top.v --lane $(1)/in/lane.v \
     --out $(1)/chains.json --plusargs $(1)/chains.args 2>&1 | tee $(1)/trace.log || exit 1; \
 echo "scan check: traced in $$((SECONDS - start)) s"; \
 $(4) \
-$(gate_sim) $(1)/in/lane.v $(1)/in/top.v tb/scan_shift_tb.sv --top scan_shift_tb -f $(1)/chains.args 2>&1 | tee $(1)/sim.log; \
+$(gate_sim) $(1)/in/lane.v $(1)/in/top.v $(call check_file,tb/scan_shift_tb.sv) --top scan_shift_tb -f $(1)/chains.args 2>&1 | tee $(1)/sim.log; \
 sim_status=$$?; \
 echo "scan check: simulation exit $$sim_status after $$((SECONDS - start)) s"; \
 python3 scripts/scan_chains.py report --trace $(1)/chains.json --log $(1)/sim.log | tee $(1)/report.log; \
@@ -60,7 +114,7 @@ define reset_check
 set -o pipefail; rm -rf $(1); mkdir -p $(1); start=$$SECONDS; \
 for source in $(2); do test -f $$source || { echo "reset check: $$source not found"; exit 1; }; done; \
 echo "reset check: $(words $(2)) source files into $(1)"; \
-$(gate_sim) $(2) tb/reset_x_tb.sv --top reset_x_tb 2>&1 | tee $(1)/sim.log; \
+$(gate_sim) $(2) $(call check_file,tb/reset_x_tb.sv) --top reset_x_tb 2>&1 | tee $(1)/sim.log; \
 sim_status=$$?; \
 echo "reset check: simulation exit $$sim_status after $$((SECONDS - start)) s"; \
 test $$sim_status -eq 0 && grep -Eq '^reset_x: [1-9][0-9]* passed, 0 failed$$' $(1)/sim.log
@@ -69,16 +123,16 @@ endef
 .PHONY: check-gate-level check-scan check-reset check-reset-netlist check-reset-rtl
 check-gate-level: check-scan check-reset
 
-check-scan: $(GATE_MODELS)
+check-scan: $(GATE_MODELS) $(check_source_copy)
 	@$(call scan_check,$(CHECK_BUILD)/scan,$(TOP_NETLIST),$(LANE_NETLIST))
 
 check-reset: check-reset-netlist check-reset-rtl
 
-check-reset-netlist: $(GATE_MODELS)
+check-reset-netlist: $(GATE_MODELS) $(check_source_copy)
 	@$(call reset_check,$(CHECK_BUILD)/reset_netlist,$(LANE_NETLIST) $(TOP_NETLIST))
 
-check-reset-rtl: $(GATE_MODELS)
-	@$(call reset_check,$(CHECK_BUILD)/reset_rtl,$(call design_list,rxbuf,files))
+check-reset-rtl: $(GATE_MODELS) $(check_source_copy)
+	@$(call reset_check,$(CHECK_BUILD)/reset_rtl,$(call check_design,rxbuf))
 
 # Probes
 # Each probe hands a check a faulty input and passes only if the check fails
@@ -100,44 +154,44 @@ probe_cells = --cells $(GATE_MODELS) $(MEMORY_MODEL)
 probes: probe-scan-cut probe-scan-bypass probe-scan-lockup probe-scan-length probe-scan-missing \
     probe-scan-unreadable probe-scan-timeout probe-reset-unreset
 
-probe-scan-cut: $(GATE_MODELS)
+probe-scan-cut: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/scan_cut
 	@python3 scripts/netlist_probe.py cut --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
 	    --out $(PROBE_BUILD)/scan_cut/rxbuf_lane.v
 	@$(call expect_failure,scan_cut,$(call scan_check,$(PROBE_BUILD)/scan_cut/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_cut/rxbuf_lane.v),$(PROBE_BUILD)/scan_cut/run/report.log,fail .*chain stops)
 
-probe-scan-bypass: $(GATE_MODELS)
+probe-scan-bypass: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/scan_bypass
 	@python3 scripts/netlist_probe.py bypass --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
 	    --out $(PROBE_BUILD)/scan_bypass/rxbuf_lane.v
 	@$(call expect_failure,scan_bypass,$(call scan_check,$(PROBE_BUILD)/scan_bypass/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_bypass/rxbuf_lane.v),$(PROBE_BUILD)/scan_bypass/run/report.log,placement log reports|in no chain)
 
-probe-scan-lockup: $(GATE_MODELS)
+probe-scan-lockup: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/scan_lockup
 	@python3 scripts/netlist_probe.py lockup --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
 	    --out $(PROBE_BUILD)/scan_lockup/rxbuf_lane.v
 	@$(call expect_failure,scan_lockup,$(call scan_check,$(PROBE_BUILD)/scan_lockup/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_lockup/rxbuf_lane.v),$(PROBE_BUILD)/scan_lockup/run/report.log,no lockup latch between)
 
-probe-scan-length: $(GATE_MODELS)
+probe-scan-length: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)
 	@$(call expect_failure,scan_length,$(call scan_check,$(PROBE_BUILD)/scan_length,$(TOP_NETLIST),$(LANE_NETLIST),python3 scripts/netlist_probe.py plusarg --file $(PROBE_BUILD)/scan_length/chains.args --name length8 --add 1 --out $(PROBE_BUILD)/scan_length/chains.args;),$(PROBE_BUILD)/scan_length/sim.log,chain 8 traced [0-9]+ .* shift fail)
 
-probe-scan-missing: $(GATE_MODELS)
+probe-scan-missing: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)
 	@$(call expect_failure,scan_missing,$(call scan_check,$(PROBE_BUILD)/scan_missing,$(PROBE_BUILD)/no_such_netlist.v,$(LANE_NETLIST)),$(PROBE_BUILD)/scan_missing/trace.log,not found)
 
-probe-scan-unreadable: $(GATE_MODELS)
+probe-scan-unreadable: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/scan_unreadable
 	@python3 scripts/netlist_probe.py unreadable --netlist $(LANE_NETLIST) --module rxbuf_lane $(probe_cells) \
 	    --out $(PROBE_BUILD)/scan_unreadable/rxbuf_lane.v
 	@$(call expect_failure,scan_unreadable,$(call scan_check,$(PROBE_BUILD)/scan_unreadable/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_unreadable/rxbuf_lane.v),$(PROBE_BUILD)/scan_unreadable/run/trace.log,lane.v:[0-9]+: (cannot read|expected))
 
 probe-scan-timeout: CHECK_TIMEOUT_S = 1
-probe-scan-timeout: $(GATE_MODELS)
+probe-scan-timeout: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)
 	@$(call expect_failure,scan_timeout,$(call scan_check,$(PROBE_BUILD)/scan_timeout,$(TOP_NETLIST),$(LANE_NETLIST)),$(PROBE_BUILD)/scan_timeout.log,simulation exit 124)
 
-probe-reset-unreset: $(GATE_MODELS)
+probe-reset-unreset: $(GATE_MODELS) $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/reset_unreset
 	@python3 scripts/netlist_probe.py unreset --netlist $(TOP_NETLIST) --module rxbuf --submodules $(LANE_NETLIST) \
 	    $(probe_cells) --port grant_ready --out $(PROBE_BUILD)/reset_unreset/rxbuf.v
@@ -148,7 +202,9 @@ probe-reset-unreset: $(GATE_MODELS)
 # the check compares it with the lane's gated clock, which the sign-off bench
 # may not look at.
 LANE_GATE_TESTS ?= gate capture decisions readback core_reset random
-lane_rtl = $(call design_list,rxbuf_lane,files)
+lane_rtl = $(call check_design,rxbuf_lane)
+lane_top_rtl = $(call check_file,rtl/rxbuf_lane.v)
+lane_gate_rtl = $(call check_file,rtl/rxbuf_clock_gate.v)
 
 # $(call gate_check,FOLDER,LANE SOURCES)
 define gate_check
@@ -157,7 +213,7 @@ for source in $(2); do test -f $$source || { echo "gate check: $$source not foun
 for test in $(LANE_GATE_TESTS); do \
     echo "gate check: run $$test"; \
     timeout --kill-after=30 $(CHECK_TIMEOUT_S) poppy sim --timescale 1ns/1ps -nospecify \
-        $(addprefix -v ,$(KIT_MODELS)) -I tb $(2) tb/rxbuf_lane_tb.sv tb/lane_gate_tb.sv \
+        $(addprefix -v ,$(KIT_MODELS)) -I $(call check_file,tb) $(2) $(call check_file,tb/rxbuf_lane_tb.sv tb/lane_gate_tb.sv) \
         --top lane_gate_tb --seed 1 +test=$$test > $(1)/$$test.log 2>&1; \
     sim_status=$$?; grep -E '^lane gate:|GATE (PASS|FAIL)|GATE MISMATCH' $(1)/$$test.log | head -n 3; \
     if [ $$sim_status -ne 0 ] || ! grep -q '^GATE PASS' $(1)/$$test.log; then \
@@ -167,21 +223,21 @@ test $$failed -eq 0 && echo "gate check: every run passed"
 endef
 
 .PHONY: check-gate probe-gate-busy probe-gate-test-enable
-check-gate:
+check-gate: $(check_source_copy)
 	@$(call gate_check,$(CHECK_BUILD)/gate,$(lane_rtl))
 
 # Probes: the gate held open by the expander's busy term, and by an inverted
 # test enable
-probe-gate-busy:
+probe-gate-busy: $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/gate_busy
-	@sed 's/compressor_busy | expander_busy |/compressor_busy | 1'"'"'b1 |/' rtl/rxbuf_lane.v > $(PROBE_BUILD)/gate_busy/rxbuf_lane.v
-	@! cmp -s rtl/rxbuf_lane.v $(PROBE_BUILD)/gate_busy/rxbuf_lane.v || { echo "probe gate_busy: nothing planted"; exit 1; }
-	@$(call expect_failure,gate_busy,$(call gate_check,$(PROBE_BUILD)/gate_busy/run,$(filter-out rtl/rxbuf_lane.v,$(lane_rtl)) $(PROBE_BUILD)/gate_busy/rxbuf_lane.v),$(PROBE_BUILD)/gate_busy.log,GATE MISMATCH)
+	@sed 's/compressor_busy | expander_busy |/compressor_busy | 1'"'"'b1 |/' $(lane_top_rtl) > $(PROBE_BUILD)/gate_busy/rxbuf_lane.v
+	@! cmp -s $(lane_top_rtl) $(PROBE_BUILD)/gate_busy/rxbuf_lane.v || { echo "probe gate_busy: nothing planted"; exit 1; }
+	@$(call expect_failure,gate_busy,$(call gate_check,$(PROBE_BUILD)/gate_busy/run,$(filter-out $(lane_top_rtl),$(lane_rtl)) $(PROBE_BUILD)/gate_busy/rxbuf_lane.v),$(PROBE_BUILD)/gate_busy.log,GATE MISMATCH)
 
-probe-gate-test-enable:
+probe-gate-test-enable: $(check_source_copy)
 	@mkdir -p $(PROBE_BUILD)/gate_test_enable
-	@sed 's/\.SE   (test_enable)/.SE   (~test_enable)/' rtl/rxbuf_clock_gate.v > $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v
-	@! cmp -s rtl/rxbuf_clock_gate.v $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v || { echo "probe gate_test_enable: nothing planted"; exit 1; }
-	@$(call expect_failure,gate_test_enable,$(call gate_check,$(PROBE_BUILD)/gate_test_enable/run,$(filter-out rtl/rxbuf_clock_gate.v,$(lane_rtl)) $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v),$(PROBE_BUILD)/gate_test_enable.log,GATE MISMATCH)
+	@sed 's/\.SE   (test_enable)/.SE   (~test_enable)/' $(lane_gate_rtl) > $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v
+	@! cmp -s $(lane_gate_rtl) $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v || { echo "probe gate_test_enable: nothing planted"; exit 1; }
+	@$(call expect_failure,gate_test_enable,$(call gate_check,$(PROBE_BUILD)/gate_test_enable/run,$(filter-out $(lane_gate_rtl),$(lane_rtl)) $(PROBE_BUILD)/gate_test_enable/rxbuf_clock_gate.v),$(PROBE_BUILD)/gate_test_enable.log,GATE MISMATCH)
 
 probes: probe-gate-busy probe-gate-test-enable

@@ -1,28 +1,34 @@
 # Power table
 
 LAYPNR ?= laypnr
-POWER_BUILD ?= $(BUILD)/power
+POWER_BUILD ?= $(BUILD)/power$(release_output)
 POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_TOP_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf$(release_level)
+POWER_LANE_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf_lane$(release_level)
+POWER_LIMITS ?= signoff/rxbuf$(release_level).limits.toml
 POWER_THREADS ?= 1
 POWER_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
 POWER_SYMBOL_US ?= 35.7
-POWER_TABLE ?= doc/power_table.rst
+# The page in doc/ is that of release 1.0.
+POWER_TABLE ?= $(if $(release_output),$(POWER_BUILD)/power_table.rst,doc/power_table.rst)
 # POWER_SOURCE names the runs and commit of the inputs on the page.
 POWER_SOURCE ?=
 
 # Inputs
-# The activity is the workload run that sign-off's power check simulates.
-POWER_TOP_LAYOUT ?= $(BUILD)/rxbuf/final.odb
-POWER_TOP_SPEF ?= $(BUILD)/rxbuf/final.spef
-POWER_LANE_LAYOUT ?= $(BUILD)/rxbuf_lane/final.odb
-POWER_LANE_SPEF ?= $(BUILD)/rxbuf_lane/final.spef
-POWER_LANE_LIB ?= $(BUILD)/rxbuf_lane/views/rxbuf_lane_ss.lib
-POWER_TOP_ACTIVITY ?= $(POWER_SIGNOFF)/rxbuf/activity/activity.tcl
-POWER_LANE_ACTIVITY ?= $(POWER_SIGNOFF)/rxbuf_lane/activity/activity.tcl
+# The activity is the workload run that sign-off's power check simulates. The
+# levels' folders and sign-off runs follow RELEASE (checks.mk).
+POWER_TOP_LAYOUT ?= $(RELEASE_TOP_DIR)/final.odb
+POWER_TOP_SPEF ?= $(RELEASE_TOP_DIR)/final.spef
+POWER_LANE_LAYOUT ?= $(RELEASE_LANE_DIR)/final.odb
+POWER_LANE_SPEF ?= $(RELEASE_LANE_DIR)/final.spef
+POWER_LANE_LIB ?= $(RELEASE_LANE_DIR)/views/rxbuf_lane_ss.lib
+POWER_TOP_ACTIVITY ?= $(POWER_TOP_SIGNOFF)/activity/activity.tcl
+POWER_LANE_ACTIVITY ?= $(POWER_LANE_SIGNOFF)/activity/activity.tcl
 power_inputs_rxbuf = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_LANE_LIB) $(POWER_TOP_ACTIVITY)
 power_inputs_rxbuf_lane = $(POWER_LANE_LAYOUT) $(POWER_LANE_SPEF) $(POWER_LANE_ACTIVITY) $(POWER_TOP_ACTIVITY)
-power_signoff = $(POWER_SIGNOFF)/rxbuf/report.json $(POWER_SIGNOFF)/rxbuf_lane/report.json \
-    $(POWER_SIGNOFF)/rxbuf/power/instances.tsv signoff/rxbuf.limits.toml
+power_signoff = $(POWER_TOP_SIGNOFF)/report.json $(POWER_LANE_SIGNOFF)/report.json \
+    $(POWER_TOP_SIGNOFF)/power/instances.tsv $(POWER_LIMITS)
+$(call release_warn,power,$(power_inputs_rxbuf) $(power_inputs_rxbuf_lane) $(power_signoff))
 
 # Input stamps
 # The layouts and the activity have rules of their own elsewhere, so a stamp of
@@ -59,7 +65,7 @@ $(POWER_BUILD)/rxbuf_lane.tsv: $(POWER_BUILD)/stamps/rxbuf_lane.stamp scripts/po
 power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/power_breakdown.py
 	@for file in $(power_signoff); do test -f $$file || { echo "power: missing input $$file"; exit 1; }; done
 	python3 scripts/power_breakdown.py --top $(POWER_BUILD)/rxbuf.tsv --lane $(POWER_BUILD)/rxbuf_lane.tsv \
-	  --signoff-top $(POWER_SIGNOFF)/rxbuf/report.json --signoff-lane $(POWER_SIGNOFF)/rxbuf_lane/report.json \
-	  --signoff-instances $(POWER_SIGNOFF)/rxbuf/power/instances.tsv --limits signoff/rxbuf.limits.toml \
+	  --signoff-top $(POWER_TOP_SIGNOFF)/report.json --signoff-lane $(POWER_LANE_SIGNOFF)/report.json \
+	  --signoff-instances $(POWER_TOP_SIGNOFF)/power/instances.tsv --limits $(POWER_LIMITS) \
 	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv \
 	  $(if $(POWER_SOURCE),--source '$(POWER_SOURCE)')

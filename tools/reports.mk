@@ -2,7 +2,7 @@
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-REPORT_BUILD ?= $(BUILD)/reports
+REPORT_BUILD ?= $(BUILD)/reports$(release_output)
 REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
 REPORT_CLOCKS ?= propagated
@@ -27,36 +27,44 @@ REPORT_MAX_SLVT_PCT ?= 28
 # rules, as sign-off extracts them, and "router" reads the router's own SPEF
 # instead. Before routing, the parasitics are estimated from the placement,
 # and the netlists are written from the same layouts so that both describe the
-# same cells.
-REPORT_TOP_LAYOUT ?= $(BUILD)/rxbuf/$(REPORT_STAGE).odb
-REPORT_LANE_LAYOUT ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).odb
-REPORT_TOP_DEF ?= $(BUILD)/rxbuf/$(REPORT_STAGE).def
-REPORT_LANE_DEF ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).def
+# same cells. The levels' folders follow RELEASE (checks.mk).
+REPORT_TOP_LAYOUT ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).odb
+REPORT_LANE_LAYOUT ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).odb
+REPORT_TOP_DEF ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).def
+REPORT_LANE_DEF ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).def
 REPORT_EXTRACT_DIR ?= $(REPORT_BUILD)/extract
 REPORT_EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 report_kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 report_lefs_rxbuf_lane = $(report_kit_lefs)
 report_lefs_rxbuf = $(report_kit_lefs) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-    $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef
+    $(RELEASE_LANE_DIR)/views/rxbuf_lane.lef
 report_def_rxbuf = $(REPORT_TOP_DEF)
 report_def_rxbuf_lane = $(REPORT_LANE_DEF)
 ifneq ($(filter extracted router,$(REPORT_PARASITICS)),)
-REPORT_TOP_NETLIST ?= $(BUILD)/rxbuf/$(REPORT_STAGE).v
-REPORT_LANE_NETLIST ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).v
+REPORT_TOP_NETLIST ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).v
+REPORT_LANE_NETLIST ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).v
 endif
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-ifeq ($(REPORT_PARASITICS),extracted)
+# The ECO stage writes its own extraction, made as sign-off extracts, so
+# release 1.1 reads that one and extracts nothing here.
+ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-1.1)
+REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ff ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
+report_made_spefs :=
+else ifeq ($(REPORT_PARASITICS),extracted)
 REPORT_TOP_SPEF_ss ?= $(REPORT_EXTRACT_DIR)/rxbuf.spef
 REPORT_TOP_SPEF_ff ?= $(REPORT_EXTRACT_DIR)/rxbuf.spef
 REPORT_LANE_SPEF_ss ?= $(REPORT_EXTRACT_DIR)/rxbuf_lane.spef
 REPORT_LANE_SPEF_ff ?= $(REPORT_EXTRACT_DIR)/rxbuf_lane.spef
 report_made_spefs := $(foreach level,rxbuf rxbuf_lane,$(REPORT_EXTRACT_DIR)/$(level).spef)
 else ifeq ($(REPORT_PARASITICS),router)
-REPORT_TOP_SPEF_ss ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
-REPORT_TOP_SPEF_ff ?= $(BUILD)/rxbuf/$(REPORT_STAGE).spef
-REPORT_LANE_SPEF_ss ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
-REPORT_LANE_SPEF_ff ?= $(BUILD)/rxbuf_lane/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ff ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
 report_made_spefs :=
 else ifeq ($(REPORT_PARASITICS),placement)
 REPORT_TOP_NETLIST ?= $(REPORT_BUILD)/estimate/rxbuf.v
@@ -71,6 +79,9 @@ $(error REPORT_PARASITICS is extracted, router or placement, not $(REPORT_PARASI
 endif
 report_layout_rxbuf = $(REPORT_TOP_LAYOUT)
 report_layout_rxbuf_lane = $(REPORT_LANE_LAYOUT)
+$(call release_warn,reports,$(REPORT_TOP_LAYOUT) $(REPORT_LANE_LAYOUT) $(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) \
+    $(foreach corner,$(REPORT_CORNERS),$(REPORT_TOP_SPEF_$(corner)) $(REPORT_LANE_SPEF_$(corner))) \
+    $(if $(report_made_spefs),$(REPORT_TOP_DEF) $(REPORT_LANE_DEF) $(report_lefs_rxbuf)))
 report_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
 report_flat_inputs = $(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) $(REPORT_TOP_SPEF_$(1)) \
     $(REPORT_LANE_SPEF_$(1)) $(REPORT_FLAT_SDC)
@@ -155,9 +166,9 @@ flat-timing: $(report_flat_files)
 	python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/flat_timing.rpt
 
-# The page in doc/ follows the table, except in the probes.
+# The page in doc/ follows the table of release 1.0, except in the probes.
 # REPORT_SOURCE names the run and commit of the layouts on the page.
-REPORT_REGION_DOC ?= doc/region_table.rst
+REPORT_REGION_DOC ?= $(if $(release_output),,doc/region_table.rst)
 REPORT_SOURCE ?=
 region-table: $(report_flat_files)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
@@ -230,9 +241,16 @@ report-probes: $(report_flat_files)
 	$(call report_flat_copy,unparsed_line)
 	@echo "u_lane0/u_fifo.read_gray[0]/CLK core_clk L0 flop 12.0" >> $(REPORT_BUILD)/probes/unparsed_line/ff/sinks.tsv
 	$(call report_probe,unparsed_line,unparsed line,$(call report_region_probe,unparsed_line))
+ifeq ($(report_made_spefs),)
+	@# Take the top's netlist away, since no layout is extracted here
+	$(call report_probe,missing_netlist,missing input,\
+	  $(call report_probe_make,flat-timing,missing_netlist) \
+	  REPORT_TOP_NETLIST=$(REPORT_BUILD)/probes/missing_netlist/rxbuf.v)
+else
 	$(call report_probe,missing_def,missing input,\
 	  $(call report_probe_make,flat-timing,missing_def) REPORT_EXTRACT_DIR=$(REPORT_BUILD)/probes/missing_def/extract \
 	  REPORT_TOP_DEF=$(REPORT_BUILD)/probes/missing_def/rxbuf.def)
+endif
 	@# Plant one register far behind the others of its row
 	$(call report_flat_copy,row_insertion)
 	@$(call report_edit,$(REPORT_BUILD)/probes/row_insertion/ss/sinks.tsv,\
