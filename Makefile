@@ -90,7 +90,7 @@ early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
 early_input_rxbuf ?= $(BUILD)/rxbuf/synth.v
 
 # Stages
-.PHONY: help synth equiv early place layout signoff sim test handoff FORCE
+.PHONY: help synth equiv early place layout signoff sim test handoff handoff-1.0 FORCE
 FORCE:
 
 help:
@@ -148,13 +148,62 @@ $(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.def flow/gds.py $$($(1)_eco
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_gds_rule,$(level))))
 
+# Pictures of the ECO's cells and wires against the 1.0 placement
+eco_picture_lefs := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+$(BUILD)/%_eco/eco.png: $(BUILD)/%_eco/final.def $(BUILD)/%/final.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start $(BUILD)/$*/final.def --lef $(eco_picture_lefs) --out $@
+
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/eco.png)
+
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
 # of both modes, for each level, with a manifest of the files and the commit.
 # A work tree with changes is named in the manifest, since the views may then
 # come from scripts that no commit holds.
+# $(call handoff_manifest,FOLDER,RELEASE LINES)
+define handoff_manifest
+@commit=$$(git rev-parse HEAD) && \
+  if [ -n "$$(git status --porcelain)" ]; then state="work tree dirty"; else state="work tree clean"; fi && \
+  cd $(1) && { \
+    echo "# Vallenar-RXBUF hand-off, written by make $@"; \
+    $(2) \
+    echo "commit $$commit ($$state)"; \
+    echo "# md5 bytes file"; \
+    find rxbuf rxbuf_lane -type f | sort | while read -r file; do \
+      echo "$$(md5sum < $$file | cut -d ' ' -f 1) $$(stat -c %s $$file) $$file"; done; \
+  } > manifest.txt
+@if grep -q "work tree dirty" $(1)/manifest.txt; then \
+  echo "handoff: WARNING the work tree has changes that no commit holds"; fi
+@echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(1)/manifest.txt) files in $(1), listed in manifest.txt"
+endef
+
+# Release 1.1 comes from the folders that tools/views.mk names (LANE_DIR,
+# TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the extracted SPEF, the views
+# and the written constraints). Its constraints stand alone and are checked
+# against the project's before they are gathered.
+RELEASE_HANDOFF ?= $(BUILD)/handoff_1.1
+handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
+    $(foreach mode,$(RELEASE_MODES),$(LANE_OUT)/sdc/rxbuf_lane_$(mode).sdc)
+handoff_files_rxbuf = $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_OUT)/final.spef $(RELEASE_TOP_VIEWS) \
+    $(foreach mode,$(RELEASE_MODES),$(TOP_OUT)/sdc/rxbuf_$(mode).sdc)
+handoff: $(RELEASE_LANE_VIEWS) $(RELEASE_TOP_VIEWS) $(LANE_OUT)/final.spef $(TOP_OUT)/final.spef $(RELEASE_SDCS) \
+    $(call release_gds,rxbuf_lane,$(LANE_DIR)) $(call release_gds,rxbuf,$(TOP_DIR)) check-handoff-sdc
+	@for file in $(handoff_files_rxbuf_lane) $(handoff_files_rxbuf); do \
+	  test -f $$file || { echo "handoff: missing $$file"; exit 1; }; done
+	@rm -rf $(RELEASE_HANDOFF) && mkdir -p $(RELEASE_HANDOFF)/rxbuf $(RELEASE_HANDOFF)/rxbuf_lane
+	@for level in $(LEVELS); do echo "handoff: $$level, release 1.1"; done
+	@for file in $(handoff_files_rxbuf_lane); do \
+	  cp $$file $(RELEASE_HANDOFF)/rxbuf_lane/$$(basename $$file | sed 's/^final\./rxbuf_lane./'); done
+	@for file in $(handoff_files_rxbuf); do \
+	  cp $$file $(RELEASE_HANDOFF)/rxbuf/$$(basename $$file | sed 's/^final\./rxbuf./'); done
+	$(call handoff_manifest,$(RELEASE_HANDOFF),\
+	  echo "release 1.1 from $(LANE_DIR) and $(TOP_DIR)$(if $(filter-out $(LANE_DIR) $(TOP_DIR),$(LANE_OUT) $(TOP_OUT)), with views from $(LANE_OUT) and $(TOP_OUT))";)
+
+# Release 1.0 as it was handed off, with the router's own SPEF and the
+# project's constraints
 HANDOFF := $(BUILD)/handoff
-handoff: layout-rxbuf layout-rxbuf_lane lane-views top-views
+handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rxbuf $(HANDOFF)/rxbuf_lane
 	@for level in $(LEVELS); do \
 	  echo "handoff: $$level"; \
@@ -165,22 +214,17 @@ handoff: layout-rxbuf layout-rxbuf_lane lane-views top-views
 	done
 	@cp $(LANE_VIEWS) $(HANDOFF)/rxbuf_lane/
 	@cp $(TOP_VIEWS) $(HANDOFF)/rxbuf/
-	@commit=$$(git rev-parse HEAD) && \
-	  if [ -n "$$(git status --porcelain)" ]; then state="work tree dirty"; else state="work tree clean"; fi && \
-	  cd $(HANDOFF) && { \
-	    echo "# Vallenar-RXBUF hand-off, written by make handoff"; \
-	    echo "commit $$commit ($$state)"; \
-	    echo "# md5 bytes file"; \
-	    find rxbuf rxbuf_lane -type f | sort | while read -r file; do \
-	      echo "$$(md5sum < $$file | cut -d ' ' -f 1) $$(stat -c %s $$file) $$file"; done; \
-	  } > manifest.txt
-	@if grep -q "work tree dirty" $(HANDOFF)/manifest.txt; then \
-	  echo "handoff: WARNING the work tree has changes that no commit holds"; fi
-	@echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
+	$(call handoff_manifest,$(HANDOFF),)
 
-# The full sign-off of every level, then the project's own checks
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) -k reports check-scan check-reset check-gate check-views
+# The full sign-off of every level of both releases, then the project's own
+# checks of each release. A failing check of one release does not stop the
+# other's.
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS),signoff-$(level))
+	@status=0; \
+	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
+	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
+	$(MAKE) -k check-views check-handoff-sdc || status=1; \
+	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff-%: layout-%
@@ -189,6 +233,8 @@ signoff-%: layout-%
 
 # The top's levels check reads the lane's own run.
 signoff-rxbuf: signoff-rxbuf_lane
+signoff-rxbuf_eco: signoff-rxbuf_lane_eco
+$(foreach level,$(ECO_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
 test: test-bench test-place test-equiv test-early test-floorplan test-gate

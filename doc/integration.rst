@@ -389,8 +389,11 @@ against the registers that face its ports. The capture masks and
 Hand-off views
 --------------
 
-``make handoff`` builds both layouts and their views where needed and gathers
-them in ``build/handoff/rxbuf`` and ``build/handoff/rxbuf_lane``.
+``make handoff`` gathers release 1.1 of both levels in
+``build/handoff_1.1/rxbuf`` and ``build/handoff_1.1/rxbuf_lane``. It takes the
+layouts of the ECO stage (``build/rxbuf_lane_eco`` and ``build/rxbuf_eco``),
+extracts them, writes their views and constraints where needed and checks the
+constraints before it copies anything.
 
 .. list-table::
    :header-rows: 1
@@ -403,20 +406,134 @@ them in ``build/handoff/rxbuf`` and ``build/handoff/rxbuf_lane``.
      - the abstract with outline, pins, supply straps and obstructions
    * - Liberty
      - timing at SS, TT and FF, each written in a session with one corner
-       loaded
+       loaded, from the extracted parasitics. The top's views hold the lane's
+       views of the same corner.
    * - netlist
      - the routed netlist with the scan chains
    * - SPEF
-     - parasitics of the routed layout
+     - parasitics of the routed layout, extracted from its DEF by OpenROAD's
+       extractor with the kit's rules and sign-off's via resistances. This is
+       the extraction that sign-off times, and the views, the view check, flat
+       timing and the power table read the same file.
    * - SDC
-     - the constraints for ``func`` and for ``shift``
+     - the constraints for ``func`` and for ``shift``, which stand alone
 
 The top's views are enough to place the block and time the chip. Where the
 whole netlist is read, for gate-level simulation or flat timing, you also need
-the lane's netlist and parasitics. ``manifest.txt`` in ``build/handoff`` names
-the commit, states whether the work tree was clean, and gives the md5 and size
-of each file. The target warns when the work tree holds changes that no
-commit has, and such a hand-off should not be released.
+the lane's netlist and parasitics. ``manifest.txt`` names the release, the
+folders it was gathered from and the commit, states whether the work tree was
+clean, and gives the md5 and size of each file. The target warns when the work
+tree holds changes that no commit has, and such a hand-off should not be
+released.
+
+Hand-off constraints
+^^^^^^^^^^^^^^^^^^^^
+
+The project's constraints take their port reference from a procedure of the
+sign-off installation, which you cannot run. The hand-off SDC of each level
+and mode is therefore written by the timer after it has read the project's
+constraints on the routed netlist with the extracted parasitics at SS. Every
+port delay is a number, and it counts from the clock's arrival at the register
+clock pin that ``-reference_pin`` names. The header lists the reference pin of
+each clock. Nothing is sourced, times are in ps and capacitances in fF.
+
+The reference pins are pins of the routed netlist, so read the hand-off SDC
+with the netlist (and, for the top, the lane's netlist or its views), not with
+the abstract alone. Sign-off picks the reference pin at each corner in a
+session of its own. The SDC holds the pick at SS.
+
+``make check-handoff-sdc`` reads each written SDC in a fresh session on the
+routed netlist and compares it with the project's constraints read the same
+way. It fails when a file or a report section is missing, when the written SDC
+has a ``source`` line, or when the two differ in any of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compared
+   * - clocks
+     - name, period, waveform, source pins, propagation
+   * - each port
+     - input and output delays, load, driving cell, case analysis, as the
+       timer holds them
+   * - everything else the timer holds
+     - uncertainty, derates, exceptions
+   * - slack at each port
+     - setup and hold, within 0.1 ps
+   * - worst slack of each path group
+     - setup and hold at SS, within 0.1 ps
+
+Release 1.0
+^^^^^^^^^^^
+
+``make handoff-1.0`` gathers release 1.0 in ``build/handoff`` exactly as it
+was handed off: the router's own SPEF, views written from it, and the
+project's constraints, which source the sign-off helper.
+
+View check
+----------
+
+``make check-views`` holds each Liberty view against flat timing of the
+routed netlists with the extracted parasitics, for both levels at SS, TT and
+FF. The view is read alone in a wrapper of the same ports. Each port is timed
+from the edge of its own clock with no external delay, clocks propagated and
+no derate, and the check compares the setup and hold of every input and the
+maximum and minimum delay of every output. The top's flat run holds the four
+routed lanes with their own parasitics.
+
+Each port is timed in five cases. Apart from the nominal case, each port
+takes an end of its own tables, as ``ends.tsv`` beside the results lists
+them. Where a port's tables end at slightly different points, the end that
+every table holds is taken, so that no table is read beyond its range. An
+output's load is the table's total capacitance less the view pin's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - clock slew
+     - data input slew
+     - output load
+   * - nominal
+     - 0
+     - 0
+     - 4 fF, as in the constraints
+   * - low
+     - smallest
+     - smallest
+     - smallest
+   * - high
+     - largest
+     - largest
+     - largest
+   * - clock_low
+     - smallest
+     - largest
+     - largest
+   * - clock_high
+     - largest
+     - smallest
+     - smallest
+
+Together the cases reach the four corners of every table of two axes. A view
+passes when every port is within 5 ps of flat timing in every case.
+``make check-views-probe`` shows the check failing on a setup arc shifted by
+twice the tolerance, on an output delay shifted only at its largest load, and
+on a missing view.
+
+The check leaves the following out:
+
+* points inside the tables, which are only reached by interpolation
+* the output transitions that the views give, since only delays and
+  constraints are compared
+* the scan, test and reset ports, the asynchronous reset checks and the clock
+  pins' own insertion delays (``min_clock_tree_path`` and
+  ``max_clock_tree_path``)
+* the shift mode, since the views hold the functional clocks only
+* derates and clock uncertainty, which the views leave to the chip
+* any error that the timer makes alike in the flat run and in the view, since
+  one timer runs both
 
 Known limitations
 -----------------

@@ -599,6 +599,48 @@ The 8-cycle latency bound rests on the four antennas delivering each RE in the
 same ``fe_clk`` cycle. With independent arrivals each lane could hold a read
 once, and the bound would be 10 cycles.
 
+Release 1.1: register ring reach
+--------------------------------
+
+Release 1.1 widens the ring's hop count to six bits and lets a node carry out
+only frames that arrive with done clear, so that the modem's two instances
+can share one ring segment of up to 64 nodes (the interface specification,
+section "Register ring", gives the rules and what release 1.0 did). The change
+is a functional ECO on the routed 1.0 databases of both levels. The 1.0 RTL,
+bench, constraints and scripts stay as they are, so ``make`` still rebuilds
+the 1.0 databases bit for bit.
+
+The RTL and test changes are patches in ``eco/`` that ``make eco-source``
+applies, in name order, to a copy of the RTL, benches, memory model and
+reference model in ``build/eco/source``. The ECO of each level has four steps:
+
+1. The patched RTL is synthesized with the 1.0 script and settings. Its
+   netlist is the level's ``files.synth`` for sign-off.
+2. ``scripts/eco_cones.py`` simulates the routed 1.0 netlist and the patched
+   netlist on the same 16,384 random values of every input port and state
+   output, and compares every register input and output port. The registers
+   whose next state changed are listed, and each changed cone is copied from
+   the patched netlist gate by gate until it reaches a net that computes the
+   same values in the routed netlist. Register names match between the two
+   netlists, gate and net names do not. The script stops if a flop would be
+   added or an output port changes without a register.
+3. ``flow/eco.tcl`` reads the routed 1.0 database, removes the fill, adds the
+   new cells and nets, moves each changed register input to its new cone, and
+   removes the gates left without loads. Every 1.0 cell is locked while the
+   new cells are placed beside the cells that they connect to and legalized
+   into free sites. The nets whose pins changed lose their wires and are
+   routed again, and the rows are filled.
+4. GDS, netlist, the extraction that matches sign-off and the views are
+   written as for 1.0. The lane is one master, so one lane ECO serves all four
+   instances, and the top's ECO reads the ECO'd lane's views and merges its
+   GDS.
+
+Random simulation only selects the cones. Sign-off proves the ECO'd netlist
+equal to the patched netlist and to the patched RTL, and its ``frozen`` check
+holds ports, pins, pin order, outline, clock tree and the placement of every
+1.0 cell to the 1.0 DEF. The removed gates are listed there with the reason.
+The limit is 100 added cells at each level.
+
 Status
 ------
 

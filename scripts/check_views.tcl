@@ -139,6 +139,53 @@ dict for {group spec} [dict get $port_groups $level] {
   }
 }
 
+# Read the table ends of each port
+# Every case but the nominal one sets each port at one end of its own tables:
+# the input slews of clocks and of data inputs, and the loads of outputs.
+set ends_path $::env(ENDS)
+if {![file exists $ends_path]} {
+  error "input $ends_path not found"
+}
+set slew_ends [dict create]
+set load_ends [dict create]
+set file [open $ends_path]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port\t*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] port kind low high
+  dict set [expr {$kind eq "slew" ? "slew_ends" : "load_ends"}] $port [list $low $high]
+}
+close $file
+if {[dict size $slew_ends] == 0 || [dict size $load_ends] == 0} {
+  error "$ends_path gives no slew or no load"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
+}
+puts "check views: [dict size $slew_ends] slews and [dict size $load_ends] loads from [file tail $ends_path]"
+
+# Cases, by the end that clocks, data inputs and loads take
+set cases {
+  nominal {}
+  low {clock 0 data 0 load 0}
+  high {clock 1 data 1 load 1}
+  clock_low {clock 0 data 1 load 1}
+  clock_high {clock 1 data 0 load 0}
+}
+
+proc apply_case {ends} {
+  global slew_ends load_ends clock_ports
+  dict for {port range} $slew_ends {
+    set kind [expr {$port in $clock_ports ? "clock" : "data"}]
+    set_input_transition [lindex $range [dict get $ends $kind]] [get_ports $port]
+  }
+  dict for {port range} $load_ends {
+    set_load [lindex $range [dict get $ends load]] [get_ports $port]
+  }
+}
+
 # Write each port's constraint or delay
 # An input's setup is the period less its slack and its hold the negated slack.
 # An output's maximum delay is the period less its slack and its minimum
@@ -151,29 +198,34 @@ proc slack_ps {port side} {
   return $slack
 }
 
-puts "check views: timing the ports"
 set file [open $ports_out w]
 puts $file "# Port timing of $level at $corner from the [expr {$source eq "flat" ? "routed netlist" : "view"}], written by scripts/check_views.tcl"
-puts $file "group\tport\tdirection\tclock\tmax_ps\tmin_ps"
+puts $file "case\tgroup\tport\tdirection\tclock\tmax_ps\tmin_ps"
 set rows 0
-dict for {group spec} [dict get $port_groups $level] {
-  lassign $spec clock patterns
-  set period [get_property [get_clocks $clock] period]
-  foreach port [get_ports $patterns] {
-    set direction [get_property $port direction]
-    set late [slack_ps $port max]
-    set early [slack_ps $port min]
-    set max [expr {$late eq "" ? "-" : [format %.2f [expr {$period - $late}]]}]
-    if {$early eq ""} {
-      set min -
-    } elseif {$direction eq "input"} {
-      set min [format %.2f [expr {-$early}]]
-    } else {
-      set min [format %.2f $early]
+foreach {case ends} $cases {
+  puts "check views: timing the ports, case $case"
+  if {$ends ne ""} {
+    apply_case $ends
+  }
+  dict for {group spec} [dict get $port_groups $level] {
+    lassign $spec clock patterns
+    set period [get_property [get_clocks $clock] period]
+    foreach port [get_ports $patterns] {
+      set direction [get_property $port direction]
+      set late [slack_ps $port max]
+      set early [slack_ps $port min]
+      set max [expr {$late eq "" ? "-" : [format %.2f [expr {$period - $late}]]}]
+      if {$early eq ""} {
+        set min -
+      } elseif {$direction eq "input"} {
+        set min [format %.2f [expr {-$early}]]
+      } else {
+        set min [format %.2f $early]
+      }
+      puts $file [join [list $case $group [get_full_name $port] $direction $clock $max $min] "\t"]
+      incr rows
     }
-    puts $file [join [list $group [get_full_name $port] $direction $clock $max $min] "\t"]
-    incr rows
   }
 }
 close $file
-puts "check views: $rows ports written to [file tail $ports_out]"
+puts "check views: $rows rows written to [file tail $ports_out]"
