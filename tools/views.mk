@@ -142,9 +142,34 @@ $(LANE_OUT)/views/rxbuf_lane_%.lib: $(LANE_OUT)/final.spef $(LANE_OUT)/layout.st
 
 $(LANE_OUT)/views/rxbuf_lane.lef: $(LANE_OUT)/views/rxbuf_lane_ss.lib
 
+# Put the late delay of each port's net back into the setup tables
+# write_timing_model keeps the wire from an input port to its first cells at
+# its zero-slew delay. The timer's late delay on that wire grows with the
+# port's slew towards the Elmore delay, by up to 7.2 ps on the 12 to 16 fF
+# nets of the fft_* inputs, so the written setup would be optimistic. The
+# growth is timed on the same netlist, lane views and SPEF that the view is
+# written from, and added to each constrained-slew column. Hold needs nothing,
+# since the early wire delay does not depend on slew.
+# $(call correct_view_setup,LEVEL,CORNER,LAYOUT FOLDER,OUTPUT FOLDER,BLOCK LIBS)
+define correct_view_setup
+@mkdir -p $(4)/views/written
+@mv -f $(4)/views/$(1)_$(2).lib $(4)/views/written/$(1)_$(2).lib
+cd $(4)/session && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(call uppercase,$(2)) \
+  NETLIST=$(abspath $(3)/final.v) SPEF=$(abspath $(4)/final.spef) BLOCK_LIBS='$(abspath $(5))' \
+  FUNC_SDC=$(abspath constraints/$(1)_func.sdc) OUT=$(abspath $(4)/views/written/$(1)_$(2)_wires.tsv) \
+  SLEWS="$$(python3 $(abspath scripts/correct_view_setup.py) slews --lib $(abspath $(4)/views/written/$(1)_$(2).lib))" \
+  $(LAYPNR) -threads $(RELEASE_THREADS) -no_splash -exit -log port_wires_$(2).log \
+  $(abspath scripts/port_wire_delays.tcl) > /dev/null || { tail -n 20 $(abspath $(4))/session/port_wires_$(2).log; exit 1; }
+@grep -h '^port wires:' $(4)/session/port_wires_$(2).log
+python3 scripts/correct_view_setup.py patch --lib $(4)/views/written/$(1)_$(2).lib \
+  --wires $(4)/views/written/$(1)_$(2)_wires.tsv --out $(4)/views/$(1)_$(2).lib
+endef
+
 $(TOP_OUT)/views/rxbuf_%.lib: $(TOP_OUT)/final.spef $(TOP_OUT)/layout.stamp $(TOP_OUT)/views.stamp \
-    $(LANE_OUT)/views/rxbuf_lane_%.lib $(LANE_OUT)/views/rxbuf_lane.lef
+    $(LANE_OUT)/views/rxbuf_lane_%.lib $(LANE_OUT)/views/rxbuf_lane.lef \
+    scripts/port_wire_delays.tcl scripts/correct_view_setup.py
 	$(call release_views,rxbuf,flow/top_views.tcl,$*,$(TOP_DIR),$(TOP_OUT))
+	$(call correct_view_setup,rxbuf,$*,$(TOP_DIR),$(TOP_OUT),$(LANE_OUT)/views/rxbuf_lane_$*.lib)
 
 $(TOP_OUT)/views/rxbuf.lef: $(TOP_OUT)/views/rxbuf_ss.lib
 
