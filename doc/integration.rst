@@ -297,21 +297,57 @@ register whose write may have been in flight.
 Register ring
 -------------
 
-The block is one segment of the chip's register ring on ``ring_clk``. From
+The block is a piece of the chip's register ring on ``ring_clk``. From
 ``ring_in`` to ``ring_out`` it holds five nodes: the top node and lanes 0 to
-3, addressed by hop counts 0 to 4. The block delays the bytes by six
-``ring_clk`` cycles. Every node lowers the hop count by one (modulo 8), so a
-frame that enters with hop count n leaves with (n + 3) mod 8. Frames and
-registers are given in the interface specification, section "Register ring".
+3. Every node lowers the six-bit hop count by one (modulo 64) and carries out
+only a frame that reaches it with hop count 0 and done clear, so a frame that
+enters with hop count n leaves with (n - 5) mod 64. Frames and registers are
+given in the interface specification, section "Register ring".
 
-A node carries out any frame that reaches it with hop count 0, whether or not
-an earlier node has set the done bit. A frame can therefore address only the
-first eight nodes after the point where its hop count is set, and it is
-carried out again at the ninth. If the two instances followed each other on
-one segment, the second one's lanes 2 and 3 would need hop counts 8 and 9,
-and they would carry out the frames meant for the first one's top node and
-lane 0. Give each instance a ring segment of its own, entered with hop counts
-0 to 4 for its nodes.
+Both instances of the modem can share one ring segment, the second one's
+``ring_in_*`` driven by the first one's ``ring_out_*``. Address the first
+instance's nodes with hop counts 0 to 4 and the second one's with 5 to 9. A
+segment holds at most 64 nodes. Every instance on a segment must be driven by
+one ``ring_clk`` and one ``ring_rst_n``. A ring reset forces
+``ring_out_valid`` low at once, so with a reset of its own the next instance
+would sample its ``ring_in_valid`` at an arbitrary instant and could carry out
+a data byte that never came.
+
+The link between two instances is timed at chip level with the blocks'
+Liberty views. The block's own budgets stay the specification's, and its
+views give these arcs at its ports, from the ``ring_clk`` pin with propagated
+clocks and no derate, in the nominal case of the view check on the release 1.1
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``ring_out_*`` clock to output, latest
+     - 867.7 ps (``ring_out_valid``)
+     - 467.1 ps (``ring_out_valid``)
+   * - ``ring_out_*`` clock to output, earliest
+     - 620.7 ps (``ring_out_data[2]``)
+     - 357.3 ps (``ring_out_data[4]``)
+   * - ``ring_in_*`` setup, largest
+     - 325.8 ps (``ring_in_data[2]``)
+     - 108.0 ps (``ring_in_data[2]``)
+   * - ``ring_in_*`` hold, largest
+     - 176.3 ps (``ring_in_data[3]``)
+     - 124.3 ps (``ring_in_data[3]``)
+
+At SS a direct link may therefore take up to 10,000 - 300 - 867.7 - 325.8 =
+8,506 ps of wire and repeater delay, less the chip's skew between the two
+``ring_clk`` pins and its derates. At FF the earliest output leaves
+357.3 - 124.3 - 8 = 225 ps of hold margin with no wire at all, so the link
+needs no delay of its own unless the second instance's ``ring_clk`` pin is
+reached more than 225 ps after the first one's.
+
+Release 1.0 lowers a three-bit hop count and carries out any frame that
+reaches a node with hop count 0, done or not. With release 1.0 each instance
+needs a ring segment of its own.
 
 Scan and test
 -------------
@@ -534,6 +570,23 @@ The check leaves the following out:
 * derates and clock uncertainty, which the views leave to the chip
 * any error that the timer makes alike in the flat run and in the view, since
   one timer runs both
+* a real driver at the inputs, since every case applies an ideal ramp. With
+  the specified ``BUFx4_ASAP7_75t_R`` driving ``fft_valid[1]``, the top's view
+  reads about 9.3 ps pessimistic in setup and 9.9 ps optimistic in hold at SS,
+  and about 5.5 to 5.9 ps each way at FF, because a view gives the pin one
+  lumped capacitance where flat timing sees the net's resistance. Leave that
+  margin on the ``fft_*`` inputs when you time the chip with the views.
+
+The model writer keeps the wire from each input port to its first cells at
+its zero-slew delay, while the timer's late delay on that wire grows with the
+slew. On the 12 to 16 fF nets of the ``fft_*`` inputs the written setup was up
+to 7.3 ps optimistic at the largest slew. The top's views are therefore
+corrected after they are written: the late delay of each input port's net is
+timed at every slew of the setup tables, on the netlist, lane views and
+parasitics that the view is written from, and its growth over the zero-slew
+value is added to each column. The worst remaining setup difference on those
+inputs is 0.2 ps. The lane's port nets are short, and its views are used as
+written.
 
 Known limitations
 -----------------
