@@ -83,7 +83,7 @@
       "+test=back_to_back +seed=2",
       "+test=write_collision +seed=3",
       "+test=skips +seed=4",
-      "+test=core_reset,ring_reset",
+      "+test=core_reset,ring_reset,hops",
       "+test=fe_reset +seed=5",
       "+test=counter_clear",
       "+test=lanes_out_of_step +seed=6",

@@ -64,7 +64,7 @@
       "+test=decisions",
       "+test=prb_errors",
       "+test=counter_clear",
-      "+test=ring +seed=2",
+      "+test=ring,hops +seed=2",
       "+test=readback +seed=3",
       "+test=core_reset",
       "+test=fe_reset",

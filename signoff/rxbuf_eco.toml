@@ -103,3 +103,11 @@ reason = "the capture decision is a level that each lane synchronizes into fe_cl
 scheme = "static"
 from = ["u_lane*.wr_data[219]", "u_lane*.wr_data[235]", "u_lane*.wr_data[236]", "u_lane*.wr_data[237]", "u_lane*.wr_data[238]", "u_lane*.wr_data[239]", "u_lane*.wr_data[240]", "u_lane*.wr_data[241]", "u_lane*.wr_data[242]", "u_lane*.wr_data[243]", "u_lane*.wr_data[244]", "u_lane*.wr_data[245]", "u_lane*.wr_data[246]", "u_lane*.wr_data[247]", "u_lane*.wr_data[248]", "u_lane*.wr_data[249]", "u_lane*.wr_data[250]", "u_lane*.wr_data[251]", "u_lane*.wr_data[252]", "u_lane*.wr_data[253]", "u_lane*.wr_data[254]", "u_lane*.wr_data[255]"]
 reason = "spare header bits of the write word, tied to zero inside the lane"
+
+# Two instances chained on one register ring segment
+[[extra_bench]]
+top = "rxbuf_chain_tb"
+files = ["build/eco/source/sim/fakeram7_256x256.v", "build/eco/source/model/rxbuf_model.sv", "build/eco/source/tb/rxbuf_tb.sv", "build/eco/source/tb/rxbuf_chain_tb.sv"]
+inc = ["build/eco/source/tb", "build/eco/source/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reach,passing", "+test=resets +seed=2"]
