@@ -237,13 +237,18 @@ signoff-rxbuf_eco: signoff-rxbuf_lane_eco
 $(foreach level,$(ECO_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
-test: test-bench test-place test-equiv test-early test-floorplan test-gate
+test: test-bench test-bench-eco test-place test-equiv test-early test-floorplan test-gate
 	@echo "test: every step passed"
 
 test-bench:
 	@echo "test: lock, design description, bench, coverage and mutants of both levels"
 	signoff run signoff/rxbuf_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_lane
 	signoff run signoff/rxbuf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench
+
+test-bench-eco: eco-source
+	@echo "test: design, bench, coverage and mutants of both levels with the release 1.1 patches"
+	signoff run signoff/rxbuf_lane_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_lane_eco
+	signoff run signoff/rxbuf_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_eco
 
 test-gate: check-gate
 
