@@ -234,9 +234,113 @@ work began, and later cases were added in the same way.
        gate.
      - ``skips``
 
+   * - E1
+     - serious
+     - Two instances chained, each with its own ``ring_rst_n``. A write frame
+       for the second one's lane 1 is in flight when the first one's ring
+       reset asserts 20 ps before a ``ring_clk`` edge. Its ``ring_out_valid``
+       falls asynchronously inside the second one's setup window, and the
+       second node may take a data byte that never came and write it. Block
+       sign-off cannot see the path between two blocks.
+     - Every instance on a segment shares one ``ring_clk`` and one
+       ``ring_rst_n``, as the integration notes state.
+     - chained bench ``resets``: ring reset of the whole segment in
+       mid-traffic at that instant, a frame in the first cycle after release,
+       a core reset of one instance while frames for the other pass
+   * - E2
+     - rejected in part
+     - Each block may spend 10 - 4.5 - 0.3 = 5.2 ns inside on its ring port
+       paths, so a direct link between two instances could need 10.4 ns where
+       9.7 ns remain.
+     - The block's ring budgets stay the specification's 4.5 ns, which the
+       ECO keeps with the same limits. The link is timed at chip level with
+       the blocks' Liberty views, and the integration notes give the ring
+       ports' arcs at SS and FF and the wire delay left for a link.
+     - view check on the ring ports of the release 1.1 views; the figures in
+       the integration notes
+   * - E3
+     - moderate
+     - A frame sent again with done set (hop count 2) was carried out by node
+       2 in release 1.0 and is carried out nowhere in 1.1, so "1.0 frames
+       reach the same node" is false for it. 1.0 runs that check returned
+       headers expect 0xC5 where the patched RTL returns 0xFD.
+     - The claim holds for frames sent with done clear only. The interface
+       specification, the reference model and the expected headers of the 1.0
+       runs change in the test patch (list below).
+     - top and lane ``hops``, chained ``passing``: done-clear frames with hop
+       counts 0 to 4 reach the 1.0 node, frames with done set or hop counts
+       10 to 63 pass every node
+
+
 The fixes of R1 to R6 are stated in the interface specification, sections
 "Receiving REs", "Slot calendar", "Grants" and "Lane registers (hop counts 1 to
 4)". Two budget corrections were taken into the specification as well. The ICG
 enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
 skip-decision path, and the flow leaves ``test_mode`` free because the timer
 passes no edge through an ICG whose test enable is held at 1.
+
+Rows E1 to E3 come from reading the plan's release 1.1 change against the
+requirements and the rest of the plan. The hop arithmetic (node k takes hop n
+only at n = k, at most 64 nodes and so twelve instances), the agreement of the
+old and new return hop counts in bits 2..0, the absence of a new flop,
+crossing or clock sink, and one lane ECO serving all four lanes were found
+sound.
+
+Release 1.1 changes the expected returned header of every 1.0 run that sends
+a frame, because the hop count now borrows into bits 5..3. Each patched run
+prints the headers whose value differs from the 1.0 expectation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - sent
+     - 1.0 expected
+     - 1.1 expected
+     - runs
+   * - top
+     - 0x00 (top read)
+     - 0x83
+     - 0xBB
+     - all twelve
+   * - top
+     - 0x01 to 0x04 (lane reads)
+     - 0x84 to 0x87
+     - 0xBC to 0xBF
+     - all twelve
+   * - top
+     - 0x40 (top write)
+     - 0xC3
+     - 0xFB
+     - all twelve
+   * - top
+     - 0x41 to 0x44 (lane writes)
+     - 0xC4 to 0xC7
+     - 0xFC to 0xFF
+     - ``grant_edges``, ``core_reset,ring_reset``
+   * - lane
+     - 0x00 (read carried out)
+     - 0x87
+     - 0xBF
+     - ``capture``, ``decisions``, ``prb_errors``, ``counter_clear``,
+       ``ring``, ``core_reset``, ``fe_reset``, ``ring_reset``, ``overflow``,
+       ``random``
+   * - lane
+     - 0x40 (write carried out)
+     - 0xC7
+     - 0xFF
+     - ``prb_errors``, ``counter_clear``, ``ring``, ``core_reset``,
+       ``ring_reset``, ``random``
+   * - lane
+     - 0x00 and 0x40 (core side in reset)
+     - 0x07 and 0x47
+     - 0x3F and 0x7F
+     - ``core_reset``
+   * - lane
+     - random headers with bits 2..0 at 0 and bits 5..3 not (30 kinds)
+     - carried out, for example 0x08 returns 0x8F
+     - passed, 0x08 returns 0x07
+     - ``ring``
+
+The lane's ``readback`` and ``end_order,gate`` runs send no frame and are
+unchanged.
