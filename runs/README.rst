@@ -321,8 +321,86 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 0 router, DRC and LVS passed
      - 51.94% counted as the top's utilization
      - `Closure at the locked outlines`_
+   * - lane-eco-1
+     - 29f4a8d (the stage's script), 7622595 (its rules)
+     - rxbuf_lane_eco
+     - ECO on lane-route-9 to GDS
+     - +146.5 (flow, SS)
+     - 0
+     - +35.3 (flow, SS)
+     - none
+     - 0 router
+     - 21 cells added, 6 removed
+     - `Release 1.1 ECO`_
+   * - top-eco-1
+     - 29f4a8d (the stage's script), 7622595 (its rules)
+     - rxbuf_eco
+     - ECO on top-route-11 to GDS
+     - +33.4 (flow, SS)
+     - 0
+     - +27.7 (flow, SS)
+     - none
+     - 0 router
+     - 17 cells added, 9 removed
+     - `Release 1.1 ECO`_
+   * - lane-eco-check-1
+     - 5fa3eb4 with the ECO stage not yet committed
+     - rxbuf_lane_eco
+     - sign-off without the bench, frozen could not read the .odb start
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.1 ECO`_
+   * - lane-eco-check-2
+     - 7622595 with the DEF as frozen start
+     - rxbuf_lane_eco
+     - sign-off without the bench, frozen failed on the removed gates
+     - +154.9
+     - 0
+     - +4.8
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 1.1 ECO`_
+   * - top-eco-check-1
+     - 7622595 with the DEF as frozen start
+     - rxbuf_eco
+     - sign-off without the bench, frozen failed on the removed gates
+     - +46.2
+     - 0
+     - +2.9
+     - 
+     - 
+     - 
+     - `Release 1.1 ECO`_
+   * - view-check-1
+     - 9cf65fd
+     - both, 1.1
+     - view check at the table ends, 60 findings on fft_* (7.3 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.1 ECO`_
+   * - view-check-2
+     - 6a6e3c5
+     - both, 1.1
+     - view check with the corrected top views, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.1 ECO`_
 
 .. _First full pass: first_full_pass.rst
+.. _Release 1.1 ECO: release_1_1_eco.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement
