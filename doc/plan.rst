@@ -649,5 +649,6 @@ levels to GDS and through the full sign-off (layouts of commit 84edf50). Two
 changes were made after the freeze, each with its reason in the design review
 (rows C1 and C2): the mark reader's unreachable clear of a used decision was
 removed, and the lane registers count an event that falls in the cycle of its
-clear. The figures on this page are planned; the measured results are in the
-run table and the README.
+clear. Release 1.1 leaves the 1.0 RTL as frozen and changes the ring node
+by the patches in ``eco/`` and the ECO described above. The figures on this
+page are planned; the measured results are in the run table and the README.
