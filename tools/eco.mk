@@ -36,7 +36,7 @@ ECO_KIT_LIBS := $(filter-out %ccs%,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_RVT_S
 eco_libs_rxbuf_lane :=
 eco_libs_rxbuf := $(KIT_LIB_DIR)/fakeram7_256x256.lib $(BUILD)/rxbuf_lane/views/rxbuf_lane_ss.lib
 
-$(BUILD)/%_eco/eco_plan.tcl: $(BUILD)/%/final.v $(BUILD)/%_eco/synth.v $$(eco_libs_$$*) \
+$(BUILD)/%_eco/eco_plan.tcl: $(BUILD)/%/final.odb $(BUILD)/%_eco/synth.v $$(eco_libs_$$*) \
     scripts/eco_cones.py scripts/scan_chains.py
 	python3 scripts/eco_cones.py --routed $(BUILD)/$*/final.v --patched $(BUILD)/$*_eco/synth.v --top $* \
 	  --liberty $(ECO_KIT_LIBS) $(eco_libs_$*) --hold-low scan_en test_mode --inserted-ports 'scan_out*' \

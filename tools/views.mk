@@ -50,7 +50,8 @@ RELEASE_LANE_VIEWS := $(LANE_OUT)/views/rxbuf_lane.lef \
     $(foreach corner,$(RELEASE_CORNERS),$(LANE_OUT)/views/rxbuf_lane_$(corner).lib)
 RELEASE_TOP_VIEWS := $(TOP_OUT)/views/rxbuf.lef \
     $(foreach corner,$(RELEASE_CORNERS),$(TOP_OUT)/views/rxbuf_$(corner).lib)
-RELEASE_SDCS := $(foreach mode,$(RELEASE_MODES),$(LANE_OUT)/sdc/rxbuf_lane_$(mode).sdc $(TOP_OUT)/sdc/rxbuf_$(mode).sdc)
+RELEASE_SDCS = $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc $(TOP_OUT)/sdc/rxbuf_$(mode)_$(corner).sdc))
 release_kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 release_sram_lef := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
@@ -64,7 +65,7 @@ RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1
 
 # The ECO stage builds the layouts in its own folders. Layouts anywhere else
 # are only read, so no rule of the 1.0 flow runs for them.
-release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco),$(abspath $(2))),$(addprefix $(2)/final.,def odb v))
+release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco),$(abspath $(2))),$(2)/final.odb)
 release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco),$(abspath $(2))),$(2)/final.gds)
 
 # Input stamps
@@ -179,9 +180,11 @@ release-views: $(RELEASE_LANE_VIEWS) $(RELEASE_TOP_VIEWS)
 
 # Hand-off constraints
 # Each mode's constraints are read on the routed netlist with the extracted
-# parasitics at SS, as sign-off reads them, and written out by the timer, so
-# every port delay stands as a number against a named reference pin and
-# nothing is sourced.
+# parasitics at each corner, as sign-off reads them, and written out by the
+# timer, so every port delay stands as a number against a named reference pin
+# and nothing is sourced. Sign-off picks the reference pins at each corner
+# alone, and the picks differ between SS and FF, so each corner has its own
+# file.
 HANDOFF_SDC_CORNERS ?= ss ff
 HANDOFF_SDC_TOLERANCE_PS ?= 0.1
 # Timer sessions on a routed level, by level and corner
@@ -205,13 +208,13 @@ cd $(dir $(4)) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call uppercase,$(2)) $(c
 endef
 
 define handoff_sdc_rules
-$(release_out_$(1))/sdc/$(1)_$(2).sdc: $(call routed_inputs_$(1),ss) constraints/$(1)_$(2).sdc \
+$(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc: $(call routed_inputs_$(1),$(3)) constraints/$(1)_$(2).sdc \
     scripts/write_handoff_sdc.tcl $(routed_scripts)
-	@echo "handoff sdc: $(1) $(2) at SS"
+	@echo "handoff sdc: $(1) $(2) at $(call uppercase,$(3))"
 	@mkdir -p $$(@D)
-	$$(call timer_run,$(1),ss,scripts/write_handoff_sdc.tcl,$$(@D)/write_$(2).log,\
+	$$(call timer_run,$(1),$(3),scripts/write_handoff_sdc.tcl,$$(@D)/write_$(2)_$(3).log,\
 	  MODE=$(2) MODE_SDC=$(abspath constraints/$(1)_$(2).sdc) SDC_OUT=$$(abspath $$@))
-	@grep -h '^handoff sdc:' $$(@D)/write_$(2).log
+	@grep -h '^handoff sdc:' $$(@D)/write_$(2)_$(3).log
 
 endef
 
@@ -225,18 +228,19 @@ $(release_out_$(1))/sdc/check/$(2)_$(3)_original.tsv: $(call routed_inputs_$(1),
 	  MODE_SDC=$(abspath constraints/$(1)_$(2).sdc) TIMER_OUT=$$(abspath $$@))
 
 $(release_out_$(1))/sdc/check/$(2)_$(3)_written.tsv: $(call routed_inputs_$(1),$(3)) \
-    $(release_out_$(1))/sdc/$(1)_$(2).sdc scripts/check_handoff_sdc.tcl $(routed_scripts)
-	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with the written $(1)_$(2).sdc"
+    $(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc scripts/check_handoff_sdc.tcl $(routed_scripts)
+	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with the written $(1)_$(2)_$(3).sdc"
 	@mkdir -p $$(@D)
 	$$(call timer_run,$(1),$(3),scripts/check_handoff_sdc.tcl,$$(basename $$@).log,\
-	  MODE_SDC=$$(abspath $(release_out_$(1))/sdc/$(1)_$(2).sdc) TIMER_OUT=$$(abspath $$@))
+	  MODE_SDC=$$(abspath $(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc) TIMER_OUT=$$(abspath $$@))
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(RELEASE_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
 $(foreach level,$(LEVELS),$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(eval $(call handoff_check_rules,$(level),$(mode),$(corner))))))
 
 handoff_sdc_pairs := $(foreach level,$(LEVELS),$(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-  $(level)_$(mode)_$(corner)$(comma)$(release_out_$(level))/sdc/$(level)_$(mode).sdc$(comma)$(release_out_$(level))/sdc/check/$(mode)_$(corner)_original.tsv$(comma)$(release_out_$(level))/sdc/check/$(mode)_$(corner)_written.tsv)))
+  $(level)_$(mode)_$(corner)$(comma)$(release_out_$(level))/sdc/$(level)_$(mode)_$(corner).sdc$(comma)$(release_out_$(level))/sdc/check/$(mode)_$(corner)_original.tsv$(comma)$(release_out_$(level))/sdc/check/$(mode)_$(corner)_written.tsv)))
 
 release-sdc: $(RELEASE_SDCS)
 
@@ -360,7 +364,7 @@ check-views-probe: $(VIEW_CHECK)/rxbuf/ss_flat.tsv $(VIEW_PROBES)/shifted_arc/ss
 # add a source line to another
 SDC_PROBES := $(LANE_OUT)/sdc/probes
 sdc_probe_copy = $(SDC_PROBES)/$(1)/rxbuf_lane_func.sdc
-$(SDC_PROBES)/%/rxbuf_lane_func.sdc: $(LANE_OUT)/sdc/rxbuf_lane_func.sdc
+$(SDC_PROBES)/%/rxbuf_lane_func.sdc: $(LANE_OUT)/sdc/rxbuf_lane_func_ss.sdc
 	@mkdir -p $(@D)
 	@case $* in \
 	  dropped_delay) awk '/^set_input_delay .*-max/ && /fft_i\[3\]/ && !done { done = 1; next } { print }' $< > $@ ;; \
