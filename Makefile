@@ -125,11 +125,11 @@ rxbuf_lane_gds_files :=
 rxbuf_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef
 rxbuf_gds_files := $(BUILD)/rxbuf_lane/final.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$($$*_gds_lefs) $$($$*_gds_files)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$($$*_gds_lefs) $$($$*_gds_files)
 	DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $($*_gds_lefs))' \
 	  GDS_FILES='$(KIT_GDS) $(abspath $($*_gds_files))' \
-	  $(PYTHON_EXE) flow/gds.py $< $@
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/$*/final.def $@
 
 layout-%: $(BUILD)/%/final.gds ;
 
@@ -140,18 +140,18 @@ rxbuf_eco_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_la
 rxbuf_eco_gds_files := $(BUILD)/rxbuf_lane_eco/final.gds
 
 define eco_gds_rule
-$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.def flow/gds.py $$($(1)_eco_gds_lefs) $$($(1)_eco_gds_files)
+$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.odb flow/gds.py $$($(1)_eco_gds_lefs) $$($(1)_eco_gds_files)
 	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$($(1)_eco_gds_lefs))' \
 	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_eco_gds_files))' \
-	  $(PYTHON_EXE) flow/gds.py $$< $$@
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)_eco/final.def $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_gds_rule,$(level))))
 
 # Pictures of the ECO's cells and wires against the 1.0 placement
 eco_picture_lefs := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
-$(BUILD)/%_eco/eco.png: $(BUILD)/%_eco/final.def $(BUILD)/%/final.def scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start $(BUILD)/$*/final.def --lef $(eco_picture_lefs) --out $@
+$(BUILD)/%_eco/eco.png: $(BUILD)/%_eco/final.odb $(BUILD)/%/final.odb scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(BUILD)/$*_eco/final.def --start $(BUILD)/$*/final.def --lef $(eco_picture_lefs) --out $@
 
 .PHONY: eco-pictures
 eco-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/eco.png)
@@ -184,9 +184,9 @@ endef
 # against the project's before they are gathered.
 RELEASE_HANDOFF ?= $(BUILD)/handoff_1.1
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
-    $(foreach mode,$(RELEASE_MODES),$(LANE_OUT)/sdc/rxbuf_lane_$(mode).sdc)
+    $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))
 handoff_files_rxbuf = $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_OUT)/final.spef $(RELEASE_TOP_VIEWS) \
-    $(foreach mode,$(RELEASE_MODES),$(TOP_OUT)/sdc/rxbuf_$(mode).sdc)
+    $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_OUT)/sdc/rxbuf_$(mode)_$(corner).sdc))
 handoff: $(RELEASE_LANE_VIEWS) $(RELEASE_TOP_VIEWS) $(LANE_OUT)/final.spef $(TOP_OUT)/final.spef $(RELEASE_SDCS) \
     $(call release_gds,rxbuf_lane,$(LANE_DIR)) $(call release_gds,rxbuf,$(TOP_DIR)) check-handoff-sdc
 	@for file in $(handoff_files_rxbuf_lane) $(handoff_files_rxbuf); do \

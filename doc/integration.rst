@@ -468,7 +468,8 @@ Hand-off constraints
 The project's constraints take their port reference from a procedure of the
 sign-off installation, which you cannot run. The hand-off SDC of each level
 and mode is therefore written by the timer after it has read the project's
-constraints on the routed netlist with the extracted parasitics at SS. Every
+constraints on the routed netlist with the extracted parasitics at the
+corner. Every
 port delay is a number, and it counts from the clock's arrival at the register
 clock pin that ``-reference_pin`` names. The header lists the reference pin of
 each clock. Nothing is sourced, times are in ps and capacitances in fF.
@@ -476,7 +477,9 @@ each clock. Nothing is sourced, times are in ps and capacitances in fF.
 The reference pins are pins of the routed netlist, so read the hand-off SDC
 with the netlist (and, for the top, the lane's netlist or its views), not with
 the abstract alone. Sign-off picks the reference pin at each corner in a
-session of its own. The SDC holds the pick at SS.
+session of its own, and the picks differ between SS and FF, so each level and
+mode has one file for each corner (``rxbuf_func_ss.sdc``,
+``rxbuf_func_ff.sdc`` and so on). Read the file of the corner you time.
 
 ``make check-handoff-sdc`` reads each written SDC in a fresh session on the
 routed netlist and compares it with the project's constraints read the same
@@ -498,7 +501,7 @@ has a ``source`` line, or when the two differ in any of the following.
    * - slack at each port
      - setup and hold, within 0.1 ps
    * - worst slack of each path group
-     - setup and hold at SS, within 0.1 ps
+     - setup and hold at the file's corner, within 0.1 ps
 
 Release 1.0
 ^^^^^^^^^^^
