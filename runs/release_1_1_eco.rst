@@ -47,6 +47,20 @@ node. ``make eco-pictures`` draws both levels.
 
 .. image:: rxbuf_lane_eco.png
 
+At the top (``top-eco-1``) the new cells went into free sites of one row
+near the north edge, spread over about 150 um west of the removed gates
+(blue, at the east end of the window). Each new cell is put at the centroid of
+every pin on the nets that it connects to, and some of the nets it reads (the
+ring inputs after their port buffers, the reset and the byte-position
+decodes) have loads far along the edge. The wires of the new nets (orange)
+therefore run back along the row: the top holds 1,470 um more wire than in
+1.0 (617,848 against 616,378 um; the lane 125 um more). Every path
+through them has more than 4 ns of slack on the 10 ns ``ring_clk``, so the
+placement was kept, and it is listed as a weakness: weighting the centroid
+by the register that each cone feeds would keep a cone beside its node.
+
+.. image:: rxbuf_eco.png
+
 Checks seen to fail
 -------------------
 
