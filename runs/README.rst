@@ -398,6 +398,50 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 
      - 
      - `Release 1.1 ECO`_
+   * - lane-signoff-7
+     - 33256ee, clean checkout, empty build
+     - rxbuf_lane
+     - full sign-off of the rebuilt 1.0 lane, PASS
+     - +154.9
+     - 0
+     - +4.8 (shift FF)
+     - 
+     - 0 router, DRC and LVS passed
+     - 10,563 placed, 58.54%
+     - `Release 1.1 ECO`_
+   * - top-signoff-5
+     - 33256ee, clean checkout, empty build
+     - rxbuf
+     - full sign-off of the rebuilt 1.0 top, PASS
+     - +46.2
+     - 0
+     - +2.8 (func FF)
+     - 
+     - 0 router, DRC and LVS passed
+     - 22,542 placed
+     - `Release 1.1 ECO`_
+   * - lane-eco-signoff-1
+     - 33256ee, clean checkout, empty build
+     - rxbuf_lane_eco
+     - full sign-off of the ECO'd lane, PASS
+     - +154.9
+     - 0
+     - +4.8 (shift FF)
+     - 
+     - 0 router, DRC and LVS passed
+     - 10,578 placed, 58.59%; 21 added, 6 removed
+     - `Release 1.1 ECO`_
+   * - top-eco-signoff-1
+     - 33256ee, clean checkout, empty build
+     - rxbuf_eco
+     - full sign-off of the ECO'd top, PASS
+     - +46.2; flat +45.5
+     - 0
+     - +2.9 (func FF); flat +7.1
+     - 
+     - 0 router, DRC and LVS passed
+     - 22,550 placed, 51.94%; 17 added, 9 removed
+     - `Release 1.1 ECO`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

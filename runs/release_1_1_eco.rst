@@ -144,13 +144,17 @@ SIGNOFF_ARGS=--record`` on a clean checkout.
    * - mutants, all / control
      - 93.3% / 95%
      - 93.3% / 95%
-     - 96.7% / 90%
+     - 93.3% / 90%
      - 96.7% / 90%
    * - coverage, lines / branches
      - 99.8% / 99.5%
      - 99.8% / 99.5%
      - 99.5% / 98.7%
      - 99.5% / 98.7%
+
+The top's mutant draw is the same in both runs. The ``decision_capture``
+mutant of design review row C9, which changes no port, survived in
+the 1.0 run and did not survive in the 1.1 run, as in one earlier 1.0 run.
 
 The changed paths all start or end on ``ring_clk`` registers with a 10 ns
 period, so the worst slacks of both levels stay on ``core_clk`` paths that the

@@ -14,6 +14,21 @@ rxbuf,setup_slack_ns,0.0462
 rxbuf,synth_cells,9742
 rxbuf,timed_endpoints,23906
 rxbuf,wire_length_um,616378
+rxbuf_eco,bench_drain_cycles,275
+rxbuf_eco,bench_grant_latency_cycles,5
+rxbuf_eco,cell_area_um2,2584.82
+rxbuf_eco,core_area_um2,102899
+rxbuf_eco,die_area_um2,102899
+rxbuf_eco,excepted_endpoints,132
+rxbuf_eco,exceptions,12
+rxbuf_eco,hold_slack_ns,0.002901
+rxbuf_eco,max_delays_ns,2.9412
+rxbuf_eco,period_ns,0.9412
+rxbuf_eco,power_mw,105.266
+rxbuf_eco,setup_slack_ns,0.0462
+rxbuf_eco,synth_cells,9824
+rxbuf_eco,timed_endpoints,23906
+rxbuf_eco,wire_length_um,617848
 rxbuf_lane,cell_area_um2,1651.94
 rxbuf_lane,core_area_um2,2837.53
 rxbuf_lane,die_area_um2,2837.53
@@ -27,3 +42,16 @@ rxbuf_lane,setup_slack_ns,0.154926
 rxbuf_lane,synth_cells,8455
 rxbuf_lane,timed_endpoints,10770
 rxbuf_lane,wire_length_um,58555.5
+rxbuf_lane_eco,cell_area_um2,1653.17
+rxbuf_lane_eco,core_area_um2,2837.53
+rxbuf_lane_eco,die_area_um2,2837.53
+rxbuf_lane_eco,excepted_endpoints,308
+rxbuf_lane_eco,exceptions,14
+rxbuf_lane_eco,hold_slack_ns,0.004791
+rxbuf_lane_eco,max_delays_ns,1.2412
+rxbuf_lane_eco,period_ns,0.9412
+rxbuf_lane_eco,power_mw,2.86049
+rxbuf_lane_eco,setup_slack_ns,0.154926
+rxbuf_lane_eco,synth_cells,8365
+rxbuf_lane_eco,timed_endpoints,10770
+rxbuf_lane_eco,wire_length_um,58680
