@@ -442,6 +442,50 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 0 router, DRC and LVS passed
      - 22,550 placed, 51.94%; 17 added, 9 removed
      - `Release 1.1 ECO`_
+   * - lane-release-2
+     - 89691ee (v1.1), clean checkout
+     - rxbuf_lane
+     - release sign-off, PASS (28 passed)
+     - +154.9
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 1.1 ECO`_
+   * - lane-eco-release-1
+     - 89691ee (v1.1), clean checkout
+     - rxbuf_lane_eco
+     - release sign-off, PASS (29 passed)
+     - +154.9
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 1.1 ECO`_
+   * - top-release-2
+     - 89691ee (v1.1), clean checkout
+     - rxbuf
+     - release sign-off, PASS (30 passed)
+     - +46.2
+     - 0
+     - +2.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 1.1 ECO`_
+   * - top-eco-release-1
+     - 89691ee (v1.1), clean checkout
+     - rxbuf_eco
+     - release sign-off, PASS (31 passed)
+     - +46.2
+     - 0
+     - +2.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 1.1 ECO`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -165,12 +165,17 @@ Known weaknesses of the checks and the specification:
 
 ## Releases
 
-Release 1.1 is tagged `v1.1`. Its commit changes only documents and run
-records against commit 33256ee, whose clean checkout gave the figures above,
-so no stage is rebuilt for it. The release bars (`signoff run
-signoff/NAME.toml --release` for all four configurations) and `make handoff`
-run on a checkout of the tagged commit, and their results are recorded in the
-commit after it.
+Release 1.1 is commit 89691ee, tagged `v1.1`. It changes only documents and
+run records against commit 33256ee, whose clean checkout gave the figures
+above, so no stage was rebuilt for it. On a checkout of 89691ee,
+`signoff run signoff/NAME.toml --release` gave `SIGNOFF PASS` for all four
+configurations: `rxbuf_lane` 28 passed (lane-release-2), `rxbuf_lane_eco` 29
+(lane-eco-release-1), `rxbuf` 30 (top-release-2) and `rxbuf_eco` 31
+(top-eco-release-1), the levels, frozen and record checks among them. `make
+handoff` on the same checkout gathered the 1.1 views, 22 files, with a
+manifest naming commit 89691ee and a clean work tree. The verdict lines are in
+`runs/excerpts/release_1_1.txt`. No release bar is open; the one pending row
+(`sram_power`) is an own item that sign-off does not judge.
 
 Release 1.0 is commit 0303d40, tagged `v1.0`. A clean checkout of commit
 327644e ran `make signoff SIGNOFF_ARGS=--record` (lane-signoff-6,
