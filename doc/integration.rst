@@ -508,7 +508,7 @@ Release 1.0
 
 ``make handoff-1.0`` gathers release 1.0 in ``build/handoff`` exactly as it
 was handed off: the router's own SPEF, views written from it, and the
-project's constraints, which source the sign-off helper.
+project's constraints, which source a Tcl file of the sign-off installation.
 
 View check
 ----------
