@@ -2,27 +2,35 @@
 
 # Release
 # RELEASE=1.1 runs the own checks, reports and power table on the ECO layouts
-# and the patched source, with results in folders of their own. The level
-# folders may be set elsewhere, to run release 1.1 on stand-in layouts.
+# and the patched source, with results in folders of their own. RELEASE=2.0
+# runs them on the speed grade: its top, the release 1.1 lane as laid out, the
+# same patched source and the grade's constraints. The level folders may be
+# set elsewhere, to run a release on stand-in layouts.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 release_level :=
+release_lane_level :=
 release_output :=
 else ifeq ($(RELEASE),1.1)
 release_level := _eco
+release_lane_level := _eco
 release_output := _1.1
+else ifeq ($(RELEASE),2.0)
+release_level := _1200mhz
+release_lane_level := _eco
+release_output := _2.0
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 RELEASE_TOP_DIR ?= $(BUILD)/rxbuf$(release_level)
-RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_level)
+RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
 
 # Name each release 1.0 file that a release 1.1 run reads, links followed
 # $(call release_warn,WHAT,FILES)
 release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
     rtl tb sim model doc
-release_warn = $(if $(filter 1.1,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
-    $(sort $(realpath $(2)))),$(warning $(1): release 1.1 reads $(file), a release 1.0 file)))
+release_warn = $(if $(filter 1.1 2.0,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+    $(sort $(realpath $(2)))),$(warning $(1): release $(RELEASE) reads $(file), a release 1.0 file)))
 
 CHECK_BUILD ?= $(BUILD)/checks$(release_output)
 CHECK_THREADS ?= 4
@@ -43,10 +51,10 @@ $(error CHECK_BUILD is empty)
 endif
 
 # Sources of the release
-# Release 1.1 simulates a copy of the patched source taken at the start of the
-# run, because make eco-source lays the patched tree anew while a long run may
-# still read it. Its design lists name files of that tree.
-ifeq ($(RELEASE),1.1)
+# Releases 1.1 and 2.0 simulate a copy of the patched source taken at the
+# start of the run, because make eco-source lays the patched tree anew while a
+# long run may still read it. Their design lists name files of that tree.
+ifneq ($(filter 1.1 2.0,$(RELEASE)),)
 RELEASE_SOURCE ?= $(BUILD)/eco/source
 check_source := $(CHECK_BUILD)/source
 check_source_copy := $(check_source)/applied.txt

@@ -21,7 +21,11 @@ POWER_TOP_LAYOUT ?= $(RELEASE_TOP_DIR)/final.odb
 POWER_TOP_SPEF ?= $(RELEASE_TOP_DIR)/final.spef
 POWER_LANE_LAYOUT ?= $(RELEASE_LANE_DIR)/final.odb
 POWER_LANE_SPEF ?= $(RELEASE_LANE_DIR)/final.spef
-POWER_LANE_LIB ?= $(RELEASE_LANE_DIR)/views/rxbuf_lane_ss.lib
+POWER_LANE_LIB ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/rxbuf_lane_1200mhz,$(RELEASE_LANE_DIR))/views/rxbuf_lane_ss.lib
+# The activity run's log names the core_clk period that the workload ran at,
+# which the table sets against the release's period.
+POWER_ACTIVITY_LOG ?= $(POWER_TOP_SIGNOFF)/activity/run.log
+POWER_PERIOD_PS ?= $(if $(filter 2.0,$(RELEASE)),$(GRADE_PERIOD_PS),941.2)
 POWER_TOP_ACTIVITY ?= $(POWER_TOP_SIGNOFF)/activity/activity.tcl
 POWER_LANE_ACTIVITY ?= $(POWER_LANE_SIGNOFF)/activity/activity.tcl
 power_inputs_rxbuf = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_LANE_LIB) $(POWER_TOP_ACTIVITY)
@@ -68,4 +72,5 @@ power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/powe
 	  --signoff-top $(POWER_TOP_SIGNOFF)/report.json --signoff-lane $(POWER_LANE_SIGNOFF)/report.json \
 	  --signoff-instances $(POWER_TOP_SIGNOFF)/power/instances.tsv --limits $(POWER_LIMITS) \
 	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv \
+	  --activity-log $(POWER_ACTIVITY_LOG) --period-ps $(POWER_PERIOD_PS) \
 	  $(if $(POWER_SOURCE),--source '$(POWER_SOURCE)')

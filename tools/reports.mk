@@ -7,7 +7,7 @@ REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
 REPORT_CLOCKS ?= propagated
 REPORT_THREADS ?= 4
-REPORT_FLAT_SDC ?= constraints/rxbuf_flat.sdc
+REPORT_FLAT_SDC ?= $(if $(filter 2.0,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 REPORT_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
@@ -46,13 +46,21 @@ REPORT_TOP_NETLIST ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).v
 REPORT_LANE_NETLIST ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).v
 endif
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-# The ECO stage writes its own extraction, made as sign-off extracts, so
-# release 1.1 reads that one and extracts nothing here.
+# The release rules (make release-spef) write their own extraction, made as
+# sign-off extracts, so releases 1.1 and 2.0 read that one and extract nothing
+# here. Release 2.0's lane is that of release 1.1, extracted into the grade's
+# lane folder.
 ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-1.1)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ff ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
+report_made_spefs :=
+else ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-2.0)
+REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ss ?= $(BUILD)/rxbuf_lane_1200mhz/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ff ?= $(BUILD)/rxbuf_lane_1200mhz/$(REPORT_STAGE).spef
 report_made_spefs :=
 else ifeq ($(REPORT_PARASITICS),extracted)
 REPORT_TOP_SPEF_ss ?= $(REPORT_EXTRACT_DIR)/rxbuf.spef
@@ -86,7 +94,7 @@ report_corner = $(subst ss,SS,$(subst ff,FF,$(1)))
 report_flat_inputs = $(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) $(REPORT_TOP_SPEF_$(1)) \
     $(REPORT_LANE_SPEF_$(1)) $(REPORT_FLAT_SDC)
 report_flat_files = $(foreach corner,$(REPORT_CORNERS),\
-    $(addprefix $(REPORT_BUILD)/flat/$(corner)/,summary.txt timing.rpt sinks.tsv gates.tsv pairs.tsv))
+    $(addprefix $(REPORT_BUILD)/flat/$(corner)/,summary.txt timing.rpt sinks.tsv gates.tsv pairs.tsv crossings.tsv))
 report_region_limits = --max-insertion $(REPORT_MAX_INSERTION_PS) --max-skew $(REPORT_MAX_SKEW_PS) \
     --max-pair-skew $(REPORT_MAX_PAIR_SKEW_PS) --min-gated $(REPORT_MIN_GATED_PCT)
 
@@ -133,8 +141,9 @@ $(REPORT_BUILD)/estimate/%.spef $(REPORT_BUILD)/estimate/%.v &: $(REPORT_BUILD)/
 
 # Flat timing, one session a corner
 $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BUILD)/flat/%/sinks.tsv \
-    $(REPORT_BUILD)/flat/%/gates.tsv $(REPORT_BUILD)/flat/%/pairs.tsv &: $(REPORT_BUILD)/stamps/flat_%.stamp \
-    scripts/flat_timing.tcl scripts/clock_sinks.tcl flow/settings.tcl
+    $(REPORT_BUILD)/flat/%/gates.tsv $(REPORT_BUILD)/flat/%/pairs.tsv $(REPORT_BUILD)/flat/%/crossings.tsv &: \
+    $(REPORT_BUILD)/stamps/flat_%.stamp scripts/flat_timing.tcl scripts/clock_sinks.tcl scripts/crossing_groups.tcl \
+    flow/settings.tcl
 	@echo "reports: flat timing at $(call report_corner,$*) with $(REPORT_CLOCKS) clocks"
 	@mkdir -p $(@D)
 	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call report_corner,$*) CLOCK_MODE=$(REPORT_CLOCKS) \
@@ -170,10 +179,14 @@ flat-timing: $(report_flat_files)
 # REPORT_SOURCE names the run and commit of the layouts on the page.
 REPORT_REGION_DOC ?= $(if $(release_output),,doc/region_table.rst)
 REPORT_SOURCE ?=
-region-table: $(report_flat_files)
+# Release 2.0 keeps the trees below the gates of release 1.1, so no region's
+# gate-to-leaf latency may exceed that of the release 1.1 table.
+REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv)
+region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits) \
-	  $(if $(REPORT_SOURCE),--source '$(REPORT_SOURCE)')
+	  $(if $(REPORT_SOURCE),--source '$(REPORT_SOURCE)') \
+	  $(if $(REPORT_LATENCY_REFERENCE),--latency-reference $(REPORT_LATENCY_REFERENCE))
 
 layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
@@ -238,6 +251,18 @@ report-probes: $(report_flat_files)
 	$(call report_probe,skew_limit,FAIL late skew all,\
 	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/probes/skew_limit/table $(report_region_limits) --max-skew -1)
+	@# A reference table whose B1 gate-to-leaf latency at SS is 1 ps shorter
+	@mkdir -p $(REPORT_BUILD)/probes/latency_reference
+	@python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --out $(REPORT_BUILD)/probes/latency_reference/own $(report_region_limits) > /dev/null
+	@python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); column = rows[0].index("SS gate-to-leaf latency (ps)"); \
+	  row = next(row for row in rows if row[0] == "B1"); row[column] = f"{float(row[column]) - 1:.1f}"; \
+	  csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \
+	  $(REPORT_BUILD)/probes/latency_reference/own.csv $(REPORT_BUILD)/probes/latency_reference/reference.csv
+	$(call report_probe,latency_reference,FAIL gate-to-leaf latency B1,\
+	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --out $(REPORT_BUILD)/probes/latency_reference/table $(report_region_limits) \
+	  --latency-reference $(REPORT_BUILD)/probes/latency_reference/reference.csv)
 	$(call report_flat_copy,unparsed_line)
 	@echo "u_lane0/u_fifo.read_gray[0]/CLK core_clk L0 flop 12.0" >> $(REPORT_BUILD)/probes/unparsed_line/ff/sinks.tsv
 	$(call report_probe,unparsed_line,unparsed line,$(call report_region_probe,unparsed_line))

@@ -29,6 +29,23 @@ top-views: $(TOP_VIEWS)
 # sdc/. Both default to the ECO stage's folders. To try the rules on other
 # layouts, such as those of release 1.0, point LANE_DIR and TOP_DIR at them
 # and the outputs elsewhere.
+#
+# Release 2.0 (RELEASE=2.0) reads the release 1.1 lane as laid out and the
+# speed grade's top, and writes the lane's views, the parasitics and the
+# hand-off constraints of the grade's constraints into folders of its own.
+# The grade's constraints take core_clk's period from CORE_PERIOD_PS, which
+# the grade's sign-off configuration sets (GRADE_PERIOD_PS in the Makefile).
+ifeq ($(RELEASE),2.0)
+LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
+LANE_OUT ?= $(BUILD)/rxbuf_lane_1200mhz
+TOP_DIR ?= $(BUILD)/rxbuf_1200mhz
+RELEASE_CONSTRAINTS := constraints/grade
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else
+RELEASE_CONSTRAINTS := constraints
+endif
+# A mode's constraints of the release; the grade keeps the shift mode's.
+release_sdc = $(firstword $(wildcard $(RELEASE_CONSTRAINTS)/$(1)_$(2).sdc) constraints/$(1)_$(2).sdc)
 LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
 TOP_DIR ?= $(BUILD)/rxbuf_eco
 LANE_OUT ?= $(LANE_DIR)
@@ -65,8 +82,8 @@ RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1
 
 # The ECO stage builds the layouts in its own folders. Layouts anywhere else
 # are only read, so no rule of the 1.0 flow runs for them.
-release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco),$(abspath $(2))),$(2)/final.odb)
-release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco),$(abspath $(2))),$(2)/final.gds)
+release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz),$(abspath $(2))),$(2)/final.odb)
+release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz),$(abspath $(2))),$(2)/final.gds)
 
 # Input stamps
 # $(call release_stamp,FILES,WORDS)
@@ -117,11 +134,11 @@ $(TOP_OUT)/final.spef: $(TOP_OUT)/extract.stamp
 # runs in a session folder of links: the layout, the extracted SPEF, the views
 # folder and, for the top, the lane's output folder.
 $(LANE_OUT)/views.stamp: flow/abstract.tcl flow/rxbuf_lane.tcl $(LAYOUT_COMMON) \
-    constraints/rxbuf_lane_views.sdc constraints/rxbuf_lane_func.sdc FORCE
+    $(call release_sdc,rxbuf_lane,views) $(call release_sdc,rxbuf_lane,func) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(TOP_OUT)/views.stamp: flow/top_views.tcl flow/abstract.tcl flow/rxbuf.tcl $(LAYOUT_COMMON) \
-    constraints/rxbuf_views.sdc constraints/rxbuf_func.sdc FORCE
+    $(call release_sdc,rxbuf,views) $(call release_sdc,rxbuf,func) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 # $(call release_views,LEVEL,SCRIPT,CORNER,LAYOUT FOLDER,OUTPUT FOLDER)
@@ -133,7 +150,8 @@ define release_views
 @ln -sfn $(abspath $(5)/views) $(5)/session/$(1)/views
 $(if $(filter rxbuf,$(1)),@ln -sfn $(abspath $(LANE_OUT)) $(5)/session/rxbuf_lane)
 cd $(5)/session/$(1) && DESIGN_NAME=$(1) RESULTS_DIR=$(abspath $(5)/session/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
-  CORNER=$(call uppercase,$(3)) $(LAYPNR) -threads $(RELEASE_THREADS) -no_splash -exit -log ../views_$(3).log \
+  CORNER=$(call uppercase,$(3)) VIEWS_SDC=$(abspath $(call release_sdc,$(1),views)) \
+  $(LAYPNR) -threads $(RELEASE_THREADS) -no_splash -exit -log ../views_$(3).log \
   $(abspath $(2)) > /dev/null || { tail -n 20 $(abspath $(5))/session/views_$(3).log; exit 1; }
 @grep -h '^Wrote\|^Abstract:' $(5)/session/views_$(3).log
 endef
@@ -157,7 +175,7 @@ define correct_view_setup
 @mv -f $(4)/views/$(1)_$(2).lib $(4)/views/written/$(1)_$(2).lib
 cd $(4)/session && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(call uppercase,$(2)) \
   NETLIST=$(abspath $(3)/final.v) SPEF=$(abspath $(4)/final.spef) BLOCK_LIBS='$(abspath $(5))' \
-  FUNC_SDC=$(abspath constraints/$(1)_func.sdc) OUT=$(abspath $(4)/views/written/$(1)_$(2)_wires.tsv) \
+  FUNC_SDC=$(abspath $(call release_sdc,$(1),func)) OUT=$(abspath $(4)/views/written/$(1)_$(2)_wires.tsv) \
   SLEWS="$$(python3 $(abspath scripts/correct_view_setup.py) slews --lib $(abspath $(4)/views/written/$(1)_$(2).lib))" \
   $(LAYPNR) -threads $(RELEASE_THREADS) -no_splash -exit -log port_wires_$(2).log \
   $(abspath scripts/port_wire_delays.tcl) > /dev/null || { tail -n 20 $(abspath $(4))/session/port_wires_$(2).log; exit 1; }
@@ -208,12 +226,12 @@ cd $(dir $(4)) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call uppercase,$(2)) $(c
 endef
 
 define handoff_sdc_rules
-$(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc: $(call routed_inputs_$(1),$(3)) constraints/$(1)_$(2).sdc \
+$(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc: $(call routed_inputs_$(1),$(3)) $(call release_sdc,$(1),$(2)) \
     scripts/write_handoff_sdc.tcl $(routed_scripts)
 	@echo "handoff sdc: $(1) $(2) at $(call uppercase,$(3))"
 	@mkdir -p $$(@D)
 	$$(call timer_run,$(1),$(3),scripts/write_handoff_sdc.tcl,$$(@D)/write_$(2)_$(3).log,\
-	  MODE=$(2) MODE_SDC=$(abspath constraints/$(1)_$(2).sdc) SDC_OUT=$$(abspath $$@))
+	  MODE=$(2) MODE_SDC=$(abspath $(call release_sdc,$(1),$(2))) SDC_OUT=$$(abspath $$@))
 	@grep -h '^handoff sdc:' $$(@D)/write_$(2)_$(3).log
 
 endef
@@ -221,11 +239,11 @@ endef
 # $(call handoff_check_rules,LEVEL,MODE,CORNER)
 define handoff_check_rules
 $(release_out_$(1))/sdc/check/$(2)_$(3)_original.tsv: $(call routed_inputs_$(1),$(3)) \
-    constraints/$(1)_$(2).sdc scripts/check_handoff_sdc.tcl $(routed_scripts)
-	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with constraints/$(1)_$(2).sdc"
+    $(call release_sdc,$(1),$(2)) scripts/check_handoff_sdc.tcl $(routed_scripts)
+	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with $(call release_sdc,$(1),$(2))"
 	@mkdir -p $$(@D)
 	$$(call timer_run,$(1),$(3),scripts/check_handoff_sdc.tcl,$$(basename $$@).log,\
-	  MODE_SDC=$(abspath constraints/$(1)_$(2).sdc) TIMER_OUT=$$(abspath $$@))
+	  MODE_SDC=$(abspath $(call release_sdc,$(1),$(2))) TIMER_OUT=$$(abspath $$@))
 
 $(release_out_$(1))/sdc/check/$(2)_$(3)_written.tsv: $(call routed_inputs_$(1),$(3)) \
     $(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc scripts/check_handoff_sdc.tcl $(routed_scripts)
@@ -270,7 +288,7 @@ netlist_rxbuf_lane := $(LANE_DIR)/final.v
 
 # $(call view_check_command,LEVEL,CORNER,SOURCE,OUTPUT,ENVIRONMENT)
 view_check_command = cd $(dir $(4)) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(call uppercase,$(2)) \
-  SOURCE=$(3) FUNC_SDC=$(abspath constraints/$(1)_func.sdc) PORTS_OUT=$(abspath $(4)) $(5) \
+  SOURCE=$(3) FUNC_SDC=$(abspath $(call release_sdc,$(1),func)) PORTS_OUT=$(abspath $(4)) $(5) \
   $(LAYPNR) -threads $(VIEW_CHECK_THREADS) -no_splash -exit -log $(basename $(notdir $(4))).log \
   $(abspath scripts/check_views.tcl)
 
@@ -285,14 +303,14 @@ $(VIEW_CHECK)/$(1)/$(2)/ends.tsv: $(call view_lib_$(1),$(2)) scripts/check_views
 	@mkdir -p $$(@D)
 	python3 scripts/check_views.py ends --lib $$< --out $$@
 
-$(VIEW_CHECK)/$(1)/$(2)_flat.tsv: $(flat_inputs_$(1)) $(VIEW_CHECK)/$(1)/$(2)/ends.tsv constraints/$(1)_func.sdc \
+$(VIEW_CHECK)/$(1)/$(2)_flat.tsv: $(flat_inputs_$(1)) $(VIEW_CHECK)/$(1)/$(2)/ends.tsv $(call release_sdc,$(1),func) \
     scripts/check_views.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	$$(call view_check_command,$(1),$(2),flat,$$@,NETLISTS='$(abspath $(flat_netlists_$(1)))' \
 	  $(flat_spef_$(1)) ENDS=$(abspath $(VIEW_CHECK)/$(1)/$(2)/ends.tsv))
 
 $(VIEW_CHECK)/$(1)/$(2)_view.tsv: $(call view_lib_$(1),$(2)) $(VIEW_CHECK)/$(1)/wrapper.v $(VIEW_CHECK)/$(1)/$(2)/ends.tsv \
-    constraints/$(1)_func.sdc scripts/check_views.tcl flow/settings.tcl
+    $(call release_sdc,$(1),func) scripts/check_views.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	$$(call view_check_command,$(1),$(2),view,$$@,VIEW=$(abspath $(call view_lib_$(1),$(2))) \
 	  WRAPPER=$(abspath $(VIEW_CHECK)/$(1)/wrapper.v) ENDS=$(abspath $(VIEW_CHECK)/$(1)/$(2)/ends.tsv))

@@ -1,0 +1,78 @@
+# Release 2.0, the 1.2 GHz speed grade: the timing ECO stage of the top
+#
+# The grade's lane is the release 1.1 lane as laid out. Its views are written
+# again from the grade's constraints by the release rules (tools/views.mk,
+# RELEASE=2.0) into $(BUILD)/rxbuf_lane_1200mhz. The grade's top starts from
+# the routed release 1.1 top and runs flow/grade_eco.tcl, whose routed repair
+# is the layout tool's own (tools/routed_repair.tcl).
+GRADE_LEVELS := rxbuf_lane_1200mhz rxbuf_1200mhz
+GRADE_THREADS ?= $(LAYOUT_THREADS)
+GRADE_TOP := $(BUILD)/rxbuf_1200mhz
+GRADE_LANE_OUT := $(BUILD)/rxbuf_lane_1200mhz
+GRADE_LANE_VIEWS := $(GRADE_LANE_OUT)/views/rxbuf_lane.lef \
+    $(foreach corner,ss tt ff,$(GRADE_LANE_OUT)/views/rxbuf_lane_$(corner).lib)
+
+$(GRADE_TOP)/eco.stamp: flow/grade_eco.tcl flow/grade.tcl tools/routed_repair.tcl flow/rxbuf.tcl $(LAYOUT_COMMON) \
+    constraints/grade/rxbuf_flow.sdc constraints/grade/rxbuf_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(GRADE_THREADS) corners=$(REPAIR_CORNERS) period=$(GRADE_PERIOD_PS))
+
+# The lane's views of the grade come from a make run of release 2.0, which
+# knows their folders; the ECO stage itself only reads them.
+ifeq ($(RELEASE),2.0)
+$(GRADE_TOP)/final.odb $(GRADE_TOP)/final.def $(GRADE_TOP)/final.v &: $(BUILD)/rxbuf_eco/final.odb \
+    $(GRADE_TOP)/eco.stamp $(GRADE_LANE_VIEWS)
+	@echo "grade eco: rxbuf at core_clk $(GRADE_PERIOD_PS) ps from $(BUILD)/rxbuf_eco/final.odb"
+	cd $(GRADE_TOP) && DESIGN_NAME=rxbuf RESULTS_DIR=$(abspath $(GRADE_TOP)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CORNERS='$(REPAIR_CORNERS)' CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	  ECO_START=$(abspath $(BUILD)/rxbuf_eco/final.odb) ECO_BLOCK_DIR=$(abspath $(GRADE_LANE_OUT)) \
+	  ROUTED_REPAIR_HOOK=$(abspath tools/routed_repair.tcl) \
+	  $(LAYPNR) -threads $(GRADE_THREADS) -no_splash -exit -log grade_eco.log $(abspath flow/grade_eco.tcl) \
+	  > /dev/null || { tail -n 20 $(GRADE_TOP)/grade_eco.log; exit 1; }
+	@grep -h '^grade eco:' $(GRADE_TOP)/grade_eco.log
+endif
+
+# Late endpoints of a release's top by path class, for the run records
+# PATHS_OUT names the table; SLACK_MAX_PS the slack under which an endpoint
+# is listed. TOP_DIR and TOP_OUT may name another layout, such as the release
+# 1.1 top, to time it with the grade's constraints.
+PATHS_OUT ?= $(TOP_OUT)/late_paths_ss.tsv
+SLACK_MAX_PS ?= 50
+.PHONY: late-paths
+late-paths: $(call routed_inputs_rxbuf,ss) scripts/late_paths.tcl $(routed_scripts)
+	@mkdir -p $(dir $(PATHS_OUT))
+	$(call timer_run,rxbuf,ss,scripts/late_paths.tcl,$(basename $(PATHS_OUT)).log,\
+	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) PATHS_OUT=$(abspath $(PATHS_OUT)) SLACK_MAX_PS=$(SLACK_MAX_PS))
+	@grep -h '^late paths:' $(basename $(PATHS_OUT)).log
+	python3 scripts/path_classes.py "$(notdir $(TOP_DIR))=$(PATHS_OUT)"
+
+# Worst slack of the crossing paths at each level, for the lane budgets
+.PHONY: port-split
+# The flat slack of each group comes from the release's flat timing (make
+# flat-timing RELEASE=2.0).
+SPLIT_FLAT ?= $(REPORT_BUILD)/flat/ss/crossings.tsv
+port-split: $(call routed_inputs_rxbuf,ss) $(call routed_inputs_rxbuf_lane,ss) $(SPLIT_FLAT) \
+    scripts/port_split.tcl scripts/crossing_groups.tcl scripts/port_split.py $(routed_scripts)
+	@mkdir -p $(TOP_OUT)/split
+	$(call timer_run,rxbuf_lane,ss,scripts/port_split.tcl,$(TOP_OUT)/split/rxbuf_lane_ss.log,\
+	  MODE_SDC=$(abspath $(call release_sdc,rxbuf_lane,func)) SPLIT_OUT=$(abspath $(TOP_OUT)/split/rxbuf_lane_ss.tsv))
+	$(call timer_run,rxbuf,ss,scripts/port_split.tcl,$(TOP_OUT)/split/rxbuf_ss.log,\
+	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) SPLIT_OUT=$(abspath $(TOP_OUT)/split/rxbuf_ss.tsv))
+	python3 scripts/port_split.py --lane $(TOP_OUT)/split/rxbuf_lane_ss.tsv --top $(TOP_OUT)/split/rxbuf_ss.tsv --flat $(SPLIT_FLAT) \
+	  --lane-sdc $(call release_sdc,rxbuf_lane,func) --period-ps $(CORE_PERIOD_PS) \
+	  --uncertainty-ps $$(python3 -c 'print(f"{0.03 * $(CORE_PERIOD_PS):.2f}")') --out $(TOP_OUT)/split/split.txt
+
+# The split check must fail where the top takes more than its budget: the
+# lane's slack on the read words is raised above the top's in a copy.
+.PHONY: port-split-probe
+port-split-probe: port-split
+	@mkdir -p $(TOP_OUT)/split/probe
+	@awk -F'\t' -v OFS='\t' '$$1 == "rd_pair_data" { $$4 = 1000 } { print }' $(TOP_OUT)/split/rxbuf_lane_ss.tsv \
+	  > $(TOP_OUT)/split/probe/rxbuf_lane_ss.tsv
+	@if python3 scripts/port_split.py --lane $(TOP_OUT)/split/probe/rxbuf_lane_ss.tsv --top $(TOP_OUT)/split/rxbuf_ss.tsv --flat $(SPLIT_FLAT) \
+	    --lane-sdc $(call release_sdc,rxbuf_lane,func) --period-ps $(CORE_PERIOD_PS) \
+	    --uncertainty-ps $$(python3 -c 'print(f"{0.03 * $(CORE_PERIOD_PS):.2f}")') \
+	    --out $(TOP_OUT)/split/probe/split.txt > $(TOP_OUT)/split/probe/output.txt 2>&1; then \
+	  echo "probe split_budget: the check passed, so it is blind to this fault"; exit 1; fi
+	@grep -m 1 "FAIL rd_pair_data: the top uses" $(TOP_OUT)/split/probe/output.txt \
+	  || { tail -n 5 $(TOP_OUT)/split/probe/output.txt; echo "probe split_budget: failed for another reason"; exit 1; }
+	@echo "probe split_budget: failed as expected"
