@@ -36,6 +36,19 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ renewed"; fi
 endef
 
+# Release 2.0, the 1.2 GHz speed grade
+# The grade's one setting is core_clk's period, a mode variable of its
+# sign-off configurations; the layout and the own checks read it from there.
+grade_period = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+    print(*[mode["vars"]["CORE_PERIOD_PS"] for mode in modes if mode["name"] == "func"])' signoff/$(1).toml)
+GRADE_PERIOD_PS := $(call grade_period,rxbuf_1200mhz)
+ifneq ($(GRADE_PERIOD_PS),$(call grade_period,rxbuf_lane_1200mhz))
+$(error the grade's configurations give different periods: $(GRADE_PERIOD_PS) and $(call grade_period,rxbuf_lane_1200mhz))
+endif
+ifeq ($(words $(GRADE_PERIOD_PS)),0)
+$(error signoff/rxbuf_1200mhz.toml gives no CORE_PERIOD_PS in its func mode)
+endif
+
 include tools/tools.mk
 
 ifneq ($(wildcard tools/layout.mk),)
@@ -83,6 +96,8 @@ $(ECO_SOURCE)/applied.txt: $(BUILD)/eco/source.stamp
 eco-source: $(ECO_SOURCE)/applied.txt
 
 include tools/eco.mk
+
+include tools/grade.mk
 
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
@@ -156,6 +171,24 @@ $(BUILD)/%_eco/eco.png: $(BUILD)/%_eco/final.odb $(BUILD)/%/final.odb scripts/ec
 .PHONY: eco-pictures
 eco-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/eco.png)
 
+# The speed grade's top merges the release 1.1 lane's layout under the lane
+# view of the grade.
+$(BUILD)/rxbuf_1200mhz/final.gds: $(BUILD)/rxbuf_1200mhz/final.odb flow/gds.py \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_1200mhz/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_eco/final.gds
+	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_1200mhz/views/rxbuf_lane.lef)' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_eco/final.gds)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_1200mhz/final.def $@
+
+# The grade's layouts are made in a run of release 2.0, whose rules know the
+# folders of the grade's lane views. The lane is the release 1.1 lane as laid
+# out, with views of the grade's constraints.
+.PHONY: layout-rxbuf_lane_1200mhz layout-rxbuf_1200mhz
+layout-rxbuf_lane_1200mhz: layout-rxbuf_lane_eco
+	@$(MAKE) --no-print-directory RELEASE=2.0 lane-views-release
+layout-rxbuf_1200mhz: layout-rxbuf_lane_1200mhz layout-rxbuf_eco
+	@$(MAKE) --no-print-directory RELEASE=2.0 $(BUILD)/rxbuf_1200mhz/final.gds
+
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
 # of both modes, for each level, with a manifest of the files and the commit.
@@ -178,27 +211,34 @@ define handoff_manifest
 @echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(1)/manifest.txt) files in $(1), listed in manifest.txt"
 endef
 
-# Release 1.1 comes from the folders that tools/views.mk names (LANE_DIR,
-# TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the extracted SPEF, the views
-# and the written constraints). Its constraints stand alone and are checked
-# against the project's before they are gathered.
-RELEASE_HANDOFF ?= $(BUILD)/handoff_1.1
+# make handoff gathers release 2.0, the speed grade, and make handoff-1.1
+# release 1.1. Each comes from the folders that tools/views.mk names for its
+# release (LANE_DIR, TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the
+# extracted SPEF, the views and the written constraints). Their constraints
+# stand alone and are checked against the project's before they are gathered.
+.PHONY: handoff-1.1 handoff-release
+handoff:
+	@$(MAKE) --no-print-directory RELEASE=2.0 handoff-release
+handoff-1.1:
+	@$(MAKE) --no-print-directory RELEASE=1.1 handoff-release
+handoff_release = $(if $(filter 2.0,$(RELEASE)),2.0,1.1)
+RELEASE_HANDOFF ?= $(BUILD)/handoff_$(handoff_release)
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))
 handoff_files_rxbuf = $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_OUT)/final.spef $(RELEASE_TOP_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_OUT)/sdc/rxbuf_$(mode)_$(corner).sdc))
-handoff: $(RELEASE_LANE_VIEWS) $(RELEASE_TOP_VIEWS) $(LANE_OUT)/final.spef $(TOP_OUT)/final.spef $(RELEASE_SDCS) \
+handoff-release: $(RELEASE_LANE_VIEWS) $(RELEASE_TOP_VIEWS) $(LANE_OUT)/final.spef $(TOP_OUT)/final.spef $(RELEASE_SDCS) \
     $(call release_gds,rxbuf_lane,$(LANE_DIR)) $(call release_gds,rxbuf,$(TOP_DIR)) check-handoff-sdc
 	@for file in $(handoff_files_rxbuf_lane) $(handoff_files_rxbuf); do \
 	  test -f $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	@rm -rf $(RELEASE_HANDOFF) && mkdir -p $(RELEASE_HANDOFF)/rxbuf $(RELEASE_HANDOFF)/rxbuf_lane
-	@for level in $(LEVELS); do echo "handoff: $$level, release 1.1"; done
+	@for level in $(LEVELS); do echo "handoff: $$level, release $(handoff_release)"; done
 	@for file in $(handoff_files_rxbuf_lane); do \
 	  cp $$file $(RELEASE_HANDOFF)/rxbuf_lane/$$(basename $$file | sed 's/^final\./rxbuf_lane./'); done
 	@for file in $(handoff_files_rxbuf); do \
 	  cp $$file $(RELEASE_HANDOFF)/rxbuf/$$(basename $$file | sed 's/^final\./rxbuf./'); done
 	$(call handoff_manifest,$(RELEASE_HANDOFF),\
-	  echo "release 1.1 from $(LANE_DIR) and $(TOP_DIR)$(if $(filter-out $(LANE_DIR) $(TOP_DIR),$(LANE_OUT) $(TOP_OUT)), with views from $(LANE_OUT) and $(TOP_OUT))";)
+	  echo "release $(handoff_release) from $(LANE_DIR) and $(TOP_DIR)$(if $(filter-out $(LANE_DIR) $(TOP_DIR),$(LANE_OUT) $(TOP_OUT)), with views from $(LANE_OUT) and $(TOP_OUT))";)
 
 # Release 1.0 as it was handed off, with the router's own SPEF and the
 # project's constraints
@@ -219,11 +259,13 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # The full sign-off of every level of both releases, then the project's own
 # checks of each release. A failing check of one release does not stop the
 # other's.
-signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS),signoff-$(level))
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),signoff-$(level))
 	@status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) -k check-views check-handoff-sdc || status=1; \
+	$(MAKE) RELEASE=2.0 release-spef && $(MAKE) -k RELEASE=2.0 reports check-scan check-reset check-gate \
+	  check-views check-handoff-sdc || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
@@ -234,7 +276,8 @@ signoff-%: layout-%
 # The top's levels check reads the lane's own run.
 signoff-rxbuf: signoff-rxbuf_lane
 signoff-rxbuf_eco: signoff-rxbuf_lane_eco
-$(foreach level,$(ECO_LEVELS),signoff-$(level)): eco-source
+signoff-rxbuf_1200mhz: signoff-rxbuf_lane_1200mhz
+$(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
 test: test-bench test-bench-eco test-place test-equiv test-early test-floorplan test-gate

@@ -23,7 +23,12 @@ set sdc $results/abstract_$corner.sdc
 set copy [open $sdc w]
 # Use the views' constraints, which keep one functional clock on each clock
 # pin, so every check in the model stays related to the pin that clocks it.
-copy_without_drivers [file normalize $flow_dir/../constraints/${design}_views.sdc] $copy
+# VIEWS_SDC names another release's file of them.
+set views_sdc [file normalize $flow_dir/../constraints/${design}_views.sdc]
+if {[info exists ::env(VIEWS_SDC)]} {
+  set views_sdc $::env(VIEWS_SDC)
+}
+copy_without_drivers $views_sdc $copy
 close $copy
 read_sdc $sdc
 # Leave the OCV derate to the top, which applies it to the model's arcs.

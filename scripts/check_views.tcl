@@ -106,6 +106,11 @@ if {$source eq "view"} {
   }
 }
 
+# A speed grade's constraints take core_clk's period from CORE_PERIOD_PS.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 # Take the clocks and loads of the functional constraints
 # Derates, uncertainty and the drivers stay out, since the views carry none of
 # them. Clocks are kept apart, so each port is timed against its own clock.

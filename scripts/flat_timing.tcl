@@ -275,16 +275,28 @@ foreach side {max min} {
 }
 close $pair_file
 
-# Write the enable slack of each regional gate
+# Write the enable slack and the clock arrival of each regional gate
+# The gate's clock pin arrival, set against its leaves' arrivals, gives the
+# region's gate-to-leaf latency, which comes off the enable's setup slack.
 set gate_file [open gates.tsv w]
-puts $gate_file "region\tgate\tsetup_ps\thold_ps"
+puts $gate_file "region\tgate\tsetup_ps\thold_ps\tclock_early_ps\tclock_late_ps"
 foreach region [lsort [dict keys $::clock_gates]] {
   set gate [dict get $::clock_gates $region]
   set enable [get_pins $gate/ENA]
-  puts $gate_file [format "%s\t%s\t%.3f\t%.3f" $region $gate \
-    [get_property $enable slack_max] [get_property $enable slack_min]]
+  lassign [rise_latency [get_pins $gate/CLK] core_clk] gate_early gate_late
+  puts $gate_file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $region $gate \
+    [get_property $enable slack_max] [get_property $enable slack_min] $gate_early $gate_late]
 }
 close $gate_file
+
+# Write the worst slack through each group of lane ports
+# Flat timing sees the lane's inside with its derates, which the lane's view
+# leaves to the top, so the split of the crossing paths takes its path slack
+# from here.
+source $script_dir/crossing_groups.tcl
+write_crossings crossings.tsv "Crossing paths of the flat block at $corner, written by scripts/flat_timing.tcl" \
+  {apply {{patterns} {get_pins [lmap pattern $patterns {string cat u_lane*/ $pattern}]}}} \
+  {apply {{direction} {return -through}}}
 
 # Write the report
 puts "flat timing: writing timing.rpt"

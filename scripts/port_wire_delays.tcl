@@ -20,6 +20,11 @@ read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 read_spef $::env(SPEF)
 
+# A speed grade's constraints take core_clk's period from CORE_PERIOD_PS.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 # Take the clocks of the functional constraints
 set file [open $::env(FUNC_SDC)]
 foreach line [split [read $file] "\n"] {

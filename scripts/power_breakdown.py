@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import re
 import json
 import sys
 import tomllib
@@ -58,6 +59,20 @@ def list_table(header, rows):
     return "\n".join(lines) + "\n"
 
 
+def read_activity_clock(path):
+    # The core_clk period of the activity run, from its SIGNOFF clock line
+    if not path.is_file():
+        raise InputError(f"{path} not found")
+    periods = set()
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"SIGNOFF clock core_clk (\S+) (\d+)", line.strip())
+        if match:
+            periods.add(float(match.group(1)) * 1e3)
+    if len(periods) != 1:
+        raise InputError(f"{path} names {len(periods)} core_clk periods, not one")
+    return periods.pop()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power table of the block")
     parser.add_argument("--top", type=Path, required=True, help="the top's sums from power_breakdown.tcl")
@@ -70,6 +85,9 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="the table in reStructuredText")
     parser.add_argument("--csv", type=Path, required=True, help="the level breakdown as CSV")
     parser.add_argument("--source", default="", help="the runs and commit that the inputs come from")
+    parser.add_argument("--activity-log", type=Path, required=True,
+                        help="log of sign-off's activity run, which names the core_clk period that it ran")
+    parser.add_argument("--period-ps", type=float, required=True, help="the release's core_clk period")
     options = parser.parse_args()
 
     try:
@@ -82,6 +100,7 @@ def main():
         if not options.limits.is_file():
             raise InputError(f"{options.limits} not found")
         limits = tomllib.loads(options.limits.read_text())
+        activity_ps = read_activity_clock(options.activity_log)
     except (InputError, ValueError, KeyError) as error:
         print(f"power table: {error}")
         return 2
@@ -235,9 +254,33 @@ def main():
         "",
         list_table(saving_header, saving_table),
     ]
+    # Scale the dynamic power to the release's clock
+    ratio = activity_ps / options.period_ps
+    dynamic = total[0] + total[1]
+    text += [
+        "",
+        "Activity clock",
+        "--------------",
+        "",
+        f"The workload run that gives the activity clocks ``core_clk`` at {activity_ps:.1f} ps, as"
+        " sign-off's activity log records: the bench rounds each half period to an odd picosecond."
+        f" The release's period is {options.period_ps:.1f} ps, so the dynamic power of the"
+        f" ``core_clk`` domain scales by {ratio:.4f} at that clock. Scaling all of the block's"
+        " internal and switching power by it bounds the figure from above, since the front end and"
+        " the ring keep their own clocks.",
+        "",
+        list_table(["figure", "at the activity clock (mW)", "at the release's clock (mW)"], [
+            ["block, internal and switching", f"{dynamic:.3f}", f"{dynamic * ratio:.3f}"],
+            ["block, leakage", f"{total[2]:.3f}", f"{total[2]:.3f}"],
+            ["block, total", f"{total[3]:.3f}", f"{dynamic * ratio + total[2]:.3f}"],
+            ["sign-off's total of the top, all of it scaled", f"{top_signoff:.3f}", f"{top_signoff * ratio:.3f}"],
+        ]),
+    ]
     options.out.write_text("\n".join(text))
     print(f"power table: block {total[3]:.3f} mW, clock tree {tree_total:.3f} mW,"
           f" gates save {saved:.3f} mW in a skipped symbol")
+    print(f"power table: activity at {activity_ps:.1f} ps, release period {options.period_ps:.1f} ps,"
+          f" block {dynamic * ratio + total[2]:.3f} mW at the release's clock")
     print(f"power table: wrote {options.out} and {options.csv}")
     return 0
 

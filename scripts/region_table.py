@@ -13,7 +13,7 @@ GATED = REGIONS[:-1]
 KINDS = {"flop", "latch", "sram", "block"}
 CHECKS = ("setup", "hold")
 SINK_HEADER = ["pin", "clock", "region", "kind", "early_ps", "late_ps"]
-GATE_HEADER = ["region", "gate", "setup_ps", "hold_ps"]
+GATE_HEADER = ["region", "gate", "setup_ps", "hold_ps", "clock_early_ps", "clock_late_ps"]
 PAIR_HEADER = ["check", "launch", "capture", "crpr_ps", "skew_ps"]
 LIMITED_CLOCKS = {"core_clk", "fe_clk"}
 SRAM_COUNT = 16
@@ -119,9 +119,33 @@ def read_corner(folder):
     for row in read_table(gate_path, GATE_HEADER):
         if row["region"] not in GATED:
             raise InputError(f"{gate_path}: unknown region {row['region']}")
-        gates[row["region"]] = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"))
+        gates[row["region"]] = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"),
+                                number(gate_path, row, "clock_late_ps"))
     pairs = read_pairs(folder / "pairs.tsv", row_of)
     return rows, counts, gates, pairs, read_summary(folder / "summary.txt")
+
+
+def read_latencies(path):
+    # Gate-to-leaf latencies of another release's table, by region and corner
+    if not path.is_file():
+        raise InputError(f"{path} not found")
+    with path.open(newline="") as handle:
+        rows = list(csv.reader(handle))
+    columns = {"SS": "SS gate-to-leaf latency (ps)", "FF": "FF gate-to-leaf latency (ps)"}
+    if not rows or any(column not in rows[0] for column in columns.values()):
+        raise InputError(f"{path}: no gate-to-leaf latency columns")
+    found = {}
+    for row in rows[1:]:
+        if len(row) != len(rows[0]):
+            raise InputError(f"{path}: unparsed line: {','.join(row)}")
+        if row[0] not in GATED:
+            continue
+        for corner, column in columns.items():
+            try:
+                found[(row[0], corner)] = float(row[rows[0].index(column)])
+            except ValueError:
+                raise InputError(f"{path}: gate-to-leaf latency of {row[0]} at {corner} is not a number")
+    return found
 
 
 def spread(values):
@@ -162,7 +186,10 @@ def write_document(path, header, table, summary, notes):
         "the capture's early arrival, and hold pair skew is the capture's late arrival "
         "less the launch's early arrival. Both have the common-path pessimism of the "
         "path removed and are positive where they cost slack. Every insertion must "
-        "stay within its limit and every skew within its own, row by row.",
+        "stay within its limit and every skew within its own, row by row. The "
+        "gate-to-leaf latency of a gated row is the latest late arrival at its pins "
+        "less the late arrival at its gate's clock pin: every picosecond of it comes "
+        "off the enable's setup slack.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -188,6 +215,8 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True, help="late skew of a row, ps")
     parser.add_argument("--max-pair-skew", type=float, required=True, help="setup and hold pair skew, ps")
     parser.add_argument("--min-gated", type=float, required=True, help="share of core_clk flops behind a gate, %%")
+    parser.add_argument("--latency-reference", type=Path,
+                        help="region table (CSV) of a release whose gate-to-leaf latencies this one may not exceed")
     options = parser.parse_args()
 
     # Read both corners
@@ -227,7 +256,9 @@ def main():
     for corner in ("SS", "FF"):
         header += [f"{corner} insertion min (ps)", f"{corner} insertion max (ps)", f"{corner} late skew (ps)",
                    f"{corner} pair setup skew (ps)", f"{corner} pair hold skew (ps)"]
-    header += ["enable setup slack at SS (ps)", "enable hold slack at FF (ps)"]
+    header += ["enable setup slack at SS (ps)", "enable hold slack at FF (ps)",
+               "SS gate-to-leaf latency (ps)", "FF gate-to-leaf latency (ps)"]
+    latencies = {}
     table = []
     figures = []
     every = {"SS": [], "FF": []}
@@ -254,8 +285,12 @@ def main():
             line += [f"{setup_slack:.1f}", f"{hold_slack:.1f}"]
             figures += [(label, "SS", "enable setup slack", setup_slack, 0.0, ""),
                         (label, "FF", "enable hold slack", hold_slack, 0.0, "")]
+            for corner in ("SS", "FF"):
+                latency = max(corners[corner]["rows"][name]) - corners[corner]["gates"][name][3]
+                latencies[(name, corner)] = latency
+                line.append(f"{latency:.1f}")
         else:
-            line += ["", ""]
+            line += ["", "", "", ""]
         table.append(line)
     total = ["all core_clk and fe_clk", "", str(sum(int(row[2]) for row in table)),
              str(sum(int(row[3]) for row in table))]
@@ -268,7 +303,7 @@ def main():
         for check in CHECKS:
             figures.append(("all", corner, f"pair {check} skew", worst[check][0], options.max_pair_skew,
                             f" ({worst[check][1]} to {worst[check][2]})"))
-    table.append(total + ["", ""])
+    table.append(total + ["", "", "", ""])
 
     # Count the gated core_clk flops and SRAMs
     counts = corners["SS"]["counts"]
@@ -320,6 +355,21 @@ def main():
              f"{gated_srams} of {SRAM_COUNT}, all needed")):
         print(f"region table: {'ok' if good else 'FAIL':4} {what} {text}")
         failed |= not good
+    if options.latency_reference:
+        try:
+            reference = read_latencies(options.latency_reference)
+        except InputError as error:
+            print(f"region table: {error}")
+            return 2
+        for (name, corner), latency in sorted(latencies.items()):
+            if (name, corner) not in reference:
+                print(f"region table: {options.latency_reference} has no gate-to-leaf latency of {name} at {corner}")
+                return 2
+            bound = reference[(name, corner)]
+            good = round(latency, 1) <= round(bound, 1)
+            print(f"region table: {'ok' if good else 'FAIL':4} gate-to-leaf latency {name} {latency:.1f} ps at "
+                  f"{corner}, at most the reference's {bound:.1f} ps")
+            failed |= not good
     if modes["SS"] != "propagated":
         print(f"region table: FAIL the clocks were {modes['SS']}, so insertion and skew were not measured")
         return 1
