@@ -180,6 +180,17 @@ $(BUILD)/rxbuf_1200mhz/final.gds: $(BUILD)/rxbuf_1200mhz/final.odb flow/gds.py \
 	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_eco/final.gds)' \
 	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_1200mhz/final.def $@
 
+# Picture of the grade's timing ECO: the cells it added, swapped or resized,
+# over the whole top
+$(BUILD)/rxbuf_1200mhz/grade.png: $(BUILD)/rxbuf_1200mhz/final.def $(BUILD)/rxbuf_eco/final.def scripts/grade_picture.py
+	$(PYTHON_EXE) scripts/grade_picture.py --def $(BUILD)/rxbuf_1200mhz/final.def --start $(BUILD)/rxbuf_eco/final.def \
+	  --lef $(eco_picture_lefs) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_1200mhz/views/rxbuf_lane.lef \
+	  --out $@
+
+.PHONY: grade-picture
+grade-picture: layout-rxbuf_1200mhz
+	@$(MAKE) --no-print-directory RELEASE=2.0 $(BUILD)/rxbuf_1200mhz/grade.png
+
 # The grade's layouts are made in a run of release 2.0, whose rules know the
 # folders of the grade's lane views. The lane is the release 1.1 lane as laid
 # out, with views of the grade's constraints.

@@ -72,11 +72,14 @@ proc report_timing_state {title} {
 }
 
 # Keep the clock tree
-# Every net of a clock and every cell that drives one stays as it is, so
-# the trees below the gates keep their gate-to-leaf latency and no register
-# is clocked apart for slack.
+# Every net of a clock, every cell that drives one and every cell that it
+# clocks (registers, latches, clock gates, SRAMs and lanes) stays as it is
+# and where it is, so the trees keep their loads and wires, the trees below
+# the gates keep their gate-to-leaf latency, and no register is clocked apart
+# for slack. The cells are locked in place while the repair runs.
 set clock_cells [dict create]
 set kept_nets 0
+set drivers [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -84,14 +87,75 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   incr kept_nets
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      $inst setDoNotTouch 1
-      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+      dict set drivers [$inst getName] 1
+    }
+    if {[dict exists $clock_cells [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    dict set clock_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
     }
   }
 }
-puts "grade eco: kept $kept_nets clock nets and [dict size $clock_cells] cells that drive them"
+# The wires of each clock net, and the nets below the regional gates
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+    lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return [lsort $shapes]
+}
+proc nets_below {net} {
+  set found [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[nets_below [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+set clock_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_wires [$net getName] [wire_shapes $net]
+  }
+}
+set gated_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk ne "NULL"} {
+      foreach name [nets_below $gclk] {
+        dict set gated_nets $name [$inst getName]
+      }
+    }
+  }
+}
+puts "grade eco: [dict size $gated_nets] clock nets lie below the regional gates"
+puts "grade eco: kept $kept_nets clock nets, the [dict size $drivers] cells that drive them and\
+  [expr {[dict size $clock_cells] - [dict size $drivers]}] more that they clock, [dict size $clock_cells] in all"
 
 # Extract the wires and time on them
 proc time_extracted {name} {
@@ -118,18 +182,46 @@ source $::env(ROUTED_REPAIR_HOOK)
 routed_repair $grade_rounds $grade_setup_margin $grade_hold_margin $grade_moves
 connect_supplies
 
-# The clock tree must be the start's
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $clock_cells $name] && [dict get $clock_cells $name] ne [[$inst getMaster] getName]} {
-    error "grade eco: clock cell $name changed from [dict get $clock_cells $name] to [[$inst getMaster] getName]"
-  }
-}
-dict for {name master} $clock_cells {
-  if {[$block findInst $name] eq "NULL"} {
+# The clock tree must be the start's: every kept cell of the same master,
+# place and orientation, then free to move again as before
+dict for {name kept} $clock_cells {
+  lassign $kept master location orient status
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     error "grade eco: clock cell $name was removed"
   }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "grade eco: clock cell $name changed from $master to [[$inst getMaster] getName]"
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    error "grade eco: clock cell $name moved from $location to [$inst getLocation]"
+  }
+  $inst setPlacementStatus $status
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {![dict exists $clock_cells [[$iterm getInst] getName]]} {
+        error "grade eco: [[$iterm getInst] getName] joined clock net [$net getName]"
+      }
+    }
+  }
+}
+puts "grade eco: the [dict size $clock_cells] clock cells kept their masters and places"
+
+# The trees below the gates must keep every wire; a net above them that the
+# router took up again is named.
+set rerouted {}
+dict for {name shapes} $clock_wires {
+  if {[wire_shapes [$block findNet $name]] ne $shapes} {
+    if {[dict exists $gated_nets $name]} {
+      error "grade eco: clock net $name below [dict get $gated_nets $name] was routed again"
+    }
+    lappend rerouted $name
+  }
+}
+puts "grade eco: every clock net below the gates kept its wires;\
+  [llength $rerouted] above them routed again: [join $rerouted {, }]"
 
 # Fill the rows again
 filler_placement $fill_masters

@@ -217,6 +217,8 @@ def main():
     parser.add_argument("--min-gated", type=float, required=True, help="share of core_clk flops behind a gate, %%")
     parser.add_argument("--latency-reference", type=Path,
                         help="region table (CSV) of a release whose gate-to-leaf latencies this one may not exceed")
+    parser.add_argument("--latency-tolerance", type=float, default=0.0,
+                        help="ps by which a region's gate-to-leaf latency may exceed the reference's")
     options = parser.parse_args()
 
     # Read both corners
@@ -366,9 +368,10 @@ def main():
                 print(f"region table: {options.latency_reference} has no gate-to-leaf latency of {name} at {corner}")
                 return 2
             bound = reference[(name, corner)]
-            good = round(latency, 1) <= round(bound, 1)
+            good = round(latency, 1) <= round(bound + options.latency_tolerance, 1)
+            allowed = f" and {options.latency_tolerance:g} ps" if options.latency_tolerance else ""
             print(f"region table: {'ok' if good else 'FAIL':4} gate-to-leaf latency {name} {latency:.1f} ps at "
-                  f"{corner}, at most the reference's {bound:.1f} ps")
+                  f"{corner}, at most the reference's {bound:.1f} ps{allowed}")
             failed |= not good
     if modes["SS"] != "propagated":
         print(f"region table: FAIL the clocks were {modes['SS']}, so insertion and skew were not measured")

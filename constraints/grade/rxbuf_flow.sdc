@@ -38,3 +38,12 @@ set_input_delay {*}$scan_edge -add_delay -max 4000 $functional_inputs
 set_input_delay {*}$scan_edge -add_delay -min 0 $functional_inputs
 set_output_delay {*}$scan_edge -add_delay -max 4000 $functional_outputs
 set_output_delay {*}$scan_edge -add_delay -min 0 $functional_outputs
+
+# Lane views in the flow
+# A lane's view leaves the derates of the lane's inside, late data and early
+# clock, to the top, which applies none of them to the view's setup checks.
+# At 833.3 ps the top's paths into a lane read 14 to 25 ps better against the
+# views than in flat timing. The flow takes the lanes' checks 10% late, so
+# that the repair sees those paths about as flat timing does. Sign-off's
+# constraints carry no such derate.
+set_timing_derate -late -cell_check 1.10 [get_cells -filter "ref_name == rxbuf_lane" *]
