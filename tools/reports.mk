@@ -179,14 +179,20 @@ flat-timing: $(report_flat_files)
 # REPORT_SOURCE names the run and commit of the layouts on the page.
 REPORT_REGION_DOC ?= $(if $(release_output),,doc/region_table.rst)
 REPORT_SOURCE ?=
-# Release 2.0 keeps the trees below the gates of release 1.1, so no region's
-# gate-to-leaf latency may exceed that of the release 1.1 table.
+# Release 2.0 keeps the trees below the gates of release 1.1, cell for cell
+# and wire for wire (its ECO stage stops otherwise), so no region's
+# gate-to-leaf latency may exceed that of the release 1.1 table by more than
+# REPORT_LATENCY_TOLERANCE_PS. That allows for the coupling of the signal
+# wires that the ECO routes again beside a kept tree, which moved the
+# extracted load of a branch by up to 2% and a region's latency by 0.5 ps.
 REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv)
+REPORT_LATENCY_TOLERANCE_PS ?= 1.0
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits) \
 	  $(if $(REPORT_SOURCE),--source '$(REPORT_SOURCE)') \
-	  $(if $(REPORT_LATENCY_REFERENCE),--latency-reference $(REPORT_LATENCY_REFERENCE))
+	  $(if $(REPORT_LATENCY_REFERENCE),--latency-reference $(REPORT_LATENCY_REFERENCE) \
+	  --latency-tolerance $(REPORT_LATENCY_TOLERANCE_PS))
 
 layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
@@ -251,18 +257,20 @@ report-probes: $(report_flat_files)
 	$(call report_probe,skew_limit,FAIL late skew all,\
 	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/probes/skew_limit/table $(report_region_limits) --max-skew -1)
-	@# A reference table whose B1 gate-to-leaf latency at SS is 1 ps shorter
+	@# A reference table whose B1 gate-to-leaf latency at SS is shorter by the
+	@# tolerance and 1 ps
 	@mkdir -p $(REPORT_BUILD)/probes/latency_reference
 	@python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/probes/latency_reference/own $(report_region_limits) > /dev/null
 	@python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); column = rows[0].index("SS gate-to-leaf latency (ps)"); \
-	  row = next(row for row in rows if row[0] == "B1"); row[column] = f"{float(row[column]) - 1:.1f}"; \
+	  row = next(row for row in rows if row[0] == "B1"); row[column] = f"{float(row[column]) - 1 - $(REPORT_LATENCY_TOLERANCE_PS):.1f}"; \
 	  csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \
 	  $(REPORT_BUILD)/probes/latency_reference/own.csv $(REPORT_BUILD)/probes/latency_reference/reference.csv
 	$(call report_probe,latency_reference,FAIL gate-to-leaf latency B1,\
 	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/probes/latency_reference/table $(report_region_limits) \
-	  --latency-reference $(REPORT_BUILD)/probes/latency_reference/reference.csv)
+	  --latency-reference $(REPORT_BUILD)/probes/latency_reference/reference.csv \
+	  --latency-tolerance $(REPORT_LATENCY_TOLERANCE_PS))
 	$(call report_flat_copy,unparsed_line)
 	@echo "u_lane0/u_fifo.read_gray[0]/CLK core_clk L0 flop 12.0" >> $(REPORT_BUILD)/probes/unparsed_line/ff/sinks.tsv
 	$(call report_probe,unparsed_line,unparsed line,$(call report_region_probe,unparsed_line))
