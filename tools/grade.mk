@@ -76,3 +76,27 @@ port-split-probe: port-split
 	@grep -m 1 "FAIL rd_pair_data: the top uses" $(TOP_OUT)/split/probe/output.txt \
 	  || { tail -n 5 $(TOP_OUT)/split/probe/output.txt; echo "probe split_budget: failed for another reason"; exit 1; }
 	@echo "probe split_budget: failed as expected"
+
+# Listed misses of release 2.0
+# The lane bench's end_order test places no failure and completion in one
+# cycle at the grade's period, so the grade's configuration runs it at the
+# period of release 1.1. This target runs it in the simulator at the grade's
+# period and passes only while it still fails for that reason, so that the
+# list is corrected once the test reaches the case.
+grade_lane_bench = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' designs/rxbuf_lane_1200mhz.json $(1))
+BENCH_MISS_PERIOD_PS ?= $(GRADE_PERIOD_PS)
+.PHONY: bench-misses
+bench-misses: eco-source
+	@mkdir -p $(BUILD)/misses
+	@echo "bench misses: lane +test=end_order at $(BENCH_MISS_PERIOD_PS) ps"
+	@poppy sim --timescale $(call grade_lane_bench,timescale) $(addprefix -I ,$(call grade_lane_bench,inc)) $(addprefix -v ,$(KIT_MODELS)) \
+	    $(call design_list,rxbuf_lane_1200mhz,files) $(call grade_lane_bench,files) \
+	    --top $(call grade_lane_bench,top) --seed 1 +test=end_order \
+	    +period_ns=$$(python3 -c 'print($(BENCH_MISS_PERIOD_PS) / 1000)') > $(BUILD)/misses/end_order.log 2>&1; \
+	  status=$$?; grep -h "half period\|trials\|BENCH" $(BUILD)/misses/end_order.log; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BUILD)/misses/end_order.log \
+	      && ! grep -q "BENCH FAIL" $(BUILD)/misses/end_order.log; then \
+	    echo "bench misses: end_order passes at the grade's period: take it off the list"; exit 1; fi; \
+	  grep -q "MISMATCH no trial placed a failure and a completion in one cycle" $(BUILD)/misses/end_order.log \
+	    || { echo "bench misses: end_order fails for another reason"; exit 1; }; \
+	  echo "bench misses: end_order still misses at the grade's period, as listed"

@@ -187,6 +187,10 @@ REPORT_SOURCE ?=
 # extracted load of a branch by up to 2% and a region's latency by 0.5 ps.
 REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv)
 REPORT_LATENCY_TOLERANCE_PS ?= 1.0
+ifeq ($(RELEASE),2.0)
+$(BUILD)/reports_1.1/region_table.csv:
+	$(report_make) RELEASE=1.1 region-table
+endif
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits) \
