@@ -276,7 +276,7 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),signoff-$(level
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) -k check-views check-handoff-sdc || status=1; \
 	$(MAKE) RELEASE=2.0 release-spef && $(MAKE) -k RELEASE=2.0 reports check-scan check-reset check-gate \
-	  check-views check-handoff-sdc || status=1; \
+	  check-views check-handoff-sdc port-split bench-misses || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=

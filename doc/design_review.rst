@@ -270,6 +270,60 @@ work began, and later cases were added in the same way.
      - top and lane ``hops``, chained ``passing``: done-clear frames with hop
        counts 0 to 4 reach the 1.0 node, frames with done set or hop counts
        10 to 63 pass every node
+   * - G1
+     - serious
+     - At 833.3 ps a crossing path fails at both levels if the lane's input
+       budget is taken from what the top used in release 1.1: the lane's own
+       side (its final select and register setup) cannot make up the 60 ps.
+     - The lane's partition budgets are derived again from the split that
+       closes each crossing path: the lane keeps what its side needs at the
+       grade with 10 ps in hand, the top gets the rest of the period (the
+       grade's constraints, "Partition budgets of the speed grade"). The
+       split is checked again on the closed top against flat timing, since
+       the lane's view leaves the derates of the lane's inside to the top.
+     - lane and top sign-off at 833.3 ps; ``make port-split RELEASE=2.0``
+       (the lane's and the top's margin of each group, flat slack), with its
+       probe
+   * - G2
+     - serious
+     - The enable path keeps about 47 ps at 833.3 ps and cannot be
+       pipelined. A tree rebuilt below a gate with more latency than in
+       release 1.1 takes that time off the enable.
+     - The grade's timing ECO keeps every clock net and every cell that
+       drives one, so the trees below the gates are those of release 1.1.
+       The region table gives each gated region's gate-to-leaf latency at SS
+       and FF, for both releases, and the 2.0 table fails if a region's
+       latency exceeds that of 1.1.
+     - region table of release 2.0 at 833.3 ps (enable setup slack at SS,
+       hold at FF, gate-to-leaf latency against the 1.1 table), with its
+       probe
+   * - G3
+     - minor
+     - Sign-off holds each port's registers within 5% of the period around
+       their mean, 41.7 ps at 833.3 ps. A spread that passed at 941.2 ps can
+       fail at the grade.
+     - No useful skew: the timing ECO moves no register clock, and every
+       flop and SRAM pin stays in the 100 ps window.
+     - sign-off's port register check of both grade configurations, with
+       the 1.1 spread beside it in the run record
+   * - G4
+     - serious
+     - The outlines are frozen and the lane sits 0.4 points below the top
+       of its band. A lane laid out again with hold buffers would leave it.
+     - The 1.1 lane is signed off at 833.3 ps as it is laid out; the top is
+       closed by threshold-voltage swaps and sizing, which keep the
+       footprint, and hold buffers, within about one point of utilization.
+     - layout shares of both levels before and after each closure stage, in
+       the run record
+   * - G5
+     - minor
+     - Sign-off's power and IR take the workload's activity. If the
+       activity runs ``core_clk`` slower than the grade, dynamic power reads
+       low.
+     - The power table names the clock of the activity run and scales the
+       dynamic power to the release's period.
+     - sign-off power and IR of both grade configurations; the release 2.0
+       power table
 
 
 The fixes of R1 to R6 are stated in the interface specification, sections
@@ -278,6 +332,12 @@ The fixes of R1 to R6 are stated in the interface specification, sections
 enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
 skip-decision path, and the flow leaves ``test_mode`` free because the timer
 passes no edge through an ICG whose test enable is held at 1.
+
+Rows G1 to G5 come from reading the plan's release 2.0 speed grade ("Release
+2.0: the 1.2 GHz speed grade") against the requirements. The projection
+(every setup slack falls by 104.7 ps), the unchanged port budgets in ns and
+hold constraints, the clock tree limits and the 100 MHz scan shift were found
+sound. What the covering runs measured is in the release 2.0 run record.
 
 Rows E1 to E3 come from reading the plan's release 1.1 change against the
 requirements and the rest of the plan. The hop arithmetic (node k takes hop n

@@ -425,7 +425,7 @@ against the registers that face its ports. The capture masks and
 Hand-off views
 --------------
 
-``make handoff`` gathers release 1.1 of both levels in
+``make handoff-1.1`` gathers release 1.1 of both levels in
 ``build/handoff_1.1/rxbuf`` and ``build/handoff_1.1/rxbuf_lane``. It takes the
 layouts of the ECO stage (``build/rxbuf_lane_eco`` and ``build/rxbuf_eco``),
 extracts them, writes their views and constraints where needed and checks the
@@ -590,6 +590,36 @@ parasitics that the view is written from, and its growth over the zero-slew
 value is added to each column. The worst remaining setup difference on those
 inputs is 0.2 ps. The lane's port nets are short, and its views are used as
 written.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1, for the modem that
+runs its core at 1.2 GHz. It drops into the place of release 1.1: the top's
+ports, pin positions, pin order, outline, layers and power straps are those
+of release 1.1, and so is the lane, which is the release 1.1 lane as laid
+out. Only ``core_clk`` changes: its period is 833.3 ps and its setup
+uncertainty 25.0 ps (hold 8 ps). The port budgets of the table above hold in
+ns, and the ``fe_clk``, ``ring_clk`` and ``scan_clk`` figures are unchanged.
+
+The top was closed by a timing ECO on its routed 1.1 database, which kept
+every clock net and every cell on one, so the clock trees and their
+insertion are those of release 1.1: flat timing puts the core_clk and fe_clk
+clock pins between 485.8 and 525.3 ps at SS and 317.6 and 352.3 ps at FF
+(region table of release 2.0). Balance the chip's tree to the 2.0 views as to
+those of 1.1.
+
+``make handoff`` gathers release 2.0 in ``build/handoff_2.0``, with the same
+kinds of view as above: the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and the stand-alone constraints of each mode and corner of both levels, the
+lane's views and constraints written from the grade's constraints, each view
+checked against flat timing (``make check-views RELEASE=2.0``) and each
+constraint file against the project's (``make check-handoff-sdc
+RELEASE=2.0``). ``make handoff-1.1`` gathers release 1.1 as before.
+
+Sign-off takes its power from a workload run that clocks ``core_clk`` at
+834 ps, so its figures are those of 1.199 GHz; the release 2.0 power table
+scales the dynamic part to 833.3 ps.
 
 Known limitations
 -----------------

@@ -37,7 +37,7 @@ Top ports
      - in
      - 1
      - -
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz; 1.2 GHz in release 2.0
    * - ``fe_clk``
      - in
      - 1
@@ -1121,3 +1121,50 @@ gate. In functional use hold both low. The chains then have no effect on the
 lane, and ``scan_out`` carries the value of each chain's last flop, which has
 no meaning. In the RTL the chains do not exist yet, ``scan_in`` and
 ``scan_en`` are unused and ``scan_out`` is held at 0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade: ``core_clk`` runs at 833.3 ps. Every
+port, register, outcome and cycle count of this page holds unchanged, since
+the function is that of release 1.1. The lane's core port budgets at the
+grade are those of the split that closes each path between the top and a
+lane. The lane keeps what its own side needs at 833.3 ps, with 10 ps in hand,
+and the top, as the driver or receiver of each port, has the rest of the
+period less the 25.0 ps of setup uncertainty. The ``fe_clk``, ``ring_clk``,
+``demod_*`` and scan budgets are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - direction
+     - the lane keeps (ps)
+     - external delay at 833.3 ps (ps)
+     - release 1.1 external delay at 941.2 ps (ps)
+   * - ``cal_*``
+     - in
+     - 365
+     - 443.3
+     - 400
+   * - ``evt_*``, ``wr_announce_*``, ``wr_valid``
+     - out
+     - 335
+     - 473.3
+     - 400
+   * - ``wr_bank``, ``wr_row``, ``wr_data``
+     - out
+     - 375
+     - 433.3
+     - 300
+   * - ``rd_pair0_data``, ``rd_pair1_data``
+     - in
+     - 205
+     - 603.3
+     - 400
+   * - ``rd_valid``, ``rd_pair``, ``rd_slot``, ``rd_symbol``, ``rd_prb``,
+       ``rd_last``
+     - in
+     - 455
+     - 353.3
+     - 300

@@ -641,6 +641,54 @@ holds ports, pins, pin order, outline, clock tree and the placement of every
 1.0 cell to the 1.0 DEF. The removed gates are listed there with the reason.
 The limit is 100 added cells at each level.
 
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is the function of release 1.1 closed with ``core_clk`` at
+833.3 ps and 25.0 ps of setup uncertainty, for a modem that runs its core at
+1.2 GHz. Everything else of the requirements stands in absolute figures, and
+the top keeps the ports, pin positions, pin order and outline of release 1.1.
+The RTL, the benches with the 1.1 test patch and the SRAM model are those of
+release 1.1.
+
+The grade has its own constraints, ``constraints/grade``, which take the
+period from one setting, ``CORE_PERIOD_PS``, a mode variable of each grade
+configuration (``signoff/rxbuf_lane_1200mhz.toml``,
+``signoff/rxbuf_1200mhz.toml``) that the Makefile reads for the layout and
+the own checks. The setup uncertainty is 3% of the period and every core
+crossing is bounded by one period. The 1.0 and 1.1 constraints are unchanged,
+so their databases are rebuilt bit for bit.
+
+Timed at 833.3 ps, every setup slack of the 1.1 layouts falls by 104.7 ps.
+The lane keeps about 50 ps and is signed off as laid out. The top misses by
+about 58 ps, almost all of it in the calendar's next state, and is closed by
+a timing ECO on its routed 1.1 database (``flow/grade_eco.tcl``, settings in
+``flow/grade.tcl``):
+
+1. Every clock net, every cell that drives one and every cell that it
+   clocks (registers, clock gates, SRAMs and lanes) is kept, locked in its
+   place, so the trees keep their loads and wires and no register is clocked
+   apart for slack.
+2. Setup is repaired on the extracted wires with threshold-voltage swaps and
+   sizing only; hold is then repaired over the clocks of both modes at SS
+   and FF; the touched nets are routed again and extracted, round by round.
+3. The fill is laid again, and the database, DEF, netlist and GDS are
+   written; the views, the extraction that matches sign-off and the hand-off
+   constraints come from the release rules.
+
+The lane's partition budgets are derived again from the split that closes
+each crossing path (the grade's lane constraints, "Partition budgets of the
+speed grade"): the lane keeps what its own side needs at 833.3 ps with 10 ps
+in hand, and the top gets the rest. ``make port-split RELEASE=2.0`` checks
+the split on the closed top: the lane's margin is its own slack, the top's is
+the flat path's slack less the lane's, since the lane's view leaves the
+derates of the lane's inside to the top.
+
+The enable path of each regional gate keeps about 47 ps and cannot be
+pipelined, so the region table gives each gated region's gate-to-leaf
+latency, and the table of release 2.0 fails where a region's latency exceeds
+that of release 1.1.
+
 Status
 ------
 
@@ -650,5 +698,7 @@ changes were made after the freeze, each with its reason in the design review
 (rows C1 and C2): the mark reader's unreachable clear of a used decision was
 removed, and the lane registers count an event that falls in the cycle of its
 clear. Release 1.1 leaves the 1.0 RTL as frozen and changes the ring node
-by the patches in ``eco/`` and the ECO described above. The figures on this
-page are planned; the measured results are in the run table and the README.
+by the patches in ``eco/`` and the ECO described above. Release 2.0 keeps
+the RTL and patches of release 1.1 and changes only the top's layout, by the
+timing ECO above. The figures on this page are planned; the measured results
+are in the run table and the README.

@@ -14,6 +14,21 @@ rxbuf,setup_slack_ns,0.0462
 rxbuf,synth_cells,9742
 rxbuf,timed_endpoints,23906
 rxbuf,wire_length_um,616378
+rxbuf_1200mhz,bench_drain_cycles,275
+rxbuf_1200mhz,bench_grant_latency_cycles,5
+rxbuf_1200mhz,cell_area_um2,2599.51
+rxbuf_1200mhz,core_area_um2,102899
+rxbuf_1200mhz,die_area_um2,102899
+rxbuf_1200mhz,excepted_endpoints,132
+rxbuf_1200mhz,exceptions,12
+rxbuf_1200mhz,hold_slack_ns,0.00487
+rxbuf_1200mhz,max_delays_ns,2.8333
+rxbuf_1200mhz,period_ns,0.8333
+rxbuf_1200mhz,power_mw,112.061
+rxbuf_1200mhz,setup_slack_ns,0.044263
+rxbuf_1200mhz,synth_cells,9824
+rxbuf_1200mhz,timed_endpoints,23906
+rxbuf_1200mhz,wire_length_um,618236
 rxbuf_eco,bench_drain_cycles,275
 rxbuf_eco,bench_grant_latency_cycles,5
 rxbuf_eco,cell_area_um2,2584.82
@@ -42,6 +57,19 @@ rxbuf_lane,setup_slack_ns,0.154926
 rxbuf_lane,synth_cells,8455
 rxbuf_lane,timed_endpoints,10770
 rxbuf_lane,wire_length_um,58555.5
+rxbuf_lane_1200mhz,cell_area_um2,1653.17
+rxbuf_lane_1200mhz,core_area_um2,2837.53
+rxbuf_lane_1200mhz,die_area_um2,2837.53
+rxbuf_lane_1200mhz,excepted_endpoints,308
+rxbuf_lane_1200mhz,exceptions,14
+rxbuf_lane_1200mhz,hold_slack_ns,0.004791
+rxbuf_lane_1200mhz,max_delays_ns,1.1333
+rxbuf_lane_1200mhz,period_ns,0.8333
+rxbuf_lane_1200mhz,power_mw,3.16213
+rxbuf_lane_1200mhz,setup_slack_ns,0.010162
+rxbuf_lane_1200mhz,synth_cells,8365
+rxbuf_lane_1200mhz,timed_endpoints,10770
+rxbuf_lane_1200mhz,wire_length_um,58680
 rxbuf_lane_eco,cell_area_um2,1653.17
 rxbuf_lane_eco,core_area_um2,2837.53
 rxbuf_lane_eco,die_area_um2,2837.53
