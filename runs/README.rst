@@ -486,9 +486,98 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 0 router, DRC and LVS passed
      - 
      - `Release 1.1 ECO`_
+   * - grade-start
+     - 80dfa88's constraints with the 1.1 lane budgets
+     - both, 1.1 layouts
+     - sign-off timing and flat timing at 833.3 ps
+     - top -58.5, lane +50.3, flat -59.2
+     - top -366.2 (19 endpoints), flat -491.3
+     - top +2.9, lane +4.8
+     - 
+     - 
+     - 
+     - `Release 2.0`_
+   * - grade-eco-1
+     - before 80dfa88, margin 10 ps
+     - rxbuf_1200mhz
+     - timing ECO on top-eco-1 to GDS
+     - +12.1 (flow), +6.6 (sign-off timing, top-grade-signoff-1)
+     - 0
+     - +4.6 (sign-off)
+     - 
+     - 0 router
+     - 123 resizes, 161 hold buffers
+     - `Release 2.0`_
+   * - grade-eco-2
+     - before 80dfa88, margin 25 ps
+     - rxbuf_1200mhz
+     - timing ECO to GDS
+     - +26.8 (top view), flat +5.2
+     - 0
+     - 
+     - 
+     - 0 router
+     - 
+     - `Release 2.0`_: reports read the ECO's fast extraction first; split failed on cal
+   * - grade-eco-3
+     - e48c1db, margin 50 ps
+     - rxbuf_1200mhz
+     - timing ECO to GDS; sign-off stopped at IR (top-grade-signoff-2)
+     - +39.3 (flow), +34.9 (top view), flat +14.4
+     - 0
+     - flat +9.6
+     - 
+     - 0 router
+     - registers resized, 12 clock nets rerouted
+     - `Release 2.0`_
+   * - grade-eco-4
+     - before a95f44a
+     - rxbuf_1200mhz
+     - timing ECO to GDS, clock cells locked
+     - +31.9 (flow), +30.1 (top view), flat +9.6
+     - 0
+     - flat +9.6
+     - 
+     - 0 router
+     - split failed on cal by 1.6 ps
+     - `Release 2.0`_
+   * - grade-eco-5
+     - a95f44a
+     - rxbuf_1200mhz
+     - timing ECO to GDS, clock cells locked, lane checks derated in the flow
+     - +40.2 (flow), +44.3 (top view), flat +31.1
+     - 0
+     - flat +9.4
+     - 
+     - 0 router
+     - 422 cells of another master, 164 added; util 51.95%
+     - `Release 2.0`_
+   * - lane-grade-signoff-1
+     - 80dfa88 and later, local
+     - rxbuf_lane_1200mhz
+     - full sign-off, PASS (28 passed)
+     - +10.2
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 58.59%
+     - `Release 2.0`_
+   * - top-grade-signoff-3
+     - 8a9dd67, local
+     - rxbuf_1200mhz
+     - full sign-off of grade-eco-5, PASS (30 passed)
+     - +44.3
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 51.95%
+     - `Release 2.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
+.. _Release 2.0: release_2_0_grade.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement
