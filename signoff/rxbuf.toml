@@ -19,8 +19,10 @@ sdc = ["constraints/rxbuf_shift.sdc"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
+# The lane's own sign-off run
 [[macro]]
 name = "rxbuf_lane"
+report = "build/signoff/rxbuf_lane/report.json"
 lef = "build/rxbuf_lane/views/rxbuf_lane.lef"
 gds = "build/rxbuf_lane/final.gds"
 lib = { slow = "build/rxbuf_lane/views/rxbuf_lane_ss.lib", typical = "build/rxbuf_lane/views/rxbuf_lane_tt.lib", fast = "build/rxbuf_lane/views/rxbuf_lane_ff.lib" }

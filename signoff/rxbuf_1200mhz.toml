@@ -29,8 +29,11 @@ sdc = ["constraints/rxbuf_shift.sdc"]
 name = "fakeram7_256x256"
 model = ["build/eco/source/sim/fakeram7_256x256.v"]
 
+# The lane's own sign-off run, named because another configuration signs
+# off the same lane layout and RTL
 [[macro]]
 name = "rxbuf_lane"
+report = "build/signoff/rxbuf_lane_1200mhz/report.json"
 lef = "build/rxbuf_lane_1200mhz/views/rxbuf_lane.lef"
 gds = "build/rxbuf_lane_eco/final.gds"
 lib = { slow = "build/rxbuf_lane_1200mhz/views/rxbuf_lane_ss.lib", typical = "build/rxbuf_lane_1200mhz/views/rxbuf_lane_tt.lib", fast = "build/rxbuf_lane_1200mhz/views/rxbuf_lane_ff.lib" }
