@@ -643,3 +643,6 @@ FF. The flat insertion range is the last row of the per-region table (*Clock
 regions*) from flat timing of the same layout. The chain lengths are traced
 from the routed netlists of top-route-11. The lane's drops come from sign-off
 run lane-signoff-6 and the top's from top-signoff-4, both on this layout.
+The figures of section "Release 2.0" come from the layout of run grade-eco-5
+(commit a95f44a): the insertion from the region table of release 2.0, the
+power from sign-off run top-grade-signoff-4.

@@ -300,7 +300,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 22,542 cells placed, 51.94% counted as the top's utilization
      - `Closure at the locked outlines`_
    * - lane-release-1
-     - 0303d40 (v1.0), clean checkout
+     - 0303d40 (release 1.0), clean checkout
      - rxbuf_lane
      - release sign-off, PASS
      - +154.9
@@ -311,7 +311,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 58.54%
      - `Closure at the locked outlines`_
    * - top-release-1
-     - 0303d40 (v1.0), clean checkout
+     - 0303d40 (release 1.0), clean checkout
      - rxbuf
      - release sign-off, PASS
      - +46.2
@@ -443,7 +443,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 22,550 placed, 51.94%; 17 added, 9 removed
      - `Release 1.1 ECO`_
    * - lane-release-2
-     - 89691ee (v1.1), clean checkout
+     - 89691ee (release 1.1), clean checkout
      - rxbuf_lane
      - release sign-off, PASS (28 passed)
      - +154.9
@@ -454,7 +454,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 
      - `Release 1.1 ECO`_
    * - lane-eco-release-1
-     - 89691ee (v1.1), clean checkout
+     - 89691ee (release 1.1), clean checkout
      - rxbuf_lane_eco
      - release sign-off, PASS (29 passed)
      - +154.9
@@ -465,7 +465,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 
      - `Release 1.1 ECO`_
    * - top-release-2
-     - 89691ee (v1.1), clean checkout
+     - 89691ee (release 1.1), clean checkout
      - rxbuf
      - release sign-off, PASS (30 passed)
      - +46.2
@@ -476,7 +476,7 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 
      - `Release 1.1 ECO`_
    * - top-eco-release-1
-     - 89691ee (v1.1), clean checkout
+     - 89691ee (release 1.1), clean checkout
      - rxbuf_eco
      - release sign-off, PASS (31 passed)
      - +46.2
