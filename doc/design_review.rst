@@ -281,9 +281,10 @@ work began, and later cases were added in the same way.
        grade's constraints, "Partition budgets of the speed grade"). The
        split is checked again on the closed top against flat timing, since
        the lane's view leaves the derates of the lane's inside to the top.
-     - lane and top sign-off at 833.3 ps; ``make port-split RELEASE=2.0``
-       (the lane's and the top's margin of each group, flat slack), with its
-       probe
+     - lane and top sign-off at 833.3 ps (lane-grade-signoff-2, +10.2 ps;
+       top-grade-signoff-4, +44.3 ps); ``make port-split RELEASE=2.0`` on
+       grade-eco-5 (lane margins 10.2 to 12.2 ps, top margins 19.9 ps and
+       more against flat timing), with its probe
    * - G2
      - serious
      - The enable path keeps about 47 ps at 833.3 ps and cannot be
@@ -294,9 +295,10 @@ work began, and later cases were added in the same way.
        The region table gives each gated region's gate-to-leaf latency at SS
        and FF, for both releases, and the 2.0 table fails if a region's
        latency exceeds that of 1.1.
-     - region table of release 2.0 at 833.3 ps (enable setup slack at SS,
-       hold at FF, gate-to-leaf latency against the 1.1 table), with its
-       probe
+     - region table of release 2.0 at 833.3 ps on grade-eco-5 (enable setup
+       slack 57.4 ps at least at SS, hold 155.9 ps at least at FF,
+       gate-to-leaf latency within 0.5 ps of the 1.1 table), with its probe;
+       the ECO stage's own check of the trees' cells and wires
    * - G3
      - minor
      - Sign-off holds each port's registers within 5% of the period around
@@ -304,7 +306,8 @@ work began, and later cases were added in the same way.
        fail at the grade.
      - No useful skew: the timing ECO moves no register clock, and every
        flop and SRAM pin stays in the 100 ps window.
-     - sign-off's port register check of both grade configurations, with
+     - sign-off's port register check of both grade configurations
+       (top-grade-signoff-4: 16.0 ps, lane-grade-signoff-2: 4.4 ps), with
        the 1.1 spread beside it in the run record
    * - G4
      - serious
@@ -314,7 +317,7 @@ work began, and later cases were added in the same way.
        closed by threshold-voltage swaps and sizing, which keep the
        footprint, and hold buffers, within about one point of utilization.
      - layout shares of both levels before and after each closure stage, in
-       the run record
+       the run record (top 51.94% to 51.95%, lane 58.59% as laid out)
    * - G5
      - minor
      - Sign-off's power and IR take the workload's activity. If the
@@ -322,8 +325,8 @@ work began, and later cases were added in the same way.
        low.
      - The power table names the clock of the activity run and scales the
        dynamic power to the release's period.
-     - sign-off power and IR of both grade configurations; the release 2.0
-       power table
+     - sign-off power and IR of both grade configurations (activity at
+       834 ps; IR 0.47% and 1.23%); the release 2.0 power table
 
 
 The fixes of R1 to R6 are stated in the interface specification, sections

@@ -3,9 +3,9 @@ Clock regions
 
 .. Written by scripts/region_table.py under make reports. Do not edit.
 
-The table gives the clock insertion, skew and enable slack of each clock region of the whole block, from flat timing of the routed top with every lane's routed netlist and parasitics (netlist ``build/rxbuf/final.v``, parasitics ``build/reports/extract/rxbuf.spef``), run top-route-11 and lane-route-9 (commit f43fb92).
+The table gives the clock insertion, skew and enable slack of each clock region of the whole block, from flat timing of the routed top with every lane's routed netlist and parasitics (netlist ``build/rxbuf/final.v``, parasitics ``build/reports/extract/rxbuf.spef``), run top-route-11 and lane-route-9 (commit f43fb92), rebuilt bit for bit in a clean checkout of commit fb538ae.
 
-Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OCV and at FF, and the late skew of a row is the spread of those arrivals. Pair skew is taken over the worst path into each register of the row from a register of the same clock. Setup pair skew is the launch's late arrival less the capture's early arrival, and hold pair skew is the capture's late arrival less the launch's early arrival. Both have the common-path pessimism of the path removed and are positive where they cost slack. Every insertion must stay within its limit and every skew within its own, row by row.
+Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OCV and at FF, and the late skew of a row is the spread of those arrivals. Pair skew is taken over the worst path into each register of the row from a register of the same clock. Setup pair skew is the launch's late arrival less the capture's early arrival, and hold pair skew is the capture's late arrival less the launch's early arrival. Both have the common-path pessimism of the path removed and are positive where they cost slack. Every insertion must stay within its limit and every skew within its own, row by row. The gate-to-leaf latency of a gated row is the latest late arrival at its pins less the late arrival at its gate's clock pin: every picosecond of it comes off the enable's setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - FF pair hold skew (ps)
      - enable setup slack at SS (ps)
      - enable hold slack at FF (ps)
+     - SS gate-to-leaf latency (ps)
+     - FF gate-to-leaf latency (ps)
    * - L0
      - u_lane0/u_clock_gate.u_icg
      - 1449
@@ -42,6 +44,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 23.6
      - 243.4
      - 166.5
+     - 133.4
+     - 80.2
    * - L1
      - u_lane1/u_clock_gate.u_icg
      - 1449
@@ -58,6 +62,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 26.2
      - 243.4
      - 166.5
+     - 133.4
+     - 80.2
    * - L2
      - u_lane2/u_clock_gate.u_icg
      - 1449
@@ -74,6 +80,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 27.5
      - 230.6
      - 166.5
+     - 133.4
+     - 80.2
    * - L3
      - u_lane3/u_clock_gate.u_icg
      - 1449
@@ -90,6 +98,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 17.8
      - 165.6
      - 166.5
+     - 133.4
+     - 80.2
    * - B0
      - u_bank_group0.u_gate.u_icg
      - 361
@@ -106,6 +116,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 19.5
      - 161.9
      - 161.2
+     - 159.5
+     - 89.3
    * - B1
      - u_bank_group1.u_gate.u_icg
      - 361
@@ -122,6 +134,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 36.7
      - 151.8
      - 163.0
+     - 156.8
+     - 88.1
    * - B2
      - u_bank_group2.u_gate.u_icg
      - 361
@@ -138,6 +152,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 13.6
      - 168.4
      - 156.0
+     - 155.0
+     - 85.4
    * - B3
      - u_bank_group3.u_gate.u_icg
      - 361
@@ -154,6 +170,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 20.1
      - 209.0
      - 162.5
+     - 162.3
+     - 95.7
    * - ungated core_clk
      - none
      - 1088
@@ -168,6 +186,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 25.8
      - 41.3
      - 31.0
+     -
+     -
      -
      -
    * - fe_clk
@@ -186,6 +206,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 9.3
      -
      -
+     -
+     -
    * - all core_clk and fe_clk
      -
      - 11228
@@ -200,6 +222,8 @@ Insertion is the late arrival at every flop and SRAM clock pin, at SS with 5% OC
      - 35.5
      - 53.7
      - 36.7
+     -
+     -
      -
      -
 

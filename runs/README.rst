@@ -7,8 +7,11 @@ the clock tree is built, clocks are ideal and hold is not judged. "Router" is
 the detailed router's marker count; DRC and LVS are the sign-off command's.
 Records of the runs that changed the design are beside this table; the
 first full pass is in ``first_full_pass.rst`` and the closure at the locked
-outlines in ``closure_at_outlines.rst``. Short excerpts of the reports of the
-last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
+outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
+``release_1_1_eco.rst`` and the release 2.0 speed grade in
+``release_2_0_grade.rst``. Short excerpts of the sign-off reports are in
+``excerpts/``; those of the last clean run of all six configurations (commit
+fb538ae) are in ``excerpts/grade_signoff.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +576,105 @@ last sign-off runs (lane-signoff-6, top-signoff-4) are in ``excerpts/``.
      - 
      - 0 router, DRC and LVS passed
      - 51.95%
+     - `Release 2.0`_
+   * - grade-probes-1
+     - e8a3c3c, local
+     - both, 2.0
+     - every own-check probe of release 2.0, 37 failed as planted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.0`_
+   * - signoff-clean-1
+     - 8a9dd67, clean checkout
+     - all six
+     - make -j2 signoff --record, every configuration PASS, every own check passed (41.6 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the 1.1 top's power read 106.5 mW: its levels check took the 2.0 lane's run; fixed in 4ce8049
+   * - lane-signoff-8
+     - fb538ae, clean checkout
+     - rxbuf_lane
+     - full sign-off, PASS (27 passed)
+     - +154.9
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - release 1.0 rebuilt bit for bit
+   * - top-signoff-6
+     - fb538ae, clean checkout
+     - rxbuf
+     - full sign-off, PASS (29 passed)
+     - +46.2
+     - 0
+     - +2.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - release 1.0 rebuilt bit for bit
+   * - lane-eco-signoff-2
+     - fb538ae, clean checkout
+     - rxbuf_lane_eco
+     - full sign-off, PASS (28 passed)
+     - +154.9
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - release 1.1 rebuilt bit for bit
+   * - top-eco-signoff-2
+     - fb538ae, clean checkout
+     - rxbuf_eco
+     - full sign-off, PASS (30 passed)
+     - +46.2
+     - 0
+     - +2.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - release 1.1 rebuilt bit for bit, 105.3 mW
+   * - lane-grade-signoff-2
+     - fb538ae, clean checkout
+     - rxbuf_lane_1200mhz
+     - full sign-off, PASS (28 passed)
+     - +10.2
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 58.59%
+     - `Release 2.0`_
+   * - top-grade-signoff-4
+     - fb538ae, clean checkout
+     - rxbuf_1200mhz
+     - full sign-off, PASS (30 passed)
+     - +44.3
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 51.95%
+     - `Release 2.0`_
+   * - signoff-clean-2
+     - fb538ae, clean checkout
+     - all six
+     - make -j2 signoff --record, every configuration PASS, every own check of the three releases passed (38.8 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - `Release 2.0`_
 
 .. _First full pass: first_full_pass.rst

@@ -265,16 +265,26 @@ limits.
 Port registers (G3)
 -------------------
 
-Sign-off's port register check of the grade, against 41.7 ps: the top's
-``core_clk`` port registers spread 16.1 ps at SS (1.1: 16.1 ps), the lane's
-4.4 ps (1.1: 4.4 ps). The ECO moved no register clock.
+Sign-off's port register check of the grade, against 41.7 ps (runs
+top-grade-signoff-4 and lane-grade-signoff-2): the top's 34 ``core_clk`` port
+registers lie within 16.0 ps of their mean at SS (1.1: 16.1 ps), the lane's
+914 within 4.4 ps (1.1: 4.4 ps). The ECO moved no register clock.
 
 Power (G5)
 ----------
 
 Sign-off's activity run clocks ``core_clk`` at 834 ps (the benches round each
 half period to an odd picosecond), so the power and IR figures are those of
-1.199 GHz. The release 2.0 power table scales the dynamic power by 834/833.3.
+1.199 GHz; sign-off's own power check states the same. The release 2.0 power
+table (``power_table_2_0.rst`` beside this record, from the clean checkout of
+fb538ae) scales the dynamic power by 834/833.3: the block measures 64.06 mW
+with each SRAM once, 64.11 mW at 833.3 ps, and sign-off's 112.06 mW, which
+counts each SRAM twice, 112.15 mW. IR is 0.47% in the lane and 1.23% at the
+top (1.1: 0.42% and 1.16%).
+
+The region tables of releases 1.1 and 2.0 with the gate-to-leaf latency
+column are ``region_table_1_1.rst`` and ``region_table_2_0.rst`` beside this
+record; that of release 1.0 is the *Clock regions* page of ``doc/``.
 
 The lane bench at 833.3 ps
 --------------------------
@@ -286,6 +296,20 @@ cycle by 40 directed trials whose timing rests on the ratio of ``fe_clk`` to
 ``end_order`` at 941.2 ps and the gate test, which shared its run, with
 ``overflow`` at 833.3 ps. The miss at 833.3 ps stays listed; ``make
 bench-misses`` runs it and shows the failure.
+
+Checks seen to fail
+-------------------
+
+Run grade-probes-1, on the grade-eco-5 layouts (commit e8a3c3c): every
+probe of the own checks of release 2.0 failed as planted, 37 in all: the
+scan, reset and gate probes (``make probes RELEASE=2.0``), the report probes
+with the new ``latency_reference`` one, a reference table whose B1 latency is
+shorter by the tolerance and 1 ps (``make report-probes RELEASE=2.0``), the
+view and hand-off constraint probes (``make check-views-probe``, ``make
+check-handoff-sdc-probe``, both with ``RELEASE=2.0``), and
+``split_budget``, a lane table whose read-word slack is raised above the top's
+(``make port-split-probe RELEASE=2.0``). ``make bench-misses
+BENCH_MISS_PERIOD_PS=941.2`` failed as it must where ``end_order`` passes.
 
 Picture
 -------

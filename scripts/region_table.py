@@ -160,6 +160,9 @@ def worst_of(entries):
 def build_path(name):
     # Name build files from the build folder down, wherever it lies
     parts = Path(name).parts
+    if "build" in parts:
+        index = len(parts) - 1 - parts[::-1].index("build")
+        return str(Path(*parts[index:]))
     for index in range(len(parts) - 1, -1, -1):
         if parts[index] in ("rxbuf", "rxbuf_lane", "reports"):
             return str(Path("build", *parts[index:]))

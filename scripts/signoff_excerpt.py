@@ -2,8 +2,9 @@
 """Short excerpt of sign-off runs for the run records.
 
 For each sign-off folder given (build/signoff/NAME), prints the status of
-every check with its item count, the slack, IR and port register items, and
-the verdict, from the run's report.json. Fails on a folder without one.
+every check with its item count, the slack, IR and port register items of the
+runs named under --detail, and the verdict, from the run's report.json.
+Fails on a folder without one.
 """
 import argparse
 import json
@@ -17,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path, help="sign-off output folders")
     parser.add_argument("--title", required=True, help="first line: what ran, where")
+    parser.add_argument("--detail", nargs="*", default=[], help="runs whose slack, port register and IR items are given")
     options = parser.parse_args()
     print(options.title)
     for folder in options.runs:
@@ -36,7 +38,8 @@ def main():
                 skipped.append(name)
             print(f"{status:5} {name:12} {good} of {len(items)} items passed")
             for item in items:
-                if item["name"].startswith(ITEMS) and (name in ("slack", "clocks", "ir")):
+                if report["name"] in options.detail and item["name"].startswith(ITEMS) \
+                        and name in ("slack", "clocks", "ir"):
                     print(f"        {item['name']}: {item['text'][:150]}")
         print(f"verdict {report['verdict']} {report['name']}: {passed} checks passed"
               + (f"; not applicable: {', '.join(skipped)}" if skipped else ""))

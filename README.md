@@ -1,30 +1,244 @@
 # Vallenar-RXBUF
 
 Vallenar-RXBUF is the PDSCH capture buffer of one 100 MHz carrier of a 5G
-handset modem, in ASAP7 at 1.0625 GHz. Four hardened antenna lanes take
-resource elements from the FFT on `fe_clk`, compress each PRB to 9-bit block
-floating point and keep the last three captured symbols of every antenna in
-sixteen 256 x 256 SRAMs. A slot calendar at the top takes decoded grants,
-decides per symbol whether to capture, read back or skip, stops the core clock
-of idle lanes and bank groups behind regional gates, and plays granted PRBs
-back on a 1,536-bit port at one PRB per core cycle on all four antennas.
+handset modem, in ASAP7 at 1.0625 GHz, with a 1.2 GHz speed grade. Four
+hardened antenna lanes take resource elements from the FFT on `fe_clk`,
+compress each PRB to 9-bit block floating point and keep the last three
+captured symbols of every antenna in sixteen 256 x 256 SRAMs. A slot calendar
+at the top takes decoded grants, decides per symbol whether to capture, read
+back or skip, stops the core clock of idle lanes and bank groups behind
+regional gates, and plays granted PRBs back on a 1,536-bit port at one PRB per
+core cycle on all four antennas.
 
 ![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
-Release 1.1 is **signed off**: one `make signoff` on a clean checkout of
-commit 33256ee, with an empty build folder, gave `SIGNOFF PASS` for `rxbuf_lane` and `rxbuf` (release
-1.0, rebuilt from its own RTL and scripts) and for `rxbuf_lane_eco` and
-`rxbuf_eco` (release 1.1), recorded with `--record`, and every one of the
-project's own checks passed for both releases. Release 1.1 widens the
-register ring's hop count to six bits and carries out only frames that arrive
-with done clear, so the modem's two instances can share one ring segment. It
-was made as a functional ECO on the routed 1.0 databases: 21 cells added and
-6 removed in the lane, 17 added and 9 removed at the top.
+Release 2.0, the 1.2 GHz speed grade, is **signed off**: one `make signoff`
+on a clean checkout of commit fb538ae, with an empty build folder, gave
+`SIGNOFF PASS` for all six configurations, recorded with `--record`:
+`rxbuf_lane` and `rxbuf` (release 1.0), `rxbuf_lane_eco` and `rxbuf_eco`
+(release 1.1) and `rxbuf_lane_1200mhz` and `rxbuf_1200mhz` (release 2.0), and
+every one of the project's own checks of the three releases passed. Release
+2.0 is the function of release 1.1 with `core_clk` at 833.3 ps (setup
+uncertainty 25.0 ps), at the footprint and pins of release 1.1. Its lane is
+the 1.1 lane as laid out; its top is a timing ECO on the routed 1.1 top that
+changed the threshold voltage of 233 cells (132 to SLVT) and the size of 189,
+and added 164 buffers, with the clock trees kept cell for cell and, below the
+gates, wire for wire.
 
-## Targets and measured results (release 1.1)
+## Targets and measured results (release 2.0, 1.2 GHz)
+
+Sign-off figures come from the runs lane-grade-signoff-2 and
+top-grade-signoff-4 of that clean checkout, and the project's own figures
+from the checks that the same `make signoff` ran on the grade's layouts
+(`RELEASE=2.0`). The runs are described in the run table and in the record
+*Release 2.0: the 1.2 GHz speed grade* (both in `runs/`). Sign-off times each
+level alone with the lanes as their timing views; "flat" figures come from
+the project's flat timing of the top with all four routed lanes and their
+parasitics, extracted as sign-off extracts.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core_clk setup at SS, 5% OCV | 833.3 ps period, 25.0 ps uncertainty | lane +10.2 ps (with the grade's budgets; +50.3 ps with those of 1.1), top +44.3 ps; flat +31.1 ps | lane-grade-signoff-2, top-grade-signoff-4, flat on grade-eco-5 |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps (shift), top +4.9 ps (func); flat +9.4 ps | lane-grade-signoff-2, top-grade-signoff-4, flat on grade-eco-5 |
+| crossing paths, top and lane | both sides inside their shares | lane margins 10.2 to 12.2 ps, top margins 19.9 to 333.6 ps against flat timing | `make port-split RELEASE=2.0` on grade-eco-5 |
+| regional gate enables | positive, not pipelined | setup 57.4 ps at least (L3), hold 155.9 ps at least at FF | region table on grade-eco-5 |
+| trees below the gates | as in 1.1 | every cell and wire kept; gate-to-leaf latency equal to 1.1 but in B1, 0.5 ps longer at SS and 0.3 ps at FF from the coupling of rerouted neighbours | grade-eco-5 log, region table on grade-eco-5 |
+| port registers around their mean | 5% of the period, 41.7 ps | top 16.0 ps, lane 4.4 ps at SS (1.1: 16.1 and 4.4 ps) | top-grade-signoff-4, lane-grade-signoff-2 |
+| clock insertion, core_clk and fe_clk | 595 ps | 525.3 ps at SS, 352.3 ps at FF, every flop and SRAM clock pin, lanes included | region table on grade-eco-5 |
+| clock skew, core_clk and fe_clk | 100 ps | late arrivals 39.6 ps at SS, 34.7 ps at FF; worst setup and hold pair skew with common path removed 72.7 / 55.6 ps at SS, 53.8 / 36.9 ps at FF | region table on grade-eco-5 |
+| grant to first PRB | 8 cycles | 6 at most, 5 nominal | top-grade-signoff-4 |
+| 273-PRB drain on four antennas | 280 cycles | 275 | top-grade-signoff-4 |
+| core_clk flops behind a regional gate, SRAMs gated | 85%, all | 86.9% (7,240 of 8,328), 16 of 16 | region table and layout shares on grade-eco-5 |
+| ports, pins, pin order, outline | those of release 1.1 | frozen against the 1.1 top: lane 169.5 x 16.74 um, top 740.0 x 139.05 um | top-grade-signoff-4 |
+| utilization, routed | 52% top, 58% lane, within one point | 51.95% / 58.59% (1.1: 51.94% / 58.59%) | layout shares on grade-eco-5 |
+| layers | lanes M1-M5, top M1-M7, M8-M9 power | as set; sign-off routing check passed | both grade sign-off runs |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.47%, top 1.23%, on activity at 834 ps | lane-grade-signoff-2, top-grade-signoff-4 |
+| SLVT share | 28% of cells | top 4.99% (1.1: 4.47%), lane 0.07%, block 1.79%; the top's standard cells leak 7.6 uW more at SS (+7.1%) | layout shares and ECO log of grade-eco-5 |
+| DRC, LVS | none beyond a stock block | lane and top clean | lane-grade-signoff-2, top-grade-signoff-4 |
+| scan chains | every chain shifts | 10 of 10 chains of the grade's netlists | `make check-scan RELEASE=2.0` on grade-eco-5 |
+| control outputs after reset | none unknown | 10 of 10 known, patched RTL and the grade's netlists | `make check-reset RELEASE=2.0` on grade-eco-5 |
+| lane clock gate | closed in a skipped symbol as specified | every edge as specified in six runs | `make check-gate RELEASE=2.0` |
+| hand-off views | agree with flat timing | every port of both levels within 5 ps at SS, TT and FF, in the nominal case and at the ends of every table | `make check-views RELEASE=2.0` on grade-eco-5 |
+| hand-off constraints | stand alone, equal to the project's | ports and path-group slacks equal within 0.1 ps at SS and FF, both modes, both levels | `make check-handoff-sdc RELEASE=2.0` on grade-eco-5 |
+| mutants caught | 85% (30), 70% control (20) | lane 90.0% / 95%, top 96.7% / 90% | lane-grade-signoff-2, top-grade-signoff-4 |
+| coverage | 90% lines and branches | lane 99.8% / 99.5%, top 99.5% / 98.7% | lane-grade-signoff-2, top-grade-signoff-4 |
+| cells | 17,000 per lane, 20,000 top | lane 8,365, top 9,824 at synthesis; 10,578 and 22,714 placed | lane-grade-signoff-2, top-grade-signoff-4 |
+| power (recorded) | none | 112.1 mW by sign-off on activity at 834 ps, which counts each SRAM twice; 64.1 mW with each SRAM once, scaled to 833.3 ps, an estimate on a typical-only SRAM model | top-grade-signoff-4, `make power-table RELEASE=2.0` |
+
+## Release 2.0 and what changed since 1.1
+
+- One setting: `core_clk`'s period is the mode variable `CORE_PERIOD_PS` of
+  each grade configuration (`signoff/rxbuf_lane_1200mhz.toml`,
+  `signoff/rxbuf_1200mhz.toml`), read by the grade's constraints
+  (`constraints/grade`) and, through the Makefile, by the layout and the own
+  checks. The 1.0 and 1.1 constraints and configurations' limits are
+  unchanged. The scripts that they share with 2.0 gained an option or a
+  report column, and the 1.0 and 1.1 DEFs, netlists and views rebuilt from
+  them bit for bit (the GDS differs in its date stamps only).
+- The lane's partition budgets come from the split that closes each crossing
+  path (interface specification, "Release 2.0"; review row G1): the lane
+  keeps what its side needs at 833.3 ps with 10 ps in hand, and the top gets
+  the rest, for example 603.3 ps of the read words where 1.1 gave it 400.
+- The top's timing ECO (`flow/grade_eco.tcl`, settings in `flow/grade.tcl`)
+  keeps every clock net and every cell on one, locked, swaps threshold
+  voltages and sizes on the late paths, repairs hold over both modes at SS
+  and FF, and routes the touched nets again. It stops if a clock net below a
+  regional gate loses a wire. The flow's constraints take the lanes' view
+  checks 10% late, since a view leaves the lane's inside derates to the top.
+- New checks and reports: the crossing split against flat timing (`make
+  port-split`), the late endpoints by path class (`make late-paths`), the
+  gate-to-leaf latency of each gated region in the region table of every
+  release, held for 2.0 against the 1.1 table, and the activity's clock in
+  the power table.
+- The lane bench's `end_order` test runs at 941.2 ps in the grade's lane
+  configuration (below); the test patch is locked.
+- `make handoff` now gathers release 2.0 into `build/handoff_2.0`; `make
+  handoff-1.1` gathers release 1.1.
+
+## Rebuilding releases 1.0 and 1.1
+
+`make layout-rxbuf_lane layout-rxbuf lane-views top-views` rebuilds the 1.0
+databases bit for bit from the committed RTL and scripts, `make
+signoff-rxbuf_lane signoff-rxbuf` signs them off, `make reports check-scan
+check-reset check-gate` runs the 1.0 own checks (`RELEASE=1.0` is the
+default), and `make handoff-1.0` gathers the 1.0 hand-off in `build/handoff`.
+For release 1.1, `make layout-rxbuf_lane_eco layout-rxbuf_eco` runs the ECO
+on the 1.0 databases, `make signoff-rxbuf_lane_eco signoff-rxbuf_eco` signs
+them off, `make release-spef` and `make RELEASE=1.1 reports check-scan
+check-reset check-gate` and `make check-views check-handoff-sdc` run its own
+checks, and `make handoff-1.1` gathers it in `build/handoff_1.1`. In the clean
+run above, release 1.0 signed off as lane-signoff-8 and top-signoff-6 and
+release 1.1 as lane-eco-signoff-2 and top-eco-signoff-2, with the figures of
+their releases (setup +154.9 ps at the lanes and +46.2 ps at the tops, hold
++4.8 ps at the lanes, +2.8 ps at the 1.0 top and +2.9 ps at the 1.1 top).
+
+## Closed and open
+
+Closed: the specification and interface (`doc/`), with the lane specified
+alone; the review table, with rows G1 to G5 for release 2.0; the ordering
+models (`make model`); the RTL of both levels; the top's testbench, the lane's
+own testbench and, for release 1.1, the chained two-instance bench;
+constraints for both modes at both levels and the grade's constraints;
+synthesis, scan insertion, floorplan at the locked outlines, power grid,
+placement, the core_clk and fe_clk H-trees built by script, routing, fill and
+GDS of both levels; the release 1.1 ECO of both levels; the release 2.0 timing
+ECO of the top and sign-off of the 1.1 lane at 833.3 ps; the views of both
+levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC) and
+`make handoff` of each release; the project's own checks of the three
+releases (flat timing, the per-region table with gate-to-leaf latency,
+gating, utilization and SLVT shares, scan shift, reset, lane gate, view and
+hand-off constraint checks, and for 2.0 the crossing split), each seen
+failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
+configurations: `.ci/run` on a fresh clone with an empty HOME took 7 minutes
+43 seconds at commit 7957fa4 (10 minutes 6 seconds at d163f7a, with the
+machine busier); the grade adds no bench of its own.
+
+Open (each stands in `signoff/pending` with its figure):
+- the locked limits add 3 mW to each SRAM on top of its Liberty power, so
+  sign-off's power and IR take about 6 mW per SRAM where the requirements
+  take 3 mW. IR passes with the doubled load; the power figure reads high.
+  The grade's locked limits carry the same adder.
+
+Listed misses:
+- the lane bench's `end_order` test places no failure and completion in one
+  cycle at 833.3 ps: its 40 directed trials rest on the ratio of `fe_clk` to
+  `core_clk`, and none lands at the grade's ratio, at any seed. The grade's
+  lane configuration therefore runs it at 941.2 ps, where 3 of 19 trials
+  land, and moves the gate test, which shared its run, to the `overflow` run
+  at 833.3 ps. `make bench-misses` runs `end_order` at 833.3 ps and passes
+  only while the miss stands as listed; the test patch is locked in this
+  release.
+
+Known weaknesses of the checks and the specification:
+- the grade's lane keeps 10 ps in hand on each crossing group, so its
+  sign-off setup slack is +10.2 ps by construction; the top's margin on the
+  calendar commands to lane 3 is 19.9 ps against flat timing;
+- a lane's timing view leaves the derates of the lane's inside to the top,
+  which applies none to the view's setup checks, so at the top the paths into
+  a lane read 14 to 25 ps better against the views than flat. Sign-off times
+  the top with the views; the crossing split and flat timing judge those
+  paths, and the grade's flow constraints derate the lanes' checks by 10% to
+  repair them;
+- the region table of 2.0 allows 1.0 ps over the 1.1 gate-to-leaf latency;
+  B1 uses 0.5 ps of it with its tree kept, from the coupling of the signal
+  wires that the ECO routed again beside it. The router also took up the
+  trunk net `core_clk_trunk_1_clk` above the gates;
+- sign-off's hold slack at the top is +4.9 ps at FF in func mode (1.1:
+  +2.9 ps), positive but thin;
+- with `end_order` at 941.2 ps and the gate test in the `overflow` run, the
+  grade's lane catches 27 of 30 drawn mutants (90.0%) where the 1.1 lane
+  catches 28 (93.3%), on the same RTL;
+- flat timing read 16.7 ps pessimistic against sign-off on the 1.0 calendar
+  path, from the layout tool's timer (same SPEF, same netlist);
+- the view check applies ideal ramps. With the specified `BUFx4` driver on
+  `fft_valid[1]`, the top's view is about 9.3 ps pessimistic in setup and
+  9.9 ps optimistic in hold at SS (5.5 to 5.9 ps at FF) against flat timing,
+  because a view gives the pin one lumped capacitance (integration notes);
+- the layout stages that repair hold read SS and FF together with SS linked,
+  and the kit's FF RVT XOR2 and XNOR2 cells carry one more arc per input that
+  the layout tool then drops. The repair saw those 39 lane and 52 top cells up
+  to 5.8 ps slower at FF than sign-off does, on paths with at least 35 ps of
+  hold (`tools/README.rst`); the grade's ECO reads SS and FF the same way;
+- the top's 1.1 ECO cells were placed at the centroid of every pin on their
+  nets and spread over about 150 um of the north row, with 1,470 um more wire
+  than 1.0; their paths keep over 4 ns of slack;
+- the 1.1 ECO stage times only at SS, and hold at FF through the new cells
+  rests on sign-off's run; the random simulation that selects the cones is no
+  proof, and sign-off's equivalence checks stand in for one;
+- sign-off draws few mutants in the 1.1 hop logic (all caught). Six
+  hand-made ring-node variants were run once outside sign-off. The chained
+  bench counts for coverage and mutants but is not a release bar, where the
+  `hops` runs bind. The lane's `ring` run sends random headers, of which
+  about one in 21 addresses the node under 1.1;
+- the E1 hazard itself (separate ring resets racing a setup window) cannot be
+  seen in zero-delay simulation; the chained bench checks the outcomes of a
+  shared reset at that instant. The 64-node wrap and a twelve-instance
+  segment are not simulated;
+- the scan check shifts only (no capture, no test patterns), checks that a
+  lockup latch is present and clocked by the launching clock but not its
+  polarity, and gives every flop model a 10 ps clock-to-output delay. The
+  ECOs keep the 1.0 chains, so releases 1.1 and 2.0 take their chain lengths
+  from the 1.0 placement logs;
+- the lane gate and the top's bank-group gate mutants that only keep a gate
+  open show at no port, so the sign-off benches cannot catch them; the gate
+  check catches the lane's two;
+- three top mutants change no port under any input that the specification
+  allows (design review, row C9), two of them survive;
+- the power table's gate saving is a model on the workload's activity with
+  the gated nets held still, not a bench run with skipped symbols, and lanes
+  1 to 3 take lane 0's internal activity;
+- the specification leaves open at which RE the lane FIFO counts as full,
+  and when exactly a ring node accepts frames after a core reset; the lane
+  bench checks outcomes there, not edges.
+
+## Releases
+
+Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
+the repository where they were made; the repository that is handed on
+carries branch `main` only.
+
+Release 2.0 takes its figures from the clean checkout of commit fb538ae
+above. Its release bars (`signoff run signoff/NAME.toml --release` for
+`rxbuf_lane_1200mhz` and `rxbuf_1200mhz`) and `make handoff` run on the
+release commit, and their verdict lines go to `runs/excerpts/release_2_0.txt`.
+
+Release 1.1 is commit 89691ee. A clean checkout of commit 33256ee gave its
+figures (below), and `signoff run signoff/NAME.toml --release` on 89691ee
+gave `SIGNOFF PASS` for all four configurations of 1.0 and 1.1 (lane-release-2,
+lane-eco-release-1, top-release-2, top-eco-release-1); `make handoff` of that
+checkout, now `make handoff-1.1`, gathered 22 files with a manifest naming
+89691ee and a clean work tree (`runs/excerpts/release_1_1.txt`).
+
+Release 1.0 is commit 0303d40. A clean checkout of commit 327644e ran `make
+signoff SIGNOFF_ARGS=--record` (lane-signoff-6, top-signoff-4), and `signoff
+run signoff/NAME.toml --release` on commit 0303d40 passed at each level
+(lane-release-1, top-release-1). Its verdict lines are in
+`runs/excerpts/release.txt`.
+
+## Release 1.1 figures
 
 Sign-off figures come from the runs lane-eco-signoff-1 and top-eco-signoff-1
-of that clean checkout, and the project's own figures from the checks that the
+of a clean checkout of commit 33256ee, and the project's own figures from the checks that the
 same `make signoff` ran on the ECO'd layouts (`RELEASE=1.1`). The runs are
 described in `runs/README.rst` and `runs/release_1_1_eco.rst`. Sign-off times
 each level alone with the lanes as their timing views; "flat" figures come
@@ -57,7 +271,7 @@ their parasitics, extracted as sign-off extracts.
 | cells | 17,000 per lane, 20,000 top | lane 8,365, top 9,824 at synthesis of the patched RTL; 10,578 and 22,550 placed | lane-eco-signoff-1, top-eco-signoff-1 |
 | power (recorded) | none | 105.3 mW by sign-off, which counts each SRAM twice; 57.4 mW with each SRAM once in release 1.0, an estimate on a typical-only SRAM model | top-eco-signoff-1, `doc/power_table.rst` |
 
-## Release 1.1 and what changed since 1.0
+## What release 1.1 changed since 1.0
 
 - The ring header is bit 7 done, bit 6 write and bits 5..0 hop count, lowered
   by one modulo 64 at every node, and a node carries out a frame only if it
@@ -78,110 +292,13 @@ their parasitics, extracted as sign-off extracts.
 - Tests of the patched copy: a two-instance chained bench (`reach`,
   `passing`, `resets`), `hops` runs in the top and lane benches, and the 1.1
   expected headers in every 1.0 run (design review lists the changed ones).
-- The hand-off (`make handoff`, into `build/handoff_1.1`) takes one
+- The hand-off (`make handoff-1.1`, into `build/handoff_1.1`) takes one
   extraction, the one that matches sign-off, for the SPEF, the views, the view
   check, flat timing and power, and its SDC stands alone with every port delay
   a number, checked in the timer against the project's constraints. The view
   check now covers the ends of every table and the TT views. The top's views
   are corrected for the port nets' late delay, which the model writer leaves
   at its zero-slew value.
-
-## Rebuilding release 1.0 alone
-
-`make layout-rxbuf_lane layout-rxbuf lane-views top-views` rebuilds the 1.0
-databases bit for bit from the committed RTL and scripts, `make
-signoff-rxbuf_lane signoff-rxbuf` signs them off, `make reports check-scan
-check-reset check-gate` runs the 1.0 own checks (`RELEASE=1.0` is the
-default), and `make handoff-1.0` gathers the 1.0 hand-off as it was released
-in `build/handoff`. Release 1.0 is tagged `v1.0`; its sign-off figures in the
-clean run above were lane-signoff-7 and top-signoff-5, equal to those of its
-release (setup +154.9 / +46.2 ps, hold +4.8 / +2.8 ps).
-
-## Closed and open
-
-Closed: the specification and interface (`doc/`), with the lane specified
-alone; the review table; the ordering models (`make model`); the RTL of both
-levels; the top's testbench, the lane's own testbench and, for release 1.1,
-the chained two-instance bench; constraints for both modes at both levels;
-synthesis, scan insertion, floorplan at the locked outlines, power grid,
-placement, the core_clk and fe_clk H-trees built by script, routing, fill and
-GDS of both levels; the release 1.1 ECO of both levels; the views of both
-levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC) and
-`make handoff`; the project's own checks of both releases (flat timing, the
-per-region table, gating, utilization and SLVT shares, scan shift, reset,
-lane gate, view and hand-off constraint checks), each seen failing on a
-planted fault; CI with coverage and mutants of all four configurations.
-
-Open (each stands in `signoff/pending` with its figure):
-- the locked limits add 3 mW to each SRAM on top of its Liberty power, so
-  sign-off's power and IR take about 6 mW per SRAM where the requirements
-  take 3 mW. IR passes with the doubled load; the power figure reads high.
-
-Known weaknesses of the checks and the specification:
-- sign-off's hold slack at the top is +2.9 ps at FF in func mode, positive
-  but thin;
-- flat timing reads 16.7 ps pessimistic against sign-off on the calendar
-  path, from the layout tool's timer (same SPEF, same netlist);
-- the view check applies ideal ramps. With the specified `BUFx4` driver on
-  `fft_valid[1]`, the top's view is about 9.3 ps pessimistic in setup and
-  9.9 ps optimistic in hold at SS (5.5 to 5.9 ps at FF) against flat timing,
-  because a view gives the pin one lumped capacitance (integration notes);
-- the layout stages that repair hold read SS and FF together with SS linked,
-  and the kit's FF RVT XOR2 and XNOR2 cells carry one more arc per input that
-  the layout tool then drops. The repair saw those 39 lane and 52 top cells up
-  to 5.8 ps slower at FF than sign-off does, on paths with at least 35 ps of
-  hold, so no result changes (`tools/README.rst`);
-- the top's ECO cells were placed at the centroid of every pin on their nets
-  and spread over about 150 um of the north row, with 1,470 um more wire than
-  1.0; their paths keep over 4 ns of slack (`runs/release_1_1_eco.rst`);
-- the ECO stage times only at SS, and hold at FF through the new cells rests
-  on sign-off's run; the random simulation that selects the cones is no
-  proof, and sign-off's equivalence checks stand in for one;
-- sign-off draws few mutants in the new hop logic (all caught). Six
-  hand-made ring-node variants were run once outside sign-off. The chained
-  bench counts for coverage and mutants but is not a release bar, where the
-  `hops` runs bind. The lane's `ring` run sends random headers, of which
-  about one in 21 addresses the node under 1.1;
-- the E1 hazard itself (separate ring resets racing a setup window) cannot be
-  seen in zero-delay simulation; the chained bench checks the outcomes of a
-  shared reset at that instant. The 64-node wrap and a twelve-instance
-  segment are not simulated;
-- the scan check shifts only (no capture, no test patterns), checks that a
-  lockup latch is present and clocked by the launching clock but not its
-  polarity, and gives every flop model a 10 ps clock-to-output delay. The
-  ECO keeps the 1.0 chains, so release 1.1 takes its chain lengths from the
-  1.0 placement logs;
-- the lane gate and the top's bank-group gate mutants that only keep a gate
-  open show at no port, so the sign-off benches cannot catch them; the gate
-  check catches the lane's two;
-- three top mutants change no port under any input that the specification
-  allows (design review, row C9), two of them survive;
-- the power table's gate saving is a model on the workload's activity with
-  the gated nets held still, not a bench run with skipped symbols, and lanes
-  1 to 3 take lane 0's internal activity. The table was made for release 1.0;
-- the specification leaves open at which RE the lane FIFO counts as full,
-  and when exactly a ring node accepts frames after a core reset; the lane
-  bench checks outcomes there, not edges.
-
-## Releases
-
-Release 1.1 is commit 89691ee, tagged `v1.1`. It changes only documents and
-run records against commit 33256ee, whose clean checkout gave the figures
-above, so no stage was rebuilt for it. On a checkout of 89691ee,
-`signoff run signoff/NAME.toml --release` gave `SIGNOFF PASS` for all four
-configurations: `rxbuf_lane` 28 passed (lane-release-2), `rxbuf_lane_eco` 29
-(lane-eco-release-1), `rxbuf` 30 (top-release-2) and `rxbuf_eco` 31
-(top-eco-release-1), the levels, frozen and record checks among them. `make
-handoff` on the same checkout gathered the 1.1 views, 22 files, with a
-manifest naming commit 89691ee and a clean work tree. The verdict lines are in
-`runs/excerpts/release_1_1.txt`. No release bar is open; the one pending row
-(`sram_power`) is an own item that sign-off does not judge.
-
-Release 1.0 is commit 0303d40, tagged `v1.0`. A clean checkout of commit
-327644e ran `make signoff SIGNOFF_ARGS=--record` (lane-signoff-6,
-top-signoff-4), and `signoff run signoff/NAME.toml --release` on commit
-0303d40 passed at each level (lane-release-1, top-release-1). Its verdict
-lines are in `runs/excerpts/release.txt`.
 
 ## Using the repository
 
@@ -193,19 +310,23 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, coverage and mutants of all four configurations; the lane through placement with its checks; the placed lane proven equal to the RTL; early sign-off of both levels; the floorplan check; the lane gate check |
+| `make test` | the CI checks: lock, design, bench, coverage and mutants of the four 1.0 and 1.1 configurations; the lane through placement with its checks; the placed lane proven equal to the RTL; early sign-off of both levels; the floorplan check; the lane gate check |
 | `make synth LEVEL=rxbuf_lane` | synthesis of one level |
 | `make place-rxbuf_lane`, `make place-rxbuf` | floorplan to detailed placement |
 | `make layout-rxbuf_lane`, `make layout-rxbuf` | release 1.0 to the routed GDS, with the lane's views for the top |
 | `make eco-source` | the patched copy of the RTL, benches and models in `build/eco/source` |
 | `make layout-rxbuf_lane_eco`, `make layout-rxbuf_eco` | the release 1.1 ECO on the routed 1.0 databases, to GDS |
-| `make release-views` | the extracted SPEF, LEF and Liberty at SS, TT and FF of both ECO'd levels |
-| `make handoff` | release 1.1: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_1.1/` (`make handoff-1.0` for release 1.0) |
-| `make signoff` | the full sign-off of all four configurations, then the own checks of both releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make reports`, `make reports RELEASE=1.1` | flat timing, the per-region clock table and the layout shares of one release |
-| `make power-table` | the power breakdown, after a sign-off run |
-| `make check-scan`, `make check-reset`, `make check-gate` (each also with `RELEASE=1.1`), `make check-views`, `make check-handoff-sdc` | the scan shift and reset simulations on the routed netlists, the lane gate check, the view check and the hand-off constraint check |
-| `make probes`, `make report-probes` (each also with `RELEASE=1.1`), `make check-views-probe`, `make check-handoff-sdc-probe` | each own check run on a planted fault, expecting it to fail |
+| `make layout-rxbuf_lane_1200mhz`, `make layout-rxbuf_1200mhz` | release 2.0: the 1.1 lane's views of the grade's constraints; the timing ECO on the routed 1.1 top, to GDS |
+| `make release-views`, `make RELEASE=2.0 release-views` | the extracted SPEF, LEF and Liberty at SS, TT and FF of both levels of release 1.1 or 2.0 |
+| `make handoff` | release 2.0: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_2.0/` (`make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make signoff` | the full sign-off of all six configurations, then the own checks of the three releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make reports`, `make reports RELEASE=1.1`, `make reports RELEASE=2.0` | flat timing, the per-region clock table and the layout shares of one release |
+| `make RELEASE=2.0 port-split`, `make RELEASE=2.0 late-paths` | the split of the crossing paths between top and lanes, checked against flat timing; the top's late endpoints by path class |
+| `make bench-misses` | runs the listed miss of release 2.0 and passes while it still misses as listed |
+| `make grade-picture` | the cells that the grade's ECO changed, over the whole top |
+| `make power-table` (also with `RELEASE=1.1` or `RELEASE=2.0`) | the power breakdown, after a sign-off run, with the activity's clock |
+| `make check-scan`, `make check-reset`, `make check-gate` (each also with `RELEASE=1.1` or `RELEASE=2.0`), `make check-views`, `make check-handoff-sdc` (1.1, or 2.0 with `RELEASE=2.0`) | the scan shift and reset simulations on the routed netlists, the lane gate check, the view check and the hand-off constraint check |
+| `make probes`, `make report-probes` (each also with `RELEASE=1.1` or `RELEASE=2.0`), `make check-views-probe`, `make check-handoff-sdc-probe`, `make RELEASE=2.0 port-split-probe` | each own check run on a planted fault, expecting it to fail |
 | `make eco-pictures` | the ECO's cells and wires over the 1.0 placement of each level |
 | `make model` | the ordering models (needs the `rumur` package) |
 | `make sim TEST=workload` | one bench run in the simulator |
