@@ -676,6 +676,28 @@ fb538ae) are in ``excerpts/grade_signoff.txt``.
      - 
      - 
      - `Release 2.0`_
+   * - lane-grade-release-1
+     - 468ea32 (release 2.0), clean checkout
+     - rxbuf_lane_1200mhz
+     - release sign-off, PASS (29 passed)
+     - +10.2
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.0`_
+   * - top-grade-release-1
+     - 468ea32 (release 2.0), clean checkout
+     - rxbuf_1200mhz
+     - release sign-off, PASS (31 passed)
+     - +44.3
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

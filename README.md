@@ -217,10 +217,17 @@ Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
 the repository where they were made; the repository that is handed on
 carries branch `main` only.
 
-Release 2.0 takes its figures from the clean checkout of commit fb538ae
-above. Its release bars (`signoff run signoff/NAME.toml --release` for
-`rxbuf_lane_1200mhz` and `rxbuf_1200mhz`) and `make handoff` run on the
-release commit, and their verdict lines go to `runs/excerpts/release_2_0.txt`.
+Release 2.0 is commit 468ea32. It changes only documents, run records and
+the region table's way of naming build files against commit fb538ae, whose
+clean checkout gave the figures above, so no stage was rebuilt for it. On a
+checkout of 468ea32, `signoff run signoff/NAME.toml --release` gave `SIGNOFF
+PASS` for `rxbuf_lane_1200mhz` (29 passed, lane-grade-release-1) and
+`rxbuf_1200mhz` (31 passed, top-grade-release-1), the frozen, levels and
+record checks among them. `make handoff` on the same checkout gathered the
+2.0 views, 22 files, with a manifest naming commit 468ea32 and a clean work
+tree, and `make handoff-1.1` the 1.1 views, 22 files. The verdict lines are
+in `runs/excerpts/release_2_0.txt`. No release bar is open; the one pending
+row (`sram_power`) is an own item that sign-off does not judge.
 
 Release 1.1 is commit 89691ee. A clean checkout of commit 33256ee gave its
 figures (below), and `signoff run signoff/NAME.toml --release` on 89691ee
