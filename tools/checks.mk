@@ -19,8 +19,12 @@ else ifeq ($(RELEASE),2.0)
 release_level := _1200mhz
 release_lane_level := _eco
 release_output := _2.0
+else ifeq ($(RELEASE),2.1)
+release_level := _spare
+release_lane_level := _spare
+release_output := _2.1
 else
-$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
 endif
 RELEASE_TOP_DIR ?= $(BUILD)/rxbuf$(release_level)
 RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
@@ -29,7 +33,7 @@ RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
 # $(call release_warn,WHAT,FILES)
 release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
     rtl tb sim model doc
-release_warn = $(if $(filter 1.1 2.0,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+release_warn = $(if $(filter 1.1 2.0 2.1,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
     $(sort $(realpath $(2)))),$(warning $(1): release $(RELEASE) reads $(file), a release 1.0 file)))
 
 CHECK_BUILD ?= $(BUILD)/checks$(release_output)
@@ -54,7 +58,7 @@ endif
 # Releases 1.1 and 2.0 simulate a copy of the patched source taken at the
 # start of the run, because make eco-source lays the patched tree anew while a
 # long run may still read it. Their design lists name files of that tree.
-ifneq ($(filter 1.1 2.0,$(RELEASE)),)
+ifneq ($(filter 1.1 2.0 2.1,$(RELEASE)),)
 RELEASE_SOURCE ?= $(BUILD)/eco/source
 check_source := $(CHECK_BUILD)/source
 check_source_copy := $(check_source)/applied.txt

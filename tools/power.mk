@@ -5,7 +5,8 @@ POWER_BUILD ?= $(BUILD)/power$(release_output)
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_TOP_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf$(release_level)
 POWER_LANE_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf_lane$(release_level)
-POWER_LIMITS ?= signoff/rxbuf$(release_level).limits.toml
+# Release 2.1 includes the grade's locked limits
+POWER_LIMITS ?= signoff/rxbuf$(if $(filter 2.1,$(RELEASE)),_1200mhz,$(release_level)).limits.toml
 POWER_THREADS ?= 1
 POWER_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
 POWER_SYMBOL_US ?= 35.7
@@ -25,7 +26,7 @@ POWER_LANE_LIB ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/rxbuf_lane_1200mhz,$(RE
 # The activity run's log names the core_clk period that the workload ran at,
 # which the table sets against the release's period.
 POWER_ACTIVITY_LOG ?= $(POWER_TOP_SIGNOFF)/activity/run.log
-POWER_PERIOD_PS ?= $(if $(filter 2.0,$(RELEASE)),$(GRADE_PERIOD_PS),941.2)
+POWER_PERIOD_PS ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(GRADE_PERIOD_PS),941.2)
 POWER_TOP_ACTIVITY ?= $(POWER_TOP_SIGNOFF)/activity/activity.tcl
 POWER_LANE_ACTIVITY ?= $(POWER_LANE_SIGNOFF)/activity/activity.tcl
 power_inputs_rxbuf = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_LANE_LIB) $(POWER_TOP_ACTIVITY)

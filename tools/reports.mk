@@ -7,7 +7,7 @@ REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
 REPORT_CLOCKS ?= propagated
 REPORT_THREADS ?= 4
-REPORT_FLAT_SDC ?= $(if $(filter 2.0,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
+REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 REPORT_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
@@ -49,8 +49,8 @@ endif
 # The release rules (make release-spef) write their own extraction, made as
 # sign-off extracts, so releases 1.1 and 2.0 read that one and extract nothing
 # here. Release 2.0's lane is that of release 1.1, extracted into the grade's
-# lane folder.
-ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-1.1)
+# lane folder. Release 2.1's levels each have their own folder.
+ifneq ($(filter extracted-1.1 extracted-2.1,$(REPORT_PARASITICS)-$(RELEASE)),)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
@@ -185,11 +185,19 @@ REPORT_SOURCE ?=
 # REPORT_LATENCY_TOLERANCE_PS. That allows for the coupling of the signal
 # wires that the ECO routes again beside a kept tree, which moved the
 # extracted load of a branch by up to 2% and a region's latency by 0.5 ps.
-REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv)
+# Release 2.1 keeps the 2.0 trees' cells and places and adds one spare flop
+# to some leaf nets, which are routed again, and is held to the release 2.0
+# table the same way.
+REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
+    $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv))
 REPORT_LATENCY_TOLERANCE_PS ?= 1.0
 ifeq ($(RELEASE),2.0)
 $(BUILD)/reports_1.1/region_table.csv:
 	$(report_make) RELEASE=1.1 region-table
+endif
+ifeq ($(RELEASE),2.1)
+$(BUILD)/reports_2.0/region_table.csv:
+	$(report_make) RELEASE=2.0 region-table
 endif
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \

@@ -35,10 +35,20 @@ top-views: $(TOP_VIEWS)
 # hand-off constraints of the grade's constraints into folders of its own.
 # The grade's constraints take core_clk's period from CORE_PERIOD_PS, which
 # the grade's sign-off configuration sets (GRADE_PERIOD_PS in the Makefile).
+#
+# Release 2.1 (RELEASE=2.1) reads the spare lane and the spare top, each laid
+# out in its own folder, which also receives its parasitics, views and
+# hand-off constraints; its constraints are the grade's.
 ifeq ($(RELEASE),2.0)
 LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
 LANE_OUT ?= $(BUILD)/rxbuf_lane_1200mhz
 TOP_DIR ?= $(BUILD)/rxbuf_1200mhz
+RELEASE_CONSTRAINTS := constraints/grade
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else ifeq ($(RELEASE),2.1)
+LANE_DIR ?= $(BUILD)/rxbuf_lane_spare
+LANE_OUT ?= $(BUILD)/rxbuf_lane_spare
+TOP_DIR ?= $(BUILD)/rxbuf_spare
 RELEASE_CONSTRAINTS := constraints/grade
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 else
@@ -80,10 +90,10 @@ release_extract_lefs_rxbuf_lane := $(release_kit_lefs)
 release_extract_lefs_rxbuf := $(release_kit_lefs) $(release_sram_lef) $(LANE_OUT)/views/rxbuf_lane.lef
 RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
 
-# The ECO stage builds the layouts in its own folders. Layouts anywhere else
+# The ECO, grade and spare stages build the layouts in their own folders. Layouts anywhere else
 # are only read, so no rule of the 1.0 flow runs for them.
-release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz),$(abspath $(2))),$(2)/final.odb)
-release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz),$(abspath $(2))),$(2)/final.gds)
+release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare),$(abspath $(2))),$(2)/final.odb)
+release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare),$(abspath $(2))),$(2)/final.gds)
 
 # Input stamps
 # $(call release_stamp,FILES,WORDS)
