@@ -98,6 +98,7 @@ eco-source: $(ECO_SOURCE)/applied.txt
 include tools/eco.mk
 
 include tools/grade.mk
+include tools/spare.mk
 
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
@@ -199,6 +200,28 @@ layout-rxbuf_lane_1200mhz: layout-rxbuf_lane_eco
 	@$(MAKE) --no-print-directory RELEASE=2.0 lane-views-release
 layout-rxbuf_1200mhz: layout-rxbuf_lane_1200mhz layout-rxbuf_eco
 	@$(MAKE) --no-print-directory RELEASE=2.0 $(BUILD)/rxbuf_1200mhz/final.gds
+
+# Release 2.1: the spare lane on its own, and the spare top with the spare
+# lane's layout under its view
+$(BUILD)/rxbuf_lane_spare/final.gds: $(BUILD)/rxbuf_lane_spare/final.odb flow/gds.py
+	DESIGN_NAME=rxbuf_lane PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS)' GDS_FILES='$(KIT_GDS)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_lane_spare/final.def $@
+
+$(BUILD)/rxbuf_spare/final.gds: $(BUILD)/rxbuf_spare/final.odb flow/gds.py \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_spare/final.gds
+	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef)' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_spare/final.gds)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_spare/final.def $@
+
+# The spare layouts are made in runs of release 2.1, whose rules know the
+# spare lane's views. Each level starts from its routed release 2.0 database.
+.PHONY: layout-rxbuf_lane_spare layout-rxbuf_spare
+layout-rxbuf_lane_spare: layout-rxbuf_lane_1200mhz
+	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_lane_spare/final.gds lane-views-release
+layout-rxbuf_spare: layout-rxbuf_lane_spare layout-rxbuf_1200mhz
+	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_spare/final.gds
 
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
