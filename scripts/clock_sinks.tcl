@@ -15,10 +15,38 @@ proc gate_region {name} {
   error "clock gate $name is no known regional gate"
 }
 
+# List the data and scan pins of a register that are not tied low, that is not
+# on a net whose only driver is a TIELO cell
+proc untied_pins {inst} {
+  set loose {}
+  foreach name {D SE SI} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : {}}]
+    set drivers [expr {[llength $net] == 1 ? [get_pins -quiet -of_objects $net -filter "direction == output"] : {}}]
+    if {[llength $drivers] != 1 || ![string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      lappend loose $name
+    }
+  }
+  return $loose
+}
+
+# A spare flop is a register named spare_* whose D, SE and SI are tied low.
+# Once a metal-only change puts it to use it is an ordinary register again.
+proc is_spare_flop {inst} {
+  expr {[regexp {(^|/)spare_[^/]*$} [get_full_name $inst]] && [llength [untied_pins $inst]] == 0}
+}
+
+proc list_names {label names} {
+  for {set first 0} {$first < [llength $names]} {incr first 6} {
+    puts "clock sinks: $label [join [lrange $names $first [expr {$first + 5}]]]"
+  }
+}
+
 # Follow each clock port through buffers, muxes and clock gates to the pins it
-# clocks. Returns {pin port region kind} for each, where kind is flop, latch,
-# sram or block, and region is the gate's region or "ungated". The gates found
-# are left in clock_gates, by region.
+# clocks. Returns {pin port region kind} for each, where kind is flop, spare,
+# latch, sram or block, and region is the gate's region or "ungated". The gates
+# found are left in clock_gates, by region. Spare flops that no clock reaches
+# are left out and listed apart.
 proc trace_clock_sinks {ports} {
   global sram_master lane_master
   set ::clock_gates [dict create]
@@ -64,7 +92,13 @@ proc trace_clock_sinks {ports} {
         } elseif {$master eq $sram_master} {
           lappend sinks [list $name $port_name $region sram]
         } elseif {[get_property $pin is_register_clock]} {
-          set kind [expr {[dict exists $latches $name] ? "latch" : "flop"}]
+          if {[dict exists $latches $name]} {
+            set kind latch
+          } elseif {[is_spare_flop $inst]} {
+            set kind spare
+          } else {
+            set kind flop
+          }
           lappend sinks [list $name $port_name $region $kind]
         } elseif {[get_property $inst is_clock_gate]} {
           if {[get_property $pin name] ne "CLK"} {
@@ -102,14 +136,40 @@ proc trace_clock_sinks {ports} {
     dict set traced $pin [lindex $sink 1]
   }
   set missing 0
+  set unclocked_spares {}
   foreach pin [all_registers -clock_pins] {
-    if {![dict exists $traced [get_full_name $pin]]} {
-      if {$missing < 10} {
-        puts "clock sinks: [get_full_name $pin] is reached by none of $ports"
-      }
-      incr missing
+    if {[dict exists $traced [get_full_name $pin]]} {
+      continue
     }
+    set inst [get_cells -of_objects $pin]
+    if {[is_spare_flop $inst]} {
+      lappend unclocked_spares [get_full_name $inst]
+      continue
+    }
+    if {$missing < 10} {
+      set note ""
+      if {[regexp {(^|/)spare_[^/]*$} [get_full_name $inst]]} {
+        set note ", a spare flop with [join [untied_pins $inst] {, }] not tied low"
+      }
+      puts "clock sinks: [get_full_name $pin] is reached by none of $ports$note"
+    }
+    incr missing
   }
+
+  # List the spare flops apart
+  set clocked_spares [lsort -dictionary [lmap sink $sinks {
+    if {[lindex $sink 3] ne "spare"} continue
+    lindex $sink 0
+  }]]
+  if {[llength $clocked_spares] > 0} {
+    puts "clock sinks: [llength $clocked_spares] spare flops on clock trees, counted as registers of their clock"
+    list_names "clocked spare flops:" [lmap pin $clocked_spares {string range $pin 0 [expr {[string last / $pin] - 1}]}]
+  }
+  if {[llength $unclocked_spares] > 0} {
+    puts "clock sinks: [llength $unclocked_spares] spare flops reached by no clock port, left out as tied spares"
+    list_names "unclocked spare flops:" [lsort -dictionary $unclocked_spares]
+  }
+
   if {$missing > 0} {
     error "$missing register clock pins are reached by none of the clock ports $ports"
   }

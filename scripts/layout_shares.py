@@ -9,7 +9,7 @@ from pathlib import Path
 
 NUMBERS = ["core_area_um2", "widened_um", "outline_area_um2", "counted_area_um2", "cell_area_um2", "sram_area_um2",
            "utilization_pct", "cells", "slvt_cells", "taps", "fill_cells", "srams", "blocks",
-           "core_flops", "gated_core_flops", "gated_srams"]
+           "core_flops", "gated_core_flops", "gated_srams", "spare_flops", "spare_core_flops", "gated_spare_core_flops"]
 
 
 class InputError(Exception):
@@ -73,19 +73,31 @@ def main():
 
     # Add the lane copies to the top
     block = {key: top[key] + copies * lane[key]
-             for key in ("cells", "slvt_cells", "core_flops", "gated_core_flops", "srams", "gated_srams")}
+             for key in ("cells", "slvt_cells", "core_flops", "gated_core_flops", "srams", "gated_srams",
+                         "spare_flops", "spare_core_flops", "gated_spare_core_flops")}
+    for figures in (top, lane, block):
+        figures["plain_core_flops"] = figures["core_flops"] - figures["spare_core_flops"]
+        figures["gated_plain_core_flops"] = figures["gated_core_flops"] - figures["gated_spare_core_flops"]
+    spares = block["spare_flops"] > 0
 
     # Build the table
-    header = ["level", "cells", "SLVT cells", "SLVT (%)", "core_clk flops", "gated", "gated (%)",
-              "SRAMs", "gated SRAMs", "counted area (um2)", "used area (um2)", "utilization (%)"]
+    # The spare columns appear only for a layout that holds spare flops.
+    header = ["level", "cells", "SLVT cells", "SLVT (%)", "core_clk flops", "gated", "gated (%)"]
+    if spares:
+        header += ["spare flops", "spare core_clk flops", "gated spare", "gated without spares (%)"]
+    header += ["SRAMs", "gated SRAMs", "counted area (um2)", "used area (um2)", "utilization (%)"]
     table = []
     for name, figures in (("top (rxbuf)", top), (f"lane (rxbuf_lane), each of {copies:.0f}", lane),
                           ("block", block)):
         row = [name, f"{figures['cells']:.0f}", f"{figures['slvt_cells']:.0f}",
                f"{percent(figures['slvt_cells'], figures['cells']):.1f}",
                f"{figures['core_flops']:.0f}", f"{figures['gated_core_flops']:.0f}",
-               f"{percent(figures['gated_core_flops'], figures['core_flops']):.1f}",
-               f"{figures['srams']:.0f}", f"{figures['gated_srams']:.0f}"]
+               f"{percent(figures['gated_core_flops'], figures['core_flops']):.1f}"]
+        if spares:
+            row += [f"{figures['spare_flops']:.0f}", f"{figures['spare_core_flops']:.0f}",
+                    f"{figures['gated_spare_core_flops']:.0f}",
+                    f"{percent(figures['gated_plain_core_flops'], figures['plain_core_flops']):.1f}"]
+        row += [f"{figures['srams']:.0f}", f"{figures['gated_srams']:.0f}"]
         if "utilization_pct" in figures:
             row += [f"{figures['counted_area_um2']:.1f}",
                     f"{figures['cell_area_um2'] + figures['sram_area_um2']:.1f}",
@@ -112,11 +124,23 @@ def main():
         print("  ".join(cell.rjust(width) if column else cell.ljust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))))
     print(f"layout shares: wrote {csv_path} and {rst_path}")
+    if spares:
+        print(f"layout shares: {block['spare_flops']:.0f} spare flops in the block, "
+              f"{block['spare_core_flops']:.0f} of them on core_clk and {block['gated_spare_core_flops']:.0f} of those gated")
+        for label, gated, flops in (("with", "gated_core_flops", "core_flops"),
+                                    ("without", "gated_plain_core_flops", "plain_core_flops")):
+            print(f"layout shares: gating share {label} the spare flops "
+                  f"{percent(block[gated], block[flops]):.2f}% ({block[gated]:.0f} of {block[flops]:.0f} core_clk flops)")
 
     # Hold the shares to their limits
     checks = [
         ("core_clk flops behind a regional gate", percent(block["gated_core_flops"], block["core_flops"]),
          ">=", options.min_gated),
+    ]
+    if spares:
+        checks.append(("core_clk flops behind a regional gate without the spare flops",
+                       percent(block["gated_plain_core_flops"], block["plain_core_flops"]), ">=", options.min_gated))
+    checks += [
         ("SRAMs behind a regional gate", block["gated_srams"], "==", block["srams"]),
         ("SRAMs in the block", block["srams"], ">", 0),
         ("top utilization", top["utilization_pct"], "within",

@@ -88,14 +88,26 @@ puts [format "layout shares: %d cells, %d taps, %d SRAMs, %d lanes, %d fill cell
   [dict get $count blocks] [dict get $count fill_cells]]
 
 # Trace the clocks to count the gated registers
+# Spare flops count as registers of their clock and are also counted apart,
+# so that the gating share can be given without them.
 puts "layout shares: tracing $clock_ports"
-set gating [dict create core_flops 0 gated_core_flops 0 gated_srams 0]
+set gating [dict create core_flops 0 gated_core_flops 0 gated_srams 0 \
+  spare_flops 0 spare_core_flops 0 gated_spare_core_flops 0]
 foreach sink [trace_clock_sinks $clock_ports] {
   lassign $sink pin port region kind
-  if {$kind eq "flop" && $port eq "core_clk"} {
+  if {$kind eq "spare"} {
+    dict incr gating spare_flops
+  }
+  if {$kind in {flop spare} && $port eq "core_clk"} {
     dict incr gating core_flops
+    if {$kind eq "spare"} {
+      dict incr gating spare_core_flops
+    }
     if {$region ne "ungated"} {
       dict incr gating gated_core_flops
+      if {$kind eq "spare"} {
+        dict incr gating gated_spare_core_flops
+      }
     }
   }
   if {$kind eq "sram" && $region ne "ungated"} {
@@ -117,9 +129,13 @@ puts $out [format "utilization_pct %.2f" [expr {100.0 * $used / $counted_area}]]
 foreach key {cells slvt_cells taps fill_cells srams blocks} {
   puts $out "$key [dict get $count $key]"
 }
-foreach key {core_flops gated_core_flops gated_srams} {
+foreach key {core_flops gated_core_flops gated_srams spare_flops spare_core_flops gated_spare_core_flops} {
   puts $out "$key [dict get $gating $key]"
 }
 close $out
 puts [format "layout shares: %s utilization %.2f%%, %d of %d core_clk flops gated" $level \
   [expr {100.0 * $used / $counted_area}] [dict get $gating gated_core_flops] [dict get $gating core_flops]]
+if {[dict get $gating spare_flops] > 0} {
+  puts [format "layout shares: %d spare flops, %d of them on core_clk, %d of those gated" \
+    [dict get $gating spare_flops] [dict get $gating spare_core_flops] [dict get $gating gated_spare_core_flops]]
+}

@@ -10,7 +10,7 @@ from pathlib import Path
 REGIONS = ["L0", "L1", "L2", "L3", "B0", "B1", "B2", "B3", "ungated"]
 ROWS = REGIONS + ["fe_clk"]
 GATED = REGIONS[:-1]
-KINDS = {"flop", "latch", "sram", "block"}
+KINDS = {"flop", "spare", "latch", "sram", "block"}
 CHECKS = ("setup", "hold")
 SINK_HEADER = ["pin", "clock", "region", "kind", "early_ps", "late_ps"]
 GATE_HEADER = ["region", "gate", "setup_ps", "hold_ps", "clock_early_ps", "clock_late_ps"]
@@ -65,10 +65,13 @@ def read_summary(path):
 
 
 # Sort the clock pins of one corner into rows
+# A spare flop is a real sink of its leaf net, so it counts as a flop of its
+# row and is also counted apart.
 def read_sinks(path):
     rows = {name: [] for name in ROWS}
-    counts = {name: {"flop": 0, "sram": 0} for name in ROWS}
+    counts = {name: {"flop": 0, "sram": 0, "spare": 0} for name in ROWS}
     row_of = {}
+    spares = {}
     for row in read_table(path, SINK_HEADER):
         region, kind, clock = row["region"], row["kind"], row["clock"]
         if region not in REGIONS:
@@ -80,6 +83,8 @@ def read_sinks(path):
         early, late = number(path, row, "early_ps"), number(path, row, "late_ps")
         if early > late:
             raise InputError(f"{path}: {row['pin']} arrives early at {early} ps, after its late arrival")
+        if kind == "spare":
+            spares[clock] = spares.get(clock, 0) + 1
         if clock not in LIMITED_CLOCKS or kind == "latch":
             continue
         if clock == "fe_clk":
@@ -89,9 +94,12 @@ def read_sinks(path):
         else:
             name = region
         rows[name].append(late)
+        if kind == "spare":
+            counts[name]["spare"] += 1
+            kind = "flop"
         counts[name][kind] += 1
         row_of[row["pin"]] = (name, clock)
-    return rows, counts, row_of
+    return rows, counts, row_of, spares
 
 
 # Take the worst skew of each check into each row's registers
@@ -113,7 +121,7 @@ def read_pairs(path, row_of):
 
 
 def read_corner(folder):
-    rows, counts, row_of = read_sinks(folder / "sinks.tsv")
+    rows, counts, row_of, spares = read_sinks(folder / "sinks.tsv")
     gates = {}
     gate_path = folder / "gates.tsv"
     for row in read_table(gate_path, GATE_HEADER):
@@ -122,7 +130,7 @@ def read_corner(folder):
         gates[row["region"]] = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"),
                                 number(gate_path, row, "clock_late_ps"))
     pairs = read_pairs(folder / "pairs.tsv", row_of)
-    return rows, counts, gates, pairs, read_summary(folder / "summary.txt")
+    return rows, counts, gates, pairs, read_summary(folder / "summary.txt"), spares
 
 
 def read_latencies(path):
@@ -202,8 +210,10 @@ def write_document(path, header, table, summary, notes):
         for index, cell in enumerate(row):
             lead = "   * -" if index == 0 else "     -"
             text.append(f"{lead} {cell}".rstrip())
-    text += [""] + notes + ["", "This page is written by ``scripts/region_table.py`` when you run "
-                            "``make reports``, so change the script rather than the page.", ""]
+    for note in notes:
+        text += ["", note]
+    text += ["", "This page is written by ``scripts/region_table.py`` when you run "
+             "``make reports``, so change the script rather than the page.", ""]
     path.write_text("\n".join(text))
 
 
@@ -229,7 +239,8 @@ def main():
     try:
         for corner, folder in (("SS", options.ss), ("FF", options.ff)):
             print(f"region table: reading {folder}")
-            corners[corner] = dict(zip(("rows", "counts", "gates", "pairs", "summary"), read_corner(folder)))
+            corners[corner] = dict(zip(("rows", "counts", "gates", "pairs", "summary", "spares"),
+                                       read_corner(folder)))
     except InputError as error:
         print(f"region table: {error}")
         return 2
@@ -252,12 +263,15 @@ def main():
         for problem in problems:
             print(f"region table: {problem}")
         return 2
-    if corners["SS"]["counts"] != corners["FF"]["counts"]:
+    if corners["SS"]["counts"] != corners["FF"]["counts"] or corners["SS"]["spares"] != corners["FF"]["spares"]:
         print("region table: SS and FF count different pins in a region")
         return 2
 
     # Build the rows
-    header = ["region", "gate", "flops", "SRAMs"]
+    # The spare column appears only when the layouts hold spare flops.
+    spare_clocks = corners["SS"]["spares"]
+    spare_column = bool(spare_clocks)
+    header = ["region", "gate", "flops"] + (["spare flops"] if spare_column else []) + ["SRAMs"]
     for corner in ("SS", "FF"):
         header += [f"{corner} insertion min (ps)", f"{corner} insertion max (ps)", f"{corner} late skew (ps)",
                    f"{corner} pair setup skew (ps)", f"{corner} pair hold skew (ps)"]
@@ -271,7 +285,9 @@ def main():
         counts = corners["SS"]["counts"][name]
         gate = corners["SS"]["gates"].get(name)
         label = "ungated core_clk" if name == "ungated" else name
-        line = [label, gate[0] if gate else "none", str(counts["flop"]), str(counts["sram"])]
+        line = [label, gate[0] if gate else "none", str(counts["flop"])]
+        line += [str(counts["spare"])] if spare_column else []
+        line.append(str(counts["sram"]))
         for corner in ("SS", "FF"):
             values = corners[corner]["rows"][name]
             every[corner].extend(values)
@@ -297,8 +313,8 @@ def main():
         else:
             line += ["", "", "", ""]
         table.append(line)
-    total = ["all core_clk and fe_clk", "", str(sum(int(row[2]) for row in table)),
-             str(sum(int(row[3]) for row in table))]
+    total = ["all core_clk and fe_clk", ""] + [str(sum(int(row[column]) for row in table))
+                                              for column in range(2, header.index("SRAMs") + 1)]
     for corner in ("SS", "FF"):
         low, high, skew = spread(every[corner])
         worst = {check: worst_of(corners[corner]["pairs"][name][check] for name in ROWS) for check in CHECKS}
@@ -318,6 +334,22 @@ def main():
     gated_share = 100.0 * gated_flops / core_flops
     notes = [f"Of the {core_flops} core_clk flops, {gated_flops} ({gated_share:.1f}%) sit behind a regional gate, "
              f"and {gated_srams} of the {SRAM_COUNT} SRAMs do."]
+    shares = [("core_clk flops behind a regional gate", gated_share, gated_flops, core_flops)]
+    if spare_column:
+        spare_core = sum(counts[name]["spare"] for name in REGIONS)
+        gated_spares = sum(counts[name]["spare"] for name in GATED)
+        plain_share = 100.0 * (gated_flops - gated_spares) / (core_flops - spare_core)
+        shown = sum(counts[name]["spare"] for name in ROWS)
+        others = ", ".join(f"{count} on {clock}" for clock, count in sorted(spare_clocks.items())
+                           if clock not in LIMITED_CLOCKS)
+        notes.append(f"The flops include {shown} spare flops, {spare_core} of them on core_clk and "
+                     f"{gated_spares} of those behind a regional gate. Without the spare flops, "
+                     f"{gated_flops - gated_spares} of the {core_flops - spare_core} core_clk flops "
+                     f"({plain_share:.1f}%) sit behind a regional gate."
+                     + (f" The table leaves out the spare flops of clocks that have no row ({others})." if others
+                        else ""))
+        shares.append(("core_clk flops behind a regional gate without the spare flops", plain_share,
+                       gated_flops - gated_spares, core_flops - spare_core))
 
     # Write the table as CSV and as reStructuredText
     csv_path = options.out.with_suffix(".csv")
@@ -337,7 +369,8 @@ def main():
     for row in [header] + table:
         print("  ".join(cell.rjust(width) if column > 1 else cell.ljust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))))
-    print(notes[0])
+    for note in notes:
+        print(note)
     print(f"region table: wrote {', '.join(written)} ({modes['SS']} clocks)")
 
     # Hold each row to the limits
@@ -353,11 +386,11 @@ def main():
             print(f"region table: {'ok' if good else 'FAIL':4} {what} {label} {value:.1f} ps at {corner}, "
                   f"{bound}{where}")
         failed |= not good
-    for what, good, text in (
-            ("core_clk flops behind a regional gate", gated_share >= options.min_gated,
-             f"{gated_share:.1f}% ({gated_flops} of {core_flops}), at least {options.min_gated:g}%"),
-            ("SRAMs behind a regional gate", gated_srams == SRAM_COUNT,
-             f"{gated_srams} of {SRAM_COUNT}, all needed")):
+    results = [(what, share >= options.min_gated, f"{share:.1f}% ({gated} of {flops}), at least {options.min_gated:g}%")
+               for what, share, gated, flops in shares]
+    results.append(("SRAMs behind a regional gate", gated_srams == SRAM_COUNT,
+                    f"{gated_srams} of {SRAM_COUNT}, all needed"))
+    for what, good, text in results:
         print(f"region table: {'ok' if good else 'FAIL':4} {what} {text}")
         failed |= not good
     if options.latency_reference:

@@ -348,6 +348,25 @@ def is_scan_flop(graph, instance):
     return "SI" in directions and ("QN" in directions or "Q" in directions)
 
 
+def untied_pins(graph, instance):
+    """Data and scan pins of a flop that are not on a net driven by a TIELO cell alone."""
+    loose = []
+    for pin in ("D", "SE", "SI"):
+        net = graph.pin_net(instance, pin)
+        drivers = graph.drivers.get(net, []) if net is not None else []
+        if len(drivers) != 1 or not base_cell(graph.instances[drivers[0][0]][0]).startswith("TIELO"):
+            loose.append(pin)
+    return loose
+
+
+def is_spare_name(instance):
+    return instance.startswith("spare_")
+
+
+def natural_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def flop_output(graph, instance):
     directions = graph.instances[instance][2]
     pin = "QN" if "QN" in directions else "Q"
@@ -600,19 +619,43 @@ def trace(arguments):
                                        arguments.sync_pattern, top_clock)
 
     # Leave no scan flop outside a chain
+    # Spare flops, named spare_* with D, SE and SI tied low, are the only scan
+    # flops that may stay off every chain. They are listed apart.
     def orphans(graph, chains):
         in_chains = {}
         for chain in chains.values():
             for flop in chain["flops"]:
                 in_chains[flop] = in_chains.get(flop, 0) + 1
         flops = [name for name in graph.instances if is_scan_flop(graph, name)]
-        missing = [name for name in flops if name not in in_chains]
+        outside = [name for name in flops if name not in in_chains]
+        spares = sorted((name for name in outside if is_spare_name(name) and not untied_pins(graph, name)),
+                        key=natural_order)
+        missing = [name for name in outside if name not in spares]
         repeated = [name for name, count in in_chains.items() if count > 1]
-        return len(flops), missing, repeated
+        return len(flops), missing, repeated, spares
 
-    lane_flops, lane_missing, lane_repeated = orphans(lane_graph, lane_chains)
-    top_flops, top_missing, top_repeated = orphans(top_graph, top_chains)
+    lane_flops, lane_missing, lane_repeated, lane_spares = orphans(lane_graph, lane_chains)
+    top_flops, top_missing, top_repeated, top_spares = orphans(top_graph, top_chains)
     general_errors = []
+
+    # List the spare flops apart
+    def list_names(label, names):
+        for first in range(0, len(names), 6):
+            print(f"scan trace: {label} {' '.join(names[first:first + 6])}")
+
+    if lane_spares:
+        print(f"scan trace: {len(lane_spares) * len(lanes)} lane spare flops on no chain, tied low, "
+              f"{len(lane_spares)} in each of {len(lanes)} lanes")
+        for lane in lanes:
+            list_names(f"spare flops of {lane}:", [f"{lane}/{name}" for name in lane_spares])
+    if top_spares:
+        print(f"scan trace: {len(top_spares)} top spare flops on no chain, tied low")
+        list_names("spare flops of the top:", top_spares)
+    for where, graph, missing in (("lane", lane_graph, lane_missing), ("top", top_graph, top_missing)):
+        for name in missing:
+            if is_spare_name(name):
+                general_errors.append(f"{where} spare flop {name} is in no chain and has "
+                                      f"{', '.join(untied_pins(graph, name))} not tied low")
 
     # Leave only synchronizer stages without scan
     for where, graph in (("lane", lane_graph), ("top", top_graph)):
@@ -701,6 +744,8 @@ def trace(arguments):
         "chains": chains,
         "shift_cycles": shift_cycles,
     }
+    if lane_spares or top_spares:
+        record["spare_flops"] = {"lane": lane_spares, "lanes": lanes, "top": top_spares}
     arguments.out.write_text(json.dumps(record, indent=2) + "\n")
 
     # Tell the testbench what to expect
@@ -781,6 +826,11 @@ def report(arguments):
     for row in rows:
         print(f"scan report: {row[0]:>5}  {row[1]:<7}  {row[2]:>6}  {row[3]:>4}  {row[4]:>8}  "
               f"{row[5]:>7}  {row[6]:>7}  {row[7]}" + (f"  ({row[8]})" if row[8] else ""))
+    spares = record.get("spare_flops")
+    if spares:
+        print(f"scan report: {len(spares['lane']) * len(spares['lanes'])} lane spare flops "
+              f"({len(spares['lane'])} in each of {len(spares['lanes'])} lanes) and {len(spares['top'])} top spare "
+              f"flops are on no chain, tied low, as the trace lists them")
     for error in record["errors"]:
         print(f"scan report: {error}")
     if closing is None:
