@@ -209,6 +209,41 @@ probe-reset-unreset: $(GATE_MODELS) $(check_source_copy)
 	    $(probe_cells) --port grant_ready --out $(PROBE_BUILD)/reset_unreset/rxbuf.v
 	@$(call expect_failure,reset_unreset,$(call reset_check,$(PROBE_BUILD)/reset_unreset/run,$(LANE_NETLIST) $(PROBE_BUILD)/reset_unreset/rxbuf.v),$(PROBE_BUILD)/reset_unreset/run/sim.log,grant_ready unknown)
 
+# Probes of the spare flops
+# Release 2.1 holds spare flops, named spare_* with D, SE and SI tied low, that
+# the scan check lists apart. One probe copies the lane's spare_0 flop under a
+# name that is not a spare's, and the other moves that spare's SI from its tie
+# net onto the output of a lane NAND2 gate, which is on no chain.
+ifeq ($(RELEASE),2.1)
+spare_flop = spare_0_SDFHx1_0
+spare_flop_statement = /^ *SDFHx1_ASAP7_75t_[A-Z]+ $(spare_flop) /
+
+.PHONY: probes-spare probe-scan-planted probe-scan-spare-untied
+probes-spare: probe-scan-planted probe-scan-spare-untied
+probes: probes-spare
+
+probe-scan-planted: $(GATE_MODELS) $(check_source_copy)
+	@mkdir -p $(PROBE_BUILD)/scan_planted
+	@awk '$(spare_flop_statement) { copy = 1 } copy { text = text $$0 "\n" } { print } \
+	    copy && /;/ { copy = 0; sub(/$(spare_flop)/, "planted_scan_flop", text); printf "%s", text }' \
+	    $(LANE_NETLIST) > $(PROBE_BUILD)/scan_planted/rxbuf_lane.v
+	@grep -q ' planted_scan_flop ' $(PROBE_BUILD)/scan_planted/rxbuf_lane.v || { echo "probe scan_planted: nothing planted"; exit 1; }
+	@$(call expect_failure,scan_planted,$(call scan_check,$(PROBE_BUILD)/scan_planted/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_planted/rxbuf_lane.v),$(PROBE_BUILD)/scan_planted/run/report.log,1 lane scan flops are in no chain \(first planted_scan_flop\))
+
+probe-scan-spare-untied: $(GATE_MODELS) $(check_source_copy)
+	@mkdir -p $(PROBE_BUILD)/scan_spare_untied
+	@net=$$(awk '/^ *[A-Za-z0-9_]+ [^ ]+ \(/ { master = $$1; name = $$2 } \
+	    master ~ /^NAND2/ && name !~ /^spare_/ && match($$0, /\.Y\([A-Za-z_][A-Za-z0-9_]*\)/) { \
+	    print substr($$0, RSTART + 3, RLENGTH - 4); exit }' $(LANE_NETLIST)); \
+	    test -n "$$net" || { echo "probe scan_spare_untied: no signal net found"; exit 1; }; \
+	    echo "probe scan_spare_untied: $(spare_flop) SI onto $$net"; \
+	    awk -v net="$$net" '$(spare_flop_statement) { inside = 1 } \
+	    inside && sub(/\.SI\([A-Za-z0-9_]+\)/, ".SI(" net ")") { inside = 0 } { print }' \
+	    $(LANE_NETLIST) > $(PROBE_BUILD)/scan_spare_untied/rxbuf_lane.v
+	@! cmp -s $(LANE_NETLIST) $(PROBE_BUILD)/scan_spare_untied/rxbuf_lane.v || { echo "probe scan_spare_untied: nothing planted"; exit 1; }
+	@$(call expect_failure,scan_spare_untied,$(call scan_check,$(PROBE_BUILD)/scan_spare_untied/run,$(TOP_NETLIST),$(PROBE_BUILD)/scan_spare_untied/rxbuf_lane.v),$(PROBE_BUILD)/scan_spare_untied/run/report.log,lane spare flop $(spare_flop) is in no chain and has SI not tied low)
+endif
+
 # Lane clock gate against the edges the specification lets pass
 # The lane bench's model gives the expected gate state at every core edge, and
 # the check compares it with the lane's gated clock, which the sign-off bench

@@ -334,4 +334,35 @@ endif
 	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_sram/$$corner/sinks.tsv,\
 	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; done = 1 } { print }'); done
 	$(call report_probe,ungated_sram,FAIL SRAMs behind a regional gate,$(call report_region_probe,ungated_sram))
+ifeq ($(RELEASE),2.1)
+	@# Tie the clock pin of one lane register that is no spare to a spare
+	@# group's tie net, which the clock trace must not take for a spare flop.
+	@# The pin leaves its leaf net in the parasitics too, as an inner node
+	@# (99999) of the net, so that the parasitics still match the netlist.
+	@mkdir -p $(REPORT_BUILD)/probes/unclocked_register
+	@rm -f $(REPORT_BUILD)/probes/unclocked_register/planted.txt
+	@awk -v record=$(REPORT_BUILD)/probes/unclocked_register/planted.txt \
+	  '!done && /^ *(DFF|SDF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / && $$2 !~ /^spare_/ \
+	  && match($$0, /\.CLK\(clknet_[A-Za-z0-9_]+\)/) { \
+	    net = substr($$0, RSTART + 5, RLENGTH - 6); sub(/\.CLK\(clknet_[A-Za-z0-9_]+\)/, ".CLK(spare_0_tie_lo)"); \
+	    name = $$2; sub(/^\\/, "", name); print name, net > record; done = 1 } { print }' \
+	  $(REPORT_LANE_NETLIST) > $(REPORT_BUILD)/probes/unclocked_register/rxbuf_lane.v
+	@read name net < $(REPORT_BUILD)/probes/unclocked_register/planted.txt \
+	  && echo "probe unclocked_register: $$name CLK taken off $$net and tied low" \
+	  && awk -v name="$$name" -v net="$$net" \
+	  '$$1 == "*NAME_MAP" { map = 1; print; next } \
+	  map && /^\*[0-9]+ / { plain = $$2; gsub(/\\/, "", plain); \
+	    if (plain == name) pin = $$1 ":CLK"; if (plain == net) id = $$1; print; next } \
+	  { map = 0 } $$1 == "*D_NET" { inside = $$2 == id } \
+	  pin != "" && inside && $$1 == "*I" && $$2 == pin { next } \
+	  pin != "" && id != "" { for (i = 1; i <= NF; i++) if ($$i == pin) $$i = id ":99999" } { print }' \
+	  $(REPORT_LANE_SPEF_ss) > $(REPORT_BUILD)/probes/unclocked_register/rxbuf_lane.spef
+	@! cmp -s $(REPORT_LANE_SPEF_ss) $(REPORT_BUILD)/probes/unclocked_register/rxbuf_lane.spef \
+	  || { echo "probe unclocked_register: nothing planted in the parasitics"; exit 1; }
+	$(call report_probe,unclocked_register,register clock pins are reached by none,\
+	  $(call report_probe_make,flat-timing,unclocked_register) \
+	  REPORT_LANE_NETLIST=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.v \
+	  REPORT_LANE_SPEF_ss=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef \
+	  REPORT_LANE_SPEF_ff=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef)
+endif
 	@echo "probes: every check failed on its spoiled input"
