@@ -223,6 +223,77 @@ layout-rxbuf_lane_spare: layout-rxbuf_lane_1200mhz
 layout-rxbuf_spare: layout-rxbuf_lane_spare layout-rxbuf_1200mhz
 	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_spare/final.gds
 
+# Release 2.1: the spare group check, its probes and the pictures
+# The rules read each level's spare layout as it lies in the build folder and
+# never build it, so that no layout run starts from here. A missing layout
+# fails the check.
+SPARE_LANE_DEF ?= $(BUILD)/rxbuf_lane_spare/final.def
+SPARE_TOP_DEF ?= $(BUILD)/rxbuf_spare/final.def
+SPARE_LANE_LEF ?= $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef
+SPARE_CHECK := $(BUILD)/checks_2.1/spare
+SPARE_SPAN_UM ?= 5.0
+spare_def_rxbuf_lane = $(SPARE_LANE_DEF)
+spare_def_rxbuf = $(SPARE_TOP_DEF)
+spare_lefs_rxbuf_lane = $(KIT_LEFS)
+spare_lefs_rxbuf = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SPARE_LANE_LEF)
+spare_groups_rxbuf_lane := 6 6
+spare_groups_rxbuf := 28 36
+spare_reach_rxbuf_lane := 25
+spare_reach_rxbuf := 30
+
+# $(call spare_check_command,LEVEL,DEF,OUTPUT FOLDER)
+spare_check_command = python3 scripts/spare_check.py check --def $(2) --lef $(spare_lefs_$(1)) \
+  --groups-min $(word 1,$(spare_groups_$(1))) --groups-max $(word 2,$(spare_groups_$(1))) \
+  --span $(SPARE_SPAN_UM) --reach $(spare_reach_$(1)) --out $(3)/$(1).txt --out-groups $(3)/$(1)_groups.tsv
+
+.PHONY: spare-check spare-check-probe spare-pictures
+spare-check: $(foreach level,$(LEVELS),spare-check-$(level))
+
+define spare_check_rule
+.PHONY: spare-check-$(1)
+spare-check-$(1):
+	@mkdir -p $(SPARE_CHECK)
+	$$(call spare_check_command,$(1),$$(spare_def_$(1)),$(SPARE_CHECK))
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rule,$(level))))
+
+# Faults that the spare check must catch
+# Each probe plants one fault in a copy of a level's DEF, in a folder of its
+# own, and passes only if the check fails with the expected message.
+SPARE_PROBES := $(SPARE_CHECK)/probes
+SPARE_FAULTS := missing_group untied_input signal_input
+spare_probe_message_missing_group := FAIL groups: .*group [0-9]* missing
+spare_probe_message_untied_input := FAIL tied: .* unconnected
+spare_probe_message_signal_input := FAIL tied: .* on signal net
+
+# $(call spare_probe_rule,LEVEL,FAULT)
+define spare_probe_rule
+.PHONY: spare-probe-$(1)-$(2)
+spare-probe-$(1)-$(2):
+	@mkdir -p $(SPARE_PROBES)/$(1)_$(2)
+	python3 scripts/spare_check.py plant --fault $(2) --def $$(spare_def_$(1)) --out $(SPARE_PROBES)/$(1)_$(2)/final.def
+	$$(call view_probe,$(1)_$(2),$(spare_probe_message_$(2)),\
+	  $$(call spare_check_command,$(1),$(SPARE_PROBES)/$(1)_$(2)/final.def,$(SPARE_PROBES)/$(1)_$(2)),$(SPARE_PROBES))
+endef
+$(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),$(eval $(call spare_probe_rule,$(level),$(fault)))))
+
+spare-check-probe: $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),spare-probe-$(level)-$(fault)))
+	@echo "probes: the spare check failed on each planted fault"
+
+# Pictures of the spare groups
+# They are drawn again on every call, since their layouts are never built here.
+spare_picture_rxbuf_lane := $(BUILD)/rxbuf_lane_spare/spare.png
+spare_picture_rxbuf := $(BUILD)/rxbuf_spare/spare.png
+
+define spare_picture_rule
+$(spare_picture_$(1)): scripts/spare_picture.py scripts/spare_check.py FORCE
+	$(PYTHON_EXE) scripts/spare_picture.py --def $$(spare_def_$(1)) --lef $$(spare_lefs_$(1)) \
+	  --reach $(spare_reach_$(1)) --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_picture_rule,$(level))))
+
+spare-pictures: $(foreach level,$(LEVELS),$(spare_picture_$(level)))
+
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
 # of both modes, for each level, with a manifest of the files and the commit.
@@ -245,17 +316,19 @@ define handoff_manifest
 @echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(1)/manifest.txt) files in $(1), listed in manifest.txt"
 endef
 
-# make handoff gathers release 2.0, the speed grade, and make handoff-1.1
-# release 1.1. Each comes from the folders that tools/views.mk names for its
+# make handoff gathers release 2.1, the speed grade with spare groups, make
+# handoff-2.0 release 2.0 and make handoff-1.1 release 1.1. Each comes from the folders that tools/views.mk names for its
 # release (LANE_DIR, TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the
 # extracted SPEF, the views and the written constraints). Their constraints
 # stand alone and are checked against the project's before they are gathered.
-.PHONY: handoff-1.1 handoff-release
+.PHONY: handoff-2.0 handoff-1.1 handoff-release
 handoff:
+	@$(MAKE) --no-print-directory RELEASE=2.1 handoff-release
+handoff-2.0:
 	@$(MAKE) --no-print-directory RELEASE=2.0 handoff-release
 handoff-1.1:
 	@$(MAKE) --no-print-directory RELEASE=1.1 handoff-release
-handoff_release = $(if $(filter 2.0,$(RELEASE)),2.0,1.1)
+handoff_release = $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE),1.1)
 RELEASE_HANDOFF ?= $(BUILD)/handoff_$(handoff_release)
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))
@@ -290,16 +363,18 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 	@cp $(TOP_VIEWS) $(HANDOFF)/rxbuf/
 	$(call handoff_manifest,$(HANDOFF),)
 
-# The full sign-off of every level of both releases, then the project's own
+# The full sign-off of every level of every release, then the project's own
 # checks of each release. A failing check of one release does not stop the
-# other's.
-signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),signoff-$(level))
+# others'.
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level))
 	@status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) -k check-views check-handoff-sdc || status=1; \
 	$(MAKE) RELEASE=2.0 release-spef && $(MAKE) -k RELEASE=2.0 reports check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split bench-misses || status=1; \
+	$(MAKE) RELEASE=2.1 release-spef && $(MAKE) -k RELEASE=2.1 reports check-scan check-reset check-gate \
+	  check-views check-handoff-sdc port-split spare-check spare-check-probe spare-pictures || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
@@ -311,7 +386,8 @@ signoff-%: layout-%
 signoff-rxbuf: signoff-rxbuf_lane
 signoff-rxbuf_eco: signoff-rxbuf_lane_eco
 signoff-rxbuf_1200mhz: signoff-rxbuf_lane_1200mhz
-$(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS),signoff-$(level)): eco-source
+signoff-rxbuf_spare: signoff-rxbuf_lane_spare
+$(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
 test: test-bench test-bench-eco test-place test-equiv test-early test-floorplan test-gate
