@@ -210,6 +210,60 @@ foreach net [$block getNets] {
 }
 puts "spare: [llength $registers] registers, [dict size $leaf_region] leaf nets"
 
+# Leaves of the registers that launch the avoided enables
+# The walk goes back from each enable pin through the cells' inputs to the
+# registers, and stops at ports and blocks.
+proc launching_registers {inst_name pin_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "spare: enable pin $inst_name/$pin_name not found"
+  }
+  set nets [list [[$inst findITerm $pin_name] getNet]]
+  set seen [dict create]
+  set found {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[is_register $driver]} {
+        lappend found $driver
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set avoided_leaves [dict create]
+foreach name $spare_avoid_enables {
+  set split [string last / $name]
+  foreach inst [launching_registers [string range $name 0 [expr {$split - 1}]] [string range $name [expr {$split + 1}] end]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $leaf_region [$net getName]]} {
+        dict set avoided_leaves [$net getName] $name
+      }
+    }
+  }
+}
+foreach leaf [dict keys $leaf_region] {
+  if {[lsearch -exact $spare_avoid_gates [dict get $leaf_region $leaf]] >= 0} {
+    dict set avoided_leaves $leaf [dict get $leaf_region $leaf]
+  }
+}
+puts "spare: [dict size $avoided_leaves] leaf nets avoided: below [join $spare_avoid_gates {, }] or launching [join $spare_avoid_enables {, }]"
+
 # Wires to keep groups off
 # spare_keep_out names a block instance and a pin pattern; the nets into those
 # pins, traced back through buffers and inverters to their registers, lend
@@ -651,7 +705,7 @@ proc nearest_leaf {x y} {
   foreach sink $::leaf_sinks {
     lassign $sink net sx sy
     set distance [expr {hypot($sx - $x, $sy - $y)}]
-    if {[lsearch -exact $::spare_avoid_gates [dict get $::leaf_region $net]] >= 0} {
+    if {[dict exists $::avoided_leaves $net]} {
       if {$best_avoided eq "" || $distance < [lindex $best_avoided 1]} {
         set best_avoided [list $net $distance]
       }

@@ -33,11 +33,14 @@ set spare_group_radius 2.5
 set spare_tie_layers M2-M3
 
 # Each spare flop is clocked from the nearest leaf net of a tree. A leaf below
-# the gates named here is taken only where no other leaf has a register within
-# spare_clock_reach of the flop. They are the gates of the regions with the
-# least enable setup slack in the release 2.0 region table (below 65 ps at
-# SS): the lane's gate, whose region L3 has 57.4 ps, and the top's bank groups
-# 3 and 1, with 61.7 and 63.7 ps.
+# the gates named here, or a leaf that clocks a register in the fan-in of an
+# enable named here, is taken only where no other leaf has a register within
+# spare_clock_reach of the flop. They are the regions with the least enable
+# setup slack in the release 2.0 region table (below 65 ps at SS): the lane's
+# gate, whose region L3 has 57.4 ps, and the top's bank groups 3 and 1, with
+# 61.7 and 63.7 ps. A flop on a leaf of an enable's launching register delays
+# that register's clock: on the calendar's leaf, the first spare layout took
+# 4.8 ps from L3's enable.
 set spare_clock_reach 12.0
 
 # Per level: how the groups are sited, the reach that every register must be
@@ -49,11 +52,13 @@ if {$design eq "rxbuf_lane"} {
   set spare_siting {along 6}
   set spare_reach 25.0
   set spare_avoid_gates {u_clock_gate.u_icg}
+  set spare_avoid_enables {u_clock_gate.u_icg/ENA}
   set spare_keep_out {}
 } else {
   set spare_siting {cover}
   set spare_reach 30.0
   set spare_avoid_gates {u_bank_group3.u_gate.u_icg u_bank_group1.u_gate.u_icg}
+  set spare_avoid_enables {u_bank_group3.u_gate.u_icg/ENA u_bank_group1.u_gate.u_icg/ENA u_lane3/cal_enable}
   # The calendar's commands to lane 3 have the least margin of the top (flat
   # timing): no group goes on their wires, traced back from the lane's cal_*
   # pins, where another site covers the same registers.
