@@ -294,6 +294,14 @@ $(foreach level,$(LEVELS),$(eval $(call spare_picture_rule,$(level))))
 
 spare-pictures: $(foreach level,$(LEVELS),$(spare_picture_$(level)))
 
+# Table of every group for the integration notes
+SPARE_TABLE_SOURCE ?=
+.PHONY: spare-table
+spare-table: scripts/spare_table.py
+	python3 scripts/spare_table.py --lane $(BUILD)/rxbuf_lane_spare/spare_groups.tsv \
+	  --top $(BUILD)/rxbuf_spare/spare_groups.tsv $(if $(SPARE_TABLE_SOURCE),--source '$(SPARE_TABLE_SOURCE)') \
+	  --out doc/spare_groups.rst
+
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
 # of both modes, for each level, with a manifest of the files and the commit.

@@ -689,6 +689,55 @@ pipelined, so the region table gives each gated region's gate-to-leaf
 latency, and the table of release 2.0 fails where a region's latency exceeds
 that of release 1.1.
 
+Release 2.1: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 2.1 is release 2.0 with spare groups in both levels, so that a later
+functional fix can be made in the metal layers alone. Function, ports,
+pins, pin order, outline, the clock trees' cells and the placement of every
+2.0 cell stay as they are, and the level is signed off at 833.3 ps with the
+grade's locked limits (``signoff/rxbuf_lane_spare.toml``,
+``signoff/rxbuf_spare.toml``).
+
+A group is 14 RVT cells, 4.70 um of row and 1.27 um2: two each of INVx2,
+NAND2xp5 and NOR2xp33, one each of AOI21xp5, OAI21xp5, AOI22xp5, XOR2xp5,
+BUFx4 and SDFHx1, and a TIELOx1 and a TIEHIx1. Every input is tied low by the
+group's own TIELOx1 on the net ``spare_<group>_tie_lo``, the flop's clock
+aside, and every output is left open. Each instance is named
+``spare_<group>_<cell>_<index>``.
+
+The groups go into the routed 2.0 databases, by one scripted stage per level
+(``flow/spare.tcl``, settings in ``flow/spare_groups.tcl``):
+
+1. Every 2.0 cell is recorded and locked, and the fill is taken out. The
+   rows' gaps come from a query of the placed cells, halos and blockages.
+2. The lane takes six groups spread along its length at mid-height, each at
+   the nearest centre whose gaps fit it. The top's groups are sited by a
+   greedy cover of its placed registers: each round takes the candidate
+   centre that brings the most registers within 22.5 um, among centres that
+   have a register within 12 um, away from the wires of the calendar's
+   commands to lane 3 where another centre serves. The required reach is
+   25 um in the lane and 30 um at the top, and every cell of a group lies
+   within 2.5 um of its centre.
+3. Each cell goes to the free site nearest the group's centre, widest first,
+   in the orientation of its row.
+4. The inputs are tied, and each spare flop's clock pin joins the nearest
+   leaf net that clocks a register within 12 um, a leaf below the lane's gate
+   or below the gates of bank groups 1 and 3 only where no other leaf is in
+   reach, since those regions had the least enable slack in release 2.0.
+5. The tie nets are routed on M2 and M3 alone, and each leaf net that gained
+   a flop is routed again whole on the clock layers. The stage stops if a
+   tie wire lies elsewhere, if a 2.0 cell changed master, place or
+   orientation, or if a register lies out of reach, and it lists every 2.0
+   net whose wires the router changed.
+6. The rows are filled again, and the database, DEF, netlist and GDS are
+   written. The lane's views come from the release rules, and the top's
+   stage reads them.
+
+Planned, the lane goes from 58.59% to about 58.86% of its core and the top
+from 51.95% to about 52.0%. The spare flops are counted as registers of
+their clock, and the clock-sink trace and the scan check list them apart.
+
 Status
 ------
 
@@ -700,5 +749,5 @@ removed, and the lane registers count an event that falls in the cycle of its
 clear. Release 1.1 leaves the 1.0 RTL as frozen and changes the ring node
 by the patches in ``eco/`` and the ECO described above. Release 2.0 keeps
 the RTL and patches of release 1.1 and changes only the top's layout, by the
-timing ECO above. The figures on this page are planned; the measured results
+timing ECO above, and release 2.1 adds only spare groups to both levels. The figures on this page are planned; the measured results
 are in the run table and the README.
