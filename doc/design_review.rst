@@ -327,6 +327,64 @@ work began, and later cases were added in the same way.
        dynamic power to the release's period.
      - sign-off power and IR of both grade configurations (activity at
        834 ps; IR 0.47% and 1.23%); the release 2.0 power table
+   * - S1
+     - serious
+     - A spare SDFHx1 with its clock pin tied low is an unclocked register
+       to the timer (check_setup reports "There is 1 unclocked
+       register/latch pin", with or without case analysis on the pin), and
+       sign-off requires check_setup to be clean. A clock created on the pin
+       would match no path.
+     - Each spare flop's clock pin goes to the nearest leaf net of a tree
+       that clocks a register within 12 um, its data and scan pins tied low.
+       The trees' cells and places are kept, and the new sinks are listed
+       under ``except``. The leaves below the gates of the regions with the
+       least enable slack, and those that clock the registers launching
+       their enables, are avoided where another leaf is in reach.
+     - sign-off ``--only logic,timing`` on the first spare layout of each
+       level (no register clock pin without a clock in either mode); region
+       table of release 2.1 with spare flops per region and gate-to-leaf
+       latency held to the 2.0 table within 1 ps
+   * - S2
+     - moderate
+     - The clock-sink trace stops when a register clock pin is reached by no
+       clock port, and the scan check fails on any scan flop outside a
+       chain, so with spare flops the shares, the region table and the scan
+       check would give no figures.
+     - Both checks exempt exactly the cells named ``spare_*`` whose D, SE
+       and SI are tied low, list them apart, and still fail on any other
+       register outside a tree or a chain. The gating share is given with
+       and without the spare flops.
+     - ``make check-scan reports RELEASE=2.1``; their probes, among them a
+       planted non-spare scan flop outside every chain, a spare flop with an
+       untied scan input and an unclocked register
+   * - S3
+     - minor
+     - ``spare_<group>_<cell>`` names the two INVx2, NAND2xp5 and NOR2xp33
+       of a group alike, so the second instance cannot be created and the
+       integration notes could not name each cell.
+     - ``spare_<group>_<cell>_<index>``.
+     - ``make spare-check``: every name unique, 14 cells of the right
+       masters in every group
+   * - S4
+     - minor
+     - The layer rule allowed a metal-only change on V1 and above except the
+       cells' own M1, but the kit's flops carry pin and blockage shapes on V1
+       and M2 too (SDFHx1's D, SE and SI).
+     - Routing on V1 and above may change, never a cell's own shapes, which
+       lie on M1, V1 and M2.
+     - integration notes, "Release 2.1"; the base-layers comparison applies
+       to the first metal-only change, and none has been made
+   * - S5
+     - moderate
+     - The top sites first listed leave 265 of the 2,007 routed top
+       registers more than 30 um from every group (the ring node, the
+       register file and the ring output registers, between bank groups 0
+       and 1), and no register lies west of x = 51 um, so a west-end group
+       serves none.
+     - The top's groups are sited by a cover of the placed registers, each
+       group within 12 um of a register, none where no register is.
+     - ``make spare-check``: reach per region on the 2.1 top (every register
+       within 22.41 um), with its probes
 
 
 The fixes of R1 to R6 are stated in the interface specification, sections
@@ -335,6 +393,17 @@ The fixes of R1 to R6 are stated in the interface specification, sections
 enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
 skip-decision path, and the flow leaves ``test_mode`` free because the timer
 passes no edge through an ICG whose test enable is held at 1.
+
+Rows S1 to S5 come from reading the plan's release 2.1 ("Release 2.1: spare
+cells for metal-only changes") against the requirements and the kit. The
+group's width (4.70 um, 1.27 um2) against the kit's LEF, the lane at about
+58.86% of its core, the top at about 52.0% with 32 groups, six lane groups at
+mid-height within 16 um of every lane register, one TIELOx1 driving 27
+inputs, and the SLVT share, which RVT spares lower, were found sound. Whether
+equivalence and the register comparison with the RTL accept registers that
+drive nothing was left to the first sign-off run of each spare layout; both
+passed and compared only the design's own registers (release 2.1 run
+record).
 
 Rows G1 to G5 come from reading the plan's release 2.0 speed grade ("Release
 2.0: the 1.2 GHz speed grade") against the requirements. The projection

@@ -621,6 +621,58 @@ Sign-off takes its power from a workload run that clocks ``core_clk`` at
 834 ps, so its figures are those of 1.199 GHz; the release 2.0 power table
 scales the dynamic part to 833.3 ps.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in both levels, so that a later
+functional fix can be made in the metal layers alone. It drops into the place
+of release 2.0: the ports, pin positions, pin order, outline, layers and
+power straps are unchanged, and so are the clock trees' cells and the place
+of every 2.0 cell. The views differ from those of 2.0 only in the cell area
+and by fractions of a picosecond in some arcs. ``make handoff`` gathers
+release 2.1 in ``build/handoff_2.1``, and ``make handoff-2.0`` gathers
+release 2.0 as before.
+
+Each lane holds 6 spare groups and the top 30, so the block holds 54. A
+group is 14 RVT cells: two each of INVx2, NAND2xp5 and NOR2xp33, one each of
+AOI21xp5, OAI21xp5, AOI22xp5, XOR2xp5, BUFx4 and SDFHx1, a TIELOx1 and a
+TIEHIx1. Every cell is named ``spare_<group>_<cell>_<index>``
+(``spare_12_NAND2xp5_1``), and a lane's cells carry the instance's prefix
+(``u_lane2/spare_3_INVx2_0``). *Spare groups* (``doc/spare_groups.rst``)
+lists every group with its place, the clock net of its flop and the number
+of registers within its reach. Every lane register lies within 25 um of a
+lane group, and every top register within 30 um of a top group.
+
+All inputs of a group, the flop's clock pin aside, are on the group's tie
+net ``spare_<group>_tie_lo``, driven by its TIELOx1, and every output is
+open. The tie nets are routed on M2 and M3. The SDFHx1's D, SE and SI are
+tied low, and its clock pin is on the leaf net given in the table, so it is
+clocked like its neighbours and is timed as a register.
+
+A metal-only change may alter the routing on V1 and the layers above it. It
+must leave every cell's own shapes as they are, and in this kit those lie on
+M1, V1 and M2 (the SDFHx1's D, SE and SI pins, for example, have shapes on
+all three). Make a fix from a group as follows:
+
+1. Pick the cells from a group whose reach covers the logic to change. A
+   spare input can reach any net whose wires pass within that distance.
+2. For each spare input that the fix uses, cut its branch of the tie net:
+   remove the M2 or M3 wire and the V1 via that join the pin to
+   ``spare_<group>_tie_lo``, and route the pin to its new net. Keep the
+   TIELOx1 on the branches that stay tied, so no spare input is left
+   floating. An input that must be at 1 takes the TIEHIx1's open output.
+3. Route each used output to its loads, and cut the wire of the net's old
+   driver where the fix replaces it.
+4. To use the flop, cut D from the tie net and connect it. SE and SI stay
+   tied unless the flop must join a scan chain. Note that its output is QN,
+   inverted, and that it has no asynchronous reset.
+5. Compare the changed layout with the 2.1 layout under sign-off's
+   ``[frozen]`` with ``keep = ["base_layers"]`` (the same cells in the same
+   places, fill too), and sign it off again.
+
+A change inside the lane is made once, in the lane's own layout, and reaches
+all four instances; the top then takes the changed lane's GDS and views.
+
 Known limitations
 -----------------
 

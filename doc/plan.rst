@@ -722,9 +722,13 @@ The groups go into the routed 2.0 databases, by one scripted stage per level
 3. Each cell goes to the free site nearest the group's centre, widest first,
    in the orientation of its row.
 4. The inputs are tied, and each spare flop's clock pin joins the nearest
-   leaf net that clocks a register within 12 um, a leaf below the lane's gate
-   or below the gates of bank groups 1 and 3 only where no other leaf is in
-   reach, since those regions had the least enable slack in release 2.0.
+   leaf net that clocks a register within 12 um. The regions with the least
+   enable slack in release 2.0 are lane 3 and bank groups 3 and 1, so a leaf
+   below the lane's gate or the gates of bank groups 1 and 3, or one that
+   clocks a register launching their enables, is taken only where no other
+   leaf is in reach. A flop on a launching register's leaf delays that
+   register's clock: on the calendar's leaf it took 4.8 ps from lane 3's
+   enable.
 5. The tie nets are routed on M2 and M3 alone, and each leaf net that gained
    a flop is routed again whole on the clock layers. The stage stops if a
    tie wire lies elsewhere, if a 2.0 cell changed master, place or
