@@ -188,8 +188,8 @@ REPORT_SOURCE ?=
 # Release 2.1 keeps the 2.0 trees' cells and places and adds one spare flop
 # to some leaf nets, which are routed again, and is held to the release 2.0
 # table the same way.
-REPORT_LATENCY_REFERENCE ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
-    $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv))
+REPORT_LATENCY_REFERENCE ?= $(strip $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
+    $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv)))
 REPORT_LATENCY_TOLERANCE_PS ?= 1.0
 ifeq ($(RELEASE),2.0)
 $(BUILD)/reports_1.1/region_table.csv:
