@@ -698,3 +698,6 @@ run lane-signoff-6 and the top's from top-signoff-4, both on this layout.
 The figures of section "Release 2.0" come from the layout of run grade-eco-5
 (commit a95f44a): the insertion from the region table of release 2.0, the
 power from sign-off run top-grade-signoff-4.
+The figures of section "Release 2.1" and the table *Spare groups* come from
+the layouts spare-lane-1 and spare-top-4, rebuilt in the clean run
+signoff-clean-4 (commit a74a7b8).

@@ -8,10 +8,12 @@ the detailed router's marker count; DRC and LVS are the sign-off command's.
 Records of the runs that changed the design are beside this table; the
 first full pass is in ``first_full_pass.rst`` and the closure at the locked
 outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
-``release_1_1_eco.rst`` and the release 2.0 speed grade in
-``release_2_0_grade.rst``. Short excerpts of the sign-off reports are in
-``excerpts/``; those of the last clean run of all six configurations (commit
-fb538ae) are in ``excerpts/grade_signoff.txt``.
+``release_1_1_eco.rst``, the release 2.0 speed grade in
+``release_2_0_grade.rst`` and the release 2.1 spare groups in
+``release_2_1_spare.rst``. Short excerpts of the sign-off reports are in
+``excerpts/``; those of the last clean run of all eight configurations
+(commit a74a7b8) are in ``excerpts/spare_signoff.txt``, and the spare
+stage's own lines in ``excerpts/spare_stage.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -698,10 +700,154 @@ fb538ae) are in ``excerpts/grade_signoff.txt``.
      - 0 router, DRC and LVS passed
      - 
      - `Release 2.0`_
+   * - spare-lane-1
+     - 7cec85d
+     - rxbuf_lane
+     - spare stage on the 2.0 lane: 6 groups, every register within 16.42 um; 28 signal nets taken up
+     - -10.3 (stage, flow derates)
+     - 0
+     - +8.9
+     - 0
+     - 0 router
+     - 1,659.1 cells, 2,837.5 core
+     - `Release 2.1`_
+   * - lane-spare-lt-1
+     - 7cec85d
+     - rxbuf_lane_spare
+     - sign-off --only logic,timing on spare-lane-1, PARTIAL (14 passed, none failed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - lane-spare-signoff-1
+     - 7cec85d
+     - rxbuf_lane_spare
+     - full sign-off of spare-lane-1, FAIL (28 passed; record: no row yet)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.1`_
+   * - spare-top-1
+     - uncommitted
+     - rxbuf
+     - spare stage, stopped: ODB-0373 on a clock net that the grade's ECO marked do-not-touch; 23 groups at 27.5 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - spare-top-2
+     - uncommitted
+     - rxbuf
+     - 30 groups at 22.5 um; pairs of groups 3 to 5 um apart and a flop 22.47 um from its leaf's nearest register
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - spare-top-3
+     - 7cec85d
+     - rxbuf
+     - 30 groups, every register within 22.41 um, flops within 11.95 um of a register
+     - +43.1 (stage)
+     - 0
+     - +5.4 (stage)
+     - 0
+     - 0 router
+     - 2,634.2 cells
+     - `Release 2.1`_
+   * - top-spare-lt-1
+     - 7cec85d
+     - rxbuf_spare
+     - sign-off --only logic,timing on spare-top-3, PARTIAL (14 passed, none failed)
+     - +46.4
+     - 0
+     - +4.9
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - top-spare-signoff-1
+     - 7cec85d
+     - rxbuf_spare
+     - full sign-off of spare-top-3, FAIL (29 passed; levels and record: the lane had no recorded run); flat L3 enable 52.6 ps (2.0: 57.4)
+     - +46.4
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.1`_
+   * - spare-top-4
+     - 8e5205f
+     - rxbuf
+     - leaves launching the least-slack enables avoided; L3 enable 57.5 ps, B3 61.9 ps
+     - +43.1 (stage)
+     - 0
+     - +5.4 (stage)
+     - 0
+     - 0 router
+     - 2,634.2 cells
+     - `Release 2.1`_
+   * - signoff-clean-3
+     - ddf1ff5, clean checkout
+     - all eight
+     - make -j2 signoff --record, every configuration PASS; region tables of 1.0, 1.1 and 2.0 stopped on an empty --latency-reference (57.6 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - signoff-clean-4
+     - a74a7b8, clean checkout
+     - all eight
+     - make -j2 signoff --record, every configuration PASS (the 1.0, 1.1 and 2.0 ones as lane-signoff-9, top-signoff-7, lane-eco-signoff-3, top-eco-signoff-3, lane-grade-signoff-3, top-grade-signoff-5, with their earlier figures), every own check of the four releases passed (68.3 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.1`_
+   * - lane-spare-signoff-2
+     - a74a7b8, clean checkout
+     - rxbuf_lane_spare
+     - full sign-off of spare-lane-1 in signoff-clean-4, PASS (28 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 1,660.8 cells, 58.85%
+     - `Release 2.1`_
+   * - top-spare-signoff-2
+     - a74a7b8, clean checkout
+     - rxbuf_spare
+     - full sign-off of spare-top-4 in signoff-clean-4, PASS (30 passed)
+     - +46.4
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 2,637.6 cells
+     - `Release 2.1`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
 .. _Release 2.0: release_2_0_grade.rst
+.. _Release 2.1: release_2_1_spare.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement

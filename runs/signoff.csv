@@ -83,3 +83,31 @@ rxbuf_lane_eco,setup_slack_ns,0.154926
 rxbuf_lane_eco,synth_cells,8365
 rxbuf_lane_eco,timed_endpoints,10770
 rxbuf_lane_eco,wire_length_um,58680
+rxbuf_lane_spare,cell_area_um2,1660.78
+rxbuf_lane_spare,core_area_um2,2837.53
+rxbuf_lane_spare,die_area_um2,2837.53
+rxbuf_lane_spare,excepted_endpoints,308
+rxbuf_lane_spare,exceptions,14
+rxbuf_lane_spare,hold_slack_ns,0.004787
+rxbuf_lane_spare,max_delays_ns,1.1333
+rxbuf_lane_spare,period_ns,0.8333
+rxbuf_lane_spare,power_mw,3.1659
+rxbuf_lane_spare,setup_slack_ns,0.009984
+rxbuf_lane_spare,synth_cells,8365
+rxbuf_lane_spare,timed_endpoints,10770
+rxbuf_lane_spare,wire_length_um,58741
+rxbuf_spare,bench_drain_cycles,275
+rxbuf_spare,bench_grant_latency_cycles,5
+rxbuf_spare,cell_area_um2,2637.57
+rxbuf_spare,core_area_um2,102899
+rxbuf_spare,die_area_um2,102899
+rxbuf_spare,excepted_endpoints,132
+rxbuf_spare,exceptions,12
+rxbuf_spare,hold_slack_ns,0.004861
+rxbuf_spare,max_delays_ns,2.8333
+rxbuf_spare,period_ns,0.8333
+rxbuf_spare,power_mw,112.123
+rxbuf_spare,setup_slack_ns,0.046384
+rxbuf_spare,synth_cells,9824
+rxbuf_spare,timed_endpoints,23906
+rxbuf_spare,wire_length_um,618598

@@ -12,23 +12,118 @@ core cycle on all four antennas.
 
 ![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
-Release 2.0, the 1.2 GHz speed grade, is **signed off**: one `make signoff`
-on a clean checkout of commit fb538ae, with an empty build folder, gave
-`SIGNOFF PASS` for all six configurations, recorded with `--record`:
-`rxbuf_lane` and `rxbuf` (release 1.0), `rxbuf_lane_eco` and `rxbuf_eco`
-(release 1.1) and `rxbuf_lane_1200mhz` and `rxbuf_1200mhz` (release 2.0), and
-every one of the project's own checks of the three releases passed. Release
-2.0 is the function of release 1.1 with `core_clk` at 833.3 ps (setup
-uncertainty 25.0 ps), at the footprint and pins of release 1.1. Its lane is
-the 1.1 lane as laid out; its top is a timing ECO on the routed 1.1 top that
-changed the threshold voltage of 233 cells (132 to SLVT) and the size of 189,
-and added 164 buffers, with the clock trees kept cell for cell and, below the
-gates, wire for wire.
+Release 2.1 is **signed off**: one `make signoff` on a clean checkout of
+commit a74a7b8, with an empty build folder, gave `SIGNOFF PASS` for all eight
+configurations, recorded with `--record`: `rxbuf_lane` and `rxbuf` (release
+1.0), `rxbuf_lane_eco` and `rxbuf_eco` (release 1.1), `rxbuf_lane_1200mhz`
+and `rxbuf_1200mhz` (release 2.0) and `rxbuf_lane_spare` and `rxbuf_spare`
+(release 2.1), and every one of the project's own checks of the four releases
+passed. Release 2.1 is release 2.0, the 1.2 GHz speed grade, with spare cells
+for metal-only changes: 6 spare groups in the lane and 30 at the top, 54 in
+the block, each of 14 RVT cells with its inputs tied low and its outputs
+open, placed in free sites of the routed 2.0 databases. Function, ports,
+pins, pin order, outline, the clock trees' cells and the place of every 2.0
+cell are those of release 2.0.
 
-## Targets and measured results (release 2.0, 1.2 GHz)
+![Release 2.1 top: the 30 spare groups (red) with their 30 um reach over the placed registers (blue), the SRAMs and the lanes](runs/rxbuf_spare_groups.png)
 
-Sign-off figures come from the runs lane-grade-signoff-2 and
-top-grade-signoff-4 of that clean checkout, and the project's own figures
+## Targets and measured results (release 2.1, spare groups)
+
+Sign-off figures come from the runs lane-spare-signoff-2 and
+top-spare-signoff-2 of that clean checkout, and the project's own figures
+from the checks that the same `make signoff` ran on the spare layouts
+(`RELEASE=2.1`, layouts spare-lane-1 and spare-top-4). The runs are described
+in the run table and in the record *Release 2.1: spare groups for metal-only
+changes* (both in `runs/`). The limits are the grade's locked ones. "Flat"
+figures come from the project's flat timing of the top with all four routed
+lanes and their parasitics.
+
+| target | limit | measured (release 2.0) | run |
+|---|---|---|---|
+| spare groups, lane | 6, every lane register within 25 um | 6 groups of 14 cells; every register within 16.42 um | spare check on spare-lane-1 |
+| spare groups, top | about 32, every top register within 30 um, none where no register is | 30 groups of 14 cells; every register within 22.41 um, every group within 12 um of a register | spare check on spare-top-4 |
+| group contents | 14 named cells, inputs tied low, outputs open, within about 5 um | 54 of 54 groups; every input on its group's tie net, every output open; largest span 3.51 um | spare check on both levels |
+| core_clk setup at SS, 5% OCV | 833.3 ps period, 25.0 ps uncertainty | lane +10.0 ps (+10.2), top +46.4 ps (+44.3); flat +32.3 ps (+31.1) | lane-spare-signoff-2, top-spare-signoff-2, flat on spare-top-4 |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps (+4.8), top +4.9 ps (+4.9); flat +9.0 ps (+9.4) | lane-spare-signoff-2, top-spare-signoff-2, flat on spare-top-4 |
+| calendar commands to lane 3 | inside the top's share | top margin 21.3 ps against flat timing (19.9) | `make port-split RELEASE=2.1` |
+| regional gate enables | positive | setup 57.5 ps at least, L3 (57.4); hold 155.9 ps at least at FF (155.9) | region table of release 2.1 |
+| gate-to-leaf latency | 2.0's within 1 ps | equal in every region at SS; B3 at FF 96.2 ps (95.7) | region table of release 2.1 |
+| port registers around their mean | 41.7 ps | top 16.8 ps (16.0), lane 4.4 ps (4.4) at SS | top-spare-signoff-2, lane-spare-signoff-2 |
+| clock insertion | 595 ps | 525.3 ps at SS, 352.4 ps at FF (525.3, 352.3) | region table of release 2.1 |
+| clock skew | 100 ps | late arrivals 39.2 / 34.8 ps at SS / FF; pair skew 72.5 / 54.0 ps at SS, 53.6 / 35.9 ps at FF | region table of release 2.1 |
+| core_clk flops behind a regional gate | 85% | 86.92% with the 38 core_clk spare flops, 86.94% without (86.94%); SRAMs 16 of 16 | region table and layout shares |
+| utilization, routed | top 53%, lane 59% at most | top 51.99% (51.95%), lane 58.85% (58.59%) | layout shares on spare-top-4 and spare-lane-1 |
+| SLVT share | 28% of cells | top 4.90% (4.99%), lane 0.07%, block 1.77% (1.79%) | layout shares |
+| leakage, standard cells at SS | none | top +0.37 uW, lane +0.07 uW | top-spare-signoff-2, lane-spare-signoff-2 |
+| ports, pins, pin order, outline, clock tree, placement, netlist | those of release 2.0 | frozen against each level's 2.0 DEF: 0 changes outside the `spare_*` cells, their tie nets and the flops' clock pins | lane-spare-signoff-2, top-spare-signoff-2 |
+| 2.0 signal wires | kept; any touched listed | the router took up 28 lane and 21 top signal nets beside the groups (listed in the run record) | spare-lane-1, spare-top-4 |
+| static IR drop | 1% lane, 2% top | lane 0.47%, top 1.23% (same) | lane-spare-signoff-2, top-spare-signoff-2 |
+| DRC, LVS | none beyond a stock block | lane and top clean | lane-spare-signoff-2, top-spare-signoff-2 |
+| scan chains | every chain shifts | 10 of 10 chains; 24 lane and 30 top spare flops listed apart, on no chain | `make check-scan RELEASE=2.1` |
+| control outputs after reset, lane gate | as specified | 10 of 10 known; every gate edge as specified | `make check-reset check-gate RELEASE=2.1` |
+| hand-off views and constraints | agree with flat timing, stand alone | every port within 5 ps at SS, TT and FF; constraints equal within 0.1 ps | `make check-views check-handoff-sdc RELEASE=2.1` |
+| mutants caught, coverage | 85% / 70%, 90% | lane 90.0% / 95%, top 96.7% / 90%; lane 99.8% / 99.5%, top 99.5% / 98.7% | lane-spare-signoff-2, top-spare-signoff-2 |
+| cells placed | 17,000 per lane, 20,000 top at synthesis | lane 10,662 (10,578), top 23,134 (22,714) | lane-spare-signoff-2, top-spare-signoff-2 |
+| power (recorded) | none | 112.1 mW by sign-off on activity at 834 ps (112.1), each SRAM counted twice | top-spare-signoff-2 |
+
+`make signoff` took 68 minutes on this machine's 15 cores (`-j2`), for eight
+configurations and the own checks of four releases (38.8 minutes for six
+configurations and three releases at release 2.0).
+
+## Release 2.1 and what changed since 2.0
+
+- A spare stage per level (`flow/spare.tcl`, settings in
+  `flow/spare_groups.tcl`) on the routed 2.0 database: every 2.0 cell is
+  locked, the groups go into free sites found by a query of the rows, their
+  inputs are tied to the group's own TIELOx1 on `spare_<group>_tie_lo`, the
+  tie nets are routed on M2 and M3 only, each spare flop's clock pin joins
+  the nearest leaf net, and the fill is laid again. The lane is sited along
+  its length; the top by a cover of its placed registers, off the wires of
+  the calendar's commands to lane 3. Spare flops keep off the leaves below
+  the gates with the least enable slack and off the leaves of the registers
+  that launch those enables, where another leaf is in reach.
+- Configurations `signoff/rxbuf_lane_spare.toml` and `signoff/rxbuf_spare.toml`
+  include the grade's locked limits and freeze each level against its 2.0
+  database, with `spare_*` under `except`. The grade's constraints and lane
+  budgets are unchanged.
+- The clock-sink trace and the scan check list the spare flops apart and
+  still fail on any other register outside a tree or a chain; the gating
+  share is given with and without them, and the region table counts them.
+- New checks: the spare check (`make spare-check`, with `make
+  spare-check-probe`), the pictures (`make spare-pictures`) and the table of
+  groups for the integration notes (`make spare-table`,
+  `doc/spare_groups.rst`).
+- `make handoff` now gathers release 2.1 into `build/handoff_2.1`; `make
+  handoff-2.0` gathers release 2.0 and `make handoff-1.1` release 1.1.
+
+## Rebuilding releases 1.0, 1.1 and 2.0
+
+`make layout-rxbuf_lane layout-rxbuf lane-views top-views` rebuilds the 1.0
+databases bit for bit from the committed RTL and scripts, `make
+signoff-rxbuf_lane signoff-rxbuf` signs them off, `make reports check-scan
+check-reset check-gate` runs the 1.0 own checks (`RELEASE=1.0` is the
+default), and `make handoff-1.0` gathers the 1.0 hand-off in `build/handoff`.
+For release 1.1, `make layout-rxbuf_lane_eco layout-rxbuf_eco` runs the ECO
+on the 1.0 databases, `make signoff-rxbuf_lane_eco signoff-rxbuf_eco` signs
+them off, `make release-spef` and `make RELEASE=1.1 reports check-scan
+check-reset check-gate` and `make check-views check-handoff-sdc` run its own
+checks, and `make handoff-1.1` gathers it. For release 2.0, `make
+layout-rxbuf_lane_1200mhz layout-rxbuf_1200mhz` writes the grade's lane
+views and runs the timing ECO on the 1.1 top, `make
+signoff-rxbuf_lane_1200mhz signoff-rxbuf_1200mhz` signs them off, `make
+RELEASE=2.0 release-spef` and `make RELEASE=2.0 reports check-scan
+check-reset check-gate check-views check-handoff-sdc port-split bench-misses`
+run its own checks, and `make handoff-2.0` gathers it. In the clean run
+above, the 1.0, 1.1 and 2.0 configurations recorded exactly the figures of
+their earlier rows in `runs/signoff.csv` (lane-signoff-9, top-signoff-7,
+lane-eco-signoff-3, top-eco-signoff-3, lane-grade-signoff-3,
+top-grade-signoff-5).
+
+## Release 2.0 figures (1.2 GHz)
+
+These are the figures of the release 2.0 sign-off. Sign-off figures come from
+the runs lane-grade-signoff-2 and top-grade-signoff-4 of a clean checkout of
+commit fb538ae, and the project's own figures
 from the checks that the same `make signoff` ran on the grade's layouts
 (`RELEASE=2.0`). The runs are described in the run table and in the record
 *Release 2.0: the 1.2 GHz speed grade* (both in `runs/`). Sign-off times each
@@ -65,7 +160,7 @@ parasitics, extracted as sign-off extracts.
 | cells | 17,000 per lane, 20,000 top | lane 8,365, top 9,824 at synthesis; 10,578 and 22,714 placed | lane-grade-signoff-2, top-grade-signoff-4 |
 | power (recorded) | none | 112.1 mW by sign-off on activity at 834 ps, which counts each SRAM twice; 64.1 mW with each SRAM once, scaled to 833.3 ps, an estimate on a typical-only SRAM model | top-grade-signoff-4, `make power-table RELEASE=2.0` |
 
-## Release 2.0 and what changed since 1.1
+## What release 2.0 changed since 1.1
 
 - One setting: `core_clk`'s period is the mode variable `CORE_PERIOD_PS` of
   each grade configuration (`signoff/rxbuf_lane_1200mhz.toml`,
@@ -95,43 +190,29 @@ parasitics, extracted as sign-off extracts.
 - `make handoff` now gathers release 2.0 into `build/handoff_2.0`; `make
   handoff-1.1` gathers release 1.1.
 
-## Rebuilding releases 1.0 and 1.1
-
-`make layout-rxbuf_lane layout-rxbuf lane-views top-views` rebuilds the 1.0
-databases bit for bit from the committed RTL and scripts, `make
-signoff-rxbuf_lane signoff-rxbuf` signs them off, `make reports check-scan
-check-reset check-gate` runs the 1.0 own checks (`RELEASE=1.0` is the
-default), and `make handoff-1.0` gathers the 1.0 hand-off in `build/handoff`.
-For release 1.1, `make layout-rxbuf_lane_eco layout-rxbuf_eco` runs the ECO
-on the 1.0 databases, `make signoff-rxbuf_lane_eco signoff-rxbuf_eco` signs
-them off, `make release-spef` and `make RELEASE=1.1 reports check-scan
-check-reset check-gate` and `make check-views check-handoff-sdc` run its own
-checks, and `make handoff-1.1` gathers it in `build/handoff_1.1`. In the clean
-run above, release 1.0 signed off as lane-signoff-8 and top-signoff-6 and
-release 1.1 as lane-eco-signoff-2 and top-eco-signoff-2, with the figures of
-their releases (setup +154.9 ps at the lanes and +46.2 ps at the tops, hold
-+4.8 ps at the lanes, +2.8 ps at the 1.0 top and +2.9 ps at the 1.1 top).
-
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), with the lane specified
-alone; the review table, with rows G1 to G5 for release 2.0; the ordering
-models (`make model`); the RTL of both levels; the top's testbench, the lane's
-own testbench and, for release 1.1, the chained two-instance bench;
-constraints for both modes at both levels and the grade's constraints;
-synthesis, scan insertion, floorplan at the locked outlines, power grid,
-placement, the core_clk and fe_clk H-trees built by script, routing, fill and
-GDS of both levels; the release 1.1 ECO of both levels; the release 2.0 timing
-ECO of the top and sign-off of the 1.1 lane at 833.3 ps; the views of both
-levels (LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC) and
-`make handoff` of each release; the project's own checks of the three
-releases (flat timing, the per-region table with gate-to-leaf latency,
-gating, utilization and SLVT shares, scan shift, reset, lane gate, view and
-hand-off constraint checks, and for 2.0 the crossing split), each seen
-failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
-configurations: `.ci/run` on a fresh clone with an empty HOME took 7 minutes
-43 seconds at commit 7957fa4 (10 minutes 6 seconds at d163f7a, with the
-machine busier); the grade adds no bench of its own.
+alone; the review table, with rows G1 to G5 for release 2.0 and S1 to S5 for
+release 2.1; the ordering models (`make model`); the RTL of both levels; the
+top's testbench, the lane's own testbench and, for release 1.1, the chained
+two-instance bench; constraints for both modes at both levels and the grade's
+constraints; synthesis, scan insertion, floorplan at the locked outlines,
+power grid, placement, the core_clk and fe_clk H-trees built by script,
+routing, fill and GDS of both levels; the release 1.1 ECO of both levels; the
+release 2.0 timing ECO of the top and sign-off of the 1.1 lane at 833.3 ps;
+the release 2.1 spare groups of both levels, with the integration notes on
+using them; the views of both levels (LEF, Liberty at SS, TT and FF, netlist,
+SPEF, stand-alone SDC) and `make handoff` of each release; the project's own
+checks of the four releases (flat timing, the per-region table with
+gate-to-leaf latency and spare flops, gating, utilization and SLVT shares,
+scan shift, reset, lane gate, view and hand-off constraint checks, for 2.0
+and 2.1 the crossing split, and for 2.1 the spare check), each seen failing
+on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
+configurations: `.ci/run` on a fresh clone with an empty HOME took 14 minutes
+38 seconds at commit 05d7833, while a clean `make signoff` ran beside it (7
+minutes 43 seconds at 7957fa4 on a quiet machine); releases 2.0 and 2.1 add
+no bench of their own.
 
 Open (each stands in `signoff/pending` with its figure):
 - the locked limits add 3 mW to each SRAM on top of its Liberty power, so
@@ -150,9 +231,24 @@ Listed misses:
   release.
 
 Known weaknesses of the checks and the specification:
+- the spare stage's router took up the wires of 28 lane and 21 top signal
+  nets of release 2.0 beside the groups, and the lane's leaf net
+  `clknet_leaf_2_core_clk`, which gained no flop; they are listed in the
+  release 2.1 run record and timed by sign-off, but their wires are not
+  those of 2.0. Holding them would take a routing session in which every
+  other net is fixed wiring, which the stage does not do;
+- eight top groups sit in the channels between a bank group's SRAMs, where
+  each has only the channel's 8 registers within reach, and five top flops
+  have their clock net's nearest register 10 to 12 um away; the base-layers
+  comparison of a metal-only change is described but has not been run, since
+  no change has been made;
+- the spare check counts a group from the cells' names, so a group renamed
+  away from `spare_*` is not seen, and it checks reach against the registers'
+  centres, not their pins;
 - the grade's lane keeps 10 ps in hand on each crossing group, so its
-  sign-off setup slack is +10.2 ps by construction; the top's margin on the
-  calendar commands to lane 3 is 19.9 ps against flat timing;
+  sign-off setup slack is +10.0 ps in 2.1 (+10.2 ps in 2.0) by construction;
+  the top's margin on the calendar commands to lane 3 is 21.3 ps against flat
+  timing (19.9 ps in 2.0);
 - a lane's timing view leaves the derates of the lane's inside to the top,
   which applies none to the view's setup checks, so at the top the paths into
   a lane read 14 to 25 ps better against the views than flat. Sign-off times
@@ -163,8 +259,8 @@ Known weaknesses of the checks and the specification:
   B1 uses 0.5 ps of it with its tree kept, from the coupling of the signal
   wires that the ECO routed again beside it. The router also took up the
   trunk net `core_clk_trunk_1_clk` above the gates;
-- sign-off's hold slack at the top is +4.9 ps at FF in func mode (1.1:
-  +2.9 ps), positive but thin;
+- sign-off's hold slack at the top is +4.9 ps at FF in func mode in 2.0
+  and 2.1 (1.1: +2.9 ps), positive but thin;
 - with `end_order` at 941.2 ps and the gate test in the `overflow` run, the
   grade's lane catches 27 of 30 drawn mutants (90.0%) where the 1.1 lane
   catches 28 (93.3%), on the same RTL;
