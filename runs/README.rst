@@ -843,6 +843,28 @@ stage's own lines in ``excerpts/spare_stage.txt``.
      - 0 router, DRC and LVS passed
      - 2,637.6 cells
      - `Release 2.1`_
+   * - lane-spare-release-1
+     - 5501bc9 (release 2.1), clean checkout
+     - rxbuf_lane_spare
+     - release sign-off, PASS (29 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.1`_
+   * - top-spare-release-1
+     - 5501bc9 (release 2.1), clean checkout
+     - rxbuf_spare
+     - release sign-off, PASS (31 passed)
+     - +46.4
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.1`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -236,3 +236,13 @@ Pictures
 ``rxbuf_spare_groups.png`` and ``rxbuf_lane_spare_groups.png`` (beside this
 record, from ``make spare-pictures``) show each level's groups as numbered
 red marks with their reach over the placed registers.
+
+Release runs
+------------
+
+On a checkout of commit 5501bc9, which adds only documents and the recorded
+figures to a74a7b8, ``signoff run --release`` passed for ``rxbuf_lane_spare``
+(lane-spare-release-1, 29 passed) and ``rxbuf_spare`` (top-spare-release-1,
+31 passed), and ``make handoff`` gathered 22 files of release 2.1 with a
+manifest naming that commit and a clean work tree
+(``excerpts/release_2_1.txt``).

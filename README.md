@@ -20,7 +20,7 @@ and `rxbuf_1200mhz` (release 2.0) and `rxbuf_lane_spare` and `rxbuf_spare`
 (release 2.1), and every one of the project's own checks of the four releases
 passed. Release 2.1 is release 2.0, the 1.2 GHz speed grade, with spare cells
 for metal-only changes: 6 spare groups in the lane and 30 at the top, 54 in
-the block, each of 14 RVT cells with its inputs tied low and its outputs
+the block, each of 14 RVT cells with its inputs tied low, the flop's clock aside, and its outputs
 open, placed in free sites of the routed 2.0 databases. Function, ports,
 pins, pin order, outline, the clock trees' cells and the place of every 2.0
 cell are those of release 2.0.
@@ -313,9 +313,21 @@ Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
 the repository where they were made; the repository that is handed on
 carries branch `main` only.
 
+Release 2.1 is commit 5501bc9. It changes only documents, run records and
+the recorded sign-off figures against commit a74a7b8, whose clean checkout
+gave the figures above, so no stage was rebuilt for it. On a checkout of
+5501bc9, `signoff run signoff/NAME.toml --release` gave `SIGNOFF PASS` for
+`rxbuf_lane_spare` (29 passed, lane-spare-release-1) and `rxbuf_spare` (31
+passed, top-spare-release-1), the frozen, levels and record checks among
+them. `make handoff` on the same checkout gathered the 2.1 views, 22 files,
+with a manifest naming commit 5501bc9 and a clean work tree, and `make
+handoff-2.0` the 2.0 views, 22 files. The verdict lines are in
+`runs/excerpts/release_2_1.txt`. No release bar is open; the one pending row
+(`sram_power`) is an own item that sign-off does not judge.
+
 Release 2.0 is commit 468ea32. It changes only documents, run records and
 the region table's way of naming build files against commit fb538ae, whose
-clean checkout gave the figures above, so no stage was rebuilt for it. On a
+clean checkout gave the release 2.0 figures, so no stage was rebuilt for it. On a
 checkout of 468ea32, `signoff run signoff/NAME.toml --release` gave `SIGNOFF
 PASS` for `rxbuf_lane_1200mhz` (29 passed, lane-grade-release-1) and
 `rxbuf_1200mhz` (31 passed, top-grade-release-1), the frozen, levels and
@@ -420,16 +432,18 @@ as signed off.
 | `make eco-source` | the patched copy of the RTL, benches and models in `build/eco/source` |
 | `make layout-rxbuf_lane_eco`, `make layout-rxbuf_eco` | the release 1.1 ECO on the routed 1.0 databases, to GDS |
 | `make layout-rxbuf_lane_1200mhz`, `make layout-rxbuf_1200mhz` | release 2.0: the 1.1 lane's views of the grade's constraints; the timing ECO on the routed 1.1 top, to GDS |
-| `make release-views`, `make RELEASE=2.0 release-views` | the extracted SPEF, LEF and Liberty at SS, TT and FF of both levels of release 1.1 or 2.0 |
-| `make handoff` | release 2.0: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_2.0/` (`make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make signoff` | the full sign-off of all six configurations, then the own checks of the three releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make reports`, `make reports RELEASE=1.1`, `make reports RELEASE=2.0` | flat timing, the per-region clock table and the layout shares of one release |
-| `make RELEASE=2.0 port-split`, `make RELEASE=2.0 late-paths` | the split of the crossing paths between top and lanes, checked against flat timing; the top's late endpoints by path class |
+| `make layout-rxbuf_lane_spare`, `make layout-rxbuf_spare` | release 2.1: the spare stage on each level's routed 2.0 database, the spare lane's views, to GDS |
+| `make release-views`, `make RELEASE=2.0 release-views`, `make RELEASE=2.1 release-views` | the extracted SPEF, LEF and Liberty at SS, TT and FF of both levels of release 1.1, 2.0 or 2.1 |
+| `make handoff` | release 2.1: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_2.1/` (`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make signoff` | the full sign-off of all eight configurations, then the own checks of the four releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make spare-check`, `make spare-check-probe`, `make spare-pictures`, `make spare-table` | the spare groups of release 2.1 checked against their targets, the check on planted faults, the pictures and the table in `doc/spare_groups.rst` |
+| `make reports`, also with `RELEASE=1.1`, `RELEASE=2.0` or `RELEASE=2.1` | flat timing, the per-region clock table and the layout shares of one release |
+| `make RELEASE=2.0 port-split` (or 2.1), `make RELEASE=2.0 late-paths` | the split of the crossing paths between top and lanes, checked against flat timing; the top's late endpoints by path class |
 | `make bench-misses` | runs the listed miss of release 2.0 and passes while it still misses as listed |
 | `make grade-picture` | the cells that the grade's ECO changed, over the whole top |
 | `make power-table` (also with `RELEASE=1.1` or `RELEASE=2.0`) | the power breakdown, after a sign-off run, with the activity's clock |
-| `make check-scan`, `make check-reset`, `make check-gate` (each also with `RELEASE=1.1` or `RELEASE=2.0`), `make check-views`, `make check-handoff-sdc` (1.1, or 2.0 with `RELEASE=2.0`) | the scan shift and reset simulations on the routed netlists, the lane gate check, the view check and the hand-off constraint check |
-| `make probes`, `make report-probes` (each also with `RELEASE=1.1` or `RELEASE=2.0`), `make check-views-probe`, `make check-handoff-sdc-probe`, `make RELEASE=2.0 port-split-probe` | each own check run on a planted fault, expecting it to fail |
+| `make check-scan`, `make check-reset`, `make check-gate` (each also with `RELEASE=1.1`, `RELEASE=2.0` or `RELEASE=2.1`), `make check-views`, `make check-handoff-sdc` (1.1, or 2.0 and 2.1 with `RELEASE`) | the scan shift and reset simulations on the routed netlists, the lane gate check, the view check and the hand-off constraint check |
+| `make probes`, `make report-probes` (each also with `RELEASE=1.1`, `RELEASE=2.0` or `RELEASE=2.1`), `make check-views-probe`, `make check-handoff-sdc-probe`, `make RELEASE=2.0 port-split-probe` | each own check run on a planted fault, expecting it to fail |
 | `make eco-pictures` | the ECO's cells and wires over the 1.0 placement of each level |
 | `make model` | the ordering models (needs the `rumur` package) |
 | `make sim TEST=workload` | one bench run in the simulator |
