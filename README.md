@@ -225,7 +225,7 @@ Listed misses:
   cycle at 833.3 ps: its 40 directed trials rest on the ratio of `fe_clk` to
   `core_clk`, and none lands at the grade's ratio, at any seed. The grade's
   lane configuration and the spare lane's therefore run it at 941.2 ps, where 3 of 19 trials
-  land, and moves the gate test, which shared its run, to the `overflow` run
+  land, and move the gate test, which shared its run, to the `overflow` run
   at 833.3 ps. `make bench-misses` runs `end_order` at 833.3 ps and passes
   only while the miss stands as listed; the test patch is locked in this
   release.
