@@ -209,10 +209,10 @@ gate-to-leaf latency and spare flops, gating, utilization and SLVT shares,
 scan shift, reset, lane gate, view and hand-off constraint checks, for 2.0
 and 2.1 the crossing split, and for 2.1 the spare check), each seen failing
 on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
-configurations: `.ci/run` on a fresh clone with an empty HOME took 14 minutes
-38 seconds at commit 05d7833, while a clean `make signoff` ran beside it (7
-minutes 43 seconds at 7957fa4 on a quiet machine); releases 2.0 and 2.1 add
-no bench of their own.
+configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
+4 seconds at commit fe5d064 on a quiet machine (14 minutes 38 seconds at
+05d7833, with a clean `make signoff` running beside it); releases 2.0 and 2.1
+add no bench of their own.
 
 Open (each stands in `signoff/pending` with its figure):
 - the locked limits add 3 mW to each SRAM on top of its Liberty power, so
