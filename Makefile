@@ -95,10 +95,34 @@ $(ECO_SOURCE)/applied.txt: $(BUILD)/eco/source.stamp
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/applied.txt
 
+# Release 2.2 source
+# A copy of the release 1.1 source with the patches in eco/2.2 applied in name
+# order. Only release 2.2 reads it. The release 1.1 patch set above is
+# eco/*.patch alone, so the release 1.1 source and everything built from it
+# stay as they were.
+R22_SOURCE := $(BUILD)/r22/source
+R22_PATCHES := $(sort $(wildcard eco/2.2/*.patch))
+
+$(BUILD)/r22/source.stamp: $(R22_PATCHES) $(ECO_SOURCE)/applied.txt FORCE
+	$(call content_stamp,release 2.2 source)
+
+$(R22_SOURCE)/applied.txt: $(BUILD)/r22/source.stamp
+	@rm -rf $(R22_SOURCE) && mkdir -p $(R22_SOURCE)
+	@cp -r $(addprefix $(ECO_SOURCE)/,rtl tb sim model) $(R22_SOURCE)/
+	@for patch in $(R22_PATCHES); do \
+	  echo "release 2.2 source: applying $$patch"; \
+	  patch -d $(R22_SOURCE) -p1 --forward --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	@{ cat $(ECO_SOURCE)/applied.txt; ls $(R22_PATCHES); } > $@.part && mv $@.part $@
+
+.PHONY: r22-source
+r22-source: $(R22_SOURCE)/applied.txt
+
 include tools/eco.mk
 
 include tools/grade.mk
 include tools/spare.mk
+include tools/metal.mk
 
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
@@ -223,6 +247,19 @@ layout-rxbuf_lane_spare: layout-rxbuf_lane_1200mhz
 layout-rxbuf_spare: layout-rxbuf_lane_spare layout-rxbuf_1200mhz
 	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_spare/final.gds
 
+# Release 2.2: the metal-only top with the spare lane's layout under its view
+$(BUILD)/rxbuf_metal/final.gds: $(BUILD)/rxbuf_metal/final.odb flow/gds.py \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_spare/final.gds
+	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef)' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_spare/final.gds)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_metal/final.def $@
+
+# The lane of release 2.2 is the spare lane of release 2.1
+.PHONY: layout-rxbuf_metal
+layout-rxbuf_metal: layout-rxbuf_spare r22-source
+	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_metal/final.gds $(BUILD)/rxbuf_metal/synth.v
+
 # Release 2.1: the spare group check, its probes and the pictures
 # The rules read each level's spare layout as it lies in the build folder and
 # never build it, so that no layout run starts from here. A missing layout
@@ -279,6 +316,24 @@ $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),$(eval $(call spare_pr
 
 spare-check-probe: $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),spare-probe-$(level)-$(fault)))
 	@echo "probes: the spare check failed on each planted fault"
+
+# Release 2.2: the spare check of the metal-only top
+# The cells that the stage's settings name are listed apart. The probe leaves
+# one of them off the list, and the check must then fail on it.
+METAL_TOP_DEF ?= $(BUILD)/rxbuf_metal/final.def
+METAL_SPARE_CHECK := $(BUILD)/checks_2.2/spare
+metal_used_cells = $(shell grep -o 'spare_[0-9]*_[A-Za-z0-9]*_[0-9]*' flow/metal_eco_cells.tcl | sort -u)
+
+.PHONY: spare-check-metal spare-check-metal-probe
+spare-check-metal:
+	@mkdir -p $(METAL_SPARE_CHECK)
+	$(call spare_check_command,rxbuf,$(METAL_TOP_DEF),$(METAL_SPARE_CHECK)) --used $(metal_used_cells)
+
+spare-check-metal-probe:
+	@test -n "$(metal_used_cells)" || { echo "probe unlisted_used_cell: no used cells in the settings"; exit 1; }
+	$(call view_probe,unlisted_used_cell,FAIL tied: .*$(firstword $(metal_used_cells)),\
+	  $(call spare_check_command,rxbuf,$(METAL_TOP_DEF),$(METAL_SPARE_CHECK)/probes/unlisted_used_cell) \
+	  --used $(wordlist 2,100,$(metal_used_cells)),$(METAL_SPARE_CHECK)/probes)
 
 # Pictures of the spare groups
 # They are drawn again on every call, since their layouts are never built here.

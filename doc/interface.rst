@@ -550,14 +550,49 @@ Top registers (hop count 0)
      - ``time_base``
      - 0
      - RO
-     - bit 7: time base known; bit 6: zero; bits 5..4: current slot;
-       bits 3..0: current symbol
+     - bit 7: time base known; bit 6: ``grants_held`` (release 2.2; zero in
+       earlier releases); bits 5..4: current slot; bits 3..0: current symbol
 
 An RC counter clears on a write to its own address, whatever the data; an
 event in the same cycle counts after the clear. A read of an unlisted address returns 0, and a
 write to one is ignored. A change of ``prb_count`` or a capture mask takes
 effect at the next symbol start; change ``prb_count`` only while no grant is
 held.
+
+``grants_held`` (bit 6 of ``time_base``, release 2.2) gives the state just
+before the ``core_clk`` edge at which the read samples the register (edge k+3
+in "Register ring"). It is 1 if a grant taken at an earlier edge has not
+ended, that is, if any of these holds just before that edge:
+
+* the grant input register holds a grant on its way to the calendar, which it
+  does for the one cycle after the grant's handshake edge, whether the grant
+  is then accepted or dropped;
+* the grant table holds a grant, parked, waiting to start or playing (any of
+  its 4 entries valid);
+* a stream is running: from the edge at which it starts up to and including
+  the edge at which it issues its last read command, as for ``grant_ready``
+  ("Grants").
+
+It is 0 otherwise, also after a core reset, which clears all three. A grant
+whose handshake falls on the sampling edge itself is not counted, and a
+stream's last PRBs on their way to the read port after its last read command
+(up to ``demod_last``, about four cycles later) are not counted either.
+
+``grants_held`` at 0 alone does not make a change of ``prb_count`` safe: a read
+returns the value captured by the previous read of the node, a grant can be
+taken as soon as ``grant_ready`` rises, and a new ``prb_count`` takes effect
+only at the next symbol start. Change ``prb_count`` by this procedure:
+
+1. Hold the grant source idle (``grant_valid`` low).
+2. Read ``time_base`` until a returned value that was captured after the
+   grant source went idle shows bit 6 at 0. Since a read returns the value
+   captured by the previous read, the first read sent after the source went
+   idle returns an older value and serves only to capture a new one.
+3. Write ``prb_count_low`` and ``prb_count_high``.
+4. Read ``time_base`` until a returned value that was captured after the
+   writes took effect shows a symbol or slot other than the one current at
+   the writes, so that a symbol start has passed and the new ``P`` is in
+   force; then let grants resume.
 
 Lane registers (hop counts 1 to 4)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1168,3 +1203,15 @@ period less the 25.0 ps of setup uncertainty. The ``fe_clk``, ``ring_clk``,
      - 455
      - 353.3
      - 300
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with ``grants_held`` in bit 6 of ``time_base``
+(0x12), made in the metal layers alone from release 2.1's spare cells, with
+``core_clk`` at 833.3 ps. Every other port, register, outcome and cycle count
+of this page holds unchanged. Releases 1.0 to 2.1 read bit 6 of ``time_base``
+as 0 at all times, so software that relies on the bit tells release 2.2 from
+earlier releases by the chip's revision, since the block has no version
+register. Software that reads the bit from an earlier release sees 0 and must
+not take it as the absence of a grant.

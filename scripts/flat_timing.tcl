@@ -364,3 +364,9 @@ puts $summary [format "hold_tns_ps %.1f" $hold_tns]
 close $summary
 puts [format "flat timing: %s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" \
   $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Slack through the nets of a metal-only change
+if {[info exists ::env(TAP_SETTINGS)]} {
+  set ::env(TAP_OUT) taps.tsv
+  source $script_dir/tap_slack.tcl
+}

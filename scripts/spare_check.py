@@ -4,8 +4,10 @@
 Finds the spare groups of release 2.1 in a level's DEF by their instance
 names and checks their cells, span, tie nets, open outputs, flop clocks and
 reach over the level's registers (architecture plan, "Release 2.1: spare
-cells for metal-only changes"). The plant command writes a copy of a DEF with
-one fault, for the probes.
+cells for metal-only changes"). A metal-only change names the spare cells
+that it uses (--used); they are listed apart, and every other spare input
+must still be tied and every other output open. The plant command writes a
+copy of a DEF with one fault, for the probes.
 """
 import argparse
 import math
@@ -356,7 +358,7 @@ def check_span(layout, macros, groups, arguments, report):
         report.result("span", True, f"every group within {arguments.span:.1f} um, {figures} ({largest[2]})")
 
 
-def check_tied(layout, macros, groups, report):
+def check_tied(layout, macros, groups, used, report):
     if not groups:
         report.result("tied", False, "no groups to check")
         return
@@ -365,6 +367,8 @@ def check_tied(layout, macros, groups, report):
     for number, cells in sorted(groups.items()):
         tie = f"spare_{number}_tie_lo"
         for (cell, index), name in sorted(cells.items()):
+            if name in used:
+                continue
             macro = macros[layout.components[name].master]
             for pin, shape in sorted(macro.pins.items()):
                 if shape.direction != "INPUT" or shape.use in ("POWER", "GROUND") or (cell == FLOP and pin == "CLK"):
@@ -395,7 +399,7 @@ def check_tied(layout, macros, groups, report):
         match = TIE_NET.fullmatch(net)
         if match and int(match.group(1)) not in groups:
             problems.append(f"tie net {net} has no group")
-    figures = f"{inputs} inputs of {len(groups)} groups"
+    figures = f"{inputs} inputs of {len(groups)} groups" + (f" ({len(used)} used cells apart)" if used else "")
     if problems:
         report.result("tied", False, f"{counted(len(problems), 'fault')} in {figures}: {listed(problems)}", problems)
     else:
@@ -403,7 +407,7 @@ def check_tied(layout, macros, groups, report):
                       f"and which holds no other pin")
 
 
-def check_open(layout, macros, groups, report):
+def check_open(layout, macros, groups, used, report):
     if not groups:
         report.result("open", False, "no groups to check")
         return
@@ -412,6 +416,8 @@ def check_open(layout, macros, groups, report):
     alone = 0
     for number, cells in sorted(groups.items()):
         for (cell, index), name in sorted(cells.items()):
+            if name in used:
+                continue
             macro = macros[layout.components[name].master]
             for pin, shape in sorted(macro.pins.items()):
                 if shape.direction != "OUTPUT" or (cell == TIE_LOW and pin == "L"):
@@ -430,6 +436,42 @@ def check_open(layout, macros, groups, report):
                       problems)
     else:
         report.result("open", True, figures)
+
+
+def check_used(layout, macros, used, report):
+    """List the used spare cells with their connections; each must be used."""
+    problems = []
+    rows = []
+    for name in sorted(used):
+        component = layout.components.get(name)
+        if component is None or not SPARE_NAME.fullmatch(name):
+            problems.append(f"{name} is no spare cell of the layout")
+            continue
+        number = SPARE_NAME.fullmatch(name).group(1)
+        tie = f"spare_{number}_tie_lo"
+        macro = macros[component.master]
+        connections = []
+        tied = 0
+        inputs = 0
+        driving = False
+        for pin, shape in sorted(macro.pins.items()):
+            if shape.use in ("POWER", "GROUND"):
+                continue
+            net = layout.pin_net.get((name, pin))
+            connections.append(f"{pin}={plain(net) if net else 'open'}")
+            if shape.direction == "INPUT":
+                inputs += 1
+                tied += net == tie
+            elif shape.direction == "OUTPUT" and net is not None and len(layout.nets[net][1]) > 1:
+                driving = True
+        rows.append(f"{name} {' '.join(connections)}")
+        if inputs and tied == inputs and not driving:
+            problems.append(f"{name} is listed as used but lies tied and open")
+    if problems:
+        report.result("used", False, f"{counted(len(problems), 'fault')} in {len(used)} used cells: "
+                      f"{listed(problems)}", problems + rows)
+    else:
+        report.result("used", True, f"{len(used)} used cells, each connected: {listed(rows, 8)}", rows)
 
 
 def is_register(name, component, macros):
@@ -562,14 +604,18 @@ def run_check(arguments):
         report.say(f"spare check: {len(registers)} registers, "
                    f"{sum(is_spare(name) for name in layout.components)} spare cells")
 
+        used = set(arguments.used or [])
         report.say("spare check: groups by name")
         groups = check_groups(layout, macros, arguments, report)
         report.say("spare check: span of each group")
         check_span(layout, macros, groups, arguments, report)
         report.say("spare check: tied inputs")
-        check_tied(layout, macros, groups, report)
+        check_tied(layout, macros, groups, used, report)
         report.say("spare check: open outputs")
-        check_open(layout, macros, groups, report)
+        check_open(layout, macros, groups, used, report)
+        if used:
+            report.say("spare check: used cells")
+            check_used(layout, macros, used, report)
         report.say("spare check: flop clocks")
         check_clock(layout, macros, groups, registers, report)
         report.say("spare check: reach over the registers")
@@ -721,6 +767,7 @@ def main():
     check.add_argument("--reach", type=float, required=True, help="largest distance of a register from a group (um)")
     check.add_argument("--out", type=Path, help="the report")
     check.add_argument("--out-groups", type=Path, help="the group table (TSV)")
+    check.add_argument("--used", nargs="*", help="spare cells that a metal-only change uses")
     plant = commands.add_parser("plant", help="write a copy of a DEF with one fault")
     plant.add_argument("--fault", required=True, choices=FAULTS)
     plant.add_argument("--def", dest="def_path", required=True, type=Path)
