@@ -23,8 +23,12 @@ else ifeq ($(RELEASE),2.1)
 release_level := _spare
 release_lane_level := _spare
 release_output := _2.1
+else ifeq ($(RELEASE),2.2)
+release_level := _metal
+release_lane_level := _spare
+release_output := _2.2
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE))
 endif
 RELEASE_TOP_DIR ?= $(BUILD)/rxbuf$(release_level)
 RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
@@ -33,7 +37,7 @@ RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
 # $(call release_warn,WHAT,FILES)
 release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
     rtl tb sim model doc
-release_warn = $(if $(filter 1.1 2.0 2.1,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+release_warn = $(if $(filter 1.1 2.0 2.1 2.2,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
     $(sort $(realpath $(2)))),$(warning $(1): release $(RELEASE) reads $(file), a release 1.0 file)))
 
 CHECK_BUILD ?= $(BUILD)/checks$(release_output)
@@ -58,14 +62,19 @@ endif
 # Releases 1.1 and 2.0 simulate a copy of the patched source taken at the
 # start of the run, because make eco-source lays the patched tree anew while a
 # long run may still read it. Their design lists name files of that tree.
-ifneq ($(filter 1.1 2.0 2.1,$(RELEASE)),)
-RELEASE_SOURCE ?= $(BUILD)/eco/source
+# Release 2.2 reads the source folder of its own patches, and its top's
+# design list; its lane is that of release 1.1.
+ifneq ($(filter 1.1 2.0 2.1 2.2,$(RELEASE)),)
+RELEASE_SOURCE ?= $(if $(filter 2.2,$(RELEASE)),$(R22_SOURCE),$(BUILD)/eco/source)
+release_source_prefix := $(if $(filter 2.2,$(RELEASE)),build/r22/source/,build/eco/source/)
+release_design = $(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco)
 check_source := $(CHECK_BUILD)/source
 check_source_copy := $(check_source)/applied.txt
 check_file = $(addprefix $(check_source)/,$(1))
-check_design = $(call check_file,$(patsubst build/eco/source/%,%,$(call release_list,$(1))))
-release_list = $(foreach file,$(call design_list,$(1)_eco,files),$(if $(filter build/eco/source/%,$(file)),$(file),\
-    $(error designs/$(1)_eco.json names $(file), which is not in the patched source)))
+check_design = $(call check_file,$(patsubst build/eco/source/%,%,$(patsubst build/r22/source/%,%,$(call release_list,$(1)))))
+release_list = $(foreach file,$(call design_list,$(call release_design,$(1)),files),\
+    $(if $(filter build/eco/source/% $(release_source_prefix)%,$(file)),$(file),\
+    $(error designs/$(call release_design,$(1)).json names $(file), which is not in the patched source)))
 
 $(check_source_copy): $(RELEASE_SOURCE)/applied.txt
 	@echo "checks: copying the patched source from $(RELEASE_SOURCE) ($$(tr '\n' ' ' < $<))"
@@ -214,7 +223,7 @@ probe-reset-unreset: $(GATE_MODELS) $(check_source_copy)
 # the scan check lists apart. One probe copies the lane's spare_0 flop under a
 # name that is not a spare's, and the other moves that spare's SI from its tie
 # net onto the output of a lane NAND2 gate, which is on no chain.
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 spare_flop = spare_0_SDFHx1_0
 spare_flop_statement = /^ *SDFHx1_ASAP7_75t_[A-Z]+ $(spare_flop) /
 

@@ -7,7 +7,7 @@ REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
 REPORT_CLOCKS ?= propagated
 REPORT_THREADS ?= 4
-REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
+REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1 2.2,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 REPORT_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
@@ -50,7 +50,7 @@ endif
 # sign-off extracts, so releases 1.1 and 2.0 read that one and extract nothing
 # here. Release 2.0's lane is that of release 1.1, extracted into the grade's
 # lane folder. Release 2.1's levels each have their own folder.
-ifneq ($(filter extracted-1.1 extracted-2.1,$(REPORT_PARASITICS)-$(RELEASE)),)
+ifneq ($(filter extracted-1.1 extracted-2.1 extracted-2.2,$(REPORT_PARASITICS)-$(RELEASE)),)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
@@ -140,16 +140,19 @@ $(REPORT_BUILD)/estimate/%.spef $(REPORT_BUILD)/estimate/%.v &: $(REPORT_BUILD)/
 	  $(abspath scripts/estimate_parasitics.tcl)
 
 # Flat timing, one session a corner
+# Releases 2.1 and 2.2 also give the slack through the nets that the
+# metal-only change of release 2.2 taps (taps.tsv), before and after it.
+report_tap_inputs := $(if $(filter 2.1 2.2,$(RELEASE)),flow/metal_eco_cells.tcl scripts/tap_slack.tcl)
 $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BUILD)/flat/%/sinks.tsv \
     $(REPORT_BUILD)/flat/%/gates.tsv $(REPORT_BUILD)/flat/%/pairs.tsv $(REPORT_BUILD)/flat/%/crossings.tsv &: \
     $(REPORT_BUILD)/stamps/flat_%.stamp scripts/flat_timing.tcl scripts/clock_sinks.tcl scripts/crossing_groups.tcl \
-    flow/settings.tcl
+    flow/settings.tcl $(report_tap_inputs)
 	@echo "reports: flat timing at $(call report_corner,$*) with $(REPORT_CLOCKS) clocks"
 	@mkdir -p $(@D)
 	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call report_corner,$*) CLOCK_MODE=$(REPORT_CLOCKS) \
 	  TOP_NETLIST=$(abspath $(REPORT_TOP_NETLIST)) LANE_NETLIST=$(abspath $(REPORT_LANE_NETLIST)) \
 	  TOP_SPEF=$(abspath $(REPORT_TOP_SPEF_$*)) LANE_SPEF=$(abspath $(REPORT_LANE_SPEF_$*)) \
-	  FLAT_SDC='$(abspath $(REPORT_FLAT_SDC))' \
+	  FLAT_SDC='$(abspath $(REPORT_FLAT_SDC))' $(if $(report_tap_inputs),TAP_SETTINGS=$(abspath flow/metal_eco_cells.tcl)) \
 	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log flat.log $(abspath scripts/flat_timing.tcl)
 
 # Shares of each layout
@@ -187,9 +190,11 @@ REPORT_SOURCE ?=
 # extracted load of a branch by up to 2% and a region's latency by 0.5 ps.
 # Release 2.1 keeps the 2.0 trees' cells and places and adds one spare flop
 # to some leaf nets, which are routed again, and is held to the release 2.0
-# table the same way.
+# table the same way. Release 2.2 changes no clock wire (its stage stops
+# otherwise) and is held to the release 2.1 table.
 REPORT_LATENCY_REFERENCE ?= $(strip $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
-    $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv)))
+    $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv,\
+    $(if $(filter 2.2,$(RELEASE)),$(BUILD)/reports_2.1/region_table.csv))))
 REPORT_LATENCY_TOLERANCE_PS ?= 1.0
 ifeq ($(RELEASE),2.0)
 $(BUILD)/reports_1.1/region_table.csv:
@@ -198,6 +203,10 @@ endif
 ifeq ($(RELEASE),2.1)
 $(BUILD)/reports_2.0/region_table.csv:
 	$(report_make) RELEASE=2.0 region-table
+endif
+ifeq ($(RELEASE),2.2)
+$(BUILD)/reports_2.1/region_table.csv:
+	$(report_make) RELEASE=2.1 region-table
 endif
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
@@ -334,7 +343,7 @@ endif
 	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_sram/$$corner/sinks.tsv,\
 	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; done = 1 } { print }'); done
 	$(call report_probe,ungated_sram,FAIL SRAMs behind a regional gate,$(call report_region_probe,ungated_sram))
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 	@# Tie the clock pin of one lane register that is no spare to a spare
 	@# group's tie net, which the clock trace must not take for a spare flop.
 	@# The pin leaves its leaf net in the parasitics too, as an inner node

@@ -39,6 +39,9 @@ top-views: $(TOP_VIEWS)
 # Release 2.1 (RELEASE=2.1) reads the spare lane and the spare top, each laid
 # out in its own folder, which also receives its parasitics, views and
 # hand-off constraints; its constraints are the grade's.
+#
+# Release 2.2 (RELEASE=2.2) reads the spare lane of release 2.1 and the
+# metal-only top, with the grade's constraints.
 ifeq ($(RELEASE),2.0)
 LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
 LANE_OUT ?= $(BUILD)/rxbuf_lane_1200mhz
@@ -49,6 +52,12 @@ else ifeq ($(RELEASE),2.1)
 LANE_DIR ?= $(BUILD)/rxbuf_lane_spare
 LANE_OUT ?= $(BUILD)/rxbuf_lane_spare
 TOP_DIR ?= $(BUILD)/rxbuf_spare
+RELEASE_CONSTRAINTS := constraints/grade
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else ifeq ($(RELEASE),2.2)
+LANE_DIR ?= $(BUILD)/rxbuf_lane_spare
+LANE_OUT ?= $(BUILD)/rxbuf_lane_spare
+TOP_DIR ?= $(BUILD)/rxbuf_metal
 RELEASE_CONSTRAINTS := constraints/grade
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 else
@@ -92,8 +101,8 @@ RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1
 
 # The ECO, grade and spare stages build the layouts in their own folders. Layouts anywhere else
 # are only read, so no rule of the 1.0 flow runs for them.
-release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare),$(abspath $(2))),$(2)/final.odb)
-release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare),$(abspath $(2))),$(2)/final.gds)
+release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.odb)
+release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.gds)
 
 # Input stamps
 # $(call release_stamp,FILES,WORDS)
