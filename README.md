@@ -38,7 +38,7 @@ changes* (both in `runs/`). The limits are the grade's locked ones. "Flat"
 figures come from the project's flat timing of the top with all four routed
 lanes and their parasitics.
 
-| target | limit | measured (release 2.0) | run |
+| target | limit | measured, release 2.1 (release 2.0 in brackets) | run |
 |---|---|---|---|
 | spare groups, lane | 6, every lane register within 25 um | 6 groups of 14 cells; every register within 16.42 um | spare check on spare-lane-1 |
 | spare groups, top | about 32, every top register within 30 um, none where no register is | 30 groups of 14 cells; every register within 22.41 um, every group within 12 um of a register | spare check on spare-top-4 |
