@@ -335,6 +335,59 @@ spare-check-metal-probe:
 	  $(call spare_check_command,rxbuf,$(METAL_TOP_DEF),$(METAL_SPARE_CHECK)/probes/unlisted_used_cell) \
 	  --used $(wordlist 2,100,$(metal_used_cells)),$(METAL_SPARE_CHECK)/probes)
 
+# Release 2.2: the masks that it makes again
+# Both GDS files of the top are read as they lie and never built here, so a
+# missing file fails the comparison.
+MASK_BEFORE ?= $(BUILD)/rxbuf_spare/final.gds
+MASK_AFTER ?= $(BUILD)/rxbuf_metal/final.gds
+MASK_TOP ?= rxbuf
+MASK_OUT ?= $(BUILD)/masks/mask_compare.tsv
+MASK_PROBES ?= $(BUILD)/masks/probes
+
+# $(call mask_compare_command,BEFORE,AFTER,REPORT)
+mask_compare_command = $(PYTHON_EXE) scripts/mask_compare.py $(1) $(2) --top $(MASK_TOP) --out $(3)
+
+.PHONY: mask-compare mask-compare-probe
+mask-compare:
+	@mkdir -p $(dir $(MASK_OUT))
+	$(call mask_compare_command,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_OUT))
+
+# Each probe plants one change in a copy of MASK_BEFORE and compares the copy
+# with it. A moved cell and an M1 pad beside a pin must fail, naming what
+# changed; a tie wire moved by a track with a new via whose pad lies inside a
+# pin must pass, naming V1 and M2.
+mask_probe_expect_move-cell := ^FAIL: layers below M1 changed: .*fin drawing
+mask_probe_expect_m1 := ^FAIL: M1 changed: M1 drawing
+mask_probe_expect_upper := ^MASK-COMPARE PASS: .*masks made again: V1 M2$$
+
+# $(call mask_probe_rule,MODE,OUTCOME) with OUTCOME pass or fail
+define mask_probe_rule
+.PHONY: mask-probe-$(1)
+mask-probe-$(1):
+	@mkdir -p $(MASK_PROBES)/$(1)
+	@echo "probe $(1): expecting the comparison to $(2) with \"$$(mask_probe_expect_$(1))\""
+	$(PYTHON_EXE) scripts/mask_probe.py $(1) $(MASK_BEFORE) $(MASK_PROBES)/$(1)/after.gds --top $(MASK_TOP)
+	@if $$(call mask_compare_command,$(MASK_BEFORE),$(MASK_PROBES)/$(1)/after.gds,$(MASK_PROBES)/$(1)/report.tsv) \
+	    > $(MASK_PROBES)/$(1)/output.txt 2>&1; then outcome=pass; else outcome=fail; fi; \
+	  if [ $$$$outcome != $(2) ]; then tail -n 5 $(MASK_PROBES)/$(1)/output.txt; \
+	    echo "probe $(1): the comparison did $$$$outcome, expected to $(2)"; exit 1; fi; \
+	  grep -E -m 3 "$$(mask_probe_expect_$(1))" $(MASK_PROBES)/$(1)/output.txt \
+	    || { tail -n 5 $(MASK_PROBES)/$(1)/output.txt; echo "probe $(1): did $(2) but without the expected line"; exit 1; }
+	@echo "probe $(1): the comparison did $(2) as expected"
+endef
+$(eval $(call mask_probe_rule,move-cell,fail))
+$(eval $(call mask_probe_rule,m1,fail))
+$(eval $(call mask_probe_rule,upper,pass))
+
+mask-compare-probe: mask-probe-move-cell mask-probe-m1 mask-probe-upper
+	@echo "probes: the mask comparison failed on a moved cell and on an M1 change and passed on V1 and M2 wires"
+
+# Picture of the metal-only change over the part of the top that it touches
+.PHONY: metal-picture
+metal-picture: scripts/metal_picture.py scripts/spare_check.py
+	$(PYTHON_EXE) scripts/metal_picture.py --def $(METAL_TOP_DEF) --lef $(spare_lefs_rxbuf) \
+	  --changes $(BUILD)/rxbuf_metal/metal_eco_changes.txt --out $(BUILD)/rxbuf_metal/metal.png
+
 # Pictures of the spare groups
 # They are drawn again on every call, since their layouts are never built here.
 spare_picture_rxbuf_lane := $(BUILD)/rxbuf_lane_spare/spare.png
@@ -379,19 +432,22 @@ define handoff_manifest
 @echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(1)/manifest.txt) files in $(1), listed in manifest.txt"
 endef
 
-# make handoff gathers release 2.1, the speed grade with spare groups, make
-# handoff-2.0 release 2.0 and make handoff-1.1 release 1.1. Each comes from the folders that tools/views.mk names for its
+# make handoff gathers release 2.2, the metal-only change of release 2.1,
+# make handoff-2.1 release 2.1, make handoff-2.0 release 2.0 and make
+# handoff-1.1 release 1.1. Each comes from the folders that tools/views.mk names for its
 # release (LANE_DIR, TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the
 # extracted SPEF, the views and the written constraints). Their constraints
 # stand alone and are checked against the project's before they are gathered.
-.PHONY: handoff-2.0 handoff-1.1 handoff-release
+.PHONY: handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
 handoff:
+	@$(MAKE) --no-print-directory RELEASE=2.2 handoff-release
+handoff-2.1:
 	@$(MAKE) --no-print-directory RELEASE=2.1 handoff-release
 handoff-2.0:
 	@$(MAKE) --no-print-directory RELEASE=2.0 handoff-release
 handoff-1.1:
 	@$(MAKE) --no-print-directory RELEASE=1.1 handoff-release
-handoff_release = $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE),1.1)
+handoff_release = $(if $(filter 2.0 2.1 2.2,$(RELEASE)),$(RELEASE),1.1)
 RELEASE_HANDOFF ?= $(BUILD)/handoff_$(handoff_release)
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))
@@ -429,7 +485,7 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # The full sign-off of every level of every release, then the project's own
 # checks of each release. A failing check of one release does not stop the
 # others'.
-signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level))
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS),signoff-$(level))
 	@status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
@@ -438,6 +494,9 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	  check-views check-handoff-sdc port-split bench-misses || status=1; \
 	$(MAKE) RELEASE=2.1 release-spef && $(MAKE) -k RELEASE=2.1 reports check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split spare-check spare-check-probe spare-pictures || status=1; \
+	$(MAKE) RELEASE=2.2 release-spef && $(MAKE) -k RELEASE=2.2 reports check-scan check-reset check-gate \
+	  check-views check-handoff-sdc port-split tap-slack spare-check-metal spare-check-metal-probe \
+	  mask-compare mask-compare-probe metal-picture || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
@@ -450,6 +509,7 @@ signoff-rxbuf: signoff-rxbuf_lane
 signoff-rxbuf_eco: signoff-rxbuf_lane_eco
 signoff-rxbuf_1200mhz: signoff-rxbuf_lane_1200mhz
 signoff-rxbuf_spare: signoff-rxbuf_lane_spare
+signoff-rxbuf_metal: signoff-rxbuf_lane_spare r22-source
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs

@@ -178,7 +178,22 @@ foreach name [dict keys $changed_nets] {
 }
 puts "metal eco: [dict size $changed_nets] changed nets: [join [lsort [dict keys $changed_nets]] {, }]"
 global_route -end_incremental
+
+# Hold every other net's wires as they are. The detailed router takes special
+# nets' wires as fixed, so the other nets are special during the route; with
+# them left regular, it took up the wires of two neighbours.
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "metal eco: [llength $held] other nets held as special during the route"
 detailed_route -output_drc $results/metal_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 set violations [check_antennas]
 puts "metal eco: $violations nets with antenna violations"
 detailed_route -check_only -output_drc $results/final_drc.rpt
