@@ -65,7 +65,7 @@ endif
 # Release 2.2 reads the source folder of its own patches, and its top's
 # design list; its lane is that of release 1.1.
 ifneq ($(filter 1.1 2.0 2.1 2.2,$(RELEASE)),)
-RELEASE_SOURCE ?= $(if $(filter 2.2,$(RELEASE)),$(R22_SOURCE),$(BUILD)/eco/source)
+RELEASE_SOURCE ?= $(if $(filter 2.2,$(RELEASE)),$(BUILD)/r22/source,$(BUILD)/eco/source)
 release_source_prefix := $(if $(filter 2.2,$(RELEASE)),build/r22/source/,build/eco/source/)
 release_design = $(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco)
 check_source := $(CHECK_BUILD)/source
