@@ -408,7 +408,7 @@ SPARE_TABLE_SOURCE ?=
 spare-table: scripts/spare_table.py
 	python3 scripts/spare_table.py --lane $(BUILD)/rxbuf_lane_spare/spare_groups.tsv \
 	  --top $(BUILD)/rxbuf_spare/spare_groups.tsv $(if $(SPARE_TABLE_SOURCE),--source '$(SPARE_TABLE_SOURCE)') \
-	  --out doc/spare_groups.rst
+	  --used $(metal_used_cells) --out doc/spare_groups.rst
 
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints

@@ -673,6 +673,79 @@ all three). Make a fix from a group as follows:
 A change inside the lane is made once, in the lane's own layout, and reaches
 all four instances; the top then takes the changed lane's GDS and views.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one register bit more: bit 6 of
+``time_base`` (0x12), ``grants_held``, reads 1 while a grant taken at an
+earlier edge has not ended and 0 otherwise (interface specification, "Top
+registers"). Earlier releases read the bit as 0 at all times, and the block
+has no version register, so tell release 2.2 apart by the chip's revision.
+Use the bit in the procedure the specification gives for a change of
+``prb_count``: hold the grant source idle, read ``time_base`` until a value
+captured after that shows bit 6 at 0, write ``prb_count``, and let grants
+resume only once ``time_base`` shows the next symbol. The bit at 0 alone
+does not make the change safe, because a read returns the value captured by
+the previous read of the node.
+
+The change is made in the metal layers alone, so release 2.2 is built on the
+base-layer masks of release 2.1. Its top has the same cells in the same
+places as the 2.1 top, fill included, and the lane is the 2.1 lane. Ports,
+pins, pin order, outline, straps and the clock trees are unchanged, and the
+views differ from those of 2.1 in the arcs through the changed nets alone.
+``make handoff`` gathers release 2.2 in ``build/handoff_2.2``, and ``make
+handoff-2.1`` gathers release 2.1 as before.
+
+The comparison of the flattened 2.1 and 2.2 top GDS, layer by layer on merged
+geometry, finds every layer up to and including M1 identical. Release 2.2
+makes these 12 masks again: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
+M1 is unchanged because every new V1 via keeps its M1 pad inside the M1
+shape of the pin it lands on, and the pads of the vias that the change
+removed lay inside their pins too.
+
+The change uses seven spare cells of top groups 7 and 9 and moves one load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs
+     - output
+   * - ``spare_9_NOR2xp33_0``
+     - entry_valid[0] (``_10988_``), entry_valid[1] (``_10896_``)
+     - ``grants_held_entries_low_n``
+   * - ``spare_9_NOR2xp33_1``
+     - entry_valid[2] (``_10949_``), entry_valid[3] (``_10921_``)
+     - ``grants_held_entries_high_n``
+   * - ``spare_9_NAND2xp5_0``
+     - ``grants_held_entries_low_n``, ``grants_held_entries_high_n``
+     - ``grants_held_entries``: any grant table entry valid
+   * - ``spare_9_NAND2xp5_1``
+     - stream ``active_q`` and grant input ``valid_q``, inverted
+       (``_01918_``, ``_01919_``)
+     - ``grants_held_stream_input``
+   * - ``spare_9_OAI21xp5_0``
+     - ``grants_held_entries``, ``grants_held_stream_input``, address
+       0x12 (``_14228_``)
+     - ``grants_held_read_n``
+   * - ``spare_9_BUFx4_0``
+     - ``grants_held_read_n``
+     - ``grants_held_read_n_buffered``, 50 um to group 7
+   * - ``spare_7_NAND2xp5_0``
+     - read data bit 6 inverted (``_13265_``), ``grants_held_read_n_buffered``
+     - ``read_data_6_held``
+   * - ``_22006_`` (AO32, the load moved)
+     - A3 from ``_14281_`` to ``read_data_6_held``
+     - read_holding[6]'s D, unchanged
+
+The inverter ``_22005_`` that drove ``_14281_`` stays in place with its
+output open. The stage's settings (``flow/metal_eco_cells.tcl``) list these
+connections, and *Spare groups* marks the used cells. Group 9 keeps its two
+INVx2, AOI21xp5, AOI22xp5, XOR2xp5, SDFHx1 and tie cells; group 7 keeps
+all its cells but one NAND2xp5. The other 28 top groups and all 6 lane groups
+are untouched, so 413 of the top's 420 spare cells and all 84 spare cells of
+the lane remain for a later change.
+
 Known limitations
 -----------------
 
@@ -701,3 +774,5 @@ power from sign-off run top-grade-signoff-4.
 The figures of section "Release 2.1" and the table *Spare groups* come from
 the layouts spare-lane-1 and spare-top-4, rebuilt in the clean run
 signoff-clean-4 (commit a74a7b8).
+The figures of section "Release 2.2" come from the layout of run metal-top-2
+and its mask comparison (run mask-compare-1).

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Spare group table of release 2.1.
+"""Spare group table of releases 2.1 and 2.2.
 
 Writes the reStructuredText table of every spare group of both levels from
-the records that the spare stage writes beside each layout.
+the records that the spare stage writes beside each layout, and marks the
+top's cells that a metal-only change uses.
 """
 import argparse
 import csv
@@ -17,6 +18,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--lane", required=True, type=pathlib.Path, help="the lane's spare_groups.tsv")
 parser.add_argument("--top", required=True, type=pathlib.Path, help="the top's spare_groups.tsv")
 parser.add_argument("--source", default="", help="the run that made the layouts, for the caption")
+parser.add_argument("--used", nargs="*", default=[], help="top spare cells that a metal-only change uses")
+parser.add_argument("--used-by", default="release 2.2", help="the change that uses them, for the caption")
 parser.add_argument("--out", required=True, type=pathlib.Path)
 arguments = parser.parse_args()
 
@@ -39,6 +42,12 @@ def read_groups(path):
 
 levels = [("rxbuf_lane", read_groups(arguments.lane)), ("rxbuf", read_groups(arguments.top))]
 
+# Check the used cells against the top's groups
+top_cells = {name for row in levels[1][1] for name in row["cells"].split(",")}
+unknown = sorted(set(arguments.used) - top_cells)
+if unknown:
+    sys.exit(f"spare table: used cells not in any top group: {', '.join(unknown)}")
+
 # Write the table
 text = [
     "Spare groups",
@@ -52,7 +61,9 @@ text = [
     " names carry the instance's prefix (``u_lane2/spare_3_INVx2_0``). The location is the"
     " centre of the group's cells in the level's own coordinates; the place is the module"
     " of the nearest register, and the region the gate or clock above the flop's clock net."
-    + (f" The groups are those of {arguments.source}." if arguments.source else ""),
+    + (f" The groups are those of {arguments.source}." if arguments.source else "")
+    + (f" The last column names the cells that {arguments.used_by} uses; the group's other cells"
+       " are still tied and open." if arguments.used else ""),
     "",
     ".. list-table::",
     "   :header-rows: 1",
@@ -66,7 +77,7 @@ text = [
     "     - flop clock net",
     "     - clock region",
     "     - clock wire to nearest register (um)",
-]
+] + (["     - used"] if arguments.used else [])
 for level, rows in levels:
     for row in rows:
         region = row["clock_region"]
@@ -81,5 +92,8 @@ for level, rows in levels:
             f"     - ``{region}``",
             f"     - {float(row['clock_distance_um']):.2f}",
         ]
+        if arguments.used:
+            names = sorted(set(row["cells"].split(",")) & set(arguments.used)) if level == "rxbuf" else []
+            text.append(f"     - {', '.join(f'``{name}``' for name in names) if names else '-'}")
 arguments.out.write_text("\n".join(text) + "\n")
 print(f"spare table: wrote {arguments.out}")
