@@ -84,13 +84,11 @@
       "+test=write_collision +seed=3",
       "+test=skips +seed=4",
       "+test=core_reset,ring_reset,hops",
-      "+test=fe_reset +seed=5",
+      "+test=fe_reset,prb_count_change +seed=5",
       "+test=counter_clear",
       "+test=lanes_out_of_step +seed=6",
-      "+test=compression +seed=7",
-      "+test=random +seed=8",
-      "+test=grants_held +seed=9",
-      "+test=prb_count_change +seed=10"
+      "+test=compression,grants_held +seed=7",
+      "+test=random +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

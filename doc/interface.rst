@@ -37,7 +37,7 @@ Top ports
      - in
      - 1
      - -
-     - core clock, 1.0625 GHz; 1.2 GHz in release 2.0
+     - core clock, 1.0625 GHz; 1.2 GHz in releases 2.0 to 2.2
    * - ``fe_clk``
      - in
      - 1
@@ -576,7 +576,10 @@ ended, that is, if any of these holds just before that edge:
 It is 0 otherwise, also after a core reset, which clears all three. A grant
 whose handshake falls on the sampling edge itself is not counted, and a
 stream's last PRBs on their way to the read port after its last read command
-(up to ``demod_last``, about four cycles later) are not counted either.
+are not counted either. The last read command is issued five ``core_clk``
+edges before the edge that samples ``demod_last`` high. A grant that is
+accepted with none of its symbols left to play stays in the grant table for
+one to three cycles, until the calendar has classified its symbols.
 
 ``grants_held`` at 0 alone does not make a change of ``prb_count`` safe: a read
 returns the value captured by the previous read of the node, a grant can be
@@ -588,11 +591,14 @@ only at the next symbol start. Change ``prb_count`` by this procedure:
    grant source went idle shows bit 6 at 0. Since a read returns the value
    captured by the previous read, the first read sent after the source went
    idle returns an older value and serves only to capture a new one.
-3. Write ``prb_count_low`` and ``prb_count_high``.
-4. Read ``time_base`` until a returned value that was captured after the
-   writes took effect shows a symbol or slot other than the one current at
-   the writes, so that a symbol start has passed and the new ``P`` is in
-   force; then let grants resume.
+3. Write ``prb_count_low`` and ``prb_count_high``. A symbol start that falls
+   between the two writes puts the new low byte with the old bit 8 in force
+   for that symbol, so keep the front end's PRB count and the grants to
+   values that both settings accept until step 4 ends.
+4. Read ``time_base`` until two returned values, both captured after the
+   second write took effect, show different symbols. A symbol start has then
+   passed since the writes and the new ``P`` is in force, so grants may
+   resume.
 
 Lane registers (hop counts 1 to 4)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
