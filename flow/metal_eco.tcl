@@ -334,7 +334,7 @@ close $file
 # Time the result
 time_extracted metal_final
 report_timing_state "metal eco"
-report_cells "metal eco"
+report_cells "result"
 
 save_checkpoint final
 write_def $results/final.def
