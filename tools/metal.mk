@@ -62,3 +62,37 @@ tap-slack: $(call routed_inputs_rxbuf,ss) $(call routed_inputs_rxbuf,ff) scripts
 	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) TAP_SETTINGS=$(abspath flow/metal_eco_cells.tcl) \
 	  TAP_OUT=$(abspath $(TOP_OUT)/taps/rxbuf_ff.tsv))
 	@grep -h '^tap slack:' $(TOP_OUT)/taps/rxbuf_ss.log $(TOP_OUT)/taps/rxbuf_ff.log
+
+# More seeds of the release 2.2 tests in the simulator, which CI runs
+# Each run must end on BENCH PASS with no BENCH FAIL; the simulator's own
+# warnings, which follow the bench's lines in the log, are left out.
+METAL_TEST_SEEDS ?= 11 12 13
+METAL_TEST ?= $(BUILD)/test/grants_held
+METAL_TEST_RTL ?= $(R22_SOURCE)/rtl
+.PHONY: test-grants-held
+test-grants-held: r22-source
+	@rm -rf $(METAL_TEST) && mkdir -p $(METAL_TEST)
+	@for seed in $(METAL_TEST_SEEDS); do \
+	  echo "test: grants_held and prb_count_change, seed $$seed, on the release 2.2 source"; \
+	  timeout --kill-after=30 600 poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 \
+	    -I $(R22_SOURCE)/tb -I $(R22_SOURCE)/model $(addprefix $(METAL_TEST_RTL)/,$(patsubst build/r22/source/rtl/%,%,$(call design_list,rxbuf_metal,files))) \
+	    $(addprefix -v ,$(KIT_MODELS)) $(R22_SOURCE)/sim/fakeram7_256x256.v $(R22_SOURCE)/model/rxbuf_model.sv $(R22_SOURCE)/tb/rxbuf_tb.sv \
+	    --top rxbuf_tb +test=grants_held,prb_count_change +seed=$$seed +period_ns=0.8333 \
+	    > $(METAL_TEST)/seed_$$seed.log 2>&1; status=$$?; \
+	  last=$$(grep -v '^poppy: ' $(METAL_TEST)/seed_$$seed.log | tail -n 1); echo "$$last"; \
+	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(METAL_TEST)/seed_$$seed.log || [ "$$last" != "BENCH PASS" ]; then \
+	    grep -m 5 "BENCH FAIL\|rror" $(METAL_TEST)/seed_$$seed.log; \
+	    echo "test: seed $$seed failed (exit $$status)"; exit 1; fi; \
+	done
+	@echo "test: the release 2.2 tests passed with seeds $(METAL_TEST_SEEDS)"
+
+# The tests must fail on the release 2.1 RTL, whose bit 6 reads 0
+.PHONY: test-grants-held-probe
+test-grants-held-probe: eco-source
+	@if $(MAKE) --no-print-directory test-grants-held METAL_TEST_SEEDS=11 METAL_TEST=$(BUILD)/test/grants_held_probe \
+	    METAL_TEST_RTL=$(ECO_SOURCE)/rtl > $(BUILD)/test/grants_held_probe.log 2>&1; then \
+	  echo "probe grants_held: the tests passed on the release 2.1 RTL, a failure was expected"; exit 1; fi
+	@grep -m 3 "gives grants_held 0, expected 1" $(BUILD)/test/grants_held_probe/seed_11.log \
+	  || { tail -n 5 $(BUILD)/test/grants_held_probe.log; echo "probe grants_held: failed for another reason"; exit 1; }
+	@echo "probe grants_held: the tests failed on the release 2.1 RTL, as expected"
+
