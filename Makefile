@@ -513,7 +513,7 @@ signoff-rxbuf_metal: signoff-rxbuf_lane_spare r22-source
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
-test: test-bench test-bench-eco test-place test-equiv test-early test-floorplan test-gate
+test: test-bench test-bench-eco test-bench-r22 test-grants-held test-grants-held-probe test-place test-equiv test-early test-floorplan test-gate
 	@echo "test: every step passed"
 
 test-bench:
@@ -525,6 +525,10 @@ test-bench-eco: eco-source
 	@echo "test: design, bench, coverage and mutants of both levels with the release 1.1 patches"
 	signoff run signoff/rxbuf_lane_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_lane_eco
 	signoff run signoff/rxbuf_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/bench_rxbuf_eco
+
+test-bench-r22: r22-source
+	@echo "test: design, bench and coverage of the top with the release 2.2 patches, with more seeds of its tests"
+	signoff run signoff/rxbuf_metal.toml --only lock,design,bench,coverage --out $(BUILD)/test/bench_rxbuf_metal
 
 test-gate: check-gate
 

@@ -385,6 +385,83 @@ work began, and later cases were added in the same way.
        group within 12 um of a register, none where no register is.
      - ``make spare-check``: reach per region on the 2.1 top (every register
        within 22.41 um), with its probes
+   * - M1
+     - serious
+     - The 1.1 source is built by applying every ``eco/*.patch`` in name
+       order to one copy that the 1.1 synthesis and the 1.1 to 2.1 benches
+       read. A 2.2 patch among them would change the 1.1 netlist and every
+       rebuild after it, and would go on before ``ring_node.patch``.
+     - The 2.2 patches lie in ``eco/2.2``, outside that set, and build a
+       source folder of release 2.2 alone (``make r22-source``) from a copy
+       of the 1.1 source; only ``rxbuf_metal`` reads it.
+     - the clean ``make signoff`` of release 2.2: releases 1.0 to 2.1 record
+       their earlier figures and the 1.1 netlist is unchanged byte for byte
+       (release 2.2 run record)
+   * - M2
+     - serious
+     - Bit 6 at 0 does not make a change of ``prb_count`` safe. A read
+       returns the value captured by the previous read of the node, a grant
+       can be taken as soon as ``grant_ready`` rises, and a new ``P`` takes
+       effect at the next symbol start.
+     - The specification gives the procedure: hold the grant source idle,
+       read until a value captured after that shows bit 6 at 0, write
+       ``prb_count``, and let grants resume once two values captured after
+       the writes show different symbols.
+     - bench test ``prb_count_change``: the procedure 12 to 260 to 6, with
+       grants before and after each change and every played PRB checked
+       against the model
+   * - M3
+     - moderate
+     - ``read_holding`` lies on a path class that was 3.2 ps short before
+       the grade's ECO sized it, and a metal-only change can neither swap nor
+       size a cell. Weak spare gates on the late read data bit, or a long
+       wire on a calendar register that feeds the commands to lane 3, could
+       open a miss that no later step may mend.
+     - The slack at ``read_holding[6]`` and through each tapped net was read
+       on the 2.1 top before the cells were chosen (221.7 ps at the endpoint,
+       87.0 ps at least on a tapped net). The late bit and the decode join
+       the last gates, next to ``read_holding``; the grant-state terms take
+       the first, beside the calendar; the 50 um wire goes through a BUFx4.
+     - ``make tap-slack`` with ``RELEASE=2.1`` and ``RELEASE=2.2``, flat
+       timing's slack through the same nets, sign-off timing of
+       ``rxbuf_metal`` and ``make port-split RELEASE=2.2``
+   * - M4
+     - moderate
+     - The grant input register holds a grant for exactly one edge, and a
+       read reaches the core side through two synchronizer flops, so a test
+       that reads at random rarely samples a grant on its way, and a mutant
+       that drops that term survives.
+     - The test places each read on a chosen core edge and checks that it
+       landed there, for a taken and for a dropped grant, with the handshake
+       two edges before, one before, at and after the sampling edge.
+     - bench test ``grants_held``; sign-off's mutants on the 2.2 source (no
+       mutant of the bit's terms drawn, none surviving), and hand-made
+       mutants of each term in a copy of the source, all caught (release 2.2
+       run record)
+   * - M5
+     - minor
+     - The first wording counted a grant taken at the sampling edge and a
+       stream up to ``demod_last``, while the hardware samples the state
+       before the edge and a stream ends at its last read command, five
+       edges before ``demod_last`` is sampled.
+     - The bit gives the state just before the sampling edge, for grants
+       taken at earlier edges, with a stream running up to and including
+       its last read command.
+     - bench test ``grants_held``: reads with handshakes one edge before, at
+       and after the sample, and at the last read command and at
+       ``demod_last``
+   * - M6
+     - minor
+     - In this kit every V1 via carries an M1 pad, so a shape-by-shape
+       comparison reports M1 changed at every cut or new pin connection, and
+       a pad that leaves its pin's M1 shape is a real M1 mask change.
+     - The comparison XORs each layer's merged geometry over the flattened
+       top and fails on any change on M1 or below; the stage stops if a new
+       via's pad leaves its pin's M1 shape.
+     - ``make mask-compare`` (12 masks from V1 to M7, nothing on M1 or
+       below) and ``make mask-compare-probe``: a moved cell and an M1 pad
+       beside a pin fail, a tie wire moved by a track with a via inside its
+       pin passes
 
 
 The fixes of R1 to R6 are stated in the interface specification, sections
@@ -393,6 +470,15 @@ The fixes of R1 to R6 are stated in the interface specification, sections
 enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
 skip-decision path, and the flow leaves ``test_mode`` free because the timer
 passes no edge through an ICG whose test enable is held at 1.
+
+Rows M1 to M6 come from reading the plan's release 2.2 ("Release 2.2:
+grants_held, a metal-only functional change") against the requirements, the
+interface specification, the released RTL, the Makefile and the 2.0 and 2.1
+records. The plan's other points were found sound: bit 6 of 0x12 reads 0 in
+the released RTL, the 0x12 decode comes from the node's core-side address
+register so the bit adds no crossing, the grant input register, the grant
+table's valid bits and the stream's busy state cover every held grant, the
+cells needed fit in top groups 6 to 9, and the lane is unchanged.
 
 Rows S1 to S5 come from reading the plan's release 2.1 ("Release 2.1: spare
 cells for metal-only changes") against the requirements and the kit. The

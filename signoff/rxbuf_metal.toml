@@ -117,3 +117,11 @@ files = ["build/r22/source/sim/fakeram7_256x256.v", "build/r22/source/model/rxbu
 inc = ["build/r22/source/tb", "build/r22/source/model"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reach,passing", "+test=resets +seed=2"]
+
+# More seeds of the release 2.2 tests, which CI runs too
+[[extra_bench]]
+top = "rxbuf_tb"
+files = ["build/r22/source/sim/fakeram7_256x256.v", "build/r22/source/model/rxbuf_model.sv", "build/r22/source/tb/rxbuf_tb.sv"]
+inc = ["build/r22/source/tb", "build/r22/source/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=grants_held,prb_count_change +seed=11", "+test=grants_held,prb_count_change +seed=12", "+test=grants_held,prb_count_change +seed=13"]
