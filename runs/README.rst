@@ -9,8 +9,9 @@ Records of the runs that changed the design are beside this table; the
 first full pass is in ``first_full_pass.rst`` and the closure at the locked
 outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
 ``release_1_1_eco.rst``, the release 2.0 speed grade in
-``release_2_0_grade.rst`` and the release 2.1 spare groups in
-``release_2_1_spare.rst``. Short excerpts of the sign-off reports are in
+``release_2_0_grade.rst``, the release 2.1 spare groups in
+``release_2_1_spare.rst`` and the release 2.2 metal-only change in
+``release_2_2_metal.rst``. Short excerpts of the sign-off reports are in
 ``excerpts/``; those of the last clean run of all eight configurations
 (commit a74a7b8) are in ``excerpts/spare_signoff.txt``, and the spare
 stage's own lines in ``excerpts/spare_stage.txt``.
@@ -865,11 +866,89 @@ stage's own lines in ``excerpts/spare_stage.txt``.
      - 0 router, DRC and LVS passed
      - 
      - `Release 2.1`_
+   * - metal-top-1
+     - f26f5b1
+     - rxbuf
+     - metal-only stage on the 2.1 top: 7 spare cells, 18 changed nets; the router took up 2 other signal nets; read_holding[6] 160.6 ps at SS (221.7)
+     - +36.5 (stage)
+     - 0
+     - +4.8 (stage)
+     - 
+     - 0 router
+     - 2,634.2 cells
+     - `Release 2.2`_
+   * - metal-lt-1
+     - f26f5b1
+     - rxbuf_metal
+     - logic and timing of metal-top-1, FAIL on frozen's list alone (13 except names match no change); equiv and rtl 6 of 6
+     - +47.1
+     - 0
+     - +4.9
+     - 
+     - 
+     - 
+     - `Release 2.2`_
+   * - metal-layout-1
+     - f26f5b1
+     - rxbuf_metal
+     - logic and layout groups of metal-top-1, every check passed (IR 1.23%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.2`_
+   * - metal-top-2
+     - 00e4913
+     - rxbuf
+     - other nets held as special during the route: 0 other nets changed; read_holding[6] 156.4 ps at SS
+     - +33.7 (stage)
+     - 0
+     - +5.0 (stage)
+     - 
+     - 0 router
+     - 2,634.2 cells
+     - `Release 2.2`_
+   * - metal-lt-2
+     - 00e4913
+     - rxbuf_metal
+     - logic and timing of metal-top-2, every check passed; frozen 8 changes, all listed, 18 nets rerouted
+     - +47.0
+     - 0
+     - +4.9
+     - 
+     - 
+     - 
+     - `Release 2.2`_
+   * - mask-compare-1
+     - 00e4913
+     - rxbuf
+     - 2.1 against 2.2 GDS, merged geometry per layer: M1 and below identical, 12 masks V1 to M7; probes as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.2`_
+   * - metal-signoff-1
+     - 0e85050
+     - rxbuf_metal
+     - full sign-off of metal-top-2 with the 2.2 bench, every check passed but record (no row yet)
+     - +47.0
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 2,637.6 cells
+     - `Release 2.2`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
 .. _Release 2.0: release_2_0_grade.rst
 .. _Release 2.1: release_2_1_spare.rst
+.. _Release 2.2: release_2_2_metal.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement

@@ -12,25 +12,113 @@ core cycle on all four antennas.
 
 ![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
-Release 2.1 is **signed off**: one `make signoff` on a clean checkout of
-commit a74a7b8, with an empty build folder, gave `SIGNOFF PASS` for all eight
-configurations, recorded with `--record`: `rxbuf_lane` and `rxbuf` (release
-1.0), `rxbuf_lane_eco` and `rxbuf_eco` (release 1.1), `rxbuf_lane_1200mhz`
-and `rxbuf_1200mhz` (release 2.0) and `rxbuf_lane_spare` and `rxbuf_spare`
-(release 2.1), and every one of the project's own checks of the four releases
-passed. Release 2.1 is release 2.0, the 1.2 GHz speed grade, with spare cells
-for metal-only changes: 6 spare groups in the lane and 30 at the top, 54 in
-the block, each of 14 RVT cells with its inputs tied low, the flop's clock aside, and its outputs
-open, placed in free sites of the routed 2.0 databases. Function, ports,
-pins, pin order, outline, the clock trees' cells and the place of every 2.0
-cell are those of release 2.0.
+Release 2.2 is **signed off**: CLEAN_RUN_SENTENCE Release 2.2 is release 2.1 with
+one more register bit, `grants_held` in bit 6 of `time_base` (0x12), which
+tells software whether a grant is held. It is made in the metal layers
+alone, from seven spare cells of release 2.1, so the top keeps every cell of
+2.1 in its place, fill included, and the lane is the 2.1 lane. Release 2.2
+makes 12 masks again, V1 to M7; every layer up to and including M1 is that
+of release 2.1.
+
+![Release 2.2: the seven used spare cells (red) of groups 9 and 7, the tapped drivers (blue), the moved load (green) and the changed wires by layer, between the calendar (right) and the ring node](runs/rxbuf_metal_change.png)
+
+## Targets and measured results (release 2.2, grants_held)
+
+Sign-off figures come from the runs TOP_METAL_RUN and, for the lane, LANE_SPARE_RUN of
+that clean checkout, and the project's own figures from the checks that the
+same `make signoff` ran (`RELEASE=2.2`, layout metal-top-2). Figures in
+brackets are those of release 2.1. The runs are described in the run table
+and in the record *Release 2.2: grants_held by a metal-only change* (both in
+`runs/`). The limits are the grade's locked ones, at 833.3 ps.
+
+| target | limit | measured, release 2.2 (release 2.1 in brackets) | run |
+|---|---|---|---|
+| `grants_held` as specified | bench and model agree | 12 bench runs pass, with `grants_held` and `prb_count_change` in two of them; 3 more seeds pass in `make test-grants-held`, and the tests fail on the 2.1 RTL | TOP_METAL_RUN, `make test-grants-held test-grants-held-probe` |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7%; no mutant of the bit's terms drawn, 19 hand-made ones all caught | TOP_METAL_RUN, release 2.2 run record |
+| equivalence with a synthesis of the 2.2 source, and with the RTL | equal | both 6 of 6 items | TOP_METAL_RUN |
+| metal-only | same cells in the same places, fill too; ports, pins, pin order, outline, clock tree | frozen against the 2.1 top: 0 changes in each; netlist changes only at the 7 used spare cells and the moved load `_22006_`; 18 nets rerouted | TOP_METAL_RUN |
+| masks made again | none on M1 or below | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; M1 and below identical | `make mask-compare` |
+| other nets' wires | none taken up | 0 (the first layout took up 2) | metal-top-2 |
+| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +47.0 ps (+46.4); flat +31.7 ps (+32.3) | LANE_SPARE_RUN, TOP_METAL_RUN, flat timing |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps, top +4.9 ps (same); flat +9.0 ps (same) | LANE_SPARE_RUN, TOP_METAL_RUN, flat timing |
+| slack at `read_holding[6]` | positive | 156.4 ps at SS (221.7), flat 156.0 ps (221.3) | `make tap-slack`, flat timing |
+| slack through the tapped nets | positive | 51.5 ps at least at SS (87.0), flat 47.9 ps (75.9); hold at FF 45.5 ps at least (40.8) | `make tap-slack`, flat timing |
+| calendar commands to lane 3 | inside the top's share | top margin 20.7 ps against flat timing (21.3) | `make port-split RELEASE=2.2` |
+| regional gate enables | positive | setup 56.9 ps at least, L3 (57.5); hold 155.9 ps at least at FF (same) | region table of release 2.2 |
+| gate-to-leaf latency | 2.1's within 1 ps | equal in every region at SS and FF | region table of release 2.2 |
+| clock insertion | 595 ps | 525.8 ps at SS, 353.0 ps at FF (525.3, 352.4) | region table of release 2.2 |
+| port registers around their mean | 41.7 ps | top 17.1 ps (16.8), lane 4.4 ps (same) at SS | TOP_METAL_RUN, LANE_SPARE_RUN |
+| utilization, SLVT share | top 53%, lane 59% at most; 28% | top 51.99%, lane 58.85%; SLVT top 4.90%, block 1.77% (all the same) | layout shares of release 2.2 |
+| leakage, top's standard cells at SS | none | 89.782 uW of combinational cells (89.783) | metal-top-2 |
+| wire at the top | none | 618,790 um (618,598) | TOP_METAL_RUN |
+| spare cells | used ones listed, the rest tied and open | 7 used, listed apart; 766 other inputs tied, 383 outputs open | `make spare-check-metal` |
+| static IR drop | 1% lane, 2% top | lane 0.47%, top 1.23% (same) | LANE_SPARE_RUN, TOP_METAL_RUN |
+| DRC, LVS | none beyond a stock block | clean, 0 shorts and 0 of 29,895 nets open | TOP_METAL_RUN |
+| scan chains, reset, lane gate | as specified | 10 of 10 chains, 54 spare flops on no chain; 10 of 10 outputs known after reset; every gate edge | `make check-scan check-reset check-gate RELEASE=2.2` |
+| hand-off views and constraints | agree with flat timing, stand alone | every port within 5 ps at SS, TT and FF; constraints equal within 0.1 ps | `make check-views check-handoff-sdc RELEASE=2.2` |
+
+SIGNOFF_TIME_SENTENCE
+
+## Release 2.2 and what changed since 2.1
+
+- The RTL change is `eco/2.2/grants_held.patch` and the bench change
+  `eco/2.2/grants_held_tests.patch`. `make r22-source` applies both to a copy
+  of the release 1.1 source in `build/r22/source`, which only release 2.2
+  reads; the 1.1 patch set (`eco/*.patch`) and every earlier release are
+  unchanged. The interface specification defines the bit ("Top registers")
+  and gives the procedure for a change of `prb_count`, and its "Release 2.2"
+  section says what earlier releases read.
+- A metal-only stage (`flow/metal_eco.tcl`, settings in
+  `flow/metal_eco_cells.tcl`, which lists every cell and connection) runs on
+  the routed 2.1 top: it cuts the used inputs from their tie nets, connects
+  them, moves one load, routes only the changed nets on M2 to M7 while every
+  other net's wires are held, and stops if a cell changed, a clock wire
+  changed, a wire went below V1 or a new via's M1 pad left its pin. Release
+  2.2's GDS, views and hand-off come from it; nothing is synthesized or
+  placed again.
+- Configuration `signoff/rxbuf_metal.toml` includes the grade's locked limits,
+  takes the 2.1 lane, and freezes the top against the 2.1 top with
+  `base_layers`, with the used cells and the moved load under `except`.
+  `files.synth` is a synthesis of the 2.2 source, for equivalence only.
+- New checks: the slack through the tapped nets (`make tap-slack`, and in
+  flat timing), the mask comparison (`make mask-compare`, with `make
+  mask-compare-probe`), the spare check with the used cells listed apart
+  (`make spare-check-metal`, with `make spare-check-metal-probe`), the extra
+  seeds of the new tests (`make test-grants-held`, with its probe), and the
+  picture of the change (`make metal-picture`). `doc/spare_groups.rst` marks
+  the used cells.
+- `make handoff` now gathers release 2.2 into `build/handoff_2.2`; `make
+  handoff-2.1` gathers release 2.1, and `make handoff-2.0` and `make
+  handoff-1.1` the earlier ones.
+
+## Rebuilding releases 1.0 to 2.1
+
+Release 2.2 builds on release 2.1, so `make layout-rxbuf_metal` first
+rebuilds the 2.1 layouts, and these in turn the earlier ones, each bit for
+bit from the committed files. For release 2.1, `make layout-rxbuf_lane_spare
+layout-rxbuf_spare` runs the spare stages on the 2.0 databases, `make
+signoff-rxbuf_lane_spare signoff-rxbuf_spare` signs them off, `make
+RELEASE=2.1 release-spef` and `make RELEASE=2.1 reports check-scan
+check-reset check-gate check-views check-handoff-sdc port-split spare-check
+spare-check-probe spare-pictures` run its own checks, and `make handoff-2.1`
+gathers it. Releases 1.0, 1.1 and 2.0 are rebuilt as the section "Rebuilding
+releases 1.0, 1.1 and 2.0 in detail" describes. In the clean run above, the configurations of releases 1.0 to
+2.1 recorded the figures of their earlier rows in `runs/signoff.csv`, and
+the 1.1 netlist came out byte for byte as before.
+
+## Release 2.1 figures (spare groups)
+
+Release 2.1 is release 2.0, the 1.2 GHz speed grade, with spare cells for
+metal-only changes: 6 spare groups in the lane and 30 at the top, 54 in the
+block, each of 14 RVT cells with its inputs tied low, the flop's clock
+aside, and its outputs open, placed in free sites of the routed 2.0
+databases.
 
 ![Release 2.1 top: the 30 spare groups (red) with their 30 um reach over the placed registers (blue), the SRAMs and the lanes](runs/rxbuf_spare_groups.png)
 
-## Targets and measured results (release 2.1, spare groups)
-
 Sign-off figures come from the runs lane-spare-signoff-2 and
-top-spare-signoff-2 of that clean checkout, and the project's own figures
+top-spare-signoff-2 of the clean checkout of commit a74a7b8 (run
+signoff-clean-4), and the project's own figures
 from the checks that the same `make signoff` ran on the spare layouts
 (`RELEASE=2.1`, layouts spare-lane-1 and spare-top-4). The runs are described
 in the run table and in the record *Release 2.1: spare groups for metal-only
@@ -96,7 +184,7 @@ configurations and three releases at release 2.0).
 - `make handoff` now gathers release 2.1 into `build/handoff_2.1`; `make
   handoff-2.0` gathers release 2.0 and `make handoff-1.1` release 1.1.
 
-## Rebuilding releases 1.0, 1.1 and 2.0
+## Rebuilding releases 1.0, 1.1 and 2.0 in detail
 
 `make layout-rxbuf_lane layout-rxbuf lane-views top-views` rebuilds the 1.0
 databases bit for bit from the committed RTL and scripts, `make
@@ -202,17 +290,20 @@ power grid, placement, the core_clk and fe_clk H-trees built by script,
 routing, fill and GDS of both levels; the release 1.1 ECO of both levels; the
 release 2.0 timing ECO of the top and sign-off of the 1.1 lane at 833.3 ps;
 the release 2.1 spare groups of both levels, with the integration notes on
-using them; the views of both levels (LEF, Liberty at SS, TT and FF, netlist,
+using them; release 2.2's `grants_held` in the specification, RTL, model and
+bench, and its metal-only change of the 2.1 top; the views of both levels (LEF, Liberty at SS, TT and FF, netlist,
 SPEF, stand-alone SDC) and `make handoff` of each release; the project's own
-checks of the four releases (flat timing, the per-region table with
+checks of the five releases (flat timing, the per-region table with
 gate-to-leaf latency and spare flops, gating, utilization and SLVT shares,
 scan shift, reset, lane gate, view and hand-off constraint checks, for 2.0
-and 2.1 the crossing split, and for 2.1 the spare check), each seen failing
-on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
+and later the crossing split, for 2.1 and 2.2 the spare check, and for 2.2
+the slack through the tapped nets and the mask comparison), each seen
+failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
 configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
 4 seconds at commit fe5d064 on a quiet machine (14 minutes 38 seconds at
-05d7833, with a clean `make signoff` running beside it); releases 2.0 and 2.1
-add no bench of their own.
+05d7833, with a clean `make signoff` running beside it); CI_SENTENCE Releases
+2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
+top's bench on the 2.2 source, which CI runs with three more seeds.
 
 Open (each stands in `signoff/pending` with its figure):
 - the locked limits add 3 mW to each SRAM on top of its Liberty power, so
@@ -239,16 +330,34 @@ Known weaknesses of the checks and the specification:
   other net is fixed wiring, which the stage does not do;
 - eight top groups sit in the channels between a bank group's SRAMs, where
   each has only the channel's 8 registers within reach, and five top flops
-  have their clock net's nearest register 10 to 12 um away; the base-layers
-  comparison of a metal-only change is described but has not been run, since
-  no change has been made;
+  have their clock net's nearest register 10 to 12 um away;
+- release 2.2's stage routes each tapped net again whole, so their old wires
+  on M4 to M7 change too and release 2.2 makes 12 masks again (V1 to M7);
+  keeping a net's wires and adding only the branch would touch fewer. The
+  tapped grant table muxes lost 28 to 45 ps and the stream's busy flop 22 ps
+  (47.9 ps left at least, flat), and the L3 and B3 enables 0.6 and 0.7 ps;
+- the stage keeps the other nets' wires by marking those nets special for
+  the detailed route, which the router takes as fixed; the stage's own
+  comparison of every net's wires confirms that none changed, but the
+  method rests on the router's handling of special nets;
+- the mask comparison reads the SRAM cells of the merged GDS as empty and
+  compares the SRAMs by placement only, and its passing probe moves a wire
+  and adds a via by geometry, not through the router;
+- sign-off's mutant draw on the 2.2 source held no mutant of the bit's terms
+  (default seed and seeds 1 to 6); 19 hand-made mutants of those terms, all
+  caught, were run once in a copy of the source outside the project. The
+  three extra seeds in the 2.2 configuration count for coverage and mutants
+  only; `make test-grants-held` runs them as pass or fail;
+- the specification lets a grant that is accepted with none of its symbols
+  left to play stay in the grant table for one to three cycles, and the
+  model accepts either value of bit 6 in that window;
 - the spare check counts a group from the cells' names, so a group renamed
   away from `spare_*` is not seen, and it checks reach against the registers'
   centres, not their pins;
 - the grade's lane keeps 10 ps in hand on each crossing group, so its
-  sign-off setup slack is +10.0 ps in 2.1 (+10.2 ps in 2.0) by construction;
-  the top's margin on the calendar commands to lane 3 is 21.3 ps against flat
-  timing (19.9 ps in 2.0);
+  sign-off setup slack is +10.0 ps in 2.1 and 2.2 (+10.2 ps in 2.0) by
+  construction; the top's margin on the calendar commands to lane 3 is
+  20.7 ps against flat timing in 2.2 (21.3 ps in 2.1, 19.9 ps in 2.0);
 - a lane's timing view leaves the derates of the lane's inside to the top,
   which applies none to the view's setup checks, so at the top the paths into
   a lane read 14 to 25 ps better against the views than flat. Sign-off times
@@ -259,8 +368,8 @@ Known weaknesses of the checks and the specification:
   B1 uses 0.5 ps of it with its tree kept, from the coupling of the signal
   wires that the ECO routed again beside it. The router also took up the
   trunk net `core_clk_trunk_1_clk` above the gates;
-- sign-off's hold slack at the top is +4.9 ps at FF in func mode in 2.0
-  and 2.1 (1.1: +2.9 ps), positive but thin;
+- sign-off's hold slack at the top is +4.9 ps at FF in func mode in 2.0,
+  2.1 and 2.2 (1.1: +2.9 ps), positive but thin;
 - with `end_order` at 941.2 ps and the gate test in the `overflow` run, the
   grade's lane catches 27 of 30 drawn mutants (90.0%) where the 1.1 lane
   catches 28 (93.3%), on the same RTL;
