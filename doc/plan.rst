@@ -742,6 +742,45 @@ Planned, the lane goes from 58.59% to about 58.86% of its core and the top
 from 51.95% to about 52.0%. The spare flops are counted as registers of
 their clock, and the clock-sink trace and the scan check list them apart.
 
+Release 2.2: grants_held, a metal-only change
+---------------------------------------------
+
+Release 2.2 adds ``grants_held`` as bit 6 of ``time_base`` (0x12) and makes
+the change in the metal layers of the routed 2.1 top alone, so that release
+2.2 is built on the base-layer masks of release 2.1. The lane is the 2.1
+lane, and the top is signed off at 833.3 ps with the grade's locked limits
+(``signoff/rxbuf_metal.toml``).
+
+The bit is the OR of three things that the 2.1 netlist already holds: the
+grant input register's valid flop, the four valid bits of the grant table
+and the stream's busy flop. It joins the read data bit 6 that the ring node
+captures in ``read_holding[6]`` when address 0x12 is read. The RTL change
+(``eco/2.2/grants_held.patch``) states the same terms, and the bench change
+(``eco/2.2/grants_held_tests.patch``) adds the two tests and the model's
+prediction of the bit. Both apply to a copy of the 1.1 source that only
+release 2.2 reads, so every earlier release rebuilds as it was.
+
+One scripted stage (``flow/metal_eco.tcl``, settings in
+``flow/metal_eco_cells.tcl``) does the change:
+
+1. The slack at ``read_holding[6]`` and through every net to be tapped is
+   read on the 2.1 top first (``make tap-slack RELEASE=2.1`` and flat
+   timing). The gate chain follows from it: the grant-state terms take the
+   first gates in group 9 beside the calendar, the 0x12 decode joins at the
+   OAI21, a BUFx4 drives the 50 um back to the ring node, and the late read
+   data bit takes the last gate in group 7, 18 um from the register.
+2. Every cell and every net's wires are recorded, and the listed connections
+   are made: each used spare input leaves its tie net, and the AO32 in front
+   of ``read_holding[6]`` takes its read data input from the new last gate.
+3. The changed nets are routed again on M2 to M7 while every other net is
+   held as a special net, which the detailed router leaves as it is.
+4. The stage stops if a cell changed, any other net's wires changed, a wire
+   went below V1, or a new via's M1 pad left its pin's M1 shape, and it
+   writes the database, DEF, netlist and GDS. Fill is never touched.
+
+The mask comparison of the flattened 2.1 and 2.2 top GDS then names the
+masks that release 2.2 makes again, and fails on any change on M1 or below.
+
 Status
 ------
 
