@@ -775,4 +775,5 @@ The figures of section "Release 2.1" and the table *Spare groups* come from
 the layouts spare-lane-1 and spare-top-4, rebuilt in the clean run
 signoff-clean-4 (commit a74a7b8).
 The figures of section "Release 2.2" come from the layout of run metal-top-2
-and its mask comparison (run mask-compare-1).
+and its mask comparison (run mask-compare-1), both rebuilt in the clean run
+signoff-clean-5 (commit 2ddb087).

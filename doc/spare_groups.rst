@@ -3,7 +3,7 @@ Spare groups
 
 .. Written by scripts/spare_table.py under make spare-table. Do not edit.
 
-Each group holds 2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, XOR2xp5, BUFx4, SDFHx1, TIELOx1, TIEHIx1, all RVT, named ``spare_<group>_<cell>_<index>`` (``spare_3_NAND2xp5_1``). Its inputs are on ``spare_<group>_tie_lo``, driven by its TIELOx1, except the flop's clock pin, which is on the clock net given. In the lane the names carry the instance's prefix (``u_lane2/spare_3_INVx2_0``). The location is the centre of the group's cells in the level's own coordinates; the place is the module of the nearest register, and the region the gate or clock above the flop's clock net. The groups are those of layouts spare-lane-1 and spare-top-4, rebuilt in a clean checkout of commit a74a7b8 (run signoff-clean-4). The last column names the cells that release 2.2 uses; the group's other cells are still tied and open.
+Each group holds 2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, XOR2xp5, BUFx4, SDFHx1, TIELOx1, TIEHIx1, all RVT, named ``spare_<group>_<cell>_<index>`` (``spare_3_NAND2xp5_1``). Its inputs are on ``spare_<group>_tie_lo``, driven by its TIELOx1, except the flop's clock pin, which is on the clock net given. In the lane the names carry the instance's prefix (``u_lane2/spare_3_INVx2_0``). The location is the centre of the group's cells in the level's own coordinates; the place is the module of the nearest register, and the region the gate or clock above the flop's clock net. The groups are those of layouts spare-lane-1 and spare-top-4, rebuilt in the clean run signoff-clean-5 of commit 2ddb087. The last column names the cells that release 2.2 uses; the group's other cells are still tied and open.
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,11 @@ outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
 ``release_2_0_grade.rst``, the release 2.1 spare groups in
 ``release_2_1_spare.rst`` and the release 2.2 metal-only change in
 ``release_2_2_metal.rst``. Short excerpts of the sign-off reports are in
-``excerpts/``; those of the last clean run of all eight configurations
-(commit a74a7b8) are in ``excerpts/spare_signoff.txt``, and the spare
-stage's own lines in ``excerpts/spare_stage.txt``.
+``excerpts/``; those of the last clean run of all nine configurations
+(commit 2ddb087) are in ``excerpts/metal_signoff.txt``, and the metal-only
+stage's own lines in ``excerpts/metal_stage.txt``. Those of the release 2.1
+clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
+``excerpts/spare_stage.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -942,6 +944,39 @@ stage's own lines in ``excerpts/spare_stage.txt``.
      - 
      - 0 router, DRC and LVS passed
      - 2,637.6 cells
+     - `Release 2.2`_
+   * - signoff-clean-5
+     - 2ddb087, clean checkout
+     - all nine
+     - make -j2 signoff --record, every configuration PASS (the 1.0 to 2.1 ones as lane-signoff-10, top-signoff-8, lane-eco-signoff-4, top-eco-signoff-4, lane-grade-signoff-4, top-grade-signoff-6, lane-spare-signoff-3, top-spare-signoff-3, with their earlier figures), every own check of the five releases passed; netlists and DEFs of 1.1 to 2.1 byte for byte as rebuilt at ec8aa21 (83.4 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.2`_
+   * - top-metal-signoff-1
+     - 2ddb087, clean checkout
+     - rxbuf_metal
+     - full sign-off of metal-top-2 in signoff-clean-5, PASS (30 passed)
+     - +47.0
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 2,637.6 cells
+     - `Release 2.2`_
+   * - ci-2.2
+     - 2ddb087, fresh clone
+     - CI
+     - .ci/run with an empty HOME, passed in 985 s beside signoff-clean-5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - `Release 2.2`_
 
 .. _First full pass: first_full_pass.rst

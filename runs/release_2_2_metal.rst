@@ -88,6 +88,17 @@ metal-signoff-1 (commit 0e85050)
    VDD, port registers 17.1 ps around their mean at SS (16.8 in 2.1), top
    wire 618,790 um (618,598 in 2.1).
 
+signoff-clean-5 (commit 2ddb087)
+   ``make -j2 signoff SIGNOFF_ARGS=--record`` on a clean checkout with an
+   empty build folder, 83.4 minutes: all nine configurations passed, the
+   eight earlier ones recorded their earlier figures, and every own check
+   of the five releases passed (``excerpts/metal_signoff.txt``). The 1.1
+   synthesized netlists, the routed netlists of 1.1 to 2.1 and the DEFs of
+   2.0 and 2.1 were byte for byte those of the rebuild of commit ec8aa21
+   made before any release 2.2 file existed. The rebuilt metal-top-2 gave
+   the figures below unchanged. ``.ci/run`` on a fresh clone of the same
+   commit with an empty HOME passed in 985 s beside it (run ci-2.2).
+
 Before and after
 ----------------
 

@@ -96,6 +96,21 @@ rxbuf_lane_spare,setup_slack_ns,0.009984
 rxbuf_lane_spare,synth_cells,8365
 rxbuf_lane_spare,timed_endpoints,10770
 rxbuf_lane_spare,wire_length_um,58741
+rxbuf_metal,bench_drain_cycles,275
+rxbuf_metal,bench_grant_latency_cycles,5
+rxbuf_metal,cell_area_um2,2637.57
+rxbuf_metal,core_area_um2,102899
+rxbuf_metal,die_area_um2,102899
+rxbuf_metal,excepted_endpoints,132
+rxbuf_metal,exceptions,12
+rxbuf_metal,hold_slack_ns,0.004869
+rxbuf_metal,max_delays_ns,2.8333
+rxbuf_metal,period_ns,0.8333
+rxbuf_metal,power_mw,112.123
+rxbuf_metal,setup_slack_ns,0.046954
+rxbuf_metal,synth_cells,10012
+rxbuf_metal,timed_endpoints,23906
+rxbuf_metal,wire_length_um,618793
 rxbuf_spare,bench_drain_cycles,275
 rxbuf_spare,bench_grant_latency_cycles,5
 rxbuf_spare,cell_area_um2,2637.57

@@ -12,7 +12,13 @@ core cycle on all four antennas.
 
 ![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
-Release 2.2 is **signed off**: CLEAN_RUN_SENTENCE Release 2.2 is release 2.1 with
+Release 2.2 is **signed off**: one `make signoff` on a clean checkout of
+commit 2ddb087, with an empty build folder, gave `SIGNOFF PASS` for all nine
+configurations, recorded with `--record` (run signoff-clean-5): `rxbuf_lane`
+and `rxbuf` (release 1.0), `rxbuf_lane_eco` and `rxbuf_eco` (release 1.1),
+`rxbuf_lane_1200mhz` and `rxbuf_1200mhz` (release 2.0), `rxbuf_lane_spare`
+and `rxbuf_spare` (release 2.1) and `rxbuf_metal` (release 2.2), and every
+one of the project's own checks of the five releases passed. Release 2.2 is release 2.1 with
 one more register bit, `grants_held` in bit 6 of `time_base` (0x12), which
 tells software whether a grant is held. It is made in the metal layers
 alone, from seven spare cells of release 2.1, so the top keeps every cell of
@@ -24,7 +30,7 @@ of release 2.1.
 
 ## Targets and measured results (release 2.2, grants_held)
 
-Sign-off figures come from the runs TOP_METAL_RUN and, for the lane, LANE_SPARE_RUN of
+Sign-off figures come from the runs top-metal-signoff-1 and, for the lane, lane-spare-signoff-3 of
 that clean checkout, and the project's own figures from the checks that the
 same `make signoff` ran (`RELEASE=2.2`, layout metal-top-2). Figures in
 brackets are those of release 2.1. The runs are described in the run table
@@ -33,31 +39,34 @@ and in the record *Release 2.2: grants_held by a metal-only change* (both in
 
 | target | limit | measured, release 2.2 (release 2.1 in brackets) | run |
 |---|---|---|---|
-| `grants_held` as specified | bench and model agree | 12 bench runs pass, with `grants_held` and `prb_count_change` in two of them; 3 more seeds pass in `make test-grants-held`, and the tests fail on the 2.1 RTL | TOP_METAL_RUN, `make test-grants-held test-grants-held-probe` |
-| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7%; no mutant of the bit's terms drawn, 19 hand-made ones all caught | TOP_METAL_RUN, release 2.2 run record |
-| equivalence with a synthesis of the 2.2 source, and with the RTL | equal | both 6 of 6 items | TOP_METAL_RUN |
-| metal-only | same cells in the same places, fill too; ports, pins, pin order, outline, clock tree | frozen against the 2.1 top: 0 changes in each; netlist changes only at the 7 used spare cells and the moved load `_22006_`; 18 nets rerouted | TOP_METAL_RUN |
+| `grants_held` as specified | bench and model agree | 12 bench runs pass, with `grants_held` and `prb_count_change` in two of them; 3 more seeds pass in `make test-grants-held`, and the tests fail on the 2.1 RTL | top-metal-signoff-1, `make test-grants-held test-grants-held-probe` |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7%; no mutant of the bit's terms drawn, 19 hand-made ones all caught | top-metal-signoff-1, release 2.2 run record |
+| equivalence with a synthesis of the 2.2 source, and with the RTL | equal | both 6 of 6 items | top-metal-signoff-1 |
+| metal-only | same cells in the same places, fill too; ports, pins, pin order, outline, clock tree | frozen against the 2.1 top: 0 changes in each; netlist changes only at the 7 used spare cells and the moved load `_22006_`; 18 nets rerouted | top-metal-signoff-1 |
 | masks made again | none on M1 or below | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; M1 and below identical | `make mask-compare` |
 | other nets' wires | none taken up | 0 (the first layout took up 2) | metal-top-2 |
-| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +47.0 ps (+46.4); flat +31.7 ps (+32.3) | LANE_SPARE_RUN, TOP_METAL_RUN, flat timing |
-| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps, top +4.9 ps (same); flat +9.0 ps (same) | LANE_SPARE_RUN, TOP_METAL_RUN, flat timing |
+| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +47.0 ps (+46.4); flat +31.7 ps (+32.3) | lane-spare-signoff-3, top-metal-signoff-1, flat timing |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps, top +4.9 ps (same); flat +9.0 ps (same) | lane-spare-signoff-3, top-metal-signoff-1, flat timing |
 | slack at `read_holding[6]` | positive | 156.4 ps at SS (221.7), flat 156.0 ps (221.3) | `make tap-slack`, flat timing |
 | slack through the tapped nets | positive | 51.5 ps at least at SS (87.0), flat 47.9 ps (75.9); hold at FF 45.5 ps at least (40.8) | `make tap-slack`, flat timing |
 | calendar commands to lane 3 | inside the top's share | top margin 20.7 ps against flat timing (21.3) | `make port-split RELEASE=2.2` |
 | regional gate enables | positive | setup 56.9 ps at least, L3 (57.5); hold 155.9 ps at least at FF (same) | region table of release 2.2 |
 | gate-to-leaf latency | 2.1's within 1 ps | equal in every region at SS and FF | region table of release 2.2 |
 | clock insertion | 595 ps | 525.8 ps at SS, 353.0 ps at FF (525.3, 352.4) | region table of release 2.2 |
-| port registers around their mean | 41.7 ps | top 17.1 ps (16.8), lane 4.4 ps (same) at SS | TOP_METAL_RUN, LANE_SPARE_RUN |
+| port registers around their mean | 41.7 ps | top 17.1 ps (16.8), lane 4.4 ps (same) at SS | top-metal-signoff-1, lane-spare-signoff-3 |
 | utilization, SLVT share | top 53%, lane 59% at most; 28% | top 51.99%, lane 58.85%; SLVT top 4.90%, block 1.77% (all the same) | layout shares of release 2.2 |
 | leakage, top's standard cells at SS | none | 89.782 uW of combinational cells (89.783) | metal-top-2 |
-| wire at the top | none | 618,790 um (618,598) | TOP_METAL_RUN |
+| wire at the top | none | 618,790 um (618,598) | top-metal-signoff-1 |
 | spare cells | used ones listed, the rest tied and open | 7 used, listed apart; 766 other inputs tied, 383 outputs open | `make spare-check-metal` |
-| static IR drop | 1% lane, 2% top | lane 0.47%, top 1.23% (same) | LANE_SPARE_RUN, TOP_METAL_RUN |
-| DRC, LVS | none beyond a stock block | clean, 0 shorts and 0 of 29,895 nets open | TOP_METAL_RUN |
+| static IR drop | 1% lane, 2% top | lane 0.47%, top 1.23% (same) | lane-spare-signoff-3, top-metal-signoff-1 |
+| DRC, LVS | none beyond a stock block | clean, 0 shorts and 0 of 29,895 nets open | top-metal-signoff-1 |
 | scan chains, reset, lane gate | as specified | 10 of 10 chains, 54 spare flops on no chain; 10 of 10 outputs known after reset; every gate edge | `make check-scan check-reset check-gate RELEASE=2.2` |
 | hand-off views and constraints | agree with flat timing, stand alone | every port within 5 ps at SS, TT and FF; constraints equal within 0.1 ps | `make check-views check-handoff-sdc RELEASE=2.2` |
 
-SIGNOFF_TIME_SENTENCE
+`make signoff` took 83 minutes on this machine's 15 cores (`-j2`), for nine
+configurations and the own checks of five releases, with CI running beside it
+for its first 16 minutes (68 minutes for eight configurations and four
+releases at release 2.1).
 
 ## Release 2.2 and what changed since 2.1
 
@@ -104,7 +113,9 @@ spare-check-probe spare-pictures` run its own checks, and `make handoff-2.1`
 gathers it. Releases 1.0, 1.1 and 2.0 are rebuilt as the section "Rebuilding
 releases 1.0, 1.1 and 2.0 in detail" describes. In the clean run above, the configurations of releases 1.0 to
 2.1 recorded the figures of their earlier rows in `runs/signoff.csv`, and
-the 1.1 netlist came out byte for byte as before.
+the 1.1 synthesized netlists, the routed netlists of releases 1.1 to 2.1 and
+the DEFs of 2.0 and 2.1 came out byte for byte as in a rebuild of commit
+ec8aa21, made before any release 2.2 file existed.
 
 ## Release 2.1 figures (spare groups)
 
@@ -301,7 +312,9 @@ the slack through the tapped nets and the mask comparison), each seen
 failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
 configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
 4 seconds at commit fe5d064 on a quiet machine (14 minutes 38 seconds at
-05d7833, with a clean `make signoff` running beside it); CI_SENTENCE Releases
+05d7833, with a clean `make signoff` running beside it); at release 2.2, `.ci/run` on a fresh clone of commit
+2ddb087 with an empty HOME passed in 16 minutes 25 seconds, beside the clean
+`make signoff`. Releases
 2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
 top's bench on the 2.2 source, which CI runs with three more seeds.
 
