@@ -978,6 +978,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 2.2`_
+   * - top-metal-release-1
+     - fcbb189 (release 2.2), clean checkout
+     - rxbuf_metal
+     - release sign-off, PASS (31 passed)
+     - +47.0
+     - 0
+     - +4.9
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 2.2`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -99,6 +99,13 @@ signoff-clean-5 (commit 2ddb087)
    the figures below unchanged. ``.ci/run`` on a fresh clone of the same
    commit with an empty HOME passed in 985 s beside it (run ci-2.2).
 
+top-metal-release-1 (commit fcbb189)
+   ``signoff run signoff/rxbuf_metal.toml --release`` on a checkout of the
+   release commit with the clean run's build folder: 31 checks passed, the
+   frozen, levels and record checks among them. ``make handoff`` gathered
+   the 2.2 views (22 files) with a manifest naming fcbb189 and a clean work
+   tree (``excerpts/release_2_2.txt``).
+
 Before and after
 ----------------
 

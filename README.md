@@ -435,6 +435,18 @@ Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
 the repository where they were made; the repository that is handed on
 carries branch `main` only.
 
+Release 2.2 is commit fcbb189. It changes only documents, run records and
+the recorded sign-off figures against commit 2ddb087, whose clean checkout
+gave the figures above, so no stage was rebuilt for it. On a checkout of
+fcbb189, `signoff run signoff/rxbuf_metal.toml --release` gave `SIGNOFF
+PASS` (31 passed, top-metal-release-1), the frozen, levels and record checks
+among them; its lane is the 2.1 lane, whose release run is
+lane-spare-release-1. `make handoff` on the same checkout gathered the 2.2
+views, 22 files, with a manifest naming commit fcbb189 and a clean work
+tree, and `make handoff-2.1` the 2.1 views, 22 files. The verdict lines are
+in `runs/excerpts/release_2_2.txt`. No release bar is open; the one pending
+row (`sram_power`) is an own item that sign-off does not judge.
+
 Release 2.1 is commit 5501bc9. It changes only documents, run records and
 the recorded sign-off figures against commit a74a7b8, whose clean checkout
 gave the figures above, so no stage was rebuilt for it. On a checkout of
