@@ -989,6 +989,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 0 router, DRC and LVS passed
      - 
      - `Release 2.2`_
+   * - ci-2.2-quiet
+     - 41d07a7, fresh clone
+     - CI
+     - .ci/run with an empty HOME, passed in 563 s on a quiet machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 2.2`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -312,9 +312,9 @@ the slack through the tapped nets and the mask comparison), each seen
 failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
 configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
 4 seconds at commit fe5d064 on a quiet machine (14 minutes 38 seconds at
-05d7833, with a clean `make signoff` running beside it); at release 2.2, `.ci/run` on a fresh clone of commit
-2ddb087 with an empty HOME passed in 16 minutes 25 seconds, beside the clean
-`make signoff`. Releases
+05d7833, with a clean `make signoff` running beside it); at release 2.2, `.ci/run` on a fresh clone with an empty HOME passed in
+9 minutes 23 seconds at commit 41d07a7 on a quiet machine (16 minutes 25
+seconds at 2ddb087, beside the clean `make signoff`). Releases
 2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
 top's bench on the 2.2 source, which CI runs with three more seeds.
 
