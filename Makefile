@@ -123,6 +123,23 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/spare.mk
 include tools/metal.mk
+include tools/short.mk
+
+# Release 3.0: the stacked top with the spare lane's layout under its view.
+# The finished top takes its spare groups in a stage of its own, whose
+# layout is the release.
+SHORT_GDS_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef
+$(BUILD)/rxbuf_short/final.gds $(BUILD)/rxbuf_short_spare/final.gds: $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py \
+    $(SHORT_GDS_LEFS) $(BUILD)/rxbuf_lane_spare/final.gds
+	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $(SHORT_GDS_LEFS))' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_spare/final.gds)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/$*/final.def $@
+
+.PHONY: layout-rxbuf_short layout-rxbuf_lane_short
+layout-rxbuf_lane_short: layout-rxbuf_lane_spare
+layout-rxbuf_short: layout-rxbuf_lane_spare r22-source
+	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_short_spare/final.gds
 
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist

@@ -781,6 +781,92 @@ One scripted stage (``flow/metal_eco.tcl``, settings in
 The mask comparison of the flattened 2.1 and 2.2 top GDS then names the
 masks that release 2.2 makes again, and fails on any change on M1 or below.
 
+Release 3.0: a derivative for a 400 um slot
+-------------------------------------------
+
+Release 3.0 is the function of release 2.2 for a slot of at most 400 um from
+west to east, where the 740 um strip does not fit. The top is synthesized
+from the 2.2 source against the grade's constraints (core_clk 833.3 ps) and
+laid out afresh in a shorter, deeper outline, with the 2.1 lane placed four
+times unchanged. Its settings are ``flow/rxbuf_short.tcl``, its constraints
+``constraints/short``, and its own stages are the floorplan, the pin plan
+and the clock trunk in ``flow/short``. Every other stage is the strip's, read
+with the 3.0 settings, so that no strip script changes and releases 1.0 to
+2.2 rebuild as they were.
+
+The strip's two halves are stacked. Each macro row holds two bank groups,
+with each group's lane above it in R0 as in the strip, so every lane keeps
+its read port on its north edge and its other pins facing its spine.
+
+=================  ===========  ===========================================
+band               height (um)  contains
+=================  ===========  ===========================================
+south band         19.2         FFT input and skip buffers of all four
+                                lanes
+lower macro row    84           bank groups 0 and 1
+lower spine        15.6         lower fork of both trunks, gates B0 and
+                                B1, arbiter registers
+lower lane band    16.74        ``u_lane0``, ``u_lane1``
+middle band        10.56        calendar at the trunks' centre node, grant
+                                state, ring node, register file, repeaters
+upper macro row    84           bank groups 2 and 3
+upper spine        15.6         upper fork, gates B2 and B3, arbiter
+                                registers
+upper lane band    16.74        ``u_lane2``, ``u_lane3``
+north band         5.4          read-port pins and their buffers
+=================  ===========  ===========================================
+
+The length follows from the strip's west end (30.024 um), group pitch
+(178.038 um), group width (169.506 um) and east margin: two groups a row
+need 383.97 um, and the die is 7,110 sites or 383.94 um long. The depth
+follows from the area. Release 2.2 uses 47,600 um2 of cells, taps and SRAMs
+at the top, which at 52% needs 91,540 um2 beside the four lane outlines
+(4 x 2,837.5 um2), or 102,890 um2 in all, so 268.0 um at this length. The
+locked area goal of 102,950 um2 allows 268.1 um. The die is 992 rows or
+267.84 um deep (102,835 um2). The fixed bands take 251.88 um, which leaves
+15.96 um for the middle and north bands. The middle band gets 10.56 um, so
+that the upper lanes' origin (245.7 um, 910 rows) lies on the row grid as
+the lower lanes' does, and the north band gets 5.4 um (20 rows). A longer
+outline would only make the block shallower, since the area stays fixed.
+
+The first placement (run short-place-2 in the run table) confirms the bands.
+The middle band holds 2,993 cells of 361 um2, 9% of its area, and the north
+band the 1,553 read-port buffers in 136 um2, 7% of its area. The spines
+hold 631 and 444 um2. Global routing leaves no edge short of tracks (249
+tracks over the adjusted capacity of M6, where real tracks are free), and
+detailed routing ends with no violation.
+
+Pins. Lanes 0 and 2, and 1 and 3, stand at the same x. Each port of a lane
+pin is placed at that pin's x, and where two lane pins share an x their two
+ports stand 0.048 um either side of it, the lower lane's port to the west.
+Each RE slice of the north edge therefore carries RE r of both antennas that
+share it, and the south edge does the same for the FFT inputs and skip
+requests, so no bit runs along an edge. The west edge holds the scan and
+test ports (y 20 to 60 um), the grant port (95 to 133 um), the clocks and
+resets at the middle band (135.5 to 146.5 um) and the ring (150 to 166 um).
+Port names and functions are those of release 2.2.
+
+Clock trunks. ``core_clk`` and ``fe_clk`` run from their root muxes at the
+west end along the middle band (y 140.94 and 138.24 um) to the centre node
+at x 203.6 um, between lanes 0 and 1. There each forks into a south arm of
+29 um and a north arm of 98 um to a node in each spine, and each spine node
+drives a tap at both of its lanes' clock pins (x 114.5 and 292.6 um). The
+two arms are separate nets with matched length in routing, and both spines
+have the same buffers and wire from node to tap. The regional gates hang on
+the tap nearest their registers and the ungated registers on a leaf buffer
+at their tap, and the middle band's registers (404 clock pins) on a leaf at
+the centre node. The branches are then matched to the lanes' registers in
+stages of 22 ps, as in the strip. The skip decision and the calendar's
+commands travel at most about 275 um from the centre.
+
+Partition budgets. The top's share of the FFT inputs and of the read port
+grows in the stack, so the 2.1 lane is signed off again against budgets
+split for the stack (``rxbuf_lane_short``). No register stage is planned on
+the read port of lanes 0 and 1.
+
+Spare groups go in by the spare stage on the routed 3.0 top, sited by query
+from the placed registers, as in release 2.1.
+
 Status
 ------
 
@@ -792,5 +878,7 @@ removed, and the lane registers count an event that falls in the cycle of its
 clear. Release 1.1 leaves the 1.0 RTL as frozen and changes the ring node
 by the patches in ``eco/`` and the ECO described above. Release 2.0 keeps
 the RTL and patches of release 1.1 and changes only the top's layout, by the
-timing ECO above, and release 2.1 adds only spare groups to both levels. The figures on this page are planned; the measured results
+timing ECO above, and release 2.1 adds only spare groups to both levels.
+Release 2.2 changes the 2.1 top in its metal layers alone, and release 3.0
+lays out the 2.2 source afresh in the stacked outline. The figures on this page are planned; the measured results
 are in the run table and the README.

@@ -1,0 +1,57 @@
+# Top settings, release 3.0
+
+# The stack keeps the strip's cells, scan, grid and tree settings, and
+# changes its outline, rows, pins and trunk.
+source [file dirname [info script]]/rxbuf.tcl
+set flow_sdc [file normalize [file dirname [info script]]/../constraints/short/rxbuf_flow.sdc]
+
+# libraries
+# The four lanes are the release 2.1 lane as laid out.
+set block_lefs [list $platform/lef/fakeram7_256x256.lef $results/../rxbuf_lane_spare/views/rxbuf_lane.lef]
+set block_libs [list $platform/lib/NLDM/fakeram7_256x256.lib \
+  $results/../rxbuf_lane_spare/views/rxbuf_lane_%corner%.lib]
+
+# floorplan
+# Two macro rows, each with two bank groups and their lanes above them. The
+# bands from south to north: south band 19.2, lower macro row 84, lower spine
+# 15.6, lower lanes 16.74, middle band 10.56, upper macro row 84, upper spine
+# 15.6, upper lanes 16.74 and north band 5.4 um.
+set die_sites 7110
+set die_rows 992
+set macro_rows {19.2 146.1}
+set lane_rows {118.8 245.7}
+set groups_per_row 2
+
+# pins
+# Lanes 0 and 2, and 1 and 3, stand at the same x, so a block entry puts the
+# two ports whose lane pins share an x side by side, lower lane to the west.
+set pin_pair_offset 0.048
+set pin_plan {
+  {W 20.0 60.0 {scan_in* scan_out* scan_en test_mode}}
+  {W 95.0 133.0 {grant_*}}
+  {W 135.5 146.5 {core_clk fe_clk ring_clk scan_clk core_rst_n fe_rst_n ring_rst_n}}
+  {W 150.0 166.0 {ring_in_* ring_out_*}}
+  {S block - {fft_* skip_request*}}
+  {N block - {demod_*}}
+}
+
+# placement
+# Each bank group's registers are held over their own group and spine, the
+# upper groups' from the middle band up.
+set register_regions {}
+for {set group 0} {$group < 4} {incr group} {
+  set column [expr {$group % $groups_per_row}]
+  set row [expr {$group / $groups_per_row}]
+  set west [expr {$groups_x + $column * $group_pitch - 4.0}]
+  set east [expr {$groups_x + $column * $group_pitch + 2 * $pair_width + $pair_gap + 4.0}]
+  set south [expr {$row == 0 ? 0.0 : [lindex $lane_rows 0] + 16.74}]
+  lappend register_regions [list "u_bank_group$group.*" $west $south $east [lindex $lane_rows $row]]
+}
+
+# clock trunk
+# Both trunks run from the west end along the middle band to the centre node
+# and fork there into the spines, where each tap stands at its lane's pin.
+set trunk_y 140.94
+set fe_trunk_y 138.24
+set spine_trunk_y {112.05 238.95}
+set spine_fe_trunk_y {108.27 235.17}

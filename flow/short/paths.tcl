@@ -1,0 +1,56 @@
+# Floorplan paths of the stack
+
+source [file dirname [info script]]/../load.tcl
+
+# Time the ports against the built tree once there is one
+set stage $::env(PATHS_STAGE)
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+load_checkpoint $stage
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {placed clock_trunk cts}} {
+  estimate_parasitics -placement
+} elseif {$stage eq "global_route"} {
+  # Route again, since the database keeps no global routes
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+} else {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Name each class by the pins its paths run through
+set classes [list \
+  "read port, lanes 0 and 1"   [list -through [get_pins {u_lane0/demod_* u_lane1/demod_*}]] \
+  "read port, lanes 2 and 3"   [list -through [get_pins {u_lane2/demod_* u_lane3/demod_*}]] \
+  "FFT inputs, lanes 2 and 3"  [list -to [get_pins {u_lane2/fft_* u_lane3/fft_*}]] \
+  "FFT inputs, lanes 0 and 1"  [list -to [get_pins {u_lane0/fft_* u_lane1/fft_*}]] \
+  "skip requests"              [list -to [get_ports {skip_request[*]}]] \
+  "calendar to lanes 2 and 3"  [list -to [get_pins {u_lane2/cal_* u_lane3/cal_*}]] \
+  "calendar to lanes 0 and 1"  [list -to [get_pins {u_lane0/cal_* u_lane1/cal_*}]] \
+  "grant path"                 [list -from [get_ports {grant_valid grant_slot[*] grant_slot_offset[*] grant_start_symbol[*] grant_length[*] grant_prb_start[*] grant_prb_count[*]}]] \
+  "bank group enables"         [list -to [get_pins -hierarchical u_bank_group*.u_gate.u_icg/ENA]] \
+  "all paths"                  {} \
+]
+
+# Write the worst setup slack of each class
+set file [open $results/paths_$stage.tsv w]
+puts $file "# Worst setup slack by path class at $stage, SS, flow constraints, written by flow/short/paths.tcl"
+puts $file "class\tslack_ps\tendpoint"
+foreach {name options} $classes {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$options]
+  if {[llength $paths] == 0} {
+    error "paths: no path in class $name"
+  }
+  set path [lindex $paths 0]
+  set slack [format %.1f [get_property $path slack]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $file "$name\t$slack\t$end"
+  puts [format "paths: %-28s %7s ps at %s" $name $slack $end]
+}
+close $file
