@@ -463,6 +463,78 @@ work began, and later cases were added in the same way.
        beside a pin fail, a tie wire moved by a track with a via inside its
        pin passes
 
+   * - O1
+     - serious
+     - Two bank groups a row make a row 383.9 um long, and the fixed bands
+       (19.2 + 2 x 84 + 2 x 15.6 + 2 x 16.74 um) take 251.9 um of depth. A
+       middle band of 15 um and a north band of 7 um would give 105,153 um2,
+       over the area goal, with utilization at 50.7%.
+     - The depth is set by the utilization: 267.84 um at 383.94 um
+       (102,835 um2), which leaves 10.56 um for the middle band and 5.4 um
+       for the north band. The bands are checked against the first
+       placement in the plan ("Release 3.0").
+     - the 3.0 floorplan check in ``make signoff`` (length, area,
+       utilization band) and its 401 um probe; sign-off's die-area goal in
+       ``rxbuf_short``
+   * - O2
+     - serious
+     - Lanes 0 and 2 share x = 30 to 200 um. Keeping ``demod_data`` in bit
+       order along the north edge would run antenna 2's 384 bits about
+       100 um east in a north band of a few um, and integration would wire
+       the derivative as the strip.
+     - Each RE slice of an edge carries RE r of both antennas that share
+       it, the lower lane's port 0.048 um west of the lane pin and the upper
+       lane's 0.048 um east. The order is given in the interface
+       specification and the integration notes; names and functions are
+       those of release 2.2.
+     - the 3.0 floorplan check of pin sides and order; global route of the
+       3.0 top with no edge short of tracks; sign-off's routing in
+       ``rxbuf_short``
+   * - O3
+     - moderate
+     - A register stage on lanes 0 and 1's read port would put antennas 2
+       and 3 a cycle ahead of ``demod_valid``, would need 785 to 1,553
+       ungated flops or a gated region, and would raise the latency to 9
+       cycles at EXPAND_RES_PER_CYCLE = 6.
+     - No stage. The read port of lanes 0 and 1 closes in wire with
+       repeaters in the middle band, the upper spine and the north band.
+     - flat timing of the 3.0 top (read port of lanes 0 and 1); the
+       crossing split's read-port group; the region table's gating share
+   * - O4
+     - moderate
+     - Placing the 3.0 top needs the 2.1 lane's views, which come from the
+       routed 1.0 lane, its 1.1 ECO and the 2.1 spare stage, none of which
+       CI builds within its time.
+     - CI holds the 3.0 top on its synthesized netlist with the early
+       sign-off; the floorplan check of the 3.0 placement runs in ``make
+       signoff``.
+     - ``.ci/run`` on a fresh clone (time in the README); ``make
+       signoff``'s floorplan check
+   * - O5
+     - minor
+     - Lanes 2 and 3's FFT pins lie about 250 um from the south edge, not
+       about 110 um, and the lane's constraints leave the top 200 ps of the
+       FFT inputs and 40 ps of the read port. The crossing split checks
+       neither group.
+     - The 2.1 lane's layout is signed off again, unchanged, against
+       budgets split for the stack (``rxbuf_lane_short``); the crossing split
+       gains the FFT and read-port groups, judged against flat timing.
+     - ``signoff run signoff/rxbuf_lane_short.toml``; ``make port-split
+       RELEASE=3.0`` and its probes
+   * - O6
+     - minor
+     - The strip's stage scripts place every SRAM at one y and every lane at
+       another, build the trunk on one line from lane pins sorted by x, put
+       each port at its lane pin's x, and name 2.0's least-slack regions in
+       the spare stage. Changing them in place would change the 1.0 rebuild
+       from which 1.1 to 2.2 derive.
+     - Release 3.0 has its own settings file, constraints, floorplan, pin
+       plan and clock trunk stages; the strip's other stages read the 3.0
+       settings unchanged. A shared script that changes must still give the
+       strip's databases byte for byte.
+     - the clean ``make signoff``: releases 1.0 to 2.2 record their earlier
+       figures, and their DEFs and netlists equal a rebuild of commit
+       a13b86b made before any 3.0 file
 
 The fixes of R1 to R6 are stated in the interface specification, sections
 "Receiving REs", "Slot calendar", "Grants" and "Lane registers (hop counts 1 to
@@ -470,6 +542,16 @@ The fixes of R1 to R6 are stated in the interface specification, sections
 enable setup at SS is about 65 ps, which leaves about 250 ps of slack on the
 skip-decision path, and the flow leaves ``test_mode`` free because the timer
 passes no edge through an ICG whose test enable is held at 1.
+
+Rows O1 to O6 come from reading the plan's release 3.0 ("Release 3.0: a
+derivative for a 400 um slot") against the requirements, the 2.2 records
+and the strip's scripts. Found sound and kept: the 383.9 um row with plain
+channels of 8.43 and 8.53 um, the M7 tracks over a lane against lane 0's
+read-port wires, the north edge's M5 tracks for 1,553 ports, the read
+port's time in wire, the shorter reach of the calendar commands (about
+274 um against about 490 um in the strip), the trunk arms of about 187 and
+119 um, the ring hop from lane 1 to lane 2, and the unchanged area, power
+and cell count.
 
 Rows M1 to M6 come from reading the plan's release 2.2 ("Release 2.2:
 grants_held, a metal-only functional change") against the requirements, the

@@ -807,13 +807,13 @@ lower macro row    84           bank groups 0 and 1
 lower spine        15.6         lower fork of both trunks, gates B0 and
                                 B1, arbiter registers
 lower lane band    16.74        ``u_lane0``, ``u_lane1``
-middle band        10.56        calendar at the trunks' centre node, grant
+middle band        11.1         calendar at the trunks' centre node, grant
                                 state, ring node, register file, repeaters
 upper macro row    84           bank groups 2 and 3
 upper spine        15.6         upper fork, gates B2 and B3, arbiter
                                 registers
 upper lane band    16.74        ``u_lane2``, ``u_lane3``
-north band         5.4          read-port pins and their buffers
+north band         4.86         read-port pins and their buffers
 =================  ===========  ===========================================
 
 The length follows from the strip's west end (30.024 um), group pitch
@@ -824,17 +824,22 @@ at the top, which at 52% needs 91,540 um2 beside the four lane outlines
 (4 x 2,837.5 um2), or 102,890 um2 in all, so 268.0 um at this length. The
 locked area goal of 102,950 um2 allows 268.1 um. The die is 992 rows or
 267.84 um deep (102,835 um2). The fixed bands take 251.88 um, which leaves
-15.96 um for the middle and north bands. The middle band gets 10.56 um, so
-that the upper lanes' origin (245.7 um, 910 rows) lies on the row grid as
-the lower lanes' does, and the north band gets 5.4 um (20 rows). A longer
-outline would only make the block shallower, since the area stays fixed.
+15.96 um for the middle and north bands. A lane's origin must lie on the
+row grid (0.27 um) and on the M4 and M5 track pitch (0.048 um), as the lower
+lanes' origin at 118.8 um does, so the two lane rows stand a multiple of
+2.16 um apart. The upper lanes go to 246.24 um (912 rows), which gives the
+middle band 11.1 um and the north band 4.86 um (18 rows), and the upper
+SRAMs to 146.64 um. A longer outline would only make the block shallower,
+since the area stays fixed.
 
-The first placement (run short-place-2 in the run table) confirms the bands.
-The middle band holds 2,993 cells of 361 um2, 9% of its area, and the north
-band the 1,553 read-port buffers in 136 um2, 7% of its area. The spines
-hold 631 and 444 um2. Global routing leaves no edge short of tracks (249
-tracks over the adjusted capacity of M6, where real tracks are free), and
-detailed routing ends with no violation.
+The placement (run short-layout-2 in the run table) confirms the bands. The
+middle band holds 3,029 cells of 370 um2, 9% of its area, and the north band
+the 1,553 read-port buffers in 136 um2, 7% of its area, in its top three
+rows. The spines hold 623 and 450 um2. Global routing leaves no edge short
+of tracks (211 tracks over the adjusted capacity of M6, where real tracks
+are free), and detailed routing ends with no violation. The 211 tracks lie
+on M6 over the SRAM rows, where the pair words spread, as in the strip (219
+tracks).
 
 Pins. Lanes 0 and 2, and 1 and 3, stand at the same x. Each port of a lane
 pin is placed at that pin's x, and where two lane pins share an x their two
@@ -849,12 +854,12 @@ Port names and functions are those of release 2.2.
 Clock trunks. ``core_clk`` and ``fe_clk`` run from their root muxes at the
 west end along the middle band (y 140.94 and 138.24 um) to the centre node
 at x 203.6 um, between lanes 0 and 1. There each forks into a south arm of
-29 um and a north arm of 98 um to a node in each spine, and each spine node
+29 um and a north arm of 99 um to a node in each spine, and each spine node
 drives a tap at both of its lanes' clock pins (x 114.5 and 292.6 um). The
 two arms are separate nets with matched length in routing, and both spines
 have the same buffers and wire from node to tap. The regional gates hang on
 the tap nearest their registers and the ungated registers on a leaf buffer
-at their tap, and the middle band's registers (404 clock pins) on a leaf at
+at their tap, and the middle band's registers (401 clock pins) on a leaf at
 the centre node. The branches are then matched to the lanes' registers in
 stages of 22 ps, as in the strip. The skip decision and the calendar's
 commands travel at most about 275 um from the centre.

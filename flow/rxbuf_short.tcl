@@ -14,12 +14,14 @@ set block_libs [list $platform/lib/NLDM/fakeram7_256x256.lib \
 # floorplan
 # Two macro rows, each with two bank groups and their lanes above them. The
 # bands from south to north: south band 19.2, lower macro row 84, lower spine
-# 15.6, lower lanes 16.74, middle band 10.56, upper macro row 84, upper spine
-# 15.6, upper lanes 16.74 and north band 5.4 um.
+# 15.6, lower lanes 16.74, middle band 11.1, upper macro row 84, upper spine
+# 15.6, upper lanes 16.74 and north band 4.86 um. A lane's origin must lie
+# on both the row grid (0.27 um) and the M4 and M5 track pitch (0.048 um),
+# so the rows of lanes stand a multiple of 2.16 um apart.
 set die_sites 7110
 set die_rows 992
-set macro_rows {19.2 146.1}
-set lane_rows {118.8 245.7}
+set macro_rows {19.2 146.64}
+set lane_rows {118.8 246.24}
 set groups_per_row 2
 
 # pins
@@ -53,5 +55,5 @@ for {set group 0} {$group < 4} {incr group} {
 # and fork there into the spines, where each tap stands at its lane's pin.
 set trunk_y 140.94
 set fe_trunk_y 138.24
-set spine_trunk_y {112.05 238.95}
-set spine_fe_trunk_y {108.27 235.17}
+set spine_trunk_y {112.05 239.49}
+set spine_fe_trunk_y {108.27 235.71}

@@ -59,7 +59,14 @@ foreach name $lanes {
   set x [expr {round($x / $lane_track_pitch) * $lane_track_pitch}]
   set y [lindex $lane_rows [expr {$index / $groups_per_row}]]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] placed_x placed_y
+  set rows_up [expr {$placed_y / double(round($row_height * [$block getDbUnitsPerMicron]))}]
+  if {abs($placed_y - round($y * [$block getDbUnitsPerMicron])) > 0 || $rows_up != round($rows_up)} {
+    error [format "lane %s landed at y %.3f, off the row grid or away from %.3f" $name \
+      [expr {$placed_y / double([$block getDbUnitsPerMicron])}] $y]
+  }
 }
 puts "Placed [llength $lanes] lanes"
 
