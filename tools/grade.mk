@@ -48,34 +48,56 @@ late-paths: $(call routed_inputs_rxbuf,ss) scripts/late_paths.tcl $(routed_scrip
 # Worst slack of the crossing paths at each level, for the lane budgets
 .PHONY: port-split
 # The flat slack of each group comes from the release's flat timing (make
-# flat-timing RELEASE=2.0).
+# flat-timing RELEASE=2.0). From release 3.0 on, the lane's constraints give
+# every group a share, and a group without one fails the check.
 SPLIT_FLAT ?= $(REPORT_BUILD)/flat/ss/crossings.tsv
+SPLIT_DIR ?= $(TOP_OUT)/split
+SPLIT_EVERY_SHARE := $(if $(filter 3.0,$(RELEASE)),--every-share)
+# $(call split_check,LANE TABLE,FLAT TABLE,LANE SDC,OUTPUT)
+split_check = python3 scripts/port_split.py --lane $(1) --top $(SPLIT_DIR)/rxbuf_ss.tsv --flat $(2) --lane-sdc $(3) \
+  --period-ps $(CORE_PERIOD_PS) --uncertainty-ps $$(python3 -c 'print(f"{0.03 * $(CORE_PERIOD_PS):.2f}")') \
+  $(SPLIT_EVERY_SHARE) --out $(4)
 port-split: $(call routed_inputs_rxbuf,ss) $(call routed_inputs_rxbuf_lane,ss) $(SPLIT_FLAT) \
     scripts/port_split.tcl scripts/crossing_groups.tcl scripts/port_split.py $(routed_scripts)
-	@mkdir -p $(TOP_OUT)/split
-	$(call timer_run,rxbuf_lane,ss,scripts/port_split.tcl,$(TOP_OUT)/split/rxbuf_lane_ss.log,\
-	  MODE_SDC=$(abspath $(call release_sdc,rxbuf_lane,func)) SPLIT_OUT=$(abspath $(TOP_OUT)/split/rxbuf_lane_ss.tsv))
-	$(call timer_run,rxbuf,ss,scripts/port_split.tcl,$(TOP_OUT)/split/rxbuf_ss.log,\
-	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) SPLIT_OUT=$(abspath $(TOP_OUT)/split/rxbuf_ss.tsv))
-	python3 scripts/port_split.py --lane $(TOP_OUT)/split/rxbuf_lane_ss.tsv --top $(TOP_OUT)/split/rxbuf_ss.tsv --flat $(SPLIT_FLAT) \
-	  --lane-sdc $(call release_sdc,rxbuf_lane,func) --period-ps $(CORE_PERIOD_PS) \
-	  --uncertainty-ps $$(python3 -c 'print(f"{0.03 * $(CORE_PERIOD_PS):.2f}")') --out $(TOP_OUT)/split/split.txt
+	@mkdir -p $(SPLIT_DIR)
+	$(call timer_run,rxbuf_lane,ss,scripts/port_split.tcl,$(SPLIT_DIR)/rxbuf_lane_ss.log,\
+	  MODE_SDC=$(abspath $(call release_sdc,rxbuf_lane,func)) SPLIT_OUT=$(abspath $(SPLIT_DIR)/rxbuf_lane_ss.tsv))
+	$(call timer_run,rxbuf,ss,scripts/port_split.tcl,$(SPLIT_DIR)/rxbuf_ss.log,\
+	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) SPLIT_OUT=$(abspath $(SPLIT_DIR)/rxbuf_ss.tsv))
+	$(call split_check,$(SPLIT_DIR)/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_sdc,rxbuf_lane,func),$(SPLIT_DIR)/split.txt)
 
 # The split check must fail where the top takes more than its budget: the
 # lane's slack on the read words is raised above the top's in a copy.
 .PHONY: port-split-probe
-port-split-probe: port-split
-	@mkdir -p $(TOP_OUT)/split/probe
-	@awk -F'\t' -v OFS='\t' '$$1 == "rd_pair_data" { $$4 = 1000 } { print }' $(TOP_OUT)/split/rxbuf_lane_ss.tsv \
-	  > $(TOP_OUT)/split/probe/rxbuf_lane_ss.tsv
-	@if python3 scripts/port_split.py --lane $(TOP_OUT)/split/probe/rxbuf_lane_ss.tsv --top $(TOP_OUT)/split/rxbuf_ss.tsv --flat $(SPLIT_FLAT) \
-	    --lane-sdc $(call release_sdc,rxbuf_lane,func) --period-ps $(CORE_PERIOD_PS) \
-	    --uncertainty-ps $$(python3 -c 'print(f"{0.03 * $(CORE_PERIOD_PS):.2f}")') \
-	    --out $(TOP_OUT)/split/probe/split.txt > $(TOP_OUT)/split/probe/output.txt 2>&1; then \
+port-split-probe: port-split port-split-probe-fft
+	@mkdir -p $(SPLIT_DIR)/probe
+	@awk -F'\t' -v OFS='\t' '$$1 == "rd_pair_data" { $$4 = 1000 } { print }' $(SPLIT_DIR)/rxbuf_lane_ss.tsv \
+	  > $(SPLIT_DIR)/probe/rxbuf_lane_ss.tsv
+	@if $(call split_check,$(SPLIT_DIR)/probe/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_sdc,rxbuf_lane,func),\
+	    $(SPLIT_DIR)/probe/split.txt) > $(SPLIT_DIR)/probe/output.txt 2>&1; then \
 	  echo "probe split_budget: the check passed, so it is blind to this fault"; exit 1; fi
-	@grep -m 1 "FAIL rd_pair_data: the top uses" $(TOP_OUT)/split/probe/output.txt \
-	  || { tail -n 5 $(TOP_OUT)/split/probe/output.txt; echo "probe split_budget: failed for another reason"; exit 1; }
+	@grep -m 1 "FAIL rd_pair_data: the top uses" $(SPLIT_DIR)/probe/output.txt \
+	  || { tail -n 5 $(SPLIT_DIR)/probe/output.txt; echo "probe split_budget: failed for another reason"; exit 1; }
 	@echo "probe split_budget: failed as expected"
+
+# Plant the top's use of 1 ps beyond its FFT budget in a copy of the flat
+# table. Releases before 3.0 give the FFT inputs no share, so a copy of their
+# lane constraints takes that of release 3.0.
+.PHONY: port-split-probe-fft
+port-split-probe-fft: port-split
+	@mkdir -p $(SPLIT_DIR)/probe_fft
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "fft") lane = $$4; next } $$1 == "fft" { $$4 = lane - 1 } { print }' \
+	  $(SPLIT_DIR)/rxbuf_lane_ss.tsv $(SPLIT_FLAT) > $(SPLIT_DIR)/probe_fft/crossings.tsv
+	@cp $(call release_sdc,rxbuf_lane,func) $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc
+	@grep -q '^set lane_keeps_fft ' $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc \
+	  || grep '^set lane_keeps_fft ' constraints/short/rxbuf_lane_func.sdc >> $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc
+	@if $(call split_check,$(SPLIT_DIR)/rxbuf_lane_ss.tsv,$(SPLIT_DIR)/probe_fft/crossings.tsv,\
+	    $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc,$(SPLIT_DIR)/probe_fft/split.txt) \
+	    > $(SPLIT_DIR)/probe_fft/output.txt 2>&1; then \
+	  echo "probe split_fft: the check passed, so it is blind to this fault"; exit 1; fi
+	@grep -m 1 "FAIL fft: the top uses" $(SPLIT_DIR)/probe_fft/output.txt \
+	  || { tail -n 5 $(SPLIT_DIR)/probe_fft/output.txt; echo "probe split_fft: failed for another reason"; exit 1; }
+	@echo "probe split_fft: failed as expected"
 
 # Listed misses of release 2.0
 # The lane bench's end_order test places no failure and completion in one
