@@ -1,7 +1,8 @@
-# Groups of lane ports on core_clk whose paths cross between the top and a
-# lane: name, direction at the lane, port patterns. scripts/port_split.tcl and
+# Groups of lane ports whose paths cross between the top and a lane: name,
+# direction at the lane, port patterns. scripts/port_split.tcl and
 # scripts/flat_timing.tcl time each group, and scripts/port_split.py sets
-# them against the lane's shares.
+# them against the lane's shares. The first groups are on core_clk, the last
+# two on fe_clk.
 set crossing_groups {
   cal in {cal_*}
   rd_pair_data in {rd_pair0_data[*] rd_pair1_data[*]}
@@ -9,6 +10,8 @@ set crossing_groups {
   evt_announce out {evt_* wr_announce_* wr_valid}
   wr_data out {wr_bank[*] wr_row[*] wr_data[*]}
   demod out {demod_*}
+  fft in {fft_*}
+  skip_request out {skip_request}
 }
 
 # Worst setup slack of the paths that the options pick, in ps, or - for none

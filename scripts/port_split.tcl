@@ -1,6 +1,6 @@
 # Split of the paths that cross between the top and its lanes
 #
-# For each group of lane ports on core_clk (scripts/crossing_groups.tcl), the
+# For each group of lane ports (scripts/crossing_groups.tcl), the
 # worst setup slack of the paths through them: at the lane, from its inputs
 # and to its outputs against its port budgets; at the top, into and out of
 # the lanes' pins against the lanes' views. scripts/port_split.py sets them
