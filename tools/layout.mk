@@ -117,6 +117,60 @@ lane-views: $(LANE_VIEWS)
 check-floorplan-%: $(BUILD)/%/placed.def scripts/check_floorplan.tcl
 	$(call layout_run,$*,scripts/check_floorplan.tcl)
 
+# Release 3.0 floorplan check
+# The stack's placed layout is read as it lies and never built here, so that
+# no layout run starts from a check. A missing layout fails.
+SHORT_PLACED ?= $(BUILD)/rxbuf_short/placed.def
+FLOORPLAN_PROBES ?= $(BUILD)/checks_3.0/floorplan
+
+# $(call short_floorplan_check,FOLDER,DEF)
+short_floorplan_check = cd $(1) && DESIGN_NAME=rxbuf_short RESULTS_DIR=$(abspath $(BUILD)/rxbuf_short) \
+  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(abspath $(2)) \
+  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log check_floorplan.log $(abspath scripts/check_floorplan.tcl)
+
+.PHONY: check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short
+check-floorplan-rxbuf_short: scripts/check_floorplan.tcl
+	@test -f $(SHORT_PLACED) || { echo "check-floorplan: $(SHORT_PLACED) is missing"; exit 1; }
+	$(call short_floorplan_check,$(BUILD)/rxbuf_short,$(SHORT_PLACED))
+
+# Faults that the release 3.0 floorplan check must catch
+# Each probe plants one fault in a copy of the placed DEF and passes only if
+# the check fails with the expected message.
+FLOORPLAN_FAULTS := length utilization channel orientation lane pin_order
+floorplan_fault_length := awk '$$1 == "DIEAREA" { $$7 = 401000 } { print }'
+floorplan_message_length := FAIL length 401.000 um west to east, over 400.0 um
+# Drop the rows from 250 um up, which shrinks the core under the same cells.
+floorplan_fault_utilization := awk '$$1 == "ROW" && $$5 >= 250000 { next } { print }'
+floorplan_message_utilization := FAIL utilization .* allowed 50.0 to 53.0
+# Move the west SRAM of group 3 east by 4 um, which widens the upper row's
+# middle plain channel to 12.5 um.
+floorplan_fault_channel := awk '$$1 == "-" && $$2 == "u_bank_group3.u_sram0.u_macro" && $$3 == "fakeram7_256x256" { $$7 += 4000 } { print }'
+floorplan_message_channel := FAIL 1 plain channels over 12.0 um
+floorplan_fault_orientation := awk '$$1 == "-" && $$2 == "u_bank_group2.u_sram0.u_macro" && $$3 == "fakeram7_256x256" { $$10 = "N" } { print }'
+floorplan_message_orientation := FAIL 1 SRAMs turned against their bank index
+floorplan_fault_lane := awk '$$1 == "-" && $$2 == "u_lane3" && $$3 == "rxbuf_lane" { $$7 += 960 } { print }'
+floorplan_message_lane := FAIL 1 of 4 lanes off their group
+# Swap the north ports of RE 0 of lanes 0 and 2, which share an x. The DEF is
+# read twice, first to note where each pin is placed.
+floorplan_fault_pin_order := awk 'NR == FNR { if ($$1 == "-") pin = $$2; if ($$1 == "+" && $$2 == "FIXED") place[pin] = $$0; next } \
+  $$1 == "-" { pin = $$2 } $$1 == "+" && $$2 == "FIXED" && pin == "demod_data[0]" { $$0 = place["demod_data[768]"] } \
+  $$1 == "+" && $$2 == "FIXED" && pin == "demod_data[768]" { $$0 = place["demod_data[0]"] } { print }' $(SHORT_PLACED)
+floorplan_message_pin_order := FAIL pin order of .* 1 pairs out of order
+
+check-floorplan-probe-rxbuf_short: $(foreach fault,$(FLOORPLAN_FAULTS),check-floorplan-probe-rxbuf_short-$(fault))
+
+define floorplan_probe_rule
+.PHONY: check-floorplan-probe-rxbuf_short-$(1)
+check-floorplan-probe-rxbuf_short-$(1): scripts/check_floorplan.tcl
+	@test -f $$(SHORT_PLACED) || { echo "probe $(1): $$(SHORT_PLACED) is missing"; exit 1; }
+	@mkdir -p $$(FLOORPLAN_PROBES)/$(1)
+	@$$(floorplan_fault_$(1)) $$(SHORT_PLACED) > $$(FLOORPLAN_PROBES)/$(1)/placed.def
+	@! cmp -s $$(SHORT_PLACED) $$(FLOORPLAN_PROBES)/$(1)/placed.def || { echo "probe $(1): the fault changed nothing"; exit 1; }
+	$$(call view_probe,$(1),$$(floorplan_message_$(1)),\
+	  $$(call short_floorplan_check,$$(FLOORPLAN_PROBES)/$(1),$$(FLOORPLAN_PROBES)/$(1)/placed.def),$$(FLOORPLAN_PROBES))
+endef
+$(foreach fault,$(FLOORPLAN_FAULTS),$(eval $(call floorplan_probe_rule,$(fault))))
+
 # Hold the placed layout to its constraints, supplies and macros, one session a mode
 $(BUILD)/%/placed.checked: $(BUILD)/%/placed.odb flow/check_placed.tcl constraints/%_func.sdc constraints/%_shift.sdc
 	$(call layout_run,$*,flow/check_placed.tcl,CHECK_MODE=func,_func)
