@@ -502,7 +502,7 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # The full sign-off of every level of every release, then the project's own
 # checks of each release. A failing check of one release does not stop the
 # others'.
-signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS),signoff-$(level))
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS),signoff-$(level))
 	@status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
@@ -514,6 +514,7 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	$(MAKE) RELEASE=2.2 release-spef && $(MAKE) -k RELEASE=2.2 reports check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split tap-slack spare-check-metal spare-check-metal-probe \
 	  mask-compare mask-compare-probe metal-picture || status=1; \
+	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
@@ -527,10 +528,12 @@ signoff-rxbuf_eco: signoff-rxbuf_lane_eco
 signoff-rxbuf_1200mhz: signoff-rxbuf_lane_1200mhz
 signoff-rxbuf_spare: signoff-rxbuf_lane_spare
 signoff-rxbuf_metal: signoff-rxbuf_lane_spare r22-source
+signoff-rxbuf_lane_short: eco-source
+signoff-rxbuf_short: signoff-rxbuf_lane_short r22-source
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
-test: test-bench test-bench-eco test-bench-r22 test-grants-held test-grants-held-probe test-place test-equiv test-early test-floorplan test-gate
+test: test-bench test-bench-eco test-bench-r22 test-grants-held test-grants-held-probe test-place test-equiv test-early test-early-short test-floorplan test-gate
 	@echo "test: every step passed"
 
 test-bench:
@@ -559,5 +562,13 @@ test-early: $(BUILD)/rxbuf_lane/placed.def $(BUILD)/rxbuf/synth.v
 	signoff run signoff/rxbuf_lane.toml --early $(BUILD)/rxbuf_lane/placed.def --out $(BUILD)/test/early_rxbuf_lane
 	@echo "test: early sign-off of the top on its netlist"
 	signoff run signoff/rxbuf.toml --early $(BUILD)/rxbuf/synth.v --out $(BUILD)/test/early_rxbuf
+
+# The release 3.0 top is held to its constraints on its netlist. Its synthesis
+# reads the release 2.2 source, so the source is written before make looks at
+# the netlist's inputs.
+test-early-short: r22-source
+	@$(MAKE) --no-print-directory synth-short
+	@echo "test: early sign-off of the release 3.0 top on its netlist"
+	signoff run signoff/rxbuf_short.toml --early $(BUILD)/rxbuf_short/synth.v --out $(BUILD)/test/early_rxbuf_short
 
 test-floorplan: check-floorplan-rxbuf_lane
