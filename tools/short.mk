@@ -59,7 +59,7 @@ trunk-short: $(SHORT_TOP)/clock_trunk.odb
 route-short: $(SHORT_TOP)/final.odb
 
 # Worst setup slack of the stack's path classes at a stage
-SHORT_PATH_STAGES := placed global_route routed
+SHORT_PATH_STAGES := placed global_route
 $(foreach stage,$(SHORT_PATH_STAGES),$(SHORT_TOP)/paths_$(stage).tsv): $(SHORT_TOP)/paths_%.tsv: $(SHORT_TOP)/%.odb flow/short/paths.tcl
 	$(call layout_run,rxbuf_short,flow/short/paths.tcl,PATHS_STAGE=$*,_$*)
 	@grep -h '^paths:' $(SHORT_TOP)/paths_$*.log
