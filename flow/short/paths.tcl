@@ -20,8 +20,7 @@ if {$stage in {placed clock_trunk cts}} {
   global_route -congestion_iterations 50
   estimate_parasitics -global_routing
 } else {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  error "paths: stage $stage is neither placed nor global_route"
 }
 
 # Name each class by the pins its paths run through
