@@ -577,9 +577,21 @@ It is 0 otherwise, also after a core reset, which clears all three. A grant
 whose handshake falls on the sampling edge itself is not counted, and a
 stream's last PRBs on their way to the read port after its last read command
 are not counted either. The last read command is issued five ``core_clk``
-edges before the edge that samples ``demod_last`` high. A grant that is
-accepted with none of its symbols left to play stays in the grant table for
-one to three cycles, until the calendar has classified its symbols.
+edges before the edge that samples ``demod_last`` high.
+
+The grant table passes over one lost symbol of a grant at each edge. A grant
+of L symbols that is accepted with none of them left to play enters the table
+at the edge after its handshake and leaves it L edges later. With its
+handshake at edge h, it is counted by the reads that sample at edges h+1 to
+h+L+1 and by none from edge h+L+2 on. In the same way, k symbols lost after
+the last played symbol of a grant keep it in the table for k edges after the
+edge e at which the calendar hands that symbol to the stream, so it is
+counted up to the read that samples at edge e+k, even when the stream's last
+read command comes earlier. Edge e is the one at which the stream starts on
+the symbol, or the last read command of the grant's previous symbol when the
+stream goes straight on to it. For example, a one-PRB grant of a complete
+symbol followed by a lost one, with its handshake at edge h, starts its
+stream at edge h+1 and is counted up to the read that samples at edge h+2.
 
 ``grants_held`` at 0 alone does not make a change of ``prb_count`` safe: a read
 returns the value captured by the previous read of the node, a grant can be

@@ -1,7 +1,7 @@
 diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
---- a/model/rxbuf_model.sv	2026-12-23 21:39:40.403831174 +0000
-+++ b/model/rxbuf_model.sv	2026-12-23 21:46:21.900287023 +0000
-@@ -34,6 +34,48 @@
+--- a/model/rxbuf_model.sv	2026-12-24 02:57:45.237893817 +0000
++++ b/model/rxbuf_model.sv	2026-12-24 02:57:45.241031002 +0000
+@@ -34,6 +34,52 @@
    localparam longint START_MARGIN = 40;
    localparam longint COMPLETE_MARGIN = 80;
  
@@ -22,13 +22,16 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
 +  // write holds a read back once it is issued, so the lead is that of every
 +  // read command.
 +  localparam longint LAST_COMMAND_LEAD = 5;
-+  // The page leaves open when an accepted grant with nothing left to play
-+  // (every symbol lost when it was taken) leaves the table: any edge up to
-+  // this many after it reached the calendar may still show it.
-+  localparam longint NOTHING_LEFT_WINDOW = 3;
 +  // A grant whose last symbols are lost ends when the calendar acts on the
 +  // event, which it does within START_MARGIN of the model.
 +  localparam longint LOSS_WINDOW = START_MARGIN + 4;
++  // Symbols lost after the last played symbol of a grant keep its entry one
++  // edge each, from the edge at which the calendar hands that symbol to the
++  // stream. The model sees only the symbol's first read command: the hand-over
++  // is that edge when the stream starts on the symbol, one earlier when it
++  // goes on to it from the grant's previous symbol, and earlier again by each
++  // read that a capture write holds back, up to one for each lane.
++  localparam longint HELD_READS_MAX = 4;
 +
 +  typedef enum int {HOLD_OPEN, HOLD_DROPPED, HOLD_NOTHING_LEFT, HOLD_STREAM, HOLD_LOSS, HOLD_RESET} hold_end_t;
 +
@@ -37,6 +40,7 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
 +    longint taken;
 +    hold_end_t ending;
 +    longint end_cycle;
++    longint open_until;
 +  } hold_record_t;
 +
 +  // One value of time_base bits 7 and 5..0 from a core edge on, and the
@@ -50,15 +54,16 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
    typedef logic [255:0] word_t;
    typedef logic [383:0] slice_t;
    typedef logic [1535:0] beat_t;
-@@ -231,6 +273,7 @@
+@@ -231,6 +277,8 @@
  
    class rxbuf_grant;
      int id;
 +    int hold;
++    longint last_loss;
      int grant_slot;
      int slot_offset;
      int start_symbol;
-@@ -326,6 +369,11 @@
+@@ -326,6 +374,11 @@
      int next_grant_id;
      rxbuf_grant last_streamed;
  
@@ -70,7 +75,7 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
      longint now;
      int errors;
      int notes;
-@@ -458,6 +506,14 @@
+@@ -458,6 +511,19 @@
        end
        grants.delete();
        last_streamed = null;
@@ -79,13 +84,26 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
 +        if (holds[n].ending == HOLD_OPEN) begin
 +          holds[n].ending = HOLD_RESET;
 +          holds[n].end_cycle = now;
++        end else if (holds[n].ending != HOLD_LOSS) begin
++          if (holds[n].end_cycle > now)
++            holds[n].end_cycle = now;
++          if (holds[n].open_until > now)
++            holds[n].open_until = now;
 +        end
 +      finishing = null;
 +      note_time_base(0);
        for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
          prb_errors[antenna] = 0;
          symbols_complete[antenna] = 0;
-@@ -514,8 +570,13 @@
+@@ -507,6 +573,7 @@
+               (grant.state[index] == PLAY_WAIT || grant.state[index] == PLAY_READY)) begin
+             grant.state[index] = PLAY_LOST;
+             count_lost($sformatf("%s symbol %0d: %s", grant.describe(), grant.symbol[index], why));
++            grant.last_loss = now;
+           end
+       end
+       retire_grants();
+@@ -514,8 +581,13 @@
  
      function void retire_grants();
        for (int g = grants.size() - 1; g >= 0; g--)
@@ -100,7 +118,7 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
      endfunction
  
      function int choose_ring_slot();
-@@ -602,6 +663,7 @@
+@@ -602,6 +674,7 @@
        current_symbol = symbol;
        symbol_index++;
        position = current_position();
@@ -108,15 +126,23 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
  
        // Captures overtaken by the symbol after next
        foreach (ring[entry])
-@@ -867,6 +929,7 @@
+@@ -615,6 +688,7 @@
+           if (grant.state[k] == PLAY_WAIT && grant.capture_id[k] < 0 && grant.position(k) < position) begin
+             grant.state[k] = PLAY_LOST;
+             count_lost($sformatf("%s symbol %0d passed over", grant.describe(), grant.symbol[k]));
++            grant.last_loss = now;
+           end
+       end
+       retire_grants();
+@@ -867,6 +941,7 @@
  
        accepted = judge(view(), grant_slot, slot_offset, start_symbol, length, prb_start,
                         prb_count_granted, outcome);
-+      holds.push_back('{now, accepted ? HOLD_OPEN : HOLD_DROPPED, now});
++      holds.push_back('{now, accepted ? HOLD_OPEN : HOLD_DROPPED, now, now});
  
        // A handshake soon after a move may still meet the previous symbol
        if (now - last_move_cycle < START_MARGIN && before_move.has_time_base) begin
-@@ -891,6 +954,7 @@
+@@ -891,6 +966,7 @@
  
        grant = new();
        grant.id = next_grant_id++;
@@ -124,24 +150,66 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
        grant.grant_slot = grant_slot;
        grant.slot_offset = slot_offset;
        grant.start_symbol = start_symbol;
-@@ -941,6 +1005,10 @@
+@@ -903,6 +979,7 @@
+       grant.take_cycle = now;
+       grant.symbol_count = length;
+       grant.started = 0;
++      grant.last_loss = -1;
+       for (int k = 0; k < length; k++) begin
+         grant.symbol[k] = start_symbol + k;
+         grant.capture_id[k] = -1;
+@@ -941,6 +1018,13 @@
        trace($sformatf("%s taken", grant.describe()));
        if (grant.next_index() >= 0)
          grants.push_back(grant);
 +      else begin
++        // Nothing left to play: the table takes the grant at edge h+1 and
++        // passes one lost symbol an edge, so it is dropped at edge h+1+L
 +        holds[grant.hold].ending = HOLD_NOTHING_LEFT;
-+        holds[grant.hold].end_cycle = now;
++        holds[grant.hold].end_cycle = now + 1 + length;
++        holds[grant.hold].open_until = now + 1 + length;
 +      end
        return grant;
      endfunction
  
-@@ -1040,7 +1108,89 @@
+@@ -1039,8 +1123,122 @@
+     endfunction
  
      function void finish_stream(rxbuf_stream stream);
-       stream.grant.state[stream.index] = PLAY_DONE;
-+      finishing = stream.grant;
+-      stream.grant.state[stream.index] = PLAY_DONE;
++      rxbuf_grant grant;
++      grant = stream.grant;
++      grant.state[stream.index] = PLAY_DONE;
++      finishing = grant;
        retire_grants();
 +      finishing = null;
++      if (grant.next_index() < 0)
++        end_with_stream(grant, stream);
++    endfunction
++
++    // A grant ends with its last played symbol's last read command, or later
++    // while its entry still holds symbols lost after that one
++    function void end_with_stream(rxbuf_grant grant, rxbuf_stream stream);
++      longint last_command;
++      longint first_command;
++      longint earliest;
++      int trailing;
++      last_command = now - LAST_COMMAND_LEAD;
++      first_command = stream.first_cycle - LAST_COMMAND_LEAD;
++      trailing = grant.symbol_count - 1 - stream.index;
++      holds[grant.hold].end_cycle = last_command;
++      holds[grant.hold].open_until = last_command;
++      if (trailing == 0)
++        return;
++      earliest = first_command - 1 - HELD_READS_MAX;
++      if (earliest < grant.take_cycle + 1)
++        earliest = grant.take_cycle + 1;
++      if (earliest + trailing > last_command)
++        holds[grant.hold].end_cycle = earliest + trailing;
++      if (first_command + trailing > holds[grant.hold].end_cycle)
++        holds[grant.hold].open_until = first_command + trailing;
++      if (grant.last_loss >= 0 && grant.last_loss + LOSS_WINDOW > holds[grant.hold].open_until)
++        holds[grant.hold].open_until = grant.last_loss + LOSS_WINDOW;
 +    endfunction
 +
 +    // time_base (release 2.2)
@@ -179,9 +247,12 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
 +        HOLD_DROPPED:
 +          return 0;
 +        HOLD_NOTHING_LEFT:
-+          return at_edge <= record.taken + 1 + NOTHING_LEFT_WINDOW ? 2 : 0;
-+        HOLD_STREAM:
-+          return at_edge <= record.end_cycle - LAST_COMMAND_LEAD ? 1 : 0;
++          return at_edge <= record.end_cycle ? 1 : 0;
++        HOLD_STREAM: begin
++          if (at_edge <= record.end_cycle)
++            return 1;
++          return at_edge <= record.open_until ? 2 : 0;
++        end
 +        HOLD_LOSS: begin
 +          if (at_edge <= record.end_cycle + 1)
 +            return 1;
@@ -226,8 +297,8 @@ diff -ru a/model/rxbuf_model.sv b/model/rxbuf_model.sv
  
      function void describe_table();
 diff -ru a/tb/rxbuf_tb.sv b/tb/rxbuf_tb.sv
---- a/tb/rxbuf_tb.sv	2026-12-23 21:39:40.402748186 +0000
-+++ b/tb/rxbuf_tb.sv	2026-12-23 21:57:41.794403514 +0000
+--- a/tb/rxbuf_tb.sv	2026-12-24 02:57:45.244350297 +0000
++++ b/tb/rxbuf_tb.sv	2026-12-24 02:57:45.247231202 +0000
 @@ -804,6 +804,16 @@
      bit port_idle;
      core_cycle++;
@@ -387,9 +458,9 @@ diff -ru a/tb/rxbuf_tb.sv b/tb/rxbuf_tb.sv
  
    task automatic assert_core_reset();
 diff -ru a/tb/rxbuf_tb_tests.svh b/tb/rxbuf_tb_tests.svh
---- a/tb/rxbuf_tb_tests.svh	2026-12-23 21:39:40.402997002 +0000
-+++ b/tb/rxbuf_tb_tests.svh	2026-12-23 22:19:25.396429961 +0000
-@@ -1631,6 +1631,459 @@
+--- a/tb/rxbuf_tb_tests.svh	2026-12-24 02:57:45.251602178 +0000
++++ b/tb/rxbuf_tb_tests.svh	2026-12-24 02:57:45.255269195 +0000
+@@ -1631,6 +1631,486 @@
      finish_run();
    endtask
  
@@ -579,6 +650,8 @@ diff -ru a/tb/rxbuf_tb_tests.svh b/tb/rxbuf_tb_tests.svh
 +    int stream_edges[5];
 +    grant_request_t request;
 +    string name;
++    int nothing_left_lengths[2] = '{1, 14};
++    int length;
 +
 +    watchdog_us = 400;
 +    start_block();
@@ -614,6 +687,19 @@ diff -ru a/tb/rxbuf_tb_tests.svh b/tb/rxbuf_tb_tests.svh
 +    handshake_trial("taken grant", request, 0, 0, sample, tag);
 +    handshake_trial("taken grant", request, 1, 0, sample, tag);
 +
++    // A grant of the previous slot, none of whose symbols is in the ring, is
++    // taken with nothing left to play. The table passes one lost symbol an
++    // edge, so a grant of L symbols handshaken at edge h is dropped at edge
++    // h+1+L and shows up to that sampling edge.
++    foreach (nothing_left_lengths[n]) begin
++      length = nothing_left_lengths[n];
++      progress($sformatf("handshakes of a taken grant of length %0d with nothing left to play", length));
++      request = '{(model.current_slot + 3) % 4, 0, 0, length, 0, 4, 0};
++      name = $sformatf("nothing left to play, length %0d", length);
++      handshake_trial(name, request, -(length + 1), 1, sample, tag);
++      handshake_trial(name, request, -(length + 2), 0, sample, tag);
++    end
++
 +    // A one-symbol grant of a complete symbol starts its stream at once and
 +    // takes no table entry: only the stream holds the bit. Its 40 reads are
 +    // issued at edges e+1 to e+40, and demod_last is sampled at edge e+45.
@@ -635,6 +721,18 @@ diff -ru a/tb/rxbuf_tb_tests.svh b/tb/rxbuf_tb_tests.svh
 +        taken_grant[demod_tags[2]].first_beat_cycle + 39 - LAST_COMMAND_LEAD != samples[2])
 +      error($sformatf("bench: the read meant for the last read command sampled at edge %0d, %0d edges before demod_last",
 +                      samples[2], taken_grant[demod_tags[2]].first_beat_cycle + 39 - samples[2]));
++
++    // A lost symbol after the last played one keeps the grant's entry for one
++    // more edge: a one-PRB grant of complete symbol 1 and skipped symbol 2
++    // handshaken at edge h starts its stream at edge h+1 and leaves the table
++    // at edge h+2
++    progress("a one-PRB grant of complete symbol 1 and skipped symbol 2");
++    void'(queue_skipped(40));
++    wait_fe_drained();
++    wait_core(int'(START_MARGIN));
++    request = '{model.current_slot, 0, 1, 2, 0, 1, 0};
++    handshake_trial("played symbol, then a lost one", request, -2, 1, sample, tag);
++    handshake_trial("played symbol, then a lost one", request, -3, 0, sample, tag);
 +
 +    // Grants parked in each entry of the table: the table fills from entry 0,
 +    // and parked grants play in the order of their symbols, so the last one
@@ -849,7 +947,7 @@ diff -ru a/tb/rxbuf_tb_tests.svh b/tb/rxbuf_tb_tests.svh
    // A run may hold several tests separated by commas, each from a fresh reset
    task automatic run_test();
      string parts[$];
-@@ -1669,6 +2122,8 @@
+@@ -1669,6 +2149,8 @@
        "parked_follow": test_parked_follow();
        "counter_clear": test_counter_clear();
        "hops": test_hops();
