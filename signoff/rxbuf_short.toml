@@ -124,3 +124,97 @@ files = ["build/r22/source/sim/fakeram7_256x256.v", "build/r22/source/model/rxbu
 inc = ["build/r22/source/tb", "build/r22/source/model"]
 timescale = "1ns/1ps"
 plusargs = ["+test=grants_held,prb_count_change +seed=11", "+test=grants_held,prb_count_change +seed=12", "+test=grants_held,prb_count_change +seed=13"]
+
+# Mutants of grants_held's terms, which the release 2.2 bench must catch. Each
+# build patches the built release 2.2 source that the bench reads. The file to
+# patch is named on the command line, because patch refuses a path from the
+# patch itself that goes through the build link.
+[[fault]]
+name = "grants_held_held_pending_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_grant_input.v faults/2.2/held_pending_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_held_pending_stuck_1"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_grant_input.v faults/2.2/held_pending_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_held_pending_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_grant_input.v faults/2.2/held_pending_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_or_held_pending_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf.v faults/2.2/or_held_pending_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_or_held_pending_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf.v faults/2.2/or_held_pending_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_or_table_held_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf.v faults/2.2/or_table_held_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_or_table_held_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf.v faults/2.2/or_table_held_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_stream_busy_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/stream_busy_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_stream_busy_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/stream_busy_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_any_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_any_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_0_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_0_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_1_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_1_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_2_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_2_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_3_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_3_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_entry_valid_3_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_calendar.v faults/2.2/entry_valid_3_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_read_bit_6_stuck_0"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_top_registers.v faults/2.2/read_bit_6_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_read_bit_6_stuck_1"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_top_registers.v faults/2.2/read_bit_6_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+name = "grants_held_read_bit_6_inverted"
+build = "patch --batch --forward --no-backup-if-mismatch build/r22/source/rtl/rxbuf_top_registers.v faults/2.2/read_bit_6_inverted.patch"
+fails = "bench"
