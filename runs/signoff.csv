@@ -83,6 +83,19 @@ rxbuf_lane_eco,setup_slack_ns,0.154926
 rxbuf_lane_eco,synth_cells,8365
 rxbuf_lane_eco,timed_endpoints,10770
 rxbuf_lane_eco,wire_length_um,58680
+rxbuf_lane_short,cell_area_um2,1660.78
+rxbuf_lane_short,core_area_um2,2837.53
+rxbuf_lane_short,die_area_um2,2837.53
+rxbuf_lane_short,excepted_endpoints,308
+rxbuf_lane_short,exceptions,14
+rxbuf_lane_short,hold_slack_ns,0.004787
+rxbuf_lane_short,max_delays_ns,1.1333
+rxbuf_lane_short,period_ns,0.8333
+rxbuf_lane_short,power_mw,3.1659
+rxbuf_lane_short,setup_slack_ns,0.009984
+rxbuf_lane_short,synth_cells,8365
+rxbuf_lane_short,timed_endpoints,10770
+rxbuf_lane_short,wire_length_um,58741
 rxbuf_lane_spare,cell_area_um2,1660.78
 rxbuf_lane_spare,core_area_um2,2837.53
 rxbuf_lane_spare,die_area_um2,2837.53
