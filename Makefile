@@ -141,6 +141,24 @@ layout-rxbuf_lane_short: layout-rxbuf_lane_spare
 layout-rxbuf_short: layout-rxbuf_lane_spare r22-source
 	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_short_spare/final.gds
 
+# Pictures of the 3.0 top's bands
+# They read the layouts as they lie in the build folder and never build them,
+# so they are drawn again on every call. The spare stage's picture is drawn
+# only when its layout is there.
+SHORT_PICTURE_LEFS = $(KIT_LEFS) $(SHORT_GDS_LEFS)
+short_picture_placed := $(BUILD)/rxbuf_short/placed_bands.png
+short_picture_spare := $(BUILD)/rxbuf_short_spare/final_bands.png
+
+$(short_picture_placed): scripts/short_picture.py scripts/spare_check.py FORCE
+	$(PYTHON_EXE) scripts/short_picture.py --def $(BUILD)/rxbuf_short/placed.def --lef $(SHORT_PICTURE_LEFS) \
+	  --title "rxbuf release 3.0 placed: standard cells by part of the design" --out $@
+$(short_picture_spare): scripts/short_picture.py scripts/spare_check.py FORCE
+	$(PYTHON_EXE) scripts/short_picture.py --def $(BUILD)/rxbuf_short_spare/final.def --lef $(SHORT_PICTURE_LEFS) \
+	  --title "rxbuf release 3.0 with spare groups: standard cells by part of the design" --out $@
+
+.PHONY: short-pictures
+short-pictures: $(short_picture_placed) $(if $(wildcard $(BUILD)/rxbuf_short_spare/final.def),$(short_picture_spare))
+
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
 early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
