@@ -34,3 +34,16 @@ $(BUILD)/%_spare/final.odb $(BUILD)/%_spare/final.def $(BUILD)/%_spare/final.v &
 	  $(LAYPNR) -threads $(SPARE_THREADS) -no_splash -exit -log spare.log $(abspath flow/spare.tcl) \
 	  > /dev/null || { grep -h "^spare:" spare.log; tail -n 20 spare.log; exit 1; }
 	@grep -h '^spare:' $(BUILD)/$*_spare/spare.log
+
+# Release 3.0: spare groups in the stacked top
+# The stage runs on the finished 3.0 top with its own settings and
+# constraints. Its lanes are the spare lane as laid out, whose views lie in
+# the spare lane's folder, so no block folder is passed.
+spare_start_rxbuf_short := $(BUILD)/rxbuf_short/final.odb
+spare_inputs_rxbuf_short := $(SPARE_LANE_VIEWS)
+spare_environment_rxbuf_short := SPARE_SETTINGS=$(abspath flow/short/spare_groups.tcl)
+
+$(BUILD)/rxbuf_short_spare/spare.stamp: flow/spare.tcl flow/spare_groups.tcl flow/short/spare_groups.tcl \
+    flow/rxbuf_short.tcl flow/rxbuf.tcl $(LAYOUT_COMMON) constraints/short/rxbuf_flow.sdc \
+    constraints/short/rxbuf_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(SPARE_THREADS) corners=$(REPAIR_CORNERS) period=$(GRADE_PERIOD_PS))
