@@ -300,9 +300,9 @@ layout-rxbuf_metal: layout-rxbuf_spare r22-source
 # never build it, so that no layout run starts from here. A missing layout
 # fails the check.
 SPARE_LANE_DEF ?= $(BUILD)/rxbuf_lane_spare/final.def
-SPARE_TOP_DEF ?= $(BUILD)/rxbuf_spare/final.def
+SPARE_TOP_DEF ?= $(if $(filter 3.0,$(RELEASE)),$(TOP_DIR)/final.def,$(BUILD)/rxbuf_spare/final.def)
 SPARE_LANE_LEF ?= $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef
-SPARE_CHECK := $(BUILD)/checks_2.1/spare
+SPARE_CHECK := $(BUILD)/checks_$(if $(filter 3.0,$(RELEASE)),3.0,2.1)/spare
 SPARE_SPAN_UM ?= 5.0
 spare_def_rxbuf_lane = $(SPARE_LANE_DEF)
 spare_def_rxbuf = $(SPARE_TOP_DEF)
@@ -349,7 +349,15 @@ spare-probe-$(1)-$(2):
 endef
 $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),$(eval $(call spare_probe_rule,$(level),$(fault)))))
 
-spare-check-probe: $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),spare-probe-$(level)-$(fault)))
+# A top without its middle group leaves registers beyond the reach
+.PHONY: spare-probe-rxbuf-reach
+spare-probe-rxbuf-reach:
+	@mkdir -p $(SPARE_PROBES)/rxbuf_reach
+	python3 scripts/spare_check.py plant --fault missing_group --def $(spare_def_rxbuf) --out $(SPARE_PROBES)/rxbuf_reach/final.def
+	$(call view_probe,rxbuf_reach,FAIL reach: .* beyond reach,\
+	  $(call spare_check_command,rxbuf,$(SPARE_PROBES)/rxbuf_reach/final.def,$(SPARE_PROBES)/rxbuf_reach),$(SPARE_PROBES))
+
+spare-check-probe: $(foreach level,$(LEVELS),$(foreach fault,$(SPARE_FAULTS),spare-probe-$(level)-$(fault))) spare-probe-rxbuf-reach
 	@echo "probes: the spare check failed on each planted fault"
 
 # Release 2.2: the spare check of the metal-only top
@@ -426,7 +434,7 @@ metal-picture: scripts/metal_picture.py scripts/spare_check.py
 # Pictures of the spare groups
 # They are drawn again on every call, since their layouts are never built here.
 spare_picture_rxbuf_lane := $(BUILD)/rxbuf_lane_spare/spare.png
-spare_picture_rxbuf := $(BUILD)/rxbuf_spare/spare.png
+spare_picture_rxbuf := $(if $(filter 3.0,$(RELEASE)),$(TOP_DIR),$(BUILD)/rxbuf_spare)/spare.png
 
 define spare_picture_rule
 $(spare_picture_$(1)): scripts/spare_picture.py scripts/spare_check.py FORCE

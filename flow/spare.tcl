@@ -13,8 +13,15 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/spare_groups.tcl
+if {[info exists ::env(SPARE_SETTINGS)]} {
+  source $::env(SPARE_SETTINGS)
+}
 
-set flow_sdc [file normalize $flow_dir/../constraints/grade/${design}_flow.sdc]
+if {[info exists spare_flow_sdc]} {
+  set flow_sdc $spare_flow_sdc
+} else {
+  set flow_sdc [file normalize $flow_dir/../constraints/grade/${design}_flow.sdc]
+}
 if {![info exists ::env(CORE_PERIOD_PS)]} {
   error "spare: CORE_PERIOD_PS is not set"
 }
@@ -210,6 +217,49 @@ foreach net [$block getNets] {
 }
 puts "spare: [llength $registers] registers, [dict size $leaf_region] leaf nets"
 
+# Avoided enables by the start's own slack
+# Where the settings give spare_avoid_margin, every clock gate's enable and
+# every block's spare_avoid_block_enable pin is timed, and those within the
+# margin of the least setup slack are avoided.
+if {[info exists spare_avoid_margin]} {
+  set timed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set pin ENA
+      set gate 1
+    } elseif {[$master isBlock] && [$inst findITerm $spare_avoid_block_enable] ne "NULL"} {
+      set pin $spare_avoid_block_enable
+      set gate 0
+    } else {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e20} {
+      error "spare: enable [$inst getName]/$pin has no setup path"
+    }
+    lappend timed [list [$inst getName] $pin $gate $slack]
+  }
+  if {[llength $timed] == 0} {
+    error "spare: no clock gate or block enable to time"
+  }
+  set timed [lsort -real -index 3 $timed]
+  set least [lindex $timed 0 3]
+  set spare_avoid_gates {}
+  set spare_avoid_enables {}
+  foreach entry $timed {
+    lassign $entry name pin gate slack
+    set avoided [expr {$slack <= $least + $spare_avoid_margin}]
+    puts [format "spare: enable %s/%s has %.1f ps of setup slack%s" $name $pin $slack [expr {$avoided ? ", avoided" : ""}]]
+    if {$avoided && $gate} {
+      lappend spare_avoid_gates $name
+    }
+    if {$avoided} {
+      lappend spare_avoid_enables $name/$pin
+    }
+  }
+}
+
 # Leaves of the registers that launch the avoided enables
 # The walk goes back from each enable pin through the cells' inputs to the
 # registers, and stops at ports and blocks.
@@ -293,7 +343,34 @@ proc nets_back {net} {
   return $found
 }
 set keep_out_rects {}
-if {[llength $spare_keep_out] == 2} {
+if {[lindex $spare_keep_out 0] eq "slack"} {
+  # Nets of the least-slack paths: every signal net on a setup path that
+  # keeps less than the given slack at the start
+  set limit [lindex $spare_keep_out 1]
+  set keep_nets [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set keep_nets [$db_net getName] 1
+    }
+  }
+  set margin [dbu_of $spare_group_radius]
+  foreach name [dict keys $keep_nets] {
+    foreach shape [dict get $start_wires $name] {
+      lassign $shape layer x0 y0 x1 y1
+      lappend keep_out_rects [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  puts "spare: keep-out from [dict size $keep_nets] nets of [llength $paths] paths below $limit ps, [llength $keep_out_rects] shapes"
+} elseif {[llength $spare_keep_out] == 2} {
   lassign $spare_keep_out keep_inst keep_pins
   set keep_nets [dict create]
   foreach iterm [[$block findInst $keep_inst] getITerms] {
