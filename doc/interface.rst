@@ -1233,3 +1233,59 @@ as 0 at all times, so software that relies on the bit tells release 2.2 from
 earlier releases by the chip's revision, since the block has no version
 register. Software that reads the bit from an earlier release sees 0 and must
 not take it as the absence of a grant.
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.2 at 833.3 ps in a stacked outline
+of 383.94 x 267.84 um for a slot of at most 400 um from west to east. Every
+port, register, outcome and cycle count of this page holds as in release 2.2,
+and the ports keep their edges: ``fft_*`` and ``skip_request`` south,
+``demod_*`` north, and the grant port, the ring, the clocks, the resets and
+the test ports west.
+
+Lanes 0 and 2, and lanes 1 and 3, stand at the same x, so the pin order of
+the north and south edges is the derivative's own. Each port stands at the x
+of the lane pin that it serves, as in the strip, and where two lane pins share
+an x, the port of the lower lane (0 or 1) stands 0.048 um west of that x and
+the port of the upper lane (2 or 3) 0.048 um east of it. Each RE slice of the
+north edge therefore carries RE r of the two antennas that share it, for
+example ``demod_data[0]`` of antenna 0 beside ``demod_data[768]`` of antenna
+2, and the south edge does the same for the FFT inputs and the skip
+requests. The tags ``demod_valid``, ``demod_slot``, ``demod_symbol``,
+``demod_prb`` and ``demod_last`` come from lane 0 and stand at its pins. A
+strap in the way moves a pair by whole tracks of 0.048 um.
+
+In the stack the top's wires to lanes 2 and 3's FFT pins and from lanes 0
+and 1's read port are about 250 um and 140 um long, so the lane's budgets of
+those ports are split again. The lane keeps what its own paths need with
+10 ps in hand, and the top has the rest of the period less the setup
+uncertainty. The other budgets are those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - clock
+     - direction
+     - the lane keeps (ps)
+     - external delay of the lane (ps)
+     - release 2.0 external delay (ps)
+   * - ``fft_*``
+     - ``fe_clk``
+     - in
+     - 170
+     - 3777.0
+     - 2000
+   * - ``skip_request``
+     - ``fe_clk``
+     - out
+     - 185
+     - 3762.0
+     - 1800
+   * - ``demod_*``
+     - ``core_clk``
+     - out
+     - 310
+     - 498.3
+     - 420
