@@ -1,0 +1,139 @@
+Release 3.0: the stacked top for a 400 um slot
+==============================================
+
+Release 3.0 lays out the 2.2 source afresh in a 383.94 x 267.84 um outline,
+with the 2.1 lane placed four times unchanged and ``core_clk`` at 833.3 ps.
+This record follows the runs that decided the layout, the failed ones too.
+Setup is at SS with 5% OCV and hold at FF, both in ps. "Stage" figures come
+from the flow's own timer with the flow's constraints and placement or
+extraction estimates, "sign-off" figures from ``signoff run`` with the lanes
+as their views, and "flat" figures from the project's flat timing with all
+four routed lanes.
+
+Synthesis
+---------
+
+short-synth-1 (commit 81463ee)
+   The 2.2 source against the grade's constraints, with the release 1.1
+   script and settings: 9,977 cells, 2,007 flops, worst slack -46.8 ps at
+   synthesis's own estimate, which derates cells by a further 5%. The late
+   paths are the calendar's start decision and the stream's PRB count, which
+   the layout's repair closes with threshold swaps and sizing.
+
+Floorplan and first layout
+--------------------------
+
+short-layout-1 (commit 60ff734)
+   The first floorplan blocked only three of the six plain channels. The
+   SRAMs of the upper row landed 12 nm above the requested 146.1 um on the
+   0.048 um grid, and the channel search matched rows by the requested y. It
+   now groups the SRAMs by the rows they occupy; this was fixed before the
+   placement was judged. Placement then met every path but the tags of the
+   read port: ``demod_prb[0]`` at -49.4 ps with ideal clocks, from lane 0's
+   pin 132 um below the north edge through an RVT BUFx2. The tree and its
+   repair left -1.9 ps (``demod_valid``) and hold at +10.3 ps. Global
+   routing left 249 tracks over the adjusted capacity of M6 on 239 edges,
+   none short of real tracks, and the detailed router ended with 0
+   violations. The upper lanes had landed at 245.712 um, off the 0.27 um
+   row grid, for the same reason as the SRAMs.
+
+short-timing-1
+   ``signoff run --only timing`` on short-layout-1 with a copy of the 3.0
+   configuration that points at the finished top without spares: setup
+   +17.9, hold +6.8, every timing group passed.
+
+short-layout-2 (commit 9f45b7f)
+   The upper row moved to the 2.16 um grid that rows and M4/M5 tracks share:
+   lanes at 246.24 um, SRAMs at 146.64 um, middle band 11.1 um, north band
+   4.86 um. The floorplan now stops if a lane lands off the row grid. Stage
+   figures: placement -49.4 (the same tags), tree -3.5 before the last
+   repair and +10.6 hold, global route 211 tracks over the adjusted M6
+   capacity on 206 edges (none short of tracks), router 0 violations, routed
+   repair +13.0 and +7.7. Sign-off timing (short-timing-2): setup +27.9,
+   hold +6.5.
+
+The worst setup slack of each path class, from ``make short-paths`` on
+short-layout-2 (stage, SS, flow constraints; placement with ideal clocks,
+global route with the built tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placement (ps)
+     - global route (ps)
+   * - read port, lanes 0 and 1
+     - -49.4 (``demod_prb[0]``)
+     - +21.6 (``demod_valid``)
+   * - read port, lanes 2 and 3
+     - +227.7
+     - +190.0
+   * - FFT inputs, lanes 2 and 3
+     - +1685.8
+     - +1784.9
+   * - FFT inputs, lanes 0 and 1
+     - +1874.0
+     - +1793.3
+   * - skip requests
+     - +1882.8
+     - +1545.4
+   * - calendar to lanes 2 and 3
+     - +28.2
+     - +75.4
+   * - calendar to lanes 0 and 1
+     - -12.3
+     - +123.4
+   * - grant path
+     - +146.8
+     - +95.7
+   * - bank group enables
+     - +251.4 (ideal)
+     - +83.4
+   * - all paths
+     - -49.4
+     - +4.5 (calendar, ``entry_valid_taken_q[2]``)
+
+The global-route overflow lies on M6 over the two SRAM rows, where the pair
+words spread, as in the strip, whose 1.0 top left 219 tracks over the
+adjusted capacity. The tightest area is the middle band at the centre node
+(98% of what detailed routing can fill).
+
+Lane budgets and spare groups
+-----------------------------
+
+lane-short-signoff-1 (commit 8a8b2a0)
+   The 2.1 lane against the budgets split for the stack: it keeps 170 ps of
+   the FFT inputs (155.2 ps needed), 185 ps of the skip request (174.6 ps)
+   and 310 ps of the read port (295.7 ps). PASS, 28 passed, with the 2.1
+   figures (setup +10.0, hold +4.8). ``[frozen]`` could not be held against
+   the 2.1 lane itself, since sign-off refuses a start equal to the final
+   layout ("frozen.start is the final layout itself"); it keeps release
+   2.1's comparison with the 2.0 lane instead.
+
+short-spare-1 (commit 7a02320)
+   The spare stage on short-layout-2 with the 3.0 settings: the enables with
+   the least setup slack and the wires of the paths under 25 ps are found by
+   query (bank group 0's enable, 90.3 ps, avoided; 39 nets of 2 paths kept
+   clear). At the strip's cover reach of 22.5 um the cover gave 27 groups,
+   under the check's 28, so the 3.0 settings use 21 um: 32 groups, 448
+   cells, every register within 21.31 um of a group, utilization 52.05%. 9
+   signal nets and 31 clock nets were routed again; stage setup 13.0 and
+   hold 8.0. The strip's spare layouts came out byte for byte with the
+   changed stage.
+
+short-signoff-1
+   Full sign-off of short-spare-1: PASS, 31 passed. Setup +27.9, hold +6.5,
+   IR 0.93% (VDD) and 0.91% (VSS), DRC, LVS and routing clean, 18 of 18
+   faults caught, mutants 96.7% and 90.0%, drain 275 cycles, grant latency
+   6 cycles at most, wire 730,151 um, 112.3 mW at SS.
+
+Checks seen to fail
+-------------------
+
+The 3.0 floorplan check failed, as it must, on a copy of the placed DEF with
+the die stretched to 401 um ("FAIL length 401.000 um west to east, over
+400.0 um"), and on copies with rows dropped, a channel widened to 12.5 um, an
+SRAM turned, a lane moved off its group and the ports of RE 0 of lanes 0 and
+2 swapped. The crossing split failed on a copy with the top 1 ps over its FFT
+budget. The spare check failed on a 3.0 top without its middle group (33
+registers beyond reach).
