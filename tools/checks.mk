@@ -5,7 +5,9 @@
 # and the patched source, with results in folders of their own. RELEASE=2.0
 # runs them on the speed grade: its top, the release 1.1 lane as laid out, the
 # same patched source and the grade's constraints. The level folders may be
-# set elsewhere, to run a release on stand-in layouts.
+# set elsewhere, to run a release on stand-in layouts. RELEASE=3.0 takes its
+# level folders from LANE_DIR and TOP_DIR (tools/views.mk), so that one
+# setting of TOP_DIR moves every check of the stacked top to a stand-in.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 release_level :=
@@ -27,17 +29,26 @@ else ifeq ($(RELEASE),2.2)
 release_level := _metal
 release_lane_level := _spare
 release_output := _2.2
+else ifeq ($(RELEASE),3.0)
+release_level := _short_spare
+release_lane_level := _spare
+release_output := _3.0
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 3.0, not $(RELEASE))
 endif
+ifeq ($(RELEASE),3.0)
+RELEASE_TOP_DIR ?= $(TOP_DIR)
+RELEASE_LANE_DIR ?= $(LANE_DIR)
+else
 RELEASE_TOP_DIR ?= $(BUILD)/rxbuf$(release_level)
 RELEASE_LANE_DIR ?= $(BUILD)/rxbuf_lane$(release_lane_level)
+endif
 
 # Name each release 1.0 file that a release 1.1 run reads, links followed
 # $(call release_warn,WHAT,FILES)
 release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
     rtl tb sim model doc
-release_warn = $(if $(filter 1.1 2.0 2.1 2.2,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+release_warn = $(if $(filter 1.1 2.0 2.1 2.2 3.0,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
     $(sort $(realpath $(2)))),$(warning $(1): release $(RELEASE) reads $(file), a release 1.0 file)))
 
 CHECK_BUILD ?= $(BUILD)/checks$(release_output)
@@ -47,8 +58,10 @@ GATE_NETLIST ?= final.v
 TOP_NETLIST ?= $(RELEASE_TOP_DIR)/$(GATE_NETLIST)
 LANE_NETLIST ?= $(RELEASE_LANE_DIR)/$(GATE_NETLIST)
 # The ECO keeps the placement and scan stitching of release 1.0, so the chain
-# lengths of both releases are taken from the 1.0 placement logs.
-TOP_PLACE_LOG ?= $(BUILD)/rxbuf/place.log
+# lengths of both releases are taken from the 1.0 placement logs. The stacked
+# top of release 3.0 is stitched in its own placement, which its spare stage
+# keeps, and its lanes are those of release 1.0.
+TOP_PLACE_LOG ?= $(if $(filter 3.0,$(RELEASE)),$(BUILD)/rxbuf_short/place.log,$(BUILD)/rxbuf/place.log)
 LANE_PLACE_LOG ?= $(BUILD)/rxbuf_lane/place.log
 PROBE_BUILD = $(CHECK_BUILD)/probe
 $(call release_warn,checks,$(TOP_NETLIST) $(LANE_NETLIST))
@@ -63,11 +76,12 @@ endif
 # start of the run, because make eco-source lays the patched tree anew while a
 # long run may still read it. Their design lists name files of that tree.
 # Release 2.2 reads the source folder of its own patches, and its top's
-# design list; its lane is that of release 1.1.
-ifneq ($(filter 1.1 2.0 2.1 2.2,$(RELEASE)),)
-RELEASE_SOURCE ?= $(if $(filter 2.2,$(RELEASE)),$(BUILD)/r22/source,$(BUILD)/eco/source)
-release_source_prefix := $(if $(filter 2.2,$(RELEASE)),build/r22/source/,build/eco/source/)
-release_design = $(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco)
+# design list; its lane is that of release 1.1. Release 3.0 reads the same
+# source through the design lists of the stacked top and its lane.
+ifneq ($(filter 1.1 2.0 2.1 2.2 3.0,$(RELEASE)),)
+RELEASE_SOURCE ?= $(if $(filter 2.2 3.0,$(RELEASE)),$(BUILD)/r22/source,$(BUILD)/eco/source)
+release_source_prefix := $(if $(filter 2.2 3.0,$(RELEASE)),build/r22/source/,build/eco/source/)
+release_design = $(if $(filter 3.0,$(RELEASE)),$(1)_short,$(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco))
 check_source := $(CHECK_BUILD)/source
 check_source_copy := $(check_source)/applied.txt
 check_file = $(addprefix $(check_source)/,$(1))
@@ -222,8 +236,9 @@ probe-reset-unreset: $(GATE_MODELS) $(check_source_copy)
 # Release 2.1 holds spare flops, named spare_* with D, SE and SI tied low, that
 # the scan check lists apart. One probe copies the lane's spare_0 flop under a
 # name that is not a spare's, and the other moves that spare's SI from its tie
-# net onto the output of a lane NAND2 gate, which is on no chain.
-ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+# net onto the output of a lane NAND2 gate, which is on no chain. Releases 2.2
+# and 3.0 hold the same lane.
+ifneq ($(filter 2.1 2.2 3.0,$(RELEASE)),)
 spare_flop = spare_0_SDFHx1_0
 spare_flop_statement = /^ *SDFHx1_ASAP7_75t_[A-Z]+ $(spare_flop) /
 

@@ -1,6 +1,21 @@
 # Power table
 
 LAYPNR ?= laypnr
+
+# Release 3.0 keeps its table beside its reports, reads the sign-off runs of
+# its two configurations, and takes the parasitics and the lane's view from
+# the release's output folders (tools/views.mk).
+ifeq ($(RELEASE),3.0)
+POWER_BUILD ?= $(REPORT_BUILD)/power
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/rxbuf_short
+POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/rxbuf_lane_short
+POWER_LIMITS ?= signoff/rxbuf_1200mhz.limits.toml
+POWER_TOP_SPEF ?= $(TOP_OUT)/final.spef
+POWER_LANE_SPEF ?= $(LANE_OUT)/final.spef
+POWER_LANE_LIB ?= $(LANE_OUT)/views/rxbuf_lane_ss.lib
+POWER_PERIOD_PS ?= $(GRADE_PERIOD_PS)
+endif
+
 POWER_BUILD ?= $(BUILD)/power$(release_output)
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_TOP_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf$(release_level)

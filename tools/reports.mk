@@ -7,6 +7,9 @@ REPORT_STAGE ?= final
 REPORT_PARASITICS ?= extracted
 REPORT_CLOCKS ?= propagated
 REPORT_THREADS ?= 4
+ifeq ($(RELEASE),3.0)
+REPORT_FLAT_SDC ?= constraints/short/rxbuf_flat.sdc
+endif
 REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1 2.2,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
@@ -49,12 +52,20 @@ endif
 # The release rules (make release-spef) write their own extraction, made as
 # sign-off extracts, so releases 1.1 and 2.0 read that one and extract nothing
 # here. Release 2.0's lane is that of release 1.1, extracted into the grade's
-# lane folder. Release 2.1's levels each have their own folder.
+# lane folder. Release 2.1's levels each have their own folder. Release 3.0
+# reads the extraction of its output folders (LANE_OUT and TOP_OUT), which a
+# stand-in top may move.
 ifneq ($(filter extracted-1.1 extracted-2.1 extracted-2.2,$(REPORT_PARASITICS)-$(RELEASE)),)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ff ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
+report_made_spefs :=
+else ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-3.0)
+REPORT_TOP_SPEF_ss ?= $(TOP_OUT)/$(REPORT_STAGE).spef
+REPORT_TOP_SPEF_ff ?= $(TOP_OUT)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ss ?= $(LANE_OUT)/$(REPORT_STAGE).spef
+REPORT_LANE_SPEF_ff ?= $(LANE_OUT)/$(REPORT_STAGE).spef
 report_made_spefs :=
 else ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-2.0)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
@@ -155,6 +166,32 @@ $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BU
 	  FLAT_SDC='$(abspath $(REPORT_FLAT_SDC))' $(if $(report_tap_inputs),TAP_SETTINGS=$(abspath flow/metal_eco_cells.tcl)) \
 	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log flat.log $(abspath scripts/flat_timing.tcl)
 
+# Flat timing in shift mode, one session a corner
+# Release 3.0 also times the whole block as it shifts, which puts every root
+# mux on scan_clk and opens every gate. The block's own shift constraints
+# (rxbuf_flat_shift.sdc of the release) are read where they exist, else the
+# top's shift constraints, which leave the lanes' crossings timed.
+ifeq ($(RELEASE),3.0)
+REPORT_SHIFT_SDC ?= $(firstword $(wildcard $(RELEASE_CONSTRAINTS)/rxbuf_flat_shift.sdc) $(call release_sdc,rxbuf,shift))
+report_shift_files := $(foreach corner,$(REPORT_CORNERS),\
+    $(addprefix $(REPORT_BUILD)/flat_shift/$(corner)/,summary.txt timing.rpt))
+report_shift_options := --shift-ss $(REPORT_BUILD)/flat_shift/ss --shift-ff $(REPORT_BUILD)/flat_shift/ff
+
+$(REPORT_BUILD)/stamps/shift_%.stamp: FORCE $(report_made_spefs)
+	$(call report_stamp,$(REPORT_TOP_NETLIST) $(REPORT_LANE_NETLIST) $(REPORT_TOP_SPEF_$*) $(REPORT_LANE_SPEF_$*) \
+	  $(REPORT_SHIFT_SDC),$(REPORT_VERSION) clocks=$(REPORT_CLOCKS))
+
+$(REPORT_BUILD)/flat_shift/%/summary.txt $(REPORT_BUILD)/flat_shift/%/timing.rpt &: $(REPORT_BUILD)/stamps/shift_%.stamp \
+    scripts/flat_timing.tcl scripts/clock_sinks.tcl flow/settings.tcl
+	@echo "reports: flat timing in shift mode at $(call report_corner,$*) with $(REPORT_CLOCKS) clocks"
+	@mkdir -p $(@D)
+	cd $(@D) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call report_corner,$*) CLOCK_MODE=$(REPORT_CLOCKS) FLAT_MODE=shift \
+	  TOP_NETLIST=$(abspath $(REPORT_TOP_NETLIST)) LANE_NETLIST=$(abspath $(REPORT_LANE_NETLIST)) \
+	  TOP_SPEF=$(abspath $(REPORT_TOP_SPEF_$*)) LANE_SPEF=$(abspath $(REPORT_LANE_SPEF_$*)) \
+	  FLAT_SDC='$(abspath $(REPORT_SHIFT_SDC))' \
+	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log flat.log $(abspath scripts/flat_timing.tcl)
+endif
+
 # Shares of each layout
 $(REPORT_BUILD)/shares/%.txt: $(REPORT_BUILD)/stamps/layout_%.stamp scripts/layout_shares.tcl \
     scripts/clock_sinks.tcl flow/settings.tcl
@@ -174,9 +211,9 @@ reports:
 	@status=0; for target in flat-timing region-table layout-shares; do \
 	  $(report_make) $$target || status=1; done; exit $$status
 
-flat-timing: $(report_flat_files)
+flat-timing: $(report_flat_files) $(report_shift_files)
 	python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/flat_timing.rpt
+	  --out $(REPORT_BUILD)/flat_timing.rpt$(if $(report_shift_files), $(report_shift_options))
 
 # The page in doc/ follows the table of release 1.0, except in the probes.
 # REPORT_SOURCE names the run and commit of the layouts on the page.
@@ -191,7 +228,8 @@ REPORT_SOURCE ?=
 # Release 2.1 keeps the 2.0 trees' cells and places and adds one spare flop
 # to some leaf nets, which are routed again, and is held to the release 2.0
 # table the same way. Release 2.2 changes no clock wire (its stage stops
-# otherwise) and is held to the release 2.1 table.
+# otherwise) and is held to the release 2.1 table. Release 3.0 builds every
+# tree afresh in its own outline, so it has no reference.
 REPORT_LATENCY_REFERENCE ?= $(strip $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
     $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv,\
     $(if $(filter 2.2,$(RELEASE)),$(BUILD)/reports_2.1/region_table.csv))))
@@ -250,7 +288,7 @@ report_region_probe = python3 scripts/region_table.py --ss $(REPORT_BUILD)/probe
     --ff $(REPORT_BUILD)/probes/$(1)/ff --out $(REPORT_BUILD)/probes/$(1)/table $(report_region_limits)
 report_edit = awk -F'\t' -v OFS='\t' $(2) $(1) > $(1).new && mv -f $(1).new $(1)
 
-report-probes: $(report_flat_files)
+report-probes: $(report_flat_files) $(report_shift_files)
 	$(call report_probe,slvt_limit,FAIL SLVT share,\
 	  $(call report_probe_make,layout-shares,slvt_limit) REPORT_MAX_SLVT_PCT=0.5)
 	$(call report_probe,wide_core,FAIL top utilization,\
@@ -343,7 +381,7 @@ endif
 	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_sram/$$corner/sinks.tsv,\
 	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; done = 1 } { print }'); done
 	$(call report_probe,ungated_sram,FAIL SRAMs behind a regional gate,$(call report_region_probe,ungated_sram))
-ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+ifneq ($(filter 2.1 2.2 3.0,$(RELEASE)),)
 	@# Tie the clock pin of one lane register that is no spare to a spare
 	@# group's tie net, which the clock trace must not take for a spare flop.
 	@# The pin leaves its leaf net in the parasitics too, as an inner node
@@ -373,5 +411,20 @@ ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 	  REPORT_LANE_NETLIST=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.v \
 	  REPORT_LANE_SPEF_ss=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef \
 	  REPORT_LANE_SPEF_ff=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef)
+endif
+ifeq ($(RELEASE),3.0)
+	@# Plant a setup miss in a copy of the shift mode's run at SS, where
+	@# shifting has microseconds in hand
+	@mkdir -p $(REPORT_BUILD)/probes/shift_setup/ss $(REPORT_BUILD)/probes/shift_setup/ff
+	@for corner in ss ff; do cp $(REPORT_BUILD)/flat_shift/$$corner/summary.txt $(REPORT_BUILD)/flat_shift/$$corner/timing.rpt \
+	  $(REPORT_BUILD)/probes/shift_setup/$$corner/; done
+	@sed -i 's/^setup_wns_ps .*/setup_wns_ps -1.0/' $(REPORT_BUILD)/probes/shift_setup/ss/summary.txt
+	$(call report_probe,shift_setup,FAIL setup at SS shift,\
+	  python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
+	  --shift-ss $(REPORT_BUILD)/probes/shift_setup/ss --shift-ff $(REPORT_BUILD)/probes/shift_setup/ff \
+	  --out $(REPORT_BUILD)/probes/shift_setup/flat_timing.rpt)
+	$(call report_probe,missing_shift_sdc,missing input,\
+	  $(call report_probe_make,flat-timing,missing_shift_sdc) \
+	  REPORT_SHIFT_SDC=$(REPORT_BUILD)/probes/missing_shift_sdc/rxbuf_shift.sdc)
 endif
 	@echo "probes: every check failed on its spoiled input"

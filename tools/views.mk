@@ -42,6 +42,11 @@ top-views: $(TOP_VIEWS)
 #
 # Release 2.2 (RELEASE=2.2) reads the spare lane of release 2.1 and the
 # metal-only top, with the grade's constraints.
+#
+# Release 3.0 (RELEASE=3.0) reads the same spare lane and the stacked top
+# after its spare stage, at the grade's period, with the stack's constraints.
+# The lane's own constraints split the port budgets for the stack, so its
+# parasitics, views and hand-off constraints go into a folder of their own.
 ifeq ($(RELEASE),2.0)
 LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
 LANE_OUT ?= $(BUILD)/rxbuf_lane_1200mhz
@@ -59,6 +64,12 @@ LANE_DIR ?= $(BUILD)/rxbuf_lane_spare
 LANE_OUT ?= $(BUILD)/rxbuf_lane_spare
 TOP_DIR ?= $(BUILD)/rxbuf_metal
 RELEASE_CONSTRAINTS := constraints/grade
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else ifeq ($(RELEASE),3.0)
+LANE_DIR ?= $(BUILD)/rxbuf_lane_spare
+LANE_OUT ?= $(BUILD)/rxbuf_lane_short
+TOP_DIR ?= $(BUILD)/rxbuf_short_spare
+RELEASE_CONSTRAINTS := constraints/short
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 else
 RELEASE_CONSTRAINTS := constraints
@@ -81,6 +92,11 @@ endif
 ifeq ($(abspath $(LANE_OUT)),$(abspath $(TOP_OUT)))
 $(error LANE_OUT and TOP_OUT must differ)
 endif
+# The finished 3.0 top without spares holds the router's own SPEF as
+# final.spef, so a run that reads that top as a stand-in must write elsewhere.
+ifeq ($(abspath $(TOP_OUT)),$(abspath $(BUILD)/rxbuf_short))
+$(error TOP_OUT must not be $(BUILD)/rxbuf_short, whose final.spef is the router's: set TOP_OUT to a folder of its own)
+endif
 
 RELEASE_LANE_VIEWS := $(LANE_OUT)/views/rxbuf_lane.lef \
     $(foreach corner,$(RELEASE_CORNERS),$(LANE_OUT)/views/rxbuf_lane_$(corner).lib)
@@ -100,9 +116,12 @@ release_extract_lefs_rxbuf := $(release_kit_lefs) $(release_sram_lef) $(LANE_OUT
 RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
 
 # The ECO, grade and spare stages build the layouts in their own folders. Layouts anywhere else
-# are only read, so no rule of the 1.0 flow runs for them.
-release_made = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.odb)
-release_gds = $(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.gds)
+# are only read, so no rule of the 1.0 flow runs for them. Release 3.0 reads
+# all its layouts and GDS files, the 2.1 lane's included, and builds none of
+# them (make layout-rxbuf_short does), so that no layout stage starts from
+# its checks or its hand-off.
+release_made = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.odb))
+release_gds = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.gds))
 
 # Input stamps
 # $(call release_stamp,FILES,WORDS)
