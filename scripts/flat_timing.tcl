@@ -12,6 +12,7 @@ set lane_netlist $::env(LANE_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set lane_spef $::env(LANE_SPEF)
 set sdc_files $::env(FLAT_SDC)
+set flat_mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set clock_ports {core_clk fe_clk ring_clk}
 set physical_cells {^(TAPCELL|FILLER|DECAP)}
 
@@ -37,6 +38,9 @@ if {$corner ni {SS FF}} {
 }
 if {$clock_mode ni {propagated ideal}} {
   error "clock mode $clock_mode is neither propagated nor ideal"
+}
+if {$flat_mode ni {func shift}} {
+  error "mode $flat_mode is neither func nor shift"
 }
 
 # Read the libraries of one corner
@@ -166,137 +170,161 @@ if {$clock_mode eq "propagated"} {
 set_timing_derate -late $derate_late
 set_timing_derate -early $derate_early
 
+# Set aside the D checks of every scan flop whose SE is held high
+# Shifting selects SI in those flops, so their D paths carry nothing then.
+# One call for all of them, since the timer redoes its graph after each.
+if {$flat_mode eq "shift"} {
+  set selected {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    set enable [get_pins -quiet [get_full_name $inst]/SE]
+    if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend selected $inst
+    }
+  }
+  if {[llength $selected] > 0} {
+    set_disable_timing -from CLK -to D $selected
+  }
+  puts "flat timing: D checks of [llength $selected] scan flops set aside, their SE held high"
+}
+
 # Time the design once, so that its warnings come before the reports
 puts "flat timing: timing at $corner"
 set setup_wns [worst_slack -max]
 
-# Trace the clocks to every register clock pin
-puts "flat timing: tracing $clock_ports"
-set sinks [trace_clock_sinks $clock_ports]
+# Register clocks, skew, enables and crossings are judged in the functional
+# mode alone. Shift runs every clock gate open on scan_clk.
+if {$flat_mode eq "func"} {
+  # Trace the clocks to every register clock pin
+  puts "flat timing: tracing $clock_ports"
+  set sinks [trace_clock_sinks $clock_ports]
 
-# Read each sink's rising edge, taken from the clock edge that causes it
-proc rise_latency {pin clock} {
-  set waveform [[lindex [get_clocks $clock] 0] waveform]
-  set edge_time(^) [sta::time_sta_ui [lindex $waveform 0]]
-  set edge_time(v) [sta::time_sta_ui [lindex $waveform 1]]
-  set text [capture {report_arrival -digits 3 $pin}]
-  set found {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
+  # Read each sink's rising edge, taken from the clock edge that causes it
+  proc rise_latency {pin clock} {
+    set waveform [[lindex [get_clocks $clock] 0] waveform]
+    set edge_time(^) [sta::time_sta_ui [lindex $waveform 0]]
+    set edge_time(v) [sta::time_sta_ui [lindex $waveform 1]]
+    set text [capture {report_arrival -digits 3 $pin}]
+    set found {}
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq ""} {
+        continue
+      }
+      if {[string match {\[WARNING *} $line]} {
+        puts $line
+        continue
+      }
+      if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge early late]} {
+        error "unparsed arrival line at [get_full_name $pin]: $line"
+      }
+      if {$early eq "---"} {
+        continue
+      }
+      if {$name ne $clock} {
+        error "[get_full_name $pin] has an arrival of $name, but is traced from $clock"
+      }
+      lappend found [list [expr {$early - $edge_time($edge)}] [expr {$late - $edge_time($edge)}]]
     }
-    if {[string match {\[WARNING *} $line]} {
-      puts $line
-      continue
+    if {[llength $found] != 1} {
+      error "[get_full_name $pin] has [llength $found] rising arrivals of $clock"
     }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge early late]} {
-      error "unparsed arrival line at [get_full_name $pin]: $line"
-    }
-    if {$early eq "---"} {
-      continue
-    }
-    if {$name ne $clock} {
-      error "[get_full_name $pin] has an arrival of $name, but is traced from $clock"
-    }
-    lappend found [list [expr {$early - $edge_time($edge)}] [expr {$late - $edge_time($edge)}]]
+    return [lindex $found 0]
   }
-  if {[llength $found] != 1} {
-    error "[get_full_name $pin] has [llength $found] rising arrivals of $clock"
+
+  set sink_file [open sinks.tsv w]
+  puts $sink_file "pin\tclock\tregion\tkind\tearly_ps\tlate_ps"
+  set arrivals [dict create]
+  set clock_pin_of [dict create]
+  foreach sink $sinks {
+    lassign $sink pin clock region kind
+    lassign [rise_latency [get_pins $pin] $clock] early late
+    puts $sink_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $pin $clock $region $kind $early $late]
+    dict set arrivals $pin [list $early $late]
+    dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
   }
-  return [lindex $found 0]
-}
+  close $sink_file
+  puts "flat timing: [llength $sinks] clock pins written to sinks.tsv"
 
-set sink_file [open sinks.tsv w]
-puts $sink_file "pin\tclock\tregion\tkind\tearly_ps\tlate_ps"
-set arrivals [dict create]
-set clock_pin_of [dict create]
-foreach sink $sinks {
-  lassign $sink pin clock region kind
-  lassign [rise_latency [get_pins $pin] $clock] early late
-  puts $sink_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $pin $clock $region $kind $early $late]
-  dict set arrivals $pin [list $early $late]
-  dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
-}
-close $sink_file
-puts "flat timing: [llength $sinks] clock pins written to sinks.tsv"
+  # Write the clock skew of the worst path into each register
+  # Skew counts against the check, so a positive figure costs slack. Setup skew
+  # is the launch's late arrival less the capture's early one, hold skew the
+  # capture's late arrival less the launch's early one, and both are reduced by
+  # the common-path pessimism that the timer removes from that path.
+  proc pair_skew {side} {
+    set check [dict get {max setup min hold} $side]
+    set rows {}
+    set skipped 0
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      if {![$end is_check] || [$end is_gated_clock] || [$end check_role] ne $check} {
+        incr skipped
+        continue
+      }
+      set start [get_full_name [$end startpoint]]
+      set launch_cell [string range $start 0 [expr {[string last / $start] - 1}]]
+      set capture [get_full_name [[$end target_clk_path] pin]]
+      if {![dict exists $::clock_pin_of $launch_cell] || ![dict exists $::arrivals $capture]} {
+        incr skipped
+        continue
+      }
+      set launch [dict get $::clock_pin_of $launch_cell]
+      lassign [dict get $::arrivals $launch] launch_early launch_late
+      lassign [dict get $::arrivals $capture] capture_early capture_late
+      set crpr [expr {abs([$end check_crpr]) * 1e12}]
 
-# Write the clock skew of the worst path into each register
-# Skew counts against the check, so a positive figure costs slack. Setup skew
-# is the launch's late arrival less the capture's early one, hold skew the
-# capture's late arrival less the launch's early one, and both are reduced by
-# the common-path pessimism that the timer removes from that path.
-proc pair_skew {side} {
-  set check [dict get {max setup min hold} $side]
-  set rows {}
-  set skipped 0
-  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-    if {![$end is_check] || [$end is_gated_clock] || [$end check_role] ne $check} {
-      incr skipped
-      continue
-    }
-    set start [get_full_name [$end startpoint]]
-    set launch_cell [string range $start 0 [expr {[string last / $start] - 1}]]
-    set capture [get_full_name [[$end target_clk_path] pin]]
-    if {![dict exists $::clock_pin_of $launch_cell] || ![dict exists $::arrivals $capture]} {
-      incr skipped
-      continue
-    }
-    set launch [dict get $::clock_pin_of $launch_cell]
-    lassign [dict get $::arrivals $launch] launch_early launch_late
-    lassign [dict get $::arrivals $capture] capture_early capture_late
-    set crpr [expr {abs([$end check_crpr]) * 1e12}]
+      # Check that the path's capture edge is the one that sinks.tsv holds
+      set capture_delay [expr {[$end target_clk_delay] * 1e12}]
+      set expected [expr {$side eq "max" ? $capture_early : $capture_late}]
+      if {abs($capture_delay - $expected) > 0.5} {
+        error "$capture is captured at [format %.1f $capture_delay] ps on the $check path from $launch,\
+          not at its $check arrival of [format %.1f $expected] ps"
+      }
 
-    # Check that the path's capture edge is the one that sinks.tsv holds
-    set capture_delay [expr {[$end target_clk_delay] * 1e12}]
-    set expected [expr {$side eq "max" ? $capture_early : $capture_late}]
-    if {abs($capture_delay - $expected) > 0.5} {
-      error "$capture is captured at [format %.1f $capture_delay] ps on the $check path from $launch,\
-        not at its $check arrival of [format %.1f $expected] ps"
+      if {$side eq "max"} {
+        set skew [expr {$launch_late - $capture_early - $crpr}]
+      } else {
+        set skew [expr {$capture_late - $launch_early - $crpr}]
+      }
+      lappend rows [format "%s\t%s\t%s\t%.3f\t%.3f" $check $launch $capture $crpr $skew]
     }
-
-    if {$side eq "max"} {
-      set skew [expr {$launch_late - $capture_early - $crpr}]
-    } else {
-      set skew [expr {$capture_late - $launch_early - $crpr}]
-    }
-    lappend rows [format "%s\t%s\t%s\t%.3f\t%.3f" $check $launch $capture $crpr $skew]
+    puts "flat timing: [llength $rows] $check checks between clocked registers, $skipped other ends"
+    return $rows
   }
-  puts "flat timing: [llength $rows] $check checks between clocked registers, $skipped other ends"
-  return $rows
-}
 
-set pair_file [open pairs.tsv w]
-puts $pair_file "check\tlaunch\tcapture\tcrpr_ps\tskew_ps"
-foreach side {max min} {
-  foreach row [pair_skew $side] {
-    puts $pair_file $row
+  set pair_file [open pairs.tsv w]
+  puts $pair_file "check\tlaunch\tcapture\tcrpr_ps\tskew_ps"
+  foreach side {max min} {
+    foreach row [pair_skew $side] {
+      puts $pair_file $row
+    }
   }
-}
-close $pair_file
+  close $pair_file
 
-# Write the enable slack and the clock arrival of each regional gate
-# The gate's clock pin arrival, set against its leaves' arrivals, gives the
-# region's gate-to-leaf latency, which comes off the enable's setup slack.
-set gate_file [open gates.tsv w]
-puts $gate_file "region\tgate\tsetup_ps\thold_ps\tclock_early_ps\tclock_late_ps"
-foreach region [lsort [dict keys $::clock_gates]] {
-  set gate [dict get $::clock_gates $region]
-  set enable [get_pins $gate/ENA]
-  lassign [rise_latency [get_pins $gate/CLK] core_clk] gate_early gate_late
-  puts $gate_file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $region $gate \
-    [get_property $enable slack_max] [get_property $enable slack_min] $gate_early $gate_late]
-}
-close $gate_file
+  # Write the enable slack and the clock arrival of each regional gate
+  # The gate's clock pin arrival, set against its leaves' arrivals, gives the
+  # region's gate-to-leaf latency, which comes off the enable's setup slack.
+  set gate_file [open gates.tsv w]
+  puts $gate_file "region\tgate\tsetup_ps\thold_ps\tclock_early_ps\tclock_late_ps"
+  foreach region [lsort [dict keys $::clock_gates]] {
+    set gate [dict get $::clock_gates $region]
+    set enable [get_pins $gate/ENA]
+    lassign [rise_latency [get_pins $gate/CLK] core_clk] gate_early gate_late
+    puts $gate_file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $region $gate \
+      [get_property $enable slack_max] [get_property $enable slack_min] $gate_early $gate_late]
+  }
+  close $gate_file
 
-# Write the worst slack through each group of lane ports
-# Flat timing sees the lane's inside with its derates, which the lane's view
-# leaves to the top, so the split of the crossing paths takes its path slack
-# from here.
-source $script_dir/crossing_groups.tcl
-write_crossings crossings.tsv "Crossing paths of the flat block at $corner, written by scripts/flat_timing.tcl" \
-  {apply {{patterns} {get_pins [lmap pattern $patterns {string cat u_lane*/ $pattern}]}}} \
-  {apply {{direction} {return -through}}}
+  # Write the worst slack through each group of lane ports
+  # Flat timing sees the lane's inside with its derates, which the lane's view
+  # leaves to the top, so the split of the crossing paths takes its path slack
+  # from here.
+  source $script_dir/crossing_groups.tcl
+  write_crossings crossings.tsv "Crossing paths of the flat block at $corner, written by scripts/flat_timing.tcl" \
+    {apply {{patterns} {get_pins [lmap pattern $patterns {string cat u_lane*/ $pattern}]}}} \
+    {apply {{direction} {return -through}}}
+} else {
+  set sinks [all_registers -clock_pins]
+}
 
 # Write the report
 puts "flat timing: writing timing.rpt"
@@ -306,7 +334,7 @@ set hold_tns [total_negative_slack -min]
 
 set report [open timing.rpt w]
 puts $report "== inputs"
-puts $report "corner $corner, derates $derate_late late and $derate_early early, $clock_mode clocks"
+puts $report "corner $corner, derates $derate_late late and $derate_early early, $clock_mode clocks[expr {$flat_mode eq "func" ? "" : ", $flat_mode mode"}]"
 foreach {label file} [list top $top_netlist lane $lane_netlist "top parasitics" $top_spef "lane parasitics" $lane_spef] {
   puts $report "$label: $file"
 }
@@ -335,13 +363,15 @@ foreach {side title} {max setup min hold} {
 }
 
 set report [open timing.rpt a]
-puts $report "\n== enables"
-foreach region [lsort [dict keys $::clock_gates]] {
-  set gate [dict get $::clock_gates $region]
-  foreach side {max min} {
-    set text [capture {report_checks -path_delay $side -to [get_pins $gate/ENA] -digits 1}]
-    puts $report "region $region, $gate/ENA, [dict get {max setup min hold} $side]"
-    puts $report $text
+if {$flat_mode eq "func"} {
+  puts $report "\n== enables"
+  foreach region [lsort [dict keys $::clock_gates]] {
+    set gate [dict get $::clock_gates $region]
+    foreach side {max min} {
+      set text [capture {report_checks -path_delay $side -to [get_pins $gate/ENA] -digits 1}]
+      puts $report "region $region, $gate/ENA, [dict get {max setup min hold} $side]"
+      puts $report $text
+    }
   }
 }
 puts $report "\n== clock latency"
@@ -362,8 +392,8 @@ puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps %.1f" $hold_wns]
 puts $summary [format "hold_tns_ps %.1f" $hold_tns]
 close $summary
-puts [format "flat timing: %s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" \
-  $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat timing: %s%s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" \
+  $corner [expr {$flat_mode eq "func" ? "" : " $flat_mode"}] $setup_wns $setup_tns $hold_wns $hold_tns]
 
 # Slack through the nets of a metal-only change
 if {[info exists ::env(TAP_SETTINGS)]} {
