@@ -475,14 +475,17 @@ define handoff_manifest
 @echo "handoff: $$(grep -c '^[0-9a-f]\{32\} ' $(1)/manifest.txt) files in $(1), listed in manifest.txt"
 endef
 
-# make handoff gathers release 2.2, the metal-only change of release 2.1,
-# make handoff-2.1 release 2.1, make handoff-2.0 release 2.0 and make
-# handoff-1.1 release 1.1. Each comes from the folders that tools/views.mk names for its
+# make handoff gathers release 3.0, the stacked derivative, make handoff-2.2
+# release 2.2, make handoff-2.1 release 2.1, make handoff-2.0 release 2.0 and
+# make handoff-1.1 release 1.1. Each comes from the folders that tools/views.mk names for its
 # release (LANE_DIR, TOP_DIR for the layouts, LANE_OUT, TOP_OUT for the
 # extracted SPEF, the views and the written constraints). Their constraints
 # stand alone and are checked against the project's before they are gathered.
-.PHONY: handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
-handoff:
+# Release 3.0's rules only read its layouts, so they are built first.
+.PHONY: handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
+handoff: layout-rxbuf_short
+	@$(MAKE) --no-print-directory RELEASE=3.0 handoff-release
+handoff-2.2:
 	@$(MAKE) --no-print-directory RELEASE=2.2 handoff-release
 handoff-2.1:
 	@$(MAKE) --no-print-directory RELEASE=2.1 handoff-release
@@ -490,7 +493,7 @@ handoff-2.0:
 	@$(MAKE) --no-print-directory RELEASE=2.0 handoff-release
 handoff-1.1:
 	@$(MAKE) --no-print-directory RELEASE=1.1 handoff-release
-handoff_release = $(if $(filter 2.0 2.1 2.2,$(RELEASE)),$(RELEASE),1.1)
+handoff_release = $(if $(filter 2.0 2.1 2.2 3.0,$(RELEASE)),$(RELEASE),1.1)
 RELEASE_HANDOFF ?= $(BUILD)/handoff_$(handoff_release)
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))
@@ -540,7 +543,10 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	$(MAKE) RELEASE=2.2 release-spef && $(MAKE) -k RELEASE=2.2 reports check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split tap-slack spare-check-metal spare-check-metal-probe \
 	  mask-compare mask-compare-probe metal-picture || status=1; \
-	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short || status=1; \
+	$(MAKE) RELEASE=3.0 release-spef && $(MAKE) -k RELEASE=3.0 reports check-scan check-reset check-gate \
+	  check-views check-handoff-sdc port-split port-split-probe power-table spare-check spare-check-probe \
+	  spare-pictures || status=1; \
+	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=

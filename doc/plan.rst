@@ -861,7 +861,11 @@ have the same buffers and wire from node to tap. The regional gates hang on
 the tap nearest their registers and the ungated registers on a leaf buffer
 at their tap, and the middle band's registers (401 clock pins) on a leaf at
 the centre node. The branches are then matched to the lanes' registers in
-stages of 22 ps, as in the strip. The skip decision and the calendar's
+stages of 22 ps, as in the strip. In shift all three root muxes pass
+``scan_clk``, and the lane is signed off in shift with one clock on its three
+clock pins, so the ``ring_clk`` tree, which the tree builder makes alone, is
+brought into the same window with stages at its root (seven stages, from
+267 to 409 ps at the lanes' registers against a target of 417 ps). The skip decision and the calendar's
 commands travel at most about 275 um from the centre.
 
 Partition budgets. The top's share of the FFT inputs and of the read port

@@ -57,3 +57,54 @@ set trunk_y 140.94
 set fe_trunk_y 138.24
 set spine_trunk_y {112.05 239.49}
 set spine_fe_trunk_y {108.27 235.71}
+
+# branch matching
+# In shift all three root muxes pass scan_clk, and the lane is signed off in
+# shift with one clock on its three clock pins. The ring_clk tree is built
+# by the tree builder alone and reached the lanes about 120 ps before core_clk
+# at FF, which broke hold on the lanes' own ring-to-core synchronizers in
+# flat timing of shift. Stages at the ring_clk root bring the lanes' ring_clk
+# registers into the window of the others. ring_clk is asynchronous in
+# functional use, and its ports are timed from the registers' mean arrival.
+rename balance_clock_branches balance_strip_branches
+proc balance_clock_branches {} {
+  global branch_stage trunk_buffer
+  balance_strip_branches
+
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set target [expr {[mean_arrival [get_pins u_lane*/core_clk]] + [lane_insertion]}]
+  set inside [lane_insertion ring_clk]
+  set ring_mean [expr {[mean_arrival [get_pins u_lane*/ring_clk] ring_clk] + $inside}]
+  set stages [expr {int(round(($target - $ring_mean) / $branch_stage))}]
+  puts [format "  %-24s lanes' registers at %.1f ps, target %.1f ps, %d stages added" ring_clk \
+    $ring_mean $target [expr {max($stages, 0)}]]
+
+  set mux [$block findInst u_ring_clock_mux.u_mux]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_net [$iterm getNet]
+    }
+  }
+  set net_name [$root_net getName]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / 1000.0 + 1.0}] [expr {[$box yMin] / 1000.0}]]
+    set driver_cell [get_cells [$driver getName]]
+    unset_dont_touch $driver_cell
+    set buffer [insert_buffer -net $net_name -buffer_cell $trunk_buffer -location $location \
+      -buffer_name ring_clk_match -net_name ring_clk_match]
+    set_dont_touch $driver_cell
+    set_dont_touch $buffer
+  }
+
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "  %-24s lanes' registers at %.1f ps after matching" ring_clk \
+    [expr {[mean_arrival [get_pins u_lane*/ring_clk] ring_clk] + $inside}]]
+}
