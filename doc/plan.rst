@@ -856,17 +856,28 @@ west end along the middle band (y 140.94 and 138.24 um) to the centre node
 at x 203.6 um, between lanes 0 and 1. There each forks into a south arm of
 29 um and a north arm of 99 um to a node in each spine, and each spine node
 drives a tap at both of its lanes' clock pins (x 114.5 and 292.6 um). The
-two arms are separate nets with matched length in routing, and both spines
-have the same buffers and wire from node to tap. The regional gates hang on
-the tap nearest their registers and the ungated registers on a leaf buffer
-at their tap, and the middle band's registers (401 clock pins) on a leaf at
-the centre node. The branches are then matched to the lanes' registers in
-stages of 22 ps, as in the strip. In shift all three root muxes pass
-``scan_clk``, and the lane is signed off in shift with one clock on its three
-clock pins, so the ``ring_clk`` tree, which the tree builder makes alone, is
-brought into the same window with stages at its root (seven stages, from
-267 to 409 ps at the lanes' registers against a target of 417 ps). The skip decision and the calendar's
-commands travel at most about 275 um from the centre.
+arms are left unmatched in length. The regional gates hang on the tap
+nearest their registers and the ungated registers on a leaf buffer at their
+tap, and the middle band's registers (401 clock pins) on a leaf at the
+centre node. Every branch below a tap is then matched to the lanes'
+registers in stages of 22 ps, as in the strip. The skip decision and the
+calendar's commands travel at most about 275 um from the centre.
+
+In shift all three root muxes pass ``scan_clk``, and the lane is signed off
+in shift with one clock on its three clock pins, so the top must bring each
+lane's ``fe_clk`` and ``ring_clk`` pins to the arrival of its ``core_clk``
+pin. The strip matched ``fe_clk`` to the lanes' registers instead, which in
+the stack left ``fe_clk`` 56 ps behind ``core_clk`` at the lane pins at FF,
+and the ``ring_clk`` tree, which the tree builder makes alone, reached the
+lanes about 120 ps early. Flat timing of shift then missed hold on the
+lanes' own synchronizers by up to 29.8 ps. The placement estimate reads the
+``fe_clk`` pins 7 ps ahead of ``core_clk`` at SS, where the routed layout
+has them 31 ps ahead at FF, because the ``core_clk`` trunk carries the gates
+and leaves. ``fe_clk`` therefore takes two stages at its root. ``ring_clk`` takes two
+stages at its root, which keep the ring port registers' hold in flat timing,
+where the registers' mean arrival takes in the lanes, and then stages at
+each lane's ``ring_clk`` pin until it reaches the lane's ``core_clk`` pin
+plus 25 ps.
 
 Partition budgets. The top's share of the FFT inputs and of the read port
 grows in the stack, so the 2.1 lane is signed off again against budgets

@@ -60,35 +60,99 @@ set spine_fe_trunk_y {108.27 235.71}
 
 # branch matching
 # In shift all three root muxes pass scan_clk, and the lane is signed off in
-# shift with one clock on its three clock pins. The ring_clk tree is built
-# by the tree builder alone and reached the lanes about 120 ps before core_clk
-# at FF, which broke hold on the lanes' own ring-to-core synchronizers in
-# flat timing of shift. Stages at the ring_clk root bring the lanes' ring_clk
-# registers into the window of the others. ring_clk is asynchronous in
-# functional use, and its ports are timed from the registers' mean arrival.
-rename balance_clock_branches balance_strip_branches
+# shift with one clock on its three clock pins. The top therefore brings each
+# lane's fe_clk and ring_clk pins to the arrival of its core_clk pin, where
+# the strip matched fe_clk to the lanes' registers: inside the lane
+# core_clk's tree is longer than fe_clk's, and the strip's match left fe_clk
+# 56 ps behind core_clk at the lane pins at FF, which broke hold on the
+# lane's own core-to-fe synchronizers in flat timing of shift. ring_clk,
+# built by the tree builder alone, reached the lanes about 120 ps early.
+# Both are asynchronous to core_clk in functional use, and their ports are
+# timed from the registers' mean arrival.
+# The placement estimate reads the lanes' fe_clk pins 7 ps ahead of their
+# core_clk pins at SS, the routed layout 31 ps ahead at FF (short-layout-5),
+# because core_clk's trunk carries the gates and leaves that fe_clk's does
+# not. Two stages at the fe_clk root (about 12 ps each at FF) close the gap.
+set fe_pin_stages 2
+
+# The ring port registers hold ring_out against the registers' mean arrival,
+# which in flat timing of shift takes in the lanes' later registers: stages
+# at the ring_clk root, ahead of each lane's own match, keep their hold there
+# (2.3 ps short with none, short-layout-6, and 0.5 ps short with one,
+# short-layout-9).
+set ring_root_stages 2
+
+# Each lane's ring_clk pin is brought to at least its core_clk pin plus this
+# bias, the part of core_clk's arrival at the lane pins that the placement
+# estimate misses (about 25 ps at FF on the routed layouts, as for fe_clk).
+# A pin left short of it by half a stage missed hold by 2.0 ps on the lane's
+# ring-to-core synchronizers in flat timing of shift (short-layout-8).
+set lane_pin_bias 25.0
+
+proc match_lane_pins {clock} {
+  global branch_stage trunk_buffer row_height lane_pin_bias
+  set block [ord::get_db_block]
+  foreach pin [get_pins u_lane*/$clock] {
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    set target [expr {[late_arrival [get_pins $lane/core_clk]] + $lane_pin_bias}]
+    set start [late_arrival $pin $clock]
+    set box [[[$block findInst $lane] findITerm $clock] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+      [expr {[$box yMin] / 1000.0 - 4 * $row_height}]]
+    set stages 0
+    while {$stages < 8 && [late_arrival $pin $clock] < $target} {
+      set buffer [insert_buffer -load_pins [get_pins $lane/$clock] -buffer_cell $trunk_buffer \
+        -location $location -buffer_name ${lane}_${clock}_match -net_name ${lane}_${clock}_match]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      incr stages
+    }
+    puts [format "  %-24s %s from %.1f to %.1f ps, target %.1f ps, %d stages added" $clock \
+      $lane $start [late_arrival $pin $clock] $target $stages]
+  }
+}
+
 proc balance_clock_branches {} {
   global branch_stage trunk_buffer
-  balance_strip_branches
-
   estimate_parasitics -placement
   set block [ord::get_db_block]
-  set target [expr {[mean_arrival [get_pins u_lane*/core_clk]] + [lane_insertion]}]
-  set inside [lane_insertion ring_clk]
-  set ring_mean [expr {[mean_arrival [get_pins u_lane*/ring_clk] ring_clk] + $inside}]
-  set stages [expr {int(round(($target - $ring_mean) / $branch_stage))}]
-  puts [format "  %-24s lanes' registers at %.1f ps, target %.1f ps, %d stages added" ring_clk \
-    $ring_mean $target [expr {max($stages, 0)}]]
+  set lanes [get_pins u_lane*/core_clk]
+  set inside [lane_insertion]
+  set target [expr {[mean_arrival $lanes] + $inside}]
+  puts [format "Branch target: %.1f ps, lane pins plus %.1f ps inside the lanes" $target $inside]
 
-  set mux [$block findInst u_ring_clock_mux.u_mux]
-  foreach iterm [$mux getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set root_net [$iterm getNet]
+  # Bring every top branch below a tap to the lanes' registers
+  foreach name [clock_tree_nets] {
+    set net [$block findNet $name]
+    set pins [register_clock_pins $net]
+    if {[llength $pins] == 0 || [catch {late_arrival [lindex $pins 0]}]} {
+      continue
+    }
+    set mean [mean_arrival $pins]
+    set stages [expr {int(round(($target - $mean) / $branch_stage))}]
+    puts [format "  %-24s %4d pins, mean %.1f ps, %d stages added" $name [llength $pins] $mean [expr {max($stages, 0)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set box [$driver getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+      set driver_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]]
+      unset_dont_touch $driver_cell
+      set buffer [insert_buffer -net $name -buffer_cell $trunk_buffer -location $location \
+        -buffer_name ${name}_match -net_name ${name}_match]
+      set_dont_touch $driver_cell
+      set_dont_touch $buffer
     }
   }
-  set net_name [$root_net getName]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    foreach iterm [[$block findNet $net_name] getITerms] {
+
+  # Bring the lanes' fe_clk pins to their core_clk pins with stages at the
+  # fe_clk root, and each lane's ring_clk pin with stages at the pin
+  for {set stage 0} {$stage < $::fe_pin_stages} {incr stage} {
+    foreach iterm [[$block findNet fe_clk_root_clk] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
@@ -97,14 +161,45 @@ proc balance_clock_branches {} {
     set location [list [expr {[$box xMax] / 1000.0 + 1.0}] [expr {[$box yMin] / 1000.0}]]
     set driver_cell [get_cells [$driver getName]]
     unset_dont_touch $driver_cell
-    set buffer [insert_buffer -net $net_name -buffer_cell $trunk_buffer -location $location \
+    set buffer [insert_buffer -net fe_clk_root_clk -buffer_cell $trunk_buffer -location $location \
+      -buffer_name fe_clk_match -net_name fe_clk_match]
+    set_dont_touch $driver_cell
+    set_dont_touch $buffer
+  }
+  set mux [$block findInst u_ring_clock_mux.u_mux]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set ring_root [[$iterm getNet] getName]
+    }
+  }
+  for {set stage 0} {$stage < $::ring_root_stages} {incr stage} {
+    foreach iterm [[$block findNet $ring_root] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / 1000.0 + 1.0}] [expr {[$box yMin] / 1000.0}]]
+    set driver_cell [get_cells [$driver getName]]
+    unset_dont_touch $driver_cell
+    set buffer [insert_buffer -net $ring_root -buffer_cell $trunk_buffer -location $location \
       -buffer_name ring_clk_match -net_name ring_clk_match]
     set_dont_touch $driver_cell
     set_dont_touch $buffer
   }
+  match_lane_pins ring_clk
 
   detailed_placement
   estimate_parasitics -placement
-  puts [format "  %-24s lanes' registers at %.1f ps after matching" ring_clk \
-    [expr {[mean_arrival [get_pins u_lane*/ring_clk] ring_clk] + $inside}]]
+  foreach pin [get_pins u_lane*/core_clk] {
+    set lane [get_full_name [get_cells -of_objects $pin]]
+    puts [format "  %-24s core_clk %.1f ps, fe_clk %.1f ps, ring_clk %.1f ps after matching" $lane \
+      [late_arrival $pin] [late_arrival [get_pins $lane/fe_clk] fe_clk] [late_arrival [get_pins $lane/ring_clk] ring_clk]]
+  }
+  foreach name [clock_tree_nets] {
+    set pins [register_clock_pins [$block findNet $name]]
+    if {[llength $pins] && ![catch {late_arrival [lindex $pins 0]}]} {
+      puts [format "  %-24s mean %.1f ps after matching" $name [mean_arrival $pins]]
+    }
+  }
 }

@@ -71,8 +71,11 @@ proc lane_pins {net pin} {
 }
 
 # Build a trunk from the west end to the centre node, and a fork into the spines
-# Each spine has a node at the centre's x and a tap at each lane's pin. The two
-# arms get one net each so that the router can match their lengths.
+# Each spine has a node at the centre's x and a tap at each lane's pin. The
+# arms differ by about 70 um and are left unmatched: matched, the router
+# stretched one tree's short arm and not the other's, and the lanes' three
+# clock pins then differ in ways that placement cannot foresee. Each lane's
+# pins are matched in stages after the tree instead.
 proc build_fork {prefix mux root_net y spine_y lane_iterms} {
   global root_x trunk_segment groups_per_row
   set tap_x [lmap iterm $lane_iterms {lindex [center_of $iterm] 0}]
@@ -104,7 +107,7 @@ proc build_fork {prefix mux root_net y spine_y lane_iterms} {
       [output_net [lindex $nodes $row]]]
   }
 
-  # Route the trunk on the upper layers, the arms and the branches alike
+  # Route the trunk on the upper layers, the branches alike
   set trunk_nets [list $root_net]
   foreach inst [concat [list $root] $arms $nodes $taps_built] {
     lappend trunk_nets [output_net $inst]
@@ -112,7 +115,6 @@ proc build_fork {prefix mux root_net y spine_y lane_iterms} {
   foreach net $trunk_nets {
     set_net_routing -layers $::trunk_layers [get_nets [$net getName]]
   }
-  set_net_routing -match_length 2.0 [get_nets [lmap arm $arms {[output_net $arm] getName}]]
   set_net_routing -match_length 2.0 [get_nets [lmap node $nodes {[output_net $node] getName}]]
   return $taps_built
 }
