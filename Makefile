@@ -159,6 +159,29 @@ $(short_picture_spare): scripts/short_picture.py scripts/spare_check.py FORCE
 .PHONY: short-pictures
 short-pictures: $(short_picture_placed) $(if $(wildcard $(BUILD)/rxbuf_short_spare/final.def),$(short_picture_spare))
 
+# Release 3.0 signs off the 2.1 lane again, unchanged. Sign-off refuses to
+# freeze a layout against itself, so the lane's two runs are held to the same
+# layout, GDS and synthesis by the digests their reports record.
+SAME_LANE_INPUTS := build/rxbuf_lane_spare/final.def build/rxbuf_lane_spare/final.gds build/rxbuf_lane_eco/synth.v
+.PHONY: check-lane-short check-lane-short-probe
+check-lane-short:
+	python3 scripts/same_layout.py --run $(BUILD)/signoff/rxbuf_lane_short/report.json \
+	  --reference $(BUILD)/signoff/rxbuf_lane_spare/report.json --inputs $(SAME_LANE_INPUTS)
+
+# The check must fail on a report whose DEF digest differs
+check-lane-short-probe:
+	@mkdir -p $(BUILD)/checks_3.0/same_lane
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"]["build/rxbuf_lane_spare/final.def"] = "0" * 64; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(BUILD)/signoff/rxbuf_lane_short/report.json $(BUILD)/checks_3.0/same_lane/report.json
+	@if python3 scripts/same_layout.py --run $(BUILD)/checks_3.0/same_lane/report.json \
+	    --reference $(BUILD)/signoff/rxbuf_lane_spare/report.json --inputs $(SAME_LANE_INPUTS) \
+	    > $(BUILD)/checks_3.0/same_lane/output.txt 2>&1; then \
+	  echo "probe same_lane: the check passed, so it is blind to this fault"; exit 1; fi
+	@grep -m 1 "FAIL build/rxbuf_lane_spare/final.def differs" $(BUILD)/checks_3.0/same_lane/output.txt \
+	  || { cat $(BUILD)/checks_3.0/same_lane/output.txt; echo "probe same_lane: failed for another reason"; exit 1; }
+	@echo "probe same_lane: failed as expected"
+
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
 early_input_rxbuf_lane ?= $(BUILD)/rxbuf_lane/synth.v
@@ -546,7 +569,8 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	$(MAKE) RELEASE=3.0 release-spef && $(MAKE) -k RELEASE=3.0 reports check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split port-split-probe power-table spare-check spare-check-probe \
 	  spare-pictures || status=1; \
-	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures || status=1; \
+	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures \
+	  check-lane-short check-lane-short-probe || status=1; \
 	exit $$status
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
