@@ -746,6 +746,46 @@ all its cells but one NAND2xp5. The other 28 top groups and all 6 lane groups
 are untouched, so 413 of the top's 420 spare cells and all 84 spare cells of
 the lane remain for a later change.
 
+Release 3.0
+-----------
+
+Release 3.0 is the function of release 2.2 at 833.3 ps for a slot of at most
+400 um from west to east. Its outline is 383.94 x 267.84 um (102,835 um2),
+and it holds the 2.1 lane four times, each lane above its own bank group as
+in the strip: bank groups 0 and 1 with lanes 0 and 1 in the lower half, and
+groups 2 and 3 with lanes 2 and 3 in the upper half. Ports, names and
+functions are those of release 2.2, and each port keeps its edge: ``fft_*``
+and ``skip_request`` south, ``demod_*`` north, and the grant port, the ring,
+the clocks, the resets and the test ports west. Layers, straps and M9 supply
+pins follow the strip's rules: signals on M1 to M7, the M8 and M9 mesh over
+the whole outline.
+
+The north and south pin order is the derivative's own. Lanes 0 and 2, and 1
+and 3, stand at the same x, so each RE slice of the north edge carries RE r
+of the two antennas that share it: the lower lane's port 0.048 um west of
+the lane pin's x and the upper lane's port 0.048 um east of it (interface
+specification, "Release 3.0"). The south edge does the same for the FFT
+inputs and the skip requests. Wire the demodulator and the FFT to the pin
+positions of the 3.0 LEF, not to the strip's order, which was antenna-major
+from west to east. The west edge holds the scan and test ports at y 20 to
+60 um, the grant port at 95 to 133 um, the clocks and resets at 135.5 to
+146.5 um and the ring at 150 to 166 um.
+
+The lanes' budgets for the FFT inputs, the skip request and the read port
+are split again for the stack, and the chip-level budgets at the block's
+ports are those of release 2.0: 1,800 ps outside for ``fft_*``, 1,600 ps
+for ``skip_request`` and 380 ps for ``demod_*``. Flat timing puts every
+``core_clk`` and ``fe_clk`` clock pin between 357.6 and 406.5 ps at SS and
+224.2 and 257.4 ps at FF (region table of release 3.0). Balance the chip's
+tree to the 3.0 views. In shift the block brings each lane's three clock
+pins together, as the lane's own sign-off in shift assumes.
+
+The top has 32 spare groups sited by query, with every top register within
+21.3 um of one (table *Spare groups* lists the 2.1 strip's groups; the 3.0
+groups are listed by ``make spare-check RELEASE=3.0`` in the build folder).
+``make handoff`` gathers release 3.0 in ``build/handoff_3.0``, and ``make
+handoff-2.2`` gathers release 2.2 as before.
+
 Known limitations
 -----------------
 
@@ -777,3 +817,7 @@ signoff-clean-4 (commit a74a7b8).
 The figures of section "Release 2.2" come from the layout of run metal-top-2
 and its mask comparison (run mask-compare-1), both rebuilt in the clean run
 signoff-clean-5 (commit 2ddb087).
+The figures of section "Release 3.0" come from the layout of run
+short-layout-10 and its spare stage, rebuilt in the clean run
+signoff-clean-6 (commit b6ecc69): the outline and pins from its LEF, the
+insertion from the region table of release 3.0.

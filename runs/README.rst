@@ -1000,12 +1000,145 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 2.2`_
+   * - short-synth-1
+     - 81463ee
+     - rxbuf (3.0)
+     - synthesis of the 2.2 source at 833.3 ps: 9,977 cells, 2,007 flops
+     - -46.8 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - short-layout-1
+     - 60ff734
+     - rxbuf (3.0)
+     - first stacked layout to the finished top; 3 of 6 plain channels blocked at first (fixed before judging); upper lanes off the row grid
+     - +4.8 (stage); placement -49.4 (demod_prb[0])
+     - 0
+     - +24.9 (stage, SS)
+     - 249 over the adjusted M6 capacity, none short
+     - 0 router
+     - 
+     - `Release 3.0`_
+   * - short-timing-1
+     - 60ff734
+     - rxbuf (3.0)
+     - sign-off --only timing on short-layout-1 without spares
+     - +17.9
+     - 0
+     - +6.8
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - short-layout-2
+     - 9f45b7f
+     - rxbuf (3.0)
+     - upper row on the 2.16 um grid; path classes at placement and global route
+     - +11.6 (stage)
+     - 0
+     - +29.4 (stage, SS)
+     - 211 over the adjusted M6 capacity, none short
+     - 0 router
+     - 
+     - `Release 3.0`_
+   * - short-timing-2
+     - 9f45b7f
+     - rxbuf (3.0)
+     - sign-off --only timing on short-layout-2 without spares
+     - +27.9
+     - 0
+     - +6.5
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - lane-short-signoff-1
+     - 8a8b2a0
+     - rxbuf_lane_short
+     - the 2.1 lane against the stack's budgets, PASS (28 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 1,660.8 cells
+     - `Release 3.0`_
+   * - short-spare-1
+     - 7a02320
+     - rxbuf (3.0)
+     - spare stage on short-layout-2: 32 groups, 21.31 um reach, 52.05%
+     - +13.0 (stage)
+     - 0
+     - +8.0 (stage)
+     - 
+     - 0 router
+     - 
+     - `Release 3.0`_
+   * - short-signoff-1
+     - 7a02320
+     - rxbuf_short
+     - full sign-off of short-spare-1, PASS (31 passed); flat timing of shift later found -29.8 ps at FF
+     - +27.9
+     - 0
+     - +6.5
+     - 
+     - 0 router, DRC and LVS passed
+     - 2,610.7 cells
+     - `Release 3.0`_
+   * - short-layout-3 to -9
+     - between 3e77840 and b6ecc69
+     - rxbuf (3.0)
+     - lane clock pins matched for shift in seven ways; flat hold at FF in shift -7.4, -18.7, -17.2, -2.3, -12.4, -2.0, -0.5 (see the record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - short-layout-10
+     - b6ecc69
+     - rxbuf (3.0)
+     - fe_clk two root stages, ring_clk two root stages and per-lane stages; spare stage 32 groups, 21.12 um, 52.01%; flat +38.7 / +9.2, shift +4.3 at FF
+     - +46.4 (sign-off, without the full run)
+     - 0
+     - +1.8
+     - 197 over the adjusted M6 capacity, none short
+     - 0 router
+     - 
+     - `Release 3.0`_
+   * - floorplan-check-3.0
+     - 7ecde29
+     - rxbuf (3.0)
+     - floorplan check passed; six planted faults failed as expected, the 401 um outline among them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - ci-3.0-1
+     - 7ecde29 with later uncommitted files, fresh clone
+     - CI
+     - .ci/run with an empty HOME and the early sign-off of the 3.0 top, passed in 761 s on a loaded machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
 .. _Release 2.0: release_2_0_grade.rst
 .. _Release 2.1: release_2_1_spare.rst
 .. _Release 2.2: release_2_2_metal.rst
+.. _Release 3.0: release_3_0_short.rst
 .. _Closure at the locked outlines: closure_at_outlines.rst
 
 First placement

@@ -127,6 +127,97 @@ short-signoff-1
    faults caught, mutants 96.7% and 90.0%, drain 275 cycles, grant latency
    6 cycles at most, wire 730,151 um, 112.3 mW at SS.
 
+Clock pins of the lanes in shift
+--------------------------------
+
+Flat timing of shift, new in release 3.0, first failed hold at FF on the
+lanes' own synchronizers. In shift all three root muxes pass ``scan_clk``,
+and the lane is signed off in shift with one clock on its three clock pins,
+so the top must deliver those pins together. The strip's way of matching
+``fe_clk`` to the lanes' registers, and a ``ring_clk`` tree left to the tree
+builder, did not. These layouts were settings of ``flow/rxbuf_short.tcl``
+between commits 3e77840 and b6ecc69, each run to the finished top, its spare
+stage and flat timing; only the last was committed. Flat hold at FF in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clock matching
+     - hold (ps)
+     - worst endpoint
+   * - short-layout-2
+     - ``fe_clk`` to the lanes' registers, ``ring_clk`` by the tree builder
+     - -29.8
+     - lanes' ring-to-core request synchronizers (``ring_clk`` 120 ps early)
+   * - short-layout-3
+     - ``ring_clk`` also to the lanes' registers, seven root stages
+     - -7.4
+     - lanes' FIFO read-pointer synchronizers (``fe_clk`` 56 ps late at the
+       lane pins at FF)
+   * - short-layout-4
+     - both to the lanes' ``core_clk`` pins, at the roots
+     - -18.7
+     - FIFO write-pointer synchronizers (``fe_clk`` 32 ps early at FF,
+       where the estimate said 7 ps at SS)
+   * - short-layout-5
+     - arms unmatched in length, each lane's pins matched
+     - -17.2
+     - the same
+   * - short-layout-6
+     - two ``fe_clk`` root stages beyond the estimate
+     - -2.3
+     - ``ring_out_data[1]`` against the mean arrival that takes in the lanes
+   * - short-layout-7
+     - one ``ring_clk`` root stage
+     - -12.4
+     - lanes 0 and 1's ring-to-core synchronizers (their pins got no stage)
+   * - short-layout-8
+     - each lane's ``ring_clk`` pin to its ``core_clk`` pin plus 25 ps,
+       stopping within half a stage
+     - -2.0
+     - lane 1's ring-to-core request synchronizer
+   * - short-layout-9
+     - never stopping short of the target
+     - -0.5
+     - ``ring_out_data[1]``
+   * - short-layout-10 (commit b6ecc69)
+     - two ``ring_clk`` root stages
+     - +4.3
+     - met
+
+The cause behind short-layout-4 to -8 is that the placement estimate misses
+about 25 ps of ``core_clk``'s arrival at the lane pins at FF, where its trunk
+carries the gates and leaves that the other trunks do not. The settings
+therefore add two ``fe_clk`` root stages and a 25 ps bias, both measured on
+the routed layouts. On short-layout-10 sign-off timing gives setup +46.4 and
+hold +1.8 (shift +6.8), and flat timing +38.7 and +9.2, in shift +4.3 at
+FF. The lane pins after matching, at SS by the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - ``core_clk`` (ps)
+     - ``fe_clk`` (ps)
+     - ``ring_clk`` (ps)
+   * - 0
+     - 251.0
+     - 282.4
+     - 284.4
+   * - 1
+     - 250.6
+     - 282.0
+     - 286.3
+   * - 2
+     - 269.6
+     - 300.6
+     - 304.3
+   * - 3
+     - 269.2
+     - 300.1
+     - 307.9
+
 Checks seen to fail
 -------------------
 
