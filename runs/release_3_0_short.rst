@@ -218,6 +218,71 @@ FF. The lane pins after matching, at SS by the estimate:
      - 300.1
      - 307.9
 
+Release 3.0 against release 2.2
+-------------------------------
+
+Release 3.0 from short-layout-10 as rebuilt in the clean run (sign-off
+top-short-signoff-1, own checks of ``RELEASE=3.0``), release 2.2 from the
+clean run signoff-clean-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 3.0
+   * - outline (um)
+     - 740.0 x 139.05
+     - 383.94 x 267.84
+   * - setup at SS, top with lane views (ps)
+     - +47.0
+     - +46.4
+   * - hold at FF, top with lane views (ps)
+     - +4.9
+     - +1.8
+   * - flat setup at SS / hold at FF (ps)
+     - +31.7 / +9.0
+     - +38.7 / +9.2
+   * - flat hold at FF in shift (ps)
+     - not timed
+     - +4.3
+   * - top margin of the calendar commands (ps)
+     - 20.7
+     - 144.5
+   * - top margin of the read port (ps)
+     - not judged
+     - 24.4
+   * - insertion at SS / FF (ps)
+     - 525.8 / 353.0
+     - 406.5 / 257.4
+   * - skew over every core_clk and fe_clk pin at SS (ps)
+     - 39.6
+     - 48.9
+   * - least enable setup slack at SS (ps)
+     - 56.9 (L3)
+     - 129.4 (B2)
+   * - utilization at the top (%)
+     - 51.99
+     - 52.01
+   * - SLVT share at the top (%)
+     - 4.9
+     - 9.3
+   * - wire at the top (um)
+     - 618,793
+     - 729,054
+   * - power at SS, sign-off (mW)
+     - 112.1
+     - 112.3
+   * - static IR drop at the top (%)
+     - 1.23
+     - 0.90
+
+The top needs 18% more wire, mostly the read port of lanes 0 and 1 and the
+FFT inputs of lanes 2 and 3 across a macro row, and more SLVT cells, since
+it was closed by its own flow at 833.3 ps rather than by a timing ECO of a
+1.1 layout. Its shorter trunk lowers the insertion by about 120 ps and
+frees the enables; the calendar sits within about 275 um of every lane.
+
 Checks seen to fail
 -------------------
 

@@ -126,19 +126,19 @@ rxbuf_metal,timed_endpoints,23906
 rxbuf_metal,wire_length_um,618793
 rxbuf_short,bench_drain_cycles,275
 rxbuf_short,bench_grant_latency_cycles,5
-rxbuf_short,cell_area_um2,2610.68
+rxbuf_short,cell_area_um2,2574.2
 rxbuf_short,core_area_um2,102834
 rxbuf_short,die_area_um2,102834
 rxbuf_short,excepted_endpoints,132
 rxbuf_short,exceptions,12
-rxbuf_short,hold_slack_ns,0.006496
+rxbuf_short,hold_slack_ns,0.001772
 rxbuf_short,max_delays_ns,2.8333
 rxbuf_short,period_ns,0.8333
-rxbuf_short,power_mw,112.254
-rxbuf_short,setup_slack_ns,0.027922
+rxbuf_short,power_mw,112.252
+rxbuf_short,setup_slack_ns,0.046375
 rxbuf_short,synth_cells,9961
 rxbuf_short,timed_endpoints,23906
-rxbuf_short,wire_length_um,730151
+rxbuf_short,wire_length_um,729054
 rxbuf_spare,bench_drain_cycles,275
 rxbuf_spare,bench_grant_latency_cycles,5
 rxbuf_spare,cell_area_um2,2637.57
