@@ -10,21 +10,142 @@ back or skip, stops the core clock of idle lanes and bank groups behind
 regional gates, and plays granted PRBs back on a 1,536-bit port at one PRB per
 core cycle on all four antennas.
 
-![Routed top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
+![Release 3.0, placed: the strip's two halves stacked in 383.94 x 267.84 um, standard cells coloured by the part of the design, with the band edges](runs/rxbuf_short_bands.png)
 
-Release 2.2 is **signed off**: one `make signoff` on a clean checkout of
-commit 2ddb087, with an empty build folder, gave `SIGNOFF PASS` for all nine
-configurations, recorded with `--record` (run signoff-clean-5): `rxbuf_lane`
-and `rxbuf` (release 1.0), `rxbuf_lane_eco` and `rxbuf_eco` (release 1.1),
-`rxbuf_lane_1200mhz` and `rxbuf_1200mhz` (release 2.0), `rxbuf_lane_spare`
-and `rxbuf_spare` (release 2.1) and `rxbuf_metal` (release 2.2), and every
-one of the project's own checks of the five releases passed. Release 2.2 is release 2.1 with
-one more register bit, `grants_held` in bit 6 of `time_base` (0x12), which
-tells software whether a grant is held. It is made in the metal layers
-alone, from seven spare cells of release 2.1, so the top keeps every cell of
-2.1 in its place, fill included, and the lane is the 2.1 lane. Release 2.2
-makes 12 masks again, V1 to M7; every layer up to and including M1 is that
-of release 2.1.
+Release 3.0 passes sign-off in all eleven configurations, with one release
+bar open (see "Releases"). A clean checkout of commit b6ecc69 with an empty
+build folder ran `make -j2 signoff SIGNOFF_ARGS=--record` (run
+signoff-clean-6). After 58 minutes, with CI running beside it, the kernel's
+out-of-memory killer stopped the sign-off of `rxbuf_short`; seven
+configurations had passed. A second run in the same build folder then met
+the missing 2.2 top in `rxbuf_short`'s frozen check, whose dependency was
+fixed in commit 888c4f0. That commit's remaining sign-offs (one top at a
+time) and every own check of the six releases then ran in the same build
+folder, which rebuilt no finished stage: `SIGNOFF PASS` for all eleven
+configurations, the nine of release 2.2 with their earlier figures and
+`rxbuf_lane_short` and `rxbuf_short`, and every own check passed. This is
+therefore not one uninterrupted `make signoff`.
+Release 3.0 is the derivative for a slot of at most 400 um from west to
+east: the function of release 2.2 at 833.3 ps, with the 2.1 lane placed four
+times unchanged, in a top laid out afresh from synthesis to GDS in a
+383.94 x 267.84 um outline. Bank groups 0 and 1 lie in the lower macro row
+with lanes 0 and 1 above them, and groups 2 and 3 in the upper row with
+lanes 2 and 3 above them.
+
+## Targets and measured results (release 3.0, the stacked derivative)
+
+Sign-off figures come from the runs top-short-signoff-1 and, for the lane,
+lane-short-signoff-2 of that clean checkout, and the project's own figures
+from the checks that the same `make signoff` ran (`RELEASE=3.0`, layout
+short-layout-10 with its spare stage). Figures in brackets are those of
+release 2.2. The runs are described in the run table and in the record
+*Release 3.0: the stacked top for a 400 um slot* (both in `runs/`). The
+limits are the grade's locked ones, at 833.3 ps.
+
+| target | limit | measured, release 3.0 (release 2.2 in brackets) | run |
+|---|---|---|---|
+| function of release 2.2 | bench and model agree | 12 bench runs and 5 extra runs pass on the 2.2 source; 18 of 18 mutants of `grants_held` caught as planted faults | top-short-signoff-1 |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7% (same) | top-short-signoff-1 |
+| equivalence with the synthesis and with the RTL | equal | both 6 of 6 items | top-short-signoff-1 |
+| ports | those of release 2.2 | frozen ports against the 2.2 top: 0 changes | top-short-signoff-1 |
+| outline | at most 400 um long, 102,950 um2 | 383.94 x 267.84 um, 102,834.5 um2 (740.0 x 139.05 um, 102,897 um2) | 3.0 floorplan check |
+| plain channels | 12 um | 8.43 and 8.53 um, blocked, in both rows | 3.0 floorplan check |
+| edges and pin order | as specified, by RE slice | every pin on its side; 1,721 north and south ports within 1.0 um of their lane pins, the lower lane's west at all 852 shared x | 3.0 floorplan check |
+| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +46.4 ps (+47.0); flat +38.7 ps (+31.7) | lane-short-signoff-2, top-short-signoff-1, flat timing |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps (same), top +1.8 ps (+4.9); flat +9.2 ps functional (+9.0), +4.3 ps in shift (not timed flat before) | lane-short-signoff-2, top-short-signoff-1, flat timing |
+| crossing split | each share closes | every group: top margin 24.4 ps on the read port, 144.5 ps on the calendar commands (20.7), 1,262.2 ps on the FFT inputs | `make port-split RELEASE=3.0` |
+| regional gate enables | positive | setup 129.4 ps at least, B2 (56.9, L3); hold 156.5 ps at least at FF (155.9) | region table of release 3.0 |
+| clock insertion | 595 ps | 406.5 ps at SS, 257.4 ps at FF (525.8, 353.0) | region table of release 3.0 |
+| clock skew | 100 ps | 48.9 ps over every core_clk and fe_clk flop and SRAM pin at SS | region table of release 3.0 |
+| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16 SRAMs | layout shares of release 3.0 |
+| port registers around their mean | 41.7 ps | top 9.9 ps (17.1), lane 4.4 ps (same) at SS | top-short-signoff-1, lane-short-signoff-2 |
+| grant latency, drain | 8 cycles, 280 cycles | 6 cycles at most, 275 cycles (same) | top-short-signoff-1 |
+| wire at the top, power | none | 729,054 um (618,793); 112.3 mW at SS (112.1) | top-short-signoff-1 |
+| utilization, SLVT share | top 53% at most with spares, 51% to 53%; 28% | top 52.01% (51.99%), lane 58.85%; SLVT top 9.3% (4.9%), block 3.3% (1.8%) | layout shares of release 3.0 |
+| spare groups | one within 30 um of every top register | 32 groups, every register within 21.3 um | `make spare-check RELEASE=3.0` |
+| static IR drop | 1% lane, 2% top | lane 0.47% (same), top 0.90% (1.23%) | lane-short-signoff-2, top-short-signoff-1 |
+| layers | top M1 to M7, M8 and M9 power; lane M1 to M5 | 0 nets above M7, supply on M1, M2, M5, M8 and M9 | top-short-signoff-1 |
+| DRC, LVS, antennas | none beyond a stock block | clean, 0 shorts and 0 of 29,806 nets open; the kit has no antenna rules | top-short-signoff-1 |
+| scan chains, reset, lane gate | as specified | 10 of 10 chains; 10 of 10 outputs known after reset; every gate edge | `make check-scan check-reset check-gate RELEASE=3.0` |
+| hand-off views and constraints | agree with flat timing, stand alone | every port within 5 ps at SS, TT and FF; constraints equal within 0.1 ps | `make check-views check-handoff-sdc RELEASE=3.0` |
+
+The clean run took 58 minutes until it was stopped and 76 minutes more to
+finish, on this machine's 15 cores, for eleven configurations and the own
+checks of six releases (83 minutes for nine configurations and five
+releases at release 2.2).
+
+## Release 3.0 and what changed since 2.2
+
+- The source is the 2.2 source as `make r22-source` builds it, synthesized
+  at the grade's clock against `constraints/short/rxbuf_func.sdc` (`make
+  synth-short`). The layout has its own settings (`flow/rxbuf_short.tcl`,
+  which reads the strip's `flow/rxbuf.tcl` first) and its own floorplan, pin
+  plan and clock trunk stages (`flow/short`); the strip's taps, power grid,
+  scan swap, placement, tree, routing and finishing stages run unchanged with
+  the 3.0 settings. `make layout-rxbuf_short` builds it, with its spare
+  stage, into `build/rxbuf_short` and `build/rxbuf_short_spare`.
+- The plan derives the bands and the length ("Release 3.0" in
+  `doc/plan.rst`), the interface specification gives the pin order by RE
+  slice and the lane budgets split for the stack, and the integration notes
+  have a "Release 3.0" section.
+- Both trunks fork at the centre node into the two spines. In shift each
+  lane's three clock pins are brought together, as the lane's own sign-off
+  in shift assumes: `fe_clk` takes two stages at its root, `ring_clk` two at
+  its root and stages at each lane's pin.
+- `signoff/rxbuf_lane_short.toml` signs off the 2.1 lane again against the
+  stack's budgets (`constraints/short/rxbuf_lane_func.sdc`): the lane keeps
+  170 ps of the FFT inputs, 185 ps of the skip request and 310 ps of the read
+  port. `signoff/rxbuf_short.toml` includes the grade's locked limits, reads
+  the lane's report, keeps `[frozen]` ports against the 2.2 top, and plants
+  the 18 mutants of `grants_held`.
+- The spare stage reads a release's own settings and finds the enables with
+  the least slack and the keep-out by query (`flow/short/spare_groups.tcl`);
+  the strip's spare layouts come out byte for byte.
+- New checks: the 3.0 floorplan check with six planted faults, a 401 um
+  outline among them (`make check-floorplan-rxbuf_short
+  check-floorplan-probe-rxbuf_short`); flat timing in shift; the crossing
+  split's FFT and skip-request groups and its FFT probe; the spare check's
+  reach probe; the path classes at placement and global route (`make
+  short-paths`) and the band pictures (`make short-pictures`). CI holds the
+  3.0 top to its constraints on its synthesized netlist (`make
+  test-early-short`).
+- Release 2.2's model now predicts `grants_held` exactly for a grant
+  accepted with nothing to play (interface specification, "Top registers"),
+  and `rxbuf_metal` plants the 18 hand-made mutants of the bit's terms as
+  faults.
+- `make handoff` gathers release 3.0 into `build/handoff_3.0`; `make
+  handoff-2.2` gathers release 2.2.
+
+## Rebuilding releases 1.0 to 2.2
+
+Release 3.0 reads the 2.1 lane and the 2.2 source, so `make
+layout-rxbuf_short` first rebuilds the 2.1 lane and the earlier layouts it
+derives from, each bit for bit from the committed files. Release 2.2 is
+rebuilt by `make layout-rxbuf_metal`, signed off by `make
+signoff-rxbuf_metal`, its own checks are `make RELEASE=2.2 release-spef` and
+`make RELEASE=2.2 reports check-scan check-reset check-gate check-views
+check-handoff-sdc port-split tap-slack spare-check-metal
+spare-check-metal-probe mask-compare mask-compare-probe metal-picture`, and
+`make handoff-2.2` gathers it. Releases 1.0 to 2.1 are rebuilt as the
+sections below describe. In the clean run above, the configurations of
+releases 1.0 to 2.2 recorded the figures of their earlier rows in
+`runs/signoff.csv`, and the synthesized and routed netlists and the DEFs of
+releases 1.0 to 2.2 came out byte for byte as in a rebuild of commit a13b86b,
+made before any release 3.0 file existed.
+
+## Release 2.2 status
+
+Release 2.2 was signed off by one `make signoff` on a clean checkout of
+commit 2ddb087, with an empty build folder (run signoff-clean-5), and every
+one of the project's own checks of the five releases passed. Release 2.2 is
+release 2.1 with one more register bit, `grants_held` in bit 6 of
+`time_base` (0x12), which tells software whether a grant is held. It is made
+in the metal layers alone, from seven spare cells of release 2.1, so the top
+keeps every cell of 2.1 in its place, fill included, and the lane is the 2.1
+lane. Release 2.2 makes 12 masks again, V1 to M7; every layer up to and
+including M1 is that of release 2.1.
+
+![Routed 2.1 and 2.2 top: four lanes above four bank groups of facing SRAM pairs, with the M6 (blue) and M7 (pink) routing](doc/rxbuf_routed.png)
 
 ![Release 2.2: the seven used spare cells (red) of groups 9 and 7, the tapped drivers (blue), the moved load (green) and the changed wires by layer, between the calendar (right) and the ring node](runs/rxbuf_metal_change.png)
 
@@ -302,19 +423,30 @@ routing, fill and GDS of both levels; the release 1.1 ECO of both levels; the
 release 2.0 timing ECO of the top and sign-off of the 1.1 lane at 833.3 ps;
 the release 2.1 spare groups of both levels, with the integration notes on
 using them; release 2.2's `grants_held` in the specification, RTL, model and
-bench, and its metal-only change of the 2.1 top; the views of both levels (LEF, Liberty at SS, TT and FF, netlist,
+bench, and its metal-only change of the 2.1 top; release 3.0, the stacked
+derivative for a 400 um slot, with its own settings, constraints,
+floorplan, pin plan by RE slice, clock trunks with each lane's clock pins
+brought together for shift, spare stage, the lane's sign-off against the
+stack's budgets and the 3.0 floorplan check; the exact `grants_held` rule
+for a grant with nothing to play and the 18 mutants of the bit's terms as
+sign-off faults; the views of both levels (LEF, Liberty at SS, TT and FF, netlist,
 SPEF, stand-alone SDC) and `make handoff` of each release; the project's own
-checks of the five releases (flat timing, the per-region table with
+checks of the six releases (flat timing, for 3.0 in shift as well, the per-region table with
 gate-to-leaf latency and spare flops, gating, utilization and SLVT shares,
 scan shift, reset, lane gate, view and hand-off constraint checks, for 2.0
-and later the crossing split, for 2.1 and 2.2 the spare check, and for 2.2
-the slack through the tapped nets and the mask comparison), each seen
+and later the crossing split, for 2.1 to 3.0 the spare check, for 2.2
+the slack through the tapped nets and the mask comparison, and for 3.0 the
+floorplan check and the check that the lane is the 2.1 layout), each seen
 failing on a planted fault; CI with coverage and mutants of the 1.0 and 1.1
 configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
 4 seconds at commit fe5d064 on a quiet machine (14 minutes 38 seconds at
 05d7833, with a clean `make signoff` running beside it); at release 2.2, `.ci/run` on a fresh clone with an empty HOME passed in
 9 minutes 23 seconds at commit 41d07a7 on a quiet machine (16 minutes 25
-seconds at 2ddb087, beside the clean `make signoff`). Releases
+seconds at 2ddb087, beside the clean `make signoff`); at release 3.0, with the
+early sign-off of the 3.0 top added, `.ci/run` on a fresh clone of b6ecc69
+with an empty HOME passed in 21 minutes beside the clean run (load about 30
+on 15 cores), over the 20-minute aim; its time on a quiet machine was not
+measured. Releases
 2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
 top's bench on the 2.2 source, which CI runs with three more seeds.
 
@@ -333,6 +465,43 @@ Listed misses:
   at 833.3 ps. `make bench-misses` runs `end_order` at 833.3 ps and passes
   only while the miss stands as listed; the test patch is locked in this
   release.
+
+Open, release 3.0:
+- tool: `[frozen]` of `rxbuf_lane_short` cannot keep every item against the
+  2.1 lane with nothing excepted, as planned, because sign-off refuses a
+  start equal to the final layout ("frozen.start is the final layout
+  itself"). The configuration keeps release 2.1's comparison with the 2.0
+  lane (every item, `spare_*` excepted), and `make check-lane-short` stands
+  in: the lane's 3.0 run and its 2.1 run judged the same DEF, GDS and
+  synthesis by the digests their reports record (with a probe).
+
+Known weaknesses of release 3.0:
+- the lanes' three clock pins are brought together for shift with two
+  fixed `fe_clk` root stages and a 25 ps bias on `ring_clk`, both measured on
+  the routed layouts, because the placement estimate misses about 25 ps of
+  `core_clk`'s arrival at the lane pins at FF. A top laid out again must be
+  checked again by flat timing of shift, whose margin is 4.3 ps at FF; the
+  top's own hold at FF is +1.8 ps in sign-off;
+- flat timing in shift is new at release 3.0 and was not run for releases
+  1.0 to 2.2, whose `ring_clk` trees were not matched to the lanes' `core_clk`
+  pins, so their lanes' synchronizers may miss hold in shift by the same
+  cause (not measured);
+- the spare cover's group count moved between layouts (30, 27 and 32 groups
+  for reaches of 22.5 and 21 um), so a top laid out again may need the cover
+  reach changed to stay within 28 to 36 groups; the avoided enables keep
+  spare flops off their leaves only where another leaf is in reach;
+- the model of release 2.2 still accepts either value of `grants_held` in
+  three cases that the bench cannot see exactly: a symbol lost after the
+  grant was taken, within the calendar's start margin; lost symbols after a
+  played one where the stream went straight on or a capture write held
+  reads back; and a read within 5 edges of the present. A grant taken after
+  a lane's capture failed but before the calendar learns of it is kept
+  longer than the model predicts, and no test makes that case;
+- the 2.2 record counted nineteen hand-made mutants of the bit's terms; its
+  list holds eighteen, which are the faults now planted;
+- CI holds the 3.0 top only on its synthesized netlist, so paths into and
+  out of the lanes are not timed there; the 3.0 floorplan check runs in
+  `make signoff` alone.
 
 Known weaknesses of the checks and the specification:
 - the spare stage's router took up the wires of 28 lane and 21 top signal
@@ -434,6 +603,19 @@ Known weaknesses of the checks and the specification:
 Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
 the repository where they were made; the repository that is handed on
 carries branch `main` only.
+
+Release 3.0 is commit b720b39, the records over commit 888c4f0 of the
+clean run. On a checkout of b720b39 with the clean run's build folder,
+`signoff run signoff/rxbuf_lane_short.toml --release` gave `SIGNOFF PASS`
+(29 passed, lane-short-release-1), and `make handoff` gathered the 3.0
+views, 22 files, with a manifest naming b720b39 and a clean work tree.
+`signoff run signoff/rxbuf_short.toml --release` failed (top-short-release-1)
+on levels ("no run of its own has judged this GDS") and record (power
+99.6 mW against 112.3 mW), because `make handoff` in that fresh checkout
+merged the lane's GDS again, and the GDS carries its write time, so the
+lane's own run no longer matched it. The lane's run and the top's release
+run were started again on that GDS; their result is not recorded here, so
+the top's release bar stays open.
 
 Release 2.2 is commit fcbb189. It changes only documents, run records and
 the recorded sign-off figures against commit 2ddb087, whose clean checkout
