@@ -613,9 +613,12 @@ views, 22 files, with a manifest naming b720b39 and a clean work tree.
 on levels ("no run of its own has judged this GDS") and record (power
 99.6 mW against 112.3 mW), because `make handoff` in that fresh checkout
 merged the lane's GDS again, and the GDS carries its write time, so the
-lane's own run no longer matched it. The lane's run and the top's release
-run were started again on that GDS; their result is not recorded here, so
-the top's release bar stays open.
+lane's own run no longer matched it. The lane's run was made again on that
+GDS (PASS, 29 passed), and the top's release run again
+(top-short-release-2): levels and record then passed, 31 items in all, but
+the faults check failed inside sign-off itself ("run signoff itself failed
+(FileNotFoundError ...)" in its faults traceback), which was not
+investigated. The top's release bar stays open.
 
 Release 2.2 is commit fcbb189. It changes only documents, run records and
 the recorded sign-off figures against commit 2ddb087, whose clean checkout
