@@ -171,7 +171,10 @@ $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BU
 # mux on scan_clk and opens every gate. The block's own shift constraints
 # (rxbuf_flat_shift.sdc of the release) are read where they exist, else the
 # top's shift constraints, which leave the lanes' crossings timed.
-ifeq ($(RELEASE),3.0)
+# REPORT_SHIFT=1 adds the same runs to an earlier release's flat timing
+# (make shift-probe), which release 1.0 to 2.2's own checks leave out.
+REPORT_SHIFT ?= $(filter 3.0,$(RELEASE))
+ifneq ($(REPORT_SHIFT),)
 REPORT_SHIFT_SDC ?= $(firstword $(wildcard $(RELEASE_CONSTRAINTS)/rxbuf_flat_shift.sdc) $(call release_sdc,rxbuf,shift))
 report_shift_files := $(foreach corner,$(REPORT_CORNERS),\
     $(addprefix $(REPORT_BUILD)/flat_shift/$(corner)/,summary.txt timing.rpt))
