@@ -572,6 +572,25 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures \
 	  check-lane-short check-lane-short-probe || status=1; \
 	exit $$status
+# A measurement outside make signoff: flat timing in shift mode of releases
+# 1.0 to 2.2, whose own checks time them flat in the functional mode only.
+# Each release's flat timing runs again in a folder of its own with the shift
+# runs added, after the release spef rules; the summary lists each release's
+# report and the status of its run. A release that misses fails the target,
+# and the others still run.
+SHIFT_PROBE_RELEASES := 1.0 1.1 2.0 2.1 2.2
+SHIFT_PROBE := $(BUILD)/shift_probe
+.PHONY: shift-probe
+shift-probe:
+	@mkdir -p $(SHIFT_PROBE); status=0; : > $(SHIFT_PROBE)/summary.txt; \
+	for release in $(SHIFT_PROBE_RELEASES); do \
+	  if [ $$release != 1.0 ]; then $(MAKE) RELEASE=$$release release-spef || { status=1; \
+	    echo "$$release release-spef failed" >> $(SHIFT_PROBE)/summary.txt; continue; }; fi; \
+	  if $(MAKE) RELEASE=$$release REPORT_SHIFT=1 REPORT_BUILD=$(SHIFT_PROBE)/$$release flat-timing; \
+	  then result=pass; else result=fail; status=1; fi; \
+	  echo "$$release $$result $(SHIFT_PROBE)/$$release/flat_timing.rpt" >> $(SHIFT_PROBE)/summary.txt; \
+	done; cat $(SHIFT_PROBE)/summary.txt; exit $$status
+
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff-%: layout-%
