@@ -218,6 +218,76 @@ FF. The lane pins after matching, at SS by the estimate:
      - 300.1
      - 307.9
 
+Earlier releases in shift (run shift-probe-1)
+---------------------------------------------
+
+Releases 1.0 to 2.2 were timed flat in the functional mode only, and their
+``ring_clk`` trees were not matched to the lanes' ``core_clk`` pins. ``make
+shift-probe`` (commit 354f286, on the layouts of the working build, whose
+DEFs and netlists equal the a13b86b rebuild) runs each release's flat timing
+again with the shift runs added, in ``build/shift_probe/RELEASE``. Every
+earlier release misses hold in shift at both corners; functional flat timing
+came out as each release recorded it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layouts
+     - hold, SS shift (ps)
+     - hold, FF shift (ps)
+     - TNS, FF shift (ps)
+     - hold, FF functional (ps)
+   * - 1.0
+     - ``rxbuf``, ``rxbuf_lane``
+     - -21.4
+     - -63.7
+     - -1,472.2
+     - +7.1
+   * - 1.1
+     - ``rxbuf_eco``, ``rxbuf_lane_eco``
+     - -12.9
+     - -59.0
+     - -1,360.3
+     - +7.1
+   * - 2.0
+     - ``rxbuf_1200mhz``, ``rxbuf_lane_eco``
+     - -11.5
+     - -60.2
+     - -1,324.1
+     - +9.4
+   * - 2.1
+     - ``rxbuf_spare``, ``rxbuf_lane_spare``
+     - -11.6
+     - -60.1
+     - -1,323.4
+     - +9.0
+   * - 2.2
+     - ``rxbuf_metal``, ``rxbuf_lane_spare``
+     - -10.9
+     - -60.6
+     - -1,323.6
+     - +9.0
+   * - 3.0 (signoff-clean-6)
+     - ``rxbuf_short``, ``rxbuf_lane_spare``
+     - +29.1
+     - +4.3
+     - 0
+     - +9.2
+
+In every earlier release the worst endpoints listed at FF (ten a path
+group) are the lanes' ring-node synchronizers: the first stages of the
+crossing reset, read request and write request synchronizers, and the
+removal checks of the crossing reset synchronizer, in all four lanes. This
+is the cause found on short-layout-2: ``ring_clk`` reaches the lane pins
+well before ``core_clk`` once both carry ``scan_clk``. The endpoints are
+flip-flops outside the scan chains, so by reasoning (not by simulation) the
+shifted data do not pass through them; the requirement of hold at FF in both
+modes is nonetheless not met in shift by releases 1.0 to 2.2, whose layouts
+stay as released. The top's sign-off in shift does not see these paths,
+because the lane's views relate each check to the one clock pin that clocks
+it.
+
 Release 3.0 against release 2.2
 -------------------------------
 

@@ -482,10 +482,16 @@ Known weaknesses of release 3.0:
   `core_clk`'s arrival at the lane pins at FF. A top laid out again must be
   checked again by flat timing of shift, whose margin is 4.3 ps at FF; the
   top's own hold at FF is +1.8 ps in sign-off;
-- flat timing in shift is new at release 3.0 and was not run for releases
-  1.0 to 2.2, whose `ring_clk` trees were not matched to the lanes' `core_clk`
-  pins, so their lanes' synchronizers may miss hold in shift by the same
-  cause (not measured);
+- releases 1.0 to 2.2 miss hold in shift. Flat timing in shift, new at
+  release 3.0, was run on their layouts afterwards (`make shift-probe`, run
+  shift-probe-1 at commit 354f286): hold at FF in shift is -63.7 ps (1.0),
+  -59.0 (1.1), -60.2 (2.0), -60.1 (2.1) and -60.6 (2.2), and -10.9 to -21.4 ps
+  at SS, at the lanes' ring-node synchronizers, whose `ring_clk` pins those
+  tops did not match to the lanes' `core_clk` pins. The endpoints lie outside
+  the scan chains, so by reasoning the shifted data do not pass through them,
+  but the requirement of hold at FF in both modes is not met there; the
+  layouts stay as released, and their sign-off in shift cannot see these
+  paths (see the record of release 3.0, "Earlier releases in shift");
 - the spare cover's group count moved between layouts (30, 27 and 32 groups
   for reaches of 22.5 and 21 um), so a top laid out again may need the cover
   reach changed to stay within 28 to 36 groups; the avoided enables keep
