@@ -1132,6 +1132,28 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - lane-short-frozen-2
+     - 1969e59 with a copy of the configuration
+     - rxbuf_lane_short
+     - sign-off 1.6d --only frozen with the 2.1 lane itself as start and nothing excepted: refused again ("frozen.start is the final layout itself"); the configuration keeps the comparison with the 2.0 lane
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - shift-probe-1
+     - 354f286
+     - rxbuf 1.0 to 2.2
+     - make shift-probe: flat timing in shift of the five earlier releases; all miss hold, -59.0 to -63.7 ps at FF and -10.9 to -21.4 ps at SS, at the lanes' ring-node synchronizers
+     - 
+     - 
+     - -63.7 (1.0, FF shift)
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -470,7 +470,8 @@ Open, release 3.0:
 - tool: `[frozen]` of `rxbuf_lane_short` cannot keep every item against the
   2.1 lane with nothing excepted, as planned, because sign-off refuses a
   start equal to the final layout ("frozen.start is the final layout
-  itself"). The configuration keeps release 2.1's comparison with the 2.0
+  itself"; tried again with sign-off 1.6d, run lane-short-frozen-2, with the
+  same answer). The configuration keeps release 2.1's comparison with the 2.0
   lane (every item, `spare_*` excepted), and `make check-lane-short` stands
   in: the lane's 3.0 run and its 2.1 run judged the same DEF, GDS and
   synthesis by the digests their reports record (with a probe).
