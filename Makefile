@@ -605,7 +605,9 @@ signoff-rxbuf_spare: signoff-rxbuf_lane_spare
 signoff-rxbuf_metal: signoff-rxbuf_lane_spare r22-source
 signoff-rxbuf_lane_short: eco-source
 # The 3.0 top keeps the 2.2 top's ports, so its frozen check reads that layout.
-signoff-rxbuf_short: signoff-rxbuf_lane_short r22-source layout-rxbuf_metal
+# Its sign-off waits for the 2.2 top's: both plant their faults with a bench
+# build each, and the two together overran the machine's 47 GB.
+signoff-rxbuf_short: signoff-rxbuf_lane_short r22-source layout-rxbuf_metal signoff-rxbuf_metal
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
