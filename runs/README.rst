@@ -1154,6 +1154,105 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - signoff-clean-6
+     - b6ecc69, clean checkout; resumed at 888c4f0
+     - all eleven
+     - make -j2 signoff --record: after 58 min, with CI beside it, the out-of-memory killer stopped rxbuf_short's sign-off (seven configurations had passed); a second pass met the missing 2.2 top in rxbuf_short's frozen check (fixed in 888c4f0); the rest ran at 888c4f0 in the same build folder: every configuration PASS, every own check of six releases passed (76 min more). Not one uninterrupted run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - lane-short-signoff-2
+     - 888c4f0, build of signoff-clean-6
+     - rxbuf_lane_short
+     - full sign-off of the 2.1 lane against the stack's budgets, PASS (28 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 3.0`_
+   * - top-short-signoff-1
+     - 888c4f0, build of signoff-clean-6
+     - rxbuf_short
+     - full sign-off of short-layout-10 with its spare stage, PASS (31 passed); 18 of 18 faults caught
+     - +46.4
+     - 0
+     - +1.8 (shift +6.8)
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 3.0`_
+   * - ci-3.0-1b
+     - b6ecc69, fresh clone
+     - CI
+     - .ci/run with an empty HOME, passed in 1,259 s beside signoff-clean-6 (load about 30 on 15 cores)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - lane-short-release-1
+     - b720b39, checkout with the build of signoff-clean-6
+     - rxbuf_lane_short
+     - release sign-off, PASS (29 passed); made again on the lane GDS that make handoff merged anew, PASS (29 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - top-short-release-1
+     - b720b39, checkout with the build of signoff-clean-6
+     - rxbuf_short
+     - release sign-off, FAIL on levels and record: make handoff in that checkout had merged the lane's GDS again, and the GDS carries its write time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - top-short-release-2
+     - b720b39, same build
+     - rxbuf_short
+     - release sign-off again: levels and record passed (31 items), faults failed inside sign-off (FileNotFoundError); the fault copies' logs show the disk full (No space left on device), so the fault benches wrote no report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - ci-3.0-2
+     - 1969e59, as landed
+     - CI
+     - the CI service's run of .ci/run on the landed commit: passed in 652 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - signoff-clean-7
+     - 1969e59, clean checkout
+     - all eleven
+     - make -j2 signoff --record: nine configurations passed; then the 2.2 and 3.0 tops' sign-offs ran side by side, their fault benches' compilers overran the 47 GB, and the out-of-memory killer stopped both (make exit 2 after 80.4 min). Commit bbf4c7c makes the 3.0 top's sign-off wait for the 2.2 top's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
