@@ -445,8 +445,9 @@ configurations: `.ci/run` on a fresh clone with an empty HOME took 8 minutes
 seconds at 2ddb087, beside the clean `make signoff`); at release 3.0, with the
 early sign-off of the 3.0 top added, `.ci/run` on a fresh clone of b6ecc69
 with an empty HOME passed in 21 minutes beside the clean run (load about 30
-on 15 cores), over the 20-minute aim; its time on a quiet machine was not
-measured. Releases
+on 15 cores), over the 20-minute aim, and the CI service's own run of
+`.ci/run` on the landed commit 1969e59 passed in 652 seconds (run
+ci-3.0-2). Releases
 2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
 top's bench on the 2.2 source, which CI runs with three more seeds.
 
@@ -760,8 +761,11 @@ as signed off.
 | `make layout-rxbuf_lane_1200mhz`, `make layout-rxbuf_1200mhz` | release 2.0: the 1.1 lane's views of the grade's constraints; the timing ECO on the routed 1.1 top, to GDS |
 | `make layout-rxbuf_lane_spare`, `make layout-rxbuf_spare` | release 2.1: the spare stage on each level's routed 2.0 database, the spare lane's views, to GDS |
 | `make release-views`, `make RELEASE=2.0 release-views`, `make RELEASE=2.1 release-views` | the extracted SPEF, LEF and Liberty at SS, TT and FF of both levels of release 1.1, 2.0 or 2.1 |
-| `make handoff` | release 2.1: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_2.1/` (`make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
-| `make signoff` | the full sign-off of all eight configurations, then the own checks of the four releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | release 3.0: GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_3.0/` (`make handoff-2.2`, `make handoff-2.1`, `make handoff-2.0`, `make handoff-1.1` and `make handoff-1.0` for the earlier releases) |
+| `make signoff` | the full sign-off of all eleven configurations, then the own checks of the six releases (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make layout-rxbuf_short`, `make synth-short`, `make short-paths`, `make short-pictures` | release 3.0: the stacked top from synthesis to GDS with its spare stage; its path classes at placement and global route; the pictures with the bands |
+| `make check-floorplan-rxbuf_short`, `make check-floorplan-probe-rxbuf_short`, `make check-lane-short` | the 3.0 floorplan check and its planted faults; the check that the 3.0 lane is the 2.1 layout |
+| `make shift-probe` | a measurement outside `make signoff`: flat timing in shift of releases 1.0 to 2.2, which fails while they miss hold in shift |
 | `make spare-check`, `make spare-check-probe`, `make spare-pictures`, `make spare-table` | the spare groups of release 2.1 checked against their targets, the check on planted faults, the pictures and the table in `doc/spare_groups.rst` |
 | `make reports`, also with `RELEASE=1.1`, `RELEASE=2.0` or `RELEASE=2.1` | flat timing, the per-region clock table and the layout shares of one release |
 | `make RELEASE=2.0 port-split` (or 2.1), `make RELEASE=2.0 late-paths` | the split of the crossing paths between top and lanes, checked against flat timing; the top's late endpoints by path class |
