@@ -1253,6 +1253,50 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - signoff-clean-8
+     - bbf4c7c, clean checkout
+     - all eleven
+     - make -j2 signoff --record, uninterrupted: every configuration PASS (the nine of 2.2 with their earlier figures), every own check of the six releases passed; DEFs and netlists of 1.0 to 2.2 equal the a13b86b rebuild (23 files), the 3.0 top's DEFs and netlist equal those of signoff-clean-6; runs/signoff.csv unchanged (102.5 min, 6,152 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
+   * - lane-short-signoff-3
+     - bbf4c7c, in signoff-clean-8
+     - rxbuf_lane_short
+     - full sign-off, PASS (28 passed)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 0 router, DRC and LVS passed
+     - 1,660.8 cells
+     - `Release 3.0`_
+   * - top-short-signoff-2
+     - bbf4c7c, in signoff-clean-8
+     - rxbuf_short
+     - full sign-off, PASS (31 passed); 18 of 18 faults caught
+     - +46.4
+     - 0
+     - +1.8 (shift +6.8)
+     - 
+     - 0 router, DRC and LVS passed
+     - 
+     - `Release 3.0`_
+   * - lane-short-release-2
+     - bbf4c7c, build of signoff-clean-8
+     - rxbuf_lane_short
+     - release sign-off before make handoff, PASS (29 passed, 185 s)
+     - +10.0
+     - 0
+     - +4.8
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

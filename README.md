@@ -12,19 +12,18 @@ core cycle on all four antennas.
 
 ![Release 3.0, placed: the strip's two halves stacked in 383.94 x 267.84 um, standard cells coloured by the part of the design, with the band edges](runs/rxbuf_short_bands.png)
 
-Release 3.0 passes sign-off in all eleven configurations, with one release
-bar open (see "Releases"). A clean checkout of commit b6ecc69 with an empty
-build folder ran `make -j2 signoff SIGNOFF_ARGS=--record` (run
-signoff-clean-6). After 58 minutes, with CI running beside it, the kernel's
-out-of-memory killer stopped the sign-off of `rxbuf_short`; seven
-configurations had passed. A second run in the same build folder then met
-the missing 2.2 top in `rxbuf_short`'s frozen check, whose dependency was
-fixed in commit 888c4f0. That commit's remaining sign-offs (one top at a
-time) and every own check of the six releases then ran in the same build
-folder, which rebuilt no finished stage: `SIGNOFF PASS` for all eleven
-configurations, the nine of release 2.2 with their earlier figures and
-`rxbuf_lane_short` and `rxbuf_short`, and every own check passed. This is
-therefore not one uninterrupted `make signoff`.
+Release 3.0 passes sign-off in all eleven configurations in one
+uninterrupted `make -j2 signoff SIGNOFF_ARGS=--record` on a clean checkout
+of commit bbf4c7c with an empty build folder (run signoff-clean-8): `SIGNOFF
+PASS` for the nine configurations of release 2.2, with their earlier
+figures, and for `rxbuf_lane_short` (28 passed) and `rxbuf_short` (31
+passed), and every own check of the six releases passed. Its DEFs and
+netlists of releases 1.0 to 2.2 equal those of the a13b86b rebuild (23
+files), and the 3.0 top's DEFs and netlist equal those of the earlier 3.0
+runs, so every 3.0 figure below stands as first measured. Two earlier clean
+runs were stopped by the out-of-memory killer (signoff-clean-6 with CI
+beside it, signoff-clean-7 with the two fault-planting tops side by side);
+commit bbf4c7c makes the 3.0 top's sign-off wait for the 2.2 top's.
 Release 3.0 is the derivative for a slot of at most 400 um from west to
 east: the function of release 2.2 at 833.3 ps, with the 2.1 lane placed four
 times unchanged, in a top laid out afresh from synthesis to GDS in a
@@ -34,45 +33,46 @@ lanes 2 and 3 above them.
 
 ## Targets and measured results (release 3.0, the stacked derivative)
 
-Sign-off figures come from the runs top-short-signoff-1 and, for the lane,
-lane-short-signoff-2 of that clean checkout, and the project's own figures
-from the checks that the same `make signoff` ran (`RELEASE=3.0`, layout
-short-layout-10 with its spare stage). Figures in brackets are those of
-release 2.2. The runs are described in the run table and in the record
-*Release 3.0: the stacked top for a 400 um slot* (both in `runs/`). The
-limits are the grade's locked ones, at 833.3 ps.
+Sign-off figures come from the runs top-short-signoff-2 and, for the lane,
+lane-short-signoff-3 of the clean run signoff-clean-8 (commit bbf4c7c), and
+the project's own figures from the checks that the same `make signoff` ran
+(`RELEASE=3.0`, layout short-layout-10 with its spare stage). Figures in
+brackets are those of release 2.2. The runs are described in the run table
+and in the record *Release 3.0: the stacked top for a 400 um slot* (both in
+`runs/`), and excerpts of the reports are in
+`runs/excerpts/short_signoff.txt`. The limits are the grade's locked ones,
+at 833.3 ps.
 
 | target | limit | measured, release 3.0 (release 2.2 in brackets) | run |
 |---|---|---|---|
-| function of release 2.2 | bench and model agree | 12 bench runs and 5 extra runs pass on the 2.2 source; 18 of 18 mutants of `grants_held` caught as planted faults | top-short-signoff-1 |
-| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7% (same) | top-short-signoff-1 |
-| equivalence with the synthesis and with the RTL | equal | both 6 of 6 items | top-short-signoff-1 |
-| ports | those of release 2.2 | frozen ports against the 2.2 top: 0 changes | top-short-signoff-1 |
+| function of release 2.2 | bench and model agree | 12 bench runs and 5 extra runs pass on the 2.2 source; 18 of 18 mutants of `grants_held` caught as planted faults | top-short-signoff-2 |
+| mutants caught, coverage | 85% / 70%, 90% | 96.7% / 90.0%; lines 99.5%, branches 98.7% (same) | top-short-signoff-2 |
+| equivalence with the synthesis and with the RTL | equal | both 6 of 6 items | top-short-signoff-2 |
+| ports | those of release 2.2 | frozen ports against the 2.2 top: 0 changes | top-short-signoff-2 |
 | outline | at most 400 um long, 102,950 um2 | 383.94 x 267.84 um, 102,834.5 um2 (740.0 x 139.05 um, 102,897 um2) | 3.0 floorplan check |
 | plain channels | 12 um | 8.43 and 8.53 um, blocked, in both rows | 3.0 floorplan check |
 | edges and pin order | as specified, by RE slice | every pin on its side; 1,721 north and south ports within 1.0 um of their lane pins, the lower lane's west at all 852 shared x | 3.0 floorplan check |
-| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +46.4 ps (+47.0); flat +38.7 ps (+31.7) | lane-short-signoff-2, top-short-signoff-1, flat timing |
-| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps (same), top +1.8 ps (+4.9); flat +9.2 ps functional (+9.0), +4.3 ps in shift (not timed flat before) | lane-short-signoff-2, top-short-signoff-1, flat timing |
+| core_clk setup at SS, 5% OCV | 833.3 ps, 25.0 ps uncertainty | lane +10.0 ps (same), top +46.4 ps (+47.0); flat +38.7 ps (+31.7) | lane-short-signoff-3, top-short-signoff-2, flat timing |
+| hold at FF, both modes | 8 ps uncertainty | lane +4.8 ps (same), top +1.8 ps (+4.9); flat +9.2 ps functional (+9.0), +4.3 ps in shift (not timed flat before) | lane-short-signoff-3, top-short-signoff-2, flat timing |
 | crossing split | each share closes | every group: top margin 24.4 ps on the read port, 144.5 ps on the calendar commands (20.7), 1,262.2 ps on the FFT inputs | `make port-split RELEASE=3.0` |
 | regional gate enables | positive | setup 129.4 ps at least, B2 (56.9, L3); hold 156.5 ps at least at FF (155.9) | region table of release 3.0 |
 | clock insertion | 595 ps | 406.5 ps at SS, 257.4 ps at FF (525.8, 353.0) | region table of release 3.0 |
 | clock skew | 100 ps | 48.9 ps over every core_clk and fe_clk flop and SRAM pin at SS | region table of release 3.0 |
 | gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16 SRAMs | layout shares of release 3.0 |
-| port registers around their mean | 41.7 ps | top 9.9 ps (17.1), lane 4.4 ps (same) at SS | top-short-signoff-1, lane-short-signoff-2 |
-| grant latency, drain | 8 cycles, 280 cycles | 6 cycles at most, 275 cycles (same) | top-short-signoff-1 |
-| wire at the top, power | none | 729,054 um (618,793); 112.3 mW at SS (112.1) | top-short-signoff-1 |
+| port registers around their mean | 41.7 ps | top 9.9 ps (17.1), lane 4.4 ps (same) at SS | top-short-signoff-2, lane-short-signoff-3 |
+| grant latency, drain | 8 cycles, 280 cycles | 6 cycles at most, 275 cycles (same) | top-short-signoff-2 |
+| wire at the top, power | none | 729,054 um (618,793); 112.3 mW at SS (112.1) | top-short-signoff-2 |
 | utilization, SLVT share | top 53% at most with spares, 51% to 53%; 28% | top 52.01% (51.99%), lane 58.85%; SLVT top 9.3% (4.9%), block 3.3% (1.8%) | layout shares of release 3.0 |
 | spare groups | one within 30 um of every top register | 32 groups, every register within 21.3 um | `make spare-check RELEASE=3.0` |
-| static IR drop | 1% lane, 2% top | lane 0.47% (same), top 0.90% (1.23%) | lane-short-signoff-2, top-short-signoff-1 |
-| layers | top M1 to M7, M8 and M9 power; lane M1 to M5 | 0 nets above M7, supply on M1, M2, M5, M8 and M9 | top-short-signoff-1 |
-| DRC, LVS, antennas | none beyond a stock block | clean, 0 shorts and 0 of 29,806 nets open; the kit has no antenna rules | top-short-signoff-1 |
+| static IR drop | 1% lane, 2% top | lane 0.47% (same), top 0.90% (1.23%) | lane-short-signoff-3, top-short-signoff-2 |
+| layers | top M1 to M7, M8 and M9 power; lane M1 to M5 | 0 nets above M7, supply on M1, M2, M5, M8 and M9 | top-short-signoff-2 |
+| DRC, LVS, antennas | none beyond a stock block | clean, 0 shorts and 0 of 29,806 nets open; the kit has no antenna rules | top-short-signoff-2 |
 | scan chains, reset, lane gate | as specified | 10 of 10 chains; 10 of 10 outputs known after reset; every gate edge | `make check-scan check-reset check-gate RELEASE=3.0` |
 | hand-off views and constraints | agree with flat timing, stand alone | every port within 5 ps at SS, TT and FF; constraints equal within 0.1 ps | `make check-views check-handoff-sdc RELEASE=3.0` |
 
-The clean run took 58 minutes until it was stopped and 76 minutes more to
-finish, on this machine's 15 cores, for eleven configurations and the own
-checks of six releases (83 minutes for nine configurations and five
-releases at release 2.2).
+`make -j2 signoff` took 102.5 minutes (6,152 s) on this machine's 15 cores
+for eleven configurations and the own checks of six releases (83 minutes
+for nine configurations and five releases at release 2.2).
 
 ## Release 3.0 and what changed since 2.2
 
