@@ -1297,6 +1297,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - top-short-release-3
+     - bbf4c7c, build of signoff-clean-8
+     - rxbuf_short
+     - release sign-off before make handoff, PASS (32 passed: levels, faults 18 of 18, frozen, record among them; 1,167 s); make handoff then gathered 22 files with a manifest naming bbf4c7c, every GDS unchanged
+     - +46.4
+     - 0
+     - +1.8
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -510,6 +510,12 @@ Known weaknesses of release 3.0:
 - CI holds the 3.0 top only on its synthesized netlist, so paths into and
   out of the lanes are not timed there; the 3.0 floorplan check runs in
   `make signoff` alone.
+- `make signoff` writes `doc/region_table.rst` (release 1.0's table) again
+  and, unless `REPORT_SOURCE` names the run, without its sentence naming the
+  run and commit of the layouts, so a clean checkout's work tree changes in
+  that one line (seen in signoff-clean-8, whose table's figures equal the
+  committed ones); the release runs and `make handoff` ran after the line
+  was restored.
 
 Known weaknesses of the checks and the specification:
 - the spare stage's router took up the wires of 28 lane and 21 top signal
@@ -612,21 +618,22 @@ Each release is named by its commit. The tags `v1.0` and `v1.1` are local to
 the repository where they were made; the repository that is handed on
 carries branch `main` only.
 
-Release 3.0 is commit b720b39, the records over commit 888c4f0 of the
-clean run. On a checkout of b720b39 with the clean run's build folder,
-`signoff run signoff/rxbuf_lane_short.toml --release` gave `SIGNOFF PASS`
-(29 passed, lane-short-release-1), and `make handoff` gathered the 3.0
-views, 22 files, with a manifest naming b720b39 and a clean work tree.
-`signoff run signoff/rxbuf_short.toml --release` failed (top-short-release-1)
-on levels ("no run of its own has judged this GDS") and record (power
-99.6 mW against 112.3 mW), because `make handoff` in that fresh checkout
-merged the lane's GDS again, and the GDS carries its write time, so the
-lane's own run no longer matched it. The lane's run was made again on that
-GDS (PASS, 29 passed), and the top's release run again
-(top-short-release-2): levels and record then passed, 31 items in all, but
-the faults check failed inside sign-off itself ("run signoff itself failed
-(FileNotFoundError ...)" in its faults traceback), which was not
-investigated. The top's release bar stays open.
+Release 3.0 is commit bbf4c7c, whose clean checkout gave every figure
+above (run signoff-clean-8); the commits after it change only documents and
+run records. On that checkout with the clean run's build folder, and before
+`make handoff`, `signoff run signoff/rxbuf_lane_short.toml --release` gave
+`SIGNOFF PASS` (29 passed, lane-short-release-2) and `signoff run
+signoff/rxbuf_short.toml --release` gave `SIGNOFF PASS` (32 passed, levels,
+faults with 18 of 18 caught, frozen and record among them,
+top-short-release-3). `make handoff` then gathered the 3.0 views, 22 files,
+with a manifest naming bbf4c7c and a clean work tree, and left every GDS as
+signed off. The verdict lines are in `runs/excerpts/release_3_0.txt`. The
+earlier release runs on b720b39 failed for the top: once on levels and
+record, because `make handoff` in that fresh checkout had merged the lane's
+GDS again (the GDS carries its write time), and once in faults, because the
+disk filled while the fault benches were copied (the copies' logs read "No
+space left on device"). No release bar is open; the pending row
+(`sram_power`) is an own item that sign-off does not judge.
 
 Release 2.2 is commit fcbb189. It changes only documents, run records and
 the recorded sign-off figures against commit 2ddb087, whose clean checkout
