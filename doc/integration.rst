@@ -819,5 +819,7 @@ and its mask comparison (run mask-compare-1), both rebuilt in the clean run
 signoff-clean-5 (commit 2ddb087).
 The figures of section "Release 3.0" come from the layout of run
 short-layout-10 and its spare stage, rebuilt in the clean run
-signoff-clean-6 (commit b6ecc69): the outline and pins from its LEF, the
+signoff-clean-6 (commit b6ecc69) and again, byte for byte, in the
+uninterrupted clean run signoff-clean-8 (commit bbf4c7c): the outline and
+pins from its LEF, the
 insertion from the region table of release 3.0.

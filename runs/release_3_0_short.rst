@@ -292,7 +292,9 @@ Release 3.0 against release 2.2
 -------------------------------
 
 Release 3.0 from short-layout-10 as rebuilt in the clean run (sign-off
-top-short-signoff-1, own checks of ``RELEASE=3.0``), release 2.2 from the
+top-short-signoff-1, own checks of ``RELEASE=3.0``; the same DEFs, netlist
+and figures again in the uninterrupted clean run signoff-clean-8, sign-off
+top-short-signoff-2), release 2.2 from the
 clean run signoff-clean-5:
 
 .. list-table::
