@@ -1308,6 +1308,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - ci-3.0-3
+     - 97bdf1b, fresh clone
+     - CI
+     - .ci/run with an empty HOME and an empty build folder on a quiet machine, passed in 716 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 3.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst

@@ -447,7 +447,9 @@ early sign-off of the 3.0 top added, `.ci/run` on a fresh clone of b6ecc69
 with an empty HOME passed in 21 minutes beside the clean run (load about 30
 on 15 cores), over the 20-minute aim, and the CI service's own run of
 `.ci/run` on the landed commit 1969e59 passed in 652 seconds (run
-ci-3.0-2). Releases
+ci-3.0-2). On a quiet machine, `.ci/run` on a fresh clone of 97bdf1b with
+an empty HOME and an empty build folder passed in 716 seconds (11 minutes
+56 seconds, run ci-3.0-3), within the 20-minute aim. Releases
 2.0 and 2.1 add no bench of their own; release 2.2 adds its two tests to the
 top's bench on the 2.2 source, which CI runs with three more seeds.
 
