@@ -118,6 +118,28 @@ $(R22_SOURCE)/applied.txt: $(BUILD)/r22/source.stamp
 .PHONY: r22-source
 r22-source: $(R22_SOURCE)/applied.txt
 
+# Release 4.0 source
+# A copy of the release 2.2 source with the patches in eco/4.0 applied in name
+# order. Only release 4.0 reads it, so the 2.2 source and every release built
+# from it stay as they were.
+R40_SOURCE := $(BUILD)/r40/source
+R40_PATCHES := $(sort $(wildcard eco/4.0/*.patch))
+
+$(BUILD)/r40/source.stamp: $(R40_PATCHES) $(R22_SOURCE)/applied.txt FORCE
+	$(call content_stamp,release 4.0 source)
+
+$(R40_SOURCE)/applied.txt: $(BUILD)/r40/source.stamp
+	@rm -rf $(R40_SOURCE) && mkdir -p $(R40_SOURCE)
+	@cp -r $(addprefix $(R22_SOURCE)/,rtl tb sim model) $(R40_SOURCE)/
+	@for patch in $(R40_PATCHES); do \
+	  echo "release 4.0 source: applying $$patch"; \
+	  patch -d $(R40_SOURCE) -p1 --forward --no-backup-if-mismatch --batch < $$patch || exit 1; \
+	done
+	@{ cat $(R22_SOURCE)/applied.txt; printf "%s\n" $(R40_PATCHES); } > $@.part && mv $@.part $@
+
+.PHONY: r40-source
+r40-source: $(R40_SOURCE)/applied.txt
+
 include tools/eco.mk
 
 include tools/grade.mk

@@ -1289,3 +1289,33 @@ uncertainty. The other budgets are those of release 2.0.
      - 310
      - 498.3
      - 420
+
+Release 4.0
+-----------
+
+Release 4.0 is the function of release 2.2 at 833.3 ps, in the strip at the
+outline, pins and pin order of release 2.2, with clock gates below the
+regional gates. Every port, register, outcome and cycle count of this page
+holds as in release 2.2, the lane's port budgets are those of release 2.0,
+and the lane is 15.66 um high in place of 16.74 um, with its pins at the same
+x and its north edge where it was.
+
+The gates change what the macros see, not what the ports show:
+
+* A macro is clocked only at an access. In functional mode (``test_mode``
+  low) and with ``core_rst_n`` high, the number of rising edges at each
+  macro's clock pin equals the number of its accesses, an access being an
+  edge at which ``ce_in`` is high. A core reset asserted in the cycle after
+  an access was granted may give the macro one edge with ``ce_in`` low. In
+  shift and capture every local gate is open.
+* A core reset clears the registers it cleared in release 2.2, whatever the
+  gates' enables. After a core reset, ``demod_last``, ``demod_slot``,
+  ``demod_symbol`` and ``demod_prb`` are 0 even when the reset comes after
+  the last PRB of a symbol was played with ``demod_last`` at 1, and the
+  lane's write tag (``wr_announce_bank``, ``wr_announce_row``, ``wr_bank``
+  and ``wr_row``) is 0 from the reset on even when it comes after a PRB was
+  written.
+* ``demod_data`` and the FIFO entries take no reset, as before.
+
+The gated groups, their enables and their load rates are given in the
+specification, "Release 4.0: power recovery at the grade".

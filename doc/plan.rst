@@ -887,6 +887,326 @@ the read port of lanes 0 and 1.
 Spare groups go in by the spare stage on the routed 3.0 top, sited by query
 from the placed registers, as in release 2.1.
 
+Release 4.0: power recovery at the grade
+----------------------------------------
+
+Release 4.0 is the function of release 2.2 at the grade's clock (core_clk
+833.3 ps), in the strip at the outline, pins and pin order of release 2.2,
+with clock gates added below the regional gates at the SRAMs and at the
+register groups that hold still. It drops into the place of release 2.2 and
+draws less. The source is the 2.2 source with the patches in ``eco/4.0``
+applied to a copy (``make r40-source``). Both levels are synthesized, laid
+out, given spare groups and signed off afresh, by the configurations
+``signoff/rxbuf_lane_power.toml`` and ``signoff/rxbuf_power.toml``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The workload (seven 273-PRB symbols on four antennas, each played while the
+next is captured) clocks every register behind an open regional gate on
+every cycle. A symbol takes about 16,000 core cycles to capture, in which
+each lane compresses 273 PRBs and plays 273, and each macro takes about 68
+writes and 68 reads. The figures below are the per-instance power of the
+2.2 sign-off runs on the workload at SS: the top from the 2.2 top's run and
+the lane from the 2.1 lane's run, with lane 0's activity and each SRAM
+counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - 16 SRAMs (clock-pin energy 44.8, leakage 2.1)
+     - 46.84
+   * - top standard cells (clock tree about 1.7)
+     - 4.62
+   * - one lane's standard cells (clock tree 0.86)
+     - 3.17
+   * - block
+     - 64.1
+
+Registers take 1.89 mW of a lane's 3.17 mW and 2.03 mW of the top's 4.62 mW,
+almost all of it the internal energy of their clock pins, which is spent
+whether or not they load.
+
+Local gates
+~~~~~~~~~~~
+
+Every local gate is an instance of the clock gate wrapper named
+``u_lgate_<group>``, with ``test_mode`` as its test enable, so every local
+gate is open in shift and capture. A gate replaces its group's hold mux, and
+its enable is the group's load enable. A group whose flops take the
+synchronous reset is gated with its load enable OR the inverted reset of its
+domain, so a reset of that domain alone clears it, and the gate's latch
+holds a known 1 during reset in the netlist's four-state start-up. Each
+enable comes from a register, or a short path from registers, in the gate's
+own domain.
+
+The SRAM gate takes the arbiter's registered access ``enable_q`` alone,
+without the reset term that ``ce_in`` carries, because that net reaches the
+east groups late. It drives the macro's 25 fF clock pin through a buffer or
+a stronger gate, within the 60 ps slew limit. A macro then sees one clock
+edge per access.
+
+Load rates are those of the workload: 273/16,000 = 1.7% for a group that
+loads once per PRB, 12 x 273/16,000 = 20.5% for one that loads on each RE of
+a PRB, 1/16 = 6.3% of ``fe_clk`` cycles for a FIFO entry, and 136/16,000 =
+0.85% for a macro. The 2.2 figure of a group is the power of its flops alone,
+and the saving is that figure times one less the load rate.
+
+.. list-table:: Local gates of a lane (core_clk unless marked)
+   :header-rows: 1
+
+   * - gate
+     - flops
+     - enable
+     - reset
+     - load rate
+     - 2.2 (mW)
+     - saving (mW)
+   * - ``u_expander.u_lgate_read``
+     - ``read_word``, ``read_slot``, ``read_symbol``, ``read_prb``, ``read_last`` (235)
+     - ``rd_valid``
+     - none
+     - 1.7%
+     - 0.252
+     - 0.248
+   * - ``u_expander.u_lgate_data``
+     - ``demod_data`` (384)
+     - ``read_valid``
+     - none
+     - 1.7%
+     - 0.411
+     - 0.404
+   * - ``u_expander.u_lgate_header``
+     - ``demod_slot``, ``demod_symbol``, ``demod_prb``, ``demod_last`` (16)
+     - ``read_valid`` OR not ``reset_n``
+     - synchronous
+     - 1.7%
+     - 0.017
+     - 0.017
+   * - ``u_compressor.u_lgate_raw0`` to ``u_lgate_raw11``
+     - ``raw_res[k]`` (12 x 32)
+     - ``re_valid`` and ``re_index`` = k
+     - none
+     - 1.7% each
+     - 0.379
+     - 0.373
+   * - ``u_compressor.u_lgate_round``
+     - ``round_exponent``, ``round_prb``, ``round_slot``, ``round_symbol``, ``round_bank``, ``round_row``, ``round_ring_slot``, ``round_symbol_last`` (31)
+     - ``prb_complete`` OR not ``reset_n``
+     - synchronous
+     - 1.7%
+     - 0.031
+     - 0.030
+   * - ``u_compressor.u_lgate_select``
+     - ``select_re``, ``select_round_i``, ``select_round_q`` (46)
+     - ``round_active``
+     - none
+     - 20.5%
+     - 0.054
+     - 0.043
+   * - ``u_compressor.u_lgate_sum``
+     - ``sum_i``, ``sum_q`` (34)
+     - ``select_valid``
+     - none
+     - 20.5%
+     - 0.038
+     - 0.030
+   * - ``u_compressor.u_lgate_mantissas``
+     - ``mantissas`` (216)
+     - ``sum_valid``
+     - none
+     - 20.5%
+     - 0.243
+     - 0.193
+   * - ``u_compressor.u_lgate_write``
+     - ``write_exponent``, ``write_prb``, ``write_slot``, ``write_symbol``, ``write_bank``, ``write_row``, ``write_ring_slot``, ``write_symbol_last`` (31)
+     - ``round_done`` OR not ``reset_n``
+     - synchronous
+     - 1.7%
+     - 0.031
+     - 0.030
+   * - ``u_fifo.u_lgate_entry0`` to ``u_lgate_entry15`` (``fe_clk``)
+     - ``memory[k]`` (16 x 41)
+     - ``write_accept`` and write pointer = k
+     - none
+     - 6.3% each
+     - 0.150
+     - 0.141
+
+.. list-table:: Local gates of the top, in each bank group g (core_clk)
+   :header-rows: 1
+
+   * - gate
+     - flops or macro
+     - enable
+     - reset
+     - load rate
+     - 2.2 (mW, four groups)
+     - saving (mW)
+   * - ``u_bank_group<g>.u_lgate_write_data``
+     - ``write_data_q`` (256)
+     - ``wr_valid``
+     - none
+     - 1.7%
+     - 0.953
+     - 0.937
+   * - ``u_bank_group<g>.u_lgate_read_tag``
+     - ``stage_prb_q``, ``stage_slot_q``, ``stage_symbol_q``, ``stage_last_q`` (16)
+     - ``read_valid`` OR not ``reset_n``
+     - synchronous
+     - 1.7%
+     - 0.062
+     - 0.061
+   * - ``u_bank_group<g>.u_lgate_sram0`` to ``u_lgate_sram3``
+     - the macro of ``u_sram<k>``
+     - ``enable_q`` of ``u_arbiter<k>``
+     - none
+     - 0.85%
+     - 44.83 (clock pins)
+     - 44.45
+
+A lane's gated flops are 1,377 on core_clk and 656 on ``fe_clk``; the block's
+are 6,596 and 2,624. The FIFO entries take no reset and load only under
+their write enable. The mark reader's RE registers (32 flops, 0.040 mW) and
+the calendar's entry registers (about 0.04 mW per field) are left ungated,
+since each is worth less than one gate's cost.
+
+Expected figure
+~~~~~~~~~~~~~~~
+
+Each local gate costs about 4 uW while closed, its clock pin's energy at the
+full clock (the lane's regional gate takes 12 uW open, driving its whole
+tree). The buffers below a local gate switch only at its load rate, so the
+leaf stage of each tree gates with it. That stage is taken at two thirds of
+the tree's power, shared by the gated flops' fraction.
+
+.. list-table:: Expected power on the workload at SS
+   :header-rows: 1
+
+   * - part
+     - 2.2 (mW)
+     - registers saved
+     - tree saved
+     - gates added
+     - 4.0 expected (mW)
+   * - one lane
+     - 3.17
+     - 1.51
+     - 0.44 (0.86 x 2/3 x 81% x 95%)
+     - 0.09 (20 core and 16 ``fe_clk`` gates)
+     - 1.31
+   * - four lanes
+     - 12.66
+     - 6.04
+     - 1.76
+     - 0.36
+     - 5.22
+   * - top standard cells
+     - 4.62
+     - 1.00
+     - 0.72 (0.5 of leaves in the bank groups, 0.22 of the 16 macro clock buffers)
+     - 0.10 (24 gates)
+     - 3.00
+   * - standard cells of both levels
+     - 17.28
+     -
+     -
+     -
+     - 8.2 (48%, target at most 75%)
+   * - 16 SRAMs
+     - 46.84
+     - 44.45
+     -
+     -
+     - 2.44
+   * - block
+     - 64.1
+     -
+     -
+     -
+     - 10.7 (17%, target at most 30%)
+
+The SRAM figure rests on a typical-only model, so the block's figure is an
+estimate. The standard-cell figure is measured, and it is the one that asks
+for the register groups: the SRAM gates alone leave the block at 31%.
+
+Lane rows
+~~~~~~~~~
+
+The gates remove about 1,950 hold muxes from a lane (about 155 um²) and add
+36 gates (about 10 um²), so its 1,670 um² of cells at 2.2 fall to about
+1,525 um². The lane keeps its width of 169.506 um and its pins' x positions
+and shrinks in height by whole rows of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - height (um)
+     - area (um²)
+     - utilization without spares
+     - with spares (about 0.6 points more)
+   * - 62 (2.2)
+     - 16.74
+     - 2,837.5
+     - 53.7%
+     - 54.3%
+   * - 58
+     - 15.66
+     - 2,654.5
+     - 57.4%
+     - 58.0%
+   * - 57
+     - 15.39
+     - 2,608.7
+     - 58.5%
+     - 59.1%
+
+At 57 rows the spare groups would take the lane beyond 59%, so the lane has
+58 rows, 15.66 um. The lane keeps its north edge, so its read-port pins and
+the top's read-port band stay where they are, and the channel below each
+lane grows by 1.08 um. The top's counted area grows by 4 x 169.506 x 1.08 =
+732 um², which with the top's hold muxes gone takes the top from 51.99% to
+about 51.4%. The rows are checked again against the synthesized 4.0 lane.
+
+Local stage in the clock budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ICG in this kit takes 41 to 65 ps at SS at 6 to 12 fF. Each local gate
+therefore takes the place of one buffer stage of the subtree below its
+regional gate (of the ``fe_clk`` tree for the FIFO), so that gated and free
+leaves pass the same number of stages. The gates and their branch buffers
+are placed and sized by script, by query of their groups' flops, as the
+trunk and H are, and the tree builder then builds only the leaf stage below
+each gate. The budget of the release is that of 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.2
+     - 4.0 limit
+   * - gate-to-leaf latency of each region at SS
+     - as in the region table of release 2.2
+     - no longer than 2.2's
+   * - least regional enable slack at SS
+     - 56.9 ps (L3)
+     - positive
+   * - a port's registers around their mean, ``demod_valid``'s register among the 384 ``demod_data`` registers
+     - 4.4 ps
+     - 41.7 ps
+   * - insertion at SS, skew, every flop and SRAM pin behind one gate or two
+     - 525.8 ps, 48.9 ps
+     - 595 ps, 100 ps, at SS and FF
+   * - local gate enable slack at SS and FF
+     - none
+     - positive, in the region table
+
+A large group's gate leads its leaves by up to about 100 ps, which its
+enable path must carry.
+
 Status
 ------
 
