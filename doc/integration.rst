@@ -780,11 +780,64 @@ for ``skip_request`` and 380 ps for ``demod_*``. Flat timing puts every
 tree to the 3.0 views. In shift the block brings each lane's three clock
 pins together, as the lane's own sign-off in shift assumes.
 
+That matching rests on a 25 ps bias on ``ring_clk`` and two ``fe_clk`` root
+stages, both measured on the one routed 3.0 layout. A re-layout of release
+3.0 must time shift flat at SS and FF, check the arrivals at the lanes'
+three clock pins, and derive the ``ring_clk`` bias and the ``fe_clk`` root
+stages again from the built ``core_clk`` tree.
+
 The top has 32 spare groups sited by query, with every top register within
 21.3 um of one (table *Spare groups* lists the 2.1 strip's groups; the 3.0
 groups are listed by ``make spare-check RELEASE=3.0`` in the build folder).
 ``make handoff`` gathers release 3.0 in ``build/handoff_3.0``, and ``make
 handoff-2.2`` gathers release 2.2 as before.
+
+Release 4.0
+-----------
+
+Release 4.0 is being built. It is the function of release 2.2 at 833.3 ps in
+the strip, with local clock gates below the regional gates at the SRAMs and
+at the register groups that hold still, so it draws less power. It drops
+into the place of release 2.2: the top's outline of 740.016 x 139.05 um, its
+ports, pin positions and pin order are those of release 2.2, and every port
+behaves as in release 2.2 (interface specification, "Release 4.0"). Inside,
+each SRAM sees one rising clock edge per access in functional mode with
+``core_rst_n`` high, and in shift and capture every local gate is open.
+
+The lane has 58 rows, 15.66 um in place of 16.74 um, with its pins at the
+same x. It keeps its origin and south edge, and its north edge comes 1.08 um
+lower. Its width of 169.506 um is unchanged.
+
+The power figures of release 4.0 will come from its power table, which
+counts each SRAM once. No figure of release 4.0 is measured yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 4.0
+   * - lane outline (um)
+     - 169.506 x 16.74
+     - 169.506 x 15.66
+   * - top outline, pins and pin order
+     - 740.016 x 139.05 um
+     - those of release 2.2
+   * - clock insertion at SS / FF (ps)
+     - 525.8 / 353.0
+     - not yet measured
+   * - power of the block on the workload at SS, each SRAM once (mW)
+     - 64.1, an estimate on the typical-only SRAM model
+     - not yet measured
+   * - power of the standard cells of both levels at SS (mW)
+     - 17.28
+     - not yet measured
+   * - static IR drop at the top
+     - 1.23%
+     - not yet measured
+   * - views and stand-alone constraints
+     - ``make handoff-2.2``
+     - not yet gathered
 
 Known limitations
 -----------------

@@ -1165,10 +1165,13 @@ and shrinks in height by whole rows of 0.27 um:
      - 59.1%
 
 At 57 rows the spare groups would take the lane beyond 59%, so the lane has
-58 rows, 15.66 um. The lane keeps its north edge, so its read-port pins and
-the top's read-port band stay where they are, and the channel below each
-lane grows by 1.08 um. The top's counted area grows by 4 x 169.506 x 1.08 =
-732 um², which with the top's hold muxes gone takes the top from 51.99% to
+58 rows, 15.66 um. A lane's origin must lie on both the row grid (0.27 um)
+and the M4 and M5 track pitch (0.048 um), so it can move only by multiples of
+2.16 um. The lane therefore keeps its origin and its south edge, where the
+pair words and the write word cross to the bank groups, and its north edge
+comes 1.08 um lower, which lengthens each ``demod_*`` wire to the top's
+north edge by that much. The top's counted area grows by 4 x 169.506 x 1.08
+= 732 um², which with the top's hold muxes gone takes the top from 51.99% to
 about 51.4%. The rows are checked again against the synthesized 4.0 lane.
 
 Local stage in the clock budget

@@ -218,6 +218,12 @@ FF. The lane pins after matching, at SS by the estimate:
      - 300.1
      - 307.9
 
+The 25 ps bias and the two ``fe_clk`` root stages were measured on this one
+layout, so they hold for it alone. A re-layout of release 3.0 must time shift
+flat at SS and FF, check the arrivals at the lanes' three clock pins, and
+derive the ``ring_clk`` bias and the ``fe_clk`` root stages again from the
+built ``core_clk`` tree, not from the placement estimate.
+
 Earlier releases in shift (run shift-probe-1)
 ---------------------------------------------
 
