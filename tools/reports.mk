@@ -218,9 +218,10 @@ flat-timing: $(report_flat_files) $(report_shift_files)
 	python3 scripts/flat_timing.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/flat_timing.rpt$(if $(report_shift_files), $(report_shift_options))
 
-# The page in doc/ follows the table of release 1.0, except in the probes.
-# REPORT_SOURCE names the run and commit of the layouts on the page.
-REPORT_REGION_DOC ?= $(if $(release_output),,doc/region_table.rst)
+# The page in doc/ holds release 1.0's table and names the run and commit of
+# its layouts. Only region-table-doc writes it, and only with REPORT_SOURCE
+# set, so that a build leaves the committed page as it is.
+REPORT_REGION_DOC ?= doc/region_table.rst
 REPORT_SOURCE ?=
 # Release 2.0 keeps the trees below the gates of release 1.1, cell for cell
 # and wire for wire (its ECO stage stops otherwise), so no region's
@@ -251,10 +252,21 @@ $(BUILD)/reports_2.1/region_table.csv:
 endif
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/region_table $(if $(REPORT_REGION_DOC),--doc $(REPORT_REGION_DOC)) $(report_region_limits) \
+	  --out $(REPORT_BUILD)/region_table $(report_region_limits) \
 	  $(if $(REPORT_SOURCE),--source '$(REPORT_SOURCE)') \
 	  $(if $(REPORT_LATENCY_REFERENCE),--latency-reference $(REPORT_LATENCY_REFERENCE) \
 	  --latency-tolerance $(REPORT_LATENCY_TOLERANCE_PS))
+
+# Copy a passing release 1.0 table, with its source, to the page in doc/
+.PHONY: region-table-doc
+region-table-doc:
+	@test -n "$(strip $(REPORT_SOURCE))" \
+	  || { echo "region-table-doc: set REPORT_SOURCE to the run and commit of the layouts"; exit 1; }
+	@test "$(RELEASE)" = 1.0 \
+	  || { echo "region-table-doc: the page holds release 1.0's table, not release $(RELEASE)'s"; exit 1; }
+	$(report_make) region-table
+	cp $(REPORT_BUILD)/region_table.rst $(REPORT_REGION_DOC)
+	@echo "region-table-doc: wrote $(REPORT_REGION_DOC)"
 
 layout-shares: $(REPORT_BUILD)/shares/rxbuf.txt $(REPORT_BUILD)/shares/rxbuf_lane.txt
 	python3 scripts/layout_shares.py --top $(REPORT_BUILD)/shares/rxbuf.txt \
