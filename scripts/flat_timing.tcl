@@ -232,14 +232,21 @@ if {$flat_mode eq "func"} {
     return [lindex $found 0]
   }
 
+  # Name each pin's local gate in a column of its own where the layouts have
+  # local gates
+  set local_column [expr {[dict size $::local_gate_regions] > 0}]
   set sink_file [open sinks.tsv w]
-  puts $sink_file "pin\tclock\tregion\tkind\tearly_ps\tlate_ps"
+  puts $sink_file "pin\tclock\tregion\tkind\tearly_ps\tlate_ps[expr {$local_column ? "\tlocal_gate" : ""}]"
   set arrivals [dict create]
   set clock_pin_of [dict create]
   foreach sink $sinks {
-    lassign $sink pin clock region kind
+    lassign $sink pin clock region kind local
     lassign [rise_latency [get_pins $pin] $clock] early late
-    puts $sink_file [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $pin $clock $region $kind $early $late]
+    set row [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $pin $clock $region $kind $early $late]
+    if {$local_column} {
+      append row "\t[expr {$local eq "" ? "none" : $local}]"
+    }
+    puts $sink_file $row
     dict set arrivals $pin [list $early $late]
     dict set clock_pin_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
   }
@@ -303,14 +310,23 @@ if {$flat_mode eq "func"} {
   # Write the enable slack and the clock arrival of each regional gate
   # The gate's clock pin arrival, set against its leaves' arrivals, gives the
   # region's gate-to-leaf latency, which comes off the enable's setup slack.
-  set gate_file [open gates.tsv w]
-  puts $gate_file "region\tgate\tsetup_ps\thold_ps\tclock_early_ps\tclock_late_ps"
-  foreach region [lsort [dict keys $::clock_gates]] {
-    set gate [dict get $::clock_gates $region]
+  # Local gates follow in rows of their own, under the region or clock above
+  # them, with a kind column that tells the two apart.
+  proc gate_row {region gate clock} {
     set enable [get_pins $gate/ENA]
-    lassign [rise_latency [get_pins $gate/CLK] core_clk] gate_early gate_late
-    puts $gate_file [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $region $gate \
-      [get_property $enable slack_max] [get_property $enable slack_min] $gate_early $gate_late]
+    lassign [rise_latency [get_pins $gate/CLK] $clock] gate_early gate_late
+    format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $region $gate \
+      [get_property $enable slack_max] [get_property $enable slack_min] $gate_early $gate_late
+  }
+  set gate_file [open gates.tsv w]
+  puts $gate_file "region\tgate\tsetup_ps\thold_ps\tclock_early_ps\tclock_late_ps[expr {$local_column ? "\tkind" : ""}]"
+  foreach region [lsort [dict keys $::clock_gates]] {
+    set row [gate_row $region [dict get $::clock_gates $region] core_clk]
+    puts $gate_file [expr {$local_column ? "$row\tregional" : $row}]
+  }
+  foreach gate [lsort -dictionary [dict keys $::local_gate_regions]] {
+    lassign [dict get $::local_gate_regions $gate] above clock
+    puts $gate_file "[gate_row $above $gate $clock]\tlocal"
   }
   close $gate_file
 
@@ -370,6 +386,14 @@ if {$flat_mode eq "func"} {
     foreach side {max min} {
       set text [capture {report_checks -path_delay $side -to [get_pins $gate/ENA] -digits 1}]
       puts $report "region $region, $gate/ENA, [dict get {max setup min hold} $side]"
+      puts $report $text
+    }
+  }
+  foreach gate [lsort -dictionary [dict keys $::local_gate_regions]] {
+    set above [lindex [dict get $::local_gate_regions $gate] 0]
+    foreach side {max min} {
+      set text [capture {report_checks -path_delay $side -to [get_pins $gate/ENA] -digits 1}]
+      puts $report "local gate below $above, $gate/ENA, [dict get {max setup min hold} $side]"
       puts $report $text
     }
   }

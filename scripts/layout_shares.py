@@ -10,6 +10,8 @@ from pathlib import Path
 NUMBERS = ["core_area_um2", "widened_um", "outline_area_um2", "counted_area_um2", "cell_area_um2", "sram_area_um2",
            "utilization_pct", "cells", "slvt_cells", "taps", "fill_cells", "srams", "blocks",
            "core_flops", "gated_core_flops", "gated_srams", "spare_flops", "spare_core_flops", "gated_spare_core_flops"]
+# A layout with local gates adds these, which are zero in one without
+LOCAL_NUMBERS = ["local_gates", "local_core_flops", "local_srams", "local_other_flops"]
 
 
 class InputError(Exception):
@@ -22,15 +24,20 @@ def read_shares(path, level):
     shares = {}
     for line in path.read_text().splitlines():
         match = re.fullmatch(r"(\w+) (\S+)", line)
-        if not match or match.group(1) not in NUMBERS + ["level", "layout"]:
+        if not match or match.group(1) not in NUMBERS + LOCAL_NUMBERS + ["level", "layout"]:
             raise InputError(f"{path}: unparsed line: {line}")
         shares[match.group(1)] = match.group(2)
+    local = [key for key in LOCAL_NUMBERS if key in shares]
+    if local and len(local) != len(LOCAL_NUMBERS):
+        raise InputError(f"{path} lacks {', '.join(key for key in LOCAL_NUMBERS if key not in shares)}")
+    if not local:
+        shares.update({key: "0" for key in LOCAL_NUMBERS})
     missing = [key for key in NUMBERS + ["level", "layout"] if key not in shares]
     if missing:
         raise InputError(f"{path} lacks {', '.join(missing)}")
     if shares["level"] != level:
         raise InputError(f"{path} is of {shares['level']}, not {level}")
-    for key in NUMBERS:
+    for key in NUMBERS + LOCAL_NUMBERS:
         try:
             shares[key] = float(shares[key])
         except ValueError:
@@ -74,17 +81,21 @@ def main():
     # Add the lane copies to the top
     block = {key: top[key] + copies * lane[key]
              for key in ("cells", "slvt_cells", "core_flops", "gated_core_flops", "srams", "gated_srams",
-                         "spare_flops", "spare_core_flops", "gated_spare_core_flops")}
+                         "spare_flops", "spare_core_flops", "gated_spare_core_flops") + tuple(LOCAL_NUMBERS)}
     for figures in (top, lane, block):
         figures["plain_core_flops"] = figures["core_flops"] - figures["spare_core_flops"]
         figures["gated_plain_core_flops"] = figures["gated_core_flops"] - figures["gated_spare_core_flops"]
     spares = block["spare_flops"] > 0
+    local = block["local_gates"] > 0
 
     # Build the table
     # The spare columns appear only for a layout that holds spare flops.
     header = ["level", "cells", "SLVT cells", "SLVT (%)", "core_clk flops", "gated", "gated (%)"]
     if spares:
         header += ["spare flops", "spare core_clk flops", "gated spare", "gated without spares (%)"]
+    if local:
+        header += ["local gates", "core_clk flops behind a local gate", "SRAMs behind a local gate",
+                   "other flops behind a local gate"]
     header += ["SRAMs", "gated SRAMs", "counted area (um2)", "used area (um2)", "utilization (%)"]
     table = []
     for name, figures in (("top (rxbuf)", top), (f"lane (rxbuf_lane), each of {copies:.0f}", lane),
@@ -97,6 +108,8 @@ def main():
             row += [f"{figures['spare_flops']:.0f}", f"{figures['spare_core_flops']:.0f}",
                     f"{figures['gated_spare_core_flops']:.0f}",
                     f"{percent(figures['gated_plain_core_flops'], figures['plain_core_flops']):.1f}"]
+        if local:
+            row += [f"{figures[key]:.0f}" for key in LOCAL_NUMBERS]
         row += [f"{figures['srams']:.0f}", f"{figures['gated_srams']:.0f}"]
         if "utilization_pct" in figures:
             row += [f"{figures['counted_area_um2']:.1f}",
@@ -131,6 +144,11 @@ def main():
                                     ("without", "gated_plain_core_flops", "plain_core_flops")):
             print(f"layout shares: gating share {label} the spare flops "
                   f"{percent(block[gated], block[flops]):.2f}% ({block[gated]:.0f} of {block[flops]:.0f} core_clk flops)")
+
+    if local:
+        print(f"layout shares: {block['local_gates']:.0f} local gates in the block, "
+              f"{block['local_core_flops']:.0f} core_clk flops behind them, each counted as gated where a "
+              "regional gate sits above its local gate")
 
     # Hold the shares to their limits
     checks = [

@@ -89,12 +89,24 @@ puts [format "layout shares: %d cells, %d taps, %d SRAMs, %d lanes, %d fill cell
 
 # Trace the clocks to count the gated registers
 # Spare flops count as registers of their clock and are also counted apart,
-# so that the gating share can be given without them.
+# so that the gating share can be given without them. A register behind a
+# local gate counts as gated by the regional gate above it, and is also
+# counted apart.
 puts "layout shares: tracing $clock_ports"
 set gating [dict create core_flops 0 gated_core_flops 0 gated_srams 0 \
   spare_flops 0 spare_core_flops 0 gated_spare_core_flops 0]
+set local_gating [dict create local_core_flops 0 local_srams 0 local_other_flops 0]
 foreach sink [trace_clock_sinks $clock_ports] {
-  lassign $sink pin port region kind
+  lassign $sink pin port region kind local
+  if {$local ne ""} {
+    if {$kind eq "sram"} {
+      dict incr local_gating local_srams
+    } elseif {$kind in {flop spare} && $port eq "core_clk"} {
+      dict incr local_gating local_core_flops
+    } elseif {$kind in {flop spare}} {
+      dict incr local_gating local_other_flops
+    }
+  }
   if {$kind eq "spare"} {
     dict incr gating spare_flops
   }
@@ -132,9 +144,20 @@ foreach key {cells slvt_cells taps fill_cells srams blocks} {
 foreach key {core_flops gated_core_flops gated_srams spare_flops spare_core_flops gated_spare_core_flops} {
   puts $out "$key [dict get $gating $key]"
 }
+if {[dict size $::local_gate_regions] > 0} {
+  puts $out "local_gates [dict size $::local_gate_regions]"
+  dict for {key value} $local_gating {
+    puts $out "$key $value"
+  }
+}
 close $out
 puts [format "layout shares: %s utilization %.2f%%, %d of %d core_clk flops gated" $level \
   [expr {100.0 * $used / $counted_area}] [dict get $gating gated_core_flops] [dict get $gating core_flops]]
+if {[dict size $::local_gate_regions] > 0} {
+  puts [format "layout shares: %d local gates, %d core_clk flops, %d SRAMs and %d other flops behind them" \
+    [dict size $::local_gate_regions] [dict get $local_gating local_core_flops] \
+    [dict get $local_gating local_srams] [dict get $local_gating local_other_flops]]
+}
 if {[dict get $gating spare_flops] > 0} {
   puts [format "layout shares: %d spare flops, %d of them on core_clk, %d of those gated" \
     [dict get $gating spare_flops] [dict get $gating spare_core_flops] [dict get $gating gated_spare_core_flops]]

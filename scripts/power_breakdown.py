@@ -184,6 +184,47 @@ def main():
         print("power table: FAIL closing the gates saves nothing")
         return 1
 
+    # Break the local gate groups down, where the layouts have local gates
+    # A lane's gates take the lane's region, and a top gate takes the region of
+    # its rows, or its clock where it sits on an ungated tree.
+    local_header = ["local gate", "region", "registers", "SRAMs", "clock tree (mW)", "registers and SRAMs (mW)",
+                    "total (mW)"]
+    local_table = []
+    groups_found = {}
+    for row in workload:
+        gate = row.get("local_gate", "-")
+        if gate in ("-", None):
+            continue
+        part = "top" if row["part"] == "sram" else row["part"]
+        entry = groups_found.setdefault((part, gate), {"regions": set(), "register": 0, "sram": 0,
+                                                       "clock": 0.0, "held": 0.0})
+        if row["class"] == "clock":
+            entry["clock"] += 1e3 * row["total_w"]
+            entry["regions"].add(row["region"] if row["region"] != "ungated" else row["domain"])
+        elif row["class"] in ("register", "sram"):
+            entry["held"] += 1e3 * row["total_w"]
+            entry[row["class"]] += int(row["cells"])
+        else:
+            print(f"power table: {gate} holds {row['class']} cells, which no local gate group takes")
+            return 2
+    for (part, gate), entry in sorted(groups_found.items()):
+        if len(entry["regions"]) != 1 or entry["register"] + entry["sram"] == 0:
+            print(f"power table: the group of {gate} in {part} has {len(entry['regions'])} regions and "
+                  f"{entry['register'] + entry['sram']} clocked cells")
+            return 2
+        region = entry["regions"].pop()
+        if part.startswith("lane") and region == "L":
+            region = f"L{part[4:]}"
+        name = gate if part == "top" else f"{part.replace('lane', 'lane ')} {gate}"
+        local_table.append([name, region, str(entry["register"]), str(entry["sram"]), f"{entry['clock']:.3f}",
+                            f"{entry['held']:.3f}", f"{entry['clock'] + entry['held']:.3f}"])
+    if local_table:
+        local_total = sum(float(row[-1]) for row in local_table)
+        local_table.append(["all local gate groups", "", str(sum(int(row[2]) for row in local_table)),
+                            str(sum(int(row[3]) for row in local_table)),
+                            f"{sum(float(row[4]) for row in local_table):.3f}",
+                            f"{sum(float(row[5]) for row in local_table):.3f}", f"{local_total:.3f}"])
+
     # Write the page
     top_signoff = signoff_top["power_mw"]
     text = [
@@ -254,6 +295,18 @@ def main():
         "",
         list_table(saving_header, saving_table),
     ]
+    if local_table:
+        text += [
+            "",
+            "Local gate groups",
+            "-----------------",
+            "",
+            "Each local gate's group is the gate itself with the clock tree below it and the registers"
+            " or SRAMs that it clocks, on the workload. These cells are also counted in the tables above."
+            " The logic around a group is left out of it.",
+            "",
+            list_table(local_header, local_table),
+        ]
     # Scale the dynamic power to the release's clock
     ratio = activity_ps / options.period_ps
     dynamic = total[0] + total[1]
@@ -281,6 +334,8 @@ def main():
           f" gates save {saved:.3f} mW in a skipped symbol")
     print(f"power table: activity at {activity_ps:.1f} ps, release period {options.period_ps:.1f} ps,"
           f" block {dynamic * ratio + total[2]:.3f} mW at the release's clock")
+    if local_table:
+        print(f"power table: {len(local_table) - 1} local gate groups, {local_table[-1][-1]} mW on the workload")
     print(f"power table: wrote {options.out} and {options.csv}")
     return 0
 

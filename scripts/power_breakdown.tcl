@@ -106,20 +106,25 @@ proc annotate {prefix} {
 
 # Trace the clock tree
 # Each cell on a clock path, and each net it drives, is given its clock port
-# and its region. A clock mux takes the first port that reaches it.
+# and its region. A clock mux takes the first port that reaches it. A local
+# gate, the tree below it and the registers it clocks are also given that
+# gate, in local_of.
 set tree_cells [dict create]
 set tree_nets [dict create]
 set net_objects [dict create]
 set sinks [dict create]
+set local_of [dict create]
+set ::clock_gates [dict create]
+set ::local_gate_regions [dict create]
 foreach port_name $clock_ports {
   set port [get_ports -quiet $port_name]
   if {[llength $port] == 0} {
     continue
   }
-  set queue [list [list [get_nets -of_objects $port] ungated]]
+  set queue [list [list [get_nets -of_objects $port] ungated {}]]
   for {set position 0} {$position < [llength $queue]} {incr position} {
     set item [lindex $queue $position]
-    lassign $item net region
+    lassign $item net region local
     if {$net in {NULL ""}} {
       continue
     }
@@ -136,6 +141,9 @@ foreach port_name $clock_ports {
       if {$master in [list $sram_master $lane_master] || [get_property $pin is_register_clock]} {
         if {![dict exists $sinks $inst_name]} {
           dict set sinks $inst_name [list $port_name $region]
+          if {$local ne ""} {
+            dict set local_of $inst_name $local
+          }
         }
         continue
       }
@@ -147,12 +155,15 @@ foreach port_name $clock_ports {
         continue
       }
       dict set tree_cells $inst_name [list $port_name $region]
-      set next $region
+      set below [list $region $local]
       if {$gate} {
-        set next [gate_region $inst_name]
+        set below [enter_clock_gate $inst_name $port_name $region $local]
+      }
+      if {[lindex $below 1] ne ""} {
+        dict set local_of $inst_name [lindex $below 1]
       }
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-        lappend queue [list [get_nets -of_objects $output] $next]
+        lappend queue [list [get_nets -of_objects $output] {*}$below]
       }
     }
   }
@@ -166,6 +177,10 @@ set gated_regions [lsort -unique [lmap {name where} $tree_nets {
 }]]
 puts "power: [dict size $tree_cells] clock tree cells, [dict size $sinks] clocked cells,\
   regions $gated_regions"
+set local_column [expr {[dict size $::local_gate_regions] > 0}]
+if {$local_column} {
+  puts "power: [dict size $::local_gate_regions] local gates, [dict size $local_of] cells in their groups"
+}
 
 # Sort the cells
 # Logic takes the domain of the nearest register it feeds, else of the
@@ -271,6 +286,9 @@ proc measure {out state part} {
     } else {
       set key [list $part $group $kind {*}$where]
     }
+    if {$::local_column} {
+      lappend key [expr {[dict exists $::local_of $name] ? [dict get $::local_of $name] : "-"}]
+    }
     lassign [sta::instance_power $inst $scene] internal switching leakage
     if {![dict exists $sums $key]} {
       dict set sums $key {0 0.0 0.0 0.0}
@@ -366,7 +384,8 @@ set gated_nets [dict keys [dict filter $tree_nets script {net where} {
   expr {[lindex $where 1] ne "ungated"}
 }]]
 set out [open $::env(POWER_OUT) w]
-puts $out [join {state part group class domain region cells internal_w switching_w leakage_w} \t]
+puts $out [join [concat {state part group class domain region} [expr {$local_column ? "local_gate" : ""}] \
+  {cells internal_w switching_w leakage_w}] \t]
 foreach {prefix part} $copies {
   puts "power: annotating $part"
   set annotated [annotate $prefix]

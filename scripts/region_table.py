@@ -14,6 +14,11 @@ KINDS = {"flop", "spare", "latch", "sram", "block"}
 CHECKS = ("setup", "hold")
 SINK_HEADER = ["pin", "clock", "region", "kind", "early_ps", "late_ps"]
 GATE_HEADER = ["region", "gate", "setup_ps", "hold_ps", "clock_early_ps", "clock_late_ps"]
+# Layouts with local gates add a column to each file
+SINK_LOCAL_COLUMN = "local_gate"
+GATE_KIND_COLUMN = "kind"
+# The row of the region or clock above a local gate
+LOCAL_ROWS = {name: name for name in GATED} | {"core_clk": "ungated", "fe_clk": "fe_clk"}
 PAIR_HEADER = ["check", "launch", "capture", "crpr_ps", "skew_ps"]
 LIMITED_CLOCKS = {"core_clk", "fe_clk"}
 SRAM_COUNT = 16
@@ -23,11 +28,13 @@ class InputError(Exception):
     pass
 
 
-def read_table(path, header):
+def read_table(path, header, extra=None):
     if not path.is_file():
         raise InputError(f"{path} not found")
     with path.open() as handle:
         lines = handle.read().splitlines()
+    if lines and extra and lines[0].split("\t") == header + [extra]:
+        header = header + [extra]
     if not lines or lines[0].split("\t") != header:
         raise InputError(f"{path}: header is not {' '.join(header)}")
     rows = []
@@ -66,13 +73,15 @@ def read_summary(path):
 
 # Sort the clock pins of one corner into rows
 # A spare flop is a real sink of its leaf net, so it counts as a flop of its
-# row and is also counted apart.
+# row and is also counted apart. A pin behind a local gate counts in the row
+# of its region or clock and also in the local gate's own.
 def read_sinks(path):
     rows = {name: [] for name in ROWS}
     counts = {name: {"flop": 0, "sram": 0, "spare": 0} for name in ROWS}
     row_of = {}
     spares = {}
-    for row in read_table(path, SINK_HEADER):
+    local = {}
+    for row in read_table(path, SINK_HEADER, SINK_LOCAL_COLUMN):
         region, kind, clock = row["region"], row["kind"], row["clock"]
         if region not in REGIONS:
             raise InputError(f"{path}: unknown region {region} at {row['pin']}")
@@ -85,6 +94,9 @@ def read_sinks(path):
             raise InputError(f"{path}: {row['pin']} arrives early at {early} ps, after its late arrival")
         if kind == "spare":
             spares[clock] = spares.get(clock, 0) + 1
+        gate = row.get(SINK_LOCAL_COLUMN, "none")
+        if gate != "none" and clock not in LIMITED_CLOCKS:
+            raise InputError(f"{path}: {row['pin']} sits behind the local gate {gate} on {clock}, which has no row")
         if clock not in LIMITED_CLOCKS or kind == "latch":
             continue
         if clock == "fe_clk":
@@ -99,7 +111,13 @@ def read_sinks(path):
             kind = "flop"
         counts[name][kind] += 1
         row_of[row["pin"]] = (name, clock)
-    return rows, counts, row_of, spares
+        if gate != "none":
+            entry = local.setdefault(gate, {"row": name, "late": [], "flop": 0, "sram": 0})
+            if entry["row"] != name:
+                raise InputError(f"{path}: the local gate {gate} clocks pins of rows {entry['row']} and {name}")
+            entry["late"].append(late)
+            entry[kind] += 1
+    return rows, counts, row_of, spares, local
 
 
 # Take the worst skew of each check into each row's registers
@@ -121,16 +139,38 @@ def read_pairs(path, row_of):
 
 
 def read_corner(folder):
-    rows, counts, row_of, spares = read_sinks(folder / "sinks.tsv")
+    sink_path = folder / "sinks.tsv"
+    rows, counts, row_of, spares, local_sinks = read_sinks(sink_path)
     gates = {}
+    local_gates = {}
     gate_path = folder / "gates.tsv"
-    for row in read_table(gate_path, GATE_HEADER):
+    for row in read_table(gate_path, GATE_HEADER, GATE_KIND_COLUMN):
+        figures = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"),
+                   number(gate_path, row, "clock_late_ps"))
+        kind = row.get(GATE_KIND_COLUMN, "regional")
+        if kind == "local":
+            if row["region"] not in LOCAL_ROWS:
+                raise InputError(f"{gate_path}: local gate {row['gate']} below unknown region {row['region']}")
+            local_gates[row["gate"]] = (row["region"],) + figures[1:]
+            continue
+        if kind != "regional":
+            raise InputError(f"{gate_path}: unknown kind {kind} of {row['gate']}")
         if row["region"] not in GATED:
             raise InputError(f"{gate_path}: unknown region {row['region']}")
-        gates[row["region"]] = (row["gate"], number(gate_path, row, "setup_ps"), number(gate_path, row, "hold_ps"),
-                                number(gate_path, row, "clock_late_ps"))
+        gates[row["region"]] = figures
+
+    # Check that the local gates of both files agree
+    if set(local_gates) != set(local_sinks):
+        names = sorted(set(local_gates) ^ set(local_sinks))
+        raise InputError(f"{folder}: gates.tsv and sinks.tsv name different local gates, from {names[0]}")
+    for gate, (above, *_) in local_gates.items():
+        if LOCAL_ROWS[above] != local_sinks[gate]["row"]:
+            raise InputError(f"{sink_path}: the local gate {gate} below {above} clocks pins of row "
+                             f"{local_sinks[gate]['row']}")
+        local_sinks[gate]["above"] = above
+        local_sinks[gate]["gate"] = local_gates[gate]
     pairs = read_pairs(folder / "pairs.tsv", row_of)
-    return rows, counts, gates, pairs, read_summary(folder / "summary.txt"), spares
+    return rows, counts, gates, pairs, read_summary(folder / "summary.txt"), spares, local_sinks
 
 
 def read_latencies(path):
@@ -177,7 +217,7 @@ def build_path(name):
     return name
 
 
-def write_document(path, header, table, summary, notes):
+def write_document(path, header, table, summary, notes, local_header=None, local_table=None):
     text = [
         "Clock regions",
         "=============",
@@ -212,6 +252,27 @@ def write_document(path, header, table, summary, notes):
             text.append(f"{lead} {cell}".rstrip())
     for note in notes:
         text += ["", note]
+    if local_table:
+        text += [
+            "",
+            "Local gates",
+            "-----------",
+            "",
+            "Each local gate has a row of its own. Its leaves are also counted in the row of the region "
+            "or clock above it, whose insertion is set beside theirs. The latency through both gates is "
+            "the latest late arrival at the local gate's pins less the late arrival at the clock pin of "
+            "the regional gate above it, and the local gate-to-leaf latency is taken from the local "
+            "gate's own clock pin. The local gate leads its leaves by the latter, which its enable path "
+            "must carry. The enable slack of every local gate must be positive at both corners.",
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+        ]
+        for row in [local_header] + local_table:
+            for index, cell in enumerate(row):
+                lead = "   * -" if index == 0 else "     -"
+                text.append(f"{lead} {cell}".rstrip())
     text += ["", "This page is written by ``scripts/region_table.py`` when you run "
              "``make reports``, so change the script rather than the page.", ""]
     path.write_text("\n".join(text))
@@ -239,7 +300,7 @@ def main():
     try:
         for corner, folder in (("SS", options.ss), ("FF", options.ff)):
             print(f"region table: reading {folder}")
-            corners[corner] = dict(zip(("rows", "counts", "gates", "pairs", "summary", "spares"),
+            corners[corner] = dict(zip(("rows", "counts", "gates", "pairs", "summary", "spares", "local"),
                                        read_corner(folder)))
     except InputError as error:
         print(f"region table: {error}")
@@ -265,6 +326,11 @@ def main():
         return 2
     if corners["SS"]["counts"] != corners["FF"]["counts"] or corners["SS"]["spares"] != corners["FF"]["spares"]:
         print("region table: SS and FF count different pins in a region")
+        return 2
+    local_counts = {corner: {gate: (entry["above"], entry["flop"], entry["sram"])
+                             for gate, entry in corners[corner]["local"].items()} for corner in corners}
+    if local_counts["SS"] != local_counts["FF"]:
+        print("region table: SS and FF differ in their local gates or the pins behind them")
         return 2
 
     # Build the rows
@@ -326,6 +392,42 @@ def main():
                             f" ({worst[check][1]} to {worst[check][2]})"))
     table.append(total + ["", "", "", ""])
 
+    # Build a row for each local gate
+    # A gate on an ungated tree has no regional gate, so it has no latency
+    # through both gates.
+    local_header = ["local gate", "above", "flops", "SRAMs"]
+    for corner in ("SS", "FF"):
+        local_header += [f"{corner} leaves min (ps)", f"{corner} leaves max (ps)",
+                         f"{corner} row min (ps)", f"{corner} row max (ps)"]
+    local_header += ["SS latency through both gates (ps)", "FF latency through both gates (ps)",
+                     "SS local gate-to-leaf latency (ps)", "FF local gate-to-leaf latency (ps)",
+                     "enable setup slack at SS (ps)", "enable hold slack at SS (ps)",
+                     "enable setup slack at FF (ps)", "enable hold slack at FF (ps)"]
+    local_table = []
+    local_slacks = []
+    order = {name: index for index, name in enumerate(ROWS)}
+    for gate in sorted(corners["SS"]["local"], key=lambda name: (order[corners["SS"]["local"][name]["row"]],
+                                                                 [int(part) if part.isdigit() else part
+                                                                  for part in re.split(r"(\d+)", name)])):
+        entry = corners["SS"]["local"][gate]
+        line = [gate, entry["above"], str(entry["flop"]), str(entry["sram"])]
+        for corner in ("SS", "FF"):
+            leaves = corners[corner]["local"][gate]["late"]
+            row = corners[corner]["rows"][entry["row"]]
+            line += [f"{min(leaves):.1f}", f"{max(leaves):.1f}", f"{min(row):.1f}", f"{max(row):.1f}"]
+        for corner in ("SS", "FF"):
+            regional = corners[corner]["gates"].get(entry["above"])
+            through = max(corners[corner]["local"][gate]["late"]) - regional[3] if regional else None
+            line.append(f"{through:.1f}" if through is not None else "")
+        for corner in ("SS", "FF"):
+            local_gate = corners[corner]["local"][gate]["gate"]
+            line.append(f"{max(corners[corner]['local'][gate]['late']) - local_gate[3]:.1f}")
+        for corner in ("SS", "FF"):
+            _, setup_slack, hold_slack, _ = corners[corner]["local"][gate]["gate"]
+            line += [f"{setup_slack:.1f}", f"{hold_slack:.1f}"]
+            local_slacks += [(gate, corner, "setup", setup_slack), (gate, corner, "hold", hold_slack)]
+        local_table.append(line)
+
     # Count the gated core_clk flops and SRAMs
     counts = corners["SS"]["counts"]
     gated_flops = sum(counts[name]["flop"] for name in GATED)
@@ -334,6 +436,14 @@ def main():
     gated_share = 100.0 * gated_flops / core_flops
     notes = [f"Of the {core_flops} core_clk flops, {gated_flops} ({gated_share:.1f}%) sit behind a regional gate, "
              f"and {gated_srams} of the {SRAM_COUNT} SRAMs do."]
+    if local_table:
+        local_entries = corners["SS"]["local"].values()
+        local_flops = sum(entry["flop"] for entry in local_entries if entry["row"] in GATED)
+        local_srams = sum(entry["sram"] for entry in local_entries if entry["row"] in GATED)
+        other = sum(entry["flop"] for entry in local_entries if entry["row"] not in GATED)
+        notes.append(f"There are {len(local_table)} local gates. Behind them sit {local_flops} of the gated "
+                     f"core_clk flops and {local_srams} of the gated SRAMs, which count as gated by their "
+                     f"regional gate, and {other} flops of ungated trees.")
     shares = [("core_clk flops behind a regional gate", gated_share, gated_flops, core_flops)]
     if spare_column:
         spare_core = sum(counts[name]["spare"] for name in REGIONS)
@@ -360,15 +470,25 @@ def main():
     rst_path = options.out.with_suffix(".rst")
     summary = corners["SS"]["summary"]
     summary["source"] = options.source
-    write_document(rst_path, header, table, summary, notes)
     written = [str(csv_path), str(rst_path)]
+    if local_table:
+        local_path = options.out.parent / f"{options.out.name}_local.csv"
+        with local_path.open("w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(local_header)
+            writer.writerows(local_table)
+        written.insert(1, str(local_path))
+    write_document(rst_path, header, table, summary, notes, local_header, local_table)
     if options.doc:
-        write_document(options.doc, header, table, summary, notes)
+        write_document(options.doc, header, table, summary, notes, local_header, local_table)
         written.append(str(options.doc))
-    widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
-    for row in [header] + table:
-        print("  ".join(cell.rjust(width) if column > 1 else cell.ljust(width)
-                        for column, (cell, width) in enumerate(zip(row, widths))))
+    for shown in ([header] + table, [local_header] + local_table):
+        if len(shown) == 1:
+            continue
+        widths = [max(len(row[column]) for row in shown) for column in range(len(shown[0]))]
+        for row in shown:
+            print("  ".join(cell.rjust(width) if column > 1 else cell.ljust(width)
+                            for column, (cell, width) in enumerate(zip(row, widths))))
     for note in notes:
         print(note)
     print(f"region table: wrote {', '.join(written)} ({modes['SS']} clocks)")
@@ -386,6 +506,20 @@ def main():
             print(f"region table: {'ok' if good else 'FAIL':4} {what} {label} {value:.1f} ps at {corner}, "
                   f"{bound}{where}")
         failed |= not good
+    for check in CHECKS:
+        for corner in ("SS", "FF"):
+            found = [(slack, gate) for gate, where, what, slack in local_slacks if where == corner and what == check]
+            if not found:
+                continue
+            for slack, gate in sorted(found):
+                if slack <= 0.0:
+                    print(f"region table: FAIL local gate enable {check} slack {gate} {slack:.1f} ps at {corner}, "
+                          f"must be over 0 ps")
+                    failed = True
+            slack, gate = min(found)
+            if slack > 0.0:
+                print(f"region table: ok   local gate enable {check} slack {slack:.1f} ps at {corner} "
+                      f"({gate}), least of {len(found)}")
     results = [(what, share >= options.min_gated, f"{share:.1f}% ({gated} of {flops}), at least {options.min_gated:g}%")
                for what, share, gated, flops in shares]
     results.append(("SRAMs behind a regional gate", gated_srams == SRAM_COUNT,
