@@ -443,3 +443,59 @@ ifeq ($(RELEASE),3.0)
 	  REPORT_SHIFT_SDC=$(REPORT_BUILD)/probes/missing_shift_sdc/rxbuf_shift.sdc)
 endif
 	@echo "probes: every check failed on its spoiled input"
+
+# Clock gates planted in a copy of the lane's layout
+# A gate of a local gate's name, put between the lane's regional gate and the
+# demod_data flops, must be traced to region L with the lane's gating share
+# unchanged. A gate of no known name behind that gate or on fe_clk, one below
+# a local gate and a FIFO entry's gate behind the core_clk gate must each stop
+# the trace by name.
+report_plant_dir = $(REPORT_BUILD)/probes/clock_gates
+report_plant_lane = $(abspath $(report_plant_dir))/lane_$(1).odb
+# $(call report_plant,NAME,FROM LAYOUT,GATE,CLOCK FROM,FLOPS,ENABLE,FLOP LIMIT)
+define report_plant
+@mkdir -p $(report_plant_dir)
+@rm -f $(REPORT_BUILD)/probes/$(1)/shares/rxbuf_lane.txt
+cd $(report_plant_dir) && LAYOUT=$(strip $(2)) LAYOUT_OUT=$(call report_plant_lane,$(1)) GATE=$(strip $(3)) \
+  CLOCK_FROM=$(strip $(4)) FLOPS='$(strip $(5))' ENABLE='$(strip $(6))' FLOP_LIMIT=$(strip $(7)) \
+  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log plant_$(1).log $(abspath scripts/plant_clock_gate.tcl) > /dev/null
+@grep '^plant:' $(report_plant_dir)/plant_$(1).log
+endef
+report_lane_shares = $(report_make) $(REPORT_BUILD)/probes/$(1)/shares/rxbuf_lane.txt \
+    REPORT_BUILD=$(REPORT_BUILD)/probes/$(1) REPORT_LANE_LAYOUT=$(call report_plant_lane,$(1))
+report_demod_flops = ^u_expander\.demod_data\[
+report_demod_enable = ^u_expander\.read_valid
+
+.PHONY: clock-sinks-probe
+clock-sinks-probe: $(REPORT_BUILD)/shares/rxbuf_lane.txt
+	$(call report_plant,local_gate,$(abspath $(REPORT_LANE_LAYOUT)),u_expander.u_lgate_data.u_icg,u_clock_gate.u_icg,\
+	  $(report_demod_flops),$(report_demod_enable))
+	@echo "probe local_gate: expecting the trace to pass with the gate below L"
+	@$(call report_lane_shares,local_gate) > $(report_plant_dir)/local_gate.txt 2>&1 \
+	  || { tail -n 5 $(report_plant_dir)/local_gate.txt; echo "probe local_gate: the trace refused a local gate"; exit 1; }
+	@grep -h "local gate u_expander.u_lgate_data.u_icg below L on core_clk" $(report_plant_dir)/local_gate.txt \
+	  || { echo "probe local_gate: the gate was not traced below L"; exit 1; }
+	@planted=$$(sed -n 's/.*clocks \([0-9]*\) flops.*/\1/p' $(report_plant_dir)/plant_local_gate.log); \
+	  shares=$(REPORT_BUILD)/probes/local_gate/shares/rxbuf_lane.txt; \
+	  grep -qx "local_core_flops $$planted" $$shares \
+	    || { echo "probe local_gate: $$shares does not count the $$planted planted flops behind the gate"; exit 1; }; \
+	  grep -qx "$$(grep '^gated_core_flops ' $<)" $$shares \
+	    || { echo "probe local_gate: the gated core_clk flops differ from those of $<"; exit 1; }; \
+	  echo "probe local_gate: $$planted flops behind the local gate, $$(grep '^gated_core_flops ' $<) as before"
+	$(call report_plant,unknown_gate,$(abspath $(REPORT_LANE_LAYOUT)),u_expander.u_mystery_gate.u_icg,u_clock_gate.u_icg,\
+	  $(report_demod_flops),$(report_demod_enable))
+	$(call report_probe,unknown_gate,clock gate u_expander.u_mystery_gate.u_icg sits behind the gate of region L and is no known local gate,\
+	  $(call report_lane_shares,unknown_gate))
+	$(call report_plant,nested_gate,$(call report_plant_lane,local_gate),u_expander.u_lgate_header.u_icg,\
+	  u_expander.u_lgate_data.u_icg,$(report_demod_flops),$(report_demod_enable),16)
+	$(call report_probe,nested_gate,clock gate u_expander.u_lgate_header.u_icg sits behind the local gate u_expander.u_lgate_data.u_icg,\
+	  $(call report_lane_shares,nested_gate))
+	$(call report_plant,misplaced_gate,$(abspath $(REPORT_LANE_LAYOUT)),u_fifo.u_lgate_entry7.u_icg,u_clock_gate.u_icg,\
+	  $(report_demod_flops),$(report_demod_enable))
+	$(call report_probe,misplaced_gate,local gate u_fifo.u_lgate_entry7.u_icg sits behind the gate of region L$(comma) but its name puts it below fe_clk,\
+	  $(call report_lane_shares,misplaced_gate))
+	$(call report_plant,unknown_fe_gate,$(abspath $(REPORT_LANE_LAYOUT)),u_fifo.u_mystery_gate.u_icg,clkbuf_0_fe_clk,\
+	  ^u_fifo\.memory\[7\]\[,^u_fifo\.write_binary\[0\])
+	$(call report_probe,unknown_fe_gate,clock gate u_fifo.u_mystery_gate.u_icg is no known regional or local gate,\
+	  $(call report_lane_shares,unknown_fe_gate))
+	@echo "probes: the clock trace took the local gate and stopped at every other planted gate"
