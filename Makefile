@@ -146,6 +146,7 @@ include tools/grade.mk
 include tools/spare.mk
 include tools/metal.mk
 include tools/short.mk
+include tools/r40.mk
 
 # Release 3.0: the stacked top with the spare lane's layout under its view.
 # The finished top takes its spare groups in a stage of its own, whose
@@ -527,8 +528,10 @@ endef
 # extracted SPEF, the views and the written constraints). Their constraints
 # stand alone and are checked against the project's before they are gathered.
 # Release 3.0's rules only read its layouts, so they are built first.
-.PHONY: handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
-handoff: layout-rxbuf_short
+# make handoff-3.0 gathers release 3.0 as make handoff did before release 4.0.
+.PHONY: handoff-3.0 handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
+handoff: handoff-3.0
+handoff-3.0: layout-rxbuf_short
 	@$(MAKE) --no-print-directory RELEASE=3.0 handoff-release
 handoff-2.2:
 	@$(MAKE) --no-print-directory RELEASE=2.2 handoff-release

@@ -1135,10 +1135,16 @@ for the register groups: the SRAM gates alone leave the block at 31%.
 Lane rows
 ~~~~~~~~~
 
-The gates remove about 1,950 hold muxes from a lane (about 155 um²) and add
-36 gates (about 10 um²), so its 1,670 um² of cells at 2.2 fall to about
-1,525 um². The lane keeps its width of 169.506 um and its pins' x positions
-and shrinks in height by whole rows of 0.27 um:
+The architecture's estimate counted only the hold muxes (about 1,950, about
+155 um²), which would leave the 2.2 lane's 1,670 um² of routed cells at about
+1,525 um², 57.4% in 58 rows. The synthesized 4.0 lane is smaller than that:
+synthesis at the grade's clock gives 1,051 um² of cells against 1,302 um²
+for the 2.2 source, because the feedback muxes go and the logic around them
+is mapped afresh, and the lane routed in 58 rows holds 1,430.9 um² of cells
+with taps, tree and repair buffers and without fill (run lane-power-route-1,
+on the RTL of the local gates before its final review). The lane keeps its
+width of 169.506 um and its pins' x positions, and its height follows from
+that area in whole rows of 0.27 um:
 
 .. list-table::
    :header-rows: 1
@@ -1147,32 +1153,48 @@ and shrinks in height by whole rows of 0.27 um:
      - height (um)
      - area (um²)
      - utilization without spares
-     - with spares (about 0.6 points more)
+     - with six spare groups (7.6 um² in the 2.1 lane)
    * - 62 (2.2)
      - 16.74
      - 2,837.5
-     - 53.7%
-     - 54.3%
+     - 50.4%
+     - 50.7%
    * - 58
      - 15.66
      - 2,654.5
-     - 57.4%
-     - 58.0%
-   * - 57
-     - 15.39
-     - 2,608.7
-     - 58.5%
-     - 59.1%
+     - 53.9%
+     - 54.2%
+   * - 55
+     - 14.85
+     - 2,517.2
+     - 56.8%
+     - 57.1%
+   * - 54
+     - 14.58
+     - 2,471.4
+     - 57.9%
+     - 58.2%
+   * - 53
+     - 14.31
+     - 2,425.6
+     - 59.0%
+     - 59.3%
 
-At 57 rows the spare groups would take the lane beyond 59%, so the lane has
-58 rows, 15.66 um. A lane's origin must lie on both the row grid (0.27 um)
-and the M4 and M5 track pitch (0.048 um), so it can move only by multiples of
-2.16 um. The lane therefore keeps its origin and its south edge, where the
-pair words and the write word cross to the bank groups, and its north edge
-comes 1.08 um lower, which lengthens each ``demod_*`` wire to the top's
-north edge by that much. The top's counted area grows by 4 x 169.506 x 1.08
-= 732 um², which with the top's hold muxes gone takes the top from 51.99% to
-about 51.4%. The rows are checked again against the synthesized 4.0 lane.
+The lane therefore has 54 rows, 14.58 um, the only height that puts it in
+the band of 57% to 59% both without and with its spare groups. The 57 or 58
+rows of the first estimate would leave it at about 54%. Laid out in 54 rows,
+the lane holds 1,447.7 um² of cells, 58.58%, and 58.89% with the 7.6 um² of
+six spare groups (run lane-power-route-2); the figure is checked again on
+the routed layout of the final RTL.
+
+A lane's origin must lie on both the row grid (0.27 um) and the M4 and M5
+track pitch (0.048 um), so it can move only by multiples of 2.16 um. The lane
+therefore keeps its origin and its south edge, where the pair words and the
+write word cross to the bank groups, and its north edge comes 2.16 um lower,
+which lengthens each ``demod_*`` wire to the top's north edge by that much.
+The top's counted area grows by 4 x 169.506 x 2.16 = 1,465 um², which with
+the top's hold muxes gone takes the top from 51.99% to about 51.0%, the
+lower end of its band.
 
 Local stage in the clock budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
