@@ -1,0 +1,66 @@
+# Release 4.0: power recovery at the grade
+#
+# Both levels are synthesized from the release 4.0 source against the grade's
+# constraints and laid out afresh: the lane in 58 rows, the top in the strip's
+# outline with the 4.0 lane. The flow's stages are the strip's, read with the
+# 4.0 settings (flow/rxbuf_lane_power.tcl, flow/rxbuf_power.tcl), except the
+# floorplan and the clock tree, which are the release's own (flow/power).
+R40_LEVELS := rxbuf_lane_power rxbuf_power
+R40_LANE := $(BUILD)/rxbuf_lane_power
+R40_TOP := $(BUILD)/rxbuf_power
+r40_module_rxbuf_lane_power := rxbuf_lane
+r40_module_rxbuf_power := rxbuf
+r40_sdc_rxbuf_lane_power := constraints/grade/rxbuf_lane_func.sdc
+r40_sdc_rxbuf_power := constraints/grade/rxbuf_func.sdc
+
+$(R40_SOURCE)/rtl/%: $(R40_SOURCE)/applied.txt ;
+$(R40_SOURCE)/tb/%: $(R40_SOURCE)/applied.txt ;
+$(R40_SOURCE)/sim/%: $(R40_SOURCE)/applied.txt ;
+$(R40_SOURCE)/model/%: $(R40_SOURCE)/applied.txt ;
+
+# Synthesis
+$(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.stamp): $(BUILD)/%/synth.stamp: $(R40_SOURCE)/applied.txt \
+    $$(call design_list,$$*,files) $$(r40_sdc_$$*) /opt/signoff/sdc.tcl tools/synth.tcl FORCE
+	$(call content_stamp,$(SYNTH_VERSION) vt=$(SYNTH_VT) boxes=$($(r40_module_$*)_blackboxes) parameters=$($(r40_module_$*)_parameters) period=$(GRADE_PERIOD_PS))
+
+$(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp \
+    $$(call synth_libs,$$(r40_module_$$*))
+	@echo "synthesis: $(r40_module_$*) of release 4.0 at core_clk $(GRADE_PERIOD_PS) ps"
+	@rm -rf $(@D)/stages
+	@CORE_PERIOD_PS=$(GRADE_PERIOD_PS) gatesyn tools/synth.tcl $(r40_module_$*) out $(@D) \
+	    libs '$(call synth_libs,$(r40_module_$*))' \
+	    rtl '$(call design_list,$*,files)' \
+	    sdc $(r40_sdc_$*) \
+	    blackboxes '$($(r40_module_$*)_blackboxes)' \
+	    parameters '$($(r40_module_$*)_parameters)' \
+	    threads $(THREADS) > $(@D)/synth.log 2>&1 \
+	    || { grep -h "ERROR\|synth:" $(@D)/synth.log; exit 1; }
+	@cp $(r40_sdc_$*) $(@D)/synth.sdc
+	@grep -h "synth:" $(@D)/synth.log
+
+.PHONY: synth-power
+synth-power: $(R40_LANE)/synth.v $(R40_TOP)/synth.v
+
+# Layout
+# Every stage reads the grade's period from the environment.
+$(R40_LANE)/%: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+$(R40_TOP)/%: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+
+$(R40_LANE)/floorplan.stamp: constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc \
+    flow/power/floorplan.tcl flow/pins.tcl flow/rxbuf_lane_power.tcl flow/rxbuf_lane.tcl flow/power/local_gates.tcl \
+    $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) period=$(GRADE_PERIOD_PS))
+
+$(R40_LANE)/floorplan.odb: $(R40_LANE)/synth.v $(R40_LANE)/floorplan.stamp
+	$(call layout_run,rxbuf_lane_power,flow/power/floorplan.tcl)
+
+$(R40_LANE)/cts.stamp: flow/power/cts.tcl flow/power/local_gates.tcl flow/rxbuf_lane_power.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
+
+$(R40_LANE)/cts.odb: $(R40_LANE)/placed.odb $(R40_LANE)/cts.stamp
+	$(call layout_run,rxbuf_lane_power,flow/power/cts.tcl,CORNERS='$(REPAIR_CORNERS)')
+
+.PHONY: place-lane-power cts-lane-power route-lane-power
+place-lane-power: $(R40_LANE)/placed.odb
+cts-lane-power: $(R40_LANE)/cts.odb
+route-lane-power: $(R40_LANE)/final.odb
