@@ -31,3 +31,4 @@ proc clock_tree_nets {} {
     set name
   }
 }
+set collapse_gate_roots 0
