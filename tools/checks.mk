@@ -33,10 +33,14 @@ else ifeq ($(RELEASE),3.0)
 release_level := _short_spare
 release_lane_level := _spare
 release_output := _3.0
+else ifeq ($(RELEASE),4.0)
+release_level := _power_spare
+release_lane_level := _power_spare
+release_output := _4.0
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2 or 3.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 or 4.0, not $(RELEASE))
 endif
-ifeq ($(RELEASE),3.0)
+ifeq ($(RELEASE),$(filter $(RELEASE),3.0 4.0))
 RELEASE_TOP_DIR ?= $(TOP_DIR)
 RELEASE_LANE_DIR ?= $(LANE_DIR)
 else
@@ -48,7 +52,7 @@ endif
 # $(call release_warn,WHAT,FILES)
 release_old_places := $(BUILD)/rxbuf $(BUILD)/rxbuf_lane $(BUILD)/signoff/rxbuf $(BUILD)/signoff/rxbuf_lane \
     rtl tb sim model doc
-release_warn = $(if $(filter 1.1 2.0 2.1 2.2 3.0,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
+release_warn = $(if $(filter 1.1 2.0 2.1 2.2 3.0 4.0,$(RELEASE)),$(foreach file,$(filter $(addsuffix /%,$(realpath $(release_old_places))),\
     $(sort $(realpath $(2)))),$(warning $(1): release $(RELEASE) reads $(file), a release 1.0 file)))
 
 CHECK_BUILD ?= $(BUILD)/checks$(release_output)

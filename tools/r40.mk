@@ -64,3 +64,47 @@ $(R40_LANE)/cts.odb: $(R40_LANE)/placed.odb $(R40_LANE)/cts.stamp
 place-lane-power: $(R40_LANE)/placed.odb
 cts-lane-power: $(R40_LANE)/cts.odb
 route-lane-power: $(R40_LANE)/final.odb
+
+# Spare groups on the routed lane
+spare_start_rxbuf_lane_power := $(R40_LANE)/final.odb
+spare_inputs_rxbuf_lane_power :=
+spare_environment_rxbuf_lane_power := SPARE_SETTINGS=$(abspath flow/power/spare_groups.tcl)
+
+$(BUILD)/rxbuf_lane_power_spare/spare.stamp: flow/spare.tcl flow/spare_groups.tcl flow/power/spare_groups.tcl \
+    flow/rxbuf_lane_power.tcl flow/rxbuf_lane.tcl flow/power/local_gates.tcl $(LAYOUT_COMMON) \
+    constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(SPARE_THREADS) corners=$(REPAIR_CORNERS) period=$(GRADE_PERIOD_PS))
+
+# The lane's views, written by the release rules of release 4.0
+R40_LANE_VIEWS := $(BUILD)/rxbuf_lane_power_spare/views/rxbuf_lane.lef \
+    $(foreach corner,ss tt ff,$(BUILD)/rxbuf_lane_power_spare/views/rxbuf_lane_$(corner).lib)
+.PHONY: lane-power-views
+lane-power-views: $(BUILD)/rxbuf_lane_power_spare/final.odb
+	@$(MAKE) --no-print-directory RELEASE=4.0 $(R40_LANE_VIEWS)
+
+# The top's stages, with the 4.0 lane's views
+$(R40_TOP)/floorplan.stamp: constraints/grade/rxbuf_flow.sdc constraints/grade/rxbuf_func.sdc \
+    flow/power/floorplan.tcl flow/pins.tcl flow/rxbuf_power.tcl flow/rxbuf.tcl flow/power/local_gates.tcl \
+    $(LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) period=$(GRADE_PERIOD_PS))
+
+$(R40_TOP)/floorplan.odb: $(R40_TOP)/synth.v $(R40_TOP)/floorplan.stamp $(R40_LANE_VIEWS)
+	$(call layout_run,rxbuf_power,flow/power/floorplan.tcl)
+
+$(R40_TOP)/clock_trunk.stamp: flow/clock_trunk.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS))
+
+$(R40_TOP)/clock_trunk.odb: $(R40_TOP)/placed.odb $(R40_TOP)/clock_trunk.stamp
+	$(call layout_run,rxbuf_power,flow/clock_trunk.tcl)
+
+$(R40_TOP)/cts.stamp: flow/power/cts.tcl flow/power/local_gates.tcl flow/rxbuf_power.tcl flow/rxbuf.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
+
+$(R40_TOP)/cts.odb: $(R40_TOP)/clock_trunk.odb $(R40_TOP)/cts.stamp
+	$(call layout_run,rxbuf_power,flow/power/cts.tcl,CORNERS='$(REPAIR_CORNERS)')
+
+.PHONY: place-power trunk-power cts-power route-power
+place-power: $(R40_TOP)/placed.odb
+trunk-power: $(R40_TOP)/clock_trunk.odb
+cts-power: $(R40_TOP)/cts.odb
+route-power: $(R40_TOP)/final.odb

@@ -71,6 +71,12 @@ LANE_OUT ?= $(BUILD)/rxbuf_lane_short
 TOP_DIR ?= $(BUILD)/rxbuf_short_spare
 RELEASE_CONSTRAINTS := constraints/short
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else ifeq ($(RELEASE),4.0)
+LANE_DIR ?= $(BUILD)/rxbuf_lane_power_spare
+LANE_OUT ?= $(BUILD)/rxbuf_lane_power_spare
+TOP_DIR ?= $(BUILD)/rxbuf_power_spare
+RELEASE_CONSTRAINTS := constraints/grade
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 else
 RELEASE_CONSTRAINTS := constraints
 endif
@@ -120,8 +126,8 @@ RELEASE_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1
 # all its layouts and GDS files, the 2.1 lane's included, and builds none of
 # them (make layout-rxbuf_short does), so that no layout stage starts from
 # its checks or its hand-off.
-release_made = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.odb))
-release_gds = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal),$(abspath $(2))),$(2)/final.gds))
+release_made = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal $(BUILD)/$(1)_power_spare),$(abspath $(2))),$(2)/final.odb))
+release_gds = $(if $(filter 3.0,$(RELEASE)),,$(if $(filter $(abspath $(BUILD)/$(1)_eco $(BUILD)/$(1)_1200mhz $(BUILD)/$(1)_spare $(BUILD)/$(1)_metal $(BUILD)/$(1)_power_spare),$(abspath $(2))),$(2)/final.gds))
 
 # Input stamps
 # $(call release_stamp,FILES,WORDS)
