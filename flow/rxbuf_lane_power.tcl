@@ -16,3 +16,4 @@ source [file dirname [info script]]/power/local_gates.tcl
 # The lane's regional gate drives the first level of its tree itself.
 set collapse_gate_roots 1
 set regional_gate_master ICGx8DC_ASAP7_75t_SL
+set refine_local_gates 0

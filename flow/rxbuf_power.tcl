@@ -15,20 +15,20 @@ set block_libs [list $platform/lib/NLDM/fakeram7_256x256.lib \
 source [file dirname [info script]]/power/local_gates.tcl
 
 # clock tree
-# The tree builder works below the trunk as in the strip; the local gates'
-# subtrees are built before, and the SRAM gates get none.
+# The tree builder works below the trunk as in the strip, and below each
+# local gate but the SRAMs', which drive their macro's pin alone.
 rename clock_tree_nets strip_tree_nets
 proc clock_tree_nets {} {
-  set local {}
+  set sram [dict create]
   foreach gate [local_gates] {
-    set net [output_net $gate]
-    if {$net ne "NULL"} {
-      dict set local [$net getName] 1
+    if {[regexp $::sram_gate_pattern [$gate getName]]} {
+      dict set sram [[output_net $gate] getName] 1
     }
   }
   lmap name [strip_tree_nets] {
-    if {[dict exists $local $name]} continue
+    if {[dict exists $sram $name]} continue
     set name
   }
 }
 set collapse_gate_roots 0
+set refine_local_gates 1

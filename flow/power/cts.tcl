@@ -41,13 +41,6 @@ if {$collapse_gate_roots} {
   collapse_gate_roots $regional_gate_master
 }
 
-# Hang the SRAM gates on their groups' trees
-if {[llength $detached]} {
-  puts "SRAM gates"
-  attach_sram_gates $detached
-}
-detailed_placement
-
 # Match the branches below the taps
 if {[llength [info procs balance_clock_branches]]} {
   if {[catch {balance_clock_branches} message]} {
@@ -55,6 +48,18 @@ if {[llength [info procs balance_clock_branches]]} {
     error $message
   }
 }
+
+# Hang the SRAM gates on their groups' trees, then move every local gate
+# along its region's tree to the arrival of the region's other leaves
+if {[llength $detached]} {
+  puts "SRAM gates"
+  attach_sram_gates $detached
+}
+if {$refine_local_gates} {
+  puts "Local gates along their regions' trees"
+  refine_local_gates 3
+}
+detailed_placement
 
 # Time the ports against the built tree
 # The port delays count from the registers' mean clock arrival, which exists

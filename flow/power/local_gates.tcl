@@ -7,6 +7,7 @@
 set local_gate_pattern {(^|[./])u_lgate_[a-z_]+[0-9]*\.u_icg$}
 set sram_gate_pattern {(^|[./])u_lgate_sram[0-9]+\.u_icg$}
 set sram_gate_master ICGx5_ASAP7_75t_R
+set local_gate_reach 60.0
 set local_wire_ps_per_um 0.1
 set local_attach_passes 3
 
@@ -142,8 +143,9 @@ proc place_local_gates {} {
       incr x $sink_x
       incr y $sink_y
     }
-    $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    # The trunk stage holds every gate firm; a local gate moves to its group
     $gate setPlacementStatus PLACED
+    $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   }
 }
 
@@ -484,22 +486,23 @@ proc collapse_gate_roots {master} {
   set block [ord::get_db_block]
   foreach gate [regional_gates] {
     set net [output_net $gate]
-    set loads [net_loads $net]
-    if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getInst]]} {
-      puts "  [$gate getName] drives [llength $loads] loads, kept"
-      continue
+    set buffers [lmap iterm [net_loads $net] {
+      if {![is_tree_cell [$iterm getInst]]} continue
+      $iterm getInst
+    }]
+    set moved 0
+    foreach root $buffers {
+      set below [output_net $root]
+      foreach iterm [net_loads $below] {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+      odb::dbInst_destroy $root
+      odb::dbNet_destroy $below
     }
-    set root [[lindex $loads 0] getInst]
-    set below [output_net $root]
-    set moved [net_loads $below]
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $below
     $gate swapMaster [[ord::get_db] findMaster $master]
-    puts "  [$gate getName] drives the [llength $moved] loads of its root buffer, as $master"
+    puts "  [$gate getName] drives the $moved loads of its [llength $buffers] first buffers, as $master"
   }
 }
 
@@ -538,5 +541,49 @@ proc attach_sram_gates {detached} {
     }
     [$gate findITerm CLK] connect $best
     puts [format "  %-40s on %s, %.1f um from its leaf" [$gate getName] [$best getName] $best_distance]
+  }
+}
+
+# Move each local gate up or down its region's tree until its leaves arrive
+# with the region's other leaves. A gate's delay exceeds a buffer's, and a
+# separate tree below it adds its own depth, so a gate hung at the leaves'
+# level brings its leaves late.
+proc refine_local_gates {passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set moves 0
+    foreach gate [local_gates] {
+      set clock [gate_clock $gate]
+      set clock_pin [$gate findITerm CLK]
+      set root [clock_root_net $clock_pin]
+      set others [tree_leaves_deep $root [$gate getName]]
+      set mine [tree_leaves [output_net $gate]]
+      set late [expr {[mean_leaf_arrival $mine $clock] - [mean_leaf_arrival $others $clock]}]
+      set target [expr {[pin_arrival $clock_pin $clock] - $late}]
+      set location [iterm_centre $clock_pin]
+      set best [$clock_pin getNet]
+      set best_cost [expr {abs($late)}]
+      foreach net [tree_nets $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [distance_um [iterm_centre $driver] $location] > $::local_gate_reach} {
+          continue
+        }
+        set cost [expr {abs([pin_arrival $driver $clock] + \
+          $::local_wire_ps_per_um * [distance_um [iterm_centre $driver] $location] - $target)}]
+        if {$cost < $best_cost - 2.0} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moves
+      }
+      puts [format "  pass %d %-40s %+.1f ps, clock target %.1f ps on %s" $pass [$gate getName] $late $target [$best getName]]
+    }
+    if {$moves == 0} {
+      break
+    }
   }
 }
