@@ -66,7 +66,7 @@
       "+test=counter_clear",
       "+test=ring,hops +seed=2",
       "+test=readback +seed=3",
-      "+test=core_reset",
+      "+test=core_reset,reset_after_write",
       "+test=fe_reset",
       "+test=ring_reset +seed=4",
       "+test=overflow,gate",
@@ -79,7 +79,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rxbuf_lane.tcl",
+    "config": "flow/rxbuf_lane_power.tcl",
     "sdc": [
       "constraints/grade/rxbuf_lane_func.sdc"
     ]

@@ -83,7 +83,7 @@
       "+test=back_to_back +seed=2",
       "+test=write_collision +seed=3",
       "+test=skips +seed=4",
-      "+test=core_reset,ring_reset,hops",
+      "+test=core_reset,ring_reset,hops,reset_after_last",
       "+test=fe_reset,prb_count_change +seed=5",
       "+test=counter_clear",
       "+test=lanes_out_of_step +seed=6",
@@ -99,7 +99,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rxbuf.tcl",
+    "config": "flow/rxbuf_power.tcl",
     "sdc": [
       "constraints/grade/rxbuf_func.sdc"
     ]

@@ -1137,64 +1137,69 @@ Lane rows
 
 The architecture's estimate counted only the hold muxes (about 1,950, about
 155 um²), which would leave the 2.2 lane's 1,670 um² of routed cells at about
-1,525 um², 57.4% in 58 rows. The synthesized 4.0 lane is smaller than that:
-synthesis at the grade's clock gives 1,051 um² of cells against 1,302 um²
-for the 2.2 source, because the feedback muxes go and the logic around them
-is mapped afresh, and the lane routed in 58 rows holds 1,430.9 um² of cells
-with taps, tree and repair buffers and without fill (run lane-power-route-1,
-on the RTL of the local gates before its final review). The lane keeps its
-width of 169.506 um and its pins' x positions, and its height follows from
-that area in whole rows of 0.27 um:
+1,525 um², 57.4% in 58 rows. The 4.0 lane is smaller than that: synthesis at
+the grade's clock gives 1,051 um² of cells against 1,302 um² for the 2.2
+source, because the feedback muxes go and the logic around them is mapped
+afresh. Laid out, the lane holds 1,459.1 um² of cells with taps, tree and
+repair buffers and without fill, and 1,466.7 um² with its six spare groups
+(run lane-power-route-3, in 54 rows). The top's standard cells come to
+2,847.3 um² with their 31 spare groups (2,912.3 um² in release 2.2), so the
+top's share depends on the lanes' outlines too: it is its standard cells and
+SRAMs over the core less the four lane outlines. The lane keeps its width of
+169.506 um and its pins' x positions, and its height is chosen in whole rows
+of 0.27 um:
 
 .. list-table::
    :header-rows: 1
 
    * - rows
      - height (um)
-     - area (um²)
-     - utilization without spares
-     - with six spare groups (7.6 um² in the 2.1 lane)
+     - lane area (um²)
+     - lane without spares
+     - lane with spares
+     - top with spares
    * - 62 (2.2)
      - 16.74
      - 2,837.5
-     - 50.4%
-     - 50.7%
+     - 51.4%
+     - 51.7%
+     - 51.9%
    * - 58
      - 15.66
      - 2,654.5
-     - 53.9%
-     - 54.2%
+     - 55.0%
+     - 55.3%
+     - 51.5%
+   * - 56
+     - 15.12
+     - 2,562.9
+     - 56.9%
+     - 57.2%
+     - 51.3%
    * - 55
      - 14.85
      - 2,517.2
-     - 56.8%
-     - 57.1%
+     - 58.0%
+     - 58.3%
+     - 51.2%
    * - 54
      - 14.58
      - 2,471.4
-     - 57.9%
-     - 58.2%
-   * - 53
-     - 14.31
-     - 2,425.6
      - 59.0%
      - 59.3%
+     - 51.1%
 
-The lane therefore has 54 rows, 14.58 um, the only height that puts it in
-the band of 57% to 59% both without and with its spare groups. The 57 or 58
-rows of the first estimate would leave it at about 54%. Laid out in 54 rows,
-the lane holds 1,447.7 um² of cells, 58.58%, and 58.89% with the 7.6 um² of
-six spare groups (run lane-power-route-2); the figure is checked again on
-the routed layout of the final RTL.
+The lane therefore has 55 rows, 14.85 um: 54 rows take it over 59% with its
+spare groups, and 56 rows leave it below 57%. The top then stands at about
+51.2%, inside its band of 51% to 53%. The 57 or 58 rows of the first estimate
+would leave the lane near 55%. The figures are checked again on the routed
+layouts of the release.
 
 A lane's origin must lie on both the row grid (0.27 um) and the M4 and M5
 track pitch (0.048 um), so it can move only by multiples of 2.16 um. The lane
 therefore keeps its origin and its south edge, where the pair words and the
-write word cross to the bank groups, and its north edge comes 2.16 um lower,
+write word cross to the bank groups, and its north edge comes 1.89 um lower,
 which lengthens each ``demod_*`` wire to the top's north edge by that much.
-The top's counted area grows by 4 x 169.506 x 2.16 = 1,465 um², which with
-the top's hold muxes gone takes the top from 51.99% to about 51.0%, the
-lower end of its band.
 
 Local stage in the clock budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -218,3 +218,37 @@ fails = "bench"
 name = "grants_held_read_bit_6_inverted"
 build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_top_registers.v faults/2.2/read_bit_6_inverted.patch"
 fails = "bench"
+
+# Local gates of release 4.0 with their enables tied high, one of each kind.
+# The macro gate fails the bench's SRAM edge count and the FIFO entry gate its
+# data checks. The read, write tag and write data gates leave the function as
+# it was, and only the local gate edge count (make check-local-gates, the
+# bench of tb/rxbuf_local_gate_tb.sv) sees them, since a sign-off bench may
+# not look inside the block.
+[[fault]]
+name = "local_gate_sram0_enable_high"
+build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_bank_group.v faults/4.0/local_gate_sram0_enable_high.patch"
+fails = "bench"
+
+[[fault]]
+name = "local_gate_read_enable_high"
+build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_expander.v faults/4.0/local_gate_read_enable_high.patch"
+command = "make check-local-gates"
+says = "u_lgate_read passed"
+
+[[fault]]
+name = "local_gate_write_enable_high"
+build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_compressor.v faults/4.0/local_gate_write_enable_high.patch"
+command = "make check-local-gates"
+says = "u_lgate_write passed"
+
+[[fault]]
+name = "local_gate_entry0_enable_high"
+build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_async_fifo.v faults/4.0/local_gate_entry0_enable_high.patch"
+fails = "bench"
+
+[[fault]]
+name = "local_gate_write_data_enable_high"
+build = "patch --batch --forward --no-backup-if-mismatch build/r40/source/rtl/rxbuf_bank_group.v faults/4.0/local_gate_write_data_enable_high.patch"
+command = "make check-local-gates"
+says = "u_lgate_write_data passed"

@@ -15,7 +15,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
 }
 
 if {$design eq "rxbuf_lane_power"} {
-  set spare_flow_sdc [file normalize $flow_dir/../constraints/grade/rxbuf_lane_flow.sdc]
+  set spare_flow_sdc [file normalize $flow_dir/../constraints/power/rxbuf_lane_flow.sdc]
   set spare_siting {along 6}
   set spare_reach 25.0
   set spare_avoid_gates [concat u_clock_gate.u_icg $lane_local_gates]

@@ -1,0 +1,16 @@
+# Lane constraints for the layout flow, release 4.0
+
+# Functional and test constraints of the grade
+source [file join [file dirname [info script]] .. grade rxbuf_lane_flow.sdc]
+
+# Data ports in shift
+# Sign-off's shift mode times every port against scan_clk with no external
+# delay at the fast end, so the flow does too, and hold is repaired on the
+# lane's input paths as sign-off sees them (cal_next_capture to the skip
+# request's synchronizer missed by 2.1 ps at FF without it).
+set shift_inputs [get_ports {cal_* rd_* fft_* ring_in_*}]
+set shift_outputs [get_ports {demod_* wr_* evt_* skip_request ring_out_*}]
+set_input_delay {*}$scan_edge -add_delay -max 5000 $shift_inputs
+set_input_delay {*}$scan_edge -add_delay -min 0 $shift_inputs
+set_output_delay {*}$scan_edge -add_delay -max 5000 $shift_outputs
+set_output_delay {*}$scan_edge -add_delay -min 0 $shift_outputs
