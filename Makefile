@@ -341,6 +341,27 @@ $(BUILD)/rxbuf_metal/final.gds: $(BUILD)/rxbuf_metal/final.odb flow/gds.py \
 layout-rxbuf_metal: layout-rxbuf_spare r22-source
 	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_metal/final.gds $(BUILD)/rxbuf_metal/synth.v
 
+# Release 4.0: both levels laid out afresh from the 4.0 source, each with its
+# spare stage, whose layouts are the release. The top reads the 4.0 lane's
+# views, which the release rules of release 4.0 write.
+$(BUILD)/rxbuf_lane_power_spare/final.gds: $(BUILD)/rxbuf_lane_power_spare/final.odb flow/gds.py
+	DESIGN_NAME=rxbuf_lane PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS)' GDS_FILES='$(KIT_GDS)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_lane_power_spare/final.def $@
+
+$(BUILD)/rxbuf_power_spare/final.gds: $(BUILD)/rxbuf_power_spare/final.odb flow/gds.py \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(R40_LANE_VIEWS) $(BUILD)/rxbuf_lane_power_spare/final.gds
+	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
+	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_power_spare/views/rxbuf_lane.lef)' \
+	  GDS_FILES='$(KIT_GDS) $(abspath $(BUILD)/rxbuf_lane_power_spare/final.gds)' \
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_power_spare/final.def $@
+
+.PHONY: layout-rxbuf_lane_power layout-rxbuf_power
+layout-rxbuf_lane_power: r40-source
+	@$(MAKE) --no-print-directory lane-power-views $(BUILD)/rxbuf_lane_power_spare/final.gds $(R40_LANE)/synth.v
+layout-rxbuf_power: layout-rxbuf_lane_power
+	@$(MAKE) --no-print-directory $(BUILD)/rxbuf_power_spare/final.gds $(R40_TOP)/synth.v
+
 # Release 2.1: the spare group check, its probes and the pictures
 # The rules read each level's spare layout as it lies in the build folder and
 # never build it, so that no layout run starts from here. A missing layout
@@ -579,7 +600,7 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # The full sign-off of every level of every release, then the project's own
 # checks of each release. A failing check of one release does not stop the
 # others'.
-signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS),signoff-$(level))
+signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS) $(R40_LEVELS),signoff-$(level))
 	@status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
@@ -618,9 +639,13 @@ shift-probe:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; --release applies the release bars.
 SIGNOFF_ARGS ?=
+# Each run's time and the peak resident memory of its largest process go to
+# $(BUILD)/signoff_usage, for the run record.
 signoff-%: layout-%
 	@echo "signoff: $*"
-	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
+	@mkdir -p $(BUILD)/signoff_usage
+	@/usr/bin/time -f "signoff-$*: %e s, largest process %M kB" -o $(BUILD)/signoff_usage/$*.txt \
+	  signoff run signoff/$*.toml $(SIGNOFF_ARGS); status=$$?; cat $(BUILD)/signoff_usage/$*.txt; exit $$status
 
 # The top's levels check reads the lane's own run.
 signoff-rxbuf: signoff-rxbuf_lane
@@ -633,6 +658,10 @@ signoff-rxbuf_lane_short: eco-source
 # Its sign-off waits for the 2.2 top's: both plant their faults with a bench
 # build each, and the two together overran the machine's 47 GB.
 signoff-rxbuf_short: signoff-rxbuf_lane_short r22-source layout-rxbuf_metal signoff-rxbuf_metal
+# The 4.0 top keeps the 2.2 top's ports, pins and outline, and plants the same
+# faults with the same bench as the 2.2 and 3.0 tops, so it waits for both.
+signoff-rxbuf_lane_power: r40-source
+signoff-rxbuf_power: signoff-rxbuf_lane_power r40-source layout-rxbuf_metal signoff-rxbuf_metal signoff-rxbuf_short
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs

@@ -46,7 +46,7 @@ synth-power: $(R40_LANE)/synth.v $(R40_TOP)/synth.v
 $(R40_LANE)/%: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 $(R40_TOP)/%: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 
-$(R40_LANE)/floorplan.stamp: constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc \
+$(R40_LANE)/floorplan.stamp: constraints/power/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc \
     flow/power/floorplan.tcl flow/pins.tcl flow/rxbuf_lane_power.tcl flow/rxbuf_lane.tcl flow/power/local_gates.tcl \
     $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) period=$(GRADE_PERIOD_PS))
@@ -72,7 +72,8 @@ spare_environment_rxbuf_lane_power := SPARE_SETTINGS=$(abspath flow/power/spare_
 
 $(BUILD)/rxbuf_lane_power_spare/spare.stamp: flow/spare.tcl flow/spare_groups.tcl flow/power/spare_groups.tcl \
     flow/rxbuf_lane_power.tcl flow/rxbuf_lane.tcl flow/power/local_gates.tcl $(LAYOUT_COMMON) \
-    constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc /opt/signoff/sdc.tcl FORCE
+    constraints/power/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_flow.sdc constraints/grade/rxbuf_lane_func.sdc \
+    /opt/signoff/sdc.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION) threads=$(SPARE_THREADS) corners=$(REPAIR_CORNERS) period=$(GRADE_PERIOD_PS))
 
 # The lane's views, written by the release rules of release 4.0
@@ -108,3 +109,38 @@ place-power: $(R40_TOP)/placed.odb
 trunk-power: $(R40_TOP)/clock_trunk.odb
 cts-power: $(R40_TOP)/cts.odb
 route-power: $(R40_TOP)/final.odb
+
+# Spare groups on the finished top
+spare_start_rxbuf_power := $(R40_TOP)/final.odb
+spare_inputs_rxbuf_power := $(R40_LANE_VIEWS)
+spare_environment_rxbuf_power := SPARE_SETTINGS=$(abspath flow/power/spare_groups.tcl)
+
+$(BUILD)/rxbuf_power_spare/spare.stamp: flow/spare.tcl flow/spare_groups.tcl flow/power/spare_groups.tcl \
+    flow/rxbuf_power.tcl flow/rxbuf.tcl flow/power/local_gates.tcl $(LAYOUT_COMMON) \
+    constraints/grade/rxbuf_flow.sdc constraints/grade/rxbuf_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION) threads=$(SPARE_THREADS) corners=$(REPAIR_CORNERS) period=$(GRADE_PERIOD_PS))
+
+# Local gate edges
+# The local gate bench wraps the top's bench and counts every local gate's
+# edges against its group's load cycles, in the simulator on the RTL. The
+# source is read as it lies, so that a fault planted in it is what runs.
+LOCAL_GATE_BUILD ?= $(BUILD)/checks_4.0/local_gates
+LOCAL_GATE_TESTS ?= +test=parked_follow,workload +test=core_reset,ring_reset,hops,reset_after_last
+local_gate_rtl = $(call design_list,rxbuf_power,files)
+.PHONY: check-local-gates
+check-local-gates:
+	@for file in $(local_gate_rtl) $(R40_SOURCE)/tb/rxbuf_local_gate_tb.sv $(R40_SOURCE)/tb/rxbuf_tb.sv; do \
+	  test -f $$file || { echo "local gate edges: $$file is missing"; exit 1; }; done
+	@mkdir -p $(LOCAL_GATE_BUILD); status=0; index=0; \
+	for test in $(LOCAL_GATE_TESTS); do index=$$((index + 1)); \
+	  echo "local gate edges: run $$index, $$test"; \
+	  timeout --kill-after=30 1800 poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 \
+	    -I $(R40_SOURCE)/tb -I $(R40_SOURCE)/model $(local_gate_rtl) $(addprefix -v ,$(KIT_MODELS)) \
+	    $(R40_SOURCE)/sim/fakeram7_256x256.v $(R40_SOURCE)/model/rxbuf_model.sv $(R40_SOURCE)/tb/rxbuf_tb.sv \
+	    $(R40_SOURCE)/tb/rxbuf_local_gate_tb.sv --top rxbuf_local_gate_tb $$test +period_ns=0.8333 \
+	    > $(LOCAL_GATE_BUILD)/run_$$index.log 2>&1 || status=1; \
+	  grep -h "local gate edges\|SRAM edges: 16\|^BENCH" $(LOCAL_GATE_BUILD)/run_$$index.log | grep -v "^ERROR" | tail -n 4; \
+	  grep -h -m 3 "^ERROR" $(LOCAL_GATE_BUILD)/run_$$index.log; \
+	  grep -q "^BENCH PASS" $(LOCAL_GATE_BUILD)/run_$$index.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "local gate edges: FAIL"; exit 1; fi; echo "local gate edges: every gate passed one edge per load"
