@@ -144,3 +144,108 @@ check-local-gates:
 	  grep -q "^BENCH PASS" $(LOCAL_GATE_BUILD)/run_$$index.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "local gate edges: FAIL"; exit 1; fi; echo "local gate edges: every gate passed one edge per load"
+
+# Release 4.0 floorplan check
+# The 4.0 top must drop into the place of the 2.2 top, and the 4.0 lane keeps
+# the width and pins of the 2.1 lane. Both placed layouts are read as they lie
+# and never built here. R40_FLOORPLAN_OPTIONS=--final adds the final DEFs.
+R40_FLOORPLAN_PROBES ?= $(BUILD)/checks_4.0/floorplan
+R40_FLOORPLAN_OPTIONS ?=
+r40_floorplan_def_top := $(R40_TOP)/placed.def
+r40_floorplan_def_lane := $(R40_LANE)/placed.def
+
+# $(call r40_floorplan_check,OPTIONS)
+r40_floorplan_check = python3 scripts/check_floorplan_power.py \
+  --top-reference $(BUILD)/rxbuf_metal/final.def --lane-reference $(BUILD)/rxbuf_lane_spare/final.def \
+  --sram-lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(1)
+
+.PHONY: check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power
+check-floorplan-rxbuf_power: scripts/check_floorplan_power.py
+	$(call r40_floorplan_check,--top $(r40_floorplan_def_top) --lane $(r40_floorplan_def_lane) \
+	  --top-final $(BUILD)/rxbuf_power_spare/final.def --lane-final $(BUILD)/rxbuf_lane_power_spare/final.def \
+	  $(R40_FLOORPLAN_OPTIONS))
+
+# Faults that the release 4.0 floorplan check must catch
+# Each probe plants one fault in a copy of one placed DEF and passes only if
+# the check of that level fails with the expected message.
+R40_FLOORPLAN_FAULTS := moved_pin pin_order lane_rows lane_pin_x sram_moved sram_turned lane_origin \
+  wide_channel open_channel outline unread_line cut_short
+
+r40_floorplan_level_moved_pin := top
+r40_floorplan_fault_moved_pin := awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { pin = $$2 } \
+  pins && $$2 == "FIXED" && pin == "scan_in[3]" { $$5 += 480 } { print }'
+r40_floorplan_message_moved_pin := FAIL top placed: 1 port moved from the 2.2 position
+
+# Swap two neighbouring north ports. The DEF is read twice, first to note
+# where each port is placed.
+r40_floorplan_level_pin_order := top
+r40_floorplan_fault_pin_order := awk 'NR == FNR { if ($$1 == "-") pin = $$2; if ($$1 == "+" && $$2 == "FIXED") place[pin] = $$0; next } \
+  $$1 == "-" { pin = $$2 } $$1 == "+" && $$2 == "FIXED" && pin == "demod_data[0]" { $$0 = place["demod_data[1]"] } \
+  $$1 == "+" && $$2 == "FIXED" && pin == "demod_data[1]" { $$0 = place["demod_data[0]"] } { print }' $(r40_floorplan_def_top)
+r40_floorplan_message_pin_order := FAIL top placed: pin order differs from 2.2 on 1 side
+
+r40_floorplan_level_lane_rows := lane
+r40_floorplan_fault_lane_rows := awk '$$1 == "DIEAREA" { $$8 += 270 } { print } \
+  $$1 == "ROW" && $$2 == "ROW_54" { print "ROW ROW_55 asap7sc7p5t 0 14850 FS DO 3139 BY 1 STEP 54 0 ;" }'
+r40_floorplan_message_lane_rows := FAIL lane placed: 56 rows, planned 55
+
+r40_floorplan_level_lane_pin_x := lane
+r40_floorplan_fault_lane_pin_x := awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { pin = $$2 } \
+  pins && $$2 == "FIXED" && pin == "wr_valid" { $$4 += 48 } { print }'
+r40_floorplan_message_lane_pin_x := FAIL lane placed: 1 pin moved in x from 2.1
+
+# Move the west SRAM of group 0 by 1 um into its logic channel, which leaves
+# every plain channel as it was.
+r40_floorplan_level_sram_moved := top
+r40_floorplan_fault_sram_moved := awk '$$1 == "-" && $$2 == "u_bank_group0.u_sram0.u_macro" && $$3 == "fakeram7_256x256" { $$7 += 1000 } { print }'
+r40_floorplan_message_sram_moved := FAIL top placed: 1 of 16 SRAMs moved from the 2.2 place
+
+r40_floorplan_level_sram_turned := top
+r40_floorplan_fault_sram_turned := awk '$$1 == "-" && $$2 == "u_bank_group0.u_sram0.u_macro" && $$3 == "fakeram7_256x256" { $$10 = "N" } { print }'
+r40_floorplan_message_sram_turned := FAIL top placed: 1 of 16 SRAMs turned from the 2.2 orientation
+
+r40_floorplan_level_lane_origin := top
+r40_floorplan_fault_lane_origin := awk '$$1 == "-" && $$2 == "u_lane2" && $$3 == "rxbuf_lane" { $$7 += 2160 } { print }'
+r40_floorplan_message_lane_origin := FAIL top placed: 1 of 4 lanes off the 2.2 origin or orientation
+
+# Move the west SRAM of group 3's east pair by 4 um, which widens the plain
+# channel west of it to 12.426 um, and stretch that channel's blockage with it
+# so that only the width is at fault.
+r40_floorplan_level_wide_channel := top
+r40_floorplan_fault_wide_channel := awk '$$1 == "-" && $$2 == "u_bank_group3.u_sram2.u_macro" && $$3 == "fakeram7_256x256" { $$7 += 4000 } \
+  $$1 == "-" && $$2 == "PLACEMENT" && $$9 == 653104 { $$9 += 4000 } { print }'
+r40_floorplan_message_wide_channel := FAIL top placed: 1 of 7 plain channels over 12.0 um
+
+r40_floorplan_level_open_channel := top
+r40_floorplan_fault_open_channel := awk '$$1 == "BLOCKAGES" { $$2 -= 1 } $$1 == "-" && $$2 == "PLACEMENT" && $$5 == 377568 { next } { print }'
+r40_floorplan_message_open_channel := FAIL top placed: 1 of 7 plain channels without a placement blockage
+
+r40_floorplan_level_outline := top
+r40_floorplan_fault_outline := awk '$$1 == "DIEAREA" { $$7 += 54 } { print }'
+r40_floorplan_message_outline := FAIL top placed: outline 740.070 x 139.050 um
+
+r40_floorplan_level_unread_line := lane
+r40_floorplan_fault_unread_line := awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { pin = $$2 } \
+  pins && $$2 == "FIXED" && pin == "wr_valid" { $$2 = "FIXD" } { print }'
+r40_floorplan_message_unread_line := FAIL lane placed: cannot read the DEF: .* pin option + FIXD is not read
+
+r40_floorplan_level_cut_short := lane
+r40_floorplan_fault_cut_short := awk 'NR <= 20000'
+r40_floorplan_message_cut_short := FAIL lane placed: cannot read the DEF: .* has no END NETS
+
+check-floorplan-probe-rxbuf_power: $(foreach fault,$(R40_FLOORPLAN_FAULTS),check-floorplan-probe-rxbuf_power-$(fault))
+
+define r40_floorplan_probe_rule
+.PHONY: check-floorplan-probe-rxbuf_power-$(1)
+check-floorplan-probe-rxbuf_power-$(1): scripts/check_floorplan_power.py
+	@test -f $$(r40_floorplan_def_$$(r40_floorplan_level_$(1))) \
+	  || { echo "probe $(1): $$(r40_floorplan_def_$$(r40_floorplan_level_$(1))) is missing"; exit 1; }
+	@mkdir -p $$(R40_FLOORPLAN_PROBES)/$(1)
+	@$$(r40_floorplan_fault_$(1)) $$(r40_floorplan_def_$$(r40_floorplan_level_$(1))) > $$(R40_FLOORPLAN_PROBES)/$(1)/placed.def
+	@! cmp -s $$(r40_floorplan_def_$$(r40_floorplan_level_$(1))) $$(R40_FLOORPLAN_PROBES)/$(1)/placed.def \
+	  || { echo "probe $(1): the fault changed nothing"; exit 1; }
+	$$(call view_probe,$(1),$$(r40_floorplan_message_$(1)),\
+	  $$(call r40_floorplan_check,--level $$(r40_floorplan_level_$(1)) --$$(r40_floorplan_level_$(1)) \
+	  $$(R40_FLOORPLAN_PROBES)/$(1)/placed.def),$$(R40_FLOORPLAN_PROBES))
+endef
+$(foreach fault,$(R40_FLOORPLAN_FAULTS),$(eval $(call r40_floorplan_probe_rule,$(fault))))
