@@ -101,7 +101,7 @@
   "flow": {
     "config": "flow/rxbuf_power.tcl",
     "sdc": [
-      "constraints/grade/rxbuf_func.sdc"
+      "constraints/power/rxbuf_func.sdc"
     ]
   },
   "goal": {

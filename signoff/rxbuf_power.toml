@@ -17,13 +17,13 @@ reason = "release 4.0 is the release 2.2 function with local clock gates, laid o
 
 [[mode]]
 name = "func"
-sdc = ["constraints/grade/rxbuf_func.sdc"]
+sdc = ["constraints/power/rxbuf_func.sdc"]
 # The grade's one setting: core_clk's period in ps
 vars = { CORE_PERIOD_PS = "833.3" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rxbuf_shift.sdc"]
+sdc = ["constraints/power/rxbuf_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
