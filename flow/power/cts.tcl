@@ -57,7 +57,7 @@ if {[llength $detached]} {
 }
 if {$refine_local_gates} {
   puts "Local gates along their regions' trees"
-  refine_local_gates 3
+  refine_local_gates 6
 }
 detailed_placement
 

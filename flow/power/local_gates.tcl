@@ -548,42 +548,65 @@ proc attach_sram_gates {detached} {
 # with the region's other leaves. A gate's delay exceeds a buffer's, and a
 # separate tree below it adds its own depth, so a gate hung at the leaves'
 # level brings its leaves late.
-proc refine_local_gates {passes} {
-  for {set pass 1} {$pass <= $passes} {incr pass} {
+proc gate_lateness {gate} {
+  set clock [gate_clock $gate]
+  set root [clock_root_net [$gate findITerm CLK]]
+  set others [tree_leaves_deep $root [$gate getName]]
+  set mine [tree_leaves [output_net $gate]]
+  expr {[mean_leaf_arrival $mine $clock] - [mean_leaf_arrival $others $clock]}
+}
+
+# Try the nets whose arrival best matches one gate at a time, measure each
+# move and keep it only where the gate's leaves come closer to the others'
+proc refine_local_gates {tries} {
+  # Large groups first, since their leaves move the other gates' reference,
+  # and a second round for the moves the first made
+  set gates [lsort -integer -decreasing -index 0 [lmap gate [local_gates] {
+    list [llength [tree_leaves [output_net $gate]]] $gate
+  }]]
+  set gates [lmap entry [concat $gates $gates] {lindex $entry 1}]
+  foreach gate $gates {
+    set name [$gate getName]
+    set clock [gate_clock $gate]
+    set clock_pin [$gate findITerm CLK]
     estimate_parasitics -placement
-    set moves 0
-    foreach gate [local_gates] {
-      set clock [gate_clock $gate]
-      set clock_pin [$gate findITerm CLK]
-      set root [clock_root_net $clock_pin]
-      set others [tree_leaves_deep $root [$gate getName]]
-      set mine [tree_leaves [output_net $gate]]
-      set late [expr {[mean_leaf_arrival $mine $clock] - [mean_leaf_arrival $others $clock]}]
+    set late [gate_lateness $gate]
+    set start $late
+    set tried [dict create [[$clock_pin getNet] getName] 1]
+    for {set try 1} {$try <= $tries && abs($late) > 5.0} {incr try} {
       set target [expr {[pin_arrival $clock_pin $clock] - $late}]
       set location [iterm_centre $clock_pin]
-      set best [$clock_pin getNet]
-      set best_cost [expr {abs($late)}]
-      foreach net [tree_nets $root] {
+      set candidate ""
+      set candidate_cost 0
+      foreach net [tree_nets [clock_root_net $clock_pin]] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [distance_um [iterm_centre $driver] $location] > $::local_gate_reach} {
+        if {$driver eq "NULL" || [dict exists $tried [$net getName]] ||
+            [distance_um [iterm_centre $driver] $location] > $::local_gate_reach} {
           continue
         }
         set cost [expr {abs([pin_arrival $driver $clock] + \
           $::local_wire_ps_per_um * [distance_um [iterm_centre $driver] $location] - $target)}]
-        if {$cost < $best_cost - 2.0} {
-          set best $net
-          set best_cost $cost
+        if {$candidate eq "" || $cost < $candidate_cost} {
+          set candidate $net
+          set candidate_cost $cost
         }
       }
-      if {$best ne [$clock_pin getNet]} {
-        $clock_pin disconnect
-        $clock_pin connect $best
-        incr moves
+      if {$candidate eq ""} {
+        break
       }
-      puts [format "  pass %d %-40s %+.1f ps, clock target %.1f ps on %s" $pass [$gate getName] $late $target [$best getName]]
+      dict set tried [$candidate getName] 1
+      set previous [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $candidate
+      estimate_parasitics -placement
+      set moved [gate_lateness $gate]
+      if {abs($moved) < abs($late)} {
+        set late $moved
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $previous
+      }
     }
-    if {$moves == 0} {
-      break
-    }
+    puts [format "  %-40s %+.1f ps, then %+.1f ps on %s" $name $start $late [[$clock_pin getNet] getName]]
   }
 }
