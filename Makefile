@@ -665,7 +665,7 @@ signoff-rxbuf_power: signoff-rxbuf_lane_power r40-source layout-rxbuf_metal sign
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
 # Checks that CI runs
-test: test-bench test-bench-eco test-bench-r22 test-grants-held test-grants-held-probe test-place test-equiv test-early test-early-short test-floorplan test-gate
+test: test-bench test-bench-eco test-bench-r22 test-bench-r40 test-grants-held test-grants-held-probe test-place test-equiv test-early test-early-short test-power test-floorplan test-gate
 	@echo "test: every step passed"
 
 test-bench:

@@ -249,3 +249,71 @@ check-floorplan-probe-rxbuf_power-$(1): scripts/check_floorplan_power.py
 	  $$(R40_FLOORPLAN_PROBES)/$(1)/placed.def),$$(R40_FLOORPLAN_PROBES))
 endef
 $(foreach fault,$(R40_FLOORPLAN_FAULTS),$(eval $(call r40_floorplan_probe_rule,$(fault))))
+
+# Equivalence of the placed 4.0 lane with the 4.0 RTL
+# As the 1.0 rule (tools/tools.mk), with the lane's module name, libraries
+# and design list.
+R40_EQ := $(REAL_BUILD)/eq/rxbuf_lane_power/placed
+$(BUILD)/eq/rxbuf_lane_power/placed_equiv.stamp: $(R40_LANE)/placed.v $(call design_list,rxbuf_lane_power,files) \
+    tools/eqcheck.yaml.in FORCE
+	$(call content_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) budget=$(EQUIV_BUDGET_S) placed)
+
+$(BUILD)/eq/rxbuf_lane_power/placed_equiv.pass: $(BUILD)/eq/rxbuf_lane_power/placed_equiv.stamp $(R40_LANE)/synth.v \
+    $(call layout_libs,rxbuf_lane)
+	@echo "equivalence: rxbuf_lane of release 4.0, placed netlist against the RTL"
+	@rm -rf $(R40_EQ) && mkdir -p $(R40_EQ)/in
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, ports = re.subn(r"\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*\))", "", text, count=1); \
+	    text, outputs = re.subn(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", text); \
+	    sys.exit("equivalence: scan_out not found in the placed netlist") if ports != 1 or outputs != 1 else None; \
+	    open(sys.argv[2], "w").write(text)' $(R40_LANE)/placed.v $(R40_EQ)/in/synth.v
+	@cp -r $(R40_LANE)/stages $(R40_EQ)/in/stages
+	@cp -l $(call layout_libs,rxbuf_lane) $(R40_EQ)/in/
+	@gatesyn ref --top rxbuf_lane $(foreach lib,$(notdir $(call layout_libs,rxbuf_lane)),--lib $(R40_EQ)/in/$(lib)) \
+	    --remove-port scan_out -o $(R40_EQ)/in/ref.v --findings $(R40_EQ)/in/ref.found \
+	    $(call design_list,rxbuf_lane_power,files) > $(R40_EQ)/ref.log 2>&1 \
+	    || { grep -h ERROR $(R40_EQ)/ref.log; exit 1; }
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(R40_EQ)/in/ref.found; \
+	    then golden_x=dont_care; else golden_x=free; fi; \
+	    sed -e "s|@TOP@|rxbuf_lane|" \
+	    -e "s|@LIBS@|$(call quoted_list,$(notdir $(call layout_libs,rxbuf_lane)),in/)|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(call design_clocks,rxbuf_lane_power))|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(R40_EQ)/job.yaml
+	@echo "constants: {scan_en: 0}" >> $(R40_EQ)/job.yaml
+	@cd $(R40_EQ) && start=$$(date +%s); \
+	    eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$seconds" > eqcheck.seconds; \
+	    grep -h "Verdict" eqcheck.out; \
+	    echo "equivalence: rxbuf_lane of release 4.0, placed netlist exit $$status after $$seconds s"; \
+	    test $$status -eq 0
+	@touch $@
+
+# CI's checks of release 4.0: the lane placed through global placement with
+# equivalence on its netlist, and the top held to its constraints on its
+# synthesized netlist by the early sign-off
+.PHONY: test-power
+test-power: r40-source
+	@$(MAKE) --no-print-directory $(BUILD)/eq/rxbuf_lane_power/placed_equiv.pass $(R40_TOP)/synth.v
+	@echo "test: early sign-off of the release 4.0 lane on its placed layout"
+	signoff run signoff/rxbuf_lane_power.toml --early $(R40_LANE)/placed.def --out $(BUILD)/test/early_rxbuf_lane_power
+	@echo "test: early sign-off of the release 4.0 top on its netlist"
+	signoff run signoff/rxbuf_power.toml --early $(R40_TOP)/synth.v --out $(BUILD)/test/early_rxbuf_power
+
+.PHONY: test-bench-r40
+test-bench-r40: r40-source
+	@echo "test: design, bench and coverage of both levels with the release 4.0 patches, and the local gate edges"
+	signoff run signoff/rxbuf_lane_power.toml --only lock,design,bench,coverage --out $(BUILD)/test/bench_rxbuf_lane_power
+	signoff run signoff/rxbuf_power.toml --only lock,design,bench,coverage --out $(BUILD)/test/bench_rxbuf_power
+	@$(MAKE) --no-print-directory check-local-gates
+
+# Worst setup slack of the 4.0 top's path classes at placement and global route
+R40_PATH_STAGES := placed global_route
+$(foreach stage,$(R40_PATH_STAGES),$(R40_TOP)/paths_$(stage).tsv): $(R40_TOP)/paths_%.tsv: $(R40_TOP)/%.odb flow/power/paths.tcl
+	$(call layout_run,rxbuf_power,flow/power/paths.tcl,PATHS_STAGE=$*,_$*)
+	@grep -h '^paths:' $(R40_TOP)/paths_$*.log
+
+.PHONY: power-paths
+power-paths: $(foreach stage,$(R40_PATH_STAGES),$(R40_TOP)/paths_$(stage).tsv)
