@@ -484,6 +484,28 @@ proc regional_gates {} {
 
 proc collapse_gate_roots {master} {
   set block [ord::get_db_block]
+
+  # Let the core_clk port drive the loads of its root buffer, which would
+  # otherwise stand in series with the top's tap buffer before the lane's
+  # gate
+  set port [$block findBTerm core_clk]
+  if {$port ne "NULL"} {
+    set net [$port getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && [is_tree_cell [[lindex $loads 0] getInst]]} {
+      set root [[lindex $loads 0] getInst]
+      set below [output_net $root]
+      set moved [net_loads $below]
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $root
+      odb::dbNet_destroy $below
+      puts "  core_clk drives the [llength $moved] loads of its root buffer"
+    }
+  }
+
   foreach gate [regional_gates] {
     set net [output_net $gate]
     set buffers [lmap iterm [net_loads $net] {
