@@ -182,6 +182,17 @@ $(short_picture_spare): scripts/short_picture.py scripts/spare_check.py FORCE
 .PHONY: short-pictures
 short-pictures: $(short_picture_placed) $(if $(wildcard $(BUILD)/rxbuf_short_spare/final.def),$(short_picture_spare))
 
+# Pictures of the release 4.0 local clock gates on the routed layouts, drawn
+# again on every call. The lane is cut into two strips to be readable.
+.PHONY: power-pictures
+power-pictures: scripts/power_picture.py scripts/spare_check.py
+	$(PYTHON_EXE) scripts/power_picture.py --level lane --strips 2 --def $(BUILD)/rxbuf_lane_power_spare/final.def \
+	  --lef $(KIT_LEFS) --title "rxbuf_lane release 4.0: local clock gates and the registers they clock" \
+	  --out runs/rxbuf_lane_power_local_gates.png
+	$(PYTHON_EXE) scripts/power_picture.py --level top --strips 2 --width 4000 --def $(BUILD)/rxbuf_power_spare/final.def \
+	  --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_power_spare/views/rxbuf_lane.lef \
+	  --title "rxbuf release 4.0: local clock gates, their registers and SRAMs" --out runs/rxbuf_power_local_gates.png
+
 # Release 3.0 signs off the 2.1 lane again, unchanged. Sign-off refuses to
 # freeze a layout against itself, so the lane's two runs are held to the same
 # layout, GDS and synthesis by the digests their reports record.
