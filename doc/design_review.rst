@@ -535,6 +535,60 @@ work began, and later cases were added in the same way.
      - the clean ``make signoff``: releases 1.0 to 2.2 record their earlier
        figures, and their DEFs and netlists equal a rebuild of commit
        a13b86b made before any 3.0 file
+   * - P1
+     - serious
+     - A group with a synchronous reset gated by its load enable alone gets
+       no edge in a core reset after ``demod_last`` (the read header keeps
+       PRB 272 and ``demod_last`` at 1) or after a PRB write (the write tag
+       keeps its bank and row), and its latch starts unknown in the
+       netlist's four-state start-up.
+     - Such a group is gated with its load enable OR not ``reset_n``
+       (specification, "Release 4.0", local gate tables).
+     - bench tests ``reset_after_last`` (top) and ``reset_after_write``
+       (lane); ``make check-reset RELEASE=4.0`` on the RTL and the netlist
+   * - P2
+     - serious
+     - An ICG takes 41 to 65 ps at SS, so a local gate on top of a region's
+       tree makes its leaves late against the region's other leaves, the
+       port registers and the regional enable slack.
+     - Local gates are placed at their groups' centres before the tree
+       builder, which builds through the regional and local gates in the
+       lane; at the top each local gate is moved by query along its bank
+       group's tree, the lane's core_clk port drives its gate without a root
+       buffer, and the top's matching stages stand in front of the bank
+       groups' gates.
+     - region table of release 4.0 with a row per local gate; sign-off's
+       clock checks; flat timing; ``make port-split RELEASE=4.0``; the
+       release 4.0 run record
+   * - P3
+     - moderate
+     - Gating the SRAMs alone leaves the block near 31% of release 2.2's
+       power, so the standard-cell bound is the one that asks for the
+       register groups.
+     - Targets of 75% for the standard cells (measured) and 30% for the
+       block (estimate), with the expected figure of each group derived in
+       the specification before the RTL.
+     - ``make power-table`` with ``RELEASE=2.2`` and ``RELEASE=4.0``, with a
+       row per local gate group
+   * - P4
+     - moderate
+     - ``rxbuf_power`` plants the same 18 faults with the same bench as
+       ``rxbuf_metal`` and ``rxbuf_short``, whose runs side by side overran
+       the machine's memory.
+     - Its sign-off waits for both and depends on the 2.2 layout; each
+       configuration's time and largest process memory are written to
+       ``build/signoff_usage``.
+     - one uninterrupted ``make -j2 signoff`` from a clean checkout (not yet
+       run for release 4.0)
+   * - P5
+     - minor
+     - The clock-sink tracing stops at any gate behind a regional gate and at
+       a gate of no known region, so flat timing, the gating share and the
+       power breakdown would stop at the first local gate.
+     - Each local gate is mapped to the region or clock above it with rows of
+       its own; any other gate still stops the trace.
+     - flat timing, layout shares and the power table of release 4.0;
+       ``make clock-sinks-probe``
 
 The fixes of R1 to R6 are stated in the interface specification, sections
 "Receiving REs", "Slot calendar", "Grants" and "Lane registers (hop counts 1 to
