@@ -1,0 +1,188 @@
+Release 4.0: power recovery at the grade
+========================================
+
+Release 4.0 is the 2.2 function at 833.3 ps in the strip's outline, with 36
+local clock gates in each lane and 24 at the top below the regional gates.
+Both levels were synthesized from the 4.0 source and laid out afresh. This
+record follows the runs that decided the layout, the failed ones too. Setup
+is at SS with 5% OCV and hold at FF, in ps. "Stage" figures come from the
+flow's own timer with placement or router estimates, "sign-off" figures from
+``signoff run``.
+
+Synthesis
+---------
+
+power-synth-1 (RTL of commit 9517735)
+   The lane: 6,183 cells (8,413 for the 2.2 source at the same clock), 2,357
+   flops, 1,051 um² against 1,302 um², worst slack -58.5 ps at synthesis's
+   own estimate on the compressor's running exponent, which layout's repair
+   closes. The top: 8,859 cells, worst slack -63.2 ps on the calendar's mark
+   registers (-60.3 ps for 2.2).
+
+Lane rows
+---------
+
+lane-power-route-1 (58 rows)
+   Routed without violations, 1,430.9 um² of cells: 53.9%, below the band
+   of 57% to 59%. The hold muxes that the gates replace took more area than
+   the estimate of the specification, because synthesis maps the logic
+   around them afresh.
+
+lane-power-route-2 and -3 (54 rows)
+   58.58%, and then 59.04% once the regional gate drove its first level
+   itself, which with the six spare groups (7.6 um²) comes to 59.35%, over
+   59%. The top's share then stood at about 51.1%.
+
+lane-power-route-4 (55 rows, the release)
+   57.98%, 58.27% with spares; the top 51.2%. The derivation is in the
+   specification, "Release 4.0", "Lane rows".
+
+Local gates in the clock tree
+-----------------------------
+
+lane-power-cts-1: gates taken off their trees, subtrees built apart
+   The tree builder built each local gate's subtree as a tree of its own,
+   with a root buffer. Hung on the regional gate's net, the gated leaves
+   arrived 84 to 178 ps after the region's other leaves (``u_lgate_data``
+   +127.2 ps), and hold repair failed (-96 ps, TNS -8,457 ps).
+
+lane-power-cts-2: branches and feeds by script
+   Leaf buffers over clusters of 24 pins and feed buffers per six gates,
+   with delay stages at the free part's root: the gated leaves still came at
+   288.8 ps against 127.9 ps, because the large groups (the 384
+   ``demod_data`` and 216 mantissa flops) span the lane's 169.5 um width and
+   one gate cannot reach them in one stage.
+
+lane-power-cts-3: the tree builder through both gates
+   With every local gate first moved to the centre of the pins it clocks,
+   and left on its net, the tree builder built one tree per clock through
+   the regional and local gates. Every gate's leaves arrived within 3 ps of
+   the region's other leaves (largest -2.0 ps, ``u_lgate_data``), and the
+   FIFO gates within 2 ps of ``fe_clk``'s other leaves. The lane's latency
+   was 157 to 168 ps against 158 to 165 ps for the 2.2 lane, because each
+   gated branch kept the usual depth below its gate. Taking out the root
+   buffers below the regional gate and, later, behind the ``core_clk`` port
+   (cts of commit 428ce74) brought the lane's registers 22 ps sooner: 159.2
+   ps inside the lane at SS as the top sees it, against 181.7 ps before.
+
+top-power-cts-1 to -4: bank groups
+   At the top the tree builder works below the hand-built trunk on the nets
+   it is given. Given the regional nets alone, it passed through the local
+   gates but left the write data gate driving its 256 flops unbuffered
+   (slew 370.6 ps). Given the local gates' nets too, it built their
+   subtrees apart, and the write data leaves came 125 to 160 ps late. Each
+   local gate is now moved by query along its bank group's tree, one gate at
+   a time, largest first, keeping a move only where the gate's leaves
+   measure closer to the group's other leaves. The write data gates end
+   within 10 ps; the SRAM and read tag gates, whose leaves are one pin or
+   16 flops, move in steps of a whole buffer stage and end between -53 and
+   +59 ps of their group (top-power-cts-4).
+
+top-power-cts-5: stages in front of the bank groups' gates
+   The strip adds buffer stages below each bank group's gate until its
+   registers meet the lanes'. With the 4.0 lane's longer inside latency (181.7
+   ps) that took the groups' gate-to-leaf latency to 217 to 248 ps (155 to
+   162 ps in 2.2) and the insertion to 605 ps. The stages now go in front of
+   the gate, on its clock input, and with the lane's shorter latency (159.2
+   ps) no bank group needs any.
+
+Shift
+-----
+
+The region table and flat timing of the top of top-power-cts-4 showed hold
+in shift missing by up to 38.5 ps at FF at every lane's ring-node
+synchronizers, as in releases 1.0 to 2.2: ``ring_clk`` reached lane 1's pin
+at 206.2 ps and ``core_clk`` at 269.8 ps. The rule of release 4.0 reads the
+built ``core_clk`` tree at the slow and the fast corner and gives each lane's
+``ring_clk`` pin stages of the trunk's buffer until it arrives no earlier than
+that lane's ``core_clk`` pin at both (top-power-cts-5, 5 stages per lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - SS core_clk / ring_clk (ps)
+     - FF core_clk / ring_clk (ps)
+   * - u_lane0
+     - 388.6 / 437.0
+     - 268.2 / 271.1
+   * - u_lane1
+     - 388.1 / 429.7
+     - 267.8 / 268.8
+   * - u_lane2
+     - 387.8 / 428.0
+     - 267.6 / 268.7
+   * - u_lane3
+     - 387.6 / 436.6
+     - 267.3 / 276.5
+
+Cells scale by about 1.5 from FF to SS and the ring path has more of them,
+so the pin lands up to 49 ps late at SS. The lane's core-to-ring paths carry
+that: their registers stand about 75 ps apart inside the lane, ``core_clk``'s
+behind. Flat timing of the routed block in shift at SS and FF is the check.
+
+Sign-off
+--------
+
+lane-power-signoff-1 (54 rows)
+   FAIL on hold in shift at FF, -2.1 ps from ``cal_next_capture`` to the skip
+   request's synchronizer: the flow's constraints timed the lane's data ports
+   against ``scan_clk`` only for the test ports, so hold repair never saw
+   that path. The lane's layout constraints (``constraints/power``) now time
+   every data port in shift as sign-off does.
+
+top-power-signoff-1
+   FAIL in ``constrained``: 88 endpoints unconstrained, the write data
+   registers of the spare header bits (``wr_data[219]`` and
+   ``wr_data[255:235]`` of each lane), which the lanes drive at 0 and which
+   now load with no hold mux in front. The top's constraints of release 4.0
+   hold the lane pins at 0 by case analysis. Every other check passed,
+   faults 23 of 23.
+
+top-power-signoff-2
+   FAIL in ``levels``: the lane had been laid out again after its sign-off
+   run, so no run of its own had judged its GDS.
+
+lane-power-signoff-4 and top-power-signoff-5 (layouts of commit 428ce74)
+   ``SIGNOFF PASS`` for both: the lane 28 passed, setup +17.0 ps, hold +3.1
+   ps, IR 0.54%, 1.552 mW; the top 31 passed with 23 of 23 faults, setup
+   +28.3 ps, hold +1.3 ps (shift at FF, on the grant port), IR 0.70%, wire
+   619,588 um, 1,142 s with a largest process of 13.5 GB. Excerpts are in
+   ``excerpts/power_signoff.txt``.
+
+Path classes
+------------
+
+Worst setup slack of the top's classes with the flow's constraints (``make
+power-paths``), before the stages moved in front of the gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placement (ps)
+     - global route (ps)
+   * - pair words into the lanes
+     - +39.5
+     - +93.2
+   * - write announcement
+     - +25.2
+     - +62.4
+   * - read port
+     - +177.5
+     - +147.5
+   * - regional enables
+     - +259.4
+     - +88.4
+   * - local enables
+     - +217.3
+     - +175.7
+   * - calendar commands
+     - +26.2
+     - +43.0
+   * - grant path
+     - +100.4
+     - +100.7
+
+After routing, sign-off's worst setup path is inside the calendar (+28.3
+ps) and its worst hold path on the grant port in shift (+1.3 ps at FF).
