@@ -33,9 +33,11 @@ lane-power-route-2 and -3 (54 rows)
    itself, which with the six spare groups (7.6 um²) comes to 59.35%, over
    59%. The top's share then stood at about 51.1%.
 
-lane-power-route-4 (55 rows, the release)
+lane-power-route-4 (55 rows)
    57.98%, 58.27% with spares; the top 51.2%. The derivation is in the
-   specification, "Release 4.0", "Lane rows".
+   specification, "Release 4.0", "Lane rows". The released lane (layout of
+   commit 428ce74, with the root buffers taken out of its tree) holds
+   1,443.9 um² of cells, 57.36%, and 57.66% with its spare groups.
 
 Local gates in the clock tree
 -----------------------------
