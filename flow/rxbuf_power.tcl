@@ -3,7 +3,7 @@
 # The top keeps the strip's outline, pins, cells, scan, grid and trunk, with
 # the 4.0 lane, whose origin and south edge stand where the 2.1 lane's do.
 source [file dirname [info script]]/rxbuf.tcl
-set flow_sdc [file normalize [file dirname [info script]]/../constraints/grade/rxbuf_flow.sdc]
+set flow_sdc [file normalize [file dirname [info script]]/../constraints/power/rxbuf_flow.sdc]
 set design_module rxbuf
 
 # libraries

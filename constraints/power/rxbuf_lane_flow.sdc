@@ -14,3 +14,13 @@ set_input_delay {*}$scan_edge -add_delay -max 5000 $shift_inputs
 set_input_delay {*}$scan_edge -add_delay -min 0 $shift_inputs
 set_output_delay {*}$scan_edge -add_delay -max 5000 $shift_outputs
 set_output_delay {*}$scan_edge -add_delay -min 0 $shift_outputs
+
+# Synchronizers in shift
+# At the top the lane's three clock pins come from three trees that part at
+# the root muxes, so on-chip variation opens about 30 ps between them at FF
+# that the lane's one scan_clk cannot see (flat timing in shift missed by
+# 36.5 ps at the FIFO's read pointer synchronizer). Hold into every
+# synchronizer's stages, data and asynchronous reset, is repaired with 60 ps
+# in hand.
+set sync_stages [get_pins -hierarchical {*sync.first_stage*/D *sync.first_stage*/RESETN *sync.second_stage*/RESETN}]
+set_min_delay 60 -from [get_clocks scan_clk] -to $sync_stages

@@ -22,7 +22,7 @@ if {$design eq "rxbuf_lane_power"} {
   set spare_avoid_enables {u_clock_gate.u_icg/ENA}
   set spare_keep_out {}
 } else {
-  set spare_flow_sdc [file normalize $flow_dir/../constraints/grade/rxbuf_flow.sdc]
+  set spare_flow_sdc [file normalize $flow_dir/../constraints/power/rxbuf_flow.sdc]
   set spare_siting {cover}
   set spare_reach 30.0
   set spare_cover_reach 21.0
