@@ -84,7 +84,7 @@ lane-power-views: $(BUILD)/rxbuf_lane_power_spare/final.odb
 	@$(MAKE) --no-print-directory RELEASE=4.0 $(R40_LANE_VIEWS)
 
 # The top's stages, with the 4.0 lane's views
-$(R40_TOP)/floorplan.stamp: constraints/grade/rxbuf_flow.sdc constraints/grade/rxbuf_func.sdc \
+$(R40_TOP)/floorplan.stamp: constraints/power/rxbuf_flow.sdc constraints/grade/rxbuf_flow.sdc constraints/grade/rxbuf_func.sdc \
     flow/power/floorplan.tcl flow/pins.tcl flow/rxbuf_power.tcl flow/rxbuf.tcl flow/power/local_gates.tcl \
     $(LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) period=$(GRADE_PERIOD_PS))
