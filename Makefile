@@ -560,9 +560,12 @@ endef
 # extracted SPEF, the views and the written constraints). Their constraints
 # stand alone and are checked against the project's before they are gathered.
 # Release 3.0's rules only read its layouts, so they are built first.
-# make handoff-3.0 gathers release 3.0 as make handoff did before release 4.0.
-.PHONY: handoff-3.0 handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
-handoff: handoff-3.0
+# make handoff gathers release 4.0, and make handoff-3.0 release 3.0 as make
+# handoff did before release 4.0.
+.PHONY: handoff-4.0 handoff-3.0 handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-release
+handoff: handoff-4.0
+handoff-4.0: layout-rxbuf_power
+	@$(MAKE) --no-print-directory RELEASE=4.0 handoff-release
 handoff-3.0: layout-rxbuf_short
 	@$(MAKE) --no-print-directory RELEASE=3.0 handoff-release
 handoff-2.2:
@@ -573,7 +576,7 @@ handoff-2.0:
 	@$(MAKE) --no-print-directory RELEASE=2.0 handoff-release
 handoff-1.1:
 	@$(MAKE) --no-print-directory RELEASE=1.1 handoff-release
-handoff_release = $(if $(filter 2.0 2.1 2.2 3.0,$(RELEASE)),$(RELEASE),1.1)
+handoff_release = $(if $(filter 2.0 2.1 2.2 3.0 4.0,$(RELEASE)),$(RELEASE),1.1)
 RELEASE_HANDOFF ?= $(BUILD)/handoff_$(handoff_release)
 handoff_files_rxbuf_lane = $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_OUT)/final.spef $(RELEASE_LANE_VIEWS) \
     $(foreach mode,$(RELEASE_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(LANE_OUT)/sdc/rxbuf_lane_$(mode)_$(corner).sdc))

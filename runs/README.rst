@@ -11,7 +11,7 @@ outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
 ``release_1_1_eco.rst``, the release 2.0 speed grade in
 ``release_2_0_grade.rst``, the release 2.1 spare groups in
 ``release_2_1_spare.rst`` and the release 2.2 metal-only change in
-``release_2_2_metal.rst``. Short excerpts of the sign-off reports are in
+``release_2_2_metal.rst``, and release 4.0 in ``release_4_0_power.rst``. Short excerpts of the sign-off reports are in
 ``excerpts/``; those of the last clean run of all nine configurations
 (commit 2ddb087) are in ``excerpts/metal_signoff.txt``, and the metal-only
 stage's own lines in ``excerpts/metal_stage.txt``. Those of the release 2.1
@@ -1319,8 +1319,174 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 3.0`_
+   * - lane-power-route-1
+     - e237d58 and the RTL before its patch
+     - rxbuf_lane_power
+     - routed in 58 rows
+     - 
+     - 
+     - 
+     - 0
+     - 0 router
+     - 1,430.9 cells, 53.9%
+     - `Release 4.0`_
+   * - lane-power-cts-1
+     - 953d6db
+     - rxbuf_lane_power
+     - clock tree with the local gates taken off and their subtrees built apart: gated leaves 84 to 178 ps after the region's others
+     - -24.3
+     - -122.0
+     - -96.0
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-cts-3
+     - 953d6db
+     - rxbuf_lane_power
+     - clock tree through both gates after placing each local gate at its pins' centre: every gated group within 3 ps of its region
+     - +5.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-route-2
+     - 953d6db
+     - rxbuf_lane_power
+     - routed in 54 rows
+     - +8.4 (router estimate)
+     - 0
+     - +23.9
+     - 0
+     - 0 router
+     - 1,447.7 cells, 58.58%
+     - `Release 4.0`_
+   * - lane-power-signoff-1
+     - ff62f8b
+     - rxbuf_lane_power
+     - full sign-off, FAIL: hold in shift at FF from cal_next_capture
+     - +11.4
+     - 0
+     - -2.1
+     - 
+     - DRC and LVS passed
+     - 1,458.6 cells
+     - `Release 4.0`_
+   * - top-power-cts-4
+     - 428ce74 before its clock changes
+     - rxbuf_power
+     - clock tree with local gates moved along their groups' trees; SRAM and read tag gates -53 to +59 ps of their groups
+     - +6.4
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-signoff-1
+     - 20b7ee0
+     - rxbuf_power
+     - full sign-off, FAIL in constrained: 88 write data registers of the spare header bits unconstrained; faults 23 of 23
+     - +76.1
+     - 0
+     - +5.4
+     - 
+     - DRC and LVS passed
+     - 2,801.5 cells
+     - `Release 4.0`_
+   * - top-power-signoff-2
+     - 3ecff01, lane laid out again
+     - rxbuf_power
+     - full sign-off, FAIL in levels: the lane's GDS had no run of its own
+     - +76.1
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - flat-power-1
+     - layouts before 428ce74
+     - rxbuf_power
+     - flat timing and region table: shift hold at FF -38.5 ps at the ring-node synchronizers; lane gate-to-leaf 147.4 ps (133.4 in 2.2), bank groups 217 to 248 ps (155 to 162), insertion 605.3 ps, skew 105.8 ps
+     - +14.7
+     - 0
+     - -38.5 (shift)
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-signoff-4
+     - 428ce74
+     - rxbuf_lane_power
+     - full sign-off, PASS (28 passed)
+     - +17.0
+     - 0
+     - +3.1
+     - 
+     - DRC and LVS passed
+     - 1,443.3 cells
+     - `Release 4.0`_
+   * - top-power-signoff-5
+     - 428ce74
+     - rxbuf_power
+     - full sign-off, PASS (31 passed; faults 23 of 23; 1,142 s, largest process 13.5 GB)
+     - +28.3
+     - 0
+     - +1.3
+     - 
+     - DRC and LVS passed
+     - 3,089.8 cells
+     - `Release 4.0`_
+   * - flat-power-2
+     - 428ce74
+     - rxbuf_power
+     - flat timing: hold at FF -6.5 ps on the grant port, in shift -17.4 ps at SS and -36.5 ps at FF at the FIFO read pointer synchronizer; ring-node synchronizers -1.8 ps
+     - +27.6
+     - 0
+     - -36.5 (shift)
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-signoff-5
+     - 0af5197
+     - rxbuf_lane_power
+     - full sign-off, FAIL: hold in shift at FF -3.1 ps on rd_pair0_data[61]
+     - 
+     - 
+     - -3.1
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-spare-9
+     - 25f0a5f (15 ps input guard)
+     - rxbuf_lane_power
+     - spare stage stopped: extraction found two nets touching after the groups' nets were routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - ci-4.0-1
+     - fbe1d2b, fresh clone
+     - CI
+     - .ci/run with an empty HOME and an empty build folder, beside the 4.0 layout and sign-off runs, passed in 893 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
 
 .. _First full pass: first_full_pass.rst
+.. _Release 4.0: release_4_0_power.rst
 .. _Release 1.1 ECO: release_1_1_eco.rst
 .. _Release 2.0: release_2_0_grade.rst
 .. _Release 2.1: release_2_1_spare.rst
