@@ -13,8 +13,8 @@ set shift_outputs [get_ports {demod_* wr_* evt_* skip_request ring_out_*}]
 set_input_delay {*}$scan_edge -add_delay -max 5000 $shift_inputs
 # The layout's estimate of a routed input path ran 3 ps short of sign-off's
 # (rd_pair0_data[61] to read_word[61], hold at FF), so the inputs' hold is
-# repaired with 15 ps in hand.
-set_input_delay {*}$scan_edge -add_delay -min -15 $shift_inputs
+# repaired with 10 ps in hand.
+set_input_delay {*}$scan_edge -add_delay -min -10 $shift_inputs
 set_output_delay {*}$scan_edge -add_delay -max 5000 $shift_outputs
 set_output_delay {*}$scan_edge -add_delay -min 0 $shift_outputs
 
