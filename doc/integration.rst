@@ -804,8 +804,8 @@ behaves as in release 2.2 (interface specification, "Release 4.0"). Inside,
 each SRAM sees one rising clock edge per access in functional mode with
 ``core_rst_n`` high, and in shift and capture every local gate is open.
 
-The lane has 55 rows, 14.85 um in place of 16.74 um, with its pins at the
-same x. It keeps its origin and south edge, and its north edge comes 1.89 um
+The lane has 56 rows, 15.12 um in place of 16.74 um, with its pins at the
+same x. It keeps its origin and south edge, and its north edge comes 1.62 um
 lower. Its width of 169.506 um is unchanged.
 
 The power figures of release 4.0 will come from its power table, which
@@ -819,7 +819,7 @@ counts each SRAM once. No figure of release 4.0 is measured yet:
      - release 4.0
    * - lane outline (um)
      - 169.506 x 16.74
-     - 169.506 x 14.85
+     - 169.506 x 15.12
    * - top outline, pins and pin order
      - 740.016 x 139.05 um
      - those of release 2.2

@@ -1297,7 +1297,7 @@ Release 4.0 is the function of release 2.2 at 833.3 ps, in the strip at the
 outline, pins and pin order of release 2.2, with clock gates below the
 regional gates. Every port, register, outcome and cycle count of this page
 holds as in release 2.2, the lane's port budgets are those of release 2.0,
-and the lane is 14.85 um high (55 rows) in place of 16.74 um, with its pins at the same
+and the lane is 15.12 um high (56 rows) in place of 16.74 um, with its pins at the same
 x and its origin and south edge where they were.
 
 The gates change what the macros see, not what the ports show:

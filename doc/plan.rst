@@ -1137,17 +1137,16 @@ Lane rows
 
 The architecture's estimate counted only the hold muxes (about 1,950, about
 155 um²), which would leave the 2.2 lane's 1,670 um² of routed cells at about
-1,525 um², 57.4% in 58 rows. The 4.0 lane is smaller than that: synthesis at
-the grade's clock gives 1,051 um² of cells against 1,302 um² for the 2.2
-source, because the feedback muxes go and the logic around them is mapped
-afresh. Laid out, the lane holds 1,459.1 um² of cells with taps, tree and
-repair buffers and without fill, and 1,466.7 um² with its six spare groups
-(run lane-power-route-3, in 54 rows). The top's standard cells come to
-2,847.3 um² with their 31 spare groups (2,912.3 um² in release 2.2), so the
-top's share depends on the lanes' outlines too: it is its standard cells and
-SRAMs over the core less the four lane outlines. The lane keeps its width of
-169.506 um and its pins' x positions, and its height is chosen in whole rows
-of 0.27 um:
+1,525 um², 57.4% in 58 rows. Synthesis of the 4.0 lane at the grade's clock
+gives 1,051 um² of cells against 1,302 um² for the 2.2 source, because the
+feedback muxes go and the logic around them is mapped afresh, and the lane
+first routed in 58 rows held 1,430.9 um², 53.9% (run lane-power-route-1).
+The released lane holds 1,485.6 um² of cells with taps, tree and repair
+buffers and without fill, and 1,493.2 um² with its six spare groups, more
+than the first layouts because hold into its synchronizers and its data
+inputs is repaired with margin for shift at the top (run record of release
+4.0). The lane keeps its width of 169.506 um and its pins' x positions, and
+its height is chosen in whole rows of 0.27 um:
 
 .. list-table::
    :header-rows: 1
@@ -1157,48 +1156,43 @@ of 0.27 um:
      - lane area (um²)
      - lane without spares
      - lane with spares
-     - top with spares
    * - 62 (2.2)
      - 16.74
      - 2,837.5
-     - 51.4%
-     - 51.7%
-     - 51.9%
+     - 52.4%
+     - 52.6%
    * - 58
      - 15.66
      - 2,654.5
-     - 55.0%
-     - 55.3%
-     - 51.5%
+     - 56.0%
+     - 56.3%
+   * - 57
+     - 15.39
+     - 2,608.7
+     - 56.9%
+     - 57.2%
    * - 56
      - 15.12
      - 2,562.9
-     - 56.9%
-     - 57.2%
-     - 51.3%
+     - 58.0%
+     - 58.3%
    * - 55
      - 14.85
      - 2,517.2
-     - 58.0%
-     - 58.3%
-     - 51.2%
-   * - 54
-     - 14.58
-     - 2,471.4
      - 59.0%
      - 59.3%
-     - 51.1%
 
-The lane therefore has 55 rows, 14.85 um: 54 rows take it over 59% with its
-spare groups, and 56 rows leave it below 57%. The top then stands at about
-51.2%, inside its band of 51% to 53%. The 57 or 58 rows of the first estimate
-would leave the lane near 55%. The figures are checked again on the routed
-layouts of the release.
+The lane therefore has 56 rows, 15.12 um: 55 rows take it to 59.3% with its
+spare groups, over 59%, and 57 rows to 56.9%, below 57%. The top's share is
+its standard cells and SRAMs over the core less the four lane outlines, so a
+shorter lane lowers it; with 56 rows it stays inside its band of 51% to 53%
+(layout shares of release 4.0). The 54 and 55 rows that earlier layouts took
+were over 59% once the hold margins were in.
 
 A lane's origin must lie on both the row grid (0.27 um) and the M4 and M5
 track pitch (0.048 um), so it can move only by multiples of 2.16 um. The lane
 therefore keeps its origin and its south edge, where the pair words and the
-write word cross to the bank groups, and its north edge comes 1.89 um lower,
+write word cross to the bank groups, and its north edge comes 1.62 um lower,
 which lengthens each ``demod_*`` wire to the top's north edge by that much.
 
 Local stage in the clock budget

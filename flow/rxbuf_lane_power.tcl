@@ -1,13 +1,13 @@
 # Lane settings, release 4.0
 
-# The lane keeps the 2.1 lane's settings, width and pins, and loses seven rows
+# The lane keeps the 2.1 lane's settings, width and pins, and loses six rows
 # with the hold muxes that its local gates replace.
 source [file dirname [info script]]/rxbuf_lane.tcl
 set flow_sdc [file normalize [file dirname [info script]]/../constraints/power/rxbuf_lane_flow.sdc]
 set design_module rxbuf_lane
 
 # floorplan
-set die_rows 55
+set die_rows 56
 
 # local gates
 source [file dirname [info script]]/power/local_gates.tcl

@@ -6,7 +6,7 @@ import sys
 import time
 from collections import namedtuple
 
-LANE_ROWS = 55
+LANE_ROWS = 56
 ROW_HEIGHT_UM = 0.27
 CHANNEL_LIMIT_UM = 12.0
 SRAM_MASTER = "fakeram7_256x256"

@@ -22,7 +22,7 @@ release 2.2 and draws less. The source is the 2.2 source with the patches in
 `eco/4.0` applied to a copy (`make r40-source`). Both levels are synthesized,
 laid out, given spare groups and signed off afresh by the configurations
 `rxbuf_lane_power` and `rxbuf_power`. The lane keeps its width and its pins'
-x positions and has 55 rows (14.85 um) in place of 62. The gates, their
+x positions and has 56 rows (15.12 um) in place of 62. The gates, their
 enables and the expected savings are specified in
 [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0: power recovery
 at the grade", and the 2.2 figures that the limits refer to are in
@@ -48,7 +48,7 @@ ones.
 | clock insertion, skew | 595 ps, 100 ps at SS and FF | not yet measured | not yet measured |
 | port registers around their mean | 41.7 ps | not yet measured | not yet measured |
 | gating | 85% of core_clk flops behind a regional gate, all SRAMs | not yet measured | not yet measured |
-| utilization | top 52% (51% to 53%, 53% at most with spares); lane 58% in 55 rows (57% to 59%, 59% at most with spares) | not yet measured | not yet measured |
+| utilization | top 52% (51% to 53%, 53% at most with spares); lane 58% in 56 rows (57% to 59%, 59% at most with spares) | not yet measured | not yet measured |
 | outline, pins, pin order | those of release 2.2; plain channels 12 um at most | not yet measured | not yet measured |
 | spare groups | 6 per lane, about 30 at the top | not yet measured | not yet measured |
 | static IR drop | 1% lane, 2% top | not yet measured | not yet measured |
