@@ -186,8 +186,8 @@ r40_floorplan_message_pin_order := FAIL top placed: pin order differs from 2.2 o
 
 r40_floorplan_level_lane_rows := lane
 r40_floorplan_fault_lane_rows := awk '$$1 == "DIEAREA" { $$8 += 270 } { print } \
-  $$1 == "ROW" && $$2 == "ROW_54" { print "ROW ROW_55 asap7sc7p5t 0 14850 FS DO 3139 BY 1 STEP 54 0 ;" }'
-r40_floorplan_message_lane_rows := FAIL lane placed: 56 rows, planned 55
+  $$1 == "ROW" && $$2 == "ROW_55" { print "ROW ROW_56 asap7sc7p5t 0 15120 N DO 3139 BY 1 STEP 54 0 ;" }'
+r40_floorplan_message_lane_rows := FAIL lane placed: 57 rows, planned 56
 
 r40_floorplan_level_lane_pin_x := lane
 r40_floorplan_fault_lane_pin_x := awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } pins && $$1 == "-" { pin = $$2 } \
