@@ -83,19 +83,19 @@ rxbuf_lane_eco,setup_slack_ns,0.154926
 rxbuf_lane_eco,synth_cells,8365
 rxbuf_lane_eco,timed_endpoints,10770
 rxbuf_lane_eco,wire_length_um,58680
-rxbuf_lane_power,cell_area_um2,1443.3
-rxbuf_lane_power,core_area_um2,2517.16
-rxbuf_lane_power,die_area_um2,2517.16
+rxbuf_lane_power,cell_area_um2,1475.54
+rxbuf_lane_power,core_area_um2,2562.93
+rxbuf_lane_power,die_area_um2,2562.93
 rxbuf_lane_power,excepted_endpoints,308
 rxbuf_lane_power,exceptions,14
-rxbuf_lane_power,hold_slack_ns,0.003108
+rxbuf_lane_power,hold_slack_ns,0.010439
 rxbuf_lane_power,max_delays_ns,1.1333
 rxbuf_lane_power,period_ns,0.8333
-rxbuf_lane_power,power_mw,1.55222
-rxbuf_lane_power,setup_slack_ns,0.016967
+rxbuf_lane_power,power_mw,1.67591
+rxbuf_lane_power,setup_slack_ns,0.000414
 rxbuf_lane_power,synth_cells,6183
 rxbuf_lane_power,timed_endpoints,10842
-rxbuf_lane_power,wire_length_um,49308.7
+rxbuf_lane_power,wire_length_um,49880
 rxbuf_lane_short,cell_area_um2,1660.78
 rxbuf_lane_short,core_area_um2,2837.53
 rxbuf_lane_short,die_area_um2,2837.53
@@ -139,19 +139,19 @@ rxbuf_metal,timed_endpoints,23906
 rxbuf_metal,wire_length_um,618793
 rxbuf_power,bench_drain_cycles,275
 rxbuf_power,bench_grant_latency_cycles,5
-rxbuf_power,cell_area_um2,3089.84
+rxbuf_power,cell_area_um2,2754.61
 rxbuf_power,core_area_um2,102899
 rxbuf_power,die_area_um2,102899
 rxbuf_power,excepted_endpoints,132
 rxbuf_power,exceptions,14
-rxbuf_power,hold_slack_ns,0.001325
+rxbuf_power,hold_slack_ns,0.005666
 rxbuf_power,max_delays_ns,2.8333
 rxbuf_power,period_ns,0.8333
-rxbuf_power,power_mw,59.9349
-rxbuf_power,setup_slack_ns,0.028315
+rxbuf_power,power_mw,60.2729
+rxbuf_power,setup_slack_ns,0.032711
 rxbuf_power,synth_cells,8843
 rxbuf_power,timed_endpoints,23778
-rxbuf_power,wire_length_um,619588
+rxbuf_power,wire_length_um,618600
 rxbuf_short,bench_drain_cycles,275
 rxbuf_short,bench_grant_latency_cycles,5
 rxbuf_short,cell_area_um2,2574.2
