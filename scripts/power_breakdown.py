@@ -59,6 +59,34 @@ def list_table(header, rows):
     return "\n".join(lines) + "\n"
 
 
+def read_levels(path):
+    # Standard cells, SRAMs and block of another release's level breakdown
+    if not path.is_file():
+        raise InputError(f"{path} not found")
+    with path.open(newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0][:5] != ["part", "internal (mW)", "switching (mW)", "leakage (mW)", "total (mW)"]:
+        raise InputError(f"{path}: no level breakdown of scripts/power_breakdown.py")
+    totals = {}
+    for row in rows[1:]:
+        try:
+            if len(row) != len(rows[0]):
+                raise ValueError
+            totals[row[0]] = float(row[4])
+        except ValueError:
+            raise InputError(f"{path}: unparsed line: {','.join(row)}")
+    return level_sums(totals, path)
+
+
+def level_sums(totals, where):
+    lanes = [part for part in totals if re.fullmatch(r"lane \d+", part)]
+    srams = [part for part in totals if part.startswith("SRAMs")]
+    if "top logic" not in totals or "block" not in totals or not lanes or len(srams) != 1:
+        raise InputError(f"{where}: the breakdown lacks the top logic, a lane, the SRAMs or the block")
+    return {"standard cells of both levels": totals["top logic"] + sum(totals[lane] for lane in lanes),
+            "SRAMs": totals[srams[0]], "block": totals["block"]}
+
+
 def read_activity_clock(path):
     # The core_clk period of the activity run, from its SIGNOFF clock line
     if not path.is_file():
@@ -88,6 +116,11 @@ def main():
     parser.add_argument("--activity-log", type=Path, required=True,
                         help="log of sign-off's activity run, which names the core_clk period that it ran")
     parser.add_argument("--period-ps", type=float, required=True, help="the release's core_clk period")
+    parser.add_argument("--reference", type=Path, help="level breakdown (CSV) of the release that this one replaces")
+    parser.add_argument("--reference-name", default="the reference", help="name of that release")
+    parser.add_argument("--max-cells-pct", type=float,
+                        help="standard cells of both levels, percent of the reference's")
+    parser.add_argument("--max-block-pct", type=float, help="block, percent of the reference's")
     options = parser.parse_args()
 
     try:
@@ -101,6 +134,7 @@ def main():
             raise InputError(f"{options.limits} not found")
         limits = tomllib.loads(options.limits.read_text())
         activity_ps = read_activity_clock(options.activity_log)
+        reference = read_levels(options.reference) if options.reference else None
     except (InputError, ValueError, KeyError) as error:
         print(f"power table: {error}")
         return 2
@@ -307,6 +341,37 @@ def main():
             "",
             list_table(local_header, local_table),
         ]
+    # Set the levels against the release this one replaces
+    broken = []
+    if reference:
+        ours = level_sums({row[0]: float(row[4]) for row in table}, options.csv)
+        bounds = {"standard cells of both levels": options.max_cells_pct, "block": options.max_block_pct}
+        compared = []
+        for figure, value in ours.items():
+            share = 100.0 * value / reference[figure] if reference[figure] else float("inf")
+            limit = bounds.get(figure)
+            compared.append([figure, f"{value:.3f}", f"{reference[figure]:.3f}", f"{share:.1f}",
+                             f"{limit:g}" if limit is not None else ""])
+            if limit is not None:
+                good = share <= limit
+                print(f"power table: {'ok' if good else 'FAIL':4} {figure} {value:.3f} mW, {share:.1f}% of "
+                      f"{options.reference_name}'s {reference[figure]:.3f} mW, limit {limit:g}%")
+                if not good:
+                    broken.append(figure)
+        text += [
+            "",
+            f"Against {options.reference_name}",
+            "-" * len(f"Against {options.reference_name}"),
+            "",
+            f"The levels are set against the table of {options.reference_name}, which the same scripts"
+            " measure on its own layouts and sign-off runs. The standard cells are the top's logic and the"
+            " lanes, and the block adds the SRAMs, each counted once. Both figures are taken at the"
+            " activity clock of their own runs.",
+            "",
+            list_table(["figure", "this release (mW)", f"{options.reference_name} (mW)", "share (%)",
+                        "limit (%)"], compared),
+        ]
+
     # Scale the dynamic power to the release's clock
     ratio = activity_ps / options.period_ps
     dynamic = total[0] + total[1]
@@ -337,6 +402,9 @@ def main():
     if local_table:
         print(f"power table: {len(local_table) - 1} local gate groups, {local_table[-1][-1]} mW on the workload")
     print(f"power table: wrote {options.out} and {options.csv}")
+    if broken:
+        print(f"power table: FAIL {' and '.join(broken)} above the limit against {options.reference_name}")
+        return 1
     return 0
 
 
