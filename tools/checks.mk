@@ -64,7 +64,12 @@ LANE_NETLIST ?= $(RELEASE_LANE_DIR)/$(GATE_NETLIST)
 # The ECO keeps the placement and scan stitching of release 1.0, so the chain
 # lengths of both releases are taken from the 1.0 placement logs. The stacked
 # top of release 3.0 is stitched in its own placement, which its spare stage
-# keeps, and its lanes are those of release 1.0.
+# keeps, and its lanes are those of release 1.0. Both levels of release 4.0
+# are stitched in their own placements.
+ifeq ($(RELEASE),4.0)
+TOP_PLACE_LOG ?= $(BUILD)/rxbuf_power/place.log
+LANE_PLACE_LOG ?= $(BUILD)/rxbuf_lane_power/place.log
+endif
 TOP_PLACE_LOG ?= $(if $(filter 3.0,$(RELEASE)),$(BUILD)/rxbuf_short/place.log,$(BUILD)/rxbuf/place.log)
 LANE_PLACE_LOG ?= $(BUILD)/rxbuf_lane/place.log
 PROBE_BUILD = $(CHECK_BUILD)/probe
@@ -75,21 +80,34 @@ ifeq ($(strip $(CHECK_BUILD)),)
 $(error CHECK_BUILD is empty)
 endif
 
+# Release 4.0 in the spare check and the crossing split
+# Both rules set their folder or option with := for release 3.0 alone, and
+# the spare check would otherwise write into release 2.1's folder. Release
+# 4.0 therefore takes its own with override.
+ifeq ($(RELEASE),4.0)
+SPARE_LANE_DEF ?= $(LANE_DIR)/final.def
+SPARE_TOP_DEF ?= $(TOP_DIR)/final.def
+SPARE_LANE_LEF ?= $(LANE_OUT)/views/rxbuf_lane.lef
+override SPARE_CHECK := $(CHECK_BUILD)/spare
+override SPLIT_EVERY_SHARE := --every-share
+endif
+
 # Sources of the release
 # Releases 1.1 and 2.0 simulate a copy of the patched source taken at the
 # start of the run, because make eco-source lays the patched tree anew while a
 # long run may still read it. Their design lists name files of that tree.
 # Release 2.2 reads the source folder of its own patches, and its top's
 # design list; its lane is that of release 1.1. Release 3.0 reads the same
-# source through the design lists of the stacked top and its lane.
-ifneq ($(filter 1.1 2.0 2.1 2.2 3.0,$(RELEASE)),)
-RELEASE_SOURCE ?= $(if $(filter 2.2 3.0,$(RELEASE)),$(BUILD)/r22/source,$(BUILD)/eco/source)
-release_source_prefix := $(if $(filter 2.2 3.0,$(RELEASE)),build/r22/source/,build/eco/source/)
-release_design = $(if $(filter 3.0,$(RELEASE)),$(1)_short,$(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco))
+# source through the design lists of the stacked top and its lane. Release
+# 4.0 reads its own source through the design lists of both its levels.
+ifneq ($(filter 1.1 2.0 2.1 2.2 3.0 4.0,$(RELEASE)),)
+RELEASE_SOURCE ?= $(if $(filter 4.0,$(RELEASE)),$(BUILD)/r40/source,$(if $(filter 2.2 3.0,$(RELEASE)),$(BUILD)/r22/source,$(BUILD)/eco/source))
+release_source_prefix := $(if $(filter 4.0,$(RELEASE)),build/r40/source/,$(if $(filter 2.2 3.0,$(RELEASE)),build/r22/source/,build/eco/source/))
+release_design = $(if $(filter 4.0,$(RELEASE)),$(1)_power,$(if $(filter 3.0,$(RELEASE)),$(1)_short,$(if $(filter 2.2-rxbuf,$(RELEASE)-$(1)),rxbuf_metal,$(1)_eco)))
 check_source := $(CHECK_BUILD)/source
 check_source_copy := $(check_source)/applied.txt
 check_file = $(addprefix $(check_source)/,$(1))
-check_design = $(call check_file,$(patsubst build/eco/source/%,%,$(patsubst build/r22/source/%,%,$(call release_list,$(1)))))
+check_design = $(call check_file,$(patsubst $(release_source_prefix)%,%,$(patsubst build/eco/source/%,%,$(call release_list,$(1)))))
 release_list = $(foreach file,$(call design_list,$(call release_design,$(1)),files),\
     $(if $(filter build/eco/source/% $(release_source_prefix)%,$(file)),$(file),\
     $(error designs/$(call release_design,$(1)).json names $(file), which is not in the patched source)))
@@ -241,8 +259,9 @@ probe-reset-unreset: $(GATE_MODELS) $(check_source_copy)
 # the scan check lists apart. One probe copies the lane's spare_0 flop under a
 # name that is not a spare's, and the other moves that spare's SI from its tie
 # net onto the output of a lane NAND2 gate, which is on no chain. Releases 2.2
-# and 3.0 hold the same lane.
-ifneq ($(filter 2.1 2.2 3.0,$(RELEASE)),)
+# and 3.0 hold the same lane, and the 4.0 lane's spare groups take the same
+# names.
+ifneq ($(filter 2.1 2.2 3.0 4.0,$(RELEASE)),)
 spare_flop = spare_0_SDFHx1_0
 spare_flop_statement = /^ *SDFHx1_ASAP7_75t_[A-Z]+ $(spare_flop) /
 

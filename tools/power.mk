@@ -16,6 +16,31 @@ POWER_LANE_LIB ?= $(LANE_OUT)/views/rxbuf_lane_ss.lib
 POWER_PERIOD_PS ?= $(GRADE_PERIOD_PS)
 endif
 
+# Release 2.2's lane is the 2.1 spare lane, signed off under its own name.
+# Release 4.0 signs off each level's spare stage under the name of its routed
+# folder. Both include the grade's locked limits.
+ifeq ($(RELEASE),2.2)
+POWER_LANE_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf_lane_spare
+POWER_LIMITS ?= signoff/rxbuf_1200mhz.limits.toml
+else ifeq ($(RELEASE),4.0)
+POWER_TOP_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf_power
+POWER_LANE_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf_lane_power
+POWER_LIMITS ?= signoff/rxbuf_1200mhz.limits.toml
+endif
+
+# Release 4.0 replaces release 2.2 and must draw at most these shares of its
+# power on the workload.
+ifeq ($(RELEASE),4.0)
+POWER_REFERENCE ?= $(BUILD)/power_2.2/power_table.csv
+POWER_REFERENCE_NAME ?= release 2.2
+POWER_MAX_CELLS_PCT ?= 75
+POWER_MAX_BLOCK_PCT ?= 30
+
+$(BUILD)/power_2.2/power_table.csv:
+	$(MAKE) --no-print-directory RELEASE=2.2 POWER_BUILD=$(@D) power-table
+endif
+POWER_REFERENCE ?=
+
 POWER_BUILD ?= $(BUILD)/power$(release_output)
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_TOP_SIGNOFF ?= $(POWER_SIGNOFF)/rxbuf$(release_level)
@@ -41,7 +66,7 @@ POWER_LANE_LIB ?= $(if $(filter 2.0,$(RELEASE)),$(BUILD)/rxbuf_lane_1200mhz,$(RE
 # The activity run's log names the core_clk period that the workload ran at,
 # which the table sets against the release's period.
 POWER_ACTIVITY_LOG ?= $(POWER_TOP_SIGNOFF)/activity/run.log
-POWER_PERIOD_PS ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(GRADE_PERIOD_PS),941.2)
+POWER_PERIOD_PS ?= $(if $(filter 2.0 2.1 2.2 4.0,$(RELEASE)),$(GRADE_PERIOD_PS),941.2)
 POWER_TOP_ACTIVITY ?= $(POWER_TOP_SIGNOFF)/activity/activity.tcl
 POWER_LANE_ACTIVITY ?= $(POWER_LANE_SIGNOFF)/activity/activity.tcl
 power_inputs_rxbuf = $(POWER_TOP_LAYOUT) $(POWER_TOP_SPEF) $(POWER_LANE_LIB) $(POWER_TOP_ACTIVITY)
@@ -81,12 +106,36 @@ $(POWER_BUILD)/rxbuf_lane.tsv: $(POWER_BUILD)/stamps/rxbuf_lane.stamp scripts/po
 	  $(LAYPNR) -threads $(POWER_THREADS) -no_splash -exit -log power_rxbuf_lane.log $(abspath scripts/power_breakdown.tcl)
 
 # Table
-.PHONY: power-table
-power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/power_breakdown.py
+# $(call power_table_command,PAGE,CSV,REFERENCE)
+power_table_command = python3 scripts/power_breakdown.py --top $(POWER_BUILD)/rxbuf.tsv --lane $(POWER_BUILD)/rxbuf_lane.tsv \
+  --signoff-top $(POWER_TOP_SIGNOFF)/report.json --signoff-lane $(POWER_LANE_SIGNOFF)/report.json \
+  --signoff-instances $(POWER_TOP_SIGNOFF)/power/instances.tsv --limits $(POWER_LIMITS) \
+  --symbol-us $(POWER_SYMBOL_US) --out $(1) --csv $(2) \
+  --activity-log $(POWER_ACTIVITY_LOG) --period-ps $(POWER_PERIOD_PS) \
+  $(if $(POWER_SOURCE),--source '$(POWER_SOURCE)') \
+  $(if $(3),--reference $(3) --reference-name '$(POWER_REFERENCE_NAME)' \
+  $(if $(POWER_MAX_CELLS_PCT),--max-cells-pct $(POWER_MAX_CELLS_PCT)) \
+  $(if $(POWER_MAX_BLOCK_PCT),--max-block-pct $(POWER_MAX_BLOCK_PCT)))
+
+.PHONY: power-table power-table-probe
+power-table: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/power_breakdown.py $(POWER_REFERENCE)
 	@for file in $(power_signoff); do test -f $$file || { echo "power: missing input $$file"; exit 1; }; done
-	python3 scripts/power_breakdown.py --top $(POWER_BUILD)/rxbuf.tsv --lane $(POWER_BUILD)/rxbuf_lane.tsv \
-	  --signoff-top $(POWER_TOP_SIGNOFF)/report.json --signoff-lane $(POWER_LANE_SIGNOFF)/report.json \
-	  --signoff-instances $(POWER_TOP_SIGNOFF)/power/instances.tsv --limits $(POWER_LIMITS) \
-	  --symbol-us $(POWER_SYMBOL_US) --out $(POWER_TABLE) --csv $(POWER_BUILD)/power_table.csv \
-	  --activity-log $(POWER_ACTIVITY_LOG) --period-ps $(POWER_PERIOD_PS) \
-	  $(if $(POWER_SOURCE),--source '$(POWER_SOURCE)')
+	$(call power_table_command,$(POWER_TABLE),$(POWER_BUILD)/power_table.csv,$(POWER_REFERENCE))
+
+# Faults that the comparison must catch
+# A reference whose standard cells draw a third of their own, and one cut
+# short in a line, each in a folder of its own
+POWER_PROBES := $(POWER_BUILD)/probes
+power-table-probe: $(POWER_BUILD)/rxbuf.tsv $(POWER_BUILD)/rxbuf_lane.tsv scripts/power_breakdown.py $(POWER_REFERENCE)
+	@test -n "$(POWER_REFERENCE)" || { echo "power probes: release $(RELEASE) has no reference table"; exit 1; }
+	@mkdir -p $(POWER_PROBES)/low_reference $(POWER_PROBES)/cut_reference
+	@awk -F, -v OFS=, '$$1 == "top logic" || $$1 ~ /^lane [0-9]+$$/ { $$5 = sprintf("%.3f", $$5 / 3) } { print }' \
+	  $(POWER_REFERENCE) > $(POWER_PROBES)/low_reference/reference.csv
+	@awk -F, -v OFS=, '$$1 == "lane 2" { NF = 3 } { print }' $(POWER_REFERENCE) > $(POWER_PROBES)/cut_reference/reference.csv
+	$(call view_probe,low_reference,FAIL standard cells of both levels,\
+	  $(call power_table_command,$(POWER_PROBES)/low_reference/power_table.rst,$(POWER_PROBES)/low_reference/power_table.csv,\
+	  $(POWER_PROBES)/low_reference/reference.csv),$(POWER_PROBES))
+	$(call view_probe,cut_reference,reference.csv: unparsed line: lane 2,\
+	  $(call power_table_command,$(POWER_PROBES)/cut_reference/power_table.rst,$(POWER_PROBES)/cut_reference/power_table.csv,\
+	  $(POWER_PROBES)/cut_reference/reference.csv),$(POWER_PROBES))
+	@echo "probes: the power table failed on each spoiled reference"

@@ -10,7 +10,7 @@ REPORT_THREADS ?= 4
 ifeq ($(RELEASE),3.0)
 REPORT_FLAT_SDC ?= constraints/short/rxbuf_flat.sdc
 endif
-REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1 2.2,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
+REPORT_FLAT_SDC ?= $(if $(filter 2.0 2.1 2.2 4.0,$(RELEASE)),constraints/grade/rxbuf_flat.sdc,constraints/rxbuf_flat.sdc)
 REPORT_CORNERS := ss ff
 REPORT_VERSION = $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 REPORT_EXTRACTOR_VERSION = $(shell $(OPENROAD) -version 2>/dev/null | head -n 1)
@@ -52,16 +52,16 @@ endif
 # The release rules (make release-spef) write their own extraction, made as
 # sign-off extracts, so releases 1.1 and 2.0 read that one and extract nothing
 # here. Release 2.0's lane is that of release 1.1, extracted into the grade's
-# lane folder. Release 2.1's levels each have their own folder. Release 3.0
-# reads the extraction of its output folders (LANE_OUT and TOP_OUT), which a
-# stand-in top may move.
+# lane folder. Release 2.1's levels each have their own folder. Releases 3.0
+# and 4.0 read the extraction of their output folders (LANE_OUT and TOP_OUT),
+# which a stand-in top may move.
 ifneq ($(filter extracted-1.1 extracted-2.1 extracted-2.2,$(REPORT_PARASITICS)-$(RELEASE)),)
 REPORT_TOP_SPEF_ss ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(RELEASE_TOP_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ff ?= $(RELEASE_LANE_DIR)/$(REPORT_STAGE).spef
 report_made_spefs :=
-else ifeq ($(REPORT_PARASITICS)-$(RELEASE),extracted-3.0)
+else ifneq ($(filter extracted-3.0 extracted-4.0,$(REPORT_PARASITICS)-$(RELEASE)),)
 REPORT_TOP_SPEF_ss ?= $(TOP_OUT)/$(REPORT_STAGE).spef
 REPORT_TOP_SPEF_ff ?= $(TOP_OUT)/$(REPORT_STAGE).spef
 REPORT_LANE_SPEF_ss ?= $(LANE_OUT)/$(REPORT_STAGE).spef
@@ -167,13 +167,13 @@ $(REPORT_BUILD)/flat/%/summary.txt $(REPORT_BUILD)/flat/%/timing.rpt $(REPORT_BU
 	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log flat.log $(abspath scripts/flat_timing.tcl)
 
 # Flat timing in shift mode, one session a corner
-# Release 3.0 also times the whole block as it shifts, which puts every root
-# mux on scan_clk and opens every gate. The block's own shift constraints
-# (rxbuf_flat_shift.sdc of the release) are read where they exist, else the
-# top's shift constraints, which leave the lanes' crossings timed.
+# Releases 3.0 and 4.0 also time the whole block as it shifts, which puts
+# every root mux on scan_clk and opens every gate. The block's own shift
+# constraints (rxbuf_flat_shift.sdc of the release) are read where they exist,
+# else the top's shift constraints, which leave the lanes' crossings timed.
 # REPORT_SHIFT=1 adds the same runs to an earlier release's flat timing
 # (make shift-probe), which release 1.0 to 2.2's own checks leave out.
-REPORT_SHIFT ?= $(filter 3.0,$(RELEASE))
+REPORT_SHIFT ?= $(filter 3.0 4.0,$(RELEASE))
 ifneq ($(REPORT_SHIFT),)
 REPORT_SHIFT_SDC ?= $(firstword $(wildcard $(RELEASE_CONSTRAINTS)/rxbuf_flat_shift.sdc) $(call release_sdc,rxbuf,shift))
 report_shift_files := $(foreach corner,$(REPORT_CORNERS),\
@@ -233,11 +233,14 @@ REPORT_SOURCE ?=
 # to some leaf nets, which are routed again, and is held to the release 2.0
 # table the same way. Release 2.2 changes no clock wire (its stage stops
 # otherwise) and is held to the release 2.1 table. Release 3.0 builds every
-# tree afresh in its own outline, so it has no reference.
+# tree afresh in its own outline, so it has no reference. Release 4.0 also
+# builds its trees afresh, but its local gates must not lengthen any region's
+# tree, so each gate-to-leaf latency may be no longer than release 2.2's.
 REPORT_LATENCY_REFERENCE ?= $(strip $(if $(filter 2.0,$(RELEASE)),$(BUILD)/reports_1.1/region_table.csv,\
     $(if $(filter 2.1,$(RELEASE)),$(BUILD)/reports_2.0/region_table.csv,\
-    $(if $(filter 2.2,$(RELEASE)),$(BUILD)/reports_2.1/region_table.csv))))
-REPORT_LATENCY_TOLERANCE_PS ?= 1.0
+    $(if $(filter 2.2,$(RELEASE)),$(BUILD)/reports_2.1/region_table.csv,\
+    $(if $(filter 4.0,$(RELEASE)),$(BUILD)/reports_2.2/region_table.csv)))))
+REPORT_LATENCY_TOLERANCE_PS ?= $(if $(filter 4.0,$(RELEASE)),0,1.0)
 ifeq ($(RELEASE),2.0)
 $(BUILD)/reports_1.1/region_table.csv:
 	$(report_make) RELEASE=1.1 region-table
@@ -249,6 +252,10 @@ endif
 ifeq ($(RELEASE),2.2)
 $(BUILD)/reports_2.1/region_table.csv:
 	$(report_make) RELEASE=2.1 region-table
+endif
+ifeq ($(RELEASE),4.0)
+$(BUILD)/reports_2.2/region_table.csv:
+	$(report_make) RELEASE=2.2 region-table
 endif
 region-table: $(report_flat_files) $(REPORT_LATENCY_REFERENCE)
 	python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
@@ -303,6 +310,17 @@ report_region_probe = python3 scripts/region_table.py --ss $(REPORT_BUILD)/probe
     --ff $(REPORT_BUILD)/probes/$(1)/ff --out $(REPORT_BUILD)/probes/$(1)/table $(report_region_limits)
 report_edit = awk -F'\t' -v OFS='\t' $(2) $(1) > $(1).new && mv -f $(1).new $(1)
 
+# A bypassed lane gate leaves the local gates of release 4.0 on the ungated
+# tree, where the clock trace stops before any share is counted.
+report_bypass_shares = $(if $(filter 4.0,$(RELEASE)),sits on the ungated tree of core_clk,FAIL core_clk flops behind a regional gate)
+report_bypass_table = $(if $(filter 4.0,$(RELEASE)),sits on the ungated tree of core_clk,L0 has no flop)
+
+# Flops taken out of their gates by the ungated_flops probe. Most of release
+# 4.0's L0 flops sit behind local gates, whose rows the table holds apart, so
+# it takes the flops without a local gate from every gated row. The planted
+# SRAM of release 4.0 leaves its local gate too (ungated_sram).
+report_ungated_flop = $(if $(filter 4.0,$(RELEASE)),$$3 ~ /^[LB][0-3]$$/ && $$4 == "flop" && $$7 == "none" && moved < 700,$$3 == "L0" && $$4 == "flop" && moved < 700)
+
 report-probes: $(report_flat_files) $(report_shift_files)
 	$(call report_probe,slvt_limit,FAIL SLVT share,\
 	  $(call report_probe_make,layout-shares,slvt_limit) REPORT_MAX_SLVT_PCT=0.5)
@@ -322,20 +340,23 @@ report-probes: $(report_flat_files) $(report_shift_files)
 	cd $(REPORT_BUILD)/probes/bypassed_gate && LAYOUT=$(abspath $(REPORT_LANE_LAYOUT)) GATE=u_clock_gate.u_icg \
 	  LAYOUT_OUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb \
 	  $(LAYPNR) -threads $(REPORT_THREADS) -no_splash -exit -log bypass.log $(abspath scripts/bypass_clock_gate.tcl)
-	$(call report_probe,bypassed_gate_shares,FAIL core_clk flops behind a regional gate,\
+	$(call report_probe,bypassed_gate_shares,$(report_bypass_shares),\
 	  $(call report_probe_make,layout-shares,bypassed_gate_shares) \
 	  REPORT_LANE_LAYOUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb)
-	$(call report_probe,bypassed_gate_table,L0 has no flop,\
+	$(call report_probe,bypassed_gate_table,$(report_bypass_table),\
 	  $(call report_probe_make,region-table,bypassed_gate_table) REPORT_PARASITICS=placement \
 	  REPORT_LANE_LAYOUT=$(abspath $(REPORT_BUILD))/probes/bypassed_gate/rxbuf_lane.odb)
 	$(call report_probe,skew_limit,FAIL late skew all,\
 	  python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
 	  --out $(REPORT_BUILD)/probes/skew_limit/table $(report_region_limits) --max-skew -1)
 	@# A reference table whose B1 gate-to-leaf latency at SS is shorter by the
-	@# tolerance and 1 ps
+	@# tolerance and 1 ps. The table is written even where a row breaks a
+	@# limit, so only a missing table stops the probe here.
 	@mkdir -p $(REPORT_BUILD)/probes/latency_reference
+	@rm -f $(REPORT_BUILD)/probes/latency_reference/own.csv
 	@python3 scripts/region_table.py --ss $(REPORT_BUILD)/flat/ss --ff $(REPORT_BUILD)/flat/ff \
-	  --out $(REPORT_BUILD)/probes/latency_reference/own $(report_region_limits) > /dev/null
+	  --out $(REPORT_BUILD)/probes/latency_reference/own $(report_region_limits) > /dev/null \
+	  || test -f $(REPORT_BUILD)/probes/latency_reference/own.csv
 	@python3 -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); column = rows[0].index("SS gate-to-leaf latency (ps)"); \
 	  row = next(row for row in rows if row[0] == "B1"); row[column] = f"{float(row[column]) - 1 - $(REPORT_LATENCY_TOLERANCE_PS):.1f}"; \
 	  csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \
@@ -389,14 +410,21 @@ endif
 	@# Plant flops and an SRAM outside their gates, alike at both corners
 	$(call report_flat_copy,ungated_flops)
 	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_flops/$$corner/sinks.tsv,\
-	  '$$3 == "L0" && $$4 == "flop" && moved < 700 { $$3 = "ungated"; moved++ } { print }'); done
+	  '$(report_ungated_flop) { $$3 = "ungated"; moved++ } { print }'); done
 	$(call report_probe,ungated_flops,FAIL core_clk flops behind a regional gate,\
 	  $(call report_region_probe,ungated_flops))
 	$(call report_flat_copy,ungated_sram)
+ifeq ($(RELEASE),4.0)
+	@for corner in ss ff; do folder=$(REPORT_BUILD)/probes/ungated_sram/$$corner; \
+	  $(call report_edit,$$folder/sinks.tsv,-v record=$$folder/gate.txt \
+	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; print $$7 > record; $$7 = "none"; done = 1 } { print }') \
+	  && $(call report_edit,$$folder/gates.tsv,-v gate="$$(cat $$folder/gate.txt)" '$$2 != gate'); done
+else
 	@for corner in ss ff; do $(call report_edit,$(REPORT_BUILD)/probes/ungated_sram/$$corner/sinks.tsv,\
 	  '$$3 == "B2" && $$4 == "sram" && !done { $$3 = "ungated"; done = 1 } { print }'); done
+endif
 	$(call report_probe,ungated_sram,FAIL SRAMs behind a regional gate,$(call report_region_probe,ungated_sram))
-ifneq ($(filter 2.1 2.2 3.0,$(RELEASE)),)
+ifneq ($(filter 2.1 2.2 3.0 4.0,$(RELEASE)),)
 	@# Tie the clock pin of one lane register that is no spare to a spare
 	@# group's tie net, which the clock trace must not take for a spare flop.
 	@# The pin leaves its leaf net in the parasitics too, as an inner node
@@ -427,7 +455,7 @@ ifneq ($(filter 2.1 2.2 3.0,$(RELEASE)),)
 	  REPORT_LANE_SPEF_ss=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef \
 	  REPORT_LANE_SPEF_ff=$(abspath $(REPORT_BUILD))/probes/unclocked_register/rxbuf_lane.spef)
 endif
-ifeq ($(RELEASE),3.0)
+ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 	@# Plant a setup miss in a copy of the shift mode's run at SS, where
 	@# shifting has microseconds in hand
 	@mkdir -p $(REPORT_BUILD)/probes/shift_setup/ss $(REPORT_BUILD)/probes/shift_setup/ff

@@ -76,12 +76,19 @@ LANE_DIR ?= $(BUILD)/rxbuf_lane_power_spare
 LANE_OUT ?= $(BUILD)/rxbuf_lane_power_spare
 TOP_DIR ?= $(BUILD)/rxbuf_power_spare
 RELEASE_CONSTRAINTS := constraints/grade
+RELEASE_MODE_CONSTRAINTS := constraints/power
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
 else
 RELEASE_CONSTRAINTS := constraints
 endif
 # A mode's constraints of the release; the grade keeps the shift mode's.
 release_sdc = $(firstword $(wildcard $(RELEASE_CONSTRAINTS)/$(1)_$(2).sdc) constraints/$(1)_$(2).sdc)
+# The constraints that sign-off times a mode with. Release 4.0's top sources
+# the grade's and adds case analysis (constraints/power). The view rules keep
+# reading the grade's file, because they take its clocks and loads line by
+# line and a sourced file has none.
+RELEASE_MODE_CONSTRAINTS ?=
+release_mode_sdc = $(firstword $(wildcard $(addsuffix /$(1)_$(2).sdc,$(RELEASE_MODE_CONSTRAINTS))) $(call release_sdc,$(1),$(2)))
 LANE_DIR ?= $(BUILD)/rxbuf_lane_eco
 TOP_DIR ?= $(BUILD)/rxbuf_eco
 LANE_OUT ?= $(LANE_DIR)
@@ -271,11 +278,11 @@ endef
 
 define handoff_sdc_rules
 $(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc: $(call routed_inputs_$(1),$(3)) $(call release_sdc,$(1),$(2)) \
-    scripts/write_handoff_sdc.tcl $(routed_scripts)
+    $(call release_mode_sdc,$(1),$(2)) scripts/write_handoff_sdc.tcl $(routed_scripts)
 	@echo "handoff sdc: $(1) $(2) at $(call uppercase,$(3))"
 	@mkdir -p $$(@D)
 	$$(call timer_run,$(1),$(3),scripts/write_handoff_sdc.tcl,$$(@D)/write_$(2)_$(3).log,\
-	  MODE=$(2) MODE_SDC=$(abspath $(call release_sdc,$(1),$(2))) SDC_OUT=$$(abspath $$@))
+	  MODE=$(2) MODE_SDC=$(abspath $(call release_mode_sdc,$(1),$(2))) SDC_OUT=$$(abspath $$@))
 	@grep -h '^handoff sdc:' $$(@D)/write_$(2)_$(3).log
 
 endef
@@ -283,11 +290,11 @@ endef
 # $(call handoff_check_rules,LEVEL,MODE,CORNER)
 define handoff_check_rules
 $(release_out_$(1))/sdc/check/$(2)_$(3)_original.tsv: $(call routed_inputs_$(1),$(3)) \
-    $(call release_sdc,$(1),$(2)) scripts/check_handoff_sdc.tcl $(routed_scripts)
-	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with $(call release_sdc,$(1),$(2))"
+    $(call release_sdc,$(1),$(2)) $(call release_mode_sdc,$(1),$(2)) scripts/check_handoff_sdc.tcl $(routed_scripts)
+	@echo "handoff sdc: timing $(1) $(2) at $(call uppercase,$(3)) with $(call release_mode_sdc,$(1),$(2))"
 	@mkdir -p $$(@D)
 	$$(call timer_run,$(1),$(3),scripts/check_handoff_sdc.tcl,$$(basename $$@).log,\
-	  MODE_SDC=$(abspath $(call release_sdc,$(1),$(2))) TIMER_OUT=$$(abspath $$@))
+	  MODE_SDC=$(abspath $(call release_mode_sdc,$(1),$(2))) TIMER_OUT=$$(abspath $$@))
 
 $(release_out_$(1))/sdc/check/$(2)_$(3)_written.tsv: $(call routed_inputs_$(1),$(3)) \
     $(release_out_$(1))/sdc/$(1)_$(2)_$(3).sdc scripts/check_handoff_sdc.tcl $(routed_scripts)
