@@ -14,59 +14,66 @@ core cycle on all four antennas.
 
 ## Release 4.0: power recovery at the grade
 
-Release 4.0 is being built. It is the function of release 2.2 at the grade's
-clock (`core_clk` at 833.3 ps) in the strip, at the outline, pins and pin
-order of release 2.2, with local clock gates below the regional gates at the
-SRAMs and at the register groups that hold still. It drops into the place of
-release 2.2 and draws less. The source is the 2.2 source with the patches in
-`eco/4.0` applied to a copy (`make r40-source`). Both levels are synthesized,
-laid out, given spare groups and signed off afresh by the configurations
-`rxbuf_lane_power` and `rxbuf_power`. The lane keeps its width and its pins'
-x positions and has 56 rows (15.12 um) in place of 62. The gates, their
-enables and the expected savings are specified in
+Release 4.0 is the function of release 2.2 at the grade's clock (`core_clk`
+at 833.3 ps) in the strip, at the outline, pins and pin order of release 2.2,
+with 36 local clock gates in each lane and 24 at the top below the regional
+gates, at the SRAMs and at the register groups that hold still. It drops into
+the place of release 2.2 and draws 57% of its standard-cell power. The source
+is the 2.2 source with the patches in `eco/4.0` applied to a copy (`make
+r40-source`). Both levels are synthesized, laid out, given spare groups and
+signed off afresh by `rxbuf_lane_power` and `rxbuf_power`. The lane keeps its
+width and its pins' x positions and has 56 rows (15.12 um) in place of 62.
+The gates, their enables and the expected savings are specified in
 [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0: power recovery
-at the grade", and the 2.2 figures that the limits refer to are in
-[Releases](doc/releases.rst), "Release 2.2".
+at the grade"; the runs are in [Release 4.0: power recovery at the
+grade](runs/release_4_0_power.rst).
 
-No 4.0 figure is measured yet. The limits of timing are the grade's locked
-ones.
+![Release 4.0 lane: the local clock gates (diamonds) and the registers each clocks, in two strips](runs/rxbuf_lane_power_local_gates.png)
 
-| target | limit | measured | run |
+Release 4.0 is not released yet. Both configurations give `SIGNOFF PASS` on
+the working build of the layouts of commit a75f8c2, the lane in 56 rows
+(runs lane-power-signoff-9 and top-power-signoff-11); the clean `make
+signoff` of all thirteen configurations has not been run. The project's figures come from
+flat timing, the region table and the layout shares of the same layouts
+(run reports-power-12) and from the power tables of releases 2.2 and 4.0
+(`runs/power_table_2_2.rst`, `runs/power_table_4_0.rst`, run power-power-12).
+Figures in brackets are release 2.2's.
+
+| target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
-| function of release 2.2, faults | bench and model agree on the 4.0 source; the 18 `grants_held` faults caught | not yet measured | not yet measured |
-| mutants caught, coverage | 85% / 70%, 90% | not yet measured | not yet measured |
-| equivalence with the synthesis and with the RTL | equal | not yet measured | not yet measured |
-| power of the standard cells of both levels, workload at SS | at most 75% of 2.2's measured 17.28 mW (12.96 mW) | not yet measured | not yet measured |
-| block power, an estimate on the typical-only SRAM model | at most 30% of 2.2's 64.1 mW (19.2 mW) | not yet measured | not yet measured |
-| SRAM clock edges | one per access at every macro, functional mode | not yet measured | not yet measured |
-| core_clk setup at SS, 5% OCV, lane and top, both modes | 833.3 ps, 25.0 ps uncertainty | not yet measured | not yet measured |
-| hold at FF, lane and top, both modes | 8 ps uncertainty | not yet measured | not yet measured |
-| flat timing, functional and shift | setup and hold met at SS and FF | not yet measured | not yet measured |
-| crossing split | each share closes | not yet measured | not yet measured |
-| regional and local gate enables | setup at SS and hold at FF positive | not yet measured | not yet measured |
-| gate-to-leaf latency | no longer than 2.2's in any region | not yet measured | not yet measured |
-| clock insertion, skew | 595 ps, 100 ps at SS and FF | not yet measured | not yet measured |
-| port registers around their mean | 41.7 ps | not yet measured | not yet measured |
-| gating | 85% of core_clk flops behind a regional gate, all SRAMs | not yet measured | not yet measured |
-| utilization | top 52% (51% to 53%, 53% at most with spares); lane 58% in 56 rows (57% to 59%, 59% at most with spares) | not yet measured | not yet measured |
-| outline, pins, pin order | those of release 2.2; plain channels 12 um at most | not yet measured | not yet measured |
-| spare groups | 6 per lane, about 30 at the top | not yet measured | not yet measured |
-| static IR drop | 1% lane, 2% top | not yet measured | not yet measured |
-| layers | lane M1 to M5, top M1 to M7, M8 and M9 power | not yet measured | not yet measured |
-| SLVT share | 28% of cells | not yet measured | not yet measured |
-| DRC, LVS, antennas | none beyond a stock block | not yet measured | not yet measured |
-| grant latency, drain | 8 cycles, 280 cycles | not yet measured | not yet measured |
-| scan chains, reset, lane gate | as specified | not yet measured | not yet measured |
-| hand-off views and constraints | views within 5 ps of flat timing at SS, TT and FF; constraints stand alone, equal within 0.1 ps | not yet measured | not yet measured |
+| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs; faults 23 of 23 | lane-power-signoff-9, top-power-signoff-11 |
+| SRAM clock edges | one per access at every macro in functional mode | 15,520 edges for 15,520 accesses on the workload, checked in every top test | top-power-signoff-11 (bench), `make check-local-gates` |
+| local gate edges | one per load at every local gate | 168 gates, 535,556 edges for 535,556 load cycles on the workload | `make check-local-gates` |
+| mutants caught, coverage | 85% / 70%, 90% | 93.3% / 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-11 |
+| standard cells of both levels, workload at SS | at most 75% of 2.2's | 9.85 mW (17.28), 57.0% | power tables of 2.2 and 4.0 |
+| block, each SRAM once, an estimate | at most 30% of 2.2's | 12.27 mW (64.12), 19.1% | power tables of 2.2 and 4.0 |
+| core_clk setup at SS, 5% OCV | 833.3 ps | lane +0.4 ps, top +32.7 ps (+47.0); flat +27.9 ps (+31.7) | lane-power-signoff-9, top-power-signoff-11, reports-power-12 |
+| hold at FF, both modes | 8 ps uncertainty | lane +10.4 ps, top +5.7 ps (+4.9); flat +5.5 ps in both modes, +29.9 ps at SS | lane-power-signoff-9, top-power-signoff-11, reports-power-12 |
+| flat timing in shift | met at SS and FF | setup and hold met at SS and FF (2.2 missed hold by 60.6 ps at FF) | reports-power-12 |
+| regional and local gate enables | positive | regional setup 121.0 ps at least (56.9), hold 162.0 ps; local setup 162.5 ps, hold 79.4 ps at least | reports-power-12 |
+| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 152.2 ps (133.4), bank groups 181.5 to 225.3 ps (155.0 to 162.3) at SS | reports-power-12 |
+| clock insertion, skew | 595 ps, 100 ps | insertion 582.3 ps at SS (525.8); skew **106.7 ps at SS, missed** (39.6), 54.7 ps at FF | reports-power-12 |
+| port registers around their mean | 41.7 ps | top 25.4 ps (17.1), lane 15.5 ps (4.4) at SS | top-power-signoff-11, lane-power-signoff-9 |
+| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,612 core_clk flops and 16 SRAMs behind local gates | reports-power-12 |
+| utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.51% (51.99%), lane 57.90% with spares | reports-power-12 |
+| SLVT share | 28% of cells | block 5.3%, top 8.0%, lane 3.4% | reports-power-12 |
+| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check, widest plain channel 8.53 um; frozen against the 2.2 top: 0 changes | `make check-floorplan-rxbuf_power`, top-power-signoff-11 |
+| spare groups | 6 per lane, about 30 at the top | 6 per lane, 31 at the top | spare stages of the 4.0 layouts |
+| static IR drop | 1% lane, 2% top | lane 0.65%, top 0.70% (1.23%) | lane-power-signoff-9, top-power-signoff-11 |
+| layers, DRC, LVS | as for 2.2 | passed | top-power-signoff-11 |
+| grant latency, drain | 8 cycles, 280 cycles | 5 cycles, 275 cycles | top-power-signoff-11 |
+| scan chains, reset, lane gate, views, hand-off SDC, crossing split, spare check | as specified | rules exist for `RELEASE=4.0`; not run on the final layouts | none |
 
-The time that `make signoff` takes with release 4.0 will be given here,
-with the number of cores it ran on, once a clean run has measured it.
+The time of a clean `make signoff` of the thirteen configurations is not
+measured yet. The 4.0 top's own sign-off took 1,313 s, with a largest
+process of 12.2 GB, and the lane's about 4 minutes, on this machine's 15
+cores.
 
 ## Releases
 
 | release | commit | configurations | state | records |
 |---|---|---|---|---|
-| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | in progress | [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0: power recovery at the grade" |
+| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | both configurations pass sign-off on the working build; no clean run yet | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
 | 3.0 | bbf4c7c | `rxbuf_lane_short`, `rxbuf_short` | signed off in clean run signoff-clean-8 | [Release 3.0: the stacked top for a 400 um slot](runs/release_3_0_short.rst); [Releases](doc/releases.rst), "Release 3.0" |
 | 2.2 | fcbb189 | `rxbuf_metal`, with the 2.1 lane | signed off in clean run signoff-clean-5 (2ddb087) | [Release 2.2: grants_held by a metal-only change](runs/release_2_2_metal.rst); [Releases](doc/releases.rst), "Release 2.2" |
 | 2.1 | 5501bc9 | `rxbuf_lane_spare`, `rxbuf_spare` | signed off in clean run signoff-clean-4 (a74a7b8) | [Release 2.1: spare groups for metal-only changes](runs/release_2_1_spare.rst); [Releases](doc/releases.rst), "Release 2.1" |
@@ -78,6 +85,26 @@ The run table (`runs/README.rst`) lists every run, and `runs/signoff.csv`
 holds the recorded sign-off figures of every configuration.
 
 ## Open items and listed misses
+
+Release 4.0 (runs in [Release 4.0: power recovery at the
+grade](runs/release_4_0_power.rst)):
+- Not done yet: the clean `make signoff` of the thirteen configurations with
+  `--record` and its time, the check that releases 1.0 to 3.0 rebuild byte
+  for byte in it, the own checks of release 4.0 other than flat timing, the
+  region table, the layout shares, the floorplan check and the power table
+  (scan, reset, lane gate, views, hand-off constraints, crossing split and
+  spare check have rules for `RELEASE=4.0` but were not run on the final
+  layouts), `signoff run --release` of both configurations and `make
+  handoff` of release 4.0.
+- Listed miss: each region's gate-to-leaf latency is longer than in release
+  2.2 (lanes 152.2 ps against 133.4 ps, bank groups 181.5 to 225.3 ps against
+  155.0 to 162.3 ps at SS), and the block's skew is 106.7 ps at SS against
+  the 100 ps limit (54.7 ps at FF). The lane's local gates keep the depth of
+  the tree below them, and at the top the SRAM and read tag gates stand
+  between -53 and +59 ps of their group's other leaves, since they move
+  along their group's tree in whole buffer stages. Enable slack stays
+  positive (121.0 ps at least).
+- The lane's setup margin in sign-off is +0.4 ps.
 
 - Pending in sign-off (`sram_power` in `signoff/pending`): the locked limits,
   the grade's included, add 3 mW to each SRAM on top of its Liberty power,
