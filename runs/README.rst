@@ -1473,6 +1473,50 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 4.0`_
+   * - lane-power-signoff-9
+     - a75f8c2
+     - rxbuf_lane_power
+     - full sign-off of the 56-row lane, PASS (28 passed)
+     - +0.4
+     - 0
+     - +10.4
+     - 
+     - DRC and LVS passed
+     - 1,475.5 cells, 57.90% with spares
+     - `Release 4.0`_
+   * - top-power-signoff-11
+     - a75f8c2
+     - rxbuf_power
+     - full sign-off, PASS (31 passed; faults 23 of 23; 1,313 s, largest process 12.2 GB)
+     - +32.7
+     - 0
+     - +5.7
+     - 
+     - DRC and LVS passed
+     - 2,754.6 cells, 51.51%
+     - `Release 4.0`_
+   * - reports-power-12
+     - a75f8c2
+     - rxbuf_power
+     - flat timing met in both modes at SS and FF; region table misses gate-to-leaf latency (lanes 152.2 ps, bank groups 181.5 to 225.3 ps) and skew (106.7 ps at SS)
+     - +27.9
+     - 0
+     - +5.5
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - power-power-12
+     - a75f8c2
+     - rxbuf_power
+     - power table: standard cells 9.85 mW (57.0% of 2.2), block 12.27 mW (19.1%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
    * - ci-4.0-1
      - fbe1d2b, fresh clone
      - CI

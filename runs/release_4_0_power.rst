@@ -152,6 +152,86 @@ lane-power-signoff-4 and top-power-signoff-5 (layouts of commit 428ce74)
    619,588 um, 1,142 s with a largest process of 13.5 GB. Excerpts are in
    ``excerpts/power_signoff.txt``.
 
+lane-power-signoff-5 (commit 0af5197)
+   FAIL on hold in shift at FF, -3.1 ps on ``rd_pair0_data[61]`` to
+   ``read_word[61]``, after the lane's synchronizer margins went in. The
+   lane's data inputs now repair hold in shift with 10 ps in hand; 15 ps left
+   the spare stage with two touching nets after its routing (run
+   lane-power-spare-9, commit 25f0a5f).
+
+lane-power-signoff-7 and -8 (55 rows)
+   PASS, but the hold buffers of the margins took the lane to 1,485.6 um²
+   of cells, 59.02% and 59.32% with spares, over 59%. One of the two runs
+   read a lane laid out again at another thread count after a stage stamp
+   named the count, so the lane was laid out once more at the flow's own
+   count before the runs below.
+
+lane-power-signoff-9 and top-power-signoff-11 (56 rows, layouts of commit a75f8c2)
+   ``SIGNOFF PASS`` for both. The lane: 28 passed, setup +0.4 ps, hold
+   +10.4 ps, IR 0.65%, 1.676 mW, 57.90% with spares. The top: 31 passed
+   with 23 of 23 faults, setup +32.7 ps, hold +5.7 ps, IR 0.70%, 1,313 s
+   with a largest process of 12.2 GB.
+
+reports-power-12 (same layouts)
+   Flat timing met in both modes at SS and FF: setup +27.9 ps at SS, hold
+   +5.5 ps at FF in both modes and +29.9 ps at SS. The region table misses
+   two of its limits: every region's gate-to-leaf latency is longer than in
+   release 2.2 (lanes 152.2 ps against 133.4 ps, bank groups 181.5 to 225.3
+   ps against 155.0 to 162.3 ps at SS), and the block's skew is 106.7 ps at
+   SS (54.7 ps at FF). Insertion is 582.3 ps at SS, the regional enables
+   keep 121.0 ps of setup slack at least and the local ones 162.5 ps. The
+   top's share is 51.51% and the lane's 57.90%; 86.9% of the core_clk flops
+   lie behind a lane or bank group gate.
+
+power-power-12 (same layouts, the top's sign-off activity)
+   Standard cells of both levels 9.85 mW against 17.28 mW for release 2.2
+   by the same script (57.0%), the block 12.27 mW against 64.12 mW (19.1%);
+   the 168 local gate groups take 3.84 mW. The tables are
+   ``power_table_2_2.rst`` and ``power_table_4_0.rst``.
+
+Release 4.0 against release 2.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 4.0
+   * - top standard cells, workload at SS (mW)
+     - 4.619 (clock tree 1.792)
+     - 3.146 (1.203)
+   * - one lane (mW)
+     - 3.165 (0.860)
+     - 1.675 (0.374)
+   * - 16 SRAMs, each once, estimate (mW)
+     - 46.841
+     - 2.423
+   * - block (mW)
+     - 64.119
+     - 12.269
+   * - top setup at SS, hold at FF (sign-off, ps)
+     - +47.0, +4.9
+     - +32.7, +5.7
+   * - flat setup at SS, hold at FF (ps)
+     - +31.7, +9.0; shift hold -60.6
+     - +27.9, +5.5; shift hold +5.5
+   * - insertion at SS, skew at SS (ps)
+     - 525.8, 39.6
+     - 582.3, 106.7
+   * - least regional enable setup slack (ps)
+     - 56.9
+     - 121.0
+   * - utilization, top and lane
+     - 51.99%, 58.85%
+     - 51.51%, 57.90%
+   * - wire at the top (um)
+     - 618,790
+     - 618,600 (sign-off)
+   * - IR drop, lane and top
+     - 0.47%, 1.23%
+     - 0.65%, 0.70%
+
 Path classes
 ------------
 

@@ -62,7 +62,8 @@ Figures in brackets are release 2.2's.
 | static IR drop | 1% lane, 2% top | lane 0.65%, top 0.70% (1.23%) | lane-power-signoff-9, top-power-signoff-11 |
 | layers, DRC, LVS | as for 2.2 | passed | top-power-signoff-11 |
 | grant latency, drain | 8 cycles, 280 cycles | 5 cycles, 275 cycles | top-power-signoff-11 |
-| scan chains, reset, lane gate, views, hand-off SDC, crossing split, spare check | as specified | rules exist for `RELEASE=4.0`; not run on the final layouts | none |
+| hand-off views and constraints | stand alone, equal within 0.1 ps | `make handoff` gathered 22 files of release 4.0 with a manifest naming cde71e4 and a clean work tree; hand-off constraints alike in 8 cases within 0.1 ps | handoff-power-1 |
+| scan chains, reset, lane gate, view check, crossing split, spare check | as specified | rules exist for `RELEASE=4.0`; not run on the final layouts | none |
 
 The time of a clean `make signoff` of the thirteen configurations is not
 measured yet. The 4.0 top's own sign-off took 1,313 s, with a largest
@@ -94,8 +95,8 @@ grade](runs/release_4_0_power.rst)):
   region table, the layout shares, the floorplan check and the power table
   (scan, reset, lane gate, views, hand-off constraints, crossing split and
   spare check have rules for `RELEASE=4.0` but were not run on the final
-  layouts), `signoff run --release` of both configurations and `make
-  handoff` of release 4.0.
+  layouts), and `signoff run --release` of both configurations (started on the
+  final layouts at the end of this work; see the run table).
 - Listed miss: each region's gate-to-leaf latency is longer than in release
   2.2 (lanes 152.2 ps against 133.4 ps, bank groups 181.5 to 225.3 ps against
   155.0 to 162.3 ps at SS), and the block's skew is 106.7 ps at SS against
