@@ -795,7 +795,7 @@ handoff-2.2`` gathers release 2.2 as before.
 Release 4.0
 -----------
 
-Release 4.0 is being built. It is the function of release 2.2 at 833.3 ps in
+Release 4.0 is not yet released (its clean sign-off run is still to come). It is the function of release 2.2 at 833.3 ps in
 the strip, with local clock gates below the regional gates at the SRAMs and
 at the register groups that hold still, so it draws less power. It drops
 into the place of release 2.2: the top's outline of 740.016 x 139.05 um, its
@@ -808,8 +808,10 @@ The lane has 56 rows, 15.12 um in place of 16.74 um, with its pins at the
 same x. It keeps its origin and south edge, and its north edge comes 1.62 um
 lower. Its width of 169.506 um is unchanged.
 
-The power figures of release 4.0 will come from its power table, which
-counts each SRAM once. No figure of release 4.0 is measured yet:
+The power figures come from the power tables of releases 2.2 and 4.0, made
+by the same script on the same workload, which count each SRAM once. The
+4.0 figures are those of the layouts of commit a75f8c2 (run record of
+release 4.0):
 
 .. list-table::
    :header-rows: 1
@@ -825,19 +827,19 @@ counts each SRAM once. No figure of release 4.0 is measured yet:
      - those of release 2.2
    * - clock insertion at SS / FF (ps)
      - 525.8 / 353.0
-     - not yet measured
+     - 582.3 / 366.8
    * - power of the block on the workload at SS, each SRAM once (mW)
      - 64.1, an estimate on the typical-only SRAM model
-     - not yet measured
+     - 12.3, an estimate on the same model
    * - power of the standard cells of both levels at SS (mW)
      - 17.28
-     - not yet measured
+     - 9.85
    * - static IR drop at the top
      - 1.23%
-     - not yet measured
+     - 0.70%
    * - views and stand-alone constraints
      - ``make handoff-2.2``
-     - not yet gathered
+     - ``make handoff`` (``make handoff-3.0`` for release 3.0)
 
 Known limitations
 -----------------
