@@ -1517,6 +1517,28 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 4.0`_
+   * - handoff-power-1
+     - cde71e4
+     - both levels
+     - make handoff of release 4.0: 22 files with a manifest naming cde71e4 and a clean work tree; hand-off constraints alike in 8 cases within 0.1 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - lane-power-release-1
+     - a75f8c2 layouts, after cde71e4
+     - rxbuf_lane_power
+     - release sign-off, PASS (29 passed)
+     - +0.4
+     - 0
+     - +10.4
+     - 
+     - 
+     - 
+     - `Release 4.0`_
    * - ci-4.0-1
      - fbe1d2b, fresh clone
      - CI
