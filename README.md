@@ -63,7 +63,8 @@ Figures in brackets are release 2.2's.
 | layers, DRC, LVS | as for 2.2 | passed | top-power-signoff-11 |
 | grant latency, drain | 8 cycles, 280 cycles | 5 cycles, 275 cycles | top-power-signoff-11 |
 | hand-off views and constraints | stand alone, equal within 0.1 ps | `make handoff` gathered 22 files of release 4.0 with a manifest naming cde71e4 and a clean work tree; hand-off constraints alike in 8 cases within 0.1 ps | handoff-power-1 |
-| scan chains, reset, lane gate, view check, crossing split, spare check | as specified | rules exist for `RELEASE=4.0`; not run on the final layouts | none |
+| scan chains, reset, lane gate, view check, spare check | as specified | 10 of 10 chains; reset 10 of 10 on RTL and netlist; lane gate 6 runs; views within 5 ps (largest 1.3 ps); spares 6 per lane (16.44 um) and 31 at the top (20.98 um) | own checks with `RELEASE=4.0` on the same layouts (checks-power-5) |
+| crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request`, which the 4.0 rule requires; every group with a share closes, `rd_pair_data` by 0.4 ps in the lane | checks-power-5 |
 
 The time of a clean `make signoff` of the thirteen configurations is not
 measured yet. The 4.0 top's own sign-off took 1,313 s, with a largest
@@ -90,13 +91,10 @@ holds the recorded sign-off figures of every configuration.
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
 - Not done yet: the clean `make signoff` of the thirteen configurations with
-  `--record` and its time, the check that releases 1.0 to 3.0 rebuild byte
-  for byte in it, the own checks of release 4.0 other than flat timing, the
-  region table, the layout shares, the floorplan check and the power table
-  (scan, reset, lane gate, views, hand-off constraints, crossing split and
-  spare check have rules for `RELEASE=4.0` but were not run on the final
-  layouts), and `signoff run --release` of both configurations (started on the
-  final layouts at the end of this work; see the run table).
+  `--record` and its time, and the check that releases 1.0 to 3.0 rebuild
+  byte for byte in it. `make signoff`'s recipe does not yet run the 4.0 own
+  checks. The crossing split of 4.0 fails for want of lane shares for
+  `demod`, `fft` and `skip_request` in the lane's constraints.
 - Listed miss: each region's gate-to-leaf latency is longer than in release
   2.2 (lanes 152.2 ps against 133.4 ps, bank groups 181.5 to 225.3 ps against
   155.0 to 162.3 ps at SS), and the block's skew is 106.7 ps at SS against
