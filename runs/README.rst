@@ -1539,6 +1539,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 4.0`_
+   * - top-power-release-1
+     - a75f8c2 layouts, after cde71e4
+     - rxbuf_power
+     - release sign-off, PASS (32 passed: levels, faults 23 of 23, frozen and record among them)
+     - +32.7
+     - 0
+     - +5.7
+     - 
+     - 
+     - 
+     - `Release 4.0`_
    * - ci-4.0-1
      - fbe1d2b, fresh clone
      - CI

@@ -32,8 +32,10 @@ grade](runs/release_4_0_power.rst).
 
 Release 4.0 is not released yet. Both configurations give `SIGNOFF PASS` on
 the working build of the layouts of commit a75f8c2, the lane in 56 rows
-(runs lane-power-signoff-9 and top-power-signoff-11); the clean `make
-signoff` of all thirteen configurations has not been run. The project's figures come from
+(runs lane-power-signoff-9 and top-power-signoff-11), and `signoff run
+--release` with them (lane-power-release-1, 29 passed; top-power-release-1,
+32 passed); the clean `make signoff` of all thirteen configurations has not
+been run. The project's figures come from
 flat timing, the region table and the layout shares of the same layouts
 (run reports-power-12) and from the power tables of releases 2.2 and 4.0
 (`runs/power_table_2_2.rst`, `runs/power_table_4_0.rst`, run power-power-12).
