@@ -73,7 +73,7 @@ cts_input_rxbuf := clock_trunk
 $(BUILD)/%/cts.stamp: flow/cts.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
 
-$(BUILD)/%/route.stamp: flow/route.tcl FORCE
+$(BUILD)/%/route.stamp: flow/route.tcl tools/routed_repair.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION) threads=$(LAYOUT_THREADS) corners=$(REPAIR_CORNERS))
 
 $(BUILD)/%/finish.stamp: flow/finish.tcl FORCE
@@ -83,7 +83,7 @@ $(BUILD)/%/cts.odb: $$(BUILD)/%/$$(cts_input_$$*).odb $(BUILD)/%/cts.stamp
 	$(call layout_run,$*,flow/cts.tcl,CORNERS='$(REPAIR_CORNERS)')
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(BUILD)/%/route.stamp
-	$(call layout_run,$*,flow/route.tcl,CORNERS='$(REPAIR_CORNERS)')
+	$(call layout_run,$*,flow/route.tcl,CORNERS='$(REPAIR_CORNERS)' ROUTED_REPAIR_HOOK=$(abspath tools/routed_repair.tcl))
 
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/routed.odb $(BUILD)/%/finish.stamp
 	$(call layout_run,$*,flow/finish.tcl)

@@ -11,3 +11,10 @@ proc routed_repair {rounds setup_margin hold_margin moves} {
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -repair_args [list -sequence $moves -skip_last_gasp -skip_cell_moves]
 }
+
+# flow/route.tcl calls routed_stage_repair on the freshly routed database:
+# setup and hold on the extracted wires, with every move of the repair.
+proc routed_stage_repair {rounds setup_margin hold_margin} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
