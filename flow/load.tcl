@@ -67,8 +67,8 @@ proc save_checkpoint {name} {
   write_db $::results/$name.odb
 }
 
+# The reports time the parasitics that the stage has set last.
 proc report_setup {title} {
-  estimate_parasitics -placement
   puts "== $title: setup at $::corner, derate $::derate_late/$::derate_early"
   report_worst_slack -max -digits 1
   report_tns -digits 1

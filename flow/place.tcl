@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place globally
 global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
 report_setup "global placement"
 
 # Pull register groups back over their groups
@@ -253,6 +254,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 report_setup "placement"
 report_design_area
 

@@ -56,15 +56,30 @@ estimate_parasitics -global_routing
 report_setup "global route, before repair"
 report_hold "global route, before repair"
 
-# Repair on the global routes
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-connect_supplies
-global_route -start_incremental
-global_route -end_incremental
+# Repair before detailed routing
+# route_repair_parasitics names the parasitics of this repair (settings).
+# On the global routes, the routes of the nets that legalization moves are
+# made again.
+if {$route_repair_parasitics eq "global_routing"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  connect_supplies
+} else {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+  global_route -start_incremental
+  global_route -end_incremental
+}
 estimate_parasitics -global_routing
 report_setup "global route"
 report_hold "global route"
@@ -74,8 +89,8 @@ save_checkpoint global_route
 set_extraction_rules_file $platform/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Repair on the extracted wires
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# Repair on the extracted wires, by the layout tool's hook
+source $::env(ROUTED_REPAIR_HOOK)
+routed_stage_repair 3 0 [expr {$hold_margin / 2.0}]
 connect_supplies
 save_checkpoint routed

@@ -9,6 +9,9 @@ set design_module rxbuf_lane
 # floorplan
 set die_rows 56
 
+# routing
+set route_repair_parasitics global_routing
+
 # local gates
 source [file dirname [info script]]/power/local_gates.tcl
 

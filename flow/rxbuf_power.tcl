@@ -11,6 +11,9 @@ set block_lefs [list $platform/lef/fakeram7_256x256.lef $results/../rxbuf_lane_p
 set block_libs [list $platform/lib/NLDM/fakeram7_256x256.lib \
   $results/../rxbuf_lane_power_spare/views/rxbuf_lane_%corner%.lib]
 
+# routing
+set route_repair_parasitics global_routing
+
 # local gates
 source [file dirname [info script]]/power/local_gates.tcl
 

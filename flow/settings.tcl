@@ -48,3 +48,7 @@ set setup_margin 10
 # routing
 set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set route_layer_adjustment 0.25
+# Parasitics of the repair before detailed routing: placement estimates in
+# releases 1.0 to 3.0, which rebuild as released; the 4.0 levels set
+# global_routing.
+set route_repair_parasitics placement
