@@ -195,7 +195,8 @@ Receiving REs
 -------------
 
 Each antenna delivers at most one RE per ``fe_clk`` cycle and cannot be
-stalled. A symbol is a run of REs that begins with an RE carrying
+stalled. The four antennas must deliver each RE in the same ``fe_clk``
+cycle. A symbol is a run of REs that begins with an RE carrying
 ``fft_sym_start``. Its ``fft_sym_num`` and ``fft_slot_num`` are read from that
 first RE only. A PRB is 12 REs beginning with an RE carrying
 ``fft_prb_start``. The RE with ``fft_sym_start`` also begins PRB 0, whatever
@@ -295,10 +296,15 @@ symbol number differs from the current one moves the calendar on. A report of
 the symbol just before the current one (from a lane that lags) does not move
 it. Until the
 first mark after a reset, the calendar has no time base and ``grant_ready``
-stays low.
+stays low. The symbol of that first mark is decided like any later one, by
+its bit in the capture mask.
 
 At each new symbol the calendar decides whether to capture it, two cycles
-after the first lane's start event. A symbol is captured when its bit in the
+after the first lane's start event. The current slot and symbol, and the
+``P`` in force, change with the decision: edges from t+2 on sample the new
+values, where t is the edge at which the first lane's ``evt_start_valid`` is
+sampled ("Symbol decisions"). A grant is judged against the values sampled at
+its handshake edge. A symbol is captured when its bit in the
 capture mask of its slot number is set, or when a parked grant covers it. A
 grant covers the decision only if it was taken at least two cycles before it. A captured symbol takes the ring slot that holds the
 oldest capture (an empty one first, lowest number first). The symbol that was
@@ -388,9 +394,8 @@ demodulator sees which symbols arrive from ``demod_slot`` and
 Latency. The bound applies to a grant whose first symbol is complete when it
 is taken. If a grant is taken at edge 0 and its first symbol is complete, the
 first PRB leaves the output register at edge 5 (``demod_valid`` is sampled
-high at edge 6). Capture writes can hold a read back for a cycle. The four
-antennas come from one FFT and deliver each RE in the same ``fe_clk`` cycle,
-so the four writes of one PRB fall within two ``core_clk`` cycles and at most
+high at edge 6). Capture writes can hold a read back for a cycle. Because the four
+antennas deliver each RE in the same ``fe_clk`` cycle ("Receiving REs"), the four writes of one PRB fall within two ``core_clk`` cycles and at most
 two reads are held back in a row. The first PRB then leaves at edge 8 at the
 latest. If the antennas were not aligned, each lane could hold a read once and
 the bound would be edge 10. The figure reported
@@ -404,9 +409,11 @@ symbol is complete. Among parked grants the oldest is played first. The ring
 is searched for a parked grant's symbol when its stream starts, so a symbol
 evicted during the wait is counted lost. A grant with several complete
 symbols plays them back to back, ahead of other parked grants. At each symbol boundary of a stream the next
-granted symbol is classified again; if it is not complete, the stream ends,
-the grant stays parked, and it waits the two cycles again when it becomes
-playable. Emptying or reallocating a ring slot does not stop a stream that
+granted symbol is classified again; if it is being captured or lies ahead,
+the stream ends, the grant stays parked, and it waits the two cycles again
+when it becomes playable. Where the next granted symbol is lost, the stream
+may go straight on to the grant's next complete symbol, ahead of other parked
+grants, or end there. Emptying or reallocating a ring slot does not stop a stream that
 is already reading it; the stream ends with the old words.
 
 Capture writes and reads
@@ -428,8 +435,8 @@ Register ring
 -------------
 
 The ring carries bytes on ``ring_clk`` through the top node, lanes 0 to 3 in
-order, and back to ``ring_out``. Each node delays the bytes by one cycle; the
-whole ring by six. A frame is three bytes on consecutive cycles with
+order, and back to ``ring_out``. Each node delays the bytes by one cycle, and a
+register after lane 3 adds one more, so the whole ring delays them by six. A frame is three bytes on consecutive cycles with
 ``ring_in_valid`` high; a cycle with ``ring_in_valid`` low ends any frame in
 progress. Frames may follow each other without a gap.
 
@@ -553,7 +560,9 @@ Top registers (hop count 0)
      - bit 7: time base known; bit 6: ``grants_held`` (release 2.2; zero in
        earlier releases); bits 5..4: current slot; bits 3..0: current symbol
 
-An RC counter clears on a write to its own address, whatever the data; an
+Bits that the table does not name (bits 7..6 of ``capture_mask_high[n]``,
+bits 7..1 of ``prb_count_high``) read 0, and writes to them are ignored. An
+RC counter clears on a write to its own address, whatever the data; an
 event in the same cycle counts after the clear. A read of an unlisted address returns 0, and a
 write to one is ignored. A change of ``prb_count`` or a capture mask takes
 effect at the next symbol start; change ``prb_count`` only while no grant is
@@ -691,7 +700,9 @@ cycle. The ring reset wins over a write that is still crossing: if
 synchronizer, the write is cancelled and the register keeps its old value. A
 write that has left the synchronizer takes effect at edge k+3 even if the ring
 reset is asserted in between, and it is kept. A read still crossing is lost in
-the same way.
+the same way. A core reset cancels a register access still crossing to
+that node's core side: a write is lost, and a read captures nothing, so the
+node's next read returns the value captured before it.
 
 Lane partition
 --------------
