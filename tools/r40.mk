@@ -1,7 +1,7 @@
 # Release 4.0: power recovery at the grade
 #
 # Both levels are synthesized from the release 4.0 source against the grade's
-# constraints and laid out afresh: the lane in 58 rows, the top in the strip's
+# constraints and laid out afresh: the lane in 56 rows, the top in the strip's
 # outline with the 4.0 lane. The flow's stages are the strip's, read with the
 # 4.0 settings (flow/rxbuf_lane_power.tcl, flow/rxbuf_power.tcl), except the
 # floorplan and the clock tree, which are the release's own (flow/power).
