@@ -3,16 +3,16 @@ design = "designs/rxbuf_lane_power.json"
 
 [files]
 # The lane is synthesized from the release 4.0 source at the grade's clock,
-# laid out in 58 rows and given spare groups.
+# laid out in 56 rows and given spare groups.
 synth = "build/rxbuf_lane_power/synth.v"
 def = "build/rxbuf_lane_power_spare/final.def"
 gds = "build/rxbuf_lane_power_spare/final.gds"
 
-# Release 4.0 keeps the lane's ports; its outline is 58 rows high
+# Release 4.0 keeps the lane's ports; its outline is 56 rows high
 [frozen]
 start = "build/rxbuf_lane_spare/final.def"
 keep = ["ports"]
-reason = "release 4.0 is the release 2.2 function with local clock gates: the lane keeps the ports, names and functions of the release 2.1 lane, while it is laid out afresh in 58 rows of the same width with its pins at the same x"
+reason = "release 4.0 is the release 2.2 function with local clock gates: the lane keeps the ports, names and functions of the release 2.1 lane, while it is laid out afresh in 56 rows of the same width with its pins at the same x"
 
 [[mode]]
 name = "func"
