@@ -19,8 +19,10 @@ $(R40_SOURCE)/sim/%: $(R40_SOURCE)/applied.txt ;
 $(R40_SOURCE)/model/%: $(R40_SOURCE)/applied.txt ;
 
 # Synthesis
-$(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.stamp): $(BUILD)/%/synth.stamp: $(R40_SOURCE)/applied.txt \
-    $$(call design_list,$$*,files) $$(r40_sdc_$$*) /opt/signoff/sdc.tcl tools/synth.tcl FORCE
+# The stamp counts the RTL files' content, so a patch of the bench alone
+# leaves the netlists as they are.
+$(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.stamp): $(BUILD)/%/synth.stamp: \
+    $$(call design_list,$$*,files) $$(r40_sdc_$$*) /opt/signoff/sdc.tcl tools/synth.tcl FORCE | $(R40_SOURCE)/applied.txt
 	$(call content_stamp,$(SYNTH_VERSION) vt=$(SYNTH_VT) boxes=$($(r40_module_$*)_blackboxes) parameters=$($(r40_module_$*)_parameters) period=$(GRADE_PERIOD_PS))
 
 $(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp \
