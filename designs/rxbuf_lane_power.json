@@ -68,7 +68,7 @@
       "+test=readback +seed=3",
       "+test=core_reset,reset_after_write",
       "+test=fe_reset",
-      "+test=ring_reset +seed=4",
+      "+test=ring_reset,ring_reset_window +seed=4",
       "+test=overflow,gate",
       "+test=end_order +period_ns=0.9412",
       "+test=random +seed=5"

@@ -85,8 +85,8 @@
       "+test=skips +seed=4",
       "+test=core_reset,ring_reset,hops,reset_after_last",
       "+test=fe_reset,prb_count_change +seed=5",
-      "+test=counter_clear",
-      "+test=lanes_out_of_step +seed=6",
+      "+test=counter_clear,ring_reset_window",
+      "+test=lanes_out_of_step,parked_grant_ready +seed=6",
       "+test=compression,grants_held +seed=7",
       "+test=random +seed=8"
     ]
