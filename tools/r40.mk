@@ -19,11 +19,17 @@ $(R40_SOURCE)/sim/%: $(R40_SOURCE)/applied.txt ;
 $(R40_SOURCE)/model/%: $(R40_SOURCE)/applied.txt ;
 
 # Synthesis
+# The top passes its EXPAND_RES_PER_CYCLE to the lanes, and the netlist
+# carries it on each lane instance. The lane is hardened at its default, which
+# the top's netlist must give, and the layout reads no parameters, so they are
+# checked and taken off.
+R40_LANE_BUILT := EXPAND_RES_PER_CYCLE=12
+r40_box_check_rxbuf_power := scripts/box_parameters.py
 # The stamp counts the RTL files' content, so a patch of the bench alone
 # leaves the netlists as they are.
 $(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.stamp): $(BUILD)/%/synth.stamp: \
-    $$(call design_list,$$*,files) $$(r40_sdc_$$*) /opt/signoff/sdc.tcl tools/synth.tcl FORCE | $(R40_SOURCE)/applied.txt
-	$(call content_stamp,$(SYNTH_VERSION) vt=$(SYNTH_VT) boxes=$($(r40_module_$*)_blackboxes) parameters=$($(r40_module_$*)_parameters) period=$(GRADE_PERIOD_PS))
+    $$(call design_list,$$*,files) $$(r40_sdc_$$*) /opt/signoff/sdc.tcl tools/synth.tcl $$(r40_box_check_$$*) FORCE | $(R40_SOURCE)/applied.txt
+	$(call content_stamp,$(SYNTH_VERSION) vt=$(SYNTH_VT) boxes=$($(r40_module_$*)_blackboxes) parameters=$($(r40_module_$*)_parameters) period=$(GRADE_PERIOD_PS)$(if $(r40_box_check_$*), built=$(R40_LANE_BUILT)))
 
 $(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp \
     $$(call synth_libs,$$(r40_module_$$*))
@@ -37,6 +43,9 @@ $(foreach level,$(R40_LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(
 	    parameters '$($(r40_module_$*)_parameters)' \
 	    threads $(THREADS) > $(@D)/synth.log 2>&1 \
 	    || { grep -h "ERROR\|synth:" $(@D)/synth.log; exit 1; }
+	@$(if $(r40_box_check_$*),python3 $(r40_box_check_$*) $@ \
+	    $(addprefix --box ,$($(r40_module_$*)_blackboxes)) $(addprefix --built ,$(R40_LANE_BUILT)) \
+	    || { rm -f $@; exit 1; })
 	@cp $(r40_sdc_$*) $(@D)/synth.sdc
 	@grep -h "synth:" $(@D)/synth.log
 
@@ -146,6 +155,33 @@ check-local-gates:
 	  grep -q "^BENCH PASS" $(LOCAL_GATE_BUILD)/run_$$index.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "local gate edges: FAIL"; exit 1; fi; echo "local gate edges: every gate passed one edge per load"
+
+# Top built with 6 REs per cycle
+# The bench's define sets the top's EXPAND_RES_PER_CYCLE, and the latency
+# test runs beside normal tests for the model comparison. The workload and the
+# edge grants stay out, because their drain limit of 280 cycles is met at 12
+# alone.
+EXPAND_6_BUILD ?= $(BUILD)/checks_4.0/expand_6
+EXPAND_6_TESTS ?= expand_latency compression,back_to_back random,cross_slot
+expand_6_rtl = $(call design_list,rxbuf_power,files)
+.PHONY: check-expand-6
+check-expand-6:
+	@for file in $(expand_6_rtl) $(R40_SOURCE)/model/rxbuf_model.sv $(R40_SOURCE)/tb/rxbuf_tb.sv; do \
+	  test -f $$file || { echo "6 REs per cycle: $$file is missing"; exit 1; }; done
+	@mkdir -p $(EXPAND_6_BUILD); status=0; index=0; \
+	for test in $(EXPAND_6_TESTS); do index=$$((index + 1)); \
+	  echo "6 REs per cycle: run $$index, +test=$$test +seed=$$index"; \
+	  timeout --kill-after=30 1800 poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 \
+	    -D RXBUF_EXPAND_RES_PER_CYCLE=6 -I $(R40_SOURCE)/tb -I $(R40_SOURCE)/model \
+	    $(expand_6_rtl) $(addprefix -v ,$(KIT_MODELS)) $(R40_SOURCE)/sim/fakeram7_256x256.v \
+	    $(R40_SOURCE)/model/rxbuf_model.sv $(R40_SOURCE)/tb/rxbuf_tb.sv \
+	    --top rxbuf_tb --seed $$index +test=$$test +seed=$$index +period_ns=0.8333 \
+	    > $(EXPAND_6_BUILD)/run_$$index.log 2>&1 || status=1; \
+	  grep -h "REs per cycle\|: grant of symbol\|FIGURE\|^BENCH" $(EXPAND_6_BUILD)/run_$$index.log | tail -n 8; \
+	  grep -h -m 3 "^ERROR" $(EXPAND_6_BUILD)/run_$$index.log; \
+	  grep -q "^BENCH PASS" $(EXPAND_6_BUILD)/run_$$index.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "6 REs per cycle: FAIL"; exit 1; fi; echo "6 REs per cycle: every run passed"
 
 # Release 4.0 floorplan check
 # The 4.0 top must drop into the place of the 2.2 top, and the 4.0 lane keeps
@@ -306,10 +342,11 @@ test-power: r40-source
 
 .PHONY: test-bench-r40
 test-bench-r40: r40-source
-	@echo "test: design, bench and coverage of both levels with the release 4.0 patches, and the local gate edges"
+	@echo "test: design, bench and coverage of both levels with the release 4.0 patches, the local gate edges and the top at 6 REs per cycle"
 	signoff run signoff/rxbuf_lane_power.toml --only lock,design,bench,coverage --out $(BUILD)/test/bench_rxbuf_lane_power
 	signoff run signoff/rxbuf_power.toml --only lock,design,bench,coverage --out $(BUILD)/test/bench_rxbuf_power
 	@$(MAKE) --no-print-directory check-local-gates
+	@$(MAKE) --no-print-directory check-expand-6
 
 # Worst setup slack of the 4.0 top's path classes at placement and global route
 R40_PATH_STAGES := placed global_route
