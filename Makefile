@@ -631,6 +631,11 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	  spare-pictures || status=1; \
 	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures \
 	  check-lane-short check-lane-short-probe || status=1; \
+	$(MAKE) RELEASE=4.0 release-spef && $(MAKE) -k RELEASE=4.0 reports check-scan check-reset check-gate \
+	  check-views check-handoff-sdc port-split spare-check spare-check-probe power-table clock-sinks-probe \
+	  || status=1; \
+	$(MAKE) -k check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power check-local-gates \
+	  check-expand-6 power-pictures || status=1; \
 	exit $$status
 # A measurement outside make signoff: flat timing in shift mode of releases
 # 1.0 to 2.2, whose own checks time them flat in the functional mode only.
@@ -674,7 +679,7 @@ signoff-rxbuf_lane_short: eco-source
 signoff-rxbuf_short: signoff-rxbuf_lane_short r22-source layout-rxbuf_metal signoff-rxbuf_metal
 # The 4.0 top keeps the 2.2 top's ports, pins and outline, and plants the same
 # faults with the same bench as the 2.2 and 3.0 tops, so it waits for both.
-signoff-rxbuf_lane_power: r40-source
+signoff-rxbuf_lane_power: r40-source layout-rxbuf_lane_spare
 signoff-rxbuf_power: signoff-rxbuf_lane_power r40-source layout-rxbuf_metal signoff-rxbuf_metal signoff-rxbuf_short
 $(foreach level,$(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS),signoff-$(level)): eco-source
 
