@@ -292,6 +292,25 @@ top's bench on the 2.2 source, which CI runs with three more seeds.
 Known weaknesses of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- every ring node of releases 1.0 to 3.0 counts a frame's bytes only from
+  the first edge at which its synchronized ring reset is high. A frame whose
+  first byte comes in the first two ``ring_clk`` cycles after ``ring_rst_n``
+  rises is therefore not lost whole: the node reads its later bytes and the
+  next frame's header as a new frame, carries it out and forwards a reply,
+  and the next frame is lost (a read frame ``00 40 00`` there, followed by a
+  write of ``capture_mask_low[1]``, wrote 0x40 into ``capture_mask_low[0]``
+  and lost the write). Send no frame in the first two ``ring_clk`` cycles
+  after a ring reset ends. Release 4.0 mends it;
+- the calendar of releases 1.0 to 3.0 lets ``grant_ready`` rise for one cycle
+  at the end of a stream while a parked grant is playable, because it holds
+  ``grant_ready`` low only from the edge after the stream ends. A grant taken
+  then plays ahead of the parked grant, and grants offered at every such
+  cycle can keep the parked grant waiting until its symbol is overwritten and
+  counted in ``symbols_lost``. Release 4.0 mends it;
+- the top of releases 1.0 to 3.0 does not pass ``EXPAND_RES_PER_CYCLE`` to
+  its lanes, so a top built at 6 keeps lanes at 12 while its calendar paces
+  reads for 6. The releases are built at 12, which this does not touch.
+  Release 4.0 mends it;
 - the lanes' three clock pins are brought together for shift with two
   fixed ``fe_clk`` root stages and a 25 ps bias on ``ring_clk``, both measured on
   the routed layouts, because the placement estimate misses about 25 ps of
