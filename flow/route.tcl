@@ -85,6 +85,12 @@ report_setup "global route"
 report_hold "global route"
 save_checkpoint global_route
 
+# Releases 1.0 to 3.0 routed in detail with placement estimates loaded, and
+# the detailed router's order of nets reads the timing, so they keep them.
+if {$route_repair_parasitics eq "placement"} {
+  estimate_parasitics -placement
+}
+
 # Route in detail
 set_extraction_rules_file $platform/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
