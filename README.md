@@ -167,10 +167,10 @@ as signed off. Build results go to `build/`.
 
 | command | what it does |
 |---|---|
-| `make test` | CI's checks: bench, coverage and mutants of the 1.0 and 1.1 configurations, the 2.2 bench with the extra `grants_held` seeds and their probe, the 4.0 bench of both levels with the local gate edges, the 1.0 and 4.0 lanes through placement and proven equal to the RTL, early sign-off of both levels and of the 3.0 and 4.0 tops, the floorplan check and the lane gate check |
+| `make test` | CI's checks: bench, coverage and mutants of the 1.0 and 1.1 configurations, the 2.2 bench with the extra `grants_held` seeds and their probe, the 4.0 bench of both levels with the local gate edges and the top built with 6 REs per cycle, the 1.0 and 4.0 lanes through placement and proven equal to the RTL, early sign-off of both levels and of the 3.0 and 4.0 tops, the floorplan check and the lane gate check |
 | `.ci/run` | what CI runs: installs what the checks use where it is missing, then `make test` (893 s on a fresh clone of fbe1d2b with an empty HOME and build folder, run ci-4.0-1, beside the 4.0 layout and sign-off runs; 716 s at release 3.0 on a quiet machine, run ci-3.0-3; the aim is 20 minutes) |
 | `make layout-LEVEL`, `make signoff-LEVEL` | one configuration to GDS, and its sign-off (`make signoff-rxbuf_short`) |
-| `make signoff` | the sign-off of all eleven configurations, then the own checks of the six releases; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (102.5 minutes with `-j2` on 15 cores at release 3.0) |
+| `make signoff` | the sign-off of all thirteen configurations, then the own checks of the seven releases; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (102.5 minutes with `-j2` on 15 cores at release 3.0) |
 | `make reports`, `make RELEASE=3.0 reports` | flat timing, the clock-region table and the layout shares of one release, in the build folder |
 | `make region-table-doc REPORT_SOURCE='RUN (commit C)'` | writes release 1.0's region table into `doc/region_table.rst`, naming the run; it stops without `REPORT_SOURCE`, and no other rule writes the page |
 | `make handoff` | release 3.0's GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_3.0/` |
@@ -178,7 +178,7 @@ as signed off. Build results go to `build/`.
 | `make handoff-2.2`, `-2.1`, `-2.0`, `-1.1`, `-1.0` | the earlier releases' hand-off |
 | `make r40-source` | the 4.0 source in `build/r40/source` |
 | `make layout-rxbuf_power`, `make signoff-rxbuf_lane_power signoff-rxbuf_power` | release 4.0's layouts of both levels with their spare stages, and their sign-off |
-| `make check-local-gates`, `make check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power`, `make power-paths`, `make power-pictures` | release 4.0's local gate edges, floorplan check with its twelve probes, path classes at placement and global route, and pictures of the local gates |
+| `make check-local-gates`, `make check-expand-6`, `make check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power`, `make power-paths`, `make power-pictures` | release 4.0's local gate edges, the top's bench with `EXPAND_RES_PER_CYCLE` at 6 (grant latency and the model comparison), floorplan check with its twelve probes, path classes at placement and global route, and pictures of the local gates |
 | `make shift-probe` | flat timing in shift of releases 1.0 to 2.2, outside `make signoff`; it fails while they miss hold in shift |
 
 The commands of each release's own checks and probes are in
