@@ -504,8 +504,10 @@ Sizing parameter
 
 ``EXPAND_RES_PER_CYCLE`` sets how many REs the expander produces per cycle and
 moves the lane's size more than any other choice. It is set in the lane, the
-same in the four copies. The planned value is 12, and 6 is the only other
-legal value. If you build with 6, one PRB takes two cycles, so the drain time
+same in the four copies, and from release 4.0 the top passes its own value to
+them. The planned value is 12, and 6 is the only other legal value. A top
+synthesized at another value than the hardened lane's stops at synthesis,
+because the lanes would have to be hardened at that value too. If you build with 6, one PRB takes two cycles, so the drain time
 doubles and the grant latency gains one cycle. The drain limit of 280 cycles
 can only be met at 12.
 

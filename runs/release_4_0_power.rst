@@ -189,6 +189,71 @@ power-power-12 (same layouts, the top's sign-off activity)
    the 168 local gate groups take 3.84 mW. The tables are
    ``power_table_2_2.rst`` and ``power_table_4_0.rst``.
 
+Mends of the ring nodes, the calendar and the routing stage
+-----------------------------------------------------------
+
+Three faults of the 4.0 source and two of the routing stage were mended
+in one new layout of both levels (commits 6c44147 to d507ff9). The faults and
+their tests are in the commit messages; the bench tests are
+``ring_reset_window`` (top and lane benches), ``parked_grant_ready`` (top)
+and ``expand_latency`` (``make check-expand-6``, the top at 6 REs per cycle).
+Each failed on the 4.0 source without the mends and passes with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - without the mends
+     - with them
+   * - ``ring_reset_window``, top
+     - ring_out ``fb 00 40 bc 10`` from R+9; capture_mask_low[0] reads 0x40
+     - ring_out ``fb 01 10`` at R+11 to R+13 alone
+   * - ``ring_reset_window``, lane
+     - 5 bytes from R+4, 16 mismatches
+     - 3 bytes from R+6
+   * - ``parked_grant_ready``
+     - 51 grants taken between the stream's last read command and A's start
+     - A starts with no grant taken in between, in all six trials
+   * - ``expand_latency`` at 6
+     - ``demod_valid`` first at edge 6
+     - first at edge 7
+
+lane-power-mend-1 and top-power-mend-1
+   The lane laid out in 56 rows from the mended source, repairing before
+   detailed routing on the global routes: the stage's own report read -33.7
+   ps before and +2.6 ps after that repair, and the finished lane +2.4 ps on
+   its extracted wires. The top's first floorplan stopped reading its
+   netlist (STA-0171): synthesis writes the lanes' parameter on each lane
+   instance, which the layout tools can't read. ``scripts/box_parameters.py``
+   now checks that each value is the hardened lane's (12) and takes them
+   off; the netlist is otherwise the one synthesis wrote.
+
+top-power-mend-2
+   The top's report read +10.2 ps before the global-route repair and +47.5
+   ps after it, and +27.9 ps on the extracted wires.
+
+lane-power-signoff-10
+   Every check passed but ``frozen``: the run started before the 2.1 lane it
+   is frozen against had been laid out. ``signoff-rxbuf_lane_power`` now
+   waits for that layout. Setup +2.6 ps (+0.4 ps before), hold +10.5 ps.
+
+lane-route-identity-1 and -2
+   The first rebuild of releases 1.0 to 3.0 with the new routing stage gave
+   a 1.0 lane whose routed database differed from the one that the flow of
+   f1b9aee builds, and the 2.0 and 2.1 lanes, which sign off that layout at
+   the grade's clock, missed setup. The repair was the same; the detailed
+   router's first iteration left 885 markers against 855, because its order
+   of nets reads the timing and the global-route estimates were now loaded.
+   With the placement estimates loaded again before detailed routing in
+   releases 1.0 to 3.0, the lane's routed database and DEF equal those of
+   f1b9aee byte for byte (-2). The 4.0 levels, routed again after that
+   commit, gave the same four DEFs as before it.
+
+reference-f1b9aee
+   Releases 1.0 to 3.0 laid out by the scripts of f1b9aee in a checkout of
+   their own, as the reference for the clean run below: the DEF, netlist and
+   GDS of every level.
+
 Release 4.0 against release 2.2
 -------------------------------
 
