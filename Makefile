@@ -632,10 +632,9 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures \
 	  check-lane-short check-lane-short-probe || status=1; \
 	$(MAKE) RELEASE=4.0 release-spef && $(MAKE) -k RELEASE=4.0 reports check-scan check-reset check-gate \
-	  check-views check-handoff-sdc port-split spare-check spare-check-probe power-table clock-sinks-probe \
-	  || status=1; \
+	  check-views check-handoff-sdc port-split spare-check spare-check-probe power-table || status=1; \
 	$(MAKE) -k check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power check-local-gates \
-	  check-expand-6 power-pictures || status=1; \
+	  check-expand-6 clock-sinks-probe power-pictures || status=1; \
 	exit $$status
 # A measurement outside make signoff: flat timing in shift mode of releases
 # 1.0 to 2.2, whose own checks time them flat in the functional mode only.
