@@ -30,48 +30,54 @@ grade](runs/release_4_0_power.rst).
 
 ![Release 4.0 lane: the local clock gates (diamonds) and the registers each clocks, in two strips](runs/rxbuf_lane_power_local_gates.png)
 
-Release 4.0 is not released yet. Both configurations give `SIGNOFF PASS` on
-the working build of the layouts of commit a75f8c2, the lane in 56 rows
-(runs lane-power-signoff-9 and top-power-signoff-11), and `signoff run
---release` with them (lane-power-release-1, 29 passed; top-power-release-1,
-32 passed); the clean `make signoff` of all thirteen configurations has not
-been run. The project's figures come from
-flat timing, the region table and the layout shares of the same layouts
-(run reports-power-12) and from the power tables of releases 2.2 and 4.0
-(`runs/power_table_2_2.rst`, `runs/power_table_4_0.rst`, run power-power-12).
-Figures in brackets are release 2.2's.
+The layouts are those of commit d507ff9. They carry three mends of the 4.0
+source: a ring frame that starts while a node is held in reset is now lost
+whole in every ring node, `grant_ready` stays low while a parked grant is
+playable, and the top passes `EXPAND_RES_PER_CYCLE` to its lanes. Each mend
+has a bench test that fails without it. Before detailed routing, the routing
+stage of the 4.0 levels now repairs on the global routes, and its routed
+repair runs through the layout tool's hook in `tools/`. Releases 1.0 to 3.0
+keep their routing stage and rebuild as released. The new layouts needed no
+ECO, and no ECO script of release 4.0 lies in the tree.
+
+Release 4.0 is not released yet, and its top does not sign off on the new
+layouts. The lane gives `SIGNOFF PASS` (lane-power-signoff-11, 29 passed).
+The top's run top-power-signoff-13 fails `clocks`: the port register
+`u_grant_input.prb_start_q[2]` is clocked 51.3 ps before the mean of the
+top's port registers at SS, over the 41.7 ps limit; every other check that
+had finished passed (its fault run had not ended when this was written). The clean `make -j2
+signoff SIGNOFF_ARGS=--record` of all thirteen configurations ran on a
+fresh checkout of 4e1102c (run signoff-clean-9) and had not ended when this
+was written: eleven configurations, releases 1.0 to 2.2 and the 4.0 lane,
+gave `SIGNOFF PASS` with `runs/signoff.csv` unchanged but for the new 4.0
+lane; the 3.0 and 4.0 tops and the own checks had not run. The DEF, netlist
+and GDS of every level of releases 1.0 to 3.0 equal those of a build of the
+scripts of f1b9aee (`scripts/compare_builds.py`, 27 files, GDS apart from its
+dates). Figures in brackets are release 2.2's.
 
 | target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
-| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs; faults 23 of 23 | lane-power-signoff-9, top-power-signoff-11 |
-| SRAM clock edges | one per access at every macro in functional mode | 15,520 edges for 15,520 accesses on the workload, checked in every top test | top-power-signoff-11 (bench), `make check-local-gates` |
-| local gate edges | one per load at every local gate | 168 gates, 535,556 edges for 535,556 load cycles on the workload | `make check-local-gates` |
-| mutants caught, coverage | 85% / 70%, 90% | 93.3% / 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-11 |
-| standard cells of both levels, workload at SS | at most 75% of 2.2's | 9.85 mW (17.28), 57.0% | power tables of 2.2 and 4.0 |
-| block, each SRAM once, an estimate | at most 30% of 2.2's | 12.27 mW (64.12), 19.1% | power tables of 2.2 and 4.0 |
-| core_clk setup at SS, 5% OCV | 833.3 ps | lane +0.4 ps, top +32.7 ps (+47.0); flat +27.9 ps (+31.7) | lane-power-signoff-9, top-power-signoff-11, reports-power-12 |
-| hold at FF, both modes | 8 ps uncertainty | lane +10.4 ps, top +5.7 ps (+4.9); flat +5.5 ps in both modes, +29.9 ps at SS | lane-power-signoff-9, top-power-signoff-11, reports-power-12 |
-| flat timing in shift | met at SS and FF | setup and hold met at SS and FF (2.2 missed hold by 60.6 ps at FF) | reports-power-12 |
-| regional and local gate enables | positive | regional setup 121.0 ps at least (56.9), hold 162.0 ps; local setup 162.5 ps, hold 79.4 ps at least | reports-power-12 |
-| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 152.2 ps (133.4), bank groups 181.5 to 225.3 ps (155.0 to 162.3) at SS | reports-power-12 |
-| clock insertion, skew | 595 ps, 100 ps | insertion 582.3 ps at SS (525.8); skew **106.7 ps at SS, missed** (39.6), 54.7 ps at FF | reports-power-12 |
-| port registers around their mean | 41.7 ps | top 25.4 ps (17.1), lane 15.5 ps (4.4) at SS | top-power-signoff-11, lane-power-signoff-9 |
-| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,612 core_clk flops and 16 SRAMs behind local gates | reports-power-12 |
-| utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.51% (51.99%), lane 57.90% with spares | reports-power-12 |
-| SLVT share | 28% of cells | block 5.3%, top 8.0%, lane 3.4% | reports-power-12 |
-| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check, widest plain channel 8.53 um; frozen against the 2.2 top: 0 changes | `make check-floorplan-rxbuf_power`, top-power-signoff-11 |
-| spare groups | 6 per lane, about 30 at the top | 6 per lane, 31 at the top | spare stages of the 4.0 layouts |
-| static IR drop | 1% lane, 2% top | lane 0.65%, top 0.70% (1.23%) | lane-power-signoff-9, top-power-signoff-11 |
-| layers, DRC, LVS | as for 2.2 | passed | top-power-signoff-11 |
-| grant latency, drain | 8 cycles, 280 cycles | 5 cycles, 275 cycles | top-power-signoff-11 |
-| hand-off views and constraints | stand alone, equal within 0.1 ps | `make handoff` gathered 22 files of release 4.0 with a manifest naming cde71e4 and a clean work tree; hand-off constraints alike in 8 cases within 0.1 ps | handoff-power-1 |
-| scan chains, reset, lane gate, view check, spare check | as specified | 10 of 10 chains; reset 10 of 10 on RTL and netlist; lane gate 6 runs; views within 5 ps (largest 1.3 ps); spares 6 per lane (16.44 um) and 31 at the top (20.98 um) | own checks with `RELEASE=4.0` on the same layouts (checks-power-5) |
-| crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request`, which the 4.0 rule requires; every group with a share closes, `rd_pair_data` by 0.4 ps in the lane | checks-power-5 |
-
-The time of a clean `make signoff` of the thirteen configurations is not
-measured yet. The 4.0 top's own sign-off took 1,313 s, with a largest
-process of 12.2 GB, and the lane's about 4 minutes, on this machine's 15
-cores.
+| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults not finished | lane-power-signoff-11, top-power-signoff-13 |
+| mends | each test fails without its mend | `ring_reset_window` (top and lane), `parked_grant_ready` and `expand_latency` at 6 REs per cycle fail on the source without the mends and pass with them | [run record](runs/release_4_0_power.rst), "Mends" |
+| local gate edges, SRAM clock edges | one per load, one per access | 168 gates, 535,556 edges for 535,556 load cycles; 15,520 SRAM edges for 15,520 accesses on the workload | checks-power-6 |
+| mutants caught, coverage | 85% / 70%, 90% | top mutants passed (figures not read) | top-power-signoff-13 |
+| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | not measured on the new layouts (the power table needs the clean run's 2.2 table); on the layouts of a75f8c2 9.85 mW (17.28), 57.0%, and 12.27 mW (64.12), 19.1% | power-power-12 (a75f8c2) |
+| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +70.0 ps (+47.0); flat +28.0 ps (+31.7) | lane-power-signoff-11, top-power-signoff-13, reports-power-13 |
+| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +9.2 ps (+4.9); flat +4.2 ps in func and +9.1 ps in shift | lane-power-signoff-11, top-power-signoff-13, reports-power-13 |
+| flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +9.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | reports-power-13 |
+| regional and local gate enables | positive | regional setup 129.8 ps at least (56.9), hold 161.7 ps; local setup 155.6 ps at least | reports-power-13 |
+| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 144.2 ps (133.4), bank groups 203.5 to 241.8 ps (155.0 to 162.3) at SS | reports-power-13 |
+| clock insertion, skew | 595 ps, 100 ps | **missed at SS**: insertion 616.0 ps (525.8), skew 146.1 ps (39.6); at FF 390.6 ps and 78.2 ps | reports-power-13 |
+| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top **51.3 ps, missed** (17.1) at SS | lane-power-signoff-11, top-power-signoff-13 |
+| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,618 core_clk flops and 16 SRAMs behind local gates | reports-power-13 |
+| utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 52.08% (51.99%), lane 58.08% with spares | reports-power-13 |
+| SLVT share | 28% of cells | block 3.95%, top 4.31%, lane 3.64% | reports-power-13 |
+| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check, widest plain channel 8.53 um; frozen against the 2.2 top passed | floorplan-power-13, top-power-signoff-13 |
+| static IR drop | 1% lane, 2% top | lane 0.75%, top passed (1.23%) | lane-power-signoff-11, top-power-signoff-13 |
+| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | top-power-signoff-13 |
+| grant latency, drain | 8 cycles, 280 cycles | goals passed (figures not read) | top-power-signoff-13 |
+| scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned | checks-power-6 |
+| crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request` | checks-power-6 |
 
 ## Releases
 
@@ -92,20 +98,21 @@ holds the recorded sign-off figures of every configuration.
 
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
-- Not done yet: the clean `make signoff` of the thirteen configurations with
-  `--record` and its time, and the check that releases 1.0 to 3.0 rebuild
-  byte for byte in it. `make signoff`'s recipe does not yet run the 4.0 own
-  checks. The crossing split of 4.0 fails for want of lane shares for
+- Open: the top fails sign-off on the layouts of d507ff9 (port register
+  `u_grant_input.prb_start_q[2]` 51.3 ps from the mean at SS, limit 41.7 ps,
+  run top-power-signoff-13). The clean run signoff-clean-9 had not ended,
+  so its time, the 3.0 and 4.0 tops and the own checks inside it are not
+  recorded; the power table was not made on the new layouts. Its own-check
+  line ran the clock-sink probe with `RELEASE=4.0`, which fails by design
+  there; e02ef41 moves the probe out of that line.
+- Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
-- Listed miss: each region's gate-to-leaf latency is longer than in release
-  2.2 (lanes 152.2 ps against 133.4 ps, bank groups 181.5 to 225.3 ps against
-  155.0 to 162.3 ps at SS), and the block's skew is 106.7 ps at SS against
-  the 100 ps limit (54.7 ps at FF). The lane's local gates keep the depth of
-  the tree below them, and at the top the SRAM and read tag gates stand
-  between -53 and +59 ps of their group's other leaves, since they move
-  along their group's tree in whole buffer stages. Enable slack stays
-  positive (121.0 ps at least).
-- The lane's setup margin in sign-off is +0.4 ps.
+- Listed miss: the clock tree at SS. Insertion is 616.0 ps against 595 ps
+  (bank group 2), skew 146.1 ps against 100 ps, and every region's
+  gate-to-leaf latency is longer than in release 2.2 (lanes 144.2 ps against
+  133.4 ps, bank groups 203.5 to 241.8 ps against 155.0 to 162.3 ps), run
+  reports-power-13. At FF insertion and skew are met.
+- The lane's setup margin in sign-off is +2.6 ps.
 
 - Pending in sign-off (`sram_power` in `signoff/pending`): the locked limits,
   the grade's included, add 3 mW to each SRAM on top of its Liberty power,
