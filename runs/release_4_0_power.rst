@@ -254,6 +254,48 @@ reference-f1b9aee
    their own, as the reference for the clean run below: the DEF, netlist and
    GDS of every level.
 
+top-power-signoff-12 (slack, electrical and corners only)
+   Passed: setup +70.0 ps at SS, hold +9.2 ps at FF in both modes.
+
+lane-power-signoff-11
+   ``SIGNOFF PASS``, 29 passed: setup +2.6 ps, hold +10.5 ps, IR 0.75%,
+   1.677 mW, 58.08% with spares, port registers 24.3 ps from their mean.
+
+top-power-signoff-13
+   A first full run was stopped by the kernel for want of memory beside the
+   clean run's two top runs. The second fails ``clocks``:
+   ``port_skew/func/SS/core_clk`` 51.3 ps against 41.7 ps, the grant port's
+   register ``u_grant_input.prb_start_q[2]`` clocked early. Every other check
+   that had ended passed (frozen, bench, coverage, mutants, slack, DRC, LVS,
+   IR, levels, goals); its fault run had not ended when this was written.
+   Not mended: a mend needs the grant port's registers balanced on the
+   built tree and a new top layout.
+
+reports-power-13, checks-power-6 and floorplan-power-13 (main build)
+   Flat timing met in both modes: setup +28.0 ps at SS, hold +4.2 ps at FF
+   in func, +9.1 ps at FF and +27.7 ps at SS in shift. The region table
+   misses at SS: insertion 616.0 ps (bank group 2) against 595 ps, skew
+   146.1 ps against 100 ps, gate-to-leaf latency of lanes 144.2 ps and of
+   bank groups 203.5 to 241.8 ps; at FF 390.6 ps and 78.2 ps. Shares: top
+   52.08%, lane 58.08%, gating 86.9%. Scan 10 of 10 chains, reset, lane gate,
+   views, hand-off constraints, spare check, local gate edges and the top at
+   6 REs per cycle passed; the crossing split fails as listed; the floorplan
+   check passed 38 of 38 with its 12 probes failing as planned. The
+   clock-sink probe stopped with ``RELEASE=4.0``, since the 4.0 lane already
+   holds the gate it plants; on the 1.0 lane it passes. The power table was
+   not made, for want of the 2.2 table in this build.
+
+signoff-clean-9 (fresh checkout of 4e1102c, empty build, ``make -j2 signoff
+SIGNOFF_ARGS=--record``)
+   Not ended when this was written. Releases 1.0 to 2.2 and the 4.0 lane
+   gave ``SIGNOFF PASS`` with ``runs/signoff.csv`` unchanged but for the 4.0
+   lane's rows. Its 1.0 to 3.0 DEFs, netlists and GDS equal those of
+   reference-f1b9aee (27 files, ``scripts/compare_builds.py``).
+
+ci-4.0-2
+   ``.ci/run`` on a fresh clone of d507ff9 with an empty HOME passed in 2,531
+   s beside the clean run and the sign-off runs (load about 30 on 15 cores).
+
 Release 4.0 against release 2.2
 -------------------------------
 
