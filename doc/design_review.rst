@@ -554,9 +554,12 @@ work began, and later cases were added in the same way.
      - Local gates are placed at their groups' centres before the tree
        builder, which builds through the regional and local gates in the
        lane; at the top each local gate is moved by query along its bank
-       group's tree, the lane's core_clk port drives its gate without a root
-       buffer, and the top's matching stages stand in front of the bank
-       groups' gates.
+       group's tree, hung on an earlier net where it stays late and given
+       small delay buffers where it comes early, the bank groups' gates take
+       the trunk's flavor and a larger drive, the lane's core_clk port
+       drives its gate without a root buffer, and the top's matching stages,
+       added one at a time and measured, stand in front of the bank groups'
+       gates, matched on all of a group's leaves.
      - region table of release 4.0 with a row per local gate; sign-off's
        clock checks; flat timing; ``make port-split RELEASE=4.0``; the
        release 4.0 run record

@@ -1561,6 +1561,138 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 4.0`_
+   * - lane-power-signoff-11
+     - d507ff9
+     - rxbuf_lane_power
+     - full sign-off, PASS (29 passed; IR 0.75%, 1.677 mW, port registers 24.3 ps from their mean)
+     - +2.6
+     - 0
+     - +10.5
+     - 
+     - DRC and LVS passed
+     - 58.08% with spares
+     - `Release 4.0`_
+   * - top-power-signoff-13
+     - d507ff9
+     - rxbuf_power
+     - full sign-off, FAIL clocks: port register u_grant_input.prb_start_q[2] 51.3 ps from the mean at SS (limit 41.7 ps); fault run not ended
+     - +70.0
+     - 0
+     - +9.2
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 4.0`_
+   * - reports-power-13
+     - d507ff9
+     - rxbuf_power
+     - flat timing met in both modes; region table misses insertion 616.0 ps and skew 146.1 ps at SS and gate-to-leaf latency (bank groups 203.5 to 241.8 ps)
+     - +28.0
+     - 0
+     - +4.2
+     - 
+     - 
+     - 52.08%
+     - `Release 4.0`_
+   * - checks-power-6
+     - d507ff9
+     - both levels
+     - scan, reset, lane gate, views, hand-off constraints, spare check, local gate edges and check-expand-6 passed; crossing split fails as listed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - floorplan-power-13
+     - d507ff9
+     - rxbuf_power
+     - 4.0 floorplan check 38 of 38, its 12 probes failing as planned
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - signoff-clean-9
+     - 4e1102c, fresh checkout
+     - all
+     - make -j2 signoff --record: 11 configurations PASS (1.0 to 2.2 and the 4.0 lane); ended by signal 9 in the 3.0 top's sign-off after 12,762 s, no verdict for the 3.0 and 4.0 tops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - ci-4.0-2
+     - d507ff9, fresh clone
+     - CI
+     - .ci/run with an empty HOME beside the clean run and sign-off runs, passed in 2,531 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-tree-1
+     - working tree after 6497e6e
+     - rxbuf_power
+     - clock tree stage only: pads up to each group's other leaves put the bank groups at 595 to 616 ps against a target of 542.8 ps (estimate)
+     - +14.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-tree-2
+     - working tree after 6497e6e
+     - rxbuf_power
+     - routed; flat timing misses hold at FF by 3.9 ps on five grant inputs; region table: insertion 579.6 ps, skew 94.6 ps, bank groups 187.0 to 225.0 ps
+     - +63.1 (flat)
+     - 0
+     - -3.9 (flat)
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-tree-3
+     - working tree after 6497e6e
+     - rxbuf_power
+     - routed, grant hold margin 30 ps; flat met; insertion 578.8 ps, skew 100.0 ps, bank group 2 227.6 ps
+     - +36.5 (flat)
+     - 0
+     - +11.7 (flat)
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-tree-4
+     - 67e3988
+     - rxbuf_power
+     - routed, bank-group gates sized; flat met in both modes; region table within every limit: insertion 538.6 ps, skew 69.8 ps at SS, bank groups 155.9 to 172.4 ps
+     - +21.8 (flat)
+     - 0
+     - +10.1 (flat)
+     - 
+     - 
+     - 51.60%
+     - `Release 4.0`_
+   * - top-power-signoff-14
+     - 67e3988 layouts, working build
+     - rxbuf_power
+     - full sign-off: every check that ended passed (clocks, slack, DRC, LVS, IR 0.70%, mutants, coverage, goals) but levels (lane GDS merged again after its sign-off); faults stopped by the kernel for want of memory
+     - +13.8
+     - 0
+     - +10.1
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 4.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 4.0: release_4_0_power.rst

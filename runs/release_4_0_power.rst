@@ -296,6 +296,100 @@ ci-4.0-2
    ``.ci/run`` on a fresh clone of d507ff9 with an empty HOME passed in 2,531
    s beside the clean run and the sign-off runs (load about 30 on 15 cores).
 
+The top's clock tree on the mended layouts
+------------------------------------------
+
+The top of d507ff9 failed ``clocks`` and its region table had grown against
+the layouts of a75f8c2 that it replaced (insertion 616.0 ps against 582.3,
+skew 146.1 ps against 106.7, bank groups' gate-to-leaf latency up to 241.8
+ps against 225.3). Its clock tree stage and routed layout were read with the
+routed databases' clock paths (``report_arrival`` at each stage, and the
+region table's rows of local gates):
+
+- ``u_grant_input.prb_start_q[2]`` had been placed nearer tap 0 than tap 1,
+  so the trunk script hung it on tap 0's leaf buffer, which clocks three
+  registers, while the other 31 grant registers sit on tap 1's leaf of 500
+  pins. The branch matching gave each leaf a rounded count of 22 ps stages
+  (4 for tap 0), each 19.9 ps at that load, so tap 0's leaf stood 20.7 ps
+  before tap 1's at the clock tree stage and 28 ps after routing, and the
+  register 51.3 ps before the port registers' mean in sign-off. The leaves
+  of taps 2 and 3 were short the same way. A leaf of two or three registers
+  at a tap's boundary is where a small change of placement, such as the
+  mended netlist's, shows.
+- The local gates move along their bank group's tree by whole buffer
+  stages. The SRAM and read tag gates ended up to +47.8 ps late where no
+  earlier net lay within reach, and up to 55 ps early elsewhere. The late
+  SRAM pins set the insertion (bank group 2's SRAM 3) and the read tag the
+  longest gate-to-leaf latency (bank group 3).
+- Bank group 2 took a stage in front of its gate for its 91 plain
+  registers, while its gated leaves, three quarters of the group, came
+  later than they.
+- Synthesis gave the bank groups' regional and local gates ICGx2 in the
+  regular flavor; each drives the root of a tree across its group.
+
+Which of the mends, the new lane views and the routing stage moved the
+placement near tap 0 was not separated: the layouts of a75f8c2 were not
+built again. The matching no longer depends on it (commit 67e3988): each
+branch takes stages one at a time, measured, until its registers lie within
+half a stage of the target; a local gate still late after the whole-stage
+move is hung on the nearest earlier net within twice its reach, and an
+early one takes BUFx2 pads on its clock input, up to its group's other
+leaves or the branch target, whichever comes first; the stages in front of
+a bank group's gate are matched after the local gates, on all the group's
+leaves; and the bank groups' regional gates become ICGx8DC and their
+register groups' local gates ICGx5, in the trunk's LVT flavor.
+
+top-power-tree-1 (clock tree stage only)
+   With pads up to the group's other leaves, bank group 3's write data gate
+   took a pad (+25 ps on 256 registers) and the bank groups' leaves came to
+   595 to 616 ps at the stage's estimate against a target of 542.8 ps. Pads
+   now stop at the branch target.
+
+top-power-tree-2 (routed, region table read from its flat timing)
+   Insertion 579.6 ps and skew 94.6 ps at SS, bank groups' gate-to-leaf
+   latency 187.0 to 225.0 ps. Flat timing missed hold at FF by 3.9 ps on
+   five grant inputs: the flat constraints count the grant port from the
+   mean of every register, lanes' included, which the grant registers
+   follow by about 58 ps at FF. The flow's constraints now repair the grant
+   inputs' hold with 30 ps in hand, not 20.
+
+top-power-tree-3
+   Flat timing met; insertion 578.8 ps, skew 100.0 ps, but bank group 2's
+   write data leaves 227.6 ps behind its gate, over the 225.3 ps of the
+   layouts of a75f8c2. The gates were then sized.
+
+top-power-tree-4 (the layout of 67e3988)
+   Every region within its limits at SS and FF: insertion 538.6 ps and skew
+   69.8 ps at SS, 354.6 ps and 43.2 ps at FF; pair skew 60.8 ps (setup) and
+   57.4 ps (hold) at SS; bank groups' gate-to-leaf latency 155.9 to 172.4
+   ps, lanes' 144.5 ps. Flat timing: setup +21.8 ps at SS, hold +10.1 ps at
+   FF in both modes and +27.7 ps at SS. The 32 grant port registers lie
+   within 7.5 ps of each other at SS with the flow's 5% OCV (507.3 to 514.8
+   ps). Laid out again after comment edits to the
+   script, the top's DEFs were byte for byte the same.
+
+top-power-signoff-14 (layouts of 67e3988, working build)
+   Every check that ended passed: ``clocks`` (the port registers within
+   their limit), slack (setup +13.8 ps at SS, on the grant inputs, whose
+   hold repair now keeps 30 ps in hand; hold +10.1 ps at FF in both modes),
+   DRC, LVS, IR 0.70%, frozen, bench 18 of 18, coverage (lines 99.5%,
+   branches 98.7%), mutants (all 93.3%, control 90.0%) and goals (grant
+   latency 5 or 6 cycles in the bench's 12 latency figures, drain 275
+   cycles). ``levels`` failed: the working build, on a new checkout, had
+   merged the lane's GDS again after the lane's sign-off, since the GDS
+   rules follow file dates, and the new header date made it a GDS that no
+   lane run had judged. The fault run was stopped by the kernel for want of
+   memory: this run was a third top sign-off beside the clean run's two
+   (largest process 13.0 GB), and the kernel stopped those two as well.
+
+signoff-clean-10 (fresh checkout of 67e3988, empty build, ``make -j2 signoff
+SIGNOFF_ARGS=--record``)
+   The first part (4,623 s) built every layout but the 2.0, 2.1 and 2.2 tops
+   and gave ``SIGNOFF PASS`` for all six lanes, before the stop above ended
+   its 1.0 and 1.1 top sign-offs. Its 4.0 DEFs equal the working build's
+   byte for byte. It was started again in the same build folder, where make
+   keeps the layouts built and runs every sign-off again.
+
 Release 4.0 against release 2.2
 -------------------------------
 

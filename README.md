@@ -30,60 +30,64 @@ grade](runs/release_4_0_power.rst).
 
 ![Release 4.0 lane: the local clock gates (diamonds) and the registers each clocks, in two strips](runs/rxbuf_lane_power_local_gates.png)
 
-The layouts are those of commit d507ff9. They carry three mends of the 4.0
+The layouts are those of commit 67e3988: the lane of d507ff9 and a top laid
+out again with a new clock tree stage. They carry three mends of the 4.0
 source: a ring frame that starts while a node is held in reset is now lost
 whole in every ring node, `grant_ready` stays low while a parked grant is
 playable, and the top passes `EXPAND_RES_PER_CYCLE` to its lanes. Each mend
 has a bench test that fails without it. Before detailed routing, the routing
-stage of the 4.0 levels now repairs on the global routes, and its routed
-repair runs through the layout tool's hook in `tools/`. Releases 1.0 to 3.0
-keep their routing stage and rebuild as released. The new layouts needed no
+stage of the 4.0 levels repairs on the global routes, and its routed repair
+runs through the layout tool's hook in `tools/`. At the top, each clock
+branch takes its matching stages one at a time, measured, the bank groups'
+local gates are hung earlier where they stay late and padded where they
+come early, the bank groups' gates take the trunk's flavor and a larger
+drive, and the grant inputs repair hold with 30 ps in hand. Releases 1.0 to
+3.0 keep their routing stage and rebuild as released. The layouts needed no
 ECO, and no ECO script of release 4.0 lies in the tree.
 
-Release 4.0 is not released yet, and its top does not sign off on the new
-layouts. The lane gives `SIGNOFF PASS` (lane-power-signoff-11, 29 passed).
-The top's run top-power-signoff-13 fails `clocks`: the port register
-`u_grant_input.prb_start_q[2]` is clocked 51.3 ps before the mean of the
-top's port registers at SS, over the 41.7 ps limit; every other check that
-had finished passed (its fault run had not ended when this was written). The clean `make -j2
-signoff SIGNOFF_ARGS=--record` of all thirteen configurations ran on a
-fresh checkout of 4e1102c (run signoff-clean-9) and had not ended when this
-was written: eleven configurations, releases 1.0 to 2.2 and the 4.0 lane,
-gave `SIGNOFF PASS` with `runs/signoff.csv` unchanged but for the new 4.0
-lane; the 3.0 and 4.0 tops and the own checks had not run. The DEF, netlist
-and GDS of every level of releases 1.0 to 3.0 equal those of a build of the
-scripts of f1b9aee (`scripts/compare_builds.py`, 27 files, GDS apart from its
-dates). Figures in brackets are release 2.2's.
+Release 4.0 is not released yet. The lane gives `SIGNOFF PASS`
+(lane-power-signoff-11, and again in the clean run below). The top's sign-off
+in the working build (top-power-signoff-14) passed every check it finished
+but `levels`, which failed because the working build had merged the lane's
+GDS again after the lane's sign-off (the GDS rules follow file dates, and
+the checkout was new); its fault run was stopped by the kernel for want of
+memory beside the clean run's two top sign-offs, which it took down too. The
+clean `make -j2 signoff SIGNOFF_ARGS=--record` of all thirteen
+configurations on a fresh checkout of 67e3988 (run signoff-clean-10) was
+resumed in the same build folder after that stop and had not ended when
+this was written; its first part built every layout but three of the ECO
+tops and gave `SIGNOFF PASS` for all six lanes. Its 4.0 DEFs equal the
+working build's byte for byte. Figures in brackets are release 2.2's.
 
 | target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
-| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults not finished | lane-power-signoff-11, top-power-signoff-13 |
+| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults not finished | lane-power-signoff-11, top-power-signoff-14 |
 | mends | each test fails without its mend | `ring_reset_window` (top and lane), `parked_grant_ready` and `expand_latency` at 6 REs per cycle fail on the source without the mends and pass with them | [run record](runs/release_4_0_power.rst), "Mends" |
 | local gate edges, SRAM clock edges | one per load, one per access | 168 gates, 535,556 edges for 535,556 load cycles; 15,520 SRAM edges for 15,520 accesses on the workload | checks-power-6 |
-| mutants caught, coverage | 85% / 70%, 90% | top mutants passed (figures not read) | top-power-signoff-13 |
-| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | not measured on the new layouts (the power table needs the clean run's 2.2 table); on the layouts of a75f8c2 9.85 mW (17.28), 57.0%, and 12.27 mW (64.12), 19.1% | power-power-12 (a75f8c2) |
-| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +70.0 ps (+47.0); flat +28.0 ps (+31.7) | lane-power-signoff-11, top-power-signoff-13, reports-power-13 |
-| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +9.2 ps (+4.9); flat +4.2 ps in func and +9.1 ps in shift | lane-power-signoff-11, top-power-signoff-13, reports-power-13 |
-| flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +9.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | reports-power-13 |
-| regional and local gate enables | positive | regional setup 129.8 ps at least (56.9), hold 161.7 ps; local setup 155.6 ps at least | reports-power-13 |
-| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 144.2 ps (133.4), bank groups 203.5 to 241.8 ps (155.0 to 162.3) at SS | reports-power-13 |
-| clock insertion, skew | 595 ps, 100 ps | **missed at SS**: insertion 616.0 ps (525.8), skew 146.1 ps (39.6); at FF 390.6 ps and 78.2 ps | reports-power-13 |
-| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top **51.3 ps, missed** (17.1) at SS | lane-power-signoff-11, top-power-signoff-13 |
-| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,618 core_clk flops and 16 SRAMs behind local gates | reports-power-13 |
-| utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 52.08% (51.99%), lane 58.08% with spares | reports-power-13 |
-| SLVT share | 28% of cells | block 3.95%, top 4.31%, lane 3.64% | reports-power-13 |
-| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check, widest plain channel 8.53 um; frozen against the 2.2 top passed | floorplan-power-13, top-power-signoff-13 |
-| static IR drop | 1% lane, 2% top | lane 0.75%, top passed (1.23%) | lane-power-signoff-11, top-power-signoff-13 |
-| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | top-power-signoff-13 |
-| grant latency, drain | 8 cycles, 280 cycles | goals passed (figures not read) | top-power-signoff-13 |
-| scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned | checks-power-6 |
+| mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-14 |
+| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | not measured on these layouts (the power table is made in the clean run's own checks); on the layouts of a75f8c2 9.85 mW (17.28), 57.0%, and 12.27 mW (64.12), 19.1% | power-power-12 (a75f8c2) |
+| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | lane-power-signoff-11, top-power-signoff-14, top-power-tree-4 |
+| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | lane-power-signoff-11, top-power-signoff-14, top-power-tree-4 |
+| flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +10.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | top-power-tree-4 |
+| regional and local gate enables | positive | regional setup 134.0 ps at least (56.9), hold 148.5 ps at FF; local setup 163.0 ps at least | top-power-tree-4 |
+| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 144.5 ps (133.4), bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS | top-power-tree-4 |
+| clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4 |
+| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4); top: `clocks` passed | lane-power-signoff-11, top-power-signoff-14 |
+| gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,620 core_clk flops and 16 SRAMs behind local gates | top-power-tree-4 |
+| utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.60% (51.99%), lane 58.08% with spares | top-power-tree-4 |
+| SLVT share | 28% of cells | block 5.32%, top 7.71%, lane 3.64% | top-power-tree-4 |
+| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check on the layouts of d507ff9, widest plain channel 8.53 um; frozen against the 2.2 top passed | floorplan-power-13, top-power-signoff-14 |
+| static IR drop | 1% lane, 2% top | lane 0.75%, top 0.70% (1.23%) | lane-power-signoff-11, top-power-signoff-14 |
+| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | top-power-signoff-14 |
+| grant latency, drain | 8 cycles, 280 cycles | grant latency 5 or 6 cycles in the bench's 12 latency figures, drain 275 cycles | top-power-signoff-14 |
+| scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned (layouts of d507ff9) | checks-power-6 |
 | crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request` | checks-power-6 |
 
 ## Releases
 
 | release | commit | configurations | state | records |
 |---|---|---|---|---|
-| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | both configurations pass sign-off on the working build; no clean run yet | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
+| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | the lane passes sign-off; the top's full verdict on the layouts of 67e3988 waits for the clean run signoff-clean-10 | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
 | 3.0 | bbf4c7c | `rxbuf_lane_short`, `rxbuf_short` | signed off in clean run signoff-clean-8 | [Release 3.0: the stacked top for a 400 um slot](runs/release_3_0_short.rst); [Releases](doc/releases.rst), "Release 3.0" |
 | 2.2 | fcbb189 | `rxbuf_metal`, with the 2.1 lane | signed off in clean run signoff-clean-5 (2ddb087) | [Release 2.2: grants_held by a metal-only change](runs/release_2_2_metal.rst); [Releases](doc/releases.rst), "Release 2.2" |
 | 2.1 | 5501bc9 | `rxbuf_lane_spare`, `rxbuf_spare` | signed off in clean run signoff-clean-4 (a74a7b8) | [Release 2.1: spare groups for metal-only changes](runs/release_2_1_spare.rst); [Releases](doc/releases.rst), "Release 2.1" |
@@ -98,20 +102,24 @@ holds the recorded sign-off figures of every configuration.
 
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
-- Open: the top fails sign-off on the layouts of d507ff9 (port register
-  `u_grant_input.prb_start_q[2]` 51.3 ps from the mean at SS, limit 41.7 ps,
-  run top-power-signoff-13). The clean run signoff-clean-9 had not ended,
-  so its time, the 3.0 and 4.0 tops and the own checks inside it are not
-  recorded; the power table was not made on the new layouts. Its own-check
-  line ran the clock-sink probe with `RELEASE=4.0`, which fails by design
-  there; e02ef41 moves the probe out of that line.
+- Open: the top's full sign-off verdict on the layouts of 67e3988. The
+  working build's run top-power-signoff-14 passed every check it finished
+  but `levels` (the lane's GDS merged again after its sign-off) and did not
+  finish its faults; the clean run signoff-clean-10 had not ended when this
+  was written, so its time, its 4.0 top run, the power table on these
+  layouts and the own checks inside it are not recorded yet.
 - Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
-- Listed miss: the clock tree at SS. Insertion is 616.0 ps against 595 ps
-  (bank group 2), skew 146.1 ps against 100 ps, and every region's
-  gate-to-leaf latency is longer than in release 2.2 (lanes 144.2 ps against
-  133.4 ps, bank groups 203.5 to 241.8 ps against 155.0 to 162.3 ps), run
-  reports-power-13. At FF insertion and skew are met.
+- Listed miss: every region's gate-to-leaf latency at SS is longer than in
+  release 2.2: lanes 144.5 ps against 133.4 ps, bank groups 155.9 to 172.4
+  ps against 155.0 to 162.3 ps (top-power-tree-4). Insertion (538.6 ps) and
+  skew (69.8 ps) are met at SS and FF.
+- The top's setup margin in sign-off is +13.8 ps, on the grant inputs, whose
+  hold is now repaired with 30 ps in hand.
+- Weakness: the GDS rules follow file dates, not content, so a working
+  build on a new checkout merges each level's GDS again, with a new date in
+  its header, and a top then fails `levels` until its lane is signed off
+  again. A fresh build, as in CI and the clean run, is not affected.
 - The lane's setup margin in sign-off is +2.6 ps.
 
 - Pending in sign-off (`sram_power` in `signoff/pending`): the locked limits,
