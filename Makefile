@@ -36,6 +36,12 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ renewed"; fi
 endef
 
+# The GDS merge script by content, so that a new checkout does not merge
+# every level again with a new date in its header
+GDS_SCRIPT_STAMP := $(BUILD)/gds_script.stamp
+$(GDS_SCRIPT_STAMP): flow/gds.py FORCE
+	$(call content_stamp,)
+
 # Release 2.0, the 1.2 GHz speed grade
 # The grade's one setting is core_clk's period, a mode variable of its
 # sign-off configurations; the layout and the own checks read it from there.
@@ -152,7 +158,7 @@ include tools/r40.mk
 # The finished top takes its spare groups in a stage of its own, whose
 # layout is the release.
 SHORT_GDS_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef
-$(BUILD)/rxbuf_short/final.gds $(BUILD)/rxbuf_short_spare/final.gds: $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py \
+$(BUILD)/rxbuf_short/final.gds $(BUILD)/rxbuf_short_spare/final.gds: $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(GDS_SCRIPT_STAMP) \
     $(SHORT_GDS_LEFS) $(BUILD)/rxbuf_lane_spare/final.gds
 	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $(SHORT_GDS_LEFS))' \
@@ -257,7 +263,7 @@ rxbuf_lane_gds_files :=
 rxbuf_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane/views/rxbuf_lane.lef
 rxbuf_gds_files := $(BUILD)/rxbuf_lane/final.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$($$*_gds_lefs) $$($$*_gds_files)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(GDS_SCRIPT_STAMP) $$($$*_gds_lefs) $$($$*_gds_files)
 	DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $($*_gds_lefs))' \
 	  GDS_FILES='$(KIT_GDS) $(abspath $($*_gds_files))' \
@@ -272,7 +278,7 @@ rxbuf_eco_gds_lefs := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_la
 rxbuf_eco_gds_files := $(BUILD)/rxbuf_lane_eco/final.gds
 
 define eco_gds_rule
-$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.odb flow/gds.py $$($(1)_eco_gds_lefs) $$($(1)_eco_gds_files)
+$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.odb $(GDS_SCRIPT_STAMP) $$($(1)_eco_gds_lefs) $$($(1)_eco_gds_files)
 	DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $$(abspath $$($(1)_eco_gds_lefs))' \
 	  GDS_FILES='$(KIT_GDS) $$(abspath $$($(1)_eco_gds_files))' \
@@ -290,7 +296,7 @@ eco-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)_eco/eco.png)
 
 # The speed grade's top merges the release 1.1 lane's layout under the lane
 # view of the grade.
-$(BUILD)/rxbuf_1200mhz/final.gds: $(BUILD)/rxbuf_1200mhz/final.odb flow/gds.py \
+$(BUILD)/rxbuf_1200mhz/final.gds: $(BUILD)/rxbuf_1200mhz/final.odb $(GDS_SCRIPT_STAMP) \
     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_1200mhz/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_eco/final.gds
 	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_1200mhz/views/rxbuf_lane.lef)' \
@@ -319,12 +325,12 @@ layout-rxbuf_1200mhz: layout-rxbuf_lane_1200mhz layout-rxbuf_eco
 
 # Release 2.1: the spare lane on its own, and the spare top with the spare
 # lane's layout under its view
-$(BUILD)/rxbuf_lane_spare/final.gds: $(BUILD)/rxbuf_lane_spare/final.odb flow/gds.py
+$(BUILD)/rxbuf_lane_spare/final.gds: $(BUILD)/rxbuf_lane_spare/final.odb $(GDS_SCRIPT_STAMP)
 	DESIGN_NAME=rxbuf_lane PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS)' GDS_FILES='$(KIT_GDS)' \
 	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_lane_spare/final.def $@
 
-$(BUILD)/rxbuf_spare/final.gds: $(BUILD)/rxbuf_spare/final.odb flow/gds.py \
+$(BUILD)/rxbuf_spare/final.gds: $(BUILD)/rxbuf_spare/final.odb $(GDS_SCRIPT_STAMP) \
     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_spare/final.gds
 	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef)' \
@@ -340,7 +346,7 @@ layout-rxbuf_spare: layout-rxbuf_lane_spare layout-rxbuf_1200mhz
 	@$(MAKE) --no-print-directory RELEASE=2.1 $(BUILD)/rxbuf_spare/final.gds
 
 # Release 2.2: the metal-only top with the spare lane's layout under its view
-$(BUILD)/rxbuf_metal/final.gds: $(BUILD)/rxbuf_metal/final.odb flow/gds.py \
+$(BUILD)/rxbuf_metal/final.gds: $(BUILD)/rxbuf_metal/final.odb $(GDS_SCRIPT_STAMP) \
     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef $(BUILD)/rxbuf_lane_spare/final.gds
 	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_spare/views/rxbuf_lane.lef)' \
@@ -355,12 +361,12 @@ layout-rxbuf_metal: layout-rxbuf_spare r22-source
 # Release 4.0: both levels laid out afresh from the 4.0 source, each with its
 # spare stage, whose layouts are the release. The top reads the 4.0 lane's
 # views, which the release rules of release 4.0 write.
-$(BUILD)/rxbuf_lane_power_spare/final.gds: $(BUILD)/rxbuf_lane_power_spare/final.odb flow/gds.py
+$(BUILD)/rxbuf_lane_power_spare/final.gds: $(BUILD)/rxbuf_lane_power_spare/final.odb $(GDS_SCRIPT_STAMP)
 	DESIGN_NAME=rxbuf_lane PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS)' GDS_FILES='$(KIT_GDS)' \
 	  $(PYTHON_EXE) flow/gds.py $(BUILD)/rxbuf_lane_power_spare/final.def $@
 
-$(BUILD)/rxbuf_power_spare/final.gds: $(BUILD)/rxbuf_power_spare/final.odb flow/gds.py \
+$(BUILD)/rxbuf_power_spare/final.gds: $(BUILD)/rxbuf_power_spare/final.odb $(GDS_SCRIPT_STAMP) \
     $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(R40_LANE_VIEWS) $(BUILD)/rxbuf_lane_power_spare/final.gds
 	DESIGN_NAME=rxbuf PLATFORM_DIR=$(PLATFORM_DIR) GDS_EMPTY='fakeram7_*' \
 	  GDS_LEFS='$(KIT_LEFS) $(abspath $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(BUILD)/rxbuf_lane_power_spare/views/rxbuf_lane.lef)' \

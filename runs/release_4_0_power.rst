@@ -377,8 +377,9 @@ top-power-signoff-14 (layouts of 67e3988, working build)
    latency 5 or 6 cycles in the bench's 12 latency figures, drain 275
    cycles). ``levels`` failed: the working build, on a new checkout, had
    merged the lane's GDS again after the lane's sign-off, since the GDS
-   rules follow file dates, and the new header date made it a GDS that no
-   lane run had judged. The fault run was stopped by the kernel for want of
+   rules followed file dates, and the new header date made it a GDS that no
+   lane run had judged. The GDS rules now follow the merge script's
+   content. The fault run was stopped by the kernel for want of
    memory: this run was a third top sign-off beside the clean run's two
    (largest process 13.0 GB), and the kernel stopped those two as well.
 

@@ -49,7 +49,7 @@ Release 4.0 is not released yet. The lane gives `SIGNOFF PASS`
 (lane-power-signoff-11, and again in the clean run below). The top's sign-off
 in the working build (top-power-signoff-14) passed every check it finished
 but `levels`, which failed because the working build had merged the lane's
-GDS again after the lane's sign-off (the GDS rules follow file dates, and
+GDS again after the lane's sign-off (the GDS rules followed file dates, and
 the checkout was new); its fault run was stopped by the kernel for want of
 memory beside the clean run's two top sign-offs, which it took down too. The
 clean `make -j2 signoff SIGNOFF_ARGS=--record` of all thirteen
@@ -116,10 +116,11 @@ grade](runs/release_4_0_power.rst)):
   skew (69.8 ps) are met at SS and FF.
 - The top's setup margin in sign-off is +13.8 ps, on the grant inputs, whose
   hold is now repaired with 30 ps in hand.
-- Weakness: the GDS rules follow file dates, not content, so a working
-  build on a new checkout merges each level's GDS again, with a new date in
-  its header, and a top then fails `levels` until its lane is signed off
-  again. A fresh build, as in CI and the clean run, is not affected.
+- The GDS rules followed file dates up to 8d97efe, so a working build on a
+  new checkout merged each level's GDS again, with a new date in its header,
+  and a top then failed `levels` until its lane was signed off again
+  (top-power-signoff-14). They now follow the merge script's content. A
+  fresh build, as in CI and the clean run, was not affected.
 - The lane's setup margin in sign-off is +2.6 ps.
 
 - Pending in sign-off (`sram_power` in `signoff/pending`): the locked limits,
