@@ -1693,6 +1693,50 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - DRC and LVS passed
      - 
      - `Release 4.0`_
+   * - signoff-clean-10
+     - 67e3988, fresh checkout
+     - all
+     - make -j2 signoff --record, not run to its end: SIGNOFF PASS for the six lanes and the 1.0, 1.1 and 2.0 tops (4,623 s and 10,978 s in two parts); the kernel stopped the 2.1 and 2.2 tops' sign-offs for want of memory; 3.0 top and own checks not run; 1.0 to 3.0 layouts equal reference-f1b9aee
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-faults-15
+     - 67e3988 layouts, working build
+     - both levels
+     - lane sign-off again, PASS (29 passed); top levels passed; fault run stopped by hand when memory ran out
+     - +2.6 (lane)
+     - 0
+     - +10.5 (lane)
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-power-signoff-15
+     - 67e3988, clean build
+     - rxbuf_power
+     - full sign-off with --record: every check but the fault run passed (levels and frozen among them); fault run not ended when recorded
+     - 
+     - 
+     - 
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 4.0`_
+   * - ci-4.0-3
+     - 62aef58, fresh clone
+     - CI
+     - .ci/run with an empty HOME and build folder, beside the clean run, passed in 3,250 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 4.0: release_4_0_power.rst

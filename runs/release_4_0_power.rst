@@ -385,11 +385,35 @@ top-power-signoff-14 (layouts of 67e3988, working build)
 
 signoff-clean-10 (fresh checkout of 67e3988, empty build, ``make -j2 signoff
 SIGNOFF_ARGS=--record``)
-   The first part (4,623 s) built every layout but the 2.0, 2.1 and 2.2 tops
-   and gave ``SIGNOFF PASS`` for all six lanes, before the stop above ended
-   its 1.0 and 1.1 top sign-offs. Its 4.0 DEFs equal the working build's
-   byte for byte. It was started again in the same build folder, where make
-   keeps the layouts built and runs every sign-off again.
+   Not run to its end. The first part (4,623 s) built every layout but the
+   2.0, 2.1 and 2.2 tops and gave ``SIGNOFF PASS`` for all six lanes, before
+   the stop above ended its 1.0 and 1.1 top sign-offs. Started again in the
+   same build folder, where make keeps the layouts and runs every sign-off
+   again (10,978 s), it built the remaining layouts and gave ``SIGNOFF PASS``
+   for the six lanes, the 1.0 top (2,435 s), the 1.1 top (2,328 s) and the
+   2.0 top (1,955 s). The kernel stopped the 2.1 top's sign-off when a fault
+   run of the working build went beside it (top-power-faults-15 below), and
+   the 2.2 top's after 5,159 s, when its fault run and the 4.0 top's
+   compiled their benches at the same time. The 3.0 top and the own checks
+   did not run. ``runs/signoff.csv`` came out unchanged but for the 4.0
+   lane's rows (setup +2.6 ps, hold +10.5 ps, 1.677 mW). The DEF, netlist
+   and GDS of every level of releases 1.0 to 3.0 equal those of
+   reference-f1b9aee (27 files), and the 4.0 DEFs equal the working build's.
+
+top-power-faults-15 (working build)
+   The lane signed off again on the GDS that the working build had merged
+   anew (``SIGNOFF PASS``, 29 passed), and the top's ``levels`` then passed.
+   Its fault run was stopped by hand when the machine's memory ran out; the
+   kernel had already stopped the clean run's 2.1 top.
+
+top-power-signoff-15 (layouts of 67e3988, clean build, ``signoff run
+signoff/rxbuf_power.toml --record`` as the recipe runs it)
+   Started on its own beside the clean run's 2.2 top. Every check but the
+   fault run passed, ``levels`` and ``frozen`` among them; the fault run had
+   not ended when this was written.
+
+ci-4.0-3 (fresh clone of 62aef58, empty HOME and build folder)
+   ``.ci/run`` passed in 3,250 s beside the clean run's sign-offs.
 
 Release 4.0 against release 2.2
 -------------------------------

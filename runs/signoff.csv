@@ -83,19 +83,19 @@ rxbuf_lane_eco,setup_slack_ns,0.154926
 rxbuf_lane_eco,synth_cells,8365
 rxbuf_lane_eco,timed_endpoints,10770
 rxbuf_lane_eco,wire_length_um,58680
-rxbuf_lane_power,cell_area_um2,1475.54
+rxbuf_lane_power,cell_area_um2,1480.26
 rxbuf_lane_power,core_area_um2,2562.93
 rxbuf_lane_power,die_area_um2,2562.93
 rxbuf_lane_power,excepted_endpoints,308
 rxbuf_lane_power,exceptions,14
-rxbuf_lane_power,hold_slack_ns,0.010439
+rxbuf_lane_power,hold_slack_ns,0.010544
 rxbuf_lane_power,max_delays_ns,1.1333
 rxbuf_lane_power,period_ns,0.8333
-rxbuf_lane_power,power_mw,1.67591
-rxbuf_lane_power,setup_slack_ns,0.000414
-rxbuf_lane_power,synth_cells,6183
-rxbuf_lane_power,timed_endpoints,10842
-rxbuf_lane_power,wire_length_um,49880
+rxbuf_lane_power,power_mw,1.67739
+rxbuf_lane_power,setup_slack_ns,0.002644
+rxbuf_lane_power,synth_cells,6160
+rxbuf_lane_power,timed_endpoints,10846
+rxbuf_lane_power,wire_length_um,49766.6
 rxbuf_lane_short,cell_area_um2,1660.78
 rxbuf_lane_short,core_area_um2,2837.53
 rxbuf_lane_short,die_area_um2,2837.53

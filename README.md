@@ -45,19 +45,23 @@ drive, and the grant inputs repair hold with 30 ps in hand. Releases 1.0 to
 3.0 keep their routing stage and rebuild as released. The layouts needed no
 ECO, and no ECO script of release 4.0 lies in the tree.
 
-Release 4.0 is not released yet. The lane gives `SIGNOFF PASS`
-(lane-power-signoff-11, and again in the clean run below). The top's sign-off
-in the working build (top-power-signoff-14) passed every check it finished
-but `levels`, which failed because the working build had merged the lane's
-GDS again after the lane's sign-off (the GDS rules followed file dates, and
-the checkout was new); its fault run was stopped by the kernel for want of
-memory beside the clean run's two top sign-offs, which it took down too. The
-clean `make -j2 signoff SIGNOFF_ARGS=--record` of all thirteen
-configurations on a fresh checkout of 67e3988 (run signoff-clean-10) was
-resumed in the same build folder after that stop and had not ended when
-this was written; its first part built every layout but three of the ECO
-tops and gave `SIGNOFF PASS` for all six lanes. Its 4.0 DEFs equal the
-working build's byte for byte. Figures in brackets are release 2.2's.
+Release 4.0 is not released yet. The lane gives `SIGNOFF PASS` on these
+layouts in the clean build (signoff-clean-10, 28 passed). The top's sign-off
+in that build, run on its own by the recipe's command with `--record`,
+passed every check but its fault run, which had not ended when this was
+written (top-power-signoff-15); the working build's run of the same layout
+(top-power-signoff-14) had passed every check it ended but `levels` (see
+below). The clean `make -j2 signoff SIGNOFF_ARGS=--record` on a fresh
+checkout of 67e3988 did not run to its end: the kernel stopped sign-offs
+for want of memory three times, twice when a run in the working build went
+beside its two, and once when the 2.2 and 4.0 tops compiled their fault
+benches together. In it the six lanes and the 1.0, 1.1 and 2.0 tops gave
+`SIGNOFF PASS`, with `runs/signoff.csv` unchanged but for the 4.0 lane's
+rows; the 2.1, 2.2 and 3.0 tops and the own checks were not run to their
+end. The DEF, netlist and GDS of every level of releases 1.0 to 3.0 in that
+build equal those of a build of the scripts of f1b9aee
+(`scripts/compare_builds.py`, 27 files, GDS apart from its dates), and its
+4.0 DEFs equal the working build's. Figures in brackets are release 2.2's.
 
 | target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
@@ -87,7 +91,7 @@ working build's byte for byte. Figures in brackets are release 2.2's.
 
 | release | commit | configurations | state | records |
 |---|---|---|---|---|
-| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | the lane passes sign-off; the top's full verdict on the layouts of 67e3988 waits for the clean run signoff-clean-10 | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
+| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | the lane passes sign-off in the clean build of 67e3988; the top passed every check but its fault run, not ended when this was written | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
 | 3.0 | bbf4c7c | `rxbuf_lane_short`, `rxbuf_short` | signed off in clean run signoff-clean-8 | [Release 3.0: the stacked top for a 400 um slot](runs/release_3_0_short.rst); [Releases](doc/releases.rst), "Release 3.0" |
 | 2.2 | fcbb189 | `rxbuf_metal`, with the 2.1 lane | signed off in clean run signoff-clean-5 (2ddb087) | [Release 2.2: grants_held by a metal-only change](runs/release_2_2_metal.rst); [Releases](doc/releases.rst), "Release 2.2" |
 | 2.1 | 5501bc9 | `rxbuf_lane_spare`, `rxbuf_spare` | signed off in clean run signoff-clean-4 (a74a7b8) | [Release 2.1: spare groups for metal-only changes](runs/release_2_1_spare.rst); [Releases](doc/releases.rst), "Release 2.1" |
@@ -102,12 +106,14 @@ holds the recorded sign-off figures of every configuration.
 
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
-- Open: the top's full sign-off verdict on the layouts of 67e3988. The
-  working build's run top-power-signoff-14 passed every check it finished
-  but `levels` (the lane's GDS merged again after its sign-off) and did not
-  finish its faults; the clean run signoff-clean-10 had not ended when this
-  was written, so its time, its 4.0 top run, the power table on these
-  layouts and the own checks inside it are not recorded yet.
+- Open: the top's fault run on the layouts of 67e3988 had not ended when
+  this was written (top-power-signoff-15; every other check passed).
+- Open: a clean `make -j2 signoff SIGNOFF_ARGS=--record` run to its end.
+  signoff-clean-10 left the 2.1, 2.2 and 3.0 tops' sign-offs and the own
+  checks unfinished, so there is no time for the whole run, and the power
+  table on these layouts, which needs the 2.2 top's sign-off activity, was
+  not made. Two top sign-offs compiling their fault benches at once filled
+  the machine's 47 GB; the run needs the machine to itself.
 - Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
 - Listed miss: every region's gate-to-leaf latency at SS is longer than in
