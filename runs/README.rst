@@ -1718,10 +1718,10 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
    * - top-power-signoff-15
      - 67e3988, clean build
      - rxbuf_power
-     - full sign-off with --record: every check but the fault run passed (levels and frozen among them); fault run not ended when recorded
-     - 
-     - 
-     - 
+     - full sign-off with --record, PASS (31 passed; faults 23 of 23; port registers 10.4 ps from their mean; IR 0.70%; 4,194 s, largest process 14.2 GB)
+     - +13.8
+     - 0
+     - +10.1
      - 
      - DRC and LVS passed
      - 

@@ -149,8 +149,9 @@ lane-power-signoff-4 and top-power-signoff-5 (layouts of commit 428ce74)
    ``SIGNOFF PASS`` for both: the lane 28 passed, setup +17.0 ps, hold +3.1
    ps, IR 0.54%, 1.552 mW; the top 31 passed with 23 of 23 faults, setup
    +28.3 ps, hold +1.3 ps (shift at FF, on the grant port), IR 0.70%, wire
-   619,588 um, 1,142 s with a largest process of 13.5 GB. Excerpts are in
-   ``excerpts/power_signoff.txt``.
+   619,588 um, 1,142 s with a largest process of 13.5 GB. Their excerpts
+   stood in ``excerpts/power_signoff.txt`` up to commit 3271eda; the file
+   now holds those of top-power-signoff-15.
 
 lane-power-signoff-5 (commit 0af5197)
    FAIL on hold in shift at FF, -3.1 ps on ``rd_pair0_data[61]`` to
@@ -408,9 +409,13 @@ top-power-faults-15 (working build)
 
 top-power-signoff-15 (layouts of 67e3988, clean build, ``signoff run
 signoff/rxbuf_power.toml --record`` as the recipe runs it)
-   Started on its own beside the clean run's 2.2 top. Every check but the
-   fault run passed, ``levels`` and ``frozen`` among them; the fault run had
-   not ended when this was written.
+   Started on its own beside the clean run's 2.2 top. ``SIGNOFF PASS``, 31
+   passed, faults 23 of 23, 4,194 s with a largest process of 14.2 GB:
+   setup +13.8 ps at SS (grant inputs), hold +10.1 ps at FF in both modes
+   (a calendar scan path), port registers 10.4 ps from their mean at most
+   (``u_grant_input.length_q[2]``), IR 0.70%, 60.40 mW, wire 621,128 um.
+   ``runs/signoff.csv`` takes its rows. Excerpts of it and of the clean
+   run's lane are in ``excerpts/power_signoff.txt``.
 
 ci-4.0-3 (fresh clone of 62aef58, empty HOME and build folder)
    ``.ci/run`` passed in 3,250 s beside the clean run's sign-offs.

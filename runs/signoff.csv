@@ -139,19 +139,19 @@ rxbuf_metal,timed_endpoints,23906
 rxbuf_metal,wire_length_um,618793
 rxbuf_power,bench_drain_cycles,275
 rxbuf_power,bench_grant_latency_cycles,5
-rxbuf_power,cell_area_um2,2754.61
+rxbuf_power,cell_area_um2,2838.76
 rxbuf_power,core_area_um2,102899
 rxbuf_power,die_area_um2,102899
 rxbuf_power,excepted_endpoints,132
 rxbuf_power,exceptions,14
-rxbuf_power,hold_slack_ns,0.005666
+rxbuf_power,hold_slack_ns,0.010113
 rxbuf_power,max_delays_ns,2.8333
 rxbuf_power,period_ns,0.8333
-rxbuf_power,power_mw,60.2729
-rxbuf_power,setup_slack_ns,0.032711
-rxbuf_power,synth_cells,8843
-rxbuf_power,timed_endpoints,23778
-rxbuf_power,wire_length_um,618600
+rxbuf_power,power_mw,60.4025
+rxbuf_power,setup_slack_ns,0.013817
+rxbuf_power,synth_cells,8771
+rxbuf_power,timed_endpoints,23782
+rxbuf_power,wire_length_um,621128
 rxbuf_short,bench_drain_cycles,275
 rxbuf_short,bench_grant_latency_cycles,5
 rxbuf_short,cell_area_um2,2574.2

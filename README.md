@@ -45,13 +45,13 @@ drive, and the grant inputs repair hold with 30 ps in hand. Releases 1.0 to
 3.0 keep their routing stage and rebuild as released. The layouts needed no
 ECO, and no ECO script of release 4.0 lies in the tree.
 
-Release 4.0 is not released yet. The lane gives `SIGNOFF PASS` on these
-layouts in the clean build (signoff-clean-10, 28 passed). The top's sign-off
-in that build, run on its own by the recipe's command with `--record`,
-passed every check but its fault run, which had not ended when this was
-written (top-power-signoff-15); the working build's run of the same layout
-(top-power-signoff-14) had passed every check it ended but `levels` (see
-below). The clean `make -j2 signoff SIGNOFF_ARGS=--record` on a fresh
+Release 4.0 is not released yet. Both configurations give `SIGNOFF PASS` on
+these layouts in the clean build of signoff-clean-10: the lane in the make
+run (28 passed) and the top by the recipe's command with `--record` (31
+passed, faults 23 of 23, top-power-signoff-15, 4,194 s with a largest
+process of 14.2 GB). Its port registers lie 10.4 ps from their mean at most
+(limit 41.7 ps; 51.3 ps on the layouts of d507ff9). Excerpts are in
+`runs/excerpts/power_signoff.txt`. The clean `make -j2 signoff SIGNOFF_ARGS=--record` on a fresh
 checkout of 67e3988 did not run to its end: the kernel stopped sign-offs
 for want of memory three times, twice when a run in the working build went
 beside its two, and once when the 2.2 and 4.0 tops compiled their fault
@@ -65,25 +65,25 @@ build equal those of a build of the scripts of f1b9aee
 
 | target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
-| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults not finished | lane-power-signoff-11, top-power-signoff-14 |
+| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults 23 of 23 | signoff-clean-10, top-power-signoff-15 |
 | mends | each test fails without its mend | `ring_reset_window` (top and lane), `parked_grant_ready` and `expand_latency` at 6 REs per cycle fail on the source without the mends and pass with them | [run record](runs/release_4_0_power.rst), "Mends" |
 | local gate edges, SRAM clock edges | one per load, one per access | 168 gates, 535,556 edges for 535,556 load cycles; 15,520 SRAM edges for 15,520 accesses on the workload | checks-power-6 |
-| mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-14 |
+| mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-14, passed again in top-power-signoff-15 |
 | standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | not measured on these layouts (the power table is made in the clean run's own checks); on the layouts of a75f8c2 9.85 mW (17.28), 57.0%, and 12.27 mW (64.12), 19.1% | power-power-12 (a75f8c2) |
-| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | lane-power-signoff-11, top-power-signoff-14, top-power-tree-4 |
-| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | lane-power-signoff-11, top-power-signoff-14, top-power-tree-4 |
+| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | signoff-clean-10, top-power-signoff-15, top-power-tree-4 |
+| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | signoff-clean-10, top-power-signoff-15, top-power-tree-4 |
 | flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +10.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | top-power-tree-4 |
 | regional and local gate enables | positive | regional setup 134.0 ps at least (56.9), hold 148.5 ps at FF; local setup 163.0 ps at least | top-power-tree-4 |
 | gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 144.5 ps (133.4), bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS | top-power-tree-4 |
 | clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4 |
-| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4); top: `clocks` passed | lane-power-signoff-11, top-power-signoff-14 |
+| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top 10.4 ps (17.1) at SS | signoff-clean-10, top-power-signoff-15 |
 | gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,620 core_clk flops and 16 SRAMs behind local gates | top-power-tree-4 |
 | utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.60% (51.99%), lane 58.08% with spares | top-power-tree-4 |
 | SLVT share | 28% of cells | block 5.32%, top 7.71%, lane 3.64% | top-power-tree-4 |
-| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check on the layouts of d507ff9, widest plain channel 8.53 um; frozen against the 2.2 top passed | floorplan-power-13, top-power-signoff-14 |
-| static IR drop | 1% lane, 2% top | lane 0.75%, top 0.70% (1.23%) | lane-power-signoff-11, top-power-signoff-14 |
-| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | top-power-signoff-14 |
-| grant latency, drain | 8 cycles, 280 cycles | grant latency 5 or 6 cycles in the bench's 12 latency figures, drain 275 cycles | top-power-signoff-14 |
+| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 38 of 38 items of the 4.0 floorplan check on the layouts of d507ff9 (not run on these), widest plain channel 8.53 um; frozen against the 2.2 top passed | floorplan-power-13, top-power-signoff-15 |
+| static IR drop | 1% lane, 2% top | lane 0.75%, top 0.70% (1.23%) | lane-power-signoff-11, top-power-signoff-15 |
+| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | top-power-signoff-15 |
+| grant latency, drain | 8 cycles, 280 cycles | grant latency 5 cycles as sign-off records it (the bench's 12 latency figures read 5 or 6), drain 275 cycles | top-power-signoff-15, top-power-signoff-14 |
 | scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned (layouts of d507ff9) | checks-power-6 |
 | crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request` | checks-power-6 |
 
@@ -91,7 +91,7 @@ build equal those of a build of the scripts of f1b9aee
 
 | release | commit | configurations | state | records |
 |---|---|---|---|---|
-| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | the lane passes sign-off in the clean build of 67e3988; the top passed every check but its fault run, not ended when this was written | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
+| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | both pass sign-off on the layouts of 67e3988 in the clean build of signoff-clean-10 (the top by the recipe's command); the clean run did not end | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
 | 3.0 | bbf4c7c | `rxbuf_lane_short`, `rxbuf_short` | signed off in clean run signoff-clean-8 | [Release 3.0: the stacked top for a 400 um slot](runs/release_3_0_short.rst); [Releases](doc/releases.rst), "Release 3.0" |
 | 2.2 | fcbb189 | `rxbuf_metal`, with the 2.1 lane | signed off in clean run signoff-clean-5 (2ddb087) | [Release 2.2: grants_held by a metal-only change](runs/release_2_2_metal.rst); [Releases](doc/releases.rst), "Release 2.2" |
 | 2.1 | 5501bc9 | `rxbuf_lane_spare`, `rxbuf_spare` | signed off in clean run signoff-clean-4 (a74a7b8) | [Release 2.1: spare groups for metal-only changes](runs/release_2_1_spare.rst); [Releases](doc/releases.rst), "Release 2.1" |
@@ -106,8 +106,6 @@ holds the recorded sign-off figures of every configuration.
 
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
-- Open: the top's fault run on the layouts of 67e3988 had not ended when
-  this was written (top-power-signoff-15; every other check passed).
 - Open: a clean `make -j2 signoff SIGNOFF_ARGS=--record` run to its end.
   signoff-clean-10 left the 2.1, 2.2 and 3.0 tops' sign-offs and the own
   checks unfinished, so there is no time for the whole run, and the power
