@@ -1726,6 +1726,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - DRC and LVS passed
      - 
      - `Release 4.0`_
+   * - reports-power-15
+     - 67e3988, clean build
+     - rxbuf_power
+     - flat timing met in both modes; region table within its limits but the gate-to-leaf latency against release 2.2 (longer in every region but bank group 1 at SS)
+     - +21.8
+     - 0
+     - +10.1
+     - 
+     - 
+     - 51.60%
+     - `Release 4.0`_
    * - ci-4.0-3
      - 62aef58, fresh clone
      - CI

@@ -417,6 +417,14 @@ signoff/rxbuf_power.toml --record`` as the recipe runs it)
    ``runs/signoff.csv`` takes its rows. Excerpts of it and of the clean
    run's lane are in ``excerpts/power_signoff.txt``.
 
+reports-power-15 (clean build of signoff-clean-10, ``make RELEASE=4.0
+reports`` and ``region-table``)
+   The same figures as top-power-tree-4: flat setup +21.8 ps at SS, hold
+   +10.1 ps at FF in both modes; insertion 538.6 ps, skew 69.8 ps at SS.
+   Against release 2.2's table, which the clean build made from its own
+   layouts, every region's gate-to-leaf latency is longer but bank group 1's
+   at SS (155.9 ps against 157.3 ps), as listed.
+
 ci-4.0-3 (fresh clone of 62aef58, empty HOME and build folder)
    ``.ci/run`` passed in 3,250 s beside the clean run's sign-offs.
 

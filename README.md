@@ -74,8 +74,8 @@ build equal those of a build of the scripts of f1b9aee
 | hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | signoff-clean-10, top-power-signoff-15, top-power-tree-4 |
 | flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +10.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | top-power-tree-4 |
 | regional and local gate enables | positive | regional setup 134.0 ps at least (56.9), hold 148.5 ps at FF; local setup 163.0 ps at least | top-power-tree-4 |
-| gate-to-leaf latency | no longer than 2.2's | **missed**: lanes 144.5 ps (133.4), bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS | top-power-tree-4 |
-| clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4 |
+| gate-to-leaf latency | no longer than 2.2's | **missed** in every region but bank group 1 at SS: lanes 144.5 ps (133.4), bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS | top-power-tree-4, reports-power-15 |
+| clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4, reports-power-15 |
 | port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top 10.4 ps (17.1) at SS | signoff-clean-10, top-power-signoff-15 |
 | gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,620 core_clk flops and 16 SRAMs behind local gates | top-power-tree-4 |
 | utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.60% (51.99%), lane 58.08% with spares | top-power-tree-4 |
