@@ -1737,6 +1737,28 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 51.60%
      - `Release 4.0`_
+   * - power-power-15
+     - 67e3988, clean build
+     - rxbuf_power
+     - power table: standard cells 9.97 mW (57.7% of 2.2), block 12.40 mW (19.3%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - top-metal-signoff-clean-10
+     - 67e3988, clean build
+     - rxbuf_metal
+     - release 2.2 top's sign-off run again on its own with --record, PASS (31 passed, 2,326 s), figures unchanged
+     - +47.0
+     - 0
+     - +4.9
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 4.0`_
    * - ci-4.0-3
      - 62aef58, fresh clone
      - CI

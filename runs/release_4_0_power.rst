@@ -425,11 +425,28 @@ reports`` and ``region-table``)
    layouts, every region's gate-to-leaf latency is longer but bank group 1's
    at SS (155.9 ps against 157.3 ps), as listed.
 
+signoff-clean-10, continued (same build)
+   The 2.2 top's sign-off, run again on its own by the recipe's command with
+   ``--record``, gave ``SIGNOFF PASS`` (31 passed, 2,326 s) with its
+   recorded figures unchanged. The 2.1 and 3.0 tops' sign-offs and the own
+   checks other than the 4.0 reports and power table were not run again.
+
+power-power-15 (clean build, ``make RELEASE=4.0 power-table``)
+   Standard cells of both levels 9.973 mW against 17.279 mW for release 2.2
+   (57.7%, limit 75%), the block 12.398 mW against 64.119 mW (19.3%, limit
+   30%); the 168 local gate groups take 3.853 mW. The 2.2 table that the
+   same build made equals ``power_table_2_2.rst``; ``power_table_4_0.rst``
+   is this run's.
+
 ci-4.0-3 (fresh clone of 62aef58, empty HOME and build folder)
    ``.ci/run`` passed in 3,250 s beside the clean run's sign-offs.
 
 Release 4.0 against release 2.2
 -------------------------------
+
+Release 4.0 on the layouts of 67e3988 (power-power-15, top-power-signoff-15,
+reports-power-15, signoff-clean-10 and lane-power-signoff-11) against
+release 2.2:
 
 .. list-table::
    :header-rows: 1
@@ -439,37 +456,37 @@ Release 4.0 against release 2.2
      - release 4.0
    * - top standard cells, workload at SS (mW)
      - 4.619 (clock tree 1.792)
-     - 3.146 (1.203)
+     - 3.269 (1.297)
    * - one lane (mW)
      - 3.165 (0.860)
-     - 1.675 (0.374)
+     - 1.676 (0.351)
    * - 16 SRAMs, each once, estimate (mW)
      - 46.841
      - 2.423
    * - block (mW)
      - 64.119
-     - 12.269
+     - 12.398
    * - top setup at SS, hold at FF (sign-off, ps)
      - +47.0, +4.9
-     - +32.7, +5.7
+     - +13.8, +10.1
    * - flat setup at SS, hold at FF (ps)
      - +31.7, +9.0; shift hold -60.6
-     - +27.9, +5.5; shift hold +5.5
+     - +21.8, +10.1; shift hold +10.1
    * - insertion at SS, skew at SS (ps)
      - 525.8, 39.6
-     - 582.3, 106.7
+     - 538.6, 69.8
    * - least regional enable setup slack (ps)
      - 56.9
-     - 121.0
+     - 134.0
    * - utilization, top and lane
      - 51.99%, 58.85%
-     - 51.51%, 57.90%
+     - 51.60%, 58.08%
    * - wire at the top (um)
      - 618,790
-     - 618,600 (sign-off)
+     - 621,128 (sign-off)
    * - IR drop, lane and top
      - 0.47%, 1.23%
-     - 0.65%, 0.70%
+     - 0.75%, 0.70%
 
 Path classes
 ------------

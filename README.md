@@ -18,7 +18,7 @@ Release 4.0 is the function of release 2.2 at the grade's clock (`core_clk`
 at 833.3 ps) in the strip, at the outline, pins and pin order of release 2.2,
 with 36 local clock gates in each lane and 24 at the top below the regional
 gates, at the SRAMs and at the register groups that hold still. It drops into
-the place of release 2.2 and draws 57% of its standard-cell power. The source
+the place of release 2.2 and draws 58% of its standard-cell power (power-power-15). The source
 is the 2.2 source with the patches in `eco/4.0` applied to a copy (`make
 r40-source`). Both levels are synthesized, laid out, given spare groups and
 signed off afresh by `rxbuf_lane_power` and `rxbuf_power`. The lane keeps its
@@ -69,7 +69,7 @@ build equal those of a build of the scripts of f1b9aee
 | mends | each test fails without its mend | `ring_reset_window` (top and lane), `parked_grant_ready` and `expand_latency` at 6 REs per cycle fail on the source without the mends and pass with them | [run record](runs/release_4_0_power.rst), "Mends" |
 | local gate edges, SRAM clock edges | one per load, one per access | 168 gates, 535,556 edges for 535,556 load cycles; 15,520 SRAM edges for 15,520 accesses on the workload | checks-power-6 |
 | mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | top-power-signoff-14, passed again in top-power-signoff-15 |
-| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | not measured on these layouts (the power table is made in the clean run's own checks); on the layouts of a75f8c2 9.85 mW (17.28), 57.0%, and 12.27 mW (64.12), 19.1% | power-power-12 (a75f8c2) |
+| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | 9.97 mW (17.28), 57.7%, and 12.40 mW (64.12), 19.3% | power-power-15 |
 | core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | signoff-clean-10, top-power-signoff-15, top-power-tree-4 |
 | hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | signoff-clean-10, top-power-signoff-15, top-power-tree-4 |
 | flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +10.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | top-power-tree-4 |
@@ -107,11 +107,11 @@ holds the recorded sign-off figures of every configuration.
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
 - Open: a clean `make -j2 signoff SIGNOFF_ARGS=--record` run to its end.
-  signoff-clean-10 left the 2.1, 2.2 and 3.0 tops' sign-offs and the own
-  checks unfinished, so there is no time for the whole run, and the power
-  table on these layouts, which needs the 2.2 top's sign-off activity, was
-  not made. Two top sign-offs compiling their fault benches at once filled
-  the machine's 47 GB; the run needs the machine to itself.
+  signoff-clean-10 left the 2.1 and 3.0 tops' sign-offs and most own checks
+  unfinished (the 2.2 top passed when run again on its own, and the 4.0
+  reports and power table were made), so there is no time for the whole
+  run. Two top sign-offs compiling their fault benches at once filled the
+  machine's 47 GB; the run needs the machine to itself.
 - Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
 - Listed miss: every region's gate-to-leaf latency at SS is longer than in
