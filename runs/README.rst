@@ -1750,8 +1750,8 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - `Release 4.0`_
    * - top-metal-signoff-clean-10
      - 67e3988, clean build
-     - rxbuf_metal
-     - release 2.2 top's sign-off run again on its own with --record, PASS (31 passed, 2,326 s), figures unchanged
+     - rxbuf_metal, rxbuf_spare
+     - release 2.2 and 2.1 tops' sign-offs run again one at a time with --record, PASS (31 passed in 2,326 s; 30 passed in 1,322 s), figures unchanged
      - +47.0
      - 0
      - +4.9

@@ -426,10 +426,11 @@ reports`` and ``region-table``)
    at SS (155.9 ps against 157.3 ps), as listed.
 
 signoff-clean-10, continued (same build)
-   The 2.2 top's sign-off, run again on its own by the recipe's command with
-   ``--record``, gave ``SIGNOFF PASS`` (31 passed, 2,326 s) with its
-   recorded figures unchanged. The 2.1 and 3.0 tops' sign-offs and the own
-   checks other than the 4.0 reports and power table were not run again.
+   The 2.2 and 2.1 tops' sign-offs, run again one at a time by the recipe's
+   command with ``--record``, gave ``SIGNOFF PASS`` (31 passed in 2,326 s,
+   and 30 passed in 1,322 s) with their recorded figures unchanged. The 3.0
+   top's sign-off and the own checks other than the 4.0 reports and power
+   table were not run again.
 
 power-power-15 (clean build, ``make RELEASE=4.0 power-table``)
    Standard cells of both levels 9.973 mW against 17.279 mW for release 2.2

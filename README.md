@@ -107,10 +107,10 @@ holds the recorded sign-off figures of every configuration.
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
 - Open: a clean `make -j2 signoff SIGNOFF_ARGS=--record` run to its end.
-  signoff-clean-10 left the 2.1 and 3.0 tops' sign-offs and most own checks
-  unfinished (the 2.2 top passed when run again on its own, and the 4.0
-  reports and power table were made), so there is no time for the whole
-  run. Two top sign-offs compiling their fault benches at once filled the
+  signoff-clean-10 left the 3.0 top's sign-off and most own checks
+  unfinished (the 2.1 and 2.2 tops passed when run again on their own, and
+  the 4.0 reports and power table were made), so there is no time for the
+  whole run. Two top sign-offs compiling their fault benches at once filled the
   machine's 47 GB; the run needs the machine to itself.
 - Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
