@@ -1759,6 +1759,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - DRC and LVS passed
      - 
      - `Release 4.0`_
+   * - top-short-signoff-clean-10
+     - 67e3988, clean build
+     - rxbuf_short
+     - release 3.0 top's sign-off run again on its own with --record, FAIL faults (1 of 18): the disk filled while the fault runs copied the project; the other 30 checks passed (1,733 s)
+     - 
+     - 
+     - 
+     - 
+     - DRC and LVS passed
+     - 
+     - `Release 4.0`_
    * - ci-4.0-3
      - 62aef58, fresh clone
      - CI

@@ -429,8 +429,12 @@ signoff-clean-10, continued (same build)
    The 2.2 and 2.1 tops' sign-offs, run again one at a time by the recipe's
    command with ``--record``, gave ``SIGNOFF PASS`` (31 passed in 2,326 s,
    and 30 passed in 1,322 s) with their recorded figures unchanged. The 3.0
-   top's sign-off and the own checks other than the 4.0 reports and power
-   table were not run again.
+   top's, run the same way, failed ``faults`` (1 of 18 passed): each fault
+   run copies the project to a temporary folder, and the disk filled (``No
+   space left on device``; 1.6 GB free afterwards, with the working, clean
+   and reference builds on it). Its other 30 checks passed (1,733 s). It was
+   not run again, nor were the own checks other than the 4.0 reports and
+   power table.
 
 power-power-15 (clean build, ``make RELEASE=4.0 power-table``)
    Standard cells of both levels 9.973 mW against 17.279 mW for release 2.2

@@ -111,7 +111,10 @@ grade](runs/release_4_0_power.rst)):
   unfinished (the 2.1 and 2.2 tops passed when run again on their own, and
   the 4.0 reports and power table were made), so there is no time for the
   whole run. Two top sign-offs compiling their fault benches at once filled the
-  machine's 47 GB; the run needs the machine to itself.
+  machine's 47 GB; the run needs the machine to itself. The 3.0 top's
+  sign-off, run again on its own, failed `faults` (1 of 18) because the disk
+  filled while the fault runs copied the project (`No space left on
+  device`); its other 30 checks passed. It was not run again.
 - Listed miss: the crossing split of 4.0 fails for want of lane shares for
   `demod`, `fft` and `skip_request` in the lane's constraints.
 - Listed miss: every region's gate-to-leaf latency at SS is longer than in
