@@ -1781,6 +1781,28 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - `Release 4.0`_
+   * - ci-4.0-4
+     - b619c79, the project's CI
+     - CI
+     - make test failed after 922 s: the C++ compiles of the 4.0 top's bench and coverage builds stopped with errors (their logs were not kept); the working, clean and reference builds had left 1.6 GB free on the disk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
+   * - ci-4.0-5
+     - b619c79, fresh clone
+     - CI
+     - .ci/run with an empty HOME and build folder and 69 GB free on the disk, beside the clean run's layouts and lane sign-offs, passed in 2,198 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 4.0`_
 
 .. _First full pass: first_full_pass.rst
 .. _Release 4.0: release_4_0_power.rst

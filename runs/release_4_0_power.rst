@@ -446,6 +446,23 @@ power-power-15 (clean build, ``make RELEASE=4.0 power-table``)
 ci-4.0-3 (fresh clone of 62aef58, empty HOME and build folder)
    ``.ci/run`` passed in 3,250 s beside the clean run's sign-offs.
 
+ci-4.0-4 (the project's CI on b619c79)
+   ``make test`` failed after 922 s. The 4.0 lane's bench, coverage and
+   mutants passed; the C++ compiles of the 4.0 top's bench and coverage
+   builds then stopped with errors, and their compile logs were not kept.
+   The working, clean and reference builds had left 1.6 GB free on the disk,
+   and each bench, coverage and mutant run builds its own simulator. The
+   disk is taken for the cause, but that was not shown.
+
+ci-4.0-5 (fresh clone of b619c79, empty HOME and build folder)
+   With the clean build of 67e3988 and the fault runs' leftover copies
+   deleted (69 GB free), ``.ci/run`` passed in 2,198 s, beside the clean
+   run's layouts and lane sign-offs (signoff-clean-11).
+
+signoff-clean-11 (fresh checkout of b619c79, empty build, ``make -j2 signoff
+SIGNOFF_ARGS=--record``, with nothing heavy beside it but ci-4.0-5)
+   Not ended when this was written. The six lanes gave ``SIGNOFF PASS``.
+
 Release 4.0 against release 2.2
 -------------------------------
 
