@@ -12,8 +12,10 @@ outlines in ``closure_at_outlines.rst``, the release 1.1 ECO in
 ``release_2_0_grade.rst``, the release 2.1 spare groups in
 ``release_2_1_spare.rst`` and the release 2.2 metal-only change in
 ``release_2_2_metal.rst``, and release 4.0 in ``release_4_0_power.rst``. Short excerpts of the sign-off reports are in
-``excerpts/``; those of the last clean run of all nine configurations
-(commit 2ddb087) are in ``excerpts/metal_signoff.txt``, and the metal-only
+``excerpts/``; those of the last clean run of all thirteen configurations
+(signoff-clean-11, commit b619c79) are in ``excerpts/signoff_clean_11.txt``,
+those of the clean run of the nine configurations of release 2.2 (commit
+2ddb087) in ``excerpts/metal_signoff.txt``, and the metal-only
 stage's own lines in ``excerpts/metal_stage.txt``. Those of the release 2.1
 clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
 ``excerpts/spare_stage.txt``.
@@ -1801,6 +1803,17 @@ clean run (commit a74a7b8) are in ``excerpts/spare_signoff.txt`` and
      - 
      - 
      - 
+     - 
+     - `Release 4.0`_
+   * - signoff-clean-11
+     - b619c79, clean checkout
+     - all thirteen
+     - make -j2 signoff --record from an empty build folder, uninterrupted, 15,756 s: every configuration PASS with runs/signoff.csv unchanged; every own check of 1.0 to 3.0 passed; of 4.0's, the region table (gate-to-leaf latency) and the crossing split failed as listed, so make exited 2; 4.0 layouts equal the working build's, 1.0 to 3.0 equal reference-f1b9aee (27 files)
+     - +2.6 (4.0 lane), +13.8 (4.0 top)
+     - 0
+     - +10.5 (4.0 lane), +10.1 (4.0 top)
+     - 
+     - DRC and LVS passed
      - 
      - `Release 4.0`_
 

@@ -461,14 +461,38 @@ ci-4.0-5 (fresh clone of b619c79, empty HOME and build folder)
 
 signoff-clean-11 (fresh checkout of b619c79, empty build, ``make -j2 signoff
 SIGNOFF_ARGS=--record``, with nothing heavy beside it but ci-4.0-5)
-   Not ended when this was written. The six lanes gave ``SIGNOFF PASS``.
+   Ran to its end in 15,756 s (4.4 hours) and ended with make's exit
+   status 2. Every one of the thirteen configurations gave ``SIGNOFF PASS``
+   with ``runs/signoff.csv`` unchanged: the lanes in 327 to 655 s, the tops
+   of 1.0, 1.1, 2.0 and 2.1 two at a time in 2,125 to 2,263 s, then the 2.2,
+   3.0 and 4.0 tops one after the other in 1,852, 1,819 and 1,651 s, the
+   4.0 top with 31 checks passed and faults 23 of 23. Its largest process
+   took 13.2 GB, and the machine's memory in use peaked at 39 GB of 47.
+   The 4.0 figures equal those of top-power-signoff-15 and the lane's
+   earlier run: setup +2.6 ps (lane) and +13.8 ps (top, grant inputs), hold
+   +10.5 and +10.1 ps, port registers 24.3 and 10.4 ps from their mean, IR
+   0.75% and 0.70%; mutants (all 93.3%, control 90.0%), coverage (lines
+   99.5%, branches 98.7%), grant latency 5 cycles and drain 275 cycles.
+   Every own check of releases 1.0 to 3.0 passed. Of release 4.0's, two
+   failed as listed: the region table, on gate-to-leaf latency in every
+   region at FF and in all but bank group 1 at SS, and the crossing split,
+   for want of lane shares for ``demod``, ``fft`` and ``skip_request``. The
+   rest passed: scan, reset, lane gate, views, hand-off constraints, spare
+   check, the power table (57.7% and 19.3%), the floorplan check (19 of 19
+   on the placed layouts) with its 12 probes failing as planned, the local
+   gate edges, the top at 6 REs per cycle, the clock-sink probe and the
+   local gate pictures, which came out equal to the committed ones. The 4.0
+   DEFs, netlists and GDS equal the working build's, and releases 1.0 to 3.0
+   equal reference-f1b9aee (27 files, ``scripts/compare_builds.py``).
+   Excerpts: ``runs/excerpts/signoff_clean_11.txt`` and
+   ``runs/excerpts/power_signoff.txt``.
 
 Release 4.0 against release 2.2
 -------------------------------
 
 Release 4.0 on the layouts of 67e3988 (power-power-15, top-power-signoff-15,
-reports-power-15, signoff-clean-10 and lane-power-signoff-11) against
-release 2.2:
+reports-power-15 and lane-power-signoff-11; signoff-clean-11 gave the same
+figures) against release 2.2:
 
 .. list-table::
    :header-rows: 1
