@@ -487,6 +487,10 @@ SIGNOFF_ARGS=--record``, with nothing heavy beside it but ci-4.0-5)
    Excerpts: ``runs/excerpts/signoff_clean_11.txt`` and
    ``runs/excerpts/power_signoff.txt``.
 
+ci-4.0-6 (fresh clone of 4d7e194, empty HOME and build folder)
+   ``.ci/run`` passed in 1,491 s with nothing else running and 76 GB free
+   on the disk.
+
 Release 4.0 against release 2.2
 -------------------------------
 

@@ -181,7 +181,7 @@ as signed off. Build results go to `build/`.
 | command | what it does |
 |---|---|
 | `make test` | CI's checks: bench, coverage and mutants of the 1.0 and 1.1 configurations, the 2.2 bench with the extra `grants_held` seeds and their probe, the 4.0 bench of both levels with the local gate edges and the top built with 6 REs per cycle, the 1.0 and 4.0 lanes through placement and proven equal to the RTL, early sign-off of both levels and of the 3.0 and 4.0 tops, the floorplan check and the lane gate check |
-| `.ci/run` | what CI runs: installs what the checks use where it is missing, then `make test` (2,198 s on a fresh clone of b619c79 with an empty HOME and build folder, run ci-4.0-5, beside the layouts and lane sign-offs of a clean run; 716 s at release 3.0 on a quiet machine, run ci-3.0-3; the aim is 20 minutes). The CI run of b619c79 failed at the 4.0 top's bench compiles with 1.6 GB free on the disk (ci-4.0-4), so leave several GB free |
+| `.ci/run` | what CI runs: installs what the checks use where it is missing, then `make test` (1,491 s on a fresh clone of 4d7e194 with an empty HOME and build folder on a quiet machine, run ci-4.0-6; 716 s at release 3.0, run ci-3.0-3; the aim is 20 minutes). The CI run of b619c79 failed at the 4.0 top's bench compiles with 1.6 GB free on the disk (ci-4.0-4), so leave several GB free |
 | `make layout-LEVEL`, `make signoff-LEVEL` | one configuration to GDS, and its sign-off (`make signoff-rxbuf_short`) |
 | `make signoff` | the sign-off of all thirteen configurations, then the own checks of the seven releases; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (15,756 s, 4.4 hours, with `-j2` on 15 cores from an empty build folder, run signoff-clean-11; the machine's memory peaked at 39 GB of 47) |
 | `make reports`, `make RELEASE=3.0 reports` | flat timing, the clock-region table and the layout shares of one release, in the build folder |
