@@ -219,8 +219,9 @@ check-lane-short-probe:
 	    > $(BUILD)/checks_3.0/same_lane/output.txt 2>&1; then \
 	  echo "probe same_lane: the check passed, so it is blind to this fault"; exit 1; fi
 	@grep -m 1 "FAIL build/rxbuf_lane_spare/final.def differs" $(BUILD)/checks_3.0/same_lane/output.txt \
+	  > $(BUILD)/checks_3.0/same_lane/expected.txt \
 	  || { cat $(BUILD)/checks_3.0/same_lane/output.txt; echo "probe same_lane: failed for another reason"; exit 1; }
-	@echo "probe same_lane: failed as expected"
+	@sed 's/^/probe same_lane: failed as expected: /' $(BUILD)/checks_3.0/same_lane/expected.txt
 
 # Inputs of the early sign-off run: the placed layout where the layout rules
 # give one, else the synthesized netlist
@@ -498,9 +499,9 @@ mask-probe-$(1):
 	    > $(MASK_PROBES)/$(1)/output.txt 2>&1; then outcome=pass; else outcome=fail; fi; \
 	  if [ $$$$outcome != $(2) ]; then tail -n 5 $(MASK_PROBES)/$(1)/output.txt; \
 	    echo "probe $(1): the comparison did $$$$outcome, expected to $(2)"; exit 1; fi; \
-	  grep -E -m 3 "$$(mask_probe_expect_$(1))" $(MASK_PROBES)/$(1)/output.txt \
+	  grep -E -m 3 "$$(mask_probe_expect_$(1))" $(MASK_PROBES)/$(1)/output.txt > $(MASK_PROBES)/$(1)/expected.txt \
 	    || { tail -n 5 $(MASK_PROBES)/$(1)/output.txt; echo "probe $(1): did $(2) but without the expected line"; exit 1; }
-	@echo "probe $(1): the comparison did $(2) as expected"
+	@sed 's/^/probe $(1): the comparison did $(2) as expected: /' $(MASK_PROBES)/$(1)/expected.txt
 endef
 $(eval $(call mask_probe_rule,move-cell,fail))
 $(eval $(call mask_probe_rule,m1,fail))
@@ -619,9 +620,13 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 
 # The full sign-off of every level of every release, then the project's own
 # checks of each release. A failing check of one release does not stop the
-# others'.
+# others'. The checks' output is also kept in $(SIGNOFF_CHECKS_LOG), and a
+# failing run ends with a summary: make's lines for the rules that failed and
+# the FAIL lines of the checks, apart from the probes, whose checks fail on
+# purpose and which print "probe NAME:" ahead of each line.
+SIGNOFF_CHECKS_LOG := $(BUILD)/signoff_checks.log
 signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS) $(R40_LEVELS),signoff-$(level))
-	@status=0; \
+	@set -o pipefail; ( status=0; \
 	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
 	$(MAKE) -k check-views check-handoff-sdc || status=1; \
@@ -641,7 +646,12 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	  check-views check-handoff-sdc port-split spare-check spare-check-probe power-table || status=1; \
 	$(MAKE) -k check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power check-local-gates \
 	  check-expand-6 clock-sinks-probe power-pictures || status=1; \
-	exit $$status
+	exit $$status ) 2>&1 | tee $(SIGNOFF_CHECKS_LOG) && exit 0; \
+	echo "make signoff: FAILED; the rules that failed (the full output is in $(SIGNOFF_CHECKS_LOG)):"; \
+	grep -E '^make(\[[0-9]+\])?: \*\*\* ' $(SIGNOFF_CHECKS_LOG) | sed 's/^/  /'; \
+	echo "make signoff: the FAIL lines of the checks:"; \
+	grep -E 'FAIL' $(SIGNOFF_CHECKS_LOG) | grep -v '^probe ' | sed 's/^/  /'; \
+	exit 1
 # A measurement outside make signoff: flat timing in shift mode of releases
 # 1.0 to 2.2, whose own checks time them flat in the functional mode only.
 # Each release's flat timing runs again in a folder of its own with the shift

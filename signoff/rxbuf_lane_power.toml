@@ -16,7 +16,9 @@ reason = "release 4.0 is the release 2.2 function with local clock gates: the la
 
 [[mode]]
 name = "func"
-sdc = ["constraints/grade/rxbuf_lane_func.sdc"]
+# The grade's constraints, with the budgets of the FFT inputs, the skip
+# request and the read port written as the lane's shares
+sdc = ["constraints/power/rxbuf_lane_func.sdc"]
 # The grade's one setting: core_clk's period in ps
 vars = { CORE_PERIOD_PS = "833.3" }
 
@@ -32,7 +34,7 @@ reason = "scan flops are swapped after the floorplan and chains are stitched aft
 
 # Port budgets of this level beyond the locked ones
 # The core_clk budgets to and from the top are those of the grade's split
-# (constraints/grade/rxbuf_lane_func.sdc, partition budgets).
+# (constraints/power/rxbuf_lane_func.sdc, partition budgets).
 [[timing.port]]
 name = "fft_*"
 modes = ["func"]
