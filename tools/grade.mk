@@ -49,7 +49,9 @@ late-paths: $(call routed_inputs_rxbuf,ss) scripts/late_paths.tcl $(routed_scrip
 .PHONY: port-split
 # The flat slack of each group comes from the release's flat timing (make
 # flat-timing RELEASE=2.0). From release 3.0 on, the lane's constraints give
-# every group a share, and a group without one fails the check.
+# every group a share, and a group without one fails the check. The lane is
+# timed, and its shares are read, from the constraints that its sign-off
+# reads (release 4.0: constraints/power).
 SPLIT_FLAT ?= $(REPORT_BUILD)/flat/ss/crossings.tsv
 SPLIT_DIR ?= $(TOP_OUT)/split
 SPLIT_EVERY_SHARE := $(if $(filter 3.0,$(RELEASE)),--every-share)
@@ -61,10 +63,10 @@ port-split: $(call routed_inputs_rxbuf,ss) $(call routed_inputs_rxbuf_lane,ss) $
     scripts/port_split.tcl scripts/crossing_groups.tcl scripts/port_split.py $(routed_scripts)
 	@mkdir -p $(SPLIT_DIR)
 	$(call timer_run,rxbuf_lane,ss,scripts/port_split.tcl,$(SPLIT_DIR)/rxbuf_lane_ss.log,\
-	  MODE_SDC=$(abspath $(call release_sdc,rxbuf_lane,func)) SPLIT_OUT=$(abspath $(SPLIT_DIR)/rxbuf_lane_ss.tsv))
+	  MODE_SDC=$(abspath $(call release_mode_sdc,rxbuf_lane,func)) SPLIT_OUT=$(abspath $(SPLIT_DIR)/rxbuf_lane_ss.tsv))
 	$(call timer_run,rxbuf,ss,scripts/port_split.tcl,$(SPLIT_DIR)/rxbuf_ss.log,\
 	  MODE_SDC=$(abspath $(call release_sdc,rxbuf,func)) SPLIT_OUT=$(abspath $(SPLIT_DIR)/rxbuf_ss.tsv))
-	$(call split_check,$(SPLIT_DIR)/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_sdc,rxbuf_lane,func),$(SPLIT_DIR)/split.txt)
+	$(call split_check,$(SPLIT_DIR)/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_mode_sdc,rxbuf_lane,func),$(SPLIT_DIR)/split.txt)
 
 # The split check must fail where the top takes more than its budget: the
 # lane's slack on the read words is raised above the top's in a copy.
@@ -73,12 +75,12 @@ port-split-probe: port-split port-split-probe-fft
 	@mkdir -p $(SPLIT_DIR)/probe
 	@awk -F'\t' -v OFS='\t' '$$1 == "rd_pair_data" { $$4 = 1000 } { print }' $(SPLIT_DIR)/rxbuf_lane_ss.tsv \
 	  > $(SPLIT_DIR)/probe/rxbuf_lane_ss.tsv
-	@if $(call split_check,$(SPLIT_DIR)/probe/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_sdc,rxbuf_lane,func),\
+	@if $(call split_check,$(SPLIT_DIR)/probe/rxbuf_lane_ss.tsv,$(SPLIT_FLAT),$(call release_mode_sdc,rxbuf_lane,func),\
 	    $(SPLIT_DIR)/probe/split.txt) > $(SPLIT_DIR)/probe/output.txt 2>&1; then \
 	  echo "probe split_budget: the check passed, so it is blind to this fault"; exit 1; fi
-	@grep -m 1 "FAIL rd_pair_data: the top uses" $(SPLIT_DIR)/probe/output.txt \
+	@grep -m 1 "FAIL rd_pair_data: the top uses" $(SPLIT_DIR)/probe/output.txt > $(SPLIT_DIR)/probe/expected.txt \
 	  || { tail -n 5 $(SPLIT_DIR)/probe/output.txt; echo "probe split_budget: failed for another reason"; exit 1; }
-	@echo "probe split_budget: failed as expected"
+	@sed 's/^/probe split_budget: failed as expected: /' $(SPLIT_DIR)/probe/expected.txt
 
 # Plant the top's use of 1 ps beyond its FFT budget in a copy of the flat
 # table. Releases before 3.0 give the FFT inputs no share, so a copy of their
@@ -88,16 +90,16 @@ port-split-probe-fft: port-split
 	@mkdir -p $(SPLIT_DIR)/probe_fft
 	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "fft") lane = $$4; next } $$1 == "fft" { $$4 = lane - 1 } { print }' \
 	  $(SPLIT_DIR)/rxbuf_lane_ss.tsv $(SPLIT_FLAT) > $(SPLIT_DIR)/probe_fft/crossings.tsv
-	@cp $(call release_sdc,rxbuf_lane,func) $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc
+	@cp $(call release_mode_sdc,rxbuf_lane,func) $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc
 	@grep -q '^set lane_keeps_fft ' $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc \
 	  || grep '^set lane_keeps_fft ' constraints/short/rxbuf_lane_func.sdc >> $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc
 	@if $(call split_check,$(SPLIT_DIR)/rxbuf_lane_ss.tsv,$(SPLIT_DIR)/probe_fft/crossings.tsv,\
 	    $(SPLIT_DIR)/probe_fft/rxbuf_lane_func.sdc,$(SPLIT_DIR)/probe_fft/split.txt) \
 	    > $(SPLIT_DIR)/probe_fft/output.txt 2>&1; then \
 	  echo "probe split_fft: the check passed, so it is blind to this fault"; exit 1; fi
-	@grep -m 1 "FAIL fft: the top uses" $(SPLIT_DIR)/probe_fft/output.txt \
+	@grep -m 1 "FAIL fft: the top uses" $(SPLIT_DIR)/probe_fft/output.txt > $(SPLIT_DIR)/probe_fft/expected.txt \
 	  || { tail -n 5 $(SPLIT_DIR)/probe_fft/output.txt; echo "probe split_fft: failed for another reason"; exit 1; }
-	@echo "probe split_fft: failed as expected"
+	@sed 's/^/probe split_fft: failed as expected: /' $(SPLIT_DIR)/probe_fft/expected.txt
 
 # Listed misses of release 2.0
 # The lane bench's end_order test places no failure and completion in one

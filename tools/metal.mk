@@ -92,7 +92,7 @@ test-grants-held-probe: eco-source
 	@if $(MAKE) --no-print-directory test-grants-held METAL_TEST_SEEDS=11 METAL_TEST=$(BUILD)/test/grants_held_probe \
 	    METAL_TEST_RTL=$(ECO_SOURCE)/rtl > $(BUILD)/test/grants_held_probe.log 2>&1; then \
 	  echo "probe grants_held: the tests passed on the release 2.1 RTL, a failure was expected"; exit 1; fi
-	@grep -m 3 "gives grants_held 0, expected 1" $(BUILD)/test/grants_held_probe/seed_11.log \
+	@grep -m 3 "gives grants_held 0, expected 1" $(BUILD)/test/grants_held_probe/seed_11.log > $(BUILD)/test/grants_held_probe.expected \
 	  || { tail -n 5 $(BUILD)/test/grants_held_probe.log; echo "probe grants_held: failed for another reason"; exit 1; }
-	@echo "probe grants_held: the tests failed on the release 2.1 RTL, as expected"
+	@sed 's/^/probe grants_held: the tests failed on the release 2.1 RTL, as expected: /' $(BUILD)/test/grants_held_probe.expected
 

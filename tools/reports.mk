@@ -291,9 +291,9 @@ define report_probe
 @mkdir -p $(REPORT_BUILD)/probes/$(1)
 @if $(3) > $(REPORT_BUILD)/probes/$(1)/output.txt 2>&1; then \
   echo "probe $(1): the check passed, so it is blind to this fault"; exit 1; fi
-@grep -h -m 3 "$(2)" $(REPORT_BUILD)/probes/$(1)/output.txt \
+@grep -h -m 3 "$(2)" $(REPORT_BUILD)/probes/$(1)/output.txt > $(REPORT_BUILD)/probes/$(1)/expected.txt \
   || { tail -n 5 $(REPORT_BUILD)/probes/$(1)/output.txt; echo "probe $(1): failed for another reason"; exit 1; }
-@echo "probe $(1): failed as expected"
+@sed 's/^/probe $(1): failed as expected: /' $(REPORT_BUILD)/probes/$(1)/expected.txt
 endef
 
 report_probe_make = $(report_make) $(1) REPORT_BUILD=$(REPORT_BUILD)/probes/$(2) \

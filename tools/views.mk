@@ -387,9 +387,9 @@ define view_probe
 @mkdir -p $(or $(4),$(VIEW_PROBES))/$(1)
 @if ( $(3) ) > $(or $(4),$(VIEW_PROBES))/$(1)/output.txt 2>&1; then \
   echo "probe $(1): the check passed, so it is blind to this fault"; exit 1; fi
-@grep -h -m 3 "$(2)" $(or $(4),$(VIEW_PROBES))/$(1)/output.txt \
+@grep -h -m 3 "$(2)" $(or $(4),$(VIEW_PROBES))/$(1)/output.txt > $(or $(4),$(VIEW_PROBES))/$(1)/expected.txt \
   || { tail -n 5 $(or $(4),$(VIEW_PROBES))/$(1)/output.txt; echo "probe $(1): failed for another reason"; exit 1; }
-@echo "probe $(1): failed as expected"
+@sed 's/^/probe $(1): failed as expected: /' $(or $(4),$(VIEW_PROBES))/$(1)/expected.txt
 endef
 
 probe_wrapper := $(abspath $(VIEW_CHECK)/rxbuf/wrapper.v)
