@@ -622,8 +622,9 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # checks of each release. A failing check of one release does not stop the
 # others'. The checks' output is also kept in $(SIGNOFF_CHECKS_LOG), and a
 # failing run ends with a summary: make's lines for the rules that failed and
-# the FAIL lines of the checks, apart from the probes, whose checks fail on
-# purpose and which print "probe NAME:" ahead of each line.
+# the FAIL lines of the checks, apart from those of the probes and of the
+# listed bench miss, whose checks fail on purpose and which print "probe
+# NAME:" or "bench misses:" ahead of each line.
 SIGNOFF_CHECKS_LOG := $(BUILD)/signoff_checks.log
 signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS) $(R40_LEVELS),signoff-$(level))
 	@set -o pipefail; ( status=0; \
@@ -650,7 +651,7 @@ signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS)
 	echo "make signoff: FAILED; the rules that failed (the full output is in $(SIGNOFF_CHECKS_LOG)):"; \
 	grep -E '^make(\[[0-9]+\])?: \*\*\* ' $(SIGNOFF_CHECKS_LOG) | sed 's/^/  /'; \
 	echo "make signoff: the FAIL lines of the checks:"; \
-	grep -E 'FAIL' $(SIGNOFF_CHECKS_LOG) | grep -v '^probe ' | sed 's/^/  /'; \
+	grep -E 'FAIL' $(SIGNOFF_CHECKS_LOG) | grep -v -E '^(probe |bench misses: )' | sed 's/^/  /'; \
 	exit 1
 # A measurement outside make signoff: flat timing in shift mode of releases
 # 1.0 to 2.2, whose own checks time them flat in the functional mode only.

@@ -33,12 +33,13 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after a first global placement"
 
 # Port budgets of this level beyond the locked ones
-# The core_clk budgets to and from the top are those of the grade's split
-# (constraints/power/rxbuf_lane_func.sdc, partition budgets).
+# The budgets to and from the top are the grade's split, with the FFT inputs,
+# the events and write announcements, and the read port split again on the
+# release 4.0 layouts (constraints/power/rxbuf_lane_func.sdc).
 [[timing.port]]
 name = "fft_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 3.787]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -52,7 +53,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "demod_*"
 modes = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.528]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -80,21 +81,21 @@ load_ff = 4.0
 [[timing.port]]
 name = "evt_*"
 modes = ["func"]
-output_ns = [0.0, 0.473]
+output_ns = [0.0, 0.563]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "wr_announce_*"
 modes = ["func"]
-output_ns = [0.0, 0.473]
+output_ns = [0.0, 0.563]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "wr_valid"
 modes = ["func"]
-output_ns = [0.0, 0.473]
+output_ns = [0.0, 0.563]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,8 +1,10 @@
 # Lane constraints, functional mode, release 4.0
 #
-# The constraints of the speed grade, with the lane's budgets of the FFT
-# inputs, the skip request and the read port written as the lane's shares.
-# Every delay is the grade's, so the lane is timed as in release 2.2.
+# The constraints of the speed grade, with every crossing budget written as
+# the lane's share. The shares of the FFT inputs, the events and write
+# announcements, and the read port are split again on the release 4.0
+# layouts, as the grade split its shares on release 1.1's; the others are the
+# grade's.
 
 # Core clock period
 # The configuration gives core_clk's period in ps as CORE_PERIOD_PS, a mode
@@ -59,12 +61,17 @@ set_output_delay {*}$fe_edge -min 0 [get_ports {scan_out[1]}]
 
 # FFT input and skip request
 # The top's ports sit in the south band, about 110 um below the lane across the
-# macro row and the spine. The lane adds 150 ps at SS for that route to the
-# top's 1800 ps and 1600 ps, so the grade gives the FFT inputs 2000 ps and the
-# skip request 1800 ps outside the lane. Release 4.0 keeps those budgets. The
-# lane's shares are the rest of fe_clk's period less its setup uncertainty,
-# 1947 ps and 2147 ps, and the crossing split judges both sides of each.
-set lane_keeps_fft 1947
+# macro row and the spine. The grade gave the FFT inputs 2000 ps and the skip
+# request 1800 ps outside the lane, for the top's 1800 ps and 1600 ps and
+# 150 ps of route at SS. On the release 4.0 top the FFT inputs' paths take
+# 2984.1 ps outside the lane, over a thousand of them in the hold buffers
+# that the top's repair puts on each input, as it did in release 2.2. The
+# lane keeps what its side needs, 149.8 ps on the release 4.0 lane with its
+# extracted parasitics at SS, with 10 ps in hand, rounded up to 5 ps, and the
+# top gets the rest of fe_clk's period less its setup uncertainty. The skip
+# request keeps the grade's budget, which the release 4.0 top closes with
+# 23.1 ps to spare: the lane's share is the rest of the period, 2147 ps.
+set lane_keeps_fft 160
 set lane_keeps_skip 2147
 set fe_budget [expr {4069.1 - 122.1}]
 set_input_delay {*}$fe_edge -max [expr {$fe_budget - $lane_keeps_fft}] [get_ports fft_*]
@@ -91,7 +98,10 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 # of the capture write, 513 ps of the read words and 613 ps of the read
 # command; at 833.3 ps it needs 354, 325, 363, 193 and 445 ps.
 set lane_keeps_cal 365
-set lane_keeps_events 335
+# Release 4.0 splits the events again: on its top they take 480.2 ps
+# outside the lane, over the grade's 473.3 ps, and the lane needs 231.4 ps of
+# them, so the lane keeps 245 ps.
+set lane_keeps_events 245
 set lane_keeps_write 375
 set lane_keeps_read_data 205
 set lane_keeps_read_command 455
@@ -126,11 +136,12 @@ set_input_delay {*}$core_edge -max [expr {$core_budget - $lane_keeps_read_comman
 set_input_delay {*}$core_edge -min 0 [get_ports {rd_valid rd_pair rd_slot[*] rd_symbol[*] rd_prb[*] rd_last}]
 
 # Read port
-# The lane's north edge is the die's, so only the port buffer is added to the
-# top's 380 ps, and the grade gives the read port 420 ps outside the lane.
-# Release 4.0 keeps that budget: the lane's share is the rest of the period
-# less the setup uncertainty, 388.3 ps at 833.3 ps.
-set lane_keeps_demod 388.3
+# The lane's north edge is the die's, and the grade gave the read port 420 ps
+# outside the lane, the top's 380 ps and a port buffer. On the release 4.0
+# top the read port's paths take 448.9 ps outside the lane. The lane keeps
+# what its side needs, 266.8 ps on the release 4.0 lane at SS, with 10 ps in
+# hand, rounded up to 5 ps, and the top gets the rest.
+set lane_keeps_demod 280
 set_output_delay {*}$core_edge -max [expr {$core_budget - $lane_keeps_demod}] [get_ports demod_*]
 set_output_delay {*}$core_edge -min 0 [get_ports demod_*]
 
