@@ -117,7 +117,7 @@ bench-misses: eco-source
 	    $(call design_list,rxbuf_lane_1200mhz,files) $(call grade_lane_bench,files) \
 	    --top $(call grade_lane_bench,top) --seed 1 +test=end_order \
 	    +period_ns=$$(python3 -c 'print($(BENCH_MISS_PERIOD_PS) / 1000)') > $(BUILD)/misses/end_order.log 2>&1; \
-	  status=$$?; grep -h "half period\|trials\|BENCH" $(BUILD)/misses/end_order.log; \
+	  status=$$?; grep -h "half period\|trials\|BENCH" $(BUILD)/misses/end_order.log | sed 's/^/bench misses: the bench said: /'; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(BUILD)/misses/end_order.log \
 	      && ! grep -q "BENCH FAIL" $(BUILD)/misses/end_order.log; then \
 	    echo "bench misses: end_order passes at the grade's period: take it off the list"; exit 1; fi; \
