@@ -626,24 +626,36 @@ handoff-1.0: layout-rxbuf layout-rxbuf_lane lane-views top-views
 # listed bench miss, whose checks fail on purpose and which print "probe
 # NAME:" or "bench misses:" ahead of each line.
 SIGNOFF_CHECKS_LOG := $(BUILD)/signoff_checks.log
+# Each release's reports run on their own ahead of its other checks: the
+# reports build the release's flat timing in a make of their own, and the
+# crossing split reads it, so under -j2 both would otherwise time the same
+# corner into the same folder at once (a clean run read a half-written report
+# so).
 signoff: $(foreach level,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SPARE_LEVELS) $(METAL_LEVELS) $(SHORT_LEVELS) $(R40_LEVELS),signoff-$(level))
 	@set -o pipefail; ( status=0; \
-	$(MAKE) -k reports check-scan check-reset check-gate || status=1; \
-	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports check-scan check-reset check-gate || status=1; \
+	$(MAKE) -k reports || status=1; \
+	$(MAKE) -k check-scan check-reset check-gate || status=1; \
+	$(MAKE) release-spef && $(MAKE) -k RELEASE=1.1 reports || status=1; \
+	$(MAKE) -k RELEASE=1.1 check-scan check-reset check-gate || status=1; \
 	$(MAKE) -k check-views check-handoff-sdc || status=1; \
-	$(MAKE) RELEASE=2.0 release-spef && $(MAKE) -k RELEASE=2.0 reports check-scan check-reset check-gate \
+	$(MAKE) RELEASE=2.0 release-spef && $(MAKE) -k RELEASE=2.0 reports || status=1; \
+	$(MAKE) -k RELEASE=2.0 check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split bench-misses || status=1; \
-	$(MAKE) RELEASE=2.1 release-spef && $(MAKE) -k RELEASE=2.1 reports check-scan check-reset check-gate \
+	$(MAKE) RELEASE=2.1 release-spef && $(MAKE) -k RELEASE=2.1 reports || status=1; \
+	$(MAKE) -k RELEASE=2.1 check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split spare-check spare-check-probe spare-pictures || status=1; \
-	$(MAKE) RELEASE=2.2 release-spef && $(MAKE) -k RELEASE=2.2 reports check-scan check-reset check-gate \
+	$(MAKE) RELEASE=2.2 release-spef && $(MAKE) -k RELEASE=2.2 reports || status=1; \
+	$(MAKE) -k RELEASE=2.2 check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split tap-slack spare-check-metal spare-check-metal-probe \
 	  mask-compare mask-compare-probe metal-picture || status=1; \
-	$(MAKE) RELEASE=3.0 release-spef && $(MAKE) -k RELEASE=3.0 reports check-scan check-reset check-gate \
+	$(MAKE) RELEASE=3.0 release-spef && $(MAKE) -k RELEASE=3.0 reports || status=1; \
+	$(MAKE) -k RELEASE=3.0 check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split port-split-probe power-table spare-check spare-check-probe \
 	  spare-pictures || status=1; \
 	$(MAKE) -k check-floorplan-rxbuf_short check-floorplan-probe-rxbuf_short short-paths short-pictures \
 	  check-lane-short check-lane-short-probe || status=1; \
-	$(MAKE) RELEASE=4.0 release-spef && $(MAKE) -k RELEASE=4.0 reports check-scan check-reset check-gate \
+	$(MAKE) RELEASE=4.0 release-spef && $(MAKE) -k RELEASE=4.0 reports || status=1; \
+	$(MAKE) -k RELEASE=4.0 check-scan check-reset check-gate \
 	  check-views check-handoff-sdc port-split spare-check spare-check-probe power-table || status=1; \
 	$(MAKE) -k check-floorplan-rxbuf_power check-floorplan-probe-rxbuf_power check-local-gates \
 	  check-expand-6 clock-sinks-probe power-pictures || status=1; \
