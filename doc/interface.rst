@@ -1307,9 +1307,43 @@ Release 4.0
 Release 4.0 is the function of release 2.2 at 833.3 ps, in the strip at the
 outline, pins and pin order of release 2.2, with clock gates below the
 regional gates. Every port, register, outcome and cycle count of this page
-holds as in release 2.2, the lane's port budgets are those of release 2.0,
-and the lane is 15.12 um high (56 rows) in place of 16.74 um, with its pins at the same
-x and its origin and south edge where they were.
+holds as in release 2.2, and the lane is 15.12 um high (56 rows) in place of
+16.74 um, with its pins at the same x and its origin and south edge where
+they were.
+
+The lane's port budgets are those of release 2.0, but for three groups that
+are split again on the release 4.0 layouts. There the top uses more of these
+paths than release 2.0's budgets leave it, so the lane keeps what its own
+paths need with 10 ps in hand, rounded up to 5 ps, and the top has the rest
+of the period less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - clock
+     - direction
+     - the lane keeps (ps)
+     - external delay of the lane (ps)
+     - release 2.0 external delay (ps)
+   * - ``fft_*``
+     - ``fe_clk``
+     - in
+     - 160
+     - 3787.0
+     - 2000
+   * - ``evt_*``, ``wr_announce_*``, ``wr_valid``
+     - ``core_clk``
+     - out
+     - 245
+     - 563.3
+     - 473.3
+   * - ``demod_*``
+     - ``core_clk``
+     - out
+     - 280
+     - 528.3
+     - 420
 
 The gates change what the macros see, not what the ports show:
 

@@ -491,12 +491,171 @@ ci-4.0-6 (fresh clone of 4d7e194, empty HOME and build folder)
    ``.ci/run`` passed in 1,491 s with nothing else running and 76 GB free
    on the disk.
 
+ci-4.0-7 (fresh clone of 054f75c, empty HOME and build folder)
+   ``.ci/run`` passed in 1,087 s on a new machine, beside the first 18
+   minutes of signoff-clean-12.
+
+signoff-clean-12 (fresh checkout of 054f75c, empty build, ``make -j2 signoff SIGNOFF_ARGS=--record``)
+   Ran to its end in 7,165 s on a new machine, whose memory in use peaked
+   at 37.8 GB of 47. Every one of the thirteen configurations gave
+   ``SIGNOFF PASS`` with ``runs/signoff.csv`` unchanged: the lanes in 166
+   to 315 s, the tops in 787 to 928 s, the 4.0 top's largest process 13.9
+   GB. The 4.0 lane's sign-off read the lane's own functional constraints
+   for the first time, the grade's with every budget written as a share.
+   Two own checks failed, so make exited 2. The region table failed on
+   gate-to-leaf latency as listed. The crossing split, which now judged
+   every group, failed on three: the top used 480.2 ps of its 473.3 ps for
+   the events and write announcements, 448.9 ps of its 420.0 ps for the
+   read port, and 2,984.1 ps of its 2,000.0 ps for the FFT inputs, whose
+   worst paths pass 28 or 29 hold buffers at the top (24 in release 2.2).
+   The lane needed 231.4, 266.8 and 149.8 ps of those paths. Every other
+   own check passed. The summary at the end of the output named the two
+   failed rules and their FAIL lines, and also the bench's ``BENCH FAIL``
+   line of the listed ``end_order`` miss, which passes as listed; that line
+   now carries ``bench misses:`` and is left out.
+
+lane-power-tree-look-1 (a timer session on the routed lanes of signoff-clean-12, outside the project's checks)
+   The routed 4.0 lane and the 2.1 lane that release 2.2 uses, read with
+   their extracted SPEF at SS and the 4.0 lane's functional constraints.
+   The 4.0 lane's regional gate is clocked 16.7 ps after the ``core_clk``
+   pin and its last leaf 162.5 ps after it, 145.8 ps below the gate; the
+   2.1 lane's gate is clocked at 33.4 ps, behind the root buffer that the
+   4.0 lane's tree stage takes out, and its last leaf at 166.9 ps, 133.5 ps
+   below the gate. The latest leaf of each group below either gate has three
+   cells between it and the gate. In the 2.1 lane the gate drives two buffers beside it (27.3
+   ps for that stage); in the 4.0 lane it drives seven loads across the
+   lane, the large groups' local gates among them, after its first buffers
+   were taken out (37 to 47 ps), and a local gate takes 26 to 35 ps where
+   a buffer took 29. 1,167 of the 4.0 lane's 1,452 leaves lie more than
+   133.4 ps below the gate, so no single branch sets the figure. At the
+   top, with its extracted SPEF, the latest leaf of every bank group lies
+   on the write data gate's tree (a write data register, or in group 3 a
+   spare flop on one of its leaf nets), 133.4 to 139.8 ps below that gate,
+   which is clocked 22.5 to 32.6 ps after the group's regional gate.
+
+lane-power-tree-probe-1 to -3 (working build, one setting appended to the lane's settings for each run and not kept)
+   Three changes of the lane's tree stage, each judged on the routed lane
+   with its extracted SPEF by the session above (gate-to-leaf latency at
+   SS, 145.8 ps before): clusters of 16 pins in place of 24 gave 162.1
+   ps; root buffers kept below the gate, 161.2 ps; a cluster diameter of
+   30 um in place of 40, 152.5 ps. None is kept.
+
+split-power-1 (the build of signoff-clean-12, with the shares of ddfcfb3)
+   The lane keeps what its side needs with 10 ps in hand, rounded up to 5
+   ps: 245 ps of the events and write announcements, 280 ps of the read
+   port and 160 ps of the FFT inputs. ``make signoff-rxbuf_lane_power``
+   gave ``SIGNOFF PASS`` (29 passed; setup +2.6 ps at SS on the read
+   words, +59.1 ps at TT and +83.0 ps at FF on the FFT inputs; hold +10.5
+   ps at FF), ``make RELEASE=4.0 port-split`` closed every group and
+   ``make RELEASE=4.0 check-handoff-sdc`` found 8 cases alike within 0.1
+   ps. A lane flow that read the shares placed the lane otherwise (its
+   placed DEF differed), so the lane's synthesis and flow keep the grade's
+   budgets, which give the lane more time on these three groups.
+
+   .. list-table:: Crossing split of release 4.0 (ps)
+      :header-rows: 1
+
+      * - group
+        - lane keeps
+        - lane needs
+        - lane margin
+        - top budget
+        - top uses
+        - top margin
+      * - ``cal``
+        - 365.0
+        - 360.0
+        - 5.0
+        - 443.3
+        - 322.6
+        - 120.7
+      * - ``rd_pair_data``
+        - 205.0
+        - 202.4
+        - 2.6
+        - 603.3
+        - 521.6
+        - 81.7
+      * - ``rd_command``
+        - 455.0
+        - 385.3
+        - 69.7
+        - 353.3
+        - 267.0
+        - 86.3
+      * - ``evt_announce``
+        - 245.0
+        - 231.4
+        - 13.6
+        - 563.3
+        - 480.2
+        - 83.1
+      * - ``wr_data``
+        - 375.0
+        - 254.4
+        - 120.6
+        - 433.3
+        - 36.4
+        - 396.9
+      * - ``demod``
+        - 280.0
+        - 266.8
+        - 13.2
+        - 528.3
+        - 448.9
+        - 79.4
+      * - ``fft``
+        - 160.0
+        - 149.8
+        - 10.2
+        - 3787.0
+        - 2984.1
+        - 802.9
+      * - ``skip_request``
+        - 2147.0
+        - 158.9
+        - 1988.1
+        - 1800.0
+        - 1776.9
+        - 23.1
+
+ci-4.0-8 (fresh clone of 8003e08, empty HOME and build folder)
+   ``.ci/run`` passed in 1,075 s, beside the first 18 minutes of
+   signoff-clean-13.
+
+signoff-clean-13 (fresh checkout of 8003e08, empty build, ``make -j2 signoff SIGNOFF_ARGS=--record``)
+   Ran to its end in 7,288 s; the machine's memory in use peaked at 40.7 GB
+   of 47. Every one of the thirteen configurations gave ``SIGNOFF PASS``
+   with ``runs/signoff.csv`` unchanged: the lanes in 160 to 295 s, the tops
+   in 844 to 937 s, the 4.0 lane with 28 checks passed and the 4.0 top with
+   31 (faults 23 of 23, largest process 13.1 GB). The DEF, netlist and GDS
+   of every level equal those of signoff-clean-12 (33 files,
+   ``scripts/compare_builds.py``). Of the own checks, the 4.0 region table
+   failed as listed and the 4.0 crossing split closed every group, but
+   release 2.0's flat timing failed: ``build/reports_2.0/flat/ss/timing.rpt:
+   unexpected section setup``. The reports time a release flat in a make of
+   their own, and the crossing split in the same ``make -k`` needs the same
+   SS table, so under ``-j2`` two sessions timed SS into one folder at once
+   and the report was read while the second wrote it. Earlier clean runs did
+   not meet the race. Since 0bd8f5e each release's reports run alone before
+   its other checks.
+
+signoff-checks-13 (the build of signoff-clean-13 at 0bd8f5e, ``make -j2 signoff`` with each ``signoff-LEVEL`` given to make as old, so that only the own checks ran)
+   Ended in 748 s with make's exit status 2 and one failed rule, the 4.0
+   region table, on gate-to-leaf latency as listed. Every other own check
+   of every release passed, release 2.0's flat timing and the 4.0 crossing
+   split among them, whose table equals that of split-power-1. The summary
+   at the end of the output is in ``excerpts/signoff_checks_13.txt``.
+
+ci-4.0-9 (fresh clone of 0bd8f5e, empty HOME and build folder)
+   ``.ci/run`` passed in 741 s, beside signoff-checks-13.
+
 Release 4.0 against release 2.2
 -------------------------------
 
 Release 4.0 on the layouts of 67e3988 (power-power-15, top-power-signoff-15,
-reports-power-15 and lane-power-signoff-11; signoff-clean-11 gave the same
-figures) against release 2.2:
+reports-power-15 and lane-power-signoff-11; signoff-clean-11 and
+signoff-clean-13 gave the same figures) against release 2.2:
 
 .. list-table::
    :header-rows: 1

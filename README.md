@@ -46,53 +46,60 @@ drive, and the grant inputs repair hold with 30 ps in hand. Releases 1.0 to
 ECO, and no ECO script of release 4.0 lies in the tree.
 
 Release 4.0 is not released yet. Both configurations give `SIGNOFF PASS` on
-these layouts in the clean run signoff-clean-11, `make -j2 signoff
-SIGNOFF_ARGS=--record` on a fresh checkout of b619c79 with an empty build
-folder (the commits after it change documents only): the lane 28 checks
-passed, the top 31 with faults 23 of 23 (1,651 s, largest process 13.2
-GB). The top's port registers lie 10.4 ps from their mean at most (limit
-41.7 ps; 51.3 ps on the layouts of d507ff9). All thirteen configurations of
-the seven releases gave `SIGNOFF PASS` and `runs/signoff.csv` came out
-unchanged. The run took 15,756 s (4.4 hours) and ended with make's exit
-status 2, because two own checks of release 4.0 fail as listed below: the
-region table (gate-to-leaf latency) and the crossing split. Every other
-own check of every release passed. Its 4.0 DEFs, netlists and GDS equal the
-working build's, and every level of releases 1.0 to 3.0 equals a build of
-the scripts of f1b9aee (`scripts/compare_builds.py`, 27 files, GDS apart
-from its dates). Excerpts are in `runs/excerpts/power_signoff.txt` (both
-4.0 levels, with slack, IR and port register items) and
-`runs/excerpts/signoff_clean_11.txt` (every check of every configuration).
+these layouts in the clean run signoff-clean-13, `make -j2 signoff
+SIGNOFF_ARGS=--record` on a fresh checkout of 8003e08 with an empty build
+folder: the lane 28 checks passed, the top 31 with faults 23 of 23 (937 s,
+largest process 13.1 GB). The top's port registers lie 10.4 ps from their
+mean at most (limit 41.7 ps; 51.3 ps on the layouts of d507ff9). All
+thirteen configurations of the seven releases gave `SIGNOFF PASS` and
+`runs/signoff.csv` came out unchanged; the layouts of every level equal
+those of the clean run of 054f75c (signoff-clean-12, 33 files,
+`scripts/compare_builds.py`). The run took 7,288 s. Its own checks met a
+race between two of make's jobs on release 2.0's flat timing, which
+0bd8f5e removes; `make signoff`'s own checks then ran again on the same
+build at 0bd8f5e with its sign-offs kept (signoff-checks-13, 748 s) and
+ended with make's exit status 2, because one own check of release 4.0
+fails as listed below: the region table, on gate-to-leaf latency. Every
+other own check of every release passed, the crossing split of release 4.0
+among them, whose events, read port and FFT budgets are now split on these
+layouts. A failing `make signoff` ends with make's lines for the rules that
+failed and the FAIL lines of the checks, and keeps the checks' output in
+`build/signoff_checks.log`. The commits after 0bd8f5e change documents
+only. Excerpts are in `runs/excerpts/power_signoff.txt` (both 4.0 levels,
+with slack, IR and port register items), `runs/excerpts/signoff_clean_13.txt`
+(every check of every configuration) and `runs/excerpts/signoff_checks_13.txt`
+(the 4.0 crossing split and the summary that ends `make signoff`).
 Figures in brackets are release 2.2's.
 
 | target | limit | measured, release 4.0 (2.2) | run |
 |---|---|---|---|
-| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults 23 of 23 | signoff-clean-11 |
+| function of release 2.2, faults | bench and model agree; 18 `grants_held` faults and 5 local gate faults caught | lane 17 of 17 and top 18 of 18 bench runs, with the three mends' tests; top faults 23 of 23 | signoff-clean-13 |
 | mends | each test fails without its mend | `ring_reset_window` (top and lane), `parked_grant_ready` and `expand_latency` at 6 REs per cycle fail on the source without the mends and pass with them | [run record](runs/release_4_0_power.rst), "Mends" |
 | local gate edges, SRAM clock edges | one per load, one per access | 168 gates, 535,556 edges for 535,556 load cycles; 15,520 SRAM edges for 15,520 accesses on the workload | checks-power-6 |
-| mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | signoff-clean-11 |
-| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | 9.97 mW (17.28), 57.7%, and 12.40 mW (64.12), 19.3% | power-power-15, signoff-clean-11 |
-| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | signoff-clean-11, top-power-tree-4 |
-| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | signoff-clean-11, top-power-tree-4 |
+| mutants caught, coverage | 85% / 70%, 90% | top: all 93.3%, control 90.0%; lines 99.5%, branches 98.7% | signoff-clean-13 |
+| standard cells of both levels, block | at most 75% and 30% of 2.2's on the workload | 9.97 mW (17.28), 57.7%, and 12.40 mW (64.12), 19.3% | power-power-15, signoff-clean-13 |
+| core_clk setup at SS, 5% OCV | 833.3 ps | lane +2.6 ps, top +13.8 ps (+47.0) on the grant inputs; flat +21.8 ps (+31.7) | signoff-clean-13, top-power-tree-4 |
+| hold at FF, both modes | 8 ps uncertainty | lane +10.5 ps, top +10.1 ps (+4.9); flat +10.1 ps in both modes | signoff-clean-13, top-power-tree-4 |
 | flat timing in shift | met at SS and FF | setup and hold met at SS and FF, hold +27.7 ps at SS and +10.1 ps at FF (2.2 missed hold by 60.6 ps at FF) | top-power-tree-4 |
 | regional and local gate enables | positive | regional setup 134.0 ps at least (56.9), hold 148.5 ps at FF; local setup 163.0 ps at least | top-power-tree-4 |
-| gate-to-leaf latency | no longer than 2.2's | **missed** in every region at FF and in every region but bank group 1 at SS: lanes 144.5 ps (133.4) and 88.1 to 88.2 ps (80.2), bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS and 93.8 to 97.6 ps (85.4 to 96.2) at FF | top-power-tree-4, signoff-clean-11 |
-| clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4, signoff-clean-11 |
-| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top 10.4 ps (17.1) at SS | signoff-clean-11 |
+| gate-to-leaf latency | no longer than 2.2's | **missed** in every region at FF and in every region but bank group 1 at SS: lanes 144.5 to 144.6 ps (133.4) at SS and 88.1 to 88.2 ps (80.2) at FF, bank groups 155.9 to 172.4 ps (155.0 to 162.3) at SS and 93.8 to 97.6 ps (85.4 to 96.2) at FF; region by region under the open items | top-power-tree-4, signoff-checks-13 |
+| clock insertion, skew | 595 ps, 100 ps | insertion 538.6 ps (525.8), skew 69.8 ps (39.6) at SS; 354.6 ps and 43.2 ps at FF | top-power-tree-4, signoff-checks-13 |
+| port registers around their mean | 41.7 ps | lane 24.3 ps (4.4), top 10.4 ps (17.1) at SS | signoff-clean-13 |
 | gating | 85% of core_clk flops, all SRAMs | 86.9% (same), 16 of 16; 6,620 core_clk flops and 16 SRAMs behind local gates | top-power-tree-4 |
 | utilization | top 51% to 53%; lane 57% to 59%, 59% at most with spares | top 51.60% (51.99%), lane 58.08% with spares | top-power-tree-4 |
 | SLVT share | 28% of cells | block 5.32%, top 7.71%, lane 3.64% | top-power-tree-4 |
-| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 19 of 19 items of the 4.0 floorplan check on these placed layouts, widest plain channel 8.53 um, its 12 probes failing as planned; frozen against the 2.2 top passed | signoff-clean-11 |
-| static IR drop | 1% lane, 2% top | lane 0.75%, top 0.70% (1.23%) | signoff-clean-11 |
-| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | signoff-clean-11 |
-| grant latency, drain | 8 cycles, 280 cycles | grant latency 5 cycles as sign-off records it (the bench's 12 latency figures read 5 or 6), drain 275 cycles | signoff-clean-11 |
-| scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned | checks-power-6, passed again in signoff-clean-11 |
-| crossing split | each share closes | **fails**: the grade's lane constraints give no share for `demod`, `fft` and `skip_request` | checks-power-6, signoff-clean-11 |
+| outline, pins, pin order, channels | those of 2.2; plain channels 12 um at most | 19 of 19 items of the 4.0 floorplan check on these placed layouts, widest plain channel 8.53 um, its 12 probes failing as planned; frozen against the 2.2 top passed | signoff-clean-13, signoff-checks-13 |
+| static IR drop | 1% lane, 2% top | lane 0.75%, top 0.70% (1.23%) | signoff-clean-13 |
+| layers, DRC, LVS | as for 2.2 | DRC and LVS passed | signoff-clean-13 |
+| grant latency, drain | 8 cycles, 280 cycles | grant latency 5 cycles as sign-off records it (the bench's 12 latency figures read 5 or 6), drain 275 cycles | signoff-clean-13 |
+| scan chains, reset, lane gate, views, hand-off constraints, spare check | as specified | 10 of 10 chains; reset on RTL and netlist; lane gate 6 runs; views within 5 ps; hand-off constraints 8 cases within 0.1 ps; spares 6 per lane and 30 at the top; floorplan probes 12 of 12 fail as planned | checks-power-6, passed again in signoff-checks-13 |
+| crossing split | each share closes | every group closes: the top's margin 23.1 ps at least (skip request), the lane's 2.6 ps (read words); the lane keeps 245 ps of the events, 280 ps of the read port and 160 ps of the FFT inputs, split on these layouts | split-power-1, signoff-checks-13 |
 
 ## Releases
 
 | release | commit | configurations | state | records |
 |---|---|---|---|---|
-| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | both pass sign-off on the layouts of 67e3988 in clean run signoff-clean-11 (b619c79), where two own checks fail as listed | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
+| 4.0 | none yet | `rxbuf_lane_power`, `rxbuf_power` | both pass sign-off on the layouts of 67e3988 in clean run signoff-clean-13 (8003e08); one own check fails as listed (signoff-checks-13, 0bd8f5e) | [Release 4.0: power recovery at the grade](runs/release_4_0_power.rst); [Vallenar-RXBUF specification](doc/plan.rst), "Release 4.0" |
 | 3.0 | bbf4c7c | `rxbuf_lane_short`, `rxbuf_short` | signed off in clean run signoff-clean-8 | [Release 3.0: the stacked top for a 400 um slot](runs/release_3_0_short.rst); [Releases](doc/releases.rst), "Release 3.0" |
 | 2.2 | fcbb189 | `rxbuf_metal`, with the 2.1 lane | signed off in clean run signoff-clean-5 (2ddb087) | [Release 2.2: grants_held by a metal-only change](runs/release_2_2_metal.rst); [Releases](doc/releases.rst), "Release 2.2" |
 | 2.1 | 5501bc9 | `rxbuf_lane_spare`, `rxbuf_spare` | signed off in clean run signoff-clean-4 (a74a7b8) | [Release 2.1: spare groups for metal-only changes](runs/release_2_1_spare.rst); [Releases](doc/releases.rst), "Release 2.1" |
@@ -107,18 +114,43 @@ holds the recorded sign-off figures of every configuration.
 
 Release 4.0 (runs in [Release 4.0: power recovery at the
 grade](runs/release_4_0_power.rst)):
-- Listed miss: the crossing split of 4.0 fails for want of lane shares for
-  `demod`, `fft` and `skip_request` in the lane's constraints.
 - Listed miss: every region's gate-to-leaf latency is longer than in
-  release 2.2 but bank group 1's at SS: at SS lanes 144.5 ps against 133.4
-  ps and bank groups 155.9 to 172.4 ps against 155.0 to 162.3 ps, at FF
-  lanes 88.1 to 88.2 ps against 80.2 ps and bank groups 93.8 to 97.6 ps
-  against 85.4 to 96.2 ps (top-power-tree-4, signoff-clean-11). Insertion
-  (538.6 ps) and skew (69.8 ps) are met at SS and FF. With the crossing
-  split, it is why `make signoff` ends with a failure.
+  release 2.2 but bank group 1's at SS (signoff-checks-13, region table of
+  release 4.0 against release 2.2's):
+
+  | region | SS (ps) | FF (ps) |
+  |---|---|---|
+  | lanes 0 to 3 | 144.5 to 144.6 (133.4) | 88.1 to 88.2 (80.2) |
+  | bank group 0 | 166.3 (159.7) | 95.1 (89.3) |
+  | bank group 1 | 155.9 (157.3), met | 93.8 (88.4) |
+  | bank group 2 | 165.5 (155.0) | 97.6 (85.4) |
+  | bank group 3 | 172.4 (162.3) | 97.6 (96.2) |
+
+  Insertion (538.6 ps) and skew (69.8 ps) are met at SS and FF, and the
+  regional enables keep 134.0 ps of setup slack at least (56.9 ps in 2.2).
+  In the lane the regional gate drives seven loads across the lane, the
+  large groups' local gates among them, where 2.2's drove two buffers
+  beside it, and 1,167 of its 1,452 leaves lie more than 133.4 ps below it;
+  at the top the latest leaf of every bank group lies on its write data
+  gate's tree (lane-power-tree-look-1). Three changes of the lane's tree
+  settings each made the lane's figure longer (lane-power-tree-probe-1 to
+  -3). This miss is why `make signoff` ends with a failure.
+- `make signoff` has not run from an empty build folder at 0bd8f5e: its own
+  checks ran again at 0bd8f5e on the build of signoff-clean-13 (8003e08),
+  whose sign-offs 0bd8f5e leaves as they were.
 - The top's setup margin in sign-off is +13.8 ps, on the grant inputs, whose
   hold is now repaired with 30 ps in hand.
 - The lane's setup margin in sign-off is +2.6 ps.
+- The 4.0 lane's synthesis and layout flow read the grade's budgets, which
+  give the lane more time on the events, the read port and the FFT inputs
+  than its sign-off's shares (245, 280 and 160 ps). The routed lane meets
+  the shares with 10.2 ps in hand at least, but a flow that read them
+  placed the lane otherwise (split-power-1), so a new layout of the lane
+  must read the shares and be judged by them.
+- The top's FFT input paths pass 28 or 29 hold buffers each in release 4.0
+  (24 in release 2.2), about 1,100 ps of the 2,984.1 ps that the top uses
+  of them; they close with 802.9 ps to spare. Why the repair adds so many
+  was not looked into.
 
 - Pending in sign-off (`sram_power` in `signoff/pending`): the locked limits,
   the grade's included, add 3 mW to each SRAM on top of its Liberty power,
@@ -181,9 +213,9 @@ as signed off. Build results go to `build/`.
 | command | what it does |
 |---|---|
 | `make test` | CI's checks: bench, coverage and mutants of the 1.0 and 1.1 configurations, the 2.2 bench with the extra `grants_held` seeds and their probe, the 4.0 bench of both levels with the local gate edges and the top built with 6 REs per cycle, the 1.0 and 4.0 lanes through placement and proven equal to the RTL, early sign-off of both levels and of the 3.0 and 4.0 tops, the floorplan check and the lane gate check |
-| `.ci/run` | what CI runs: installs what the checks use where it is missing, then `make test` (1,491 s on a fresh clone of 4d7e194 with an empty HOME and build folder on a quiet machine, run ci-4.0-6; 716 s at release 3.0, run ci-3.0-3; the aim is 20 minutes). The CI run of b619c79 failed at the 4.0 top's bench compiles with 1.6 GB free on the disk (ci-4.0-4), so leave several GB free |
+| `.ci/run` | what CI runs: installs what the checks use where it is missing, then `make test` (741 s on a fresh clone of 0bd8f5e with an empty HOME and build folder, beside signoff-checks-13, run ci-4.0-9; 716 s at release 3.0, run ci-3.0-3; the aim is 20 minutes). The CI run of b619c79 failed at the 4.0 top's bench compiles with 1.6 GB free on the disk (ci-4.0-4), so leave several GB free |
 | `make layout-LEVEL`, `make signoff-LEVEL` | one configuration to GDS, and its sign-off (`make signoff-rxbuf_short`) |
-| `make signoff` | the sign-off of all thirteen configurations, then the own checks of the seven releases; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (15,756 s, 4.4 hours, with `-j2` on 15 cores from an empty build folder, run signoff-clean-11; the machine's memory peaked at 39 GB of 47) |
+| `make signoff` | the sign-off of all thirteen configurations, then the own checks of the seven releases, each release's reports first; a failing run ends with the failed rules and the checks' FAIL lines, and `build/signoff_checks.log` keeps the checks' output; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (7,288 s with `-j2` on 15 cores from an empty build folder, run signoff-clean-13, the machine's memory peaking at 40.7 GB of 47; the own checks alone 748 s, run signoff-checks-13) |
 | `make reports`, `make RELEASE=3.0 reports` | flat timing, the clock-region table and the layout shares of one release, in the build folder |
 | `make region-table-doc REPORT_SOURCE='RUN (commit C)'` | writes release 1.0's region table into `doc/region_table.rst`, naming the run; it stops without `REPORT_SOURCE`, and no other rule writes the page |
 | `make handoff` | release 3.0's GDS, LEF, Liberty, netlist, SPEF and stand-alone constraints of both levels, with a manifest, in `build/handoff_3.0/` |
